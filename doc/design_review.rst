@@ -1,0 +1,172 @@
+=============
+Design review
+=============
+
+The plan of the uplink acquisition chip was reviewed before design work by
+working concrete cases through it: ordinary operation, limits and mode
+changes, and budgets. Each finding below was shown with a failing case, and
+the plan was changed as stated. The second table holds the cases of a second
+reading of the plan against the requirements. Test names are runs of the
+top-level testbench (``+test=NAME``); script names are the project's own
+checks.
+
+Findings R1 to R13
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Delay cells are 2.3 times slower at the slow corner, so staggered group
+       clocks overlap every instant of a 25 ns shift cycle; a ``scan_en``
+       change while a group is high adds or swallows a shift edge, and the
+       last group-3 shift edge leaves about 7 ns before capture
+     - serious
+     - ``clk_core`` is held low for at least 35 ns around every ``scan_en``
+       change and before the capture pulse; capture constraints hold the
+       stagger muxes at the direct clock
+     - scan shift simulation through shift, capture and shift; stagger
+       script (both after scan insertion)
+   * - R2
+     - The core reset synchronizer is a scan flop; shifting a 0 through it
+       clears every chain
+     - serious
+     - in test mode each domain's reset comes from the ``rst_n`` pad, muxed
+       after its synchronizer
+     - scan shift simulation with 0011 patterns
+   * - R3
+     - Locked on one carrier, the lane's gate closes on the dump cycle of the
+       watched bin, and a shared gate boundary cuts up to six samples of the
+       last lane
+     - serious
+     - each lane's gate follows its own pass count and stays open through
+       the dump; the sample chain and bin registers are never gated
+     - ``lanes``
+   * - R4
+     - Unwritten SRAM words (unknown in simulation, random in silicon) reach
+       the list, the correlators, ``frame_lock`` and ``irq``
+     - serious
+     - initialization sweep of five macros after every core reset; the first
+       window after reset is not filtered; a row is scored only after a sync
+       length of written symbols
+     - ``startup``; four-state simulation after reset
+   * - R5
+     - A beacon that fills the frame is reported after the hop, and a mask
+       that follows the live frame timer drops its last window
+     - serious
+     - a frame holds the beacon plus three windows; mask, gating and history
+       bank follow the processed window's frame
+     - ``frame_bound``
+   * - R6
+     - A sync that spans both 64-bit history words is scored against a
+       shifted copy of itself and never found
+     - serious
+     - both words are read and rotated by the window number mod 128 into
+       time order
+     - ``phases``
+   * - R7
+     - Scan port registers of delayed groups fall far outside the port skew
+       window, and a hold delay equal to the offset fails once derates act
+     - serious
+     - every chain begins and ends with a group-0 flop; crossings to a later
+       group take 1.1 times the offset plus 0.65 ns
+     - sign-off clocks and slack in shift; stagger script
+   * - R8
+     - About 1,100 SRAM input pins need up to 1.05 ns of hold, over half of
+       the hold-buffer cap if fixed with delay cells
+     - minor
+     - SRAM clock branches built about 0.8 ns early
+     - hold-buffer area script; sign-off slack
+   * - R9
+     - A 2.6 ns stagger step gives 1.87 ns between groups after derate and
+       skew
+     - minor
+     - a step of at least 2.75 ns at the fast corner
+     - stagger script
+   * - R10
+     - Once locked, only predicted carriers reach the pruner, so a pen moved
+       to another panel never relocks
+     - minor
+     - lock is lost after four frames without a hit on the predicted
+       carrier, which clears the mask
+     - ``relock``
+   * - R11
+     - After a chip reset the ADC's tip and ring alternation need not
+       restart with the divider
+     - minor
+     - the interface fixes the channel order after reset, and CONTROL[0]
+       swaps it
+     - ``resets``
+   * - R12
+     - A host write of a threshold scale between the pruner's read and write
+       of the same floor word is overwritten
+     - minor
+     - each writer uses the macro's bit mask for its own field
+     - ``floor_race``
+   * - R13
+     - The west side has one I/O supply pad for thirteen signals including
+       the 10 pF ``adc_clk`` driver
+     - minor
+     - none on the west side, which the requirements fill; the north and
+       south sides place an IOVDD pad next to their west corners
+     - floorplan check of pad order
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - S1
+     - Windows run freely from reset, so a panel whose symbols start half a
+       window off integrates half a symbol at each phase; with a phase flip
+       the halves cancel and sync is never found
+     - serious
+     - open: symbol timing recovery (estimating the symbol phase from
+       partial-window sums and moving the window start) is not built; the
+       bench aligns beacons to windows
+     - none yet
+   * - S2
+     - The frame timer counts the pen's own windows; at 50 ppm of clock
+       offset the boundary slips one window in about 0.6 s, and after three
+       the last symbols of a full beacon fall into the next frame while lock
+       stays asserted
+     - serious
+     - after lock, each hit on the predicted carrier one window early or
+       late moves the timer by that window
+     - ``drift``
+   * - S3
+     - A carrier whose sync hit is off the top-eight list when its payload
+       completes has no history read, so its report is lost
+     - serious
+     - a pending table of four entries reserves the payload read in the due
+       window whether or not the carrier is listed
+     - ``payload_unlisted``
+   * - S4
+     - Shift hold delay on clock-gate enables that cross groups exceeds the
+       7.5 ns functional period at the slow corner, and shifted enable values
+       would stop lane clocks
+     - serious
+     - every functional clock gate is forced open by ``scan_en``; its
+       functional enable is not timed in shift, and gets no stagger delay
+     - shift-mode constraints; scan shift simulation
+   * - S5
+     - Output registers of ``adc_clk``, ``irq``, ``frame_sync`` and
+       ``frame_lock`` in groups 2 and 3 miss the 12 ns shift-mode output
+       limit by the stagger offset alone
+     - serious
+     - those registers are assigned to group 0 wherever they are placed
+     - scan group hand-off file and sign-off port timing in shift (after
+       scan insertion)

@@ -1,0 +1,568 @@
+=====================================
+Uplink acquisition chip specification
+=====================================
+
+The uplink acquisition chip finds a panel's uplink carrier among 64
+candidates, locks to the panel's frame, and decodes the panel's beacon before
+the carrier hops. It is one flat level, ``uplink_chip``: a ring of 64 pads
+around the core ``uplink_core``, which holds ten SRAM macros and about 30,000
+standard cells in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz
+(7.5 ns) at the slow corner (1.08 V, 125 C).
+
+Pins, registers, the SPI protocol, reports, the TAP and the test protocol are
+given in the interface specification (doc/interface.rst). This document gives
+the data flow, the arithmetic of every stage exactly enough to reproduce it bit
+for bit, the clocking, the modes, scan, the floorplan and the power grid.
+
+Data flow
+=========
+
+The ADC is clocked at ``clk_core``/16 and returns one 12-bit sample per ADC
+period, tip and ring alternating, so each channel gets a sample every 32 core
+cycles. A window is 128 samples of each channel, 256 ADC periods or 4,096 core
+cycles. Every stage keeps up with one window per 4,096 cycles with no gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Work per window
+     - Memories
+   * - Capture and window
+     - ``u_capture``
+     - registers the ADC bus at one divider phase, removes DC per channel,
+       applies the window, writes 256 samples
+     - ``u_sb0``, ``u_sb1`` (2P 256x16), ping-pong by window
+   * - Filter bank
+     - ``u_filter``
+     - ``LANES`` lanes, each an NCO and a complex multiply-accumulate, 128
+       carrier and channel pairs per window
+     - reads the previous window from port B
+   * - Pruner
+     - ``u_pruner``
+     - stores bins, computes energy, compares with floor and threshold,
+       updates floor and frame energy, keeps the eight strongest hypotheses
+     - ``u_bin0``, ``u_bin1``, ``u_energy``, ``u_floor`` (1P 256x32)
+   * - Symbol former and correlators
+     - ``u_correlator``
+     - differential symbols into a 128-window history, eight sync
+       correlators, payload reads, reports
+     - ``u_sym0``, ``u_sym1`` (1P 256x64)
+   * - Hop predictor and frame lock
+     - ``u_hop_predictor``
+     - frame timer, lock, hop history, carrier mask, lane gating
+     - ``u_hop`` (1P 256x32)
+   * - Host interface
+     - ``u_host``
+     - SPI target, registers, report buffer, interrupt
+     - ``u_report`` (1P 256x32)
+   * - Test
+     - ``u_test``
+     - TAP on the SPI pins, March C- BIST of all ten macros
+     - none
+   * - Clocks and resets
+     - ``u_clocks``
+     - ADC divider, clock gates, stagger delays and muxes, reset
+       synchronizers
+     - none
+
+Window numbers
+--------------
+
+Windows are numbered from 0 after every ``clk_core`` reset. Window ``w``
+holds ADC samples ``k = 256w .. 256w+255``, where ``k`` counts ADC periods from
+the first ``adc_clk`` period after the divider leaves reset. Within a window,
+position ``p = k mod 256`` holds sample ``n = p >> 1`` of channel
+``ch = p & 1``, after the channel swap of the interface specification. Window
+``w`` is captured during window period ``w``, filtered during period ``w+1``,
+and its symbols are scored at the start of period ``w+2``. All later units tag
+their work with the window number ``w`` of the data, not with the current
+period.
+
+Capture
+-------
+
+``adc_clk`` is high while the divider count ``div`` is 0 to 7 and low while it
+is 8 to 15; it comes from a register, so its rising edge at the pad follows the
+core edge on which ``div`` becomes 0. The capture register loads ``adc_data``
+on the core edge on which ``div`` goes from 7 to 8, eight core cycles (60 ns)
+after the ``adc_clk`` edge, in the middle of the ADC's valid window (12 ns
+after the rising edge to 2 ns after the next). The capture enable is asserted
+in the cycle with ``div == 7`` and in no other.
+
+The captured code is offset binary and becomes a signed sample ``x`` by
+inverting its most significant bit (12 bits, -2048 to 2047).
+
+DC removal
+----------
+
+Each channel keeps a 20-bit signed accumulator ``acc`` (reset 0). For each
+sample of the channel:
+
+.. code-block:: text
+
+   dc   = acc >>> 8                  (arithmetic shift)
+   d    = x - dc                     (13 bits signed)
+   acc' = acc + d                    (20 bits, two's complement wrap)
+   y    = clip(d, -2048, 2047)       (12 bits signed)
+
+Window
+------
+
+The window coefficient for sample ``n`` (0 to 127) is
+
+.. code-block:: text
+
+   c[n] = round(255 * sin(pi * (n + 0.5) / 128) ** 2)      (8 bits unsigned)
+
+with ``round`` to nearest, halves away from zero. The table is symmetric,
+``c[n] = c[127-n]``. The stored sample is ``s = (y * c[n]) >>> 4``, 16 bits
+signed (the product is 20 bits signed; its largest magnitude 2048 x 255 >> 4 =
+32,640 fits). Sample ``s`` of window ``w`` is written to address ``p`` of
+``u_sb0`` for even ``w`` and ``u_sb1`` for odd ``w``, through port A.
+
+Capture raises ``win_done`` for one cycle on the cycle after the write of
+address 255 of window ``w``, with ``win_index = w``.
+
+Filter bank
+-----------
+
+Carriers ``c = 0 .. 63`` have the NCO phase increment per sample
+
+.. code-block:: text
+
+   inc[c] = (CARRIER_BASE + c * CARRIER_STEP) mod 2**24
+
+from the registers of the interface specification (reset values 0x020000
+each, so carrier ``c`` sits on DFT bin ``c+1`` of the 128-sample window).
+
+Lane ``l`` (0 to ``LANES``-1) works carrier ``c = j * LANES + l`` in pass ``j``
+(0 to ``ceil(64/LANES)``-1); a lane whose carrier would be 64 or more idles in
+that pass. A pass is 256 cycles: channel 0 samples ``n = 0..127``, then channel
+1 samples ``n = 0..127``, one sample a cycle. For each channel the lane forms
+
+.. code-block:: text
+
+   phase[n] = (n * inc[c]) mod 2**24           (the NCO restarts at 0 for each channel)
+   i        = phase[n] >> 14                   (10 bits)
+   cos_n    = qsin(i + 256)                    (12 bits signed)
+   sin_n    = qsin(i)
+   acc_re  += s[n] * cos_n                     (35 bits signed)
+   acc_im  -= s[n] * sin_n
+   bin_re   = acc_re >>> 3 after n = 127       (32 bits signed)
+   bin_im   = acc_im >>> 3
+
+``qsin(i)`` is read from a quarter-wave table ``q[a] = round(2047 * sin(2 *
+pi * (a + 0.5) / 1024))`` for ``a = 0..255``: with ``i`` taken mod 1024,
+quadrant ``i >> 8`` and ``a = i & 255``, quadrant 0 gives ``q[a]``, 1 gives
+``q[255-a]``, 2 gives ``-q[a]`` and 3 gives ``-q[255-a]``.
+
+The sample buffer of window ``w`` is read through port B from the cycle after
+``win_done``, address ``ch + 2n`` in the order above, once per pass. The sample
+reaches lane ``l`` two cycles after lane ``l-1`` through a register chain, so
+lanes finish two cycles apart. Each accumulator is dumped into an output
+register while the next channel or carrier starts, so there is no gap. At
+``LANES`` = 4 the 16 passes take exactly 4,096 cycles; at 5 and 6 they take
+3,328 and 2,816, and the bank then idles until the next ``win_done``.
+
+The filter emits one bin per (carrier, channel) and window, 128 in all, in
+the order pass, channel, lane, at least two cycles apart, each with its
+window number, carrier, channel and first/last flags.
+
+Lane clock gating
+-----------------
+
+Once locked, the hop predictor gives the carrier mask of the window being
+filtered. A lane whose carrier in pass ``j`` is masked gets its clock gated
+for that pass. Each lane's gate follows its own pass count, which starts two
+cycles per lane later than lane 0, and stays open through the dump cycle into
+the output register, so a watched carrier's bin is never cut. The sample chain
+and the bin output registers are never gated. A masked carrier's bin is still
+emitted; its value is not specified and the pruner and the symbol former ignore
+it.
+
+Pruner
+------
+
+For each bin the pruner computes
+
+.. code-block:: text
+
+   a  = bin_re >>> 16, b = bin_im >>> 16       (16 bits signed)
+   E  = a*a + b*b                              (32 bits unsigned)
+   e  = E >> 7                                 (25 bits, at most 2**24)
+
+It reads word ``{ch, c}`` (address ``ch*64 + c``) of ``u_floor``, whose bits
+23:0 are the floor ``F`` and bits 31:24 the threshold scale ``S`` (unsigned,
+four fraction bits). The bin passes the threshold when
+
+.. code-block:: text
+
+   e * 16 > F * S
+
+and the floor is then updated as
+
+.. code-block:: text
+
+   delta = e - F                                (26 bits signed)
+   F'    = F + (delta >>> 8)   if the bin passed
+   F'    = F + (delta >>> 4)   otherwise
+   F'    = clip(F', 0, 2**24 - 1)
+
+``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
+scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
+of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
+of a frame; in the first window of a frame (frame position 0) it is written
+with ``e`` alone. ``parity`` is the frame number's lowest bit. Both macros are
+read in the bin's arrival cycle and written three cycles later; bins are at
+least two cycles apart, so reads and writes alternate.
+
+The bin itself is written into the bin macro of its window's parity
+(``u_bin0`` for even windows), words ``ch*128 + c*2`` (real) and ``+1``
+(imaginary).
+
+A bin enters the hypothesis list when it passes the threshold and its carrier
+is not masked. The list holds up to eight entries (channel, carrier, ``e``),
+sorted by ``e`` from the largest; a new entry goes below every entry with an
+equal or larger ``e``, and the ninth entry falls off. The insert takes one
+cycle: the new entry is compared with every entry, the slot is picked and the
+lower entries shift. A bin reaches the list within 8 cycles of its arrival.
+The list is cleared at the first bin of each window and handed to the
+correlator bank after the window's last bin, with its window number.
+
+Symbol former
+-------------
+
+For each bin of window ``w`` (except in window 0, which has no reference),
+the symbol former reads the same carrier and channel's bin of window ``w-1``
+from the other bin macro. With ``P = (I_w, Q_w)`` and ``R = (I_{w-1},
+Q_{w-1})`` each taken as ``>>> 16`` (16 bits signed):
+
+.. code-block:: text
+
+   re  = I_w*I_r + Q_w*Q_r                      (33 bits signed)
+   im  = Q_w*I_r - I_w*Q_r
+   adv = (inc[c] * 128) mod 2**24               (phase advance over one window)
+   q   = ((adv + 2**21) >> 22) & 3              (nearest quarter turn)
+   v   = re, im, -re, -im  for q = 0, 1, 2, 3
+   bit = 1 if v < 0 else 0
+
+The bit is written into the symbol history of (``ch``, ``c``): word
+``(w >> 6) & 1`` at address ``word*128 + ch*64 + c`` of the current symbol
+macro, bit ``w & 63``, with a one-bit mask. Bits of masked carriers are written
+too and are never scored. The current symbol macro is ``u_sym0`` until lock;
+from the first frame boundary after lock it alternates by frame (interface
+specification, frame lock).
+
+Correlator bank
+---------------
+
+After the symbols of window ``w`` are written, the bank reads both history
+words of every listed hypothesis, and of every due payload (below), in a fixed
+slot. It rotates the 128 bits by ``w mod 128`` so that ``R[i]`` is the symbol of
+window ``w - i`` (``i = 0`` newest), and passes ``R[63:0]`` as one row a cycle
+to eight correlators.
+
+Correlator ``p`` holds protocol ``p``'s sync chips ``s[0..L-1]`` (``L`` = sync
+length, 1 to 64; ``s[0]`` is sent first, bit ``j`` of the SYNC register pair),
+a threshold ``T`` and a payload length ``N``. Its score is
+
+.. code-block:: text
+
+   score = number of j in 0..L-1 with R[L-1-j] == s[j]
+
+and the row is a sync hit of protocol ``p`` when ``L > 0``, ``score >= T``, and
+at least ``L`` windows have been written into the current history since it
+began (after reset, or at the history's bank switch). The hit's sync-end window
+is ``w``.
+
+A hit with ``N = 0`` is reported at once. A hit with ``N > 0`` enters a
+pending table of four entries (channel, carrier, protocol, score, sync-end
+window ``v``, due window ``v + N``); a hit that finds the same channel,
+carrier and protocol already pending, or the table full, is dropped. In the
+slot of window ``v + N`` the entry's history is read whether or not the
+carrier is listed, and the payload bits are ``R[N-1-j]`` for ``j = 0..N-1``
+(payload bit 0 is the first symbol after the sync). The report is then written
+and the entry freed. Rows are scored in list order, then due entries in table
+order; hits of one row are taken in protocol order.
+
+Hop predictor and frame lock
+----------------------------
+
+The frame timer counts windows in frames of ``FRAME_LEN`` windows (frame
+position 0 to ``FRAME_LEN``-1), from reset. A beacon's first symbol is at frame
+position 2 (position 0 straddles the hop and position 1 is the reference), so a
+sync of length ``L`` ends at position ``L+1``, and the beacon plus three
+windows must fit in the frame.
+
+Lock: three sync hits, each exactly ``FRAME_LEN`` windows after the one
+before, lock the frame. The timer is then set so that the third hit's sync-end
+window is at position ``L+1``. After lock, every hit on the predicted carrier
+whose sync end lies one window early or late moves the timer by that window, so
+drift between the panel's and the pen's clocks is followed. Lock is lost after
+four frames in a row with no hit on the predicted carrier; the mask is then
+cleared and the search starts again.
+
+Hop history: at the end of every frame, the frame's best hit (highest score,
+first found on a tie) is written into ``u_hop`` at the frame number mod 256,
+as given in the interface specification, or an empty word if the frame had
+none. The prediction for frame ``f`` is the carrier of frame ``f -
+HOP_PERIOD``, when that word holds a hit recorded while locked.
+
+Mask: while locked and a prediction exists for the frame of the window being
+processed, only the predicted carrier (both channels) is unmasked. Mask, lane
+gating and the symbol history's bank follow the frame of the window being
+processed, one window behind the frame timer.
+
+Initialization
+--------------
+
+After every ``clk_core`` reset a sweep writes all 256 words of ``u_floor``
+(``SCALE_INIT`` and ``FLOOR_INIT``), ``u_energy`` (zero), ``u_sym0``,
+``u_sym1`` (zero) and ``u_hop`` (empty) in parallel, in 256 cycles. The
+filter starts at the first ``win_done``, 4,096 cycles after the capture
+starts. No state that drives an output comes from an unwritten word.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - How it is met
+   * - Window
+     - 4,096 cycles at ``LANES`` = 4
+     - 16 passes x 2 channels x 128 samples, dumps overlapped with the next
+       carrier
+   * - Bin to list
+     - 8 cycles
+     - floor read in the arrival cycle, energy in two stages, compare,
+       insert: 5 cycles
+   * - Pruner macros
+     - one read and one write per bin, bins two cycles apart
+     - reads on the arrival cycle, writes three cycles later
+   * - Symbol history
+     - one masked write per bin, 16 list reads and up to 8 payload reads per
+       window
+     - reads in a slot after the window's last bin, before the next window's
+       first bin (about 128 cycles)
+   * - SRAM read
+     - clock to output 5.1 to 5.3 ns at the slow corner
+     - every read data bus goes straight into a register beside its macro
+   * - Beacon decode
+     - report before the next frame's first window is processed
+     - a frame holds the beacon plus three windows; the report of a beacon
+       ending at position ``FRAME_LEN``-2 is written in the slot at the start
+       of the last window's filtering period
+
+Unit interfaces
+===============
+
+The core clock is ``clk``, the synchronized core reset ``rst_n`` (active low,
+asynchronous assertion). Buses are flat vectors; ``[p]`` of an array field
+``X`` is ``X[W*p +: W]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - u_capture
+     - u_filter, u_hop_predictor
+     - ``win_done``, ``win_index[15:0]``
+   * - u_filter
+     - u_pruner, u_correlator
+     - ``bin_valid``, ``bin_first``, ``bin_last``, ``bin_window[15:0]``,
+       ``bin_channel``, ``bin_carrier[5:0]``, ``bin_re[31:0]``,
+       ``bin_im[31:0]``
+   * - u_hop_predictor
+     - u_filter, u_pruner
+     - ``carrier_mask[63:0]`` (1 = unmasked), ``mask_active``, valid from the
+       cycle after ``win_done`` for window ``win_index``
+   * - u_hop_predictor
+     - u_pruner
+     - ``frame_first``, ``frame_parity`` for the same window
+   * - u_hop_predictor
+     - u_correlator
+     - ``sym_bank``, ``hist_restart`` for the same window
+   * - u_correlator
+     - u_pruner
+     - ``sf_rd_en``, ``sf_rd_bank``, ``sf_rd_addr[7:0]``; data
+       ``sf_rd_data[31:0]`` the cycle after
+   * - u_pruner
+     - u_correlator
+     - ``list_valid`` (one cycle), ``list_window[15:0]``,
+       ``list_count[3:0]``, ``list_channel[7:0]``, ``list_carrier[47:0]``
+   * - u_correlator
+     - u_hop_predictor
+     - ``hit_valid``, ``hit_protocol[2:0]``, ``hit_channel``,
+       ``hit_carrier[5:0]``, ``hit_score[6:0]``, ``hit_window[15:0]``, one hit
+       a cycle
+   * - u_correlator
+     - u_host
+     - ``rep_valid``, ``rep_data[127:0]`` (four report words, word 0 in bits
+       31:0), ``rep_ready``
+   * - u_host
+     - every unit
+     - configuration registers as ``cfg_*`` outputs
+   * - u_host
+     - u_pruner, u_correlator, u_hop_predictor
+     - host memory access: ``hm_req`` (level, held until ack), ``hm_we``,
+       ``hm_addr[9:0]``, ``hm_wdata[31:0]``; the unit answers with a one-cycle
+       ``hm_ack`` and ``hm_rdata[31:0]`` in a free slot of its macro, at
+       most 32 cycles after ``hm_req`` rises. Unit addresses: pruner
+       ``hm_addr[8]`` 0 for ``u_floor`` and 1 for ``u_energy``, word in
+       ``hm_addr[7:0]``; hop predictor word in ``hm_addr[7:0]``; correlator
+       ``hm_addr[9]`` the macro (``u_sym1`` when 1), ``hm_addr[8:1]`` the word
+       and ``hm_addr[0]`` the half (bits 63:32 when 1). Separate ``hm_req``
+       and ``hm_ack`` per unit; the other signals are shared
+   * - u_test
+     - every wrapper
+     - the macros' BIST ports
+   * - u_clocks
+     - every unit
+     - ``clk``, ``rst_n``, ``clk_sram`` (off in shift and capture),
+       ``adc_capture`` enable, divider count
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 7.5 ns
+     - func, bist
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 25 ns
+     - shift, capture
+   * - ``adc_clk``
+     - ``clk_core``/16, forwarded on pad ``adc_clk``
+     - 120 ns
+     - func, bist
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, asynchronous (TCK in test mode)
+     - 50 ns
+     - every mode
+
+``rst_n`` resets every domain asynchronously. The ``clk_core`` domain leaves
+reset through a two-flop synchronizer. The ``spi_sclk`` domain leaves reset at
+the next transfer; the SPI shifter also restarts whenever ``spi_cs_n`` rises,
+and the TAP resets through TMS and while ``test_mode`` is 0. A core reset
+requested over SPI resets the ``clk_core`` domain alone (interface
+specification).
+
+Crossings between ``spi_sclk`` and ``clk_core`` use a request level and an
+acknowledge level, each through a two-flop synchronizer (four-phase), with the
+data held stable until the acknowledge. A four-phase handshake was chosen over
+a toggle because either side can be reset alone: a toggle that one side resets
+and the other does not would look like a new request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - What runs
+   * - func
+     - 0
+     - 0
+     - the function
+   * - shift
+     - 1
+     - 1
+     - scan shift at 40 MHz, four groups staggered
+   * - capture
+     - 1
+     - timed input
+     - one capture pulse at 40 MHz, every group together
+   * - bist
+     - 1
+     - 0
+     - memory BIST at 133 MHz, controlled through the TAP
+
+While ``test_mode`` is 1, every domain's reset comes from the ``rst_n`` pad,
+muxed after its synchronizer, so shifting through a synchronizer never resets
+the chains. The SRAM clock runs while ``test_mode`` is 0, or while the TAP
+holds the BIST instruction; it is off in shift and capture. Every functional
+clock gate has its test enable tied to ``scan_en``, so it is open throughout
+shift, and its functional enable is not timed in shift.
+
+Scan
+====
+
+Every ``clk_core`` flop is a scan flop. The ``spi_sclk`` flops (SPI shifter and
+TAP) stay out of the chains. Eight chains of equal length (within 5%), two in
+each of four shift groups; groups are floorplan regions of equal flop count.
+Every chain begins and ends with a group-0 flop, and the final registers of
+``adc_clk``, ``irq``, ``frame_sync`` and ``frame_lock`` belong to group 0
+wherever they are placed, so every port register is on the unstaggered clock.
+Scan inputs are ``adc_data[7:0]``, scan outputs ``scan_out[7:0]``. No chain
+ends on a synchronizer's first stage.
+
+In shift, group ``k``'s clock passes ``k`` stagger steps of delay (at least
+2.75 ns a step at the fast corner) before its tree, selected by a clock mux
+that switches only during the protocol's dead periods. In capture and every
+other mode all groups take the direct clock. A crossing from an earlier to a
+later group in shift takes at least 1.1 times its offset plus 0.65 ns of
+delay.
+
+Floorplan
+=========
+
+The core is square, its side set from 56% utilization (cells and macros over
+core area). Macros keep their pins facing the logic that uses them and are
+never turned through 90 degrees; every macro has a 40 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Macros
+     - Logic
+   * - West edge, middle
+     - ``u_sb0`` (R0) over ``u_sb1`` (MX)
+     - capture, next to the ADC pads
+   * - North-west and south-west
+     - none
+     - filter lanes
+   * - Centre
+     - ``u_bin0`` (R0) over ``u_bin1`` (MX), above ``u_energy`` (R0) over
+       ``u_floor`` (MX)
+     - pruner and symbol former
+   * - North edge, east
+     - ``u_sym0`` (R0)
+     - correlator bank
+   * - South edge, east
+     - ``u_sym1`` (MX)
+     - symbol write port
+   * - East edge, middle
+     - ``u_hop`` (R0) over ``u_report`` (MX)
+     - hop predictor, host interface, next to the SPI pads
+   * - South, middle
+     - none
+     - clock root, reset synchronizers, TAP and BIST
+
+Power
+=====
+
+Signals route on Metal1 to Metal5. The core grid is a ring and straps on
+TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six
+VSS core pads, with Metal1 rails under the rows. The SRAMs' supply pins on
+Metal4 are joined to the TopMetal2 straps through via stacks. Static IR drop
+must stay under 2% (24 mV) at 1.25 times the power of the sustained-window
+workload and of the scan shift simulation, which is 1.6% at the workload's own
+power.
