@@ -1,0 +1,126 @@
+# Synthesis, layout and equivalence recipes, included by the top Makefile
+
+BUILD ?= build
+PYTHON ?= python3
+LANES ?= 4
+FLOW_THREADS ?= 4
+FLOW_DESIGN ?= design.json
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+FLOW_TOP := uplink_chip
+FLOW_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/adc_interface.sdc \
+	constraints/interfaces.sdc constraints/adc_ports.sdc
+FLOW_SETTINGS := flow/settings.tcl flow/read_design.tcl
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM_MASTERS := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+flow_comma := ,
+flow_empty :=
+flow_space := $(flow_empty) $(flow_empty)
+FLOW_LIBS_QUOTED := $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(strip $(FLOW_LIBS))))
+
+.PHONY: synth floorplan scan_swap place check-floorplan check-floorplan-selftest equivalence early
+
+# A stage reruns only when the content of its inputs or its settings changed, or its
+# database is gone. $(1) stage, $(2) input files, $(3) settings, $(4) command
+define flow_stage
+	@mkdir -p $(BUILD)/$(1)
+	@key=$$( { cat $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$(BUILD)/$(1)/inputs.sha256; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -n "$$(ls $(BUILD)/$(1)/$(FLOW_TOP).* 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"; \
+	  if ( $(4) ) > $(BUILD)/$(1)/$(1).log 2>&1; then \
+	    echo $$key > $$stamp; \
+	  else \
+	    tail -20 $(BUILD)/$(1)/$(1).log; echo "$(1): failed"; exit 1; \
+	  fi; \
+	fi
+endef
+
+synth:
+	$(call flow_stage,synth,$(FLOW_RTL) tools/synth.tcl flow/settings.tcl $(FLOW_SDC),LANES=$(LANES) $(FLOW_RTL),\
+	  SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT=$(BUILD)/synth LANES=$(LANES) SYNTH_FILES="$(FLOW_RTL)" \
+	  $(GATESYN) tools/synth.tcl)
+	@awk '/sg13g2_IOPad/ {pads += $$1; next} /RM_IHPSG13/ {macros += $$1; next} \
+	  /sg13g2_/ {cells += $$1} END {printf "synth: %d standard cells, %d pads, %d macros (LANES=$(LANES))\n", cells, pads, macros}' \
+	  $(BUILD)/synth/cell_usage.rpt | tee $(BUILD)/synth/cell_count.rpt
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(BUILD)/synth/$(FLOW_TOP).v flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl flow/power_grid.tcl $(FLOW_SETTINGS),,\
+	  STAGE_OUT=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/$(FLOW_TOP).v \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/floorplan.tcl)
+
+scan_swap: floorplan
+	$(call flow_stage,scan_swap,$(BUILD)/floorplan/$(FLOW_TOP).odb flow/scan_swap.tcl $(FLOW_SETTINGS),,\
+	  STAGE_OUT=$(BUILD)/scan_swap FLOORPLAN_DB=$(BUILD)/floorplan/$(FLOW_TOP).odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan_swap.tcl)
+
+place: scan_swap
+	$(call flow_stage,place,$(BUILD)/scan_swap/$(FLOW_TOP).odb flow/place.tcl flow/timing_report.tcl flow/layout_image.tcl $(FLOW_SDC) $(FLOW_SETTINGS),,\
+	  STAGE_OUT=$(BUILD)/place SCAN_DB=$(BUILD)/scan_swap/$(FLOW_TOP).odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/place.tcl && \
+	  LAYOUT_DEF=$(BUILD)/place/$(FLOW_TOP).def LAYOUT_IMAGE=$(BUILD)/place/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/layout_image.tcl)
+	@cat $(BUILD)/place/summary.rpt
+
+check-floorplan: place
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/$(FLOW_TOP).def flow/settings.tcl
+
+# The check must catch a macro flipped against its plan
+check-floorplan-selftest: place
+	@mkdir -p $(BUILD)/check_floorplan
+	sed -E 's/^( *- \S*u_sb1\S* RM_IHPSG13_\S+ \+ \S+ \( [0-9]+ [0-9]+ \)) FS/\1 N/' \
+	  $(BUILD)/place/$(FLOW_TOP).def > $(BUILD)/check_floorplan/flipped.def
+	@if $(PYTHON) flow/check_floorplan.py $(BUILD)/check_floorplan/flipped.def flow/settings.tcl; then \
+	  echo "check-floorplan-selftest: the flipped macro passed"; exit 1; \
+	else \
+	  echo "check-floorplan-selftest: the flipped macro was caught"; \
+	fi
+
+# The placed netlist against the RTL, in functional mode with the scan outputs left out.
+# The checker takes the pads for black boxes, so scan_en held at its port never reaches
+# the scan flops: the netlist copy holds their SCE pins at 0 instead. The checker refuses
+# linked paths and inputs in its own folder, so it runs in the real build folder with its
+# inputs one folder down.
+equivalence: place
+	@rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+	$(GATESYN) ref --top $(FLOW_TOP) -G LANES=$(LANES) $(foreach lib,$(FLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(BUILD)/eqcheck/in/ref.v $(FLOW_RTL) > $(BUILD)/eqcheck/ref.log 2>&1
+	perl -0pe 's/(module $(FLOW_TOP) \([^;]*?),\s*scan_out(?=\))/$$1/s; s/(module $(FLOW_TOP) \([^;]*?)\bscan_out,\s*/$$1/s; s/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/m; \
+	  s/(sg13g2_sdfrbpq?_\d\s+\S+\s*\([^;]*?)\.SCE\([^()]*\)/$$1.SCE(1'"'"'b0)/gs' \
+	  $(BUILD)/place/$(FLOW_TOP).v > $(BUILD)/eqcheck/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(FLOW_TOP)'"; \
+	  echo "verilog_design2_top: '$(FLOW_TOP)'"; \
+	  echo "liberty_files: [$(FLOW_LIBS_QUOTED)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'spi_sclk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; } > $(BUILD)/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+
+early: place
+	$(SIGNOFF) run signoff/uplink_chip.toml --early $(BUILD)/place/$(FLOW_TOP).def --out $(BUILD)/signoff_early

@@ -1,0 +1,78 @@
+# Testbench of uplink_chip in Verilator and in Poppy (four-state)
+
+PYTHON ?= python3
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+
+SIM_DIR := $(BUILD)/sim
+SIM_TOP := uplink_tb
+SIM_PERIOD_NS ?= 7.5
+SIM_SEED ?= 1
+SIM_RUNS ?= workload lanes startup frame_bound phases relock floor_race drift \
+            payload_unlisted resets bist registers
+
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := tb/models/kit_cells.v \
+              $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+              $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+              $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+SIM_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_BENCH := tb/uplink_tb.sv
+SIM_INCLUDES := $(wildcard tb/*.svh)
+SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
+VERILATOR_FLAGS := --binary --timing -j 4 --top-module $(SIM_TOP) -DFUNCTIONAL \
+                   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb
+POPPY_FLAGS := --top $(SIM_TOP) -DFUNCTIONAL --timescale 1ns/1ps -Itb \
+               --threads 4 --seed $(SIM_SEED) --cache $(SIM_DIR)/poppy/cache
+
+# A run passes on its BENCH PASS line with no failure printed and exit code 0.
+define sim_verdict
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q -e '^BENCH FAIL' -e '^ERROR at' -e '%Error' $$log; then \
+    echo "PASS $$run $$(grep -h '^FIGURE' $$log)"; \
+  else \
+    echo "FAIL $$run (see $$log)"; failed=1; \
+  fi
+endef
+
+.PHONY: bench bench-build bench-4state bench-run
+
+bench-build: $(VERILATOR_BIN)
+
+$(VERILATOR_BIN): $(SIM_SOURCES) $(SIM_INCLUDES)
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o V$(SIM_TOP) $(SIM_SOURCES) \
+	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; false)
+
+# every run in Verilator, as sign-off runs them
+bench: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/logs/$$run.log; \
+	  $(VERILATOR_BIN) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(sim_verdict); \
+	done; \
+	exit $$failed
+
+# one run, for example make bench-run RUN=resets
+bench-run: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@run=$(RUN); log=$(SIM_DIR)/logs/$$run.log; failed=0; \
+	$(VERILATOR_BIN) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	$(sim_verdict); \
+	exit $$failed
+
+# every run in four states
+bench-4state:
+	@mkdir -p $(SIM_DIR)/poppy/logs $(SIM_DIR)/poppy/cache
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
+	  poppy sim $(POPPY_FLAGS) $(SIM_SOURCES) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(sim_verdict); \
+	done; \
+	exit $$failed
