@@ -1,0 +1,151 @@
+// Clocks and resets of the core.
+// The core clock comes straight from its pad. The ADC clock is a divide by 16
+// register, and the core reset is released through a two-flop synchronizer,
+// stretched over 16 cycles when the host asks for a core reset. In shift the
+// four group clocks take 0 to 3 stagger steps of delay cells, and in every
+// other mode they equal the core clock.
+module clocks #(
+    // Twelve sg13g2_dlygate4sd3_1 cells in a chain give 2.93 ns at the fast
+    // corner (0.244 ns a cell), where eleven would fall short of the 2.75 ns
+    // step. A step is 6.7 ns at the slow corner.
+    parameter STAGGER_CELLS = 12
+) (
+    input        clk_pad,
+    input        rst_n_pad,
+    input        test_mode,
+    input        scan_en,
+    input        bist_active,
+    input        core_reset_request,
+    output       clk,
+    output       rst_n,
+    output       spi_rst_n,
+    output       core_ready,
+    output       clk_sram,
+    output reg   adc_clk,
+    output reg   adc_capture,
+    output [3:0] clk_group
+);
+
+    assign clk = clk_pad;
+
+    // Core reset request
+    reg       hold_active;
+    reg [3:0] hold_count;
+
+    always @(posedge clk or negedge rst_n_pad) begin
+        if (!rst_n_pad) begin
+            hold_active <= 1'b0;
+            hold_count <= 4'd0;
+        end else if (core_reset_request) begin
+            hold_active <= 1'b1;
+            hold_count <= 4'd15;
+        end else if (hold_active) begin
+            if (hold_count == 4'd0) begin
+                hold_active <= 1'b0;
+            end else begin
+                hold_count <= hold_count - 4'd1;
+            end
+        end
+    end
+
+    // Core reset synchronizer
+    // In test mode only the pad resets the synchronizer, so that shifting a
+    // one through hold_active never clears the flops of the chains.
+    wire sync_rst_n = rst_n_pad & (test_mode | ~hold_active);
+    wire sync_rst_out;
+
+    sync_2ff u_rst_sync (
+        .clk   (clk),
+        .rst_n (sync_rst_n),
+        .d     (1'b1),
+        .q     (sync_rst_out)
+    );
+
+    // Test mode bypass
+    // This is one kept mux cell, so that no hazard of gates that synthesis
+    // might build here reaches the clear pins.
+    clock_mux u_reset_mux (
+        .clk0    (sync_rst_out),
+        .clk1    (rst_n_pad),
+        .select  (test_mode),
+        .clk_out (rst_n)
+    );
+
+    assign core_ready = rst_n;
+    assign spi_rst_n = rst_n_pad & ~test_mode;
+
+    // ADC divider
+    // The count leaves reset at 15, so the first edge after reset takes it
+    // to 0 and raises adc_clk.
+    reg [3:0] div;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            div <= 4'd15;
+            adc_clk <= 1'b0;
+            adc_capture <= 1'b0;
+        end else begin
+            div <= div + 4'd1;
+            adc_clk <= (div == 4'd15) | (div < 4'd7);
+            adc_capture <= (div == 4'd6);
+        end
+    end
+
+    // SRAM clock gate
+    // bist_active comes from the TAP instruction register on spi_sclk and
+    // changes only at Update-IR, when no BIST access is under way, so it goes
+    // into the gate's latch without a synchronizer. A synchronizer here would
+    // be a pair of scan flops that could open the gate in shift and capture.
+    clock_gate u_sram_gate (
+        .clk         (clk),
+        .enable      (~test_mode | bist_active),
+        .test_enable (1'b0),
+        .clk_gated   (clk_sram)
+    );
+
+    // Stagger delay chain
+    wire stagger_select = test_mode & scan_en;
+    wire [3:0] stagger_tap;
+
+    assign stagger_tap[0] = clk;
+
+    delay_line #(.CELLS(STAGGER_CELLS)) u_stagger_1 (
+        .delay_in  (stagger_tap[0]),
+        .delay_out (stagger_tap[1])
+    );
+
+    delay_line #(.CELLS(STAGGER_CELLS)) u_stagger_2 (
+        .delay_in  (stagger_tap[1]),
+        .delay_out (stagger_tap[2])
+    );
+
+    delay_line #(.CELLS(STAGGER_CELLS)) u_stagger_3 (
+        .delay_in  (stagger_tap[2]),
+        .delay_out (stagger_tap[3])
+    );
+
+    // Group clock muxes
+    assign clk_group[0] = clk;
+
+    clock_mux u_group_mux_1 (
+        .clk0    (clk),
+        .clk1    (stagger_tap[1]),
+        .select  (stagger_select),
+        .clk_out (clk_group[1])
+    );
+
+    clock_mux u_group_mux_2 (
+        .clk0    (clk),
+        .clk1    (stagger_tap[2]),
+        .select  (stagger_select),
+        .clk_out (clk_group[2])
+    );
+
+    clock_mux u_group_mux_3 (
+        .clk0    (clk),
+        .clk1    (stagger_tap[3]),
+        .select  (stagger_select),
+        .clk_out (clk_group[3])
+    );
+
+endmodule

@@ -1,0 +1,266 @@
+// The filter bank reads the finished window through port B once per pass and
+// sends every sample down a chain of LANES lanes, two cycles per lane. Lane l
+// works carrier pass * LANES + l. The lanes dump their bins two cycles apart,
+// and we pass them on one at a time in the order pass, channel, lane.
+module filter_bank #(
+    parameter LANES = 4
+) (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+    input             win_done,
+    input      [15:0] win_index,
+    input      [15:0] sb0_rd_data,
+    input      [15:0] sb1_rd_data,
+    input      [23:0] cfg_carrier_base,
+    input      [23:0] cfg_carrier_step,
+    input      [63:0] carrier_mask,
+    input             mask_active,
+    output reg [1:0]  sb_rd_en,
+    output     [7:0]  sb_rd_addr,
+    output reg        bin_valid,
+    output reg        bin_first,
+    output reg        bin_last,
+    output reg [15:0] bin_window,
+    output reg        bin_channel,
+    output reg [5:0]  bin_carrier,
+    output reg [31:0] bin_re,
+    output reg [31:0] bin_im
+);
+
+    localparam PASSES = (64 + LANES - 1) / LANES;
+    localparam LAST_PASS = PASSES - 1;
+    localparam [23:0] LANE_FACTOR = LANES[23:0];
+
+    // Read sequencer
+    reg        reading;
+    reg        read_bank;
+    reg [3:0]  read_pass;
+    reg        read_channel;
+    reg [6:0]  read_sample;
+    reg [23:0] carrier_step;
+    reg [23:0] pass_increment;
+    reg [15:0] pending_window;
+
+    wire read_pass_end = read_channel & (read_sample == 7'd127);
+    wire read_window_end = read_pass_end & (read_pass == LAST_PASS[3:0]);
+
+    assign sb_rd_addr = {read_sample, read_channel};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reading <= 1'b0;
+            read_bank <= 1'b0;
+            read_pass <= 4'd0;
+            read_channel <= 1'b0;
+            read_sample <= 7'd0;
+            carrier_step <= 24'd0;
+            pass_increment <= 24'd0;
+            pending_window <= 16'd0;
+            sb_rd_en <= 2'b00;
+        end else if (win_done) begin
+            reading <= 1'b1;
+            read_bank <= win_index[0];
+            read_pass <= 4'd0;
+            read_channel <= 1'b0;
+            read_sample <= 7'd0;
+            carrier_step <= cfg_carrier_step;
+            pass_increment <= cfg_carrier_base;
+            pending_window <= win_index;
+            sb_rd_en <= {win_index[0], ~win_index[0]};
+        end else if (reading) begin
+            {read_channel, read_sample} <= {read_channel, read_sample} + 8'd1;
+            if (read_pass_end) begin
+                read_pass <= read_pass + 4'd1;
+                pass_increment <= pass_increment + LANE_FACTOR * carrier_step;
+            end
+            if (read_window_end) begin
+                reading <= 1'b0;
+                sb_rd_en <= 2'b00;
+            end
+        end
+    end
+
+    // Carrier mask, taken once per window
+    reg [63:0] window_mask;
+    reg        win_done_delayed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_done_delayed <= 1'b0;
+            window_mask <= 64'd0;
+        end else begin
+            win_done_delayed <= win_done;
+            if (win_done_delayed)
+                window_mask <= carrier_mask | {64{~mask_active}};
+        end
+    end
+
+    // Read data and its tag
+    // Both read buses go straight into registers because the macro's access
+    // time leaves no room for the bank select in the same cycle.
+    reg [15:0] sb0_data;
+    reg [15:0] sb1_data;
+    reg [8:0]  tag_1;
+    reg [8:0]  tag_2;
+
+    wire [8:0] read_tag = {reading, read_bank, read_pass, read_channel, read_sample == 7'd0, read_sample == 7'd127};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sb0_data <= 16'd0;
+            sb1_data <= 16'd0;
+            tag_1 <= 9'd0;
+            tag_2 <= 9'd0;
+        end else begin
+            sb0_data <= sb0_rd_data;
+            sb1_data <= sb1_rd_data;
+            tag_1 <= read_tag;
+            tag_2 <= tag_1;
+        end
+    end
+
+    // Head of the sample chain
+    reg [15:0] head_sample;
+    reg        head_valid;
+    reg        head_first;
+    reg        head_last;
+    reg        head_channel;
+    reg [3:0]  head_pass;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_sample <= 16'd0;
+            head_valid <= 1'b0;
+            head_first <= 1'b0;
+            head_last <= 1'b0;
+            head_channel <= 1'b0;
+            head_pass <= 4'd0;
+        end else begin
+            head_sample <= tag_2[7] ? sb1_data : sb0_data;
+            head_valid <= tag_2[8];
+            head_pass <= tag_2[6:3];
+            head_channel <= tag_2[2];
+            head_first <= tag_2[1];
+            head_last <= tag_2[0];
+        end
+    end
+
+    // Lane chain
+    wire [16*(LANES+1)-1:0] chain_sample;
+    wire [LANES:0]          chain_valid;
+    wire [LANES:0]          chain_first;
+    wire [LANES:0]          chain_last;
+    wire [LANES:0]          chain_channel;
+    wire [4*(LANES+1)-1:0]  chain_pass;
+
+    wire [LANES-1:0]        lane_valid;
+    wire [LANES-1:0]        lane_channel;
+    wire [6*LANES-1:0]      lane_carrier;
+    wire [32*LANES-1:0]     lane_re;
+    wire [32*LANES-1:0]     lane_im;
+
+    assign chain_sample[15:0] = head_sample;
+    assign chain_valid[0] = head_valid;
+    assign chain_first[0] = head_first;
+    assign chain_last[0] = head_last;
+    assign chain_channel[0] = head_channel;
+    assign chain_pass[3:0] = head_pass;
+
+    genvar lane;
+    genvar pass;
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire [15:0] pass_mask;
+
+            for (pass = 0; pass < 16; pass = pass + 1) begin : g_mask
+                if (pass * LANES + lane < 64) begin : g_carrier
+                    assign pass_mask[pass] = window_mask[pass * LANES + lane];
+                end else begin : g_idle
+                    assign pass_mask[pass] = 1'b0;
+                end
+            end
+
+            filter_lane #(
+                .LANES (LANES),
+                .LANE  (lane)
+            ) u_lane (
+                .clk            (clk),
+                .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .sample_in      (chain_sample[16*lane +: 16]),
+                .valid_in       (chain_valid[lane]),
+                .first_in       (chain_first[lane]),
+                .last_in        (chain_last[lane]),
+                .channel_in     (chain_channel[lane]),
+                .pass_in        (chain_pass[4*lane +: 4]),
+                .sample_out     (chain_sample[16*(lane+1) +: 16]),
+                .valid_out      (chain_valid[lane+1]),
+                .first_out      (chain_first[lane+1]),
+                .last_out       (chain_last[lane+1]),
+                .channel_out    (chain_channel[lane+1]),
+                .pass_out       (chain_pass[4*(lane+1) +: 4]),
+                .pass_increment (pass_increment),
+                .carrier_step   (carrier_step),
+                .pass_mask      (pass_mask),
+                .bin_valid      (lane_valid[lane]),
+                .bin_channel    (lane_channel[lane]),
+                .bin_carrier    (lane_carrier[6*lane +: 6]),
+                .bin_re         (lane_re[32*lane +: 32]),
+                .bin_im         (lane_im[32*lane +: 32])
+            );
+        end
+    endgenerate
+
+    // Serializer
+    // Lanes dump two cycles apart, so at most one lane_valid is set in any
+    // cycle and a plain AND-OR select is enough.
+    reg        select_channel;
+    reg [5:0]  select_carrier;
+    reg [31:0] select_re;
+    reg [31:0] select_im;
+    integer    index;
+
+    always @* begin
+        select_channel = 1'b0;
+        select_carrier = 6'd0;
+        select_re = 32'd0;
+        select_im = 32'd0;
+        for (index = 0; index < LANES; index = index + 1) begin
+            select_channel = select_channel | (lane_valid[index] & lane_channel[index]);
+            select_carrier = select_carrier | ({6{lane_valid[index]}} & lane_carrier[6*index +: 6]);
+            select_re = select_re | ({32{lane_valid[index]}} & lane_re[32*index +: 32]);
+            select_im = select_im | ({32{lane_valid[index]}} & lane_im[32*index +: 32]);
+        end
+    end
+
+    wire select_valid = |lane_valid;
+    wire select_first = (select_carrier == 6'd0) & ~select_channel;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_valid <= 1'b0;
+            bin_first <= 1'b0;
+            bin_last <= 1'b0;
+            bin_window <= 16'd0;
+            bin_channel <= 1'b0;
+            bin_carrier <= 6'd0;
+            bin_re <= 32'd0;
+            bin_im <= 32'd0;
+        end else begin
+            bin_valid <= select_valid;
+            bin_first <= select_valid & select_first;
+            bin_last <= select_valid & (select_carrier == 6'd63) & select_channel;
+            if (select_valid) begin
+                bin_channel <= select_channel;
+                bin_carrier <= select_carrier;
+                bin_re <= select_re;
+                bin_im <= select_im;
+            end
+            if (select_valid & select_first)
+                bin_window <= pending_window;
+        end
+    end
+
+endmodule

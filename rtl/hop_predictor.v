@@ -1,0 +1,517 @@
+// Frame timer, frame lock and hop prediction.
+// We count windows into frames of FRAME_LEN and keep the position, frame and
+// prediction of the last four windows, so a hit that arrives one or two
+// windows late is placed in its own window. Three hits exactly one frame
+// apart give lock and align the timer to the beacon. The best hit of every
+// frame goes to u_hop, and the word recorded HOP_PERIOD frames earlier
+// predicts the one carrier that the scan is masked to while locked.
+module hop_predictor (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        win_done,
+    input  wire [15:0] win_index,
+
+    input  wire        hit_valid,
+    input  wire [2:0]  hit_protocol,
+    input  wire        hit_channel,
+    input  wire [5:0]  hit_carrier,
+    input  wire [6:0]  hit_score,
+    input  wire [15:0] hit_window,
+
+    input  wire [7:0]  cfg_frame_len,
+    input  wire [7:0]  cfg_hop_period,
+    input  wire [55:0] cfg_sync_len,
+
+    input  wire        hm_req,
+    input  wire        hm_we,
+    input  wire [9:0]  hm_addr,
+    input  wire [31:0] hm_wdata,
+    output reg         hm_ack,
+    output reg  [31:0] hm_rdata,
+
+    output reg  [63:0] carrier_mask,
+    output reg         mask_active,
+    output reg         frame_first,
+    output reg         frame_parity,
+    output reg         sym_bank,
+    output reg         hist_restart,
+    output reg         frame_sync,
+    output reg         frame_lock,
+    output reg  [7:0]  frame_pos,
+    output reg  [7:0]  frame_number,
+
+    output reg         hop_men,
+    output reg         hop_wen,
+    output reg         hop_ren,
+    output reg  [7:0]  hop_addr,
+    output reg  [31:0] hop_din,
+    output reg  [31:0] hop_bm,
+    input  wire [31:0] hop_dout
+);
+
+    // Hits of a window come in the slot after its last bin, which ends well
+    // within this many cycles of the next win_done. The frame before is
+    // concluded then.
+    localparam CONCLUDE_DELAY = 8'd192;
+
+    // timer of the newest window
+    reg        started;
+    reg [15:0] timer_window;
+    reg [7:0]  timer_pos;
+    reg [7:0]  timer_frame;
+    reg        locked;
+    reg [1:0]  misses;
+
+    // A position beyond a shortened frame restarts at 0 in the same frame.
+    wire [7:0] frame_len = (cfg_frame_len == 8'd0) ? 8'd1 : cfg_frame_len;
+    wire       pos_beyond = (timer_pos >= frame_len);
+    wire       pos_last = (timer_pos + 8'd1 == frame_len);
+    wire [7:0] new_pos = (!started | pos_beyond | pos_last) ? 8'd0 : timer_pos + 8'd1;
+    wire [7:0] new_frame = !started ? 8'd0 : (pos_last ? timer_frame + 8'd1 : timer_frame);
+    wire       frame_changes = win_done & started & (new_frame != frame_number);
+
+    // prediction cache for the current and the next frame
+    reg       current_loaded;
+    reg [7:0] current_tag;
+    reg       current_valid;
+    reg [5:0] current_carrier;
+    reg       next_loaded;
+    reg [7:0] next_tag;
+    reg       next_valid;
+    reg [5:0] next_carrier;
+
+    wire use_current = current_loaded & (current_tag == new_frame);
+    wire use_next = ~use_current & next_loaded & (next_tag == new_frame);
+    wire lookup_valid = use_current ? current_valid : (use_next ? next_valid : 1'b0);
+    wire [5:0] lookup_carrier = use_current ? current_carrier : next_carrier;
+    wire window_predicted = locked & lookup_valid;
+
+    // records of the last four windows
+    reg [7:0] record_pos [0:3];
+    reg [7:0] record_frame [0:3];
+    reg       record_predicted [0:3];
+    reg [5:0] record_carrier [0:3];
+    integer   record_slot;
+
+    // hit in its own window
+    wire [15:0] base_window = win_done ? win_index : timer_window;
+    wire [7:0]  base_pos = win_done ? new_pos : timer_pos;
+    wire [7:0]  base_frame = win_done ? new_frame : timer_frame;
+    wire [15:0] hit_age = base_window - hit_window;
+    wire        hit_usable = hit_valid & started & (hit_age < 16'd4);
+    wire [1:0]  slot = hit_window[1:0];
+    wire [7:0]  hit_pos = record_pos[slot];
+    wire [7:0]  hit_frame = record_frame[slot];
+    wire        hit_parity = hit_frame[0];
+    wire [6:0]  hit_sync_len = cfg_sync_len[7 * hit_protocol +: 7];
+    wire [7:0]  sync_end = {1'b0, hit_sync_len} + 8'd1;
+
+    // search: three hits, each one frame after the one before
+    reg [1:0]  track_count;
+    reg [15:0] track_window;
+
+    wire        searching = hit_usable & ~locked;
+    wire        same_window = (track_count != 2'd0) & (hit_window == track_window);
+    wire [15:0] track_next = track_window + {8'd0, frame_len};
+    wire        chain = (track_count != 2'd0) & (hit_window == track_next);
+    wire        lock_now = searching & ~same_window & chain & (track_count == 2'd2);
+
+    // timer set so that the third hit ends its sync at position L+1
+    wire [8:0] aligned_total = {1'b0, sync_end} + {1'b0, hit_age[7:0]};
+    wire       aligned_wraps = (aligned_total >= {1'b0, frame_len});
+    wire [8:0] aligned_pos = aligned_wraps ? (aligned_total - {1'b0, frame_len}) : aligned_total;
+    wire [7:0] aligned_frame = aligned_wraps ? hit_frame + 8'd1 : hit_frame;
+
+    // tracking: a hit on the predicted carrier, one window early or late
+    wire on_prediction = hit_usable & locked & record_predicted[slot] & (hit_carrier == record_carrier[slot]);
+    wire drift_early = on_prediction & (hit_pos + 8'd1 == sync_end);
+    wire drift_late = on_prediction & (hit_pos == sync_end + 8'd1);
+    wire [7:0] step_up = base_pos + 8'd1;
+    wire       up_wraps = (step_up >= frame_len);
+    wire       down_wraps = (base_pos == 8'd0);
+
+    // frame conclusion
+    reg        conclude_wait;
+    reg [7:0]  conclude_count;
+    reg [7:0]  conclude_frame;
+    reg        conclude_predicted;
+    wire       conclude = conclude_wait & (conclude_count == 8'd0);
+    wire       conclude_parity = conclude_frame[0];
+
+    // Accumulators are tagged with their frame number and restart with the
+    // first hit of a new frame. A lock can renumber the frames, and a frame
+    // that is concluded twice then keeps the hits of both passes.
+    reg [7:0]  tally_frame [0:1];
+    reg        best_valid [0:1];
+    reg [2:0]  best_protocol [0:1];
+    reg        best_channel [0:1];
+    reg [5:0]  best_carrier [0:1];
+    reg [6:0]  best_score [0:1];
+    reg        any_hit [0:1];
+    reg        predicted_hit [0:1];
+    integer    parity;
+
+    wire tally_current = (tally_frame[conclude_parity] == conclude_frame);
+    wire concluded_best = tally_current & best_valid[conclude_parity];
+
+    // Without a prediction any hit in the frame keeps the lock.
+    wire frame_kept = tally_current & (conclude_predicted ? predicted_hit[conclude_parity] : any_hit[conclude_parity]);
+    wire lose_lock = conclude & locked & ~frame_kept & (misses == 2'd3);
+    wire timer_moved = lock_now | drift_early | drift_late;
+    wire [7:0] moved_frame = lock_now ? aligned_frame : (drift_early ? (up_wraps ? base_frame + 8'd1 : base_frame) : (down_wraps ? base_frame - 8'd1 : base_frame));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+            timer_window <= 16'd0;
+            timer_pos <= 8'd0;
+            timer_frame <= 8'd0;
+            locked <= 1'b0;
+            misses <= 2'd0;
+            track_count <= 2'd0;
+            track_window <= 16'd0;
+            conclude_wait <= 1'b0;
+            conclude_count <= 8'd0;
+            conclude_frame <= 8'd0;
+            conclude_predicted <= 1'b0;
+            for (record_slot = 0; record_slot < 4; record_slot = record_slot + 1) begin
+                record_pos[record_slot] <= 8'd0;
+                record_frame[record_slot] <= 8'd0;
+                record_predicted[record_slot] <= 1'b0;
+                record_carrier[record_slot] <= 6'd0;
+            end
+        end else begin
+            // records
+            if (win_done) begin
+                started <= 1'b1;
+                timer_window <= win_index;
+                record_pos[win_index[1:0]] <= new_pos;
+                record_frame[win_index[1:0]] <= new_frame;
+                record_predicted[win_index[1:0]] <= window_predicted;
+                record_carrier[win_index[1:0]] <= lookup_carrier;
+            end
+
+            // timer
+            if (lock_now) begin
+                timer_pos <= aligned_pos[7:0];
+                timer_frame <= moved_frame;
+            end else if (drift_early) begin
+                timer_pos <= up_wraps ? 8'd0 : step_up;
+                timer_frame <= moved_frame;
+            end else if (drift_late) begin
+                timer_pos <= down_wraps ? frame_len - 8'd1 : base_pos - 8'd1;
+                timer_frame <= moved_frame;
+            end else if (win_done) begin
+                timer_pos <= new_pos;
+                timer_frame <= new_frame;
+            end
+
+            // conclusion of the frame that has just ended
+            if (frame_changes) begin
+                conclude_wait <= 1'b1;
+                conclude_count <= CONCLUDE_DELAY;
+                conclude_frame <= frame_number;
+                conclude_predicted <= mask_active;
+            end else if (conclude) begin
+                conclude_wait <= 1'b0;
+            end else if (conclude_wait) begin
+                conclude_count <= conclude_count - 8'd1;
+            end
+
+            // lock and loss of lock
+            if (lock_now) begin
+                locked <= 1'b1;
+                misses <= 2'd0;
+            end else if (lose_lock) begin
+                locked <= 1'b0;
+                misses <= 2'd0;
+            end else if (conclude & locked) begin
+                misses <= frame_kept ? 2'd0 : misses + 2'd1;
+            end
+
+            // search
+            if (lock_now | lose_lock) begin
+                track_count <= 2'd0;
+            end else if (searching & ~same_window) begin
+                track_window <= hit_window;
+                track_count <= chain ? track_count + 2'd1 : 2'd1;
+            end
+        end
+    end
+
+    // best hit and tracking per frame parity
+    wire tally_fresh = (tally_frame[hit_parity] != hit_frame);
+    wire better = tally_fresh | ~best_valid[hit_parity] | (hit_score > best_score[hit_parity]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (parity = 0; parity < 2; parity = parity + 1) begin
+                tally_frame[parity] <= 8'd0;
+                best_valid[parity] <= 1'b0;
+                best_protocol[parity] <= 3'd0;
+                best_channel[parity] <= 1'b0;
+                best_carrier[parity] <= 6'd0;
+                best_score[parity] <= 7'd0;
+                any_hit[parity] <= 1'b0;
+                predicted_hit[parity] <= 1'b0;
+            end
+        end else if (hit_usable) begin
+            tally_frame[hit_parity] <= hit_frame;
+            any_hit[hit_parity] <= 1'b1;
+            if (better) begin
+                best_valid[hit_parity] <= 1'b1;
+                best_protocol[hit_parity] <= hit_protocol;
+                best_channel[hit_parity] <= hit_channel;
+                best_carrier[hit_parity] <= hit_carrier;
+                best_score[hit_parity] <= hit_score;
+            end
+            if (on_prediction) begin
+                predicted_hit[hit_parity] <= 1'b1;
+            end else if (tally_fresh) begin
+                predicted_hit[hit_parity] <= 1'b0;
+            end
+        end
+    end
+
+    // hop history access
+    reg        sweep_active;
+    reg [7:0]  sweep_addr;
+    reg        write_pending;
+    reg [7:0]  write_addr;
+    reg [31:0] write_word;
+    reg        read_next_pending;
+    reg        read_current_pending;
+    reg        host_busy;
+
+    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, best_protocol[conclude_parity], best_channel[conclude_parity], 1'b0, best_carrier[conclude_parity], 9'd0, best_score[conclude_parity]} : 32'd0;
+
+    // The next frame's word is read after the concluded word is written, so
+    // a HOP_PERIOD of 2 sees the frame that has just been recorded.
+    wire write_issue = ~sweep_active & write_pending;
+    wire read_next_issue = ~sweep_active & ~write_pending & read_next_pending;
+    wire read_current_issue = ~sweep_active & ~write_pending & ~read_next_pending & read_current_pending;
+    wire host_request = hm_req & ~hm_we & ~host_busy & ~sweep_active;
+    wire host_issue = host_request & ~write_pending & ~read_next_pending & ~read_current_pending;
+
+    always @(*) begin
+        hop_men = 1'b0;
+        hop_wen = 1'b0;
+        hop_ren = 1'b0;
+        hop_addr = 8'd0;
+        hop_din = 32'd0;
+        hop_bm = 32'd0;
+        if (sweep_active) begin
+            hop_men = 1'b1;
+            hop_wen = 1'b1;
+            hop_addr = sweep_addr;
+            hop_bm = 32'hFFFFFFFF;
+        end else if (write_issue) begin
+            hop_men = 1'b1;
+            hop_wen = 1'b1;
+            hop_addr = write_addr;
+            hop_din = write_word;
+            hop_bm = 32'hFFFFFFFF;
+        end else if (read_next_issue) begin
+            hop_men = 1'b1;
+            hop_ren = 1'b1;
+            hop_addr = next_tag - cfg_hop_period;
+        end else if (read_current_issue) begin
+            hop_men = 1'b1;
+            hop_ren = 1'b1;
+            hop_addr = current_tag - cfg_hop_period;
+        end else if (host_issue) begin
+            hop_men = 1'b1;
+            hop_ren = 1'b1;
+            hop_addr = hm_addr[7:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active <= 1'b1;
+            sweep_addr <= 8'd0;
+            write_pending <= 1'b0;
+            write_addr <= 8'd0;
+            write_word <= 32'd0;
+        end else begin
+            if (sweep_active) begin
+                sweep_addr <= sweep_addr + 8'd1;
+                if (sweep_addr == 8'd255) begin
+                    sweep_active <= 1'b0;
+                end
+            end
+            if (conclude) begin
+                write_pending <= 1'b1;
+                write_addr <= conclude_frame;
+                write_word <= concluded_word;
+            end else if (write_issue) begin
+                write_pending <= 1'b0;
+            end
+        end
+    end
+
+    // read data
+    reg        tag1_valid;
+    reg        tag1_host;
+    reg        tag1_next;
+    reg [7:0]  tag1_frame;
+    reg        tag2_valid;
+    reg        tag2_host;
+    reg        tag2_next;
+    reg [7:0]  tag2_frame;
+    reg [31:0] hop_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag1_valid <= 1'b0;
+            tag1_host <= 1'b0;
+            tag1_next <= 1'b0;
+            tag1_frame <= 8'd0;
+            tag2_valid <= 1'b0;
+            tag2_host <= 1'b0;
+            tag2_next <= 1'b0;
+            tag2_frame <= 8'd0;
+            hop_data <= 32'd0;
+        end else begin
+            tag1_valid <= read_next_issue | read_current_issue | host_issue;
+            tag1_host <= host_issue;
+            tag1_next <= read_next_issue;
+            tag1_frame <= read_next_issue ? next_tag : current_tag;
+            tag2_valid <= tag1_valid;
+            tag2_host <= tag1_host;
+            tag2_next <= tag1_next;
+            tag2_frame <= tag1_frame;
+            if (tag1_valid) begin
+                hop_data <= hop_dout;
+            end
+        end
+    end
+
+    wire data_predicts = hop_data[31] & hop_data[30];
+    wire next_returns = tag2_valid & ~tag2_host & tag2_next & (tag2_frame == next_tag);
+    wire current_returns = tag2_valid & ~tag2_host & ~tag2_next & (tag2_frame == current_tag);
+
+    // prediction cache
+    // A moved timer can renumber the frames, so both entries are read again
+    // for the new numbering. A frame that still misses the cache at win_done
+    // goes without a prediction until its word is back.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_loaded <= 1'b0;
+            current_tag <= 8'd0;
+            current_valid <= 1'b0;
+            current_carrier <= 6'd0;
+            next_loaded <= 1'b0;
+            next_tag <= 8'd0;
+            next_valid <= 1'b0;
+            next_carrier <= 6'd0;
+            read_next_pending <= 1'b0;
+            read_current_pending <= 1'b0;
+        end else begin
+            if (read_next_issue) begin
+                read_next_pending <= 1'b0;
+            end
+            if (read_current_issue) begin
+                read_current_pending <= 1'b0;
+            end
+            if (next_returns) begin
+                next_loaded <= 1'b1;
+                next_valid <= data_predicts;
+                next_carrier <= hop_data[21:16];
+            end
+            if (current_returns) begin
+                current_loaded <= 1'b1;
+                current_valid <= data_predicts;
+                current_carrier <= hop_data[21:16];
+            end
+            if (win_done) begin
+                if (use_next) begin
+                    current_loaded <= 1'b1;
+                    current_tag <= next_tag;
+                    current_valid <= next_valid;
+                    current_carrier <= next_carrier;
+                    next_loaded <= 1'b0;
+                end else if (!use_current) begin
+                    current_loaded <= 1'b0;
+                    current_tag <= new_frame;
+                    read_current_pending <= 1'b1;
+                end
+            end
+            if (conclude) begin
+                next_loaded <= 1'b0;
+                next_tag <= timer_frame + 8'd1;
+                read_next_pending <= 1'b1;
+            end
+            if (timer_moved) begin
+                current_loaded <= 1'b0;
+                current_tag <= moved_frame;
+                next_loaded <= 1'b0;
+                next_tag <= moved_frame + 8'd1;
+                read_current_pending <= 1'b1;
+                read_next_pending <= 1'b1;
+            end
+        end
+    end
+
+    // Writes to the hop history are acknowledged and ignored. During the
+    // sweep every word is empty or about to be, so reads answer zero.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_busy <= 1'b0;
+            hm_ack <= 1'b0;
+            hm_rdata <= 32'd0;
+        end else begin
+            hm_ack <= 1'b0;
+            if (hm_ack) begin
+                host_busy <= 1'b0;
+            end else if (hm_req & ~host_busy & (hm_we | sweep_active)) begin
+                host_busy <= 1'b1;
+                hm_ack <= 1'b1;
+                hm_rdata <= 32'd0;
+            end else if (host_issue) begin
+                host_busy <= 1'b1;
+            end
+            if (tag2_valid & tag2_host) begin
+                hm_ack <= 1'b1;
+                hm_rdata <= hop_data;
+            end
+        end
+    end
+
+    // outputs for the window at win_done
+    wire start_of_frame = (new_pos == 8'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_mask <= {64{1'b1}};
+            mask_active <= 1'b0;
+            frame_first <= 1'b0;
+            frame_parity <= 1'b0;
+            sym_bank <= 1'b0;
+            hist_restart <= 1'b0;
+            frame_sync <= 1'b0;
+            frame_lock <= 1'b0;
+            frame_pos <= 8'd0;
+            frame_number <= 8'd0;
+        end else begin
+            frame_lock <= locked;
+            if (win_done) begin
+                carrier_mask <= window_predicted ? (64'd1 << lookup_carrier) : {64{1'b1}};
+                mask_active <= window_predicted;
+                frame_first <= start_of_frame;
+                frame_parity <= new_frame[0];
+                frame_sync <= locked & start_of_frame;
+                frame_pos <= new_pos;
+                frame_number <= new_frame;
+                hist_restart <= locked & start_of_frame;
+                if (locked & start_of_frame) begin
+                    sym_bank <= ~sym_bank;
+                end
+            end else if (!locked) begin
+                frame_sync <= 1'b0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,487 @@
+// The pruner stores every bin, compares its energy with the carrier's noise
+// floor and threshold scale, updates floor and frame energy, and feeds passing
+// unmasked bins to the hypothesis list. Floor and energy words are read in the
+// bin's arrival cycle and written three cycles later, so the single-port macros
+// alternate between reads and writes as long as bins never arrive exactly three
+// cycles apart. Host accesses and the sweep after reset use the remaining cycles.
+module pruner (
+    input             clk,
+    input             rst_n,
+
+    input             bin_valid,
+    input             bin_first,
+    input             bin_last,
+    input      [15:0] bin_window,
+    input             bin_channel,
+    input      [5:0]  bin_carrier,
+    input      [31:0] bin_re,
+    input      [31:0] bin_im,
+
+    input      [63:0] carrier_mask,
+    input             mask_active,
+    input             frame_first,
+    input             frame_parity,
+    input      [23:0] cfg_floor_init,
+    input      [7:0]  cfg_scale_init,
+
+    input             sf_rd_en,
+    input             sf_rd_bank,
+    input      [7:0]  sf_rd_addr,
+    output     [31:0] sf_rd_data,
+
+    output            list_valid,
+    output     [15:0] list_window,
+    output     [3:0]  list_count,
+    output     [7:0]  list_channel,
+    output     [47:0] list_carrier,
+
+    input             hm_req,
+    input             hm_we,
+    input      [9:0]  hm_addr,
+    input      [31:0] hm_wdata,
+    output reg        hm_ack,
+    output reg [31:0] hm_rdata,
+    output reg        init_done,
+
+    output            bin0_men,
+    output            bin0_wen,
+    output            bin0_ren,
+    output     [7:0]  bin0_addr,
+    output     [31:0] bin0_din,
+    output     [31:0] bin0_bm,
+    input      [31:0] bin0_dout,
+
+    output            bin1_men,
+    output            bin1_wen,
+    output            bin1_ren,
+    output     [7:0]  bin1_addr,
+    output     [31:0] bin1_din,
+    output     [31:0] bin1_bm,
+    input      [31:0] bin1_dout,
+
+    output reg        energy_men,
+    output reg        energy_wen,
+    output reg        energy_ren,
+    output reg [7:0]  energy_addr,
+    output reg [31:0] energy_din,
+    output reg [31:0] energy_bm,
+    input      [31:0] energy_dout,
+
+    output reg        floor_men,
+    output reg        floor_wen,
+    output reg        floor_ren,
+    output reg [7:0]  floor_addr,
+    output reg [31:0] floor_din,
+    output reg [31:0] floor_bm,
+    input      [31:0] floor_dout
+);
+
+    // Window state, latched with the first bin
+    reg [63:0] window_mask;
+    reg        window_mask_active;
+    reg        window_frame_first;
+    reg        window_parity;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_mask        <= 64'd0;
+            window_mask_active <= 1'b0;
+            window_frame_first <= 1'b0;
+            window_parity      <= 1'b0;
+        end else if (bin_valid & bin_first) begin
+            window_mask        <= carrier_mask;
+            window_mask_active <= mask_active;
+            window_frame_first <= frame_first;
+            window_parity      <= frame_parity;
+        end
+    end
+
+    // The first bin reads its energy word before the latch above has loaded
+    wire arrival_parity = bin_first ? frame_parity : window_parity;
+
+    // Stage 1: bin fields
+    reg               s1_valid;
+    reg               s1_first;
+    reg               s1_last;
+    reg        [15:0] s1_window;
+    reg               s1_channel;
+    reg        [5:0]  s1_carrier;
+    reg               s1_parity;
+    reg signed [15:0] s1_part_re;
+    reg        [31:0] s1_bin_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid   <= 1'b0;
+            s1_first   <= 1'b0;
+            s1_last    <= 1'b0;
+            s1_window  <= 16'd0;
+            s1_channel <= 1'b0;
+            s1_carrier <= 6'd0;
+            s1_parity  <= 1'b0;
+            s1_part_re <= 16'sd0;
+            s1_bin_im  <= 32'd0;
+        end else begin
+            s1_valid <= bin_valid;
+            if (bin_valid) begin
+                s1_first   <= bin_first;
+                s1_last    <= bin_last;
+                s1_window  <= bin_window;
+                s1_channel <= bin_channel;
+                s1_carrier <= bin_carrier;
+                s1_parity  <= arrival_parity;
+                s1_part_re <= bin_re[31:16];
+                s1_bin_im  <= bin_im;
+            end
+        end
+    end
+
+    wire signed [15:0] s1_part_im = s1_bin_im[31:16];
+    wire               s1_masked  = window_mask_active & ~window_mask[s1_carrier];
+
+    // Read data registers
+    reg [31:0] floor_read;
+    reg [31:0] energy_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            floor_read  <= 32'd0;
+            energy_read <= 32'd0;
+        end else begin
+            floor_read  <= floor_dout;
+            energy_read <= energy_dout;
+        end
+    end
+
+    // Stage 2: squares
+    reg        s2_valid;
+    reg        s2_first;
+    reg        s2_last;
+    reg [15:0] s2_window;
+    reg        s2_channel;
+    reg [5:0]  s2_carrier;
+    reg        s2_parity;
+    reg        s2_masked;
+    reg        s2_frame_first;
+    reg [31:0] s2_square_re;
+    reg [31:0] s2_square_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s2_valid       <= 1'b0;
+            s2_first       <= 1'b0;
+            s2_last        <= 1'b0;
+            s2_window      <= 16'd0;
+            s2_channel     <= 1'b0;
+            s2_carrier     <= 6'd0;
+            s2_parity      <= 1'b0;
+            s2_masked      <= 1'b0;
+            s2_frame_first <= 1'b0;
+            s2_square_re   <= 32'd0;
+            s2_square_im   <= 32'd0;
+        end else begin
+            s2_valid <= s1_valid;
+            if (s1_valid) begin
+                s2_first       <= s1_first;
+                s2_last        <= s1_last;
+                s2_window      <= s1_window;
+                s2_channel     <= s1_channel;
+                s2_carrier     <= s1_carrier;
+                s2_parity      <= s1_parity;
+                s2_masked      <= s1_masked;
+                s2_frame_first <= window_frame_first;
+                s2_square_re   <= s1_part_re * s1_part_re;
+                s2_square_im   <= s1_part_im * s1_part_im;
+            end
+        end
+    end
+
+    // Stage 3: energy, floor difference and threshold product
+    wire [31:0] s2_energy_full = s2_square_re + s2_square_im;
+    wire [23:0] s2_floor       = floor_read[23:0];
+    wire [7:0]  s2_scale       = floor_read[31:24];
+
+    // delta = (E >> 7) - F is formed as (E - 128 F) >> 7 to keep one carry chain,
+    // and only delta >>> 4 is kept because the update never uses its low bits
+    wire [32:0] s2_difference_full = {1'b0, s2_square_re} + {1'b0, s2_square_im} - {2'b00, s2_floor, 7'd0};
+
+    reg        s3_valid;
+    reg        s3_first;
+    reg        s3_last;
+    reg [15:0] s3_window;
+    reg        s3_channel;
+    reg [5:0]  s3_carrier;
+    reg        s3_parity;
+    reg        s3_masked;
+    reg        s3_frame_first;
+    reg [24:0] s3_energy;
+    reg [21:0] s3_delta;
+    reg [31:0] s3_threshold;
+    reg [23:0] s3_floor;
+    reg [31:0] s3_frame_energy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_valid        <= 1'b0;
+            s3_first        <= 1'b0;
+            s3_last         <= 1'b0;
+            s3_window       <= 16'd0;
+            s3_channel      <= 1'b0;
+            s3_carrier      <= 6'd0;
+            s3_parity       <= 1'b0;
+            s3_masked       <= 1'b0;
+            s3_frame_first  <= 1'b0;
+            s3_energy       <= 25'd0;
+            s3_delta        <= 22'd0;
+            s3_threshold    <= 32'd0;
+            s3_floor        <= 24'd0;
+            s3_frame_energy <= 32'd0;
+        end else begin
+            s3_valid <= s2_valid;
+            if (s2_valid) begin
+                s3_first        <= s2_first;
+                s3_last         <= s2_last;
+                s3_window       <= s2_window;
+                s3_channel      <= s2_channel;
+                s3_carrier      <= s2_carrier;
+                s3_parity       <= s2_parity;
+                s3_masked       <= s2_masked;
+                s3_frame_first  <= s2_frame_first;
+                s3_energy       <= s2_energy_full[31:7];
+                s3_delta        <= s2_difference_full[32:11];
+                s3_threshold    <= s2_floor * s2_scale;
+                s3_floor        <= s2_floor;
+                s3_frame_energy <= energy_read;
+            end
+        end
+    end
+
+    // Threshold test
+    wire s3_pass = {3'b000, s3_energy, 4'd0} > s3_threshold;
+
+    // Floor update, both step sizes in parallel
+    wire [26:0] s3_step_slow   = {{9{s3_delta[21]}}, s3_delta[21:4]};
+    wire [26:0] s3_step_fast   = {{5{s3_delta[21]}}, s3_delta};
+    wire [26:0] s3_floor_slow  = {3'b000, s3_floor} + s3_step_slow;
+    wire [26:0] s3_floor_fast  = {3'b000, s3_floor} + s3_step_fast;
+    wire [26:0] s3_floor_moved = s3_pass ? s3_floor_slow : s3_floor_fast;
+
+    reg [23:0] s3_floor_next;
+
+    always @(*) begin
+        if (s3_floor_moved[26]) begin
+            s3_floor_next = 24'd0;
+        end else if (s3_floor_moved[25:24] != 2'b00) begin
+            s3_floor_next = 24'hFFFFFF;
+        end else begin
+            s3_floor_next = s3_floor_moved[23:0];
+        end
+    end
+
+    // Frame energy, saturating
+    wire [32:0] s3_energy_sum = {1'b0, s3_frame_energy} + {8'd0, s3_energy};
+
+    reg [31:0] s3_frame_energy_next;
+
+    always @(*) begin
+        if (s3_frame_first) begin
+            s3_frame_energy_next = {7'd0, s3_energy};
+        end else if (s3_energy_sum[32]) begin
+            s3_frame_energy_next = 32'hFFFFFFFF;
+        end else begin
+            s3_frame_energy_next = s3_energy_sum[31:0];
+        end
+    end
+
+    // Stage 4: hypothesis list
+    reg        s4_valid;
+    reg        s4_keep;
+    reg        s4_first;
+    reg        s4_last;
+    reg [15:0] s4_window;
+    reg        s4_channel;
+    reg [5:0]  s4_carrier;
+    reg [24:0] s4_energy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s4_valid   <= 1'b0;
+            s4_keep    <= 1'b0;
+            s4_first   <= 1'b0;
+            s4_last    <= 1'b0;
+            s4_window  <= 16'd0;
+            s4_channel <= 1'b0;
+            s4_carrier <= 6'd0;
+            s4_energy  <= 25'd0;
+        end else begin
+            s4_valid <= s3_valid;
+            if (s3_valid) begin
+                s4_keep    <= s3_pass & ~s3_masked;
+                s4_first   <= s3_first;
+                s4_last    <= s3_last;
+                s4_window  <= s3_window;
+                s4_channel <= s3_channel;
+                s4_carrier <= s3_carrier;
+                s4_energy  <= s3_energy;
+            end
+        end
+    end
+
+    hypothesis_list u_list (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .insert_valid   (s4_valid),
+        .insert_keep    (s4_keep),
+        .insert_first   (s4_first),
+        .insert_last    (s4_last),
+        .insert_window  (s4_window),
+        .insert_channel (s4_channel),
+        .insert_carrier (s4_carrier),
+        .insert_energy  (s4_energy),
+        .list_valid     (list_valid),
+        .list_window    (list_window),
+        .list_count     (list_count),
+        .list_channel   (list_channel),
+        .list_carrier   (list_carrier)
+    );
+
+    // Initialization sweep
+    reg       init_active;
+    reg [7:0] init_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_active  <= 1'b1;
+            init_address <= 8'd0;
+            init_done    <= 1'b0;
+        end else if (init_active) begin
+            init_address <= init_address + 8'd1;
+            if (init_address == 8'd255) begin
+                init_active <= 1'b0;
+                init_done   <= 1'b1;
+            end
+        end
+    end
+
+    // Host access in a free cycle
+    wire s3_write   = s3_valid & ~s3_masked;
+    wire macro_free = ~init_active & ~bin_valid & ~s3_valid;
+
+    reg  [3:0] host_step;
+    wire       host_idle  = host_step == 4'd0;
+    wire       host_issue = hm_req & host_idle & macro_free;
+    wire       host_floor = ~hm_addr[8];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_step <= 4'd0;
+            hm_ack    <= 1'b0;
+            hm_rdata  <= 32'd0;
+        end else begin
+            host_step <= {host_step[2:0], host_issue};
+            hm_ack    <= host_step[1];
+            if (host_step[1]) begin
+                hm_rdata <= host_floor ? floor_read : energy_read;
+            end
+        end
+    end
+
+    // Floor macro port
+    always @(*) begin
+        floor_men  = 1'b0;
+        floor_wen  = 1'b0;
+        floor_ren  = 1'b0;
+        floor_addr = {1'b0, bin_channel, bin_carrier};
+        floor_din  = 32'd0;
+        floor_bm   = 32'd0;
+        if (init_active) begin
+            floor_men  = 1'b1;
+            floor_wen  = 1'b1;
+            floor_addr = init_address;
+            floor_din  = {cfg_scale_init, cfg_floor_init};
+            floor_bm   = 32'hFFFFFFFF;
+        end else if (bin_valid) begin
+            floor_men  = 1'b1;
+            floor_ren  = 1'b1;
+        end else if (s3_write) begin
+            floor_men  = 1'b1;
+            floor_wen  = 1'b1;
+            floor_addr = {1'b0, s3_channel, s3_carrier};
+            floor_din  = {8'd0, s3_floor_next};
+            floor_bm   = 32'h00FFFFFF;
+        end else if (host_issue & host_floor) begin
+            floor_men  = 1'b1;
+            floor_wen  = hm_we;
+            floor_ren  = ~hm_we;
+            floor_addr = hm_addr[7:0];
+            floor_din  = {hm_wdata[31:24], 24'd0};
+            floor_bm   = 32'hFF000000;
+        end
+    end
+
+    // Energy macro port; the host may only read it
+    always @(*) begin
+        energy_men  = 1'b0;
+        energy_wen  = 1'b0;
+        energy_ren  = 1'b0;
+        energy_addr = {arrival_parity, bin_channel, bin_carrier};
+        energy_din  = 32'd0;
+        energy_bm   = 32'd0;
+        if (init_active) begin
+            energy_men  = 1'b1;
+            energy_wen  = 1'b1;
+            energy_addr = init_address;
+            energy_bm   = 32'hFFFFFFFF;
+        end else if (bin_valid) begin
+            energy_men  = 1'b1;
+            energy_ren  = 1'b1;
+        end else if (s3_write) begin
+            energy_men  = 1'b1;
+            energy_wen  = 1'b1;
+            energy_addr = {s3_parity, s3_channel, s3_carrier};
+            energy_din  = s3_frame_energy_next;
+            energy_bm   = 32'hFFFFFFFF;
+        end else if (host_issue & ~host_floor & ~hm_we) begin
+            energy_men  = 1'b1;
+            energy_ren  = 1'b1;
+            energy_addr = hm_addr[7:0];
+        end
+    end
+
+    // Bin store: real part in the arrival cycle, imaginary part in the next
+    wire        store_valid = bin_valid | s1_valid;
+    wire        store_bank  = bin_valid ? bin_window[0] : s1_window[0];
+    wire [7:0]  store_addr  = bin_valid ? {bin_channel, bin_carrier, 1'b0} : {s1_channel, s1_carrier, 1'b1};
+    wire [31:0] store_data  = bin_valid ? bin_re : s1_bin_im;
+
+    wire store_bin0 = store_valid & ~store_bank;
+    wire store_bin1 = store_valid & store_bank;
+
+    assign bin0_wen  = store_bin0;
+    assign bin0_ren  = sf_rd_en & ~sf_rd_bank & ~store_bin0;
+    assign bin0_men  = bin0_wen | bin0_ren;
+    assign bin0_addr = store_bin0 ? store_addr : sf_rd_addr;
+    assign bin0_din  = store_data;
+    assign bin0_bm   = 32'hFFFFFFFF;
+
+    assign bin1_wen  = store_bin1;
+    assign bin1_ren  = sf_rd_en & sf_rd_bank & ~store_bin1;
+    assign bin1_men  = bin1_wen | bin1_ren;
+    assign bin1_addr = store_bin1 ? store_addr : sf_rd_addr;
+    assign bin1_din  = store_data;
+    assign bin1_bm   = 32'hFFFFFFFF;
+
+    // Symbol former read data, selected by the bank of its last read
+    reg sf_bank_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sf_bank_read <= 1'b0;
+        end else if (sf_rd_en) begin
+            sf_bank_read <= sf_rd_bank;
+        end
+    end
+
+    assign sf_rd_data = sf_bank_read ? bin1_dout : bin0_dout;
+
+endmodule
