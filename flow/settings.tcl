@@ -1,0 +1,82 @@
+# Layout settings of uplink_chip, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corner slow_1p08V_125C
+set io_corner slow_1p08V_3p0V_125C
+set site CoreSite
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set core_utilization 0.56
+set repair_allowance 0.08
+set core_to_pad_space 30.0
+set macro_halo 40.0
+
+# Pad ring: pad cell 80 x 180 um, a 70 um bond pad outside it and 70 um more to the seal ring
+set pad_width 80.0
+set pad_height 180.0
+set bond_pad_master bondpad_70x70
+set bond_pad_size 70.0
+set seal_ring_offset 70.0
+set least_pad_gap 2.0
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pads by side, west and east from bottom to top, north and south from left to right.
+# VDD and VSS are core supply pads, IOVDD and IOVSS the I/O ring's.
+set pads_west {
+  adc_clk IOVSS adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] VDD
+  VSS adc_data[5] adc_data[6] adc_data[7] adc_data[8] adc_data[9] adc_data[10] adc_data[11]
+}
+set pads_east {
+  IOVSS IOVDD spi_sclk spi_cs_n spi_mosi spi_miso IOVDD VDD
+  VSS IOVSS irq frame_sync frame_lock IOVDD IOVSS IOVDD
+}
+set pads_north {
+  IOVDD IOVSS scan_out[0] scan_out[1] scan_out[2] scan_out[3] VDD VSS
+  VDD VSS scan_out[4] scan_out[5] scan_out[6] scan_out[7] IOVSS IOVDD
+}
+set pads_south {
+  IOVDD IOVSS IOVDD IOVSS test_mode clk_core VDD VSS
+  VDD VSS rst_n scan_en IOVDD IOVSS IOVDD IOVSS
+}
+
+# Macros by data flow: instance, place in the core, orientation and the side its pins face.
+# The kit's SRAMs have every signal pin on the bottom edge, so R0 faces south and MX north.
+set macros {
+  u_sb0     west_upper   R0  south
+  u_sb1     west_lower   MX  north
+  u_bin0    centre_1     R0  south
+  u_bin1    centre_2     MX  north
+  u_energy  centre_3     R0  south
+  u_floor   centre_4     MX  north
+  u_sym0    north_east   R0  south
+  u_sym1    south_east   MX  north
+  u_hop     east_upper   R0  south
+  u_report  east_lower   MX  north
+}
+# Height of the channel between the two macros of a facing pair
+set pin_channel 160.0
+# Gap between the backs of the two pairs in the centre column
+set back_gap 40.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 2.0
+set ring_core_offset 4.0
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 13.6
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+
+# Routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+
+# Placement
+set place_density 0.62
+set place_seed 1
