@@ -255,17 +255,21 @@ Memory windows
      - read
      - as ``u_sym0``
 
-A host access to a memory waits for a free cycle of its macro, at most 40
-core cycles.
+A host access to a memory waits for a free cycle of its macro, at most 32
+core cycles. The first word of a read is returned when the core answers
+within 35 core cycles of the end of the address, which these 32 cycles and
+the synchronizers fit at 20 MHz; later words of a burst have about 25 SPI
+clocks to spare.
 
 Reports and interrupt
 =====================
 
 A report is four words in the circular report buffer, written at
 ``REPORT_WR`` which then advances by 4 (mod 256). The host reads reports from
-``REPORT_RD`` and writes the pointer back. If a report would make
-``REPORT_WR`` equal ``REPORT_RD`` (the buffer holds 63 reports), it is dropped
-and STATUS[1] is set.
+``REPORT_RD`` and writes the pointer back. A report is dropped, and STATUS[1] set, when ``(REPORT_RD - REPORT_WR) mod
+256`` is 1 to 4, so the buffer holds 63 reports and a read pointer that is
+not a multiple of 4 is still safe. A report takes four write cycles; a host
+read of the buffer goes between reports.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +362,9 @@ Conflicts and their outcome
    * - CONTROL[31] core reset
      - resets every ``clk_core`` register (configuration included) for 16
        cycles plus the synchronizer; the SPI domain is not reset, and the
-       transfer that wrote it completes
+       transfer that wrote it completes. A request still open when the core
+       leaves reset is acknowledged without being done, so the write of
+       CONTROL[31] itself is not repeated
 
 Resets of one domain
 --------------------
@@ -394,11 +400,13 @@ instruction register is 4 bits and captures 0001.
      - 32 bits, 0x0A5C1001
    * - BIST_CTRL
      - 1000
-     - 1 bit; Update-DR with 1 starts a BIST run, with 0 stops it. The SRAM
-       clock runs while this instruction or BIST_STATUS is selected
+     - 1 bit, a level; Update-DR with 1 starts a BIST run (when it was 0),
+       with 0 stops it and keeps done and the flags. The SRAM clock runs
+       while this instruction or BIST_STATUS is selected
    * - BIST_STATUS
      - 1001
-     - 12 bits captured in Capture-DR: [0] done, [1] pass, [11:2] fail flags
+     - 12 bits captured in Capture-DR, all zero until the run is done: [0]
+       done, [1] pass, [11:2] fail flags
        of ``u_sb0``, ``u_sb1``, ``u_bin0``, ``u_bin1``, ``u_energy``,
        ``u_floor``, ``u_sym0``, ``u_sym1``, ``u_hop``, ``u_report``
    * - BYPASS
@@ -411,7 +419,9 @@ core clock, with March C-: write 0 to every word; ascending, read 0 and write
 read 1 and write 0; read 0 everywhere. Each read and each write takes one core
 cycle; the two-port sample buffers write through port A and read through port
 B. A run takes 2,560 cycles plus a few of latency; done then stays set until
-the next start. The functional logic keeps its reset while BIST runs.
+the next start. The functional logic is not held in reset during BIST, but
+every macro takes its BIST port while the run lasts, so nothing functional
+reaches the macros.
 
 Scan test protocol
 ==================

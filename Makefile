@@ -1,0 +1,35 @@
+# Uplink acquisition chip: build and check targets
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+SIGNOFF_CONFIG := signoff/uplink_chip.toml
+
+.PHONY: all ci cases check-cases lock function early-check clean
+
+all: place
+
+include tools/flow.mk
+include tools/sim.mk
+
+# Reference model cases
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+# Sign-off groups that need only the sources
+lock:
+	signoff lock
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Everything that runs on every landing
+ci: lock check-cases function synth floorplan place check-floorplan check-floorplan-selftest equivalence early
+
+clean:
+	rm -rf $(BUILD)/*
