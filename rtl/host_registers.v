@@ -1,6 +1,8 @@
 // Core side of the host interface: registers, memory windows and the report buffer.
 // A request from the SPI target is synchronized, decoded and performed, and the
 // acknowledge level is raised with the read data held until the request falls.
+// Register accesses take one more cycle than the others: the address decode is
+// registered first, then the read mux feeds spi_rdata and the write enables act.
 // Memory windows are passed to the owning unit as a level request held until
 // its acknowledge, and the report buffer is read here between report writes.
 // A request still high when the core leaves reset was made before the reset
@@ -64,13 +66,14 @@ module host_registers (
     output reg [55:0]  cfg_payload_len
 );
 
-    localparam STATE_IDLE    = 3'd0;
-    localparam STATE_EXECUTE = 3'd1;
-    localparam STATE_UNIT    = 3'd2;
-    localparam STATE_SLOT    = 3'd3;
-    localparam STATE_READ    = 3'd4;
-    localparam STATE_CAPTURE = 3'd5;
-    localparam STATE_DONE    = 3'd6;
+    localparam STATE_IDLE     = 3'd0;
+    localparam STATE_EXECUTE  = 3'd1;
+    localparam STATE_UNIT     = 3'd2;
+    localparam STATE_SLOT     = 3'd3;
+    localparam STATE_READ     = 3'd4;
+    localparam STATE_CAPTURE  = 3'd5;
+    localparam STATE_DONE     = 3'd6;
+    localparam STATE_REGISTER = 3'd7;
 
     localparam [31:0] CHIP_ID = 32'h55AC0001;
 
@@ -103,7 +106,7 @@ module host_registers (
     wire settled = settle_count == 2'd2;
     wire start = (state == STATE_IDLE) && armed && request_sync;
 
-    // Address decode
+    // Page decode
     wire [7:0] page = access_address[15:8];
     wire [7:0] offset = access_address[7:0];
     wire register_page = page == 8'h00;
@@ -113,48 +116,142 @@ module host_registers (
     wire report_page = page == 8'h04;
     wire symbol_page = access_address[15:10] == 6'b000010;
 
+    // Register decode
     wire [7:0] protocol_offset = offset - 8'h10;
     wire [2:0] protocol_index = protocol_offset[4:2];
     wire protocol_register = protocol_offset[7:5] == 3'd0;
+    wire register_access = (state == STATE_EXECUTE) && register_page;
+    wire decode_read = register_access && !access_write;
+    wire decode_write = register_access && access_write;
 
-    wire register_write = (state == STATE_EXECUTE) && access_write && register_page;
-    wire write_sync_lo = register_write && protocol_register && (protocol_offset[1:0] == 2'd0);
-    wire write_sync_hi = register_write && protocol_register && (protocol_offset[1:0] == 2'd1);
-    wire write_proto = register_write && protocol_register && (protocol_offset[1:0] == 2'd2);
+    reg [7:0] protocol_select;
 
-    // Register read
+    always @(*) begin
+        protocol_select = 8'd0;
+        protocol_select[protocol_index] = protocol_register;
+    end
+
+    wire [7:0] select_sync_lo = (protocol_offset[1:0] == 2'd0) ? protocol_select : 8'd0;
+    wire [7:0] select_sync_hi = (protocol_offset[1:0] == 2'd1) ? protocol_select : 8'd0;
+    wire [7:0] select_proto = (protocol_offset[1:0] == 2'd2) ? protocol_select : 8'd0;
+
+    // Registered decode
+    // The decode is one-hot and registered during STATE_EXECUTE, so that the
+    // read mux and the write enables of STATE_REGISTER start from flops.
+    reg        read_id;
+    reg        read_status;
+    reg        read_control;
+    reg        read_frame_len;
+    reg        read_hop_period;
+    reg        read_carrier_base;
+    reg        read_carrier_step;
+    reg        read_floor_init;
+    reg        read_scale_init;
+    reg        read_report_write;
+    reg        read_report_read;
+    reg        read_window;
+    reg        read_frame;
+    reg [7:0]  read_sync_lo;
+    reg [7:0]  read_sync_hi;
+    reg [7:0]  read_proto;
+
+    reg        write_control;
+    reg        write_frame_len;
+    reg        write_hop_period;
+    reg        write_carrier_base;
+    reg        write_carrier_step;
+    reg        write_floor_init;
+    reg        write_scale_init;
+    reg        write_report_read;
+    reg [7:0]  write_sync_lo;
+    reg [7:0]  write_sync_hi;
+    reg [7:0]  write_proto;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_id <= 1'b0;
+            read_status <= 1'b0;
+            read_control <= 1'b0;
+            read_frame_len <= 1'b0;
+            read_hop_period <= 1'b0;
+            read_carrier_base <= 1'b0;
+            read_carrier_step <= 1'b0;
+            read_floor_init <= 1'b0;
+            read_scale_init <= 1'b0;
+            read_report_write <= 1'b0;
+            read_report_read <= 1'b0;
+            read_window <= 1'b0;
+            read_frame <= 1'b0;
+            read_sync_lo <= 8'd0;
+            read_sync_hi <= 8'd0;
+            read_proto <= 8'd0;
+            write_control <= 1'b0;
+            write_frame_len <= 1'b0;
+            write_hop_period <= 1'b0;
+            write_carrier_base <= 1'b0;
+            write_carrier_step <= 1'b0;
+            write_floor_init <= 1'b0;
+            write_scale_init <= 1'b0;
+            write_report_read <= 1'b0;
+            write_sync_lo <= 8'd0;
+            write_sync_hi <= 8'd0;
+            write_proto <= 8'd0;
+        end else begin
+            read_id <= decode_read && (offset == 8'h00);
+            read_status <= decode_read && (offset == 8'h01);
+            read_control <= decode_read && (offset == 8'h02);
+            read_frame_len <= decode_read && (offset == 8'h03);
+            read_hop_period <= decode_read && (offset == 8'h04);
+            read_carrier_base <= decode_read && (offset == 8'h05);
+            read_carrier_step <= decode_read && (offset == 8'h06);
+            read_floor_init <= decode_read && (offset == 8'h07);
+            read_scale_init <= decode_read && (offset == 8'h08);
+            read_report_write <= decode_read && (offset == 8'h09);
+            read_report_read <= decode_read && (offset == 8'h0A);
+            read_window <= decode_read && (offset == 8'h0B);
+            read_frame <= decode_read && (offset == 8'h0C);
+            read_sync_lo <= decode_read ? select_sync_lo : 8'd0;
+            read_sync_hi <= decode_read ? select_sync_hi : 8'd0;
+            read_proto <= decode_read ? select_proto : 8'd0;
+
+            write_control <= decode_write && (offset == 8'h02);
+            write_frame_len <= decode_write && (offset == 8'h03);
+            write_hop_period <= decode_write && (offset == 8'h04);
+            write_carrier_base <= decode_write && (offset == 8'h05);
+            write_carrier_step <= decode_write && (offset == 8'h06);
+            write_floor_init <= decode_write && (offset == 8'h07);
+            write_scale_init <= decode_write && (offset == 8'h08);
+            write_report_read <= decode_write && (offset == 8'h0A);
+            write_sync_lo <= decode_write ? select_sync_lo : 8'd0;
+            write_sync_hi <= decode_write ? select_sync_hi : 8'd0;
+            write_proto <= decode_write ? select_proto : 8'd0;
+        end
+    end
+
+    // Register read mux
     reg [31:0] register_value;
 
     always @(*) begin
         register_value = 32'd0;
-        if (protocol_register) begin
-            case (protocol_offset[1:0])
-                2'd0: register_value = cfg_sync[{protocol_index, 6'd0} +: 32];
-                2'd1: register_value = cfg_sync[{protocol_index, 6'd32} +: 32];
-                2'd2: begin
-                    register_value[6:0] = cfg_sync_len[protocol_index * 7 +: 7];
-                    register_value[14:8] = cfg_threshold[protocol_index * 7 +: 7];
-                    register_value[22:16] = cfg_payload_len[protocol_index * 7 +: 7];
-                end
-                default: register_value = 32'd0;
-            endcase
-        end else begin
-            case (offset)
-                8'h00: register_value = CHIP_ID;
-                8'h01: register_value = {29'd0, init_done, report_overflow, frame_lock};
-                8'h02: register_value = {30'd0, cfg_irq_enable, cfg_swap};
-                8'h03: register_value = {24'd0, cfg_frame_len};
-                8'h04: register_value = {24'd0, cfg_hop_period};
-                8'h05: register_value = {8'd0, cfg_carrier_base};
-                8'h06: register_value = {8'd0, cfg_carrier_step};
-                8'h07: register_value = {8'd0, cfg_floor_init};
-                8'h08: register_value = {24'd0, cfg_scale_init};
-                8'h09: register_value = {24'd0, report_write_pointer};
-                8'h0A: register_value = {24'd0, report_read_pointer};
-                8'h0B: register_value = {16'd0, win_count};
-                8'h0C: register_value = {8'd0, frame_number, 8'd0, frame_pos};
-                default: register_value = 32'd0;
-            endcase
+        register_value = register_value | ({32{read_id}} & CHIP_ID);
+        register_value = register_value | ({32{read_status}} & {29'd0, init_done, report_overflow, frame_lock});
+        register_value = register_value | ({32{read_control}} & {30'd0, cfg_irq_enable, cfg_swap});
+        register_value = register_value | ({32{read_frame_len}} & {24'd0, cfg_frame_len});
+        register_value = register_value | ({32{read_hop_period}} & {24'd0, cfg_hop_period});
+        register_value = register_value | ({32{read_carrier_base}} & {8'd0, cfg_carrier_base});
+        register_value = register_value | ({32{read_carrier_step}} & {8'd0, cfg_carrier_step});
+        register_value = register_value | ({32{read_floor_init}} & {8'd0, cfg_floor_init});
+        register_value = register_value | ({32{read_scale_init}} & {24'd0, cfg_scale_init});
+        register_value = register_value | ({32{read_report_write}} & {24'd0, report_write_pointer});
+        register_value = register_value | ({32{read_report_read}} & {24'd0, report_read_pointer});
+        register_value = register_value | ({32{read_window}} & {16'd0, win_count});
+        register_value = register_value | ({32{read_frame}} & {8'd0, frame_number, 8'd0, frame_pos});
+        for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
+            register_value = register_value | ({32{read_sync_lo[protocol]}} & cfg_sync[64 * protocol +: 32]);
+            register_value = register_value | ({32{read_sync_hi[protocol]}} & cfg_sync[64 * protocol + 32 +: 32]);
+            register_value[6:0] = register_value[6:0] | ({7{read_proto[protocol]}} & cfg_sync_len[7 * protocol +: 7]);
+            register_value[14:8] = register_value[14:8] | ({7{read_proto[protocol]}} & cfg_threshold[7 * protocol +: 7]);
+            register_value[22:16] = register_value[22:16] | ({7{read_proto[protocol]}} & cfg_payload_len[7 * protocol +: 7]);
         end
     end
 
@@ -218,9 +315,7 @@ module host_registers (
                     hm_we <= access_write;
                     hm_wdata <= access_data;
                     if (register_page) begin
-                        spi_rdata <= access_write ? 32'd0 : register_value;
-                        spi_acknowledge <= 1'b1;
-                        state <= STATE_DONE;
+                        state <= STATE_REGISTER;
                     end else if (floor_page || (energy_page && !access_write)) begin
                         hm_req_pruner <= 1'b1;
                         hm_addr <= {1'b0, energy_page, offset};
@@ -240,6 +335,13 @@ module host_registers (
                         spi_acknowledge <= 1'b1;
                         state <= STATE_DONE;
                     end
+                end
+
+                // A write leaves register_value at zero.
+                STATE_REGISTER: begin
+                    spi_rdata <= register_value;
+                    spi_acknowledge <= 1'b1;
+                    state <= STATE_DONE;
                 end
 
                 STATE_UNIT: begin
@@ -301,39 +403,42 @@ module host_registers (
             cfg_payload_len <= 56'd0;
             core_reset_request <= 1'b0;
         end else begin
-            core_reset_request <= 1'b0;
+            core_reset_request <= write_control && access_data[31];
 
-            if (register_write) begin
-                case (offset)
-                    8'h02: begin
-                        cfg_swap <= access_data[0];
-                        cfg_irq_enable <= access_data[1];
-                        core_reset_request <= access_data[31];
-                    end
-                    8'h03: cfg_frame_len <= access_data[7:0];
-                    8'h04: cfg_hop_period <= access_data[7:0];
-                    8'h05: cfg_carrier_base <= access_data[23:0];
-                    8'h06: cfg_carrier_step <= access_data[23:0];
-                    8'h07: cfg_floor_init <= access_data[23:0];
-                    8'h08: cfg_scale_init <= access_data[7:0];
-                    default: begin
-                    end
-                endcase
+            if (write_control) begin
+                cfg_swap <= access_data[0];
+                cfg_irq_enable <= access_data[1];
+            end
+            if (write_frame_len) begin
+                cfg_frame_len <= access_data[7:0];
+            end
+            if (write_hop_period) begin
+                cfg_hop_period <= access_data[7:0];
+            end
+            if (write_carrier_base) begin
+                cfg_carrier_base <= access_data[23:0];
+            end
+            if (write_carrier_step) begin
+                cfg_carrier_step <= access_data[23:0];
+            end
+            if (write_floor_init) begin
+                cfg_floor_init <= access_data[23:0];
+            end
+            if (write_scale_init) begin
+                cfg_scale_init <= access_data[7:0];
             end
 
             for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
-                if ({29'd0, protocol_index} == protocol) begin
-                    if (write_sync_lo) begin
-                        cfg_sync[64 * protocol +: 32] <= access_data;
-                    end
-                    if (write_sync_hi) begin
-                        cfg_sync[64 * protocol + 32 +: 32] <= access_data;
-                    end
-                    if (write_proto) begin
-                        cfg_sync_len[7 * protocol +: 7] <= access_data[6:0];
-                        cfg_threshold[7 * protocol +: 7] <= access_data[14:8];
-                        cfg_payload_len[7 * protocol +: 7] <= access_data[22:16];
-                    end
+                if (write_sync_lo[protocol]) begin
+                    cfg_sync[64 * protocol +: 32] <= access_data;
+                end
+                if (write_sync_hi[protocol]) begin
+                    cfg_sync[64 * protocol + 32 +: 32] <= access_data;
+                end
+                if (write_proto[protocol]) begin
+                    cfg_sync_len[7 * protocol +: 7] <= access_data[6:0];
+                    cfg_threshold[7 * protocol +: 7] <= access_data[14:8];
+                    cfg_payload_len[7 * protocol +: 7] <= access_data[22:16];
                 end
             end
         end
@@ -347,7 +452,7 @@ module host_registers (
     wire report_full = (report_space != 8'd0) && (report_space <= 8'd4);
     wire host_slot = (state == STATE_SLOT) && (report_step == 3'd0);
     wire report_begin = (report_step == 3'd0) && rep_valid && !rep_ready && !host_slot;
-    wire clear_overflow = register_write && (offset == 8'h02) && access_data[4];
+    wire clear_overflow = write_control && access_data[4];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -408,7 +513,7 @@ module host_registers (
                 report_overflow <= 1'b0;
             end
 
-            if (register_write && (offset == 8'h0A)) begin
+            if (write_report_read) begin
                 report_read_pointer <= access_data[7:0];
             end
 

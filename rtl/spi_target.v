@@ -1,9 +1,10 @@
 // SPI target, mode 0, on spi_sclk.
 // The shifter decodes a command byte and a 16-bit word address, then takes or
-// sends 32-bit words, and restarts whenever spi_cs_n rises. Every word crosses
-// to the core as a four-phase request with its address and data held until the
-// core acknowledges. The request lives outside the shifter's reset, so a write
-// whose last bit arrived is still performed after the transfer has ended.
+// sends 32-bit words, and restarts on the first spi_sclk edge after spi_cs_n was
+// high. Every word crosses to the core as a four-phase request with its address
+// and data held until the core acknowledges. The request lives outside the
+// shifter's restart, so a write whose last bit arrived is still performed after
+// the transfer has ended.
 module spi_target (
     input             spi_sclk,
     input             spi_cs_n,
@@ -29,8 +30,21 @@ module spi_target (
     localparam COMMAND_WRITE = 8'h02;
     localparam COMMAND_READ  = 8'h03;
 
-    // The shifter is cleared while the select is high.
-    wire shifter_rst_n = spi_rst_n & ~spi_cs_n;
+    // Transfer start
+    // Only this flop is cleared by spi_cs_n. The shifter flops are reset by
+    // spi_rst_n alone and restart on the first edge of a transfer instead, because
+    // a clear held from power-on by spi_cs_n would hide the fall of rst_n from them
+    // and leave the first transfer unknown in simulation.
+    wire select_rst_n = spi_rst_n & ~spi_cs_n;
+    reg  selected;
+
+    always @(posedge spi_sclk or negedge select_rst_n) begin
+        if (!select_rst_n) begin
+            selected <= 1'b0;
+        end else begin
+            selected <= 1'b1;
+        end
+    end
 
     // Crossings from the core
     wire acknowledge_sync;
@@ -64,10 +78,20 @@ module spi_target (
 
     wire [31:0] incoming = {shift_in, spi_mosi};
 
-    wire command_end = (phase == PHASE_COMMAND) && (bit_count == 5'd7);
-    wire address_end = (phase == PHASE_ADDRESS) && (bit_count == 5'd15);
-    wire dummy_end = (phase == PHASE_DUMMY) && (bit_count == 5'd7);
-    wire word_end = (phase == PHASE_DATA) && (bit_count == 5'd31);
+    // The first edge of a transfer starts from the reset values. They are
+    // also what spi_rst_n leaves, so a selected flop still unknown at the
+    // first transfer after power-on changes nothing.
+    wire        restart = ~selected;
+    wire [2:0]  phase_now = restart ? PHASE_COMMAND : phase;
+    wire [4:0]  count_now = restart ? 5'd0 : bit_count;
+    wire        fetch_pending_now = restart ? 1'b0 : fetch_pending;
+    wire        response_wanted_now = restart ? 1'b0 : response_wanted;
+    wire        response_valid_now = restart ? 1'b0 : response_valid;
+
+    wire command_end = (phase_now == PHASE_COMMAND) && (count_now == 5'd7);
+    wire address_end = (phase_now == PHASE_ADDRESS) && (count_now == 5'd15);
+    wire dummy_end = (phase_now == PHASE_DUMMY) && (count_now == 5'd7);
+    wire word_end = (phase_now == PHASE_DATA) && (count_now == 5'd31);
 
     // A read word is loaded into the output shifter at the end of the dummy
     // byte and at the end of every word.
@@ -75,14 +99,14 @@ module spi_target (
 
     // Handshake
     wire handshake_idle = ~request & ~acknowledge_sync;
-    wire response_arrived = request & acknowledge_sync & response_wanted;
-    wire word_ready = response_valid | response_arrived;
+    wire response_arrived = request & acknowledge_sync & response_wanted_now;
+    wire word_ready = response_valid_now | response_arrived;
 
     // The first fetch leaves on the last address bit, the later ones as soon
     // as the handshake is free again. No fetch leaves on a load edge, because
     // it would carry the address of the word just loaded.
     wire first_fetch = address_end & read_command;
-    wire fetch_issue = (first_fetch | (fetch_pending & ~load_word)) & handshake_idle & ready_sync;
+    wire fetch_issue = (first_fetch | (fetch_pending_now & ~load_word)) & handshake_idle & ready_sync;
     wire write_issue = word_end & ~read_command & handshake_idle & ready_sync;
     wire [15:0] fetch_address = first_fetch ? incoming[15:0] : word_address;
 
@@ -108,8 +132,8 @@ module spi_target (
     end
 
     // Command, address and data fields
-    always @(posedge spi_sclk or negedge shifter_rst_n) begin
-        if (!shifter_rst_n) begin
+    always @(posedge spi_sclk or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
             phase <= PHASE_COMMAND;
             bit_count <= 5'd0;
             shift_in <= 31'd0;
@@ -117,9 +141,10 @@ module spi_target (
             word_address <= 16'd0;
         end else begin
             shift_in <= incoming[30:0];
-            bit_count <= bit_count + 5'd1;
+            phase <= phase_now;
+            bit_count <= count_now + 5'd1;
 
-            case (phase)
+            case (phase_now)
                 PHASE_COMMAND: begin
                     if (command_end) begin
                         bit_count <= 5'd0;
@@ -162,8 +187,8 @@ module spi_target (
     end
 
     // Read words and status byte
-    always @(posedge spi_sclk or negedge shifter_rst_n) begin
-        if (!shifter_rst_n) begin
+    always @(posedge spi_sclk or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
             shift_out <= 32'd0;
             fetch_pending <= 1'b0;
             response_wanted <= 1'b0;
@@ -173,6 +198,8 @@ module spi_target (
                 shift_out <= {ready_sync, 31'd0};
             end else if (load_word) begin
                 shift_out <= word_ready ? response_data : 32'd0;
+            end else if (restart) begin
+                shift_out <= 32'd0;
             end else begin
                 shift_out <= {shift_out[30:0], 1'b0};
             end
@@ -181,6 +208,8 @@ module spi_target (
                 fetch_pending <= 1'b1;
             end else if (fetch_issue) begin
                 fetch_pending <= 1'b0;
+            end else begin
+                fetch_pending <= fetch_pending_now;
             end
 
             // A response that misses its word is dropped.
@@ -188,19 +217,23 @@ module spi_target (
                 response_wanted <= 1'b1;
             end else if (response_arrived | load_word) begin
                 response_wanted <= 1'b0;
+            end else begin
+                response_wanted <= response_wanted_now;
             end
 
             if (load_word) begin
                 response_valid <= 1'b0;
             end else if (response_arrived) begin
                 response_valid <= 1'b1;
+            end else begin
+                response_valid <= response_valid_now;
             end
         end
     end
 
     // MISO changes on the falling edge
-    always @(negedge spi_sclk or negedge shifter_rst_n) begin
-        if (!shifter_rst_n) begin
+    always @(negedge spi_sclk or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
             miso_bit <= 1'b0;
         end else begin
             miso_bit <= shift_out[31];
@@ -208,6 +241,6 @@ module spi_target (
     end
 
     assign spi_miso = miso_bit;
-    assign spi_miso_oe = shifter_rst_n;
+    assign spi_miso_oe = select_rst_n;
 
 endmodule

@@ -56,10 +56,12 @@ module test_controller (
     // Run level into the core clock
     wire run_sync;
 
+    // The TAP's reset comes from pins and may not act in simulation before the
+    // first TCK, so the run request is qualified with test_mode here as well.
     sync_2ff u_sync_run (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (bist_run),
+        .d     (bist_run & test_mode),
         .q     (run_sync)
     );
 
