@@ -107,7 +107,9 @@ transfer starts with ``spi_cs_n`` falling and ends with it rising; rising
      - 16-bit word address, one dummy byte, then 32-bit words on MISO; the
        address increments after each word
 
-Any other command byte is ignored until ``spi_cs_n`` rises. During the dummy
+Any other command byte is ignored until ``spi_cs_n`` rises. MISO is driven
+while ``spi_cs_n`` is low, but its value is defined only from the status byte
+on; before that it may repeat the last bit of the previous transfer. During the dummy
 byte of a read, MISO carries the status byte: bit 7 is 1 when the core was
 ready (out of reset) at the start of the byte, the other bits are 0.
 

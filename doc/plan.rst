@@ -122,8 +122,11 @@ signed (the product is 20 bits signed; its largest magnitude 2048 x 255 >> 4 =
 32,640 fits). Sample ``s`` of window ``w`` is written to address ``p`` of
 ``u_sb0`` for even ``w`` and ``u_sb1`` for odd ``w``, through port A.
 
-Capture raises ``win_done`` for one cycle on the cycle after the write of
-address 255 of window ``w``, with ``win_index = w``.
+Capture raises ``win_done`` for one cycle on the cycle after the last write
+of window ``w`` (ADC sample ``k mod 256 = 255``, which is address 254 when the
+channels are swapped), with ``win_index = w``. ``win_index`` holds until the
+next ``win_done``. The channel swap is sampled at each window's first sample,
+so a window never writes one address twice.
 
 Filter bank
 -----------
@@ -168,7 +171,11 @@ register while the next channel or carrier starts, so there is no gap. At
 
 The filter emits one bin per (carrier, channel) and window, 128 in all, in
 the order pass, channel, lane, at least two cycles apart, each with its
-window number, carrier, channel and first/last flags.
+window number, carrier, channel and first/last flags. ``CARRIER_BASE`` and
+``CARRIER_STEP`` are sampled at ``win_done``, so a window uses one value of
+each. At ``LANES`` = 4 the first bin comes 137 cycles after ``win_done`` and
+the last one 15 cycles after the next ``win_done``, 122 cycles before that
+window's first bin.
 
 Lane clock gating
 -----------------
@@ -178,9 +185,10 @@ filtered. A lane whose carrier in pass ``j`` is masked gets its clock gated
 for that pass. Each lane's gate follows its own pass count, which starts two
 cycles per lane later than lane 0, and stays open through the dump cycle into
 the output register, so a watched carrier's bin is never cut. The sample chain
-and the bin output registers are never gated. A masked carrier's bin is still
-emitted; its value is not specified and the pruner and the symbol former ignore
-it.
+and the bin output registers are never gated. A gate is also closed while the
+bank idles and for carriers of 64 and above. A masked carrier's bin is still
+emitted with a stale value, so its floor, energy and symbol bits are not
+specified while it is masked; it never enters the list.
 
 Pruner
 ------
@@ -286,8 +294,16 @@ carrier and protocol already pending, or the table full, is dropped. In the
 slot of window ``v + N`` the entry's history is read whether or not the
 carrier is listed, and the payload bits are ``R[N-1-j]`` for ``j = 0..N-1``
 (payload bit 0 is the first symbol after the sync). The report is then written
-and the entry freed. Rows are scored in list order, then due entries in table
-order; hits of one row are taken in protocol order.
+and the entry freed. Only listed rows are scored; a due entry gives its
+payload alone. Rows are scored in list order, then due entries in table order,
+and hits of one row are taken in protocol order. A new entry takes the lowest
+free slot, and an entry falls due in the first slot with ``w - v >= N``.
+
+The history count is the number of windows written since the history began:
+after window ``w`` it is ``w`` (window 0 writes no symbols), it restarts at 1
+in the window that begins a new bank, and it saturates at 255. The symbol
+macro's cycles go to symbol writes first, then host reads, then slot reads; the
+slot ends 42 to 58 cycles after the list arrives.
 
 Hop predictor and frame lock
 ----------------------------
@@ -302,20 +318,35 @@ Lock: three sync hits, each exactly ``FRAME_LEN`` windows after the one
 before, lock the frame. The timer is then set so that the third hit's sync-end
 window is at position ``L+1``. After lock, every hit on the predicted carrier
 whose sync end lies one window early or late moves the timer by that window, so
-drift between the panel's and the pen's clocks is followed. Lock is lost after
-four frames in a row with no hit on the predicted carrier; the mask is then
-cleared and the search starts again.
+drift between the panel's and the pen's clocks is followed (a hit at position
+``L`` or ``L+2``). Lock is lost after four frames in a row without a hit on the
+predicted carrier, or without any hit for a frame that has no prediction; the
+mask is then cleared and the search starts again. ``frame_lock`` follows the
+lock state at once, and ``frame_sync`` falls with it.
+
+Lock tracking keeps one candidate: a hit exactly ``FRAME_LEN`` windows after
+the candidate's last hit advances it, further hits in the same window are
+ignored, and any other hit restarts it. At lock, the third hit's window keeps
+its frame number and takes position ``L+1``.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 first found on a tie) is written into ``u_hop`` at the frame number mod 256,
 as given in the interface specification, or an empty word if the frame had
-none. The prediction for frame ``f`` is the carrier of frame ``f -
-HOP_PERIOD``, when that word holds a hit recorded while locked.
+none. A frame is concluded, and its word written with bit 30 set from the lock
+state at that time, 192 cycles after the ``win_done`` of the next frame's first
+window, once every hit of its windows has arrived. The prediction for frame
+``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
+and 30 set.
 
 Mask: while locked and a prediction exists for the frame of the window being
 processed, only the predicted carrier (both channels) is unmasked. Mask, lane
 gating and the symbol history's bank follow the frame of the window being
-processed, one window behind the frame timer.
+processed, one window behind the frame timer, and are fixed when the window's
+processing starts. The bank changes at every frame position 0 processed while
+locked, ``u_sym1`` first, and stays where it is when lock is lost. After a
+loss, carriers that were masked still hold stale bits in their history; their
+rows can be scored once listed, so a false hit is possible in the first frames
+after a loss.
 
 Initialization
 --------------
@@ -324,7 +355,11 @@ After every ``clk_core`` reset a sweep writes all 256 words of ``u_floor``
 (``SCALE_INIT`` and ``FLOOR_INIT``), ``u_energy`` (zero), ``u_sym0``,
 ``u_sym1`` (zero) and ``u_hop`` (empty) in parallel, in 256 cycles. The
 filter starts at the first ``win_done``, 4,096 cycles after the capture
-starts. No state that drives an output comes from an unwritten word.
+starts. No state that drives an output comes from an unwritten word. During
+the sweep a host read of ``u_sym0``, ``u_sym1`` or ``u_hop`` returns zero.
+``FLOOR_INIT`` and ``SCALE_INIT`` take effect at the next sweep only, which
+follows a core reset that also restores them, so in practice the sweep writes
+their reset values.
 
 Budgets
 =======
