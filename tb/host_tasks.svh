@@ -52,9 +52,11 @@ task automatic spi_read(input logic [15:0] address, output logic [31:0] data, ou
   logic [63:0] received;
   spi_select();
   spi_shift({SPI_READ, address}, 24, received);
+  miso_sampling = 1'b1;
   spi_shift('0, 8, received);
   status = received[7:0];
   spi_shift('0, 32, received);
+  miso_sampling = 1'b0;
   data = received[31:0];
   spi_deselect();
   if ($isunknown({status, data}))

@@ -144,8 +144,27 @@ module uplink_tb;
   endfunction
 
   real adc_change_time = 0.0;
-  always @(adc_data)
+  real adc_last_rise = -1.0;
+  localparam real ADC_HOLD_NS = 2.0;
+  localparam real ADC_VALID_NS = 12.0;
+
+  // ADC data eye at the pins
+  // adc_data may change only from 2 ns to 12 ns after an adc_clk rise. The
+  // chip captures 60 ns after the rise, inside the stable stretch.
+  always @(adc_data) begin
+    if (adc_checks && !test_mode && adc_last_rise >= 0.0 && $realtime < adc_last_rise + ADC_HOLD_NS - 0.001)
+      fail($sformatf("adc_data changed %0.3f ns after the adc_clk rise, before its hold time",
+                     $realtime - adc_last_rise));
     adc_change_time = $realtime;
+  end
+
+  always @(posedge adc_clk) begin
+    if (adc_checks && !test_mode && adc_last_rise >= 0.0
+        && adc_change_time > adc_last_rise + ADC_VALID_NS + 0.001)
+      fail($sformatf("adc_data changed at %0.3f ns, %0.3f ns after the adc_clk rise, so it was not stable up to the next rise",
+                     adc_change_time, adc_change_time - adc_last_rise));
+    adc_last_rise = test_mode ? -1.0 : $realtime;
+  end
 
   always @(negedge adc_clk) begin
     if (adc_checks && rst_n && rise_seen && !restart_expected && !test_mode
@@ -354,6 +373,28 @@ module uplink_tb;
       fail($sformatf("read of ID after the core reset gave status 0x%02h, word 0x%08h", status, data));
   endtask
 
+  // MISO sampling
+  // The path from spi_cs_n to the MISO output enable is not timed. That
+  // holds only while the master samples MISO from the dummy byte on, 24 SCLK
+  // rises after spi_cs_n falls, and finds it driven whenever it does.
+  localparam int MISO_FIRST_RISE = 24;
+  bit miso_sampling = 1'b0;
+  int sclk_rises = 0;
+
+  always @(posedge spi_sclk) begin
+    if (!test_mode && spi_cs_n === 1'b0) begin
+      if (miso_sampling && sclk_rises < MISO_FIRST_RISE)
+        fail($sformatf("MISO sampled at SCLK rise %0d of the transfer, before rise %0d",
+                       sclk_rises + 1, MISO_FIRST_RISE + 1));
+      if (miso_sampling && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+        fail($sformatf("MISO is %b at SCLK rise %0d, where the master samples it", spi_miso, sclk_rises + 1));
+      sclk_rises++;
+    end
+  end
+
+  always @(spi_cs_n)
+    sclk_rises = 0;
+
   `include "host_tasks.svh"
 
   // Case files
@@ -445,8 +486,10 @@ module uplink_tb;
           fail($sformatf("%s: irq is %b, expected %b", where, irq, value[0]));
         4'h5: if (frame_lock !== value[0])
           fail($sformatf("%s: frame_lock is %b, expected %b", where, frame_lock, value[0]));
+        // Value 2 restarts the frame_sync watch without a verdict. The cases
+        // use it where a pulse depends on LANES, such as one cut by a lock loss.
         4'h6: begin
-          if (frame_sync_seen != value[0])
+          if (!value[1] && frame_sync_seen != value[0])
             fail(frame_sync_seen
                  ? $sformatf("%s: frame_sync was high from period %0d to %0d since the last check",
                              where, sync_first_period, sync_last_period)
