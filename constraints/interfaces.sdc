@@ -15,6 +15,12 @@ set_input_delay {*}$spi_sclk_timing -clock_fall -min 0.0 $spi_inputs
 set_output_delay {*}$spi_sclk_timing -max 10.0 [get_ports spi_miso]
 set_output_delay {*}$spi_sclk_timing -min 0.0 [get_ports spi_miso]
 
+# MISO's output enable follows spi_cs_n, which falls 24 SCLK periods before the master
+# first samples MISO (the status byte) and rises after its last sample, so neither edge
+# of the enable is ever sampled. The testbench asserts that MISO is driven at every
+# sample, and this one combinational path is not timed.
+set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
 # The chip reset is asserted asynchronously and released through the core synchronizer
 # or at the next SPI transfer. Its pad is bounded to one core period at every register it
 # reaches, and has no hold check.
