@@ -187,8 +187,9 @@ cycles per lane later than lane 0, and stays open through the dump cycle into
 the output register, so a watched carrier's bin is never cut. The sample chain
 and the bin output registers are never gated. A gate is also closed while the
 bank idles and for carriers of 64 and above. A masked carrier's bin is still
-emitted with a stale value, so its floor, energy and symbol bits are not
-specified while it is masked; it never enters the list.
+emitted with a stale value. The pruner leaves its floor and energy words
+untouched and never lists it, but stores it in the bin macro, so the symbol
+bits formed from it are not specified.
 
 Pruner
 ------
@@ -225,8 +226,11 @@ The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
 of a frame; in the first window of a frame (frame position 0) it is written
 with ``e`` alone. ``parity`` is the frame number's lowest bit. Both macros are
-read in the bin's arrival cycle and written three cycles later; bins are at
-least two cycles apart, so reads and writes alternate.
+read in the bin's arrival cycle and written three cycles later. Bins come an
+even number of cycles apart (at least two), so reads and writes alternate and
+an update's write never meets the next bin's read. A host access takes a
+cycle with no bin read, no write in flight and no sweep, and is answered three
+cycles later; during the initialization sweep it waits for the sweep to end.
 
 The bin itself is written into the bin macro of its window's parity
 (``u_bin0`` for even windows), words ``ch*128 + c*2`` (real) and ``+1``

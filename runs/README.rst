@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Every layout run that decided something, newest last. Slacks are the func
+mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
+uncertainty, from wires estimated at placement unless the stage says
+otherwise; hold is before the clock tree where the stage is ``place``. Area is
+the standard-cell area without pads and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - :doc:`place_01 <place_01>`
+     - f8a1c5b
+     - place
+     - -6.760
+     - -10.533
+     - -0.355
+     - not routed
+     - not routed
+     - 861,784
+     - 54.55%
+   * - :doc:`place_02 <place_02>`
+     - e2c389e
+     - place
+     - +0.093
+     - 0.000
+     - -0.368
+     - not routed
+     - not routed
+     - 865,572
+     - 54.50%
