@@ -33,3 +33,8 @@ ci: lock check-cases function synth floorplan place check-floorplan check-floorp
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Beacons at every symbol phase, in the reference model (a listed miss until
+# symbol timing recovery is built)
+symbol-phase:
+	$(PYTHON) model/symbol_phase.py

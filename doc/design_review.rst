@@ -136,8 +136,10 @@ Second reading of the plan
      - serious
      - open: symbol timing recovery (estimating the symbol phase from
        partial-window sums and moving the window start) is not built; the
-       bench aligns beacons to windows
-     - none yet
+       bench aligns beacons to windows. In the model, beacons whose chips
+       start 64 to 80 samples into a window are missed in one to three of
+       four noise seeds, and every other offset decodes
+     - ``make symbol-phase`` (reference model), a listed miss
    * - S2
      - The frame timer counts the pen's own windows; at 50 ppm of clock
        offset the boundary slips one window in about 0.6 s, and after three
