@@ -29,54 +29,50 @@ module hypothesis_list (
     wire [199:0] base_energy  = insert_first ? 200'd0 : entry_energy;
     wire [3:0]   base_count   = insert_first ? 4'd0 : list_count;
 
-    // Compare with every entry
-    reg [7:0] stays;
-    reg [7:0] takes_new;
-    reg [7:0] shifts;
-    integer i;
+    // Compare with every entry, pick the slot and shift the lower entries
+    wire [7:0]   stays;
+    wire [7:0]   next_valid;
+    wire [7:0]   next_channel;
+    wire [47:0]  next_carrier;
+    wire [199:0] next_energy;
 
-    always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            stays[i] = base_valid[i] & (base_energy[25*i +: 25] >= insert_energy);
-        end
-        for (i = 0; i < 8; i = i + 1) begin
-            if (i == 0) begin
-                takes_new[i] = ~stays[i];
-                shifts[i]    = 1'b0;
-            end else begin
-                takes_new[i] = ~stays[i] & stays[i-1];
-                shifts[i]    = ~stays[i-1];
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+            wire        above_stays;
+            wire        takes_new;
+            wire        shifts;
+            wire        above_valid;
+            wire        above_channel;
+            wire [5:0]  above_carrier;
+            wire [24:0] above_energy;
+
+            assign stays[slot] = base_valid[slot] & (base_energy[25*slot +: 25] >= insert_energy);
+
+            if (slot == 0) begin : g_top
+                assign above_stays   = 1'b1;
+                assign above_valid   = 1'b0;
+                assign above_channel = 1'b0;
+                assign above_carrier = 6'd0;
+                assign above_energy  = 25'd0;
+            end else begin : g_lower
+                assign above_stays   = stays[slot-1];
+                assign above_valid   = base_valid[slot-1];
+                assign above_channel = base_channel[slot-1];
+                assign above_carrier = base_carrier[6*(slot-1) +: 6];
+                assign above_energy  = base_energy[25*(slot-1) +: 25];
             end
-        end
-    end
 
-    // Pick the slot and shift the lower entries
-    reg [7:0]   next_valid;
-    reg [7:0]   next_channel;
-    reg [47:0]  next_carrier;
-    reg [199:0] next_energy;
+            assign takes_new = insert_keep & ~stays[slot] & above_stays;
+            assign shifts    = insert_keep & ~above_stays;
 
-    always @(*) begin
-        next_valid   = base_valid;
-        next_channel = base_channel;
-        next_carrier = base_carrier;
-        next_energy  = base_energy;
-        if (insert_keep) begin
-            for (i = 0; i < 8; i = i + 1) begin
-                if (takes_new[i]) begin
-                    next_valid[i]          = 1'b1;
-                    next_channel[i]        = insert_channel;
-                    next_carrier[6*i +: 6] = insert_carrier;
-                    next_energy[25*i +: 25] = insert_energy;
-                end else if (shifts[i]) begin
-                    next_valid[i]          = base_valid[i-1];
-                    next_channel[i]        = base_channel[i-1];
-                    next_carrier[6*i +: 6] = base_carrier[6*(i-1) +: 6];
-                    next_energy[25*i +: 25] = base_energy[25*(i-1) +: 25];
-                end
-            end
+            assign next_valid[slot]           = takes_new ? 1'b1           : shifts ? above_valid   : base_valid[slot];
+            assign next_channel[slot]         = takes_new ? insert_channel : shifts ? above_channel : base_channel[slot];
+            assign next_carrier[6*slot +: 6]  = takes_new ? insert_carrier : shifts ? above_carrier : base_carrier[6*slot +: 6];
+            assign next_energy[25*slot +: 25] = takes_new ? insert_energy  : shifts ? above_energy  : base_energy[25*slot +: 25];
         end
-    end
+    endgenerate
 
     wire       list_full  = base_count[3];
     wire [3:0] next_count = (insert_keep & ~list_full) ? base_count + 4'd1 : base_count;
@@ -98,7 +94,8 @@ module hypothesis_list (
         end
     end
 
-    // Hand-over after the last bin
+    // Hand-over after the last bin. The entries then hold until the next
+    // window's first bin reaches the list, at least one cycle later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             list_valid  <= 1'b0;

@@ -1,9 +1,9 @@
 // The pruner stores every bin, compares its energy with the carrier's noise
-// floor and threshold scale, updates floor and frame energy, and feeds passing
-// unmasked bins to the hypothesis list. Floor and energy words are read in the
-// bin's arrival cycle and written three cycles later, so the single-port macros
-// alternate between reads and writes as long as bins never arrive exactly three
-// cycles apart. Host accesses and the sweep after reset use the remaining cycles.
+// floor and threshold scale, updates floor and frame energy, and passes the
+// strong unmasked bins to the hypothesis list. Floor and energy are read in the
+// bin's arrival cycle and written three cycles later, so with bins an even number
+// of cycles apart the single-port macros alternate between reads and writes.
+// Host accesses wait for a cycle that neither the bins nor the sweep after reset use.
 module pruner (
     input             clk,
     input             rst_n,
@@ -201,9 +201,11 @@ module pruner (
     wire [23:0] s2_floor       = floor_read[23:0];
     wire [7:0]  s2_scale       = floor_read[31:24];
 
-    // delta = (E >> 7) - F is formed as (E - 128 F) >> 7 to keep one carry chain,
-    // and only delta >>> 4 is kept because the update never uses its low bits
+    // (E >> 7) - F and (E >> 7) + energy are formed as (E - 128 F) >> 7 and
+    // (E + 128 energy) >> 7, which gives the same result with one carry chain each.
+    // Only delta >>> 4 is kept because the floor update never uses the low bits.
     wire [32:0] s2_difference_full = {1'b0, s2_square_re} + {1'b0, s2_square_im} - {2'b00, s2_floor, 7'd0};
+    wire [39:0] s2_total_full      = {8'd0, s2_square_re} + {8'd0, s2_square_im} + {1'b0, energy_read, 7'd0};
 
     reg        s3_valid;
     reg        s3_first;
@@ -218,7 +220,7 @@ module pruner (
     reg [21:0] s3_delta;
     reg [31:0] s3_threshold;
     reg [23:0] s3_floor;
-    reg [31:0] s3_frame_energy;
+    reg [32:0] s3_energy_total;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,7 +237,7 @@ module pruner (
             s3_delta        <= 22'd0;
             s3_threshold    <= 32'd0;
             s3_floor        <= 24'd0;
-            s3_frame_energy <= 32'd0;
+            s3_energy_total <= 33'd0;
         end else begin
             s3_valid <= s2_valid;
             if (s2_valid) begin
@@ -251,7 +253,7 @@ module pruner (
                 s3_delta        <= s2_difference_full[32:11];
                 s3_threshold    <= s2_floor * s2_scale;
                 s3_floor        <= s2_floor;
-                s3_frame_energy <= energy_read;
+                s3_energy_total <= s2_total_full[39:7];
             end
         end
     end
@@ -259,37 +261,25 @@ module pruner (
     // Threshold test
     wire s3_pass = {3'b000, s3_energy, 4'd0} > s3_threshold;
 
-    // Floor update, both step sizes in parallel
-    wire [26:0] s3_step_slow   = {{9{s3_delta[21]}}, s3_delta[21:4]};
-    wire [26:0] s3_step_fast   = {{5{s3_delta[21]}}, s3_delta};
-    wire [26:0] s3_floor_slow  = {3'b000, s3_floor} + s3_step_slow;
-    wire [26:0] s3_floor_fast  = {3'b000, s3_floor} + s3_step_fast;
-    wire [26:0] s3_floor_moved = s3_pass ? s3_floor_slow : s3_floor_fast;
-
-    reg [23:0] s3_floor_next;
-
-    always @(*) begin
-        if (s3_floor_moved[26]) begin
-            s3_floor_next = 24'd0;
-        end else if (s3_floor_moved[25:24] != 2'b00) begin
-            s3_floor_next = 24'hFFFFFF;
-        end else begin
-            s3_floor_next = s3_floor_moved[23:0];
-        end
-    end
+    // Floor update, both step sizes in parallel. With 0 <= e <= 2**24 and a
+    // 24-bit F the result always lies between 0 and 2**24 - 1, so the clip of
+    // the formula never acts and 24-bit adders are enough.
+    wire [23:0] s3_step_slow  = {{6{s3_delta[21]}}, s3_delta[21:4]};
+    wire [23:0] s3_step_fast  = {{2{s3_delta[21]}}, s3_delta};
+    wire [23:0] s3_floor_slow = s3_floor + s3_step_slow;
+    wire [23:0] s3_floor_fast = s3_floor + s3_step_fast;
+    wire [23:0] s3_floor_next = s3_pass ? s3_floor_slow : s3_floor_fast;
 
     // Frame energy, saturating
-    wire [32:0] s3_energy_sum = {1'b0, s3_frame_energy} + {8'd0, s3_energy};
-
     reg [31:0] s3_frame_energy_next;
 
     always @(*) begin
         if (s3_frame_first) begin
             s3_frame_energy_next = {7'd0, s3_energy};
-        end else if (s3_energy_sum[32]) begin
+        end else if (s3_energy_total[32]) begin
             s3_frame_energy_next = 32'hFFFFFFFF;
         end else begin
-            s3_frame_energy_next = s3_energy_sum[31:0];
+            s3_frame_energy_next = s3_energy_total[31:0];
         end
     end
 
@@ -363,10 +353,14 @@ module pruner (
         end
     end
 
-    // Host access in a free cycle
+    // A masked bin carries no defined value, so it leaves floor and energy alone
     wire s3_write   = s3_valid & ~s3_masked;
+
+    // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;
 
+    // host_step[3] keeps the cycle after hm_ack free of a new access while
+    // the host drops hm_req.
     reg  [3:0] host_step;
     wire       host_idle  = host_step == 4'd0;
     wire       host_issue = hm_req & host_idle & macro_free;
@@ -404,6 +398,7 @@ module pruner (
             floor_men  = 1'b1;
             floor_ren  = 1'b1;
         end else if (s3_write) begin
+            // Floor bits only, so a scale write between the read and here survives
             floor_men  = 1'b1;
             floor_wen  = 1'b1;
             floor_addr = {1'b0, s3_channel, s3_carrier};
