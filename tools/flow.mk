@@ -17,6 +17,8 @@ FLOW_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open
 FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/adc_interface.sdc \
 	constraints/interfaces.sdc constraints/adc_ports.sdc
 FLOW_SETTINGS := flow/settings.tcl flow/read_design.tcl
+FLOW_MODE_SDC := constraints/scan_data.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc constraints/tester_ports.sdc
+FLOW_LAYOUT_INPUTS := flow/backend_settings.tcl flow/read_corners.tcl flow/read_modes.tcl $(FLOW_SDC) $(FLOW_MODE_SDC) $(FLOW_SETTINGS)
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM_MASTERS := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -28,7 +30,7 @@ flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 FLOW_LIBS_QUOTED := $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(strip $(FLOW_LIBS))))
 
-.PHONY: synth floorplan scan_swap place check-floorplan check-floorplan-selftest equivalence early
+.PHONY: synth floorplan scan_swap place scan cts route final check-floorplan check-floorplan-selftest equivalence early
 
 # A stage reruns only when the content of its inputs or its settings changed, or its
 # database is gone. $(1) stage, $(2) input files, $(3) settings, $(4) command
@@ -74,6 +76,49 @@ place: scan_swap
 	  LAYOUT_DEF=$(BUILD)/place/$(FLOW_TOP).def LAYOUT_IMAGE=$(BUILD)/place/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl)
 	@cat $(BUILD)/place/summary.rpt
+
+scan: place
+	$(call flow_stage,scan,$(BUILD)/place/$(FLOW_TOP).odb flow/scan.tcl flow/scan_plan.tcl flow/backend_settings.tcl flow/timing_report.tcl $(FLOW_SDC) $(FLOW_SETTINGS),,\
+	  STAGE_OUT=$(BUILD)/scan PLACE_DB=$(BUILD)/place/$(FLOW_TOP).odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan.tcl)
+	@grep -h "^scan:" $(BUILD)/scan/scan.log
+
+cts: scan
+	$(call flow_stage,cts,$(BUILD)/scan/$(FLOW_TOP).odb $(BUILD)/scan/scan_chains.json flow/cts.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/cts SCAN_DB=$(BUILD)/scan/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
+	@tail -n +1 $(BUILD)/cts/final.rpt
+
+route: cts
+	$(call flow_stage,route,$(BUILD)/cts/$(FLOW_TOP).odb flow/route.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/route CTS_DB=$(BUILD)/cts/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route.tcl)
+	@cat $(BUILD)/route/global_route.rpt
+	@grep -h "violation\|overflow" $(BUILD)/route/route.log | tail -5
+
+FLOW_KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+FLOW_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(FLOW_PLATFORM)/lef/sg13g2_io.lef $(FLOW_PLATFORM)/lef/bondpad_70x70.lef \
+	$(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/lef/$(m).lef)
+FLOW_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+	$(FLOW_PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/gds/$(m).gds)
+
+# Fillers and the final DEF, then the GDS: cells merged, seal ring, metal fill, picture
+final: route
+	$(call flow_stage,final,$(BUILD)/route/$(FLOW_TOP).odb flow/final.tcl flow/gds.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/final ROUTE_DB=$(BUILD)/route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/final.tcl && \
+	  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(FLOW_TOP).def -rd lef_files="$(FLOW_LEFS)" \
+	    -rd gds_files="$(FLOW_GDS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd output=$(BUILD)/final/merged.gds && \
+	  die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(BUILD)/final/$(FLOW_TOP).def) && \
+	  $(FLOW_KLAYOUT) -r $(FLOW_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd input=$(BUILD)/final/merged.gds -rd output=$(BUILD)/final/sealed.gds && \
+	  $(FLOW_KLAYOUT) -r $(FLOW_KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/final/$(FLOW_TOP).gds -rd no_activ \
+	    $(BUILD)/final/sealed.gds && \
+	  LAYOUT_DEF=$(BUILD)/final/$(FLOW_TOP).def LAYOUT_IMAGE=$(BUILD)/final/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/layout_image.tcl)
+	@cat $(BUILD)/final/final.rpt
 
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/$(FLOW_TOP).def flow/settings.tcl
