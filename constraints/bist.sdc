@@ -11,3 +11,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/interfaces.sdc
 source constraints/adc_ports.sdc
+source constraints/scan_data.sdc

@@ -19,6 +19,7 @@ if {[info exists flow_test_pins_free]} {
   # Functional mode: scan shift off
   set_case_analysis 0 [get_ports scan_en]
   source constraints/interfaces.sdc
+  source constraints/scan_data.sdc
 }
 
 source constraints/adc_ports.sdc

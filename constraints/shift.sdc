@@ -8,11 +8,28 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan enable held, stagger delays selected
 set_case_analysis 1 [get_ports scan_en]
 
+# Staggered groups
+# Groups 1 to 3 take clocks of their own at the stagger muxes, so that the port budgets
+# and the port register skew count from group 0 alone, where every chain begins and ends.
+# Their latency still runs through the stagger delays, so crossings keep their offsets.
+for {set group 1} {$group < 4} {incr group} {
+  create_generated_clock -name clk_group$group -combinational -source [get_ports clk_core] \
+    [get_pins u_core.u_clocks.u_group_mux_$group.u_cell/X]
+}
+set_clock_uncertainty -setup 0.225 [get_clocks clk_group*]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_group*]
+
 source constraints/interfaces.sdc
 source constraints/tester_ports.sdc
 
 # While scan_en is 1 every scan flop loads SCD, so its functional D pin is never sampled.
-# Hold is left out on those D pins alone, for paths that start at a register. SCD and SCE
-# keep it, and so do paths from the ports, which keep their own hold budget.
+# Paths that start at a register are not timed to those D pins, since between groups they
+# span up to three stagger steps either way. SCD and SCE keep their checks, and so do paths
+# from the ports, which keep their own budget.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" *]
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
+# Every lane clock gate has its test enable on scan_en, so it is open throughout shift and
+# its functional enable, which may come from another group, is not sampled.
+set lane_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *u_lane.u_gate*]
+set_false_path -to [get_pins -of_objects $lane_gates -filter "lib_pin_name == GATE"]

@@ -10,6 +10,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The RTL's hand-placed clock cells (stagger delays, clock muxes and gates, the reset mux)
+# are all named u_cell. Repair would take the delay cells for spare buffers on an ideal
+# clock and remove them.
+set_dont_touch [get_cells -hierarchical *.u_cell]
+
 # Placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement

@@ -64,3 +64,10 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_pad_adc_clk/pad", "u_pad_irq/pad", "u_pad_frame_sync/pad", "u_pad_frame_lock/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "a 10 pF board load is beyond the pad's Liberty limit but within its delay tables"
+
+# The shift mode gives staggered groups 1 to 3 clocks of their own at the stagger muxes
+[[timing.clock]]
+name = "clk_group*"
+modes = ["shift"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.225]

@@ -1,0 +1,43 @@
+# Settings of the stages after placement
+
+source flow/settings.tcl
+
+# Corners: cells, pads and SRAMs. The kit's fast SRAM views are characterized at -55 C.
+set io_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+
+# Scan
+# Registers that drive or take these ports join group 0, on the unstaggered clock
+set group0_outputs {adc_clk irq frame_sync frame_lock}
+set group0_inputs {adc_data*}
+set sram_gate u_core.u_clocks.u_sram_gate.u_cell
+# The head of a group-k chain is followed by ceil(13.2 k) of the stagger's delay cells
+# (1.1 times k steps of 12) and three more (0.73 ns at the fast corner) for the 0.65 ns
+set stagger_delay_cell sg13g2_dlygate4sd3_1
+set stagger_cells 12
+set head_delay_extra_cells 3
+
+# Clock tree
+# The kit's fanout limit of 8 binds the leaves. Skew within a scan group may reach 0.6 ns,
+# and half of it is kept for routing and the fast corner.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+
+# The SRAM clock gate hangs this much higher in the tree than the flops' leaves, measured
+# at the slow corner
+set sram_clock_lead 0.8
+
+# Repair
+# SRAM inputs need up to 1.05 ns of hold at the slow corner, and a margin of 0.1 ns held
+# them through extraction.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Final
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

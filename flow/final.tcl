@@ -1,0 +1,24 @@
+# Fillers, final database and DEF, and timing on extracted wires
+
+source flow/read_corners.tcl
+set out_dir $::env(STAGE_OUT)
+read_db $::env(ROUTE_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/read_modes.tcl
+source $platform_dir/setRC.tcl
+
+# Fillers without decap cells, which break Metal1 spacing in this kit
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# The DEF is written before extraction, which drops the router's patches
+write_db $out_dir/uplink_chip.odb
+write_def $out_dir/uplink_chip.def
+set physical_cells [list sg13g2_Corner $bond_pad_master {*}$pad_fillers {*}$filler_cells]
+write_verilog -remove_cells $physical_cells $out_dir/uplink_chip.v
+
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+source flow/clock_report.tcl
+report_stage final
