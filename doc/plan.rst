@@ -559,6 +559,23 @@ other mode all groups take the direct clock. A crossing from an earlier to a
 later group in shift takes at least 1.1 times its offset plus 0.65 ns of
 delay.
 
+A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
+from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
+slow corner, so group 3 fires about 20 ns after group 0 there. The 35 ns dead
+period covers that offset and a 12.5 ns high phase.
+
+The groups are cut from the placed design by flop count: group 0 in the
+north-west, then south-west, south-east and north-east. A gated lane goes with
+its clock gate. Group 0 also takes every register that drives ``adc_clk``,
+``irq``, ``frame_sync`` or ``frame_lock`` or takes ``adc_data``, wherever it
+is placed. A chain's head and tail are the group-0 flops nearest its ends,
+never a synchronizer's first stage, and behind the head of a chain in group
+``k`` come ``ceil(13.2 k) + 3`` of the stagger's own delay cell, so the
+crossing's delay tracks the offset at every corner. Each scan output passes
+an AND with ``test_mode``, so it stays low in functional mode. The scan stage
+writes the groups and chains as a hand-off file (build/scan/scan_chains.json,
+each chain from input to output by instance name).
+
 Floorplan
 =========
 
@@ -600,8 +617,10 @@ Power
 
 Signals route on Metal1 to Metal5. The core grid is a ring and straps on
 TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the six VDD and six
-VSS core pads, with Metal1 rails under the rows. The SRAMs' supply pins on
-Metal4 are joined to the TopMetal2 straps through via stacks. Static IR drop
+VSS core pads, with Metal1 rails under the rows. The SRAMs' supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4) are crossed by 2 um
+Metal5 stubs at a 40 um pitch, which join the TopMetal1 straps above; most
+Metal5 tracks over a macro stay free for signals. Static IR drop
 must stay under 2% (24 mV) at 1.25 times the power of the sustained-window
 workload and of the scan shift simulation, which is 1.6% at the workload's own
 power.
