@@ -41,3 +41,13 @@ the standard-cell area without pads and macros.
      - not routed
      - 865,572
      - 54.50%
+   * - :doc:`route_01 <route_01>`
+     - 627add8
+     - GDS (not clean)
+     - +0.375 (func), -0.940 (bist)
+     - -537.3 (bist)
+     - +0.076 (fast)
+     - none
+     - 459 router, 163 antenna nets
+     - 894,142 (before fill)
+     - 55.6%
