@@ -41,7 +41,7 @@ What was left open:
 * bist misses setup by 0.94 ns at the slow corner, paths not yet read;
 * the SRAM clock branches came out 0.44 ns early at the slow corner (3.33 ns
   against 3.77 ns), not the 0.8 ns the plan asks; hold met anyway, with
-  0.7 um2 of hold buffers and 180 hand-placed chain-head delay cells;
+  706 um2 of hold buffers (0.08% of cell area) and 180 hand-placed chain-head delay cells;
 * fill ran without Activ, so Activ density is expected to fail.
 
 Not run: sign-off, DRC, LVS, the chain flush and equivalence of the scanned
