@@ -26,7 +26,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Everything that runs on every landing
 ci: lock check-cases function synth floorplan place check-floorplan check-floorplan-selftest equivalence early
