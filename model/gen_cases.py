@@ -17,10 +17,15 @@ WINDOW = um.WINDOW
 MIDSCALE = 0x800
 SYNC_MARGIN = 8             # periods kept clear of a frame_sync edge at a check
 SYNC_UNJUDGED = 2
+BURST_WORD = 14             # ADC periods per further word of a burst read, rounded up
 LANE_SET = (4, 5, 6)
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
 ADDR_REPORT_WR, ADDR_REPORT_RD, ADDR_WINDOW, ADDR_FRAME = 0x0009, 0x000A, 0x000B, 0x000C
+
+
+def burst_slot(words):
+    return SLOT * (words + 1) // 2
 
 
 def sync_lo(p):
@@ -216,6 +221,36 @@ class Segment:
             raise ValueError("no settled time to read %s after %d" % (str(key), earliest))
         return None
 
+    def read_burst(self, keys, earliest, latest=None, required=True):
+        """Read consecutive words in one transfer where every word is settled
+        from the first fetch to the last."""
+        latest = earliest + 1024 if latest is None else latest
+        addresses = [self.host_address(key) for key in keys]
+        if addresses != list(range(addresses[0], addresses[0] + len(keys))):
+            raise ValueError("burst over addresses that do not follow on %s" % addresses)
+        length = burst_slot(len(keys))
+        t = int(math.ceil(earliest))
+        while t <= latest:
+            if self.free(t, length):
+                self.reach(t + length)
+                end = t + um.READ_SPREAD[1] + BURST_WORD * (len(keys) - 1)
+                values = [self.stable(key, t + um.READ_SPREAD[0], end) for key in keys]
+                if all(v is not None for v in values):
+                    self.reserve(t, length)
+                    self.commands.append((t, 8, addresses[0], len(keys)))
+                    for value in values:
+                        if isinstance(value, tuple):
+                            data, known = value
+                            if known != 0xFFFFFFFF:
+                                self.commands.append((t, 0, 0, known))
+                            value = data & known
+                        self.commands.append((t, 9, 0, value))
+                    return t
+            t += 1
+        if required:
+            raise ValueError("no settled time to read %s after %d" % (str(keys[0]), earliest))
+        return None
+
     def pin(self, which, earliest, latest=None, required=True):
         latest = earliest + 512 if latest is None else latest
         t = int(math.ceil(earliest))
@@ -319,8 +354,8 @@ def check_reports(segment):
         first_time = group[0][0]
         segment.read(("reg", ADDR_REPORT_WR), first_time + 40, t - SLOT)
         for _, index in group:
-            for i in range(4):
-                segment.read(("report", (4 * index + i) % 256), first_time + 40, t - SLOT)
+            keys = [("report", (4 * index + i) % 256) for i in range(4)]
+            segment.read_burst(keys, first_time + 40, t - burst_slot(4))
         segment.pin("irq", first_time + 40, t - 4)
         segment.pin("irq", t + 30, t + 200)
     return acks
@@ -394,11 +429,13 @@ def describe(name, segment):
 def beacon_hits(segment, beacons):
     """Splits the model's hits into beacon hits (carrier or a neighbour at
     the sync end) and unexpected ones."""
-    expected = {(b["channel"], b["sync_end"]): b["carrier"] for b in beacons}
+    expected = {}
+    for b in beacons:
+        expected.setdefault((b["channel"], b["sync_end"]), []).append(b["carrier"])
     good, other = [], []
     for hit in segment.model.hits:
-        carrier = expected.get((hit["channel"], hit["window"]))
-        if carrier is not None and abs(hit["carrier"] - carrier) <= 1:
+        carriers = expected.get((hit["channel"], hit["window"]), [])
+        if any(abs(hit["carrier"] - carrier) <= 1 for carrier in carriers):
             good.append(hit)
         else:
             other.append(hit)
@@ -829,6 +866,169 @@ def case_reset_data(out):
     return segments
 
 
+def case_first_frame(out):
+    """A one-chip sync with threshold 0 that a steady tone always misses, so
+    every hit of frame 0 scores 0 and the frame's hop word holds the first."""
+    frame_len, periods = 8, 12
+    stream = Stream(periods)
+    stream.tone(0, 17, 600, 0.3, 0, 128 * frame_len)
+    codes = stream.codes(1.0, 1112)
+    writes, t = setup_writes(frame_len, None, {6: (1, 0, 0, 1)})
+    seg = Segment(codes, writes, periods)
+    hits = seg.model.hits
+    require(len(hits) >= 4, "first_frame: %d hits" % len(hits))
+    require(all(h["score"] == 0 and seg.model.window_frame[h["window"]] == 0 for h in hits),
+            "first_frame: hits %s" % hits)
+    require(not [e for e in seg.model.events if e[1] == "lock"], "first_frame: locked")
+    require(seg.model.hop[0] >> 31, "first_frame: empty hop word")
+    check_reports(seg)
+    seg.read(("hop", 0), 256 * (frame_len + 2), expect=seg.model.hop[0])
+    seg.read(("reg", 0x0001), 256 * (frame_len + 2))
+    write_case(out, "first_frame", [seg])
+    describe("first_frame", seg)
+    return seg
+
+
+def case_crowded(out):
+    """A panel that sends its beacon on both channels at once, among steady
+    interferers that are stronger than the beacon. Its carriers alternate
+    between one of the last pass and one of the middle."""
+    frame_len, hop_period, length, payload = 12, 2, 8, 1
+    sequence = [(61, 0), (22, 0)]
+    interferers = [(0, 40, 1000), (1, 63, 1000)]
+    periods = 94
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, 7, sequence, payload, rng)
+        beacons = panel(stream, frames, 600, sync, rng)
+        beacons += panel(stream, [dict(f, channel=1) for f in frames], 600, sync, rng)
+        for channel, carrier, amplitude in interferers:
+            stream.tone(channel, carrier, amplitude, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        codes = stream.codes(2.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {4: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "crowded: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        locks = [e for e in seg.model.events if e[1] == "lock"]
+        require(len(locks) == 1 and not [e for e in seg.model.events if e[1] == "loss"],
+                "crowded: events %s" % [e[1] for e in seg.model.events])
+
+        # both channels hit in each window that leads to lock
+        lock_window = locks[0][2]["window"]
+        for v in (lock_window - 2 * frame_len, lock_window - frame_len, lock_window):
+            channels = {h["channel"] for h in seg.model.hits if h["window"] == v}
+            require(channels == {0, 1}, "crowded: hits of window %d on channels %s" % (v, channels))
+
+        # the beacon ranks below the interferers at its sync end before lock
+        for b in beacons:
+            if b["sync_end"] <= lock_window:
+                for trace in seg.traces.values():
+                    entries = trace.lists.get(b["sync_end"], [])
+                    rank = [(ch, c) for ch, c, _ in entries].index((b["channel"], b["carrier"]))
+                    require(rank >= 2, "crowded: beacon ranks %d in window %d" % (rank, b["sync_end"]))
+        for b in beacons:
+            if b["end"] + 3 < periods:
+                require(reports_of(b, seg), "crowded: beacon at %d not reported" % b["sync_end"])
+        return seg, beacons, lock_window
+
+    seg, beacons, lock_window = with_retries(build, 1212)
+    check_reports(seg)
+    check_lock_pins(seg)
+
+    # frame energy of the last carrier, whose last bins arrive after the
+    # next window has started
+    model = seg.model
+    frame_windows = {}
+    for w, frame in model.window_frame.items():
+        frame_windows.setdefault(frame, []).append(w)
+    for frame, windows in sorted(frame_windows.items()):
+        last = max(windows)
+        if last + 3 >= periods or last > lock_window:
+            continue
+        seg.read(("energy", (frame & 1) * 128 + 64 + 63), 256 * (last + 2) + 40, 256 * (last + 2 + frame_len // 2))
+
+    # frame energy of the predicted carrier where the next frame predicts another
+    masked = masked_frames(seg)
+    checked = 0
+    for index, (frame, carrier, first, last) in enumerate(masked[:-1]):
+        if carrier == 61 and masked[index + 1][1] != 61 and last + 3 < periods:
+            for channel in (0, 1):
+                seg.read(("energy", (frame & 1) * 128 + channel * 64 + 61), 256 * (last + 2) + 40,
+                         256 * (last + 2 + frame_len // 2))
+            checked += 1
+    require(checked, "crowded: no frame predicted on carrier 61 before another prediction")
+    for frame in range(1, 7):
+        seg.read(("hop", frame), 256 * (periods - 6), required=False)
+    seg.pin("lock", 256 * (periods - 2))
+    write_case(out, "crowded", [seg])
+    describe("crowded", seg)
+    return seg
+
+
+# protocol, sync length, threshold, payload length, carrier, channel, first window, amplitude
+PROTOCOL_BEACONS = [
+    (3, 13, 13, 61, 27, 1, 0, 420),
+    (4, 64, 62, 0, 35, 0, 2, 500),
+    (1, 50, 50, 0, 9, 1, 5, 500),
+    (6, 33, 33, 20, 52, 0, 3, 450),
+    (0, 12, 12, 4, 3, 0, 4, 400),
+    (7, 24, 23, 0, 58, 1, 23, 400),
+    (5, 16, 16, 0, 44, 1, 31, 400),
+    (2, 14, 14, 0, 15, 0, 33, 400),
+]
+
+
+def case_protocols(out):
+    """Every protocol slot with its own sync length, several beacons at once,
+    a 64-chip sync, a 50-chip sync and a 61-bit payload. Three syncs end in
+    the same window. The beacon carriers get a threshold scale of 2.0, so
+    that the long syncs are still listed when they end."""
+    periods = 80
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        protocols = {}
+        beacons = []
+        for p, length, threshold, payload, carrier, channel, start, amplitude in PROTOCOL_BEACONS:
+            sync = make_sync(length, rng)
+            bits = [int(b) for b in rng.integers(0, 2, payload)]
+            # a 0 where the row's bit 44 is compared
+            if length > 44:
+                sync[length - 45] = 0
+            if payload > 44:
+                bits[payload - 45] = 0
+            protocols[p] = (length, threshold, payload, bits_to_int(sync))
+            frame = dict(start=start, carrier=carrier, channel=channel, length=length + payload + 3,
+                         payload=bits)
+            beacons += panel(stream, [frame], amplitude, sync, rng)
+        codes = stream.codes(1.0, seed + 1)
+        writes, t = setup_writes(None, None, protocols)
+        for _, _, _, _, carrier, channel, _, _ in PROTOCOL_BEACONS:
+            writes.append((t, 0x0100 + channel * 64 + carrier, 0x20 << 24))
+            t += SLOT
+        require(t < 256 * 5, "protocols: set-up runs past window 4")
+        seg = Segment(codes, writes, periods)
+        require(not seg.notes(), "protocols: %s" % seg.notes())
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "protocols: unexpected hits %s" % [(h["window"], h["carrier"], h["protocol"]) for h in other])
+        for b in beacons:
+            require(reports_of(b, seg), "protocols: beacon on carrier %d not reported" % b["carrier"])
+        ends = [b["sync_end"] for b in beacons]
+        require(max(ends.count(v) for v in ends) >= 3, "protocols: no window with three sync ends")
+        require(max(b["end"] for b in beacons) + 4 <= periods, "protocols: case too short")
+        return seg
+
+    seg = with_retries(build, 1313)
+    check_reports(seg)
+    write_case(out, "protocols", [seg])
+    describe("protocols", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -840,6 +1040,9 @@ CASE_FUNCTIONS = {
     "floor_race": case_floor_race,
     "payload_unlisted": case_payload_unlisted,
     "reset_data": case_reset_data,
+    "first_frame": case_first_frame,
+    "crowded": case_crowded,
+    "protocols": case_protocols,
 }
 
 

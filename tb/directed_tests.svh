@@ -58,6 +58,45 @@ task automatic expect_defaults(input string when);
   end
 endtask
 
+// Distinct values for the sync registers of every protocol. The lengths,
+// thresholds and payloads stay legal and all differ.
+function automatic logic [31:0] sync_block_word(input int offset);
+  int protocol = offset >> 2;
+  case (offset & 3)
+    0: return 32'h1F2E_3D4C ^ ({4{8'(protocol)}} << 3) ^ (32'h0100_0001 << protocol);
+    1: return 32'hC3B2_A190 + 32'h1111_1111 * protocol;
+    2: return {9'd0, 7'(1 + 6 * protocol), 1'b0, 7'(2 + 5 * protocol), 1'b0, 7'(3 + 7 * protocol)};
+    default: return 32'hFFFF_FFFF;
+  endcase
+endfunction
+
+function automatic logic [31:0] sync_block_mask(input int offset);
+  case (offset & 3)
+    2: return 32'h007F_7F7F;
+    default: return 32'hFFFF_FFFF;
+  endcase
+endfunction
+
+function automatic logic [31:0] sync_block_read(input int offset);
+  return (offset & 3) == 3 ? 32'h0 : sync_block_word(offset);
+endfunction
+
+task automatic expect_burst(input logic [15:0] address, input int count,
+                            input logic [31:0] expected [0:BURST_WORDS-1],
+                            input logic [31:0] masks [0:BURST_WORDS-1], input string label);
+  logic [31:0] words [0:BURST_WORDS-1];
+  logic [7:0] status;
+  spi_read_burst(address, count, words, status);
+  if (status !== STATUS_READY) begin
+    fail($sformatf("%s: burst read of 0x%04h gave status 0x%02h, expected 0x80", label, address, status));
+    return;
+  end
+  for (int i = 0; i < count; i++)
+    if ((words[i] & masks[i]) !== (expected[i] & masks[i]))
+      fail($sformatf("%s: word 0x%04h of the burst gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                     label, address + 16'(i), words[i], expected[i], masks[i]));
+endtask
+
 task automatic expect_irq(input logic level, input string when);
   wait_cycles(16);
   if (irq !== level)
@@ -123,6 +162,48 @@ task automatic run_registers();
   expect_irq(1'b0, "with the interrupt disabled");
   spi_write(16'h0002, 32'h2);
   expect_irq(1'b1, "re-enabled");
+  spi_expect(16'h000A, 32'h44, 32'hFFFF_FFFF, "REPORT_RD after its write");
+  spi_expect(16'h0002, 32'h2, 32'hFFFF_FFFF, "CONTROL beside REPORT_RD");
+
+  // every register in one transfer, the live counters aside
+  begin
+    logic [31:0] expected [0:BURST_WORDS-1];
+    logic [31:0] masks [0:BURST_WORDS-1];
+    logic [31:0] known [0:15] = '{CHIP_ID, 32'h4, 32'h2, 32'h5A, 32'h33, 32'hAB_CDEF, 32'h12_3456,
+                                  32'h65_4321, 32'h9C, 32'h0, 32'h44, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    for (int i = 0; i < 16; i++) begin
+      expected[i] = known[i];
+      masks[i] = (i == 16'h000B || i == 16'h000C) ? 32'h0 : 32'hFFFF_FFFF;
+    end
+    expect_burst(16'h0000, 16, expected, masks, "register burst");
+  end
+
+  // sync registers of all eight protocols, written in one transfer
+  begin
+    logic [31:0] words [0:BURST_WORDS-1];
+    logic [31:0] expected [0:BURST_WORDS-1];
+    logic [31:0] masks [0:BURST_WORDS-1];
+    for (int i = 0; i < 32; i++) begin
+      words[i] = sync_block_word(i);
+      expected[i] = sync_block_read(i);
+      masks[i] = sync_block_mask(i);
+    end
+    spi_write_burst(16'h0010, 32, words);
+    expect_burst(16'h0010, 32, expected, masks, "sync burst");
+    for (int i = 31; i >= 0; i--)
+      spi_expect(16'h0010 + 16'(i), expected[i], masks[i], $sformatf("sync register 0x%04h", 16'h0010 + i));
+  end
+
+  // a burst that runs from unlisted addresses into the floor window
+  begin
+    logic [31:0] expected [0:BURST_WORDS-1];
+    logic [31:0] masks [0:BURST_WORDS-1];
+    for (int i = 0; i < 8; i++) begin
+      expected[i] = i < 2 ? 32'h0 : (i == 7 ? 32'hA500_0000 : 32'h4000_0000);
+      masks[i] = i < 2 ? 32'hFFFF_FFFF : 32'hFF00_0000;
+    end
+    expect_burst(16'h00FE, 8, expected, masks, "burst into the floor window");
+  end
 
   // configuration returns to reset values after CONTROL[31]
   core_reset(0, 1'b0);

@@ -5,6 +5,7 @@ localparam real SPI_SETUP_NS = 5.0;
 localparam logic [7:0] SPI_WRITE = 8'h02;
 localparam logic [7:0] SPI_READ = 8'h03;
 localparam logic [7:0] STATUS_READY = 8'h80;
+localparam int BURST_WORDS = 64;
 
 // One SCLK period in mode 0. MOSI (or TMS and TDI) moves 5 ns after the
 // falling edge and MISO is sampled just before the rising edge.
@@ -48,19 +49,41 @@ task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
   spi_deselect();
 endtask
 
-task automatic spi_read(input logic [15:0] address, output logic [31:0] data, output logic [7:0] status);
+// count words from address in one transfer, the address incrementing after each
+task automatic spi_read_burst(input logic [15:0] address, input int count,
+                              output logic [31:0] words [0:BURST_WORDS-1], output logic [7:0] status);
   logic [63:0] received;
   spi_select();
   spi_shift({SPI_READ, address}, 24, received);
   miso_sampling = 1'b1;
   spi_shift('0, 8, received);
   status = received[7:0];
-  spi_shift('0, 32, received);
+  for (int i = 0; i < count; i++) begin
+    spi_shift('0, 32, received);
+    words[i] = received[31:0];
+    if ($isunknown(words[i]))
+      fail($sformatf("SPI read of 0x%04h returned unknown bits in word %0d (%h)", address, i, words[i]));
+  end
   miso_sampling = 1'b0;
-  data = received[31:0];
   spi_deselect();
-  if ($isunknown({status, data}))
-    fail($sformatf("SPI read of 0x%04h returned unknown bits (status %b, data %h)", address, status, data));
+  if ($isunknown(status))
+    fail($sformatf("SPI read of 0x%04h returned an unknown status byte (%b)", address, status));
+endtask
+
+task automatic spi_read(input logic [15:0] address, output logic [31:0] data, output logic [7:0] status);
+  logic [31:0] words [0:BURST_WORDS-1];
+  spi_read_burst(address, 1, words, status);
+  data = words[0];
+endtask
+
+task automatic spi_write_burst(input logic [15:0] address, input int count,
+                               input logic [31:0] words [0:BURST_WORDS-1]);
+  logic [63:0] unused;
+  spi_select();
+  spi_shift({SPI_WRITE, address}, 24, unused);
+  for (int i = 0; i < count; i++)
+    spi_shift({32'h0, words[i]}, 32, unused);
+  spi_deselect();
 endtask
 
 // read and compare on the bits of mask, with the core expected ready

@@ -3,6 +3,8 @@
 
 module uplink_tb;
 
+  typedef string string_queue [$];
+
   localparam int ADC_DEPTH = 1 << 20;
   localparam int SCRIPT_DEPTH = 4096;
   localparam logic [15:0] NO_SAMPLE = 16'hFFFF;
@@ -497,6 +499,7 @@ module uplink_tb;
           frame_sync_seen = 1'b0;
         end
         4'h7: core_reset(int'(value), probe);
+        4'h8: play_burst(line, address, int'(value), where);
         4'hE: print_figure(value);
         4'hF: return;
         default: fail($sformatf("%s: unknown operation %h", where, op));
@@ -504,6 +507,52 @@ module uplink_tb;
       previous_op = op;
       line++;
     end
+  endtask
+
+  // A burst line gives the first address and the word count. Each word
+  // follows on its own line, with an optional mask line before it.
+  task automatic play_burst(inout int line, input logic [15:0] address, input int count, input string where);
+    logic [31:0] expected [0:BURST_WORDS-1];
+    logic [31:0] masks [0:BURST_WORDS-1];
+    logic [31:0] words [0:BURST_WORDS-1];
+    logic [7:0] status;
+    int word = 0;
+
+    if (count < 1 || count > BURST_WORDS) begin
+      fail($sformatf("%s: burst of %0d words", where, count));
+      return;
+    end
+    masks[0] = '1;
+    while (word < count) begin
+      line++;
+      if (line >= SCRIPT_DEPTH || script[line] === NO_COMMAND) begin
+        fail($sformatf("%s: script ends inside a burst", where));
+        return;
+      end
+      case (script[line][55:52])
+        4'h0: masks[word] = script[line][31:0];
+        4'h9: begin
+          expected[word] = script[line][31:0];
+          word++;
+          if (word < count)
+            masks[word] = '1;
+        end
+        default: begin
+          fail($sformatf("%s: line %0d is not a word of the burst", where, line + 1));
+          return;
+        end
+      endcase
+    end
+
+    spi_read_burst(address, count, words, status);
+    if (status !== STATUS_READY) begin
+      fail($sformatf("%s: burst read of 0x%04h gave status 0x%02h, expected 0x80", where, address, status));
+      return;
+    end
+    for (int i = 0; i < count; i++)
+      if ((words[i] & masks[i]) !== (expected[i] & masks[i]))
+        fail($sformatf("%s: word %0d of the burst from 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                       where, i, address, words[i], expected[i], masks[i]));
   endtask
 
   task automatic run_case(input string name, input bit probe);
@@ -514,6 +563,8 @@ module uplink_tb;
       finish_run();
     limit = script_time_ns();
     set_watchdog(limit);
+    pending_base = 0;
+    frame_sync_seen = 1'b0;
     chip_reset();
     play_case(probe);
     if (test_name == "workload" && !figure_printed)
@@ -522,13 +573,28 @@ module uplink_tb;
 
   `include "directed_tests.svh"
 
+  // Cases played after a run's own, to keep within twelve runs
+  string extra_cases [$];
+
+  function automatic string_queue more_cases(input string name);
+    case (name)
+      "startup": return '{"first_frame"};
+      "lanes": return '{"crowded"};
+      "phases": return '{"protocols"};
+      default: return '{};
+    endcase
+  endfunction
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     case_name = test_name == "resets" ? "reset_data" : test_name;
-    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("case=%s", case_name))
+      extra_cases = '{};
+    else
+      extra_cases = more_cases(test_name);
     $display("uplink_tb: test %s, core clock %0.3f ns", test_name, period_ns);
 
     case (test_name)
@@ -537,6 +603,12 @@ module uplink_tb;
       "resets": run_resets();
       default: run_case(case_name, 1'b0);
     endcase
+
+    // Further cases of a run start from their own chip reset.
+    foreach (extra_cases[i]) begin
+      $display("uplink_tb: case %s", extra_cases[i]);
+      run_case(extra_cases[i], 1'b0);
+    end
     finish_run();
   end
 
