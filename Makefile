@@ -5,12 +5,13 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function early-check clean
+.PHONY: all ci cases check-cases lock function signoff symbol-phase clean
 
 all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 # Reference model cases
 cases:
@@ -38,3 +39,8 @@ clean:
 # symbol timing recovery is built)
 symbol-phase:
 	$(PYTHON) model/symbol_phase.py
+
+# Every stage to the GDS, the whole sign-off run, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
+	$(MAKE) checks || status=1; exit $$status
