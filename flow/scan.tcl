@@ -45,7 +45,7 @@ proc head_delay {net group chain location} {
   lassign $location x y
   for {set i 0} {$i < $count} {incr i} {
     set cell [odb::dbInst_create $block $master scan_head_delay_${chain}_$i]
-    set output [odb::dbNet_create $block scan_head_delay_${chain}_$i]
+    set output [odb::dbNet_create $block scan_head_net_${chain}_$i]
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
     $cell setLocation $x $y
