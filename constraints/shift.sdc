@@ -23,11 +23,12 @@ source constraints/interfaces.sdc
 source constraints/tester_ports.sdc
 
 # While scan_en is 1 every scan flop loads SCD, so its functional D pin is never sampled.
-# Paths that start at a register are not timed to those D pins, since between groups they
-# span up to three stagger steps either way. SCD and SCE keep their checks, and so do paths
-# from the ports, which keep their own budget.
+# Paths launched by the core and group clocks are not timed to those D pins, since between
+# groups they span up to three stagger steps either way. SCD and SCE keep their checks,
+# paths from the ports keep their own budget, and the SPI crossings keep their bound.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" *]
-set_false_path -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -from [get_clocks {clk_core clk_group*}] \
+  -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # Every lane clock gate has its test enable on scan_en, so it is open throughout shift and
 # its functional enable, which may come from another group, is not sampled.
