@@ -104,9 +104,10 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
 FLOW_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
 	$(FLOW_PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM)/gds/$(m).gds)
 
-# Fillers and the final DEF, then the GDS: cells merged, seal ring, metal fill, picture
+# Fillers and the final DEF, then the GDS: cells merged, seal ring, metal fill, Activ and
+# GatPoly fill, picture
 final: route
-	$(call flow_stage,final,$(BUILD)/route/$(FLOW_TOP).odb flow/final.tcl flow/gds.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	$(call flow_stage,final,$(BUILD)/route/$(FLOW_TOP).odb flow/final.tcl flow/gds.py flow/fill.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
 	  STAGE_OUT=$(BUILD)/final ROUTE_DB=$(BUILD)/route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/final.tcl && \
 	  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(FLOW_TOP).def -rd lef_files="$(FLOW_LEFS)" \
@@ -114,8 +115,9 @@ final: route
 	  die=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(BUILD)/final/$(FLOW_TOP).def) && \
 	  $(FLOW_KLAYOUT) -r $(FLOW_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 	    -rd input=$(BUILD)/final/merged.gds -rd output=$(BUILD)/final/sealed.gds && \
-	  $(FLOW_KLAYOUT) -r $(FLOW_KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/final/$(FLOW_TOP).gds -rd no_activ \
+	  $(FLOW_KLAYOUT) -r $(FLOW_KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/final/metal_fill.gds -rd no_activ \
 	    $(BUILD)/final/sealed.gds && \
+	  klayout -zz -r flow/fill.py -rd input=$(BUILD)/final/metal_fill.gds -rd output=$(BUILD)/final/$(FLOW_TOP).gds && \
 	  LAYOUT_DEF=$(BUILD)/final/$(FLOW_TOP).def LAYOUT_IMAGE=$(BUILD)/final/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl)
 	@cat $(BUILD)/final/final.rpt
