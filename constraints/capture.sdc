@@ -15,5 +15,5 @@ set_case_analysis 0 [get_pins -of_objects $stagger_muxes -filter "lib_pin_name =
 source constraints/interfaces.sdc
 source constraints/tester_ports.sdc
 source constraints/scan_data.sdc
-set_input_delay {*}[at_mean_arrival clk_core] -max 12.0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] -min 2.0 [get_ports scan_en]
+set_input_delay {*}$tester_timing -max 12.0 [get_ports scan_en]
+set_input_delay {*}$tester_timing -min 2.0 [get_ports scan_en]

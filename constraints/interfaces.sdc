@@ -9,7 +9,8 @@ set_max_fanout 8 [current_design]
 
 # SPI target, mode 0
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set spi_sclk_timing [at_mean_arrival spi_sclk]
+# The SPI master times its pins against SCLK at the pad, not at the registers
+set spi_sclk_timing [list -clock spi_sclk]
 set_input_delay {*}$spi_sclk_timing -clock_fall -max 15.0 $spi_inputs
 set_input_delay {*}$spi_sclk_timing -clock_fall -min 0.0 $spi_inputs
 set_output_delay {*}$spi_sclk_timing -max 10.0 [get_ports spi_miso]

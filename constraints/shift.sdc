@@ -22,6 +22,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_group*]
 source constraints/interfaces.sdc
 source constraints/tester_ports.sdc
 
+# Host registers in groups 1 and 2 take the group clocks in shift, so the SPI crossing
+# bound and the hold exception that the interfaces give clk_core are repeated for them.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk_group*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_group*] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_group*]
+set_false_path -hold -from [get_clocks clk_group*] -to [get_clocks spi_sclk]
+
 # While scan_en is 1 every scan flop loads SCD, so its functional D pin is never sampled.
 # Paths launched by the core and group clocks are not timed to those D pins, since between
 # groups they span up to three stagger steps either way. SCD and SCE keep their checks,

@@ -1,6 +1,7 @@
 # Tester timing at 40 MHz for the scan modes
 
-set tester_timing [at_mean_arrival clk_core]
+# The tester times the pins against the clock at its pad
+set tester_timing [list -clock clk_core]
 set tester_inputs [get_ports adc_data*]
 set tester_outputs [get_ports {adc_clk irq frame_sync frame_lock scan_out*}]
 set_input_delay {*}$tester_timing -max 12.0 $tester_inputs

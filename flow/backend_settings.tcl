@@ -38,6 +38,12 @@ set hold_margin 0.1
 
 # Routing
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Decap cells fill the rows ahead of detailed routing, with the two narrowest fillers for
+# gaps that no decap fits
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set gap_filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Final
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -16,7 +16,7 @@ check_placement -verbose
 # The DEF is written before extraction, which drops the router's patches
 write_db $out_dir/uplink_chip.odb
 write_def $out_dir/uplink_chip.def
-set physical_cells [list sg13g2_Corner $bond_pad_master {*}$pad_fillers {*}$filler_cells]
+set physical_cells [list sg13g2_Corner $bond_pad_master {*}$pad_fillers {*}$filler_cells {*}$decap_cells $antenna_diode]
 write_verilog -remove_cells $physical_cells $out_dir/uplink_chip.v
 
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing

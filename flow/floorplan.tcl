@@ -55,7 +55,11 @@ source flow/macros.tcl
 
 # Rows and tracks
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-source $platform_dir/make_tracks.tcl
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/power_grid.tcl

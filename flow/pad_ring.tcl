@@ -69,3 +69,22 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $bond_pad_master -offset [list [expr {($pad_width - $bond_pad_size) / 2.0}] [expr {-$bond_pad_size}]] $pad_names
 remove_io_rows
+
+# Signal ports on the bond pads' Metal5
+# The bond pad's pin is a stack from Metal2 to TopMetal2 and the ports were placed on its
+# top plate. Signals must stay on Metal1 to Metal5, so each signal port moves down to the
+# Metal5 plate of the same pad.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL"} continue
+  foreach pin [$term getBPins] {
+    set boxes {}
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+    }
+    foreach rect $boxes {
+      odb::dbBox_create $pin $port_layer {*}$rect
+    }
+  }
+}

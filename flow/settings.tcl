@@ -74,8 +74,14 @@ set macro_strap_width 2.0
 set macro_strap_pitch 40.0
 
 # Routing
+# Tracks on Metal1 to Metal5 follow the cells' own grid (0.48 um sites, 0.42 um in a
+# 3.78 um row), so that every pin lies under a track in both directions. The platform's
+# tracks, which swap the two pitches on every other layer, left hundreds of Metal1
+# spacing markers at the pins.
 set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 
 # Placement
 set place_density 0.62

@@ -29,6 +29,50 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Corner and filler cells of the pad ring, by the LEF that the layout was made with, and
+# bond pads from the flow's platform. None of them is in the RTL.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
+
 # Modes
 
 [[mode]]
@@ -71,3 +115,53 @@ name = "clk_group*"
 modes = ["shift"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.225]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_spi.request", "u_core.u_host.u_registers.spi_acknowledge", "u_core.u_test.u_tap.run_bit", "u_core.u_test.u_march.done"]
+reason = "four-phase request and acknowledge levels between spi_sclk and clk_core, and the BIST run request and done flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.request_address", "u_core.u_host.u_spi.request_data", "u_core.u_host.u_spi.request_write"]
+to = ["u_core.u_host.u_registers.access_address", "u_core.u_host.u_registers.access_data", "u_core.u_host.u_registers.access_write"]
+reason = "held stable from before the request rises until the acknowledge, and loaded by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_registers.spi_rdata"]
+to = ["u_core.u_host.u_spi.shift_out"]
+reason = "read data held from before the acknowledge rises, and loaded into the shifter only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_test.u_march.fail", "u_core.u_test.u_march.pass"]
+to = ["u_core.u_test.u_tap.data_shift"]
+reason = "BIST results stay fixed once done is set, and the TAP captures them only after the synchronized done flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks.u_rst_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the spi_sclk domain is reset asynchronously from the pad and leaves reset at the next transfer, while spi_sclk stands still, so no clock edge meets the release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "bist"]
+reason = "in test mode every register's reset comes straight from the rst_n pad past its synchronizer (design review R2), and the tester holds rst_n high while the clocks run"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_test.u_tap.bist_instruction"]
+to = ["u_core.u_clocks.u_sram_gate.u_cell.GATE"]
+modes = ["capture", "bist"]
+reason = "the TAP's BIST instruction changes only at Update-IR, while the SRAM clock is idle; a synchronizer would add scan flops that could open the SRAM clock in shift"
