@@ -51,3 +51,13 @@ the standard-cell area without pads and macros.
      - 459 router, 163 antenna nets
      - 894,142 (before fill)
      - 55.6%
+   * - :doc:`signoff_01 <signoff_01>`
+     - b2387aa
+     - GDS, whole sign-off
+     - slack 72 of 75 items (hold in shift -14.04)
+     - not listed
+     - +0.076 (fast, func)
+     - none (641 edges over reduced capacity, free tracks)
+     - 0 router, 0 antenna; deck density misses
+     - 885,440
+     - 55.5%
