@@ -33,11 +33,14 @@ set_false_path -hold -from [get_clocks clk_group*] -to [get_clocks spi_sclk]
 # Paths launched by the core and group clocks are not timed to those D pins, since between
 # groups they span up to three stagger steps either way. SCD and SCE keep their checks,
 # paths from the ports keep their own budget, and the SPI crossings keep their bound.
+# Proof: the next state is SCE ? SCD : D by the cell's Liberty function, and this mode
+# holds scan_en, which drives every SCE, at 1; the scan shift simulation checks it.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" *]
 set_false_path -from [get_clocks {clk_core clk_group*}] \
   -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 # Every lane clock gate has its test enable on scan_en, so it is open throughout shift and
-# its functional enable, which may come from another group, is not sampled.
+# its functional enable, which may come from another group, is not sampled. Proof: the
+# gate's clock is CLK and latch(GATE | SCE) by its Liberty function, with SCE at 1 here.
 set lane_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *u_lane.u_gate*]
 set_false_path -to [get_pins -of_objects $lane_gates -filter "lib_pin_name == GATE"]
