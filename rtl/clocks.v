@@ -94,8 +94,8 @@ module clocks #(
     // The ADC data path is a multicycle from adc_clk: the capture enable is high
     // only in the eighth core cycle after adc_clk rises, so the capture register
     // loads the sample 60 ns after the edge that presented it.
-    capture_phase: assert property (@(posedge clk) disable iff (!rst_n)
-        adc_capture == ($past(adc_clk, 7) && !$past(adc_clk, 8)))
+    capture_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        adc_capture === ($past(adc_clk, 7) && !$past(adc_clk, 8)))
         else $error("ADC capture enable outside divider phase 7");
 
     // SRAM clock gate

@@ -481,8 +481,8 @@ module pruner (
 
     // Bin to list in 5 cycles, within the budget of 8. Every bin takes the same
     // pipeline, so the list's hand-over after the last bin times them all.
-    last_bin_to_list: assert property (@(posedge clk) disable iff (!rst_n)
-        list_valid == $past(bin_valid & bin_last, 5))
+    last_bin_to_list: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        list_valid === $past(bin_valid & bin_last, 5))
         else $error("list hand-over is not 5 cycles after the window's last bin");
 
 endmodule
