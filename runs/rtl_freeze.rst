@@ -34,3 +34,19 @@ The whole sign-off run on the routed layout (runs/signoff_01) found nothing
 that calls for an RTL change: bench, gatesim on both netlists, equiv, rtl,
 structure and the own four-state and scan-shift checks pass. Its misses lie
 in the constraints, the pad ring and the fill.
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c62b67a
+     - both assertions disabled until the core reset is known to be released,
+       comparing with case equality
+     - the own four-state start-up check failed: the core runs a few unknown
+       cycles after power-up before the pad reset, and the assertions
+       compared unknown values there. The logic is unchanged.
