@@ -61,3 +61,13 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna; deck density misses
      - 885,440
      - 55.5%
+   * - :doc:`signoff_02 <signoff_02>`
+     - 5e39412
+     - GDS, whole sign-off
+     - +0.462 (func, slow, sign-off)
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0 router, 0 antenna; deck not finished
+     - 888,675
+     - 55.6%
