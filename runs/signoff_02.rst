@@ -27,7 +27,11 @@ still running when this record was written are marked.
        removed
    * - sdc
      - every item passes; the open row was removed
-   * - electrical, routing, drc, lvs, goals, faults, record
+   * - routing, lvs
+     - pass: no router marker, open or short, no signal above Metal5 now
+       that the ports sit on the bond pads' Metal5 plate; the open row was
+       removed
+   * - electrical, drc, goals, faults, record
      - not finished when this record was written
 
 Worst slack by mode and corner, from the run's timing reports
