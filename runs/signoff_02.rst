@@ -31,8 +31,14 @@ still running when this record was written are marked.
      - pass: no router marker, open or short, no signal above Metal5 now
        that the ports sit on the bond pads' Metal5 plate; the open row was
        removed
-   * - electrical, drc, goals, faults, record
-     - not finished when this record was written
+   * - electrical
+     - open as listed: 25 of 37, every miss is MISO's pad pin at 10.25 pF
+       (``u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)``) in each mode and
+       corner
+   * - drc, goals, faults, record
+     - not finished when this record was written (the deck had run for
+       about an hour); the first run's density misses on Metal2 to Metal5
+       are expected to stand, since the fill is unchanged
 
 Worst slack by mode and corner, from the run's timing reports
 (timing/MODE/CORNER/setup.rpt and hold.rpt):
