@@ -40,7 +40,8 @@ clean:
 symbol-phase:
 	$(PYTHON) model/symbol_phase.py
 
-# Every stage to the GDS, the whole sign-off run, then the project's own checks
-signoff: final
+# Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
+# own checks
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; exit $$status

@@ -1,4 +1,5 @@
-# Activ and GatPoly fill in the die's empty places, in the top cell
+# Fill in the top cell, after the kit's metal fill: Activ and GatPoly in the die's empty
+# places, then a second, finer metal fill on Metal2 to Metal5 in the core.
 
 import pya
 
@@ -91,5 +92,63 @@ for layer, shapes in ((ACTIV, activ_fill), (GATPOLY, poly_fill)):
     top.shapes(layout.layer(layer, FILL_DATATYPE)).insert(shapes)
     print(f"fill: layer {layer}/{FILL_DATATYPE} {shapes.count()} shapes, "
           f"{100 * layer_area(layer) / die_area:.1f}% of the die")
+
+# Metal fill. The kit's tiles keep 1.5 to 2 um from every wire and sit on a fixed grid, which
+# left the core's 800 um windows at 20 to 23% on Metal2 to Metal5 (runs/signoff_02), under the
+# kit's 25% local minimum. These tiles go between the wires and the kit's tiles: 0.5 um from
+# metal (the rule is 0.42), 0.6 um from other fill, 1.0 to 4.0 um wide (the rules are 1 and 5),
+# the largest first, each size filling what the one before left, with the narrow ones long
+# along the layer's routing direction. Macros and pad cells keep their own metal.
+METALS = {"Metal2": (10, "V"), "Metal3": (30, "H"), "Metal4": (50, "V"), "Metal5": (67, "H")}
+PIN_DATATYPE = 2
+NOFILL_DATATYPE = 23
+TRANS = (26, 0)
+OWN_METAL_CELLS = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+half_gap = 0.3
+metal_keep = 0.2
+fill_keep = 0.3
+trans_keep = 0.8
+macro_keep = 1.0
+tile_sizes = {"V": [(4.0, 4.0), (2.0, 2.0), (1.0, 3.0)], "H": [(4.0, 4.0), (2.0, 2.0), (3.0, 1.0)]}
+
+own_metal = set()
+excluded = pya.Region()
+for inst in top.each_inst():
+    if layout.cell(inst.cell_index).name.startswith(OWN_METAL_CELLS):
+        excluded.insert(inst.bbox())
+        own_metal.add(inst.cell_index)
+excluded.merge()
+
+
+def shapes_outside_macros(layer, datatype):
+    region = pya.Region()
+    index = layout.find_layer(layer, datatype)
+    if index is not None:
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_cells(list(own_metal))
+        region.insert(shapes)
+    region.merge()
+    return region
+
+
+metal_frame = frame - excluded.sized(um(macro_keep)) - shapes_outside_macros(*TRANS).sized(um(trans_keep))
+for name, (layer, direction) in METALS.items():
+    metal = shapes_outside_macros(layer, 0) + shapes_outside_macros(layer, PIN_DATATYPE)
+    free = (metal_frame - metal.sized(um(metal_keep))
+            - shapes_outside_macros(layer, FILL_DATATYPE).sized(um(fill_keep))
+            - shapes_outside_macros(layer, NOFILL_DATATYPE))
+    free_area = free.area() * dbu * dbu
+    target = layout.layer(layer, FILL_DATATYPE)
+    tiles = 0
+    for size, (width, height) in enumerate(tile_sizes[direction]):
+        cell = layout.create_cell(f"{name}_fill_{size}")
+        cell.shapes(target).insert(pya.Box(0, 0, um(width), um(height)))
+        footprint = pya.Box(-um(half_gap), -um(half_gap), um(width + half_gap), um(height + half_gap))
+        before = top.child_instances()
+        remaining = pya.Region()
+        top.fill_region(free, cell.cell_index(), footprint, None, remaining, pya.Vector(0, 0), None)
+        tiles += top.child_instances() - before
+        free = remaining
+    print(f"fill: {name} {free_area / 1e6:.3f} mm2 free in the core, {tiles} tiles")
 
 layout.write(output)

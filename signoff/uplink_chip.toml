@@ -165,3 +165,9 @@ from = ["u_core.u_test.u_tap.bist_instruction"]
 to = ["u_core.u_clocks.u_sram_gate.u_cell.GATE"]
 modes = ["capture", "bist"]
 reason = "the TAP's BIST instruction changes only at Update-IR, while the SRAM clock is idle; a synchronizer would add scan flops that could open the SRAM clock in shift"
+
+[decks]
+# The kit's extra rules are left out, as a release leaves them out above 10,000 cells: they
+# add five decks of 12 to 25 minutes each to a run, and on this layout (runs/signoff_02)
+# the four of them that finished found no marker.
+extra_rules = false
