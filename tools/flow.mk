@@ -30,7 +30,7 @@ flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 FLOW_LIBS_QUOTED := $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(strip $(FLOW_LIBS))))
 
-.PHONY: synth floorplan scan_swap place scan cts route final check-floorplan check-floorplan-selftest equivalence early
+.PHONY: synth floorplan scan_swap place scan cts route final views check-floorplan check-floorplan-selftest equivalence early
 
 # A stage reruns only when the content of its inputs or its settings changed, or its
 # database is gone. $(1) stage, $(2) input files, $(3) settings, $(4) command
@@ -121,6 +121,17 @@ final: route
 	  LAYOUT_DEF=$(BUILD)/final/$(FLOW_TOP).def LAYOUT_IMAGE=$(BUILD)/final/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/layout_image.tcl)
 	@cat $(BUILD)/final/final.rpt
+
+# Hand-off views of the final layout: GDS, netlist, scan hand-off, abstract, parasitics, a
+# timing model at each corner and every mode's constraints as the layout tool reads them
+views: final
+	$(call flow_stage,views,$(BUILD)/final/$(FLOW_TOP).odb $(BUILD)/final/$(FLOW_TOP).gds flow/views.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  cp $(BUILD)/final/$(FLOW_TOP).gds $(BUILD)/final/$(FLOW_TOP).v $(BUILD)/scan/scan_chains.json $(BUILD)/views/ && \
+	  for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/views FINAL_DB=$(BUILD)/final/$(FLOW_TOP).odb \
+	      $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl || exit 1; \
+	  done)
+	@ls $(BUILD)/views
 
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/$(FLOW_TOP).def flow/settings.tcl
