@@ -624,3 +624,14 @@ Metal5 tracks over a macro stay free for signals. Static IR drop
 must stay under 2% (24 mV) at 1.25 times the power of the sustained-window
 workload and of the scan shift simulation, which is 1.6% at the workload's own
 power.
+
+Seal ring and fill
+==================
+
+The kit's seal ring encloses the die. Fill brings every layer to the kit's
+density rules, global and in every 800 um window: Activ and GatPoly tiles in
+the die's empty places, the kit's metal fill on Metal1 to TopMetal2, and on
+Metal2 to Metal5 a second, finer metal fill of 1 to 4 um tiles between the
+wires (0.5 um from metal, 0.6 um from other fill), since the core's signal
+wiring alone leaves those layers near 20% in the core's windows against a
+minimum of 25%. Fill stays out of the macros and pad cells.
