@@ -71,3 +71,13 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna; deck not finished
      - 888,675
      - 55.6%
+   * - :doc:`signoff_03 <signoff_03>`
+     - 790b041
+     - GDS with the finer metal fill, whole sign-off
+     - +0.462 (func, slow, sign-off)
+     - 0.000
+     - +0.052 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 888,675
+     - 55.6%
