@@ -2,7 +2,10 @@
 Runs
 ====
 
-Every layout run that decided something, newest last. Slacks are the func
+Every layout run that decided something, newest last. runs/signoff.csv holds
+the main figures of the last recorded sign-off run; ``signoff run
+signoff/uplink_chip.toml --record`` writes it (last from the layout of
+signoff_03), and every later run's ``record`` check holds its figures to it. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
 uncertainty, from wires estimated at placement unless the stage says
 otherwise; hold is before the clock tree where the stage is ``place``. Area is

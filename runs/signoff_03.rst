@@ -46,6 +46,17 @@ against well over an hour with them in signoff_02, which never finished.
      - error: runs/signoff.csv did not exist yet; the run was repeated with
        ``--record`` (below)
 
+The repeat, on the same layout after the density row was removed from
+signoff/pending, ran with ``--record`` and wrote runs/signoff.csv. Every
+figure and every check's result equalled the first run's; its verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2257 s
+   OPEN  electrical   25 of 37 items passed, 1282 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN uplink_chip (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 Excerpts from the console log:
 
 .. code-block:: text
