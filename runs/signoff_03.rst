@@ -47,8 +47,10 @@ against well over an hour with them in signoff_02, which never finished.
        ``--record`` (below)
 
 The repeat, on the same layout after the density row was removed from
-signoff/pending, ran with ``--record`` and wrote runs/signoff.csv. Every
-figure and every check's result equalled the first run's; its verdict:
+signoff/pending, ran with ``--record`` and wrote runs/signoff.csv. Every figure in
+report.json but the RTL simulation's wall time equalled the first run's, and
+every check's result too, but drc, which passes now that the row is gone,
+and record:
 
 .. code-block:: text
 
