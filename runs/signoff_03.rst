@@ -133,7 +133,8 @@ and VSS 4.63 mV against 24 mV; no control output unknown after reset.
 Antennas beyond sign-off's check: the pads' LEF has no gate areas, so
 sign-off does not judge the nets into the pads, and the kit's antenna deck
 credits a diode that only a higher metal joins. A copy of that deck which
-credits only a diode on the gate's own net, run outside the repository with
+credits a diode only at the metal levels that already join it to the gate,
+run outside the repository with
 KLayout on this run's GDS (46 minutes), marked no antenna on any rule (Ant.a to
 Ant.i).
 
