@@ -81,8 +81,11 @@ Findings R1 to R13
      - About 1,100 SRAM input pins need up to 1.05 ns of hold, over half of
        the hold-buffer cap if fixed with delay cells
      - minor
-     - SRAM clock branches built about 0.8 ns early
-     - hold-buffer area script; sign-off slack
+     - SRAM clock branches built early, planned at about 0.8 ns; the tree
+       builder reaches 0.22 to 0.26 ns at the slow corner and 0.07 to 0.15
+       ns at the fast one, and the hold repair then costs 0.56% of cell area
+       with every SRAM input met
+     - hold-buffer area script; sign-off slack (runs/signoff_03)
    * - R9
      - A 2.6 ns stagger step gives 1.87 ns between groups after derate and
        skew
