@@ -82,8 +82,9 @@ Findings R1 to R13
        the hold-buffer cap if fixed with delay cells
      - minor
      - SRAM clock branches built early, planned at about 0.8 ns; the tree
-       builder reaches 0.22 to 0.26 ns at the slow corner and 0.07 to 0.15
-       ns at the fast one, and the hold repair then costs 0.56% of cell area
+       builder reaches 0.22 to 0.26 ns at the slow corner and 0.07 to 0.14
+       ns at the fast one (the route stage's clock report of the layout of
+       runs/signoff_03), and the hold repair then costs 0.56% of cell area
        with every SRAM input met
      - hold-buffer area script; sign-off slack (runs/signoff_03)
    * - R9
