@@ -52,7 +52,7 @@ Pins
    * - ``frame_sync``
      - east
      - out
-     - high while the first window of a locked frame is processed
+     - high once a locked frame, while its first window is processed
    * - ``frame_lock``
      - east
      - out
@@ -123,7 +123,8 @@ Registers
 =========
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore
-writes. Reset values hold after every ``clk_core`` reset.
+writes. Reset values hold after every ``clk_core`` reset, except that
+FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
 
 .. list-table::
    :header-rows: 1
@@ -175,12 +176,14 @@ writes. Reset values hold after every ``clk_core`` reset.
      - FLOOR_INIT
      - rw
      - 0x000400
-     - [23:0] floor written by the initialization sweep
+     - [23:0] floor written by the initialization sweep; reset by ``rst_n``
+       only, kept through CONTROL[31]
    * - 0x0008
      - SCALE_INIT
      - rw
      - 0x40
-     - [7:0] threshold scale written by the sweep (four fraction bits)
+     - [7:0] threshold scale written by the sweep (four fraction bits);
+       reset by ``rst_n`` only, kept through CONTROL[31]
    * - 0x0009
      - REPORT_WR
      - ro
@@ -196,6 +199,12 @@ writes. Reset values hold after every ``clk_core`` reset.
      - ro
      - 0
      - [15:0] number of windows captured since reset
+   * - 0x000D
+     - TIMING
+     - ro
+     - 0
+     - [15:0] window moves made by symbol timing since reset, [16] a
+       carrier is tracked, [17] a move is pending
    * - 0x000C
      - FRAME
      - ro
@@ -316,8 +325,14 @@ read of the buffer goes between reports.
 Frame outputs
 -------------
 
-``frame_lock`` follows STATUS[0]. ``frame_sync`` is high, while locked, for the
-4,096 cycles in which the filter processes a window at frame position 0.
+``frame_lock`` follows STATUS[0]. While locked, ``frame_sync`` is high once a
+frame, from 192 cycles after the filter starts a window at frame position 0
+(when the frame before it is concluded and the lock holds) to the start of
+the next window, 3,904 cycles. Lock is lost only at a frame's conclusion, so
+a loss never cuts a pulse short, and ``frame_sync`` is never high while
+``frame_lock`` is low. A window moved by symbol timing (TIMING) starts 2,048
+cycles later than it would, so the ``frame_sync`` period then grows by that
+much.
 
 ADC contract
 ============
@@ -362,7 +377,8 @@ Conflicts and their outcome
      - while ``test_mode`` is 1 the SPI target is held in reset and the pins
        belong to the TAP; while it is 0 the TAP is held in reset
    * - CONTROL[31] core reset
-     - resets every ``clk_core`` register (configuration included) for 16
+     - resets every ``clk_core`` register (configuration included, but not
+       FLOOR_INIT and SCALE_INIT) for 16
        cycles plus the synchronizer; the SPI domain is not reset, and the
        transfer that wrote it completes. A request still open when the core
        leaves reset is acknowledged without being done, so the write of

@@ -49,6 +49,11 @@ cycles. Every stage keeps up with one window per 4,096 cycles with no gap.
      - differential symbols into a 128-window history, eight sync
        correlators, payload reads, reports
      - ``u_sym0``, ``u_sym1`` (1P 256x64)
+   * - Symbol timing
+     - ``u_timing``
+     - tracks one listed carrier, compares its half-window sums across and
+       within windows, requests a 64-sample window move
+     - none
    * - Hop predictor and frame lock
      - ``u_hop_predictor``
      - frame timer, lock, hop history, carrier mask, lane gating
@@ -309,6 +314,70 @@ in the window that begins a new bank, and it saturates at 255. The symbol
 macro's cycles go to symbol writes first, then host reads, then slot reads; the
 slot ends 42 to 58 cycles after the list arrives.
 
+Symbol timing
+-------------
+
+A panel's chip lasts one window, but it starts wherever the panel's clock
+puts it, and the two clocks drift apart by up to 50 ppm (a sample every 156
+windows). Because the window is tapered, a chip that starts up to about 40
+samples away from a window start still gives a clean symbol. One that starts
+near the middle of a window gives none, since each window then holds half of
+two chips. The symbol timing unit ``u_timing`` watches one strong carrier,
+measures whether its chip boundaries fall near the window edges or near the
+middle, and in the second case delays the next window by 64 samples. The
+boundaries then fall within about 24 samples of the window edges, and drift
+moves them back towards the middle only slowly, so a move is made about once
+every 10,000 windows at 50 ppm.
+
+The tracked carrier is updated at the arrival of each window's list. A
+carrier that is tracked and appears in the list keeps its track with a miss
+count of 0; one that does not appear adds 1 to the miss count and is dropped
+at 3. With no track held after that, the list's first entry, if any, becomes
+the track. A track that is dropped or replaced clears the evidence below.
+The track in force at a window's ``win_done`` is that window's track.
+
+For a window with a track (channel ``ch``, carrier ``c``), the filter lane
+that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
+which gives the half-window sum ``A`` (each part ``acc >>> 19``, 16 bits
+signed). The bin of the same carrier and channel gives the whole-window sum
+``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
+A window gives evidence when its track and the track of the window before it
+are both held and equal to the track in force at its list's arrival, the
+window is not the first after a move, and no move is pending. Its evidence,
+taken at the arrival of its list before the track is updated, is
+
+.. code-block:: text
+
+   P_in = A_re*B_re + A_im*B_im                    (this window's halves)
+   re   = A_re*Bp_re + A_im*Bp_im                  (Bp: B of the window before)
+   im   = A_im*Bp_re - A_re*Bp_im
+   P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
+   sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
+
+When ``count`` reaches 8, a move is requested if ``sum_x > 0`` and ``4 *
+sum_in < 3 * sum_x``, and the sums and count are cleared in either case.
+With the boundaries at the window edges the two halves of a window hold one
+chip, so ``P_in`` is large and ``P_x`` follows the chip flips, which average
+out. With the boundaries in the middle it is the other way round. The 3/4
+margin keeps a steady tone, whose two terms are equal, from causing a move.
+
+A requested move waits until ``win_done``. It is made at the first
+``win_done`` at which the chip is not locked, or at which the window that
+capture begins is at frame position 0, so a locked chip never moves a window
+that carries a beacon. Capture then lets the next 128 ADC samples (64 of
+each channel) pass without writing them, while DC removal runs on as usual,
+and begins the window after them. That window's ``win_done`` comes 2,048
+cycles late and the filter idles for those cycles. The window is marked as
+moved, and the symbol former takes ``adv = (inc[c] * 192) mod 2**24`` for
+its bins, since the window starts 192 samples after the one before. Without
+moves, windows stay 4,096 cycles apart. The TIMING register counts moves.
+
+When the panel's clock is slower than the pen's, the chip boundaries drift
+later and a move keeps every chip. When it is faster they drift earlier, and
+a move then skips one chip, which a locked chip does only at frame position
+0, where the panel hops and sends no beacon chip. The next beacon's sync then
+ends one window early, and the frame timer follows it as described below.
+
 Hop predictor and frame lock
 ----------------------------
 
@@ -326,7 +395,11 @@ drift between the panel's and the pen's clocks is followed (a hit at position
 ``L`` or ``L+2``). Lock is lost after four frames in a row without a hit on the
 predicted carrier, or without any hit for a frame that has no prediction; the
 mask is then cleared and the search starts again. ``frame_lock`` follows the
-lock state at once, and ``frame_sync`` falls with it.
+lock state at once. Lock is gained at a hit and lost only when a frame is
+concluded (below). ``frame_sync`` rises at each conclusion after which the
+lock holds, 192 cycles after the ``win_done`` of the window at frame position
+0, and falls at the next ``win_done``, so every pulse lasts 3,904 cycles and
+a loss never cuts one short.
 
 Lock tracking keeps one candidate: a hit exactly ``FRAME_LEN`` windows after
 the candidate's last hit advances it, further hits in the same window are
@@ -347,10 +420,12 @@ processed, only the predicted carrier (both channels) is unmasked. Mask, lane
 gating and the symbol history's bank follow the frame of the window being
 processed, one window behind the frame timer, and are fixed when the window's
 processing starts. The bank changes at every frame position 0 processed while
-locked, ``u_sym1`` first, and stays where it is when lock is lost. After a
-loss, carriers that were masked still hold stale bits in their history; their
-rows can be scored once listed, so a false hit is possible in the first frames
-after a loss.
+locked, ``u_sym1`` first, and stays where it is when lock is lost. While
+locked, the bits of masked carriers come from stale bins. The first window
+processed after a loss therefore restarts the history in the same bank (the
+history count restarts at 1, as at a bank change), so a row is scored only
+once ``L`` windows have been written since the loss, every one of them
+unmasked.
 
 Initialization
 --------------
@@ -361,9 +436,10 @@ After every ``clk_core`` reset a sweep writes all 256 words of ``u_floor``
 filter starts at the first ``win_done``, 4,096 cycles after the capture
 starts. No state that drives an output comes from an unwritten word. During
 the sweep a host read of ``u_sym0``, ``u_sym1`` or ``u_hop`` returns zero.
-``FLOOR_INIT`` and ``SCALE_INIT`` take effect at the next sweep only, which
-follows a core reset that also restores them, so in practice the sweep writes
-their reset values.
+``FLOOR_INIT`` and ``SCALE_INIT`` are reset by ``rst_n`` only and keep their
+values through a core reset requested over SPI (CONTROL[31]). A host that
+wants other initial floors writes them and then requests a core reset, and
+the sweep that follows writes the new values.
 
 Budgets
 =======
