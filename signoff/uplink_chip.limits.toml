@@ -96,3 +96,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_window_cycles"
 max = 4096
+
+# Die: the outline that 56% core utilization gives the frozen design, with
+# its 64-pad ring (core about 1,636 um square, die 2,337 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 5462000
