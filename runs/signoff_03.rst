@@ -130,13 +130,5 @@ signoff_02 unchanged: hold buffers 0.56% and utilization 55.59%; stagger step
 745 to 753 flops shift, capture and shift again; shift IR drop VDD 6.65 mV
 and VSS 4.63 mV against 24 mV; no control output unknown after reset.
 
-Antennas beyond sign-off's check: the pads' LEF has no gate areas, so
-sign-off does not judge the nets into the pads, and the kit's antenna deck
-credits a diode that only a higher metal joins. A copy of that deck which
-credits a diode only at the metal levels that already join it to the gate,
-run outside the repository with
-KLayout on this run's GDS (46 minutes), marked no antenna on any rule (Ant.a to
-Ant.i).
-
 Die outline at 56% utilization, from the run's figures: core 1,634.4 by
 1,636.7 um (2,675,088 um2), die 2,337 um square (5,461,569 um2).
