@@ -76,9 +76,11 @@ Window numbers
 --------------
 
 Windows are numbered from 0 after every ``clk_core`` reset. Window ``w``
-holds ADC samples ``k = 256w .. 256w+255``, where ``k`` counts ADC periods from
-the first ``adc_clk`` period after the divider leaves reset. Within a window,
-position ``p = k mod 256`` holds sample ``n = p >> 1`` of channel
+holds ADC samples ``k = 256w + 128m .. 256w + 128m + 255``, where ``k`` counts
+ADC periods from the first ``adc_clk`` period after the divider leaves reset
+and ``m`` is the number of window moves made before window ``w`` (symbol
+timing, below). Within a window,
+position ``p = (k - 128m) mod 256`` holds sample ``n = p >> 1`` of channel
 ``ch = p & 1``, after the channel swap of the interface specification. Window
 ``w`` is captured during window period ``w``, filtered during period ``w+1``,
 and its symbols are scored at the start of period ``w+2``. All later units tag
@@ -128,7 +130,7 @@ signed (the product is 20 bits signed; its largest magnitude 2048 x 255 >> 4 =
 ``u_sb0`` for even ``w`` and ``u_sb1`` for odd ``w``, through port A.
 
 Capture raises ``win_done`` for one cycle on the cycle after the last write
-of window ``w`` (ADC sample ``k mod 256 = 255``, which is address 254 when the
+of window ``w`` (position ``p = 255``, which is address 254 when the
 channels are swapped), with ``win_index = w``. ``win_index`` holds until the
 next ``win_done``. The channel swap is sampled at each window's first sample,
 so a window never writes one address twice.
@@ -226,6 +228,11 @@ and the floor is then updated as
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+While a mask is active, no floor is updated, the predicted carrier's included.
+Its beacon passes in about ``L+N`` windows of each of its frames and is absent
+in the rest, so an updated floor would climb towards the beacon's own energy
+and lose the lock.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -343,8 +350,10 @@ signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
 are both held and equal to the track in force at its list's arrival, the
-window is not the first after a move, and no move is pending. Its evidence,
-taken at the arrival of its list before the track is updated, is
+tracked carrier is unmasked in both windows (a masked lane's clock is gated,
+so its sums are stale), no move is pending, and both windows were captured
+after the last moved window. Its evidence, taken at the arrival of its list
+before the track is updated, is
 
 .. code-block:: text
 
@@ -354,23 +363,33 @@ taken at the arrival of its list before the track is updated, is
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
    sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
 
-When ``count`` reaches 8, a move is requested if ``sum_x > 0`` and ``4 *
-sum_in < 3 * sum_x``, and the sums and count are cleared in either case.
-With the boundaries at the window edges the two halves of a window hold one
-chip, so ``P_in`` is large and ``P_x`` follows the chip flips, which average
-out. With the boundaries in the middle it is the other way round. The 3/4
-margin keeps a steady tone, whose two terms are equal, from causing a move.
+When ``count`` reaches 8, a move is requested if ``4 * |sum_in| < 3 *
+|sum_x|``, and the sums and count are cleared in either case. With the
+boundaries at the window edges the two halves of a window hold one chip, so
+``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
+With the boundaries in the middle it is the other way round. The 3/4 margin
+keeps a steady tone, whose two terms are equal in size, from causing a move,
+and puts the move point at about 46 to 48 samples from the window start, so
+the boundaries stay between -16 and +48 samples of it. The magnitudes matter
+because the window's leakage lists the neighbouring carriers too, and a
+track one carrier off sees a half-turn between the two halves, which flips
+the sign of both sums but not their sizes. Since a move is always 64
+samples, the unit only has to decide whether to move, not which way.
 
 A requested move waits until ``win_done``. It is made at the first
-``win_done`` at which the chip is not locked, or at which the window that
-capture begins is at frame position 0, so a locked chip never moves a window
-that carries a beacon. Capture then lets the next 128 ADC samples (64 of
+``win_done`` at which either the chip is locked and the window that capture
+begins is at frame position 0, or the chip is not locked and the correlator's
+pending table is empty. A locked chip so never moves a window that carries a
+beacon, and an unlocked one never cuts a payload that is being received. Capture then lets the next 128 ADC samples (64 of
 each channel) pass without writing them, while DC removal runs on as usual,
 and begins the window after them. That window's ``win_done`` comes 2,048
 cycles late and the filter idles for those cycles. The window is marked as
 moved, and the symbol former takes ``adv = (inc[c] * 192) mod 2**24`` for
 its bins, since the window starts 192 samples after the one before. Without
-moves, windows stay 4,096 cycles apart. The TIMING register counts moves.
+moves, windows stay 4,096 cycles apart. The 128 samples that a move lets pass
+are the one deliberate break in the sample stream, at most once every few
+thousand windows, and the filter's throughput of one window in 4,096 cycles
+is unchanged. The TIMING register counts moves.
 
 When the panel's clock is slower than the pen's, the chip boundaries drift
 later and a move keeps every chip. When it is faster they drift earlier, and
