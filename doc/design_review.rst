@@ -176,3 +176,88 @@ Second reading of the plan
      - those registers are assigned to group 0 wherever they are placed
      - scan group hand-off file and sign-off port timing in shift (after
        scan insertion)
+
+Review of symbol timing recovery
+================================
+
+The method of plan.rst "Symbol timing" was reviewed before its RTL by
+working cases through it with a bit-level sketch of the plan (beacons with a
+64-chip sync, offsets of 40 to 98 samples, payload moves, hops, lock losses,
+50 ppm either way over 40,000 windows, weak beacons, steady tones and
+noise-only tracks). The plan was then changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - T1
+     - The window's leakage lists the neighbouring carriers at -6 dB, and a
+       track one carrier off sees a half-turn between the halves, which
+       flips the sign of both sums. With chips at 64 samples, a batch on
+       the true carrier moved the window to 0, the track then fell to the
+       neighbour, whose batch moved it back to 64
+     - serious
+     - the decision compares the sums' sizes, ``4 |sum_in| < 3 |sum_x|``;
+       a move is always 64 samples, so only its need is decided
+     - ``phase_offset``, ``make symbol-phase``
+   * - T2
+     - While locked, the predicted carrier's floor is updated only in its own
+       frames, where its beacon passes, so it climbs to about 0.56 of the
+       beacon's energy and the lock is lost every 1,100 windows or so
+     - serious
+     - no floor is updated while a mask is active
+     - ``drift_fast``, ``drift_slow``
+   * - T3
+     - Lock tracking keeps one candidate that any other hit restarts: two
+       panels 17 windows apart never lock, and one-window-late hits a few
+       carriers away delayed a lock by eight frames
+     - serious
+     - open: not changed in this release (the lock rule predates symbol
+       timing); listed in signoff/pending
+     - none
+   * - T4
+     - At a hop the track is two lists old and can name a carrier that the
+       new frame masks; its lane is gated, so its sums are stale
+     - moderate
+     - evidence only where the tracked carrier is unmasked in both windows
+     - ``drift_fast``, ``drift_slow``
+   * - T5
+     - An unlocked move during a payload, on the side that skips a chip,
+       gave 4 to 6 wrong payload bits of 16 without a flag
+     - moderate
+     - while unlocked, a move waits until the pending table is empty
+     - ``phase_random``
+   * - T6
+     - The pruner's energy ``(a*a + b*b) >> 7`` is 0 for a bin under about
+       11 LSB, so weak beacons near the noise are never listed
+     - moderate
+     - open: the energy scaling predates symbol timing and is kept; the
+       bench's beacons are well above it
+     - none
+   * - T7
+     - The 3/4 margin moves at 46 to 48 samples, not at about 40
+     - minor
+     - the plan gives the move point and the range of -16 to +48 samples
+     - ``make symbol-phase``
+   * - T8
+     - Windows captured before a move still gave evidence to the next batch
+       (their lists arrive after the move), and could move the window back
+     - minor
+     - evidence only from windows captured after the last moved window
+     - ``phase_offset``
+   * - T9
+     - Window numbering ``k = 256w ..`` no longer holds after a move
+     - minor
+     - the plan counts the moves in ``k``
+     - none (documentation)
+   * - T10
+     - A move lets 128 samples pass, against "no gap"
+     - minor
+     - stated as the one deliberate break; the filter's throughput is
+       unchanged
+     - ``workload`` (``FIGURE window_cycles``)
