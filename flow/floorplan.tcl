@@ -39,16 +39,21 @@ puts [format "floorplan: macros %.0f um2, cells %.0f um2 with scan, core %.1f x 
 
 # Die from the core and the pad ring
 # The ring has to hold 16 pads a side with a filler between every two, so it can set the die.
-set pad_depth [expr {$bond_pad_size + $seal_ring_offset + $pad_height}]
+# The core goes on the site and row grid, and the die grows where that rounding would bring the
+# core's power ring closer to the pads than planned.
+set pad_depth [expr {$bond_pad_offset + $bond_pad_size + $pad_height}]
+set core_to_pad_space [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + $ring_to_pad_space}]
+set inner_edge [expr {$pad_depth + $core_to_pad_space}]
 set ring_side [expr {2 * $pad_depth + 16 * $pad_width + 17 * $least_pad_gap}]
-set die_side [expr {max($ring_side, max($core_width, $core_height) + 2 * ($pad_depth + $core_to_pad_space))}]
-set die_side [expr {ceil($die_side)}]
-set core_x [expr {round(($die_side - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_y [expr {round(($die_side - $core_height) / 2.0 / $row_height) * $row_height}]
+set die_side [expr {ceil(max($ring_side, max($core_width, $core_height) + 2 * $inner_edge))}]
+set core_x [expr {ceil(max($inner_edge, ($die_side - $core_width) / 2.0) / $site_width) * $site_width}]
+set core_y [expr {ceil(max($inner_edge, ($die_side - $core_height) / 2.0) / $row_height) * $row_height}]
+set die_side [expr {ceil(max($die_side, $core_x + $core_width + $inner_edge, $core_y + $core_height + $inner_edge))}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts [format "floorplan: die %.1f um square" $die_side]
+puts [format "floorplan: die %.1f um square, pad cells %.3f um and the core at least %.3f um inside its edge" \
+  $die_side [expr {$bond_pad_offset + $bond_pad_size}] $inner_edge]
 
 source flow/pad_ring.tcl
 source flow/macros.tcl

@@ -27,7 +27,7 @@ dict for {kind master} $supply_masters {
 }
 
 # Sides
-set io_offset [expr {$bond_pad_size + $seal_ring_offset}]
+set io_offset [expr {$bond_pad_offset + $bond_pad_size}]
 make_fake_io_site -name IOLibSite -width 1 -height $pad_height
 make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset

@@ -12,15 +12,23 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 # Floorplan
 set core_utilization 0.56
 set repair_allowance 0.08
-set core_to_pad_space 30.0
+set ring_to_pad_space 2.0
 set macro_halo 40.0
 
-# Pad ring: pad cell 80 x 180 um, a 70 um bond pad outside it and 70 um more to the seal ring
-set pad_width 80.0
-set pad_height 180.0
+# Pad ring, from the die edge inward
+# The kit's seal ring ends 36.4 um inside the die edge. The bond pad's opening lies 2.135 um
+# inside its metal and keeps the 25 um that the kit recommends for wire bonding from the ring.
+# The bond pad abuts the pad cell's outer edge, where the cell's pad pin is.
+# The offset is rounded up to half a micron: the pad rows stand on 1 um sites, so on a die
+# of whole microns the far rows would otherwise come up to 1 um closer to the core.
+set seal_ring_width 36.4
+set opening_to_seal_ring 25.0
 set bond_pad_master bondpad_70x70
 set bond_pad_size 70.0
-set seal_ring_offset 70.0
+set bond_pad_opening_inset 2.135
+set bond_pad_offset [expr {ceil(2 * ($seal_ring_width + $opening_to_seal_ring - $bond_pad_opening_inset)) / 2.0}]
+set pad_width 80.0
+set pad_height 180.0
 set least_pad_gap 2.0
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
