@@ -17,7 +17,9 @@ SUPPLY_PADS = {
 
 def read_settings(path):
     names = ["platform_dir", "sram_dir", "sram_masters", "core_utilization", "macro_halo",
-             "macros", "pads_west", "pads_east", "pads_north", "pads_south", "signal_layers"]
+             "macros", "pads_west", "pads_east", "pads_north", "pads_south", "signal_layers",
+             "bond_pad_master", "seal_ring_width", "opening_to_seal_ring", "bond_pad_opening_inset",
+             "ring_to_pad_space"]
     script = f"source {{{path}}}\n"
     for name in names:
         script += f'puts "{name}\\t[join [set {name}]]"\n'
@@ -73,6 +75,12 @@ def read_def(path):
                 "y": float(place.group(3)) / units,
                 "orient": place.group(4),
             }
+    rings = []
+    for match in re.finditer(r"(?:NEW|ROUTED) \S+ (\d+) \+ SHAPE RING \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text):
+        width, x0, y0, x1, y1 = (float(v) / units for v in match.groups())
+        half_x = width / 2 if x0 == x1 else 0.0
+        half_y = width / 2 if y0 == y1 else 0.0
+        rings.append((min(x0, x1) - half_x, min(y0, y1) - half_y, max(x0, x1) + half_x, max(y0, y1) + half_y))
     pad_ports = {}
     # The pad nets are special once the bond pads are placed
     sections = "".join(re.findall(r"^(?:SPECIAL)?NETS \d+ ;(.*?)^END (?:SPECIAL)?NETS", text, re.S | re.M))
@@ -82,7 +90,7 @@ def read_def(path):
         for inst in re.findall(r"\( (\S+) pad \)", body):
             if ports:
                 pad_ports[inst.replace("\\", "")] = ports[0].replace("\\", "")
-    return die, rows, components, pad_ports
+    return die, rows, components, pad_ports, rings
 
 
 def box_of(component, master):
@@ -102,8 +110,9 @@ def main():
     lefs = [os.path.join(platform_dir, "lef", name) for name in
             ("sg13g2_stdcell.lef", "sg13g2_io.lef")]
     lefs += [os.path.join(sram_dir, "lef", master + ".lef") for master in settings["sram_masters"]]
+    lefs.append(os.path.join(platform_dir, "lef", settings["bond_pad_master"][0] + ".lef"))
     masters = read_lef_masters(lefs)
-    die, rows, components, pad_ports = read_def(def_path)
+    die, rows, components, pad_ports, rings = read_def(def_path)
     failures = []
 
     # Utilization over the core, whose extent the rows give
@@ -153,6 +162,7 @@ def main():
 
     # Pads: side by nearest die edge, order bottom to top and left to right
     placed = {"west": [], "east": [], "north": [], "south": []}
+    pad_boxes = {"west": [], "east": [], "north": [], "south": []}
     for name, component in components.items():
         master = component["master"]
         if not master.startswith("sg13g2_IOPad"):
@@ -165,11 +175,71 @@ def main():
         along = centre_y if side in ("west", "east") else centre_x
         token = SUPPLY_PADS.get(master) or pad_ports.get(name, f"unconnected {name}")
         placed[side].append((along, token))
+        pad_boxes[side].append((name, box))
     for side, entries in placed.items():
         order = [token for _, token in sorted(entries)]
         planned = settings[f"pads_{side}"]
         if order != planned:
             failures.append(f"pads on the {side} side: {' '.join(order)}; planned {' '.join(planned)}")
+
+    # Bond pads: one on the outer edge of each pad cell, over its pad pin, and far enough
+    # from the seal ring, which the GDS adds along the die edge
+    bond_master = settings["bond_pad_master"][0]
+    bond_size = masters[bond_master]["width"]
+    least_offset = (float(settings["seal_ring_width"][0]) + float(settings["opening_to_seal_ring"][0])
+                    - float(settings["bond_pad_opening_inset"][0]))
+    bonds = [box_of(c, masters[bond_master]) for c in components.values() if c["master"] == bond_master]
+    worst_offset = None
+    for side, entries in pad_boxes.items():
+        for name, box in entries:
+            if side == "west":
+                outer, lo, hi = box[0], box[1], box[3]
+                found = [b for b in bonds if abs(b[2] - outer) < 0.001 and b[1] < hi and b[3] > lo]
+                offset = [b[0] - die[0] for b in found]
+            elif side == "east":
+                outer, lo, hi = box[2], box[1], box[3]
+                found = [b for b in bonds if abs(b[0] - outer) < 0.001 and b[1] < hi and b[3] > lo]
+                offset = [die[2] - b[2] for b in found]
+            elif side == "south":
+                outer, lo, hi = box[1], box[0], box[2]
+                found = [b for b in bonds if abs(b[3] - outer) < 0.001 and b[0] < hi and b[2] > lo]
+                offset = [b[1] - die[1] for b in found]
+            else:
+                outer, lo, hi = box[3], box[0], box[2]
+                found = [b for b in bonds if abs(b[1] - outer) < 0.001 and b[0] < hi and b[2] > lo]
+                offset = [die[3] - b[3] for b in found]
+            if len(found) != 1:
+                failures.append(f"{name}: {len(found)} bond pads on its outer edge")
+                continue
+            bond = found[0]
+            start = bond[1] if side in ("west", "east") else bond[0]
+            if abs(start - (lo + hi - bond_size) / 2) > 0.001:
+                failures.append(f"{name}: bond pad {start - lo:.3f} um along the cell, not centred on its pad pin")
+            if offset[0] < least_offset - 0.001:
+                failures.append(f"{name}: bond pad {offset[0]:.3f} um from the die edge, under {least_offset:.3f}")
+            worst_offset = offset[0] if worst_offset is None else min(worst_offset, offset[0])
+    if worst_offset is not None:
+        print(f"bond pads at least {worst_offset:.3f} um from the die edge (at least {least_offset:.3f})")
+
+    # Core power ring against the pad cells' inner edges
+    space = float(settings["ring_to_pad_space"][0])
+    if not rings:
+        failures.append("no core power ring in the DEF")
+    else:
+        gaps = {}
+        if pad_boxes["west"]:
+            gaps["west"] = min(r[0] for r in rings) - max(b[2] for _, b in pad_boxes["west"])
+        if pad_boxes["east"]:
+            gaps["east"] = min(b[0] for _, b in pad_boxes["east"]) - max(r[2] for r in rings)
+        if pad_boxes["south"]:
+            gaps["south"] = min(r[1] for r in rings) - max(b[3] for _, b in pad_boxes["south"])
+        if pad_boxes["north"]:
+            gaps["north"] = min(b[1] for _, b in pad_boxes["north"]) - max(r[3] for r in rings)
+        print("power ring to pad cells " + ", ".join(f"{side} {gap:.3f}" for side, gap in gaps.items())
+              + f" um (at least {space:g})")
+        for side, gap in gaps.items():
+            if gap < space - 0.001:
+                failures.append(f"power ring {gap:.3f} um from the {side} pads, under {space:g}")
 
     # Signal routing layers
     if settings["signal_layers"] != ["Metal1-Metal5"]:
