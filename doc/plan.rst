@@ -688,6 +688,101 @@ never turned through 90 degrees; every macro has a 40 um halo.
      - none
      - clock root, reset synchronizers, TAP and BIST
 
+Pad ring
+--------
+
+The die is square: the core in the middle and a ring of 64 pads around it,
+16 a side, with an I/O filler between every two pads because some of the
+kit's supply pads break its rules where they abut another pad. From the die
+edge inward the ring holds the seal ring, a space, the bond pads, the pad
+cells and a space to the core. Every part below is taken from the kit, and
+the rules are those of SG13G2 Layout Rules (Rev. 0.4), sections 6.9 (Pad
+Dimensions) and 6.10 (Sealring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Depth
+     - Where it comes from
+   * - Seal ring
+     - 36.4 um
+     - The kit's seal ring generator (the ``sealring`` PCell with its default
+       25 um edge box) draws a 4.2 um Passiv ring from 25.0 to 29.2 um and
+       the metal and Activ ring from 32.2 to 36.4 um inside the die edge,
+       which meets Seal.a (3.5 um), Seal.e (4.2 um) and Seal.f (1.0 um,
+       here 3.0 um). Its 45 degree
+       corners reach 53.2 um along each edge, well short of the corner cells.
+   * - Seal ring to bond pad
+     - 23.1 um
+     - Pad.dR asks for 25 um from a pad opening to the seal ring for wire
+       bonding (Pad.d alone asks for 7.5 um). The bond pad's Passiv opening
+       lies 2.135 um inside its metal, so its metal needs 22.865 um, and the
+       bond pad then starts 59.265 um inside the die edge. We round that up
+       to 59.5 um, because the pad rows stand on 1 um sites and the far
+       rows would otherwise sit up to 1 um nearer the core.
+   * - Bond pad
+     - 70 um
+     - The bond pad lies outside the pad cell and abuts its outer edge. The
+       I/O cells have no opening of their own: their ``pad`` pin is a
+       70 x 3 um strip on Metal2 to TopMetal2 along that edge, 5 um in from
+       either side, and the rest of the cell holds devices (Pad.jR) and its
+       own TopMetal2 supply rails, which a bond pad over it would short. The
+       70 um pad matches the pin and lies between Pad.aR (30 um) and Pad.a1
+       (150 um). Abutting breaks two recommended rules at the joint, as it
+       does in the kit's own flow: Pad.fR (7 um of exit metal) and Pad.d1R
+       (11.2 um from the opening to Activ, where the cell's Activ starts
+       6 um inside its edge, 8.135 um from the opening). A 7 um strip
+       between cell and bond pad would meet both, for 7 um more depth.
+   * - Pad cell
+     - 180 um
+     - The kit's I/O cells are 80 x 180 um.
+   * - Pad cell to core
+     - 28 um
+     - The core's power ring takes 26 um (4 um from the core, then two
+       10 um rings 2 um apart), and 2 um more are kept to the pad cells.
+       The pad cells hold their own TopMetal1 2 um inside their inner edge,
+       so the ring keeps at least 4 um of TopMetal1 space (TM1.b is
+       1.64 um). Signals leave the pads' inner edge on Metal2 to Metal5
+       and pass under the ring, which is on the two top metals, so routing
+       needs no channel of its own. The old floorplan left 2.7 um on its
+       north side and routed clean (run record signoff_03).
+
+The ring is therefore 337.5 um deep, against 350 um in the first floorplan
+(70 um from the die edge to the bond pad, 30 um to the core). The floorplan
+puts the core's lower-left corner on the site and row grid at least 337.5 um
+in, rounds the die up to whole microns, and grows it wherever the core would
+come closer than that to the pads on the far sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core area
+     - Core
+     - Die side
+     - Die area
+   * - as built (56%)
+     - 1,634.4 x 1,636.7 um
+     - 2,315 um
+     - 5,359,225 um2
+   * - 1% larger
+     - 1,642.6 x 1,644.3 um
+     - 2,322 um
+     - 5,391,684 um2
+   * - 2% larger
+     - 1,650.7 x 1,651.9 um
+     - 2,330 um
+     - 5,428,900 um2
+
+The die area goal is 5,462,000 um2 (2,337 um a side), so the core can grow
+by up to about 2.6% at 56% utilization. With the old ring the 2% larger core
+would have needed 2,352 um (5,531,904 um2).
+
+Sign-off's DRC on a die this size leaves out the kit's extra rules, where
+Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
+at least 59.265 um from the die edge, centred on its pad cell's outer edge,
+and the core's power ring to at least 2 um from the pad cells.
+
 Power
 =====
 
@@ -704,7 +799,8 @@ power.
 Seal ring and fill
 ==================
 
-The kit's seal ring encloses the die. Fill brings every layer to the kit's
+The kit's seal ring encloses the die, drawn by the kit's generator over the
+whole die outline (see Pad ring). Fill brings every layer to the kit's
 density rules, global and in every 800 um window: Activ and GatPoly tiles in
 the die's empty places, the kit's metal fill on Metal1 to TopMetal2, and on
 Metal2 to Metal5 a second, finer metal fill of 1 to 4 um tiles between the
