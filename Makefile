@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function signoff symbol-phase clean
+.PHONY: all ci cases check-cases lock function signoff symbol-phase clean scan-definitions
 
 all: place
 
@@ -21,6 +21,14 @@ check-cases:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r -q tests/cases $(BUILD)/cases
+
+# Scan definitions for the tester, from the scan stage's chains, beside the hand-off views
+views: scan-definitions
+
+scan-definitions: scan
+	@mkdir -p $(BUILD)/views
+	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/scan/scan_chains.json \
+	  --out $(BUILD)/views/scan_definitions.json
 
 # Sign-off groups that need only the sources
 lock:
