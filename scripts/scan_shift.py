@@ -16,18 +16,24 @@ def fail(message):
     sys.exit(1)
 
 
-def read_handoff(path):
+def read_definitions(path):
     try:
-        handoff = json.loads(Path(path).read_text())
-        chains = sorted(handoff["chains"], key=lambda chain: chain["chain"])
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read the scan hand-off file {path}: {error}")
+        definitions = json.loads(Path(path).read_text())
+        protocol = definitions["protocol"]
+        chains = sorted(definitions["chains"], key=lambda chain: chain["chain"])
+        for chain in chains:
+            chain["flops"] = [flop["flop"] for flop in chain["flops"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the scan definitions {path}: {error}")
     if [chain["chain"] for chain in chains] != list(range(CHAINS)):
-        fail(f"the hand-off file has chains {[chain['chain'] for chain in chains]}")
+        fail(f"the scan definitions have chains {[chain['chain'] for chain in chains]}")
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
             fail(f"chain {chain['chain']} lists {len(chain['flops'])} flops against length {chain['length']}")
-    return chains
+    longest = max(chain["length"] for chain in chains)
+    if protocol.get("shift_cycles") != longest:
+        fail(f"the scan definitions shift {protocol.get('shift_cycles')} cycles for a longest chain of {longest}")
+    return chains, protocol
 
 
 def module_names(text):
@@ -81,8 +87,8 @@ def load_bit(load, chain, cycle):
 
 
 def write_stimulus(args):
-    chains = read_handoff(args.handoff)
-    cycles = max(chain["length"] for chain in chains) + MARGIN_CYCLES
+    chains, protocol = read_definitions(args.definitions)
+    cycles = protocol["shift_cycles"] + MARGIN_CYCLES
     for load, path in ((1, args.first), (2, args.second)):
         lines = []
         for cycle in range(cycles):
@@ -90,6 +96,10 @@ def write_stimulus(args):
             lines.append(f"{word:02x}")
         Path(path).write_text("\n".join(lines) + "\n")
     Path(args.cycles).write_text(f"{cycles}\n")
+
+    # Protocol timing for the bench
+    timing = (protocol["shift_period_ns"], protocol["dead_period_ns"], protocol["scan_in_change_after_rise_ns"][1])
+    Path(args.timing).write_text("+period_ns={} +dead_ns={} +input_ns={}\n".format(*timing))
 
 
 # Registers whose captured value follows from the loaded state alone. A register that
@@ -127,7 +137,7 @@ def capture_rules(names):
 
 
 def check(args):
-    chains = read_handoff(args.handoff)
+    chains, _ = read_definitions(args.definitions)
     cycles = int(Path(args.cycles).read_text())
     samples = {1: {}, 2: {}}
     try:
@@ -199,13 +209,14 @@ def main():
     models.add_argument("--out", required=True)
 
     stimulus = commands.add_parser("stimulus")
-    stimulus.add_argument("--handoff", required=True)
+    stimulus.add_argument("--definitions", required=True)
     stimulus.add_argument("--first", required=True)
     stimulus.add_argument("--second", required=True)
     stimulus.add_argument("--cycles", required=True)
+    stimulus.add_argument("--timing", required=True)
 
     verdict = commands.add_parser("check")
-    verdict.add_argument("--handoff", required=True)
+    verdict.add_argument("--definitions", required=True)
     verdict.add_argument("--samples", required=True)
     verdict.add_argument("--cycles", required=True)
 

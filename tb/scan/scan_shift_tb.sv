@@ -3,9 +3,12 @@
 
 module scan_shift_tb;
 
-  localparam real HALF_PERIOD = 12.5;
-  localparam real DEAD_PERIOD = 35.0;
   localparam int MAX_CYCLES = 4096;
+
+  // Protocol timing, from the scan definitions
+  real period_ns;
+  real dead_ns;
+  real input_ns;
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b1;
@@ -41,16 +44,19 @@ module scan_shift_tb;
   int cycles;
   int samples_file;
 
-  // One shift cycle a 25 ns period. The scan inputs change at the falling edge, and
+  // One shift cycle a period. The scan inputs change input_ns after the rising edge, and
   // scan_out is sampled 1 ns before the next rising edge.
   task automatic shift(input int phase);
+    adc_data[7:0] = (phase == 1) ? first_load[0] : second_load[0];
     for (int i = 0; i < cycles; i++) begin
-      adc_data[7:0] = (phase == 1) ? first_load[i] : second_load[i];
-      #(HALF_PERIOD - 1.0);
+      #(period_ns / 2.0 - 1.0);
       $fwrite(samples_file, "%0d %0d %02h\n", phase, i, scan_out);
       #1.0;
       clk_core = 1'b1;
-      #(HALF_PERIOD);
+      #(input_ns);
+      if (i + 1 < cycles)
+        adc_data[7:0] = (phase == 1) ? first_load[i + 1] : second_load[i + 1];
+      #(period_ns / 2.0 - input_ns);
       clk_core = 1'b0;
     end
   endtask
@@ -62,6 +68,11 @@ module scan_shift_tb;
 
     if (!$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES) begin
       $display("FAIL scan_shift: +cycles missing or over %0d", MAX_CYCLES);
+      $finish;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns) || !$value$plusargs("dead_ns=%f", dead_ns)
+        || !$value$plusargs("input_ns=%f", input_ns) || input_ns >= period_ns / 2.0) begin
+      $display("FAIL scan_shift: +period_ns, +dead_ns or +input_ns missing, or input_ns past the high phase");
       $finish;
     end
     if (!$value$plusargs("first=%s", stimulus_path)) stimulus_path = "first.hex";
@@ -76,25 +87,26 @@ module scan_shift_tb;
     end
 
     // Enter shift after a dead period
-    #(DEAD_PERIOD);
+    #(dead_ns);
     scan_en = 1'b1;
-    #(DEAD_PERIOD);
+    #(dead_ns);
     shift(1);
 
     // Dead period, one capture pulse, dead period
-    #(DEAD_PERIOD);
+    #(dead_ns);
     scan_en = 1'b0;
-    #(DEAD_PERIOD);
+    #(dead_ns);
     clk_core = 1'b1;
-    #(HALF_PERIOD);
+    #(period_ns / 2.0);
     clk_core = 1'b0;
-    #(DEAD_PERIOD);
+    #(dead_ns);
     scan_en = 1'b1;
-    #(DEAD_PERIOD);
+    #(dead_ns);
     shift(2);
 
     $fclose(samples_file);
-    $display("scan_shift: %0d cycles a load, ended at %0t", cycles, $time);
+    $display("scan_shift: %0d cycles a load at %0.1f ns, dead periods %0.1f ns, ended at %0t",
+             cycles, period_ns, dead_ns, $time);
     $finish;
   end
 
