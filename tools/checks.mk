@@ -18,6 +18,7 @@ LAYOUT_BUILD ?= $(BUILD)
 CHECK_STAGES := final route cts scan
 CHECK_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_BUILD)/$(stage)/uplink_chip.odb)) $(LAYOUT_BUILD)/final/uplink_chip.odb)
 SCAN_HANDOFF ?= $(LAYOUT_BUILD)/scan/scan_chains.json
+SCAN_DEFINITIONS ?= $(LAYOUT_BUILD)/views/scan_definitions.json
 
 CHECK_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECK_MODELS := tb/models/kit_cells.v \
@@ -94,10 +95,10 @@ four-state-selftest:
 	timeout $(CHECK_TIMEOUT) $(FOUR_STATE_SIM) +skip_reset > $$log 2>&1; \
 	status=$$?; $(call selftest_verdict,four_state,$$log,unknown after reset)
 
-# Scan shift on the layout's netlist
+# Scan shift on the layout's netlist, driven by the tester's scan definitions
 # The netlist runs at zero delay (cell models from Liberty functions, no timing), so every
 # group clock equals the pad clock here and the stagger is judged by the stagger check.
-# The simulation model is rebuilt only when the netlist changes.
+# The simulation model is rebuilt only when the netlist or the bench changes.
 SCAN_DIR := $(CHECK_DIR)/scan_shift
 SCAN_BINARY := $(SCAN_DIR)/model/Vscan_shift_tb
 SCAN_VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -O1 --top-module scan_shift_tb -DFUNCTIONAL \
@@ -107,13 +108,14 @@ SCAN_VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -O1 --top-module s
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	@log=$(CHECK_DIR)/scan_shift.log; \
-	{ echo "database $(CHECK_DB)"; echo "hand-off $(SCAN_HANDOFF)"; \
+	{ echo "database $(CHECK_DB)"; echo "scan definitions $(SCAN_DEFINITIONS)"; \
 	  echo "scan_shift: zero-delay netlist, every group clock equals the pad clock"; } > $$log; \
 	( set -e; \
-	  cp $(SCAN_HANDOFF) $(SCAN_DIR)/scan_chains.json; \
+	  cp $(SCAN_DEFINITIONS) $(SCAN_DIR)/scan_definitions.json; \
 	  CHECK_DB=$(CHECK_DB) NETLIST_OUT=$(SCAN_DIR)/netlist.new.v $(LAYPNR) -exit scripts/export_netlist.tcl; \
-	  if [ -x $(SCAN_BINARY) ] && cmp -s $(SCAN_DIR)/netlist.new.v $(SCAN_DIR)/netlist.v; then \
-	    echo "scan_shift: netlist unchanged, model kept"; \
+	  if [ -x $(SCAN_BINARY) ] && cmp -s $(SCAN_DIR)/netlist.new.v $(SCAN_DIR)/netlist.v \
+	    && cmp -s tb/scan/scan_shift_tb.sv $(SCAN_DIR)/model/scan_shift_tb.sv; then \
+	    echo "scan_shift: netlist and bench unchanged, model kept"; \
 	  else \
 	    mv $(SCAN_DIR)/netlist.new.v $(SCAN_DIR)/netlist.v; rm -rf $(SCAN_DIR)/model; \
 	    TMPDIR=/tmp $(YOSYS) -q -p "read_liberty -ignore_miss_func $(CHECK_CELL_LIBERTY); write_verilog -noattr $(SCAN_DIR)/liberty_cells.v"; \
@@ -122,25 +124,28 @@ scan-shift:
 	    echo "scan_shift: building the simulation model, log in $(SCAN_DIR)/build.log"; \
 	    timeout $(CHECK_TIMEOUT) $(VERILATOR) $(SCAN_VERILATOR_FLAGS) --Mdir $(SCAN_DIR)/model -o Vscan_shift_tb \
 	      $(SCAN_DIR)/cells.v $(CHECK_MODELS) $(SCAN_DIR)/netlist.v tb/scan/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1; \
+	    cp tb/scan/scan_shift_tb.sv $(SCAN_DIR)/model/; \
 	  fi; \
-	  $(PYTHON) scripts/scan_shift.py stimulus --handoff $(SCAN_DIR)/scan_chains.json \
-	    --first $(SCAN_DIR)/first.hex --second $(SCAN_DIR)/second.hex --cycles $(SCAN_DIR)/cycles; \
+	  $(PYTHON) scripts/scan_shift.py stimulus --definitions $(SCAN_DIR)/scan_definitions.json \
+	    --first $(SCAN_DIR)/first.hex --second $(SCAN_DIR)/second.hex --cycles $(SCAN_DIR)/cycles \
+	    --timing $(SCAN_DIR)/timing; \
 	  rm -f $(SCAN_DIR)/samples.txt $(SCAN_DIR)/shift.saif; \
-	  timeout $(CHECK_TIMEOUT) $(SCAN_BINARY) +cycles=$$(cat $(SCAN_DIR)/cycles) \
+	  timeout $(CHECK_TIMEOUT) $(SCAN_BINARY) +cycles=$$(cat $(SCAN_DIR)/cycles) $$(cat $(SCAN_DIR)/timing) \
 	    +first=$(SCAN_DIR)/first.hex +second=$(SCAN_DIR)/second.hex +samples=$(SCAN_DIR)/samples.txt \
 	    +activity=$(SCAN_DIR)/shift.saif +verilator+rand+reset+2 +verilator+seed+1; \
 	  stat -c '%n %Y' $(CHECK_DB) > $(SCAN_DIR)/activity_database; \
-	  $(PYTHON) scripts/scan_shift.py check --handoff $(SCAN_DIR)/scan_chains.json \
+	  $(PYTHON) scripts/scan_shift.py check --definitions $(SCAN_DIR)/scan_definitions.json \
 	    --samples $(SCAN_DIR)/samples.txt --cycles $(SCAN_DIR)/cycles ) >> $$log 2>&1; \
 	status=$$?; $(call check_verdict,scan_shift,$$log)
 
-# Broken input: a hand-off file that drops one flop from chain 3, against the last run
+# Broken input: scan definitions that drop one flop from chain 3, against the last run
 scan-shift-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest
 	@log=$(CHECK_DIR)/selftest/scan_shift.log; broken=$(CHECK_DIR)/selftest/short_chain.json; \
-	$(PYTHON) -c 'import json, sys; handoff = json.load(open(sys.argv[1])); chain = handoff["chains"][3]; \
-	  del chain["flops"][10]; chain["length"] -= 1; json.dump(handoff, open(sys.argv[2], "w"))' $(SCAN_DIR)/scan_chains.json $$broken && \
-	$(PYTHON) scripts/scan_shift.py check --handoff $$broken \
+	$(PYTHON) -c 'import json, sys; definitions = json.load(open(sys.argv[1])); chain = definitions["chains"][3]; \
+	  del chain["flops"][10]; chain["length"] -= 1; json.dump(definitions, open(sys.argv[2], "w"))' \
+	  $(SCAN_DIR)/scan_definitions.json $$broken && \
+	$(PYTHON) scripts/scan_shift.py check --definitions $$broken \
 	  --samples $(SCAN_DIR)/samples.txt --cycles $(SCAN_DIR)/cycles > $$log 2>&1; \
 	status=$$?; $(call selftest_verdict,scan_shift,$$log,wrong bits)
 
@@ -155,18 +160,20 @@ scan-shift-selftest-reset:
 	  perl -0pe 's/(\\u_core\.u_clocks\.u_reset_mux\.u_cell\s+\([^;]*?)\.S\([^()]*\)/$$1.S(1\x27b0)/s' \
 	    $(SCAN_DIR)/netlist.v > $(SCAN_BROKEN_DIR)/netlist.new.v; \
 	  grep -q "\.S(1'b0)" $(SCAN_BROKEN_DIR)/netlist.new.v; \
-	  if [ -x $(SCAN_BROKEN_DIR)/model/Vscan_shift_tb ] && cmp -s $(SCAN_BROKEN_DIR)/netlist.new.v $(SCAN_BROKEN_DIR)/netlist.v; then \
-	    echo "scan_shift: broken netlist unchanged, model kept"; \
+	  if [ -x $(SCAN_BROKEN_DIR)/model/Vscan_shift_tb ] && cmp -s $(SCAN_BROKEN_DIR)/netlist.new.v $(SCAN_BROKEN_DIR)/netlist.v \
+	    && cmp -s tb/scan/scan_shift_tb.sv $(SCAN_BROKEN_DIR)/model/scan_shift_tb.sv; then \
+	    echo "scan_shift: broken netlist and bench unchanged, model kept"; \
 	  else \
 	    mv $(SCAN_BROKEN_DIR)/netlist.new.v $(SCAN_BROKEN_DIR)/netlist.v; rm -rf $(SCAN_BROKEN_DIR)/model; \
 	    timeout $(CHECK_TIMEOUT) $(VERILATOR) $(filter-out --trace-saif --trace-underscore,$(SCAN_VERILATOR_FLAGS)) \
 	      --Mdir $(SCAN_BROKEN_DIR)/model -o Vscan_shift_tb $(SCAN_DIR)/cells.v $(CHECK_MODELS) \
 	      $(SCAN_BROKEN_DIR)/netlist.v tb/scan/scan_shift_tb.sv > $(SCAN_BROKEN_DIR)/build.log 2>&1; \
+	    cp tb/scan/scan_shift_tb.sv $(SCAN_BROKEN_DIR)/model/; \
 	  fi; \
-	  timeout $(CHECK_TIMEOUT) $(SCAN_BROKEN_DIR)/model/Vscan_shift_tb +cycles=$$(cat $(SCAN_DIR)/cycles) \
+	  timeout $(CHECK_TIMEOUT) $(SCAN_BROKEN_DIR)/model/Vscan_shift_tb +cycles=$$(cat $(SCAN_DIR)/cycles) $$(cat $(SCAN_DIR)/timing) \
 	    +first=$(SCAN_DIR)/first.hex +second=$(SCAN_DIR)/second.hex +samples=$(SCAN_BROKEN_DIR)/samples.txt \
 	    +verilator+rand+reset+2 +verilator+seed+1 ) > $$log 2>&1 || { echo "FAIL scan_shift-selftest: the broken netlist did not run (see $$log)"; exit 1; }; \
-	$(PYTHON) scripts/scan_shift.py check --handoff $(SCAN_DIR)/scan_chains.json \
+	$(PYTHON) scripts/scan_shift.py check --definitions $(SCAN_DIR)/scan_definitions.json \
 	  --samples $(SCAN_BROKEN_DIR)/samples.txt --cycles $(SCAN_DIR)/cycles >> $$log 2>&1; \
 	status=$$?; $(call selftest_verdict,scan_shift,$$log,wrong bits)
 
