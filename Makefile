@@ -12,6 +12,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/bist.mk
 
 # Reference model cases
 cases:
