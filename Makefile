@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function signoff symbol-phase clean scan-definitions
+.PHONY: all ci cases check-cases lock function signoff symbol-phase clean scan-definitions pad-table
 
 all: place
 
@@ -30,6 +30,12 @@ scan-definitions: scan
 	@mkdir -p $(BUILD)/views
 	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/scan/scan_chains.json \
 	  --out $(BUILD)/views/scan_definitions.json
+
+# Pad list of the integration notes, from the final layout
+pad-table:
+	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def \
+	  --io-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	  --bond-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --out doc/pads.rst
 
 # Sign-off groups that need only the sources
 lock:
