@@ -111,6 +111,7 @@ scan-shift:
 	{ echo "database $(CHECK_DB)"; echo "scan definitions $(SCAN_DEFINITIONS)"; \
 	  echo "scan_shift: zero-delay netlist, every group clock equals the pad clock"; } > $$log; \
 	( set -e; \
+	  test -f $(SCAN_DEFINITIONS) || { echo "FAIL scan_shift: no $(SCAN_DEFINITIONS), which make views writes"; exit 1; }; \
 	  cp $(SCAN_DEFINITIONS) $(SCAN_DIR)/scan_definitions.json; \
 	  CHECK_DB=$(CHECK_DB) NETLIST_OUT=$(SCAN_DIR)/netlist.new.v $(LAYPNR) -exit scripts/export_netlist.tcl; \
 	  if [ -x $(SCAN_BINARY) ] && cmp -s $(SCAN_DIR)/netlist.new.v $(SCAN_DIR)/netlist.v \
