@@ -84,3 +84,9 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 888,675
      - 55.6%
+
+Two records are of runs on the layout of signoff_03 rather than of a new
+layout: :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
+netlist, and :doc:`miso_pad <miso_pad>`, the kit's pads that could carry
+MISO, with sign-off's electrical and slack checks on a copy of the routed
+database with the 4 mA tri-state pad in MISO's place.

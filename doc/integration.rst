@@ -1,0 +1,279 @@
+=================
+Integration notes
+=================
+
+The uplink acquisition chip sits between an external 12-bit ADC and the
+stylus controller's host processor. It clocks the ADC at a sixteenth of its
+core clock and takes the samples on the west side, answers the host over SPI
+on the east side, with the interrupt and the two frame outputs beside it,
+and takes its clock, reset and test pins on the south side. The scan outputs
+are on the north side. The core runs from 1.2 V and every signal pad
+switches at 3.3 V. These notes give what the package and the board must
+provide. Registers, the SPI commands and the reports are in the interface
+specification.
+
+Pads
+====
+
+The die outline and the tables below are written by scripts/pad_table.py
+from the final layout (``make pad-table``), here the layout of signoff_03,
+so the die size and the bond pad positions follow the layout whenever it is
+rebuilt.
+
+.. include:: pads.rst
+
+Every output drives 16 mA, and ``spi_miso`` is the only pad that releases
+its pin. The kit's input pad has no pull resistor, so no input may float. On
+the board, ``test_mode`` and ``scan_en`` must be tied low, and ``spi_miso``
+needs a pull resistor if the host samples it while ``spi_cs_n`` is high.
+
+Power
+=====
+
+The pad ring carries four supplies around the whole die, joined from pad to
+pad by abutment, so all pads of one supply share one ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Characterized
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - six each: one on the west side, one on the east, two on the north,
+       two on the south
+     - the core grid and the core side of every pad
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - ten each
+     - the pad drivers and receivers
+
+The core grid is a ring with straps on TopMetal1 (vertical) and TopMetal2
+(horizontal), fed from the six VDD and six VSS pads. Every supply pad must
+be bonded, since the IR figures below count on all of them.
+
+Static IR drop
+--------------
+
+Sign-off takes the power of the sustained-window workload (the bench's
+workload run, one window every 4,096 cycles at 133 MHz). The shift case is
+the project's own check, with the switching of the scan shift simulation
+through every chain at 40 MHz. Both limits come from the specification's 2%
+(24 mV) at 1.25 times each case's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - VDD drop
+     - VSS drop
+     - Limit
+     - Run
+   * - Sustained-window workload
+     - 52.5 mW, taken as it is
+     - 5.80 mV (0.483%)
+     - 3.42 mV (0.285%)
+     - 1.6% (2% at 1.25 times)
+     - sign-off ``ir``, signoff_03
+   * - Scan shift at 40 MHz
+     - 48.7 mW, taken at 1.25 times (60.9 mW)
+     - 6.65 mV
+     - 4.63 mV
+     - 24 mV (2%)
+     - own check ``ir-shift``, on the layout of signoff_03
+
+These figures are from the layout of signoff_03 and will be replaced by
+those of the final sign-off run.
+
+Start-up
+========
+
+``rst_n`` must be held low until VDD, IOVDD and ``clk_core`` are stable.
+It resets every domain asynchronously, and our benches hold it low for
+eight ``clk_core`` cycles.
+
+After ``rst_n`` rises, the core leaves reset through a two-flop synchronizer
+on ``clk_core``. It then starts ``adc_clk`` and spends 256 cycles writing
+the initial contents of its memories (STATUS[2] is set when that is done).
+The first window's samples are captured over the next 4,096 cycles, and the
+first results follow a window later. The SPI domain has no clock of its
+own. It leaves reset at the first transfer, and a read's status byte shows
+whether the core was ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate
+     - Source
+   * - ``clk_core``
+     - 133 MHz (7.5 ns) in use and for BIST, 40 MHz for scan
+     - board oscillator, south side
+   * - ``adc_clk``
+     - ``clk_core``/16 (8.33 MHz), high for 8 core cycles and low for 8
+     - the chip, to the ADC
+   * - ``spi_sclk``
+     - up to 20 MHz, mode 0, asynchronous to ``clk_core``
+     - the host
+
+Timing at the pads
+==================
+
+Every figure is at the pad and was met by sign-off in every mode at the
+slow, typical and fast corners (signoff_03). Inputs were timed with a
+driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Requirement or guarantee
+   * - ``adc_data[11:0]``
+     - rising ``adc_clk`` at its pad
+     - the ADC drives sample ``k`` at most 12 ns after edge ``k`` and holds
+       it at least 2 ns after edge ``k+1``; the chip captures it 60 ns after
+       edge ``k``
+   * - ``adc_clk``, ``irq``, ``frame_sync``, ``frame_lock``
+     - rising ``clk_core`` at its pad
+     - valid at most 12 ns after the edge, into 10 pF
+   * - ``spi_cs_n``, ``spi_mosi``
+     - falling ``spi_sclk``
+     - the host may change them up to 15 ns after the falling edge; the chip
+       samples on the next rising edge
+   * - ``spi_miso``
+     - falling ``spi_sclk``
+     - valid at most 15 ns after the falling edge, into the load below
+
+MISO is driven only while ``spi_cs_n`` is low and the SPI domain is out of
+reset, and it is high-impedance otherwise. The path from ``spi_cs_n`` to
+MISO's enable is not timed. The host first samples MISO in the status byte,
+24 SCLK periods after ``spi_cs_n`` falls.
+
+The kit's tri-state pads are characterized up to 10 pF on the pad pin, and
+MISO's pad adds 0.249 pF of its own at the slow corner. The board load on
+MISO (trace, package and the host's input) must therefore stay at or below
+9.75 pF, against 10 pF on every other output. The run record miso_pad
+shows why no other pad of the kit does better.
+
+Test
+====
+
+``test_mode`` selects the test clocking and hands the SPI pins to the TAP.
+While it is 1, every domain's reset comes straight from ``rst_n``, which the
+tester holds high through scan shift and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk_core``
+     - Use
+   * - func
+     - 0
+     - 0
+     - 133 MHz
+     - the application
+   * - shift
+     - 1
+     - 1
+     - up to 40 MHz
+     - scan load and unload, four groups staggered
+   * - capture
+     - 1
+     - 0
+     - one pulse
+     - scan capture, every group together
+   * - bist
+     - 1
+     - 0
+     - 133 MHz
+     - memory BIST through the TAP
+
+Scan
+----
+
+Every flop on ``clk_core`` is on one of eight scan chains, from
+``adc_data[c]`` to ``scan_out[c]`` (the SPI and TAP flops are not). The
+views stage (``make views``) writes build/views/scan_definitions.json for
+the tester program. It gives every chain's pins, length and flops from
+scan-in to scan-out with each flop's group, every group's stagger steps, the
+shift and capture periods, the dead period, the pin timing and the pin
+states of each mode. It is written from the scan stage's chains and the
+constraints, and the project's scan shift check drives its simulation from
+the same file, so a file that no longer matches the netlist fails that
+check.
+
+Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
+after group 0, each about 2.9 ns at the fast corner and 6.8 ns at the slow
+one (own check ``stagger`` on the layout of signoff_03). The tester does not
+see this, since every chain begins and ends on a group-0 flop. It does see
+the dead period: ``clk_core`` must stay low for at least 35 ns before and
+after every change of ``scan_en`` and before the capture pulse, so that the
+last group has finished its edge. While shifting, ``adc_clk``, ``irq``,
+``frame_sync`` and ``frame_lock`` toggle with the chain contents and must be
+masked. ``scan_out`` is forced low while ``test_mode`` is 0.
+
+Memory BIST
+-----------
+
+One March C- run tests all ten SRAMs at once at the core clock, started and
+read through the TAP (TCK ``spi_sclk``, TMS ``spi_cs_n``, TDI ``spi_mosi``,
+TDO ``spi_miso``, up to 20 MHz). A tester runs it as follows, with
+``test_mode`` 1, ``scan_en`` 0 and ``clk_core`` at 133 MHz:
+
+#. Pulse ``rst_n`` low, then reset the TAP (TMS high for five TCK cycles)
+   and go to Run-Test/Idle. The IDCODE register then reads 0x0A5C1001.
+#. Shift instruction 1000 (BIST_CTRL) and the data bit 1. The run starts at
+   Update-DR.
+#. Shift instruction 1001 (BIST_STATUS). The SRAM clock keeps running under
+   this instruction.
+#. Capture and shift the 12 status bits until bit 0 (done) is 1. Done stays
+   set, so with TCK at 20 MHz a single capture 2,700 or more core cycles
+   after the start also reads the final status.
+#. Shift BIST_CTRL with 0, and reset the TAP.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - [0]
+     - done
+   * - [1]
+     - pass (done and no fail flag)
+   * - [11:2]
+     - fail flag of ``u_sb0``, ``u_sb1``, ``u_bin0``, ``u_bin1``,
+       ``u_energy``, ``u_floor``, ``u_sym0``, ``u_sym1``, ``u_hop``,
+       ``u_report``, from bit 2 up
+
+A good chip reads 0x003. A chip whose ``u_hop`` fails reads 0x401. On the
+routed netlist the run holds the SRAMs' BIST ports for 2,563 core cycles
+(2,560 operations and the pipeline), and done reaches BIST_STATUS within
+2,680 cycles of the Update-DR that starts it (run record bist_01).
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect on the board
+   * - MISO's pad pin carries 10.25 pF against the 10 pF range of the
+       kit's tri-state pad tables (signoff/pending)
+     - the board load on MISO must stay at or below 9.75 pF
+   * - The design is not signed off: sign-off is open on the MISO item
+       alone, and the final run is still to come
+     - the IR and timing figures above will be replaced by that run's
+   * - Symbol timing recovery is not in the layout yet
+     - none on the pins; until it is built, beacons whose chips start 64
+       to 80 samples into a window can be missed
