@@ -121,7 +121,8 @@ def read_protocol(constraints, interface, settings):
         fail(f"no stagger delay cell in {settings}")
 
     held = {"rst_n": 1, "spi_sclk": 0, "spi_cs_n": 1, "spi_mosi": 0, "adc_data[11:8]": 0,
-            "spi_miso": "high impedance", "adc_clk irq frame_sync frame_lock": "mask"}
+            "spi_miso": "high impedance", "adc_clk": "mask", "irq": "mask", "frame_sync": "mask",
+            "frame_lock": "mask"}
     scan_pins = {"clk_core": "pulse", "adc_data[7:0]": "scan in", "scan_out[7:0]": "scan out"}
     shift = periods["shift"]
     protocol = {
