@@ -45,5 +45,11 @@ set antenna_margin 30
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set gap_filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# Extraction
+# The kit's rules describe one nominal corner. The slow corner takes their capacitance 12%
+# higher and the fast one 12% lower, the spread that sign-off gives these rules.
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set extraction_scale {slow 1.12 fast 0.88}
+
 # Final
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,9 +1,10 @@
-# Hand-off views of the routed chip at one corner: the timing model, and at the slow corner
-# also the abstract, the parasitics and every mode's constraints as the tools read them.
+# Hand-off views of the routed chip at one corner: the parasitics and the timing model, and
+# at the slow corner also the abstract and every mode's constraints as the tools read them.
 # A corner has a session of its own, since with two corners loaded a generated timing model
-# mixes their delays. The kit's extraction rules have one corner, so one SPEF serves both.
+# mixes their delays.
 
 source flow/backend_settings.tcl
+source flow/extract.tcl
 set view_corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_OUT)
 if {![dict exists $corners $view_corner]} {
@@ -43,13 +44,7 @@ foreach mode {shift capture bist func} {
   }
 }
 # Extracted once, read into every mode
-if {$view_corner eq "slow"} {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $out_dir/uplink_chip.spef
-  read_spef $out_dir/uplink_chip.spef
-} else {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
-}
+extract_corners $out_dir/uplink_chip
 write_timing_model -scene func_$view_corner -library_name uplink_chip_$view_corner $out_dir/uplink_chip_$view_corner.lib
 report_checks -scene func_$view_corner -path_delay max -format end -group_path_count 5 > $out_dir/func_$view_corner.rpt
 
