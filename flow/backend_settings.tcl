@@ -45,6 +45,14 @@ set antenna_margin 30
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set gap_filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO
+# The repair after routing aims only a little past zero, so that it touches few cells. Hold
+# ends that it leaves get a delay cell each, up to a few.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+set eco_delay_cell sg13g2_dlygate4sd3_1
+set eco_delay_cells_most 20
+
 # Extraction
 # The kit's rules describe one nominal corner. The slow corner takes their capacitance 12%
 # higher and the fast one 12% lower, the spread that sign-off gives these rules.
