@@ -15,7 +15,7 @@ CHECK_DIR := $(BUILD)/checks
 
 # Layout database: the latest stage that exists, unless given
 LAYOUT_BUILD ?= $(BUILD)
-CHECK_STAGES := final route cts scan
+CHECK_STAGES := final eco route cts scan
 CHECK_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_BUILD)/$(stage)/uplink_chip.odb)) $(LAYOUT_BUILD)/final/uplink_chip.odb)
 SCAN_HANDOFF ?= $(LAYOUT_BUILD)/scan/scan_chains.json
 
@@ -174,7 +174,7 @@ scan-shift-selftest-reset:
 stagger:
 	@mkdir -p $(CHECK_DIR)
 	@log=$(CHECK_DIR)/stagger.log; \
-	CHECK_DB=$(CHECK_DB) SCAN_HANDOFF=$(SCAN_HANDOFF) timeout $(CHECK_TIMEOUT) \
+	CHECK_DB=$(CHECK_DB) SCAN_HANDOFF=$(SCAN_HANDOFF) STAGGER_OUT=$(CHECK_DIR)/stagger timeout $(CHECK_TIMEOUT) \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/stagger.tcl > $$log 2>&1; \
 	status=$$?; $(call check_verdict,stagger,$$log)
 
@@ -185,7 +185,7 @@ stagger-selftest:
 	$(PYTHON) -c 'import json, sys; handoff = json.load(open(sys.argv[1])); groups = handoff["groups"]; \
 	  groups[1]["flops"], groups[3]["flops"] = groups[3]["flops"], groups[1]["flops"]; \
 	  json.dump(handoff, open(sys.argv[2], "w"), indent=1)' $(SCAN_HANDOFF) $$broken && \
-	CHECK_DB=$(CHECK_DB) SCAN_HANDOFF=$$broken timeout $(CHECK_TIMEOUT) \
+	CHECK_DB=$(CHECK_DB) SCAN_HANDOFF=$$broken STAGGER_OUT=$(CHECK_DIR)/selftest/stagger timeout $(CHECK_TIMEOUT) \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/stagger.tcl > $$log 2>&1; \
 	status=$$?; $(call selftest_verdict,stagger,$$log,stagger step)
 

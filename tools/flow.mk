@@ -30,7 +30,7 @@ flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 FLOW_LIBS_QUOTED := $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(strip $(FLOW_LIBS))))
 
-.PHONY: synth floorplan scan_swap place scan cts route final views check-floorplan check-floorplan-selftest equivalence early
+.PHONY: synth floorplan scan_swap place scan cts route eco final views check-floorplan check-floorplan-selftest equivalence early
 
 # A stage reruns only when the content of its inputs or its settings changed, or its
 # database is gone. $(1) stage, $(2) input files, $(3) settings, $(4) command
@@ -96,6 +96,14 @@ route: cts
 	@cat $(BUILD)/route/global_route.rpt
 	@grep -h "violation\|overflow" $(BUILD)/route/route.log | tail -5
 
+# Repair on the extracted routed design at both corners, and routing of the touched nets. With
+# nothing to repair the routed database passes unchanged.
+eco: route
+	$(call flow_stage,eco,$(BUILD)/route/$(FLOW_TOP).odb flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/eco ROUTE_DB=$(BUILD)/route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco.tcl)
+	@grep -h "^eco:" $(BUILD)/eco/eco.log
+
 FLOW_KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 FLOW_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -106,9 +114,9 @@ FLOW_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.
 
 # Fillers and the final DEF, then the GDS: cells merged, seal ring, metal fill, Activ and
 # GatPoly fill, picture
-final: route
-	$(call flow_stage,final,$(BUILD)/route/$(FLOW_TOP).odb flow/final.tcl flow/gds.py flow/fill.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
-	  STAGE_OUT=$(BUILD)/final ROUTE_DB=$(BUILD)/route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+final: eco
+	$(call flow_stage,final,$(BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl flow/extract.tcl flow/gds.py flow/fill.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/final ECO_DB=$(BUILD)/eco/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/final.tcl && \
 	  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(FLOW_TOP).def -rd lef_files="$(FLOW_LEFS)" \
 	    -rd gds_files="$(FLOW_GDS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd output=$(BUILD)/final/merged.gds && \
@@ -125,7 +133,7 @@ final: route
 # Hand-off views of the final layout: GDS, netlist, scan hand-off, abstract, parasitics, a
 # timing model at each corner and every mode's constraints as the layout tool reads them
 views: final
-	$(call flow_stage,views,$(BUILD)/final/$(FLOW_TOP).odb $(BUILD)/final/$(FLOW_TOP).gds flow/views.tcl $(FLOW_LAYOUT_INPUTS),,\
+	$(call flow_stage,views,$(BUILD)/final/$(FLOW_TOP).odb $(BUILD)/final/$(FLOW_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_LAYOUT_INPUTS),,\
 	  cp $(BUILD)/final/$(FLOW_TOP).gds $(BUILD)/final/$(FLOW_TOP).v $(BUILD)/scan/scan_chains.json $(BUILD)/views/ && \
 	  for corner in slow fast; do \
 	    VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/views FINAL_DB=$(BUILD)/final/$(FLOW_TOP).odb \
