@@ -5,6 +5,12 @@ set separation_limit 2.0
 set skew_limit 0.6
 set dead_period 35.0
 
+foreach name {CHECK_DB SCAN_HANDOFF STAGGER_OUT} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL stagger: $name is not set"
+    exit 1
+  }
+}
 foreach name {CHECK_DB SCAN_HANDOFF} {
   if {![file exists $::env($name)]} {
     puts "FAIL stagger: no file $::env($name)"
@@ -32,7 +38,8 @@ set period [get_property [get_clocks clk_core] period]
 source $platform_dir/setRC.tcl
 
 # Parasitics
-# A routed database is extracted, anything earlier is estimated from placement.
+# A routed database is extracted as the final stage extracts it, anything earlier is
+# estimated from placement.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -41,7 +48,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+  source flow/extract.tcl
+  file mkdir $::env(STAGGER_OUT)
+  extract_corners $::env(STAGGER_OUT)/parasitics
   set parasitics extracted
 } else {
   estimate_parasitics -placement
@@ -152,6 +161,17 @@ if {[llength $failures]} {
   exit 1
 }
 
+# Skew of each group, the larger of its two corners
+set group_skews {}
+foreach group {0 1 2 3} {
+  set skew 0.0
+  foreach scene {slow fast} {
+    set skew [expr {max($skew, [dict get $arrival $scene $group skew])}]
+  }
+  lappend group_skews [format %.3f $skew]
+  puts [format "FIGURE group %d skew_ns %.3f (limit %.2f)" $group $skew $skew_limit]
+}
+
 # Steps at the fast corner
 # The step compares group means. The separation compares the earliest derated edge of a
 # group with the latest of the group before it, so skew and derate are both in it.
@@ -167,6 +187,7 @@ foreach group {1 2 3} {
 }
 puts [format "FIGURE stagger_step_ns %.3f (limit %.2f)" $worst_step $step_limit]
 puts [format "FIGURE group_separation_ns %.3f (limit %.2f)" $worst_separation $separation_limit]
+puts [format "FIGURE group_separation_margin_ns %.3f" [expr {$worst_separation - $separation_limit}]]
 if {$worst_step < $step_limit} {
   lappend failures [format "stagger step %.3f ns at fast" $worst_step]
 }
@@ -194,5 +215,7 @@ if {[llength $failures]} {
   puts "FAIL stagger: [join $failures {; }]"
   exit 1
 }
-puts [format "PASS stagger: step %.3f ns, separation %.3f ns, skew within limits, dead period margin %.3f ns (%s)" \
-  $worst_step $worst_separation [expr {$dead_period - $latest_fall}] $parasitics]
+puts [format "PASS stagger: step %.3f ns (limit %.2f); groups %.3f ns apart at fast, %.3f ns over the %.1f ns target;\
+ skew of groups 0 to 3 %s ns (limit %.1f); dead period margin %.3f ns (%s)" \
+  $worst_step $step_limit $worst_separation [expr {$worst_separation - $separation_limit}] $separation_limit \
+  [join $group_skews {, }] $skew_limit [expr {$dead_period - $latest_fall}] $parasitics]
