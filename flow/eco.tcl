@@ -155,9 +155,14 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+
+# Rerouted long nets can break the antenna rules again
 if {[check_antennas -report_file $out_dir/antenna.rpt]} {
+  remove_fillers
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_placement
+  filler_placement [concat $decap_cells $gap_filler_cells]
+  global_connect
   check_placement -verbose
   detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
   check_antennas -report_file $out_dir/antenna.rpt
