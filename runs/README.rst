@@ -84,3 +84,13 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 888,675
      - 55.6%
+   * - :doc:`extraction_01 <extraction_01>`
+     - ad948d5
+     - final timing and the ECO stage on the layout of signoff_03
+     - +0.362 (func, slow; sign-off +0.462)
+     - 0.000
+     - +0.048 (fast; sign-off +0.052)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 888,675
+     - 55.6%
