@@ -84,9 +84,19 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 888,675
      - 55.6%
+   * - :doc:`extraction_01 <extraction_01>`
+     - ad948d5
+     - final timing and the ECO stage on the layout of signoff_03
+     - +0.362 (func, slow; sign-off +0.462)
+     - 0.000
+     - +0.048 (fast; sign-off +0.052)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 888,675
+     - 55.6%
 
-Two records are of runs on the layout of signoff_03 rather than of a new
-layout: :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
+Three records are of runs on the layout of signoff_03 rather than of a new
+layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
 netlist, and :doc:`miso_pad <miso_pad>`, the kit's pads that could carry
 MISO, with sign-off's electrical and slack checks on a copy of the routed
 database with the 4 mA tri-state pad in MISO's place.
