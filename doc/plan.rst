@@ -334,7 +334,9 @@ carrier that is tracked and appears in the list keeps its track with a miss
 count of 0; one that does not appear adds 1 to the miss count and is dropped
 at 3. With no track held after that, the list's first entry, if any, becomes
 the track. A track that is dropped or replaced clears the evidence below.
-The track in force at a window's ``win_done`` is that window's track.
+The track in force at a window's ``win_done`` is that window's track, unless
+the mask fixed at that ``win_done`` masks its carrier. The window then has no
+track, because its lane is gated and its bin is stale.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -355,7 +357,8 @@ taken at the arrival of its list before the track is updated, is
    sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
 
 When ``count`` reaches 8, a move is requested if ``sum_x > 0`` and ``4 *
-sum_in < 3 * sum_x``, and the sums and count are cleared in either case.
+sum_in < 3 * sum_x`` (compared at full width, 42 bits), and the sums and
+count are cleared in either case.
 With the boundaries at the window edges the two halves of a window hold one
 chip, so ``P_in`` is large and ``P_x`` follows the chip flips, which average
 out. With the boundaries in the middle it is the other way round. The 3/4
@@ -363,14 +366,17 @@ margin keeps a steady tone, whose two terms are equal, from causing a move.
 
 A requested move waits until ``win_done``. It is made at the first
 ``win_done`` at which the chip is not locked, or at which the window that
-capture begins is at frame position 0, so a locked chip never moves a window
-that carries a beacon. Capture then lets the next 128 ADC samples (64 of
+capture begins is at frame position 0 (the position that the frame timer
+takes as it advances at that ``win_done``), so a locked chip never moves a
+window that carries a beacon. Capture then lets the next 128 ADC samples (64 of
 each channel) pass without writing them, while DC removal runs on as usual,
 and begins the window after them. That window's ``win_done`` comes 2,048
 cycles late and the filter idles for those cycles. The window is marked as
 moved, and the symbol former takes ``adv = (inc[c] * 192) mod 2**24`` for
 its bins, since the window starts 192 samples after the one before. Without
 moves, windows stay 4,096 cycles apart. The TIMING register counts moves.
+Its track and pending bits change when a list arrives, and at the
+``win_done`` that makes a move the count goes up and the pending bit clears.
 
 When the panel's clock is slower than the pen's, the chip boundaries drift
 later and a move keeps every chip. When it is faster they drift earlier, and

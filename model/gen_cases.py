@@ -19,6 +19,13 @@ SYNC_MARGIN = 8             # periods kept clear of a frame_sync edge at a check
 SYNC_UNJUDGED = 2
 BURST_WORD = 14             # ADC periods per further word of a burst read, rounded up
 LANE_SET = (4, 5, 6)
+MODEL_OPTIONS = {}
+LEGACY_SWITCHES = {
+    "timing": ("timing", False),
+    "history": ("legacy_history", True),
+    "sync": ("legacy_sync", True),
+    "init": ("legacy_init", True),
+}
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
 ADDR_REPORT_WR, ADDR_REPORT_RD, ADDR_WINDOW, ADDR_FRAME = 0x0009, 0x000A, 0x000B, 0x000C
@@ -124,7 +131,10 @@ def panel(stream, frames, amplitude, sync, rng, tail=True):
 class Segment:
     """One run of the core from a reset, with its host commands."""
 
-    def __init__(self, codes, writes, periods, lanes=LANE_SET):
+    def __init__(self, codes, writes, periods, lanes=LANE_SET, kept=None):
+        self.options = dict(MODEL_OPTIONS)
+        if kept is not None:
+            self.options.update(floor_init=kept[0], scale_init=kept[1])
         self.codes = list(codes)
         self.writes = sorted(writes)
         self.periods = periods
@@ -139,7 +149,7 @@ class Segment:
         self.run()
 
     def run(self):
-        self.traces = um.run_lanes(self.codes, self.writes, self.periods, self.lanes)
+        self.traces = um.run_lanes(self.codes, self.writes, self.periods, self.lanes, **self.options)
         self.model = self.traces[self.lanes[0]]
 
     def rerun(self, extra_writes):
@@ -342,7 +352,7 @@ def check_reports(segment):
     for attempt in range(8):
         writes = sorted(segment.writes + [a[:3] for a in acks])
         segment.extend(segment.last_write_lands(writes))
-        traces = um.run_lanes(segment.codes, writes, segment.periods, segment.lanes)
+        traces = um.run_lanes(segment.codes, writes, segment.periods, segment.lanes, **segment.options)
         reports = traces[segment.lanes[0]].reports
         planned = plan_acks(segment, reports)
         if [a[:3] for a in planned] == [a[:3] for a in acks]:
@@ -709,10 +719,9 @@ def case_relock(out):
     relock = event_times(seg, "lock")[1]
     seg.sync_seen(loss[0] - 300, expect=True)
 
-    # At 4 lanes the loss is scored after the next window has started, so a
-    # short frame_sync pulse goes out that 5 and 6 lanes never show. The
-    # check behind the loss therefore only restarts the watch.
-    seg.sync_seen(loss[1] + 100)
+    # The loss is concluded 192 cycles into the frame's first window, where
+    # a pulse would begin, so no pulse goes out at any lane count.
+    seg.sync_seen(loss[1] + 100, expect=False)
     seg.sync_seen(relock[0] - 40, expect=False)
     seg.sync_seen(256 * (periods - 2), expect=True)
     for frame in range(0, 15):
@@ -1051,7 +1060,12 @@ def main():
     parser.add_argument("--out", required=True, help="folder that receives one folder per case")
     parser.add_argument("cases", nargs="*", metavar="case",
                         help="cases to write (default all): %s" % ", ".join(CASE_FUNCTIONS))
+    parser.add_argument("--legacy", action="append", default=[], choices=sorted(LEGACY_SWITCHES),
+                        help="run the model with an earlier behaviour, to show a case failing on it")
     args = parser.parse_args()
+    for name in args.legacy:
+        option, value = LEGACY_SWITCHES[name]
+        MODEL_OPTIONS[option] = value
     unknown = [name for name in args.cases if name not in CASE_FUNCTIONS]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))

@@ -1,16 +1,21 @@
 """Bit-accurate reference model of the uplink acquisition core, one window at a time."""
 
 import bisect
+import heapq
 import math
 
 import numpy as np
 
 WINDOW = 256                # ADC periods per window
 CARRIERS = 64
+SKIP = 128                  # ADC periods that a window move lets pass
+CONCLUDE = 12.0             # a frame is concluded 192 cycles after win_done
+EVIDENCE_WINDOWS = 8
+TRACK_MISSES = 3
 RESET_REGS = {
     0x0000: 0x55AC0001, 0x0001: 0, 0x0002: 0, 0x0003: 128, 0x0004: 16,
     0x0005: 0x020000, 0x0006: 0x020000, 0x0007: 0x000400, 0x0008: 0x40,
-    0x0009: 0, 0x000A: 0, 0x000B: 0, 0x000C: 0,
+    0x0009: 0, 0x000A: 0, 0x000B: 0, 0x000C: 0, 0x000D: 0,
 }
 
 # Host timing in ADC periods from the start of a command. A write lands in
@@ -20,6 +25,9 @@ RESET_REGS = {
 WRITE_LANDS = 24.0
 WRITE_SPREAD = (21.0, 27.0)
 READ_SPREAD = (8.0, 17.0)
+
+# event order at equal times
+WRITE, WIN_DONE, SLOT, BINS, LIST, CONCLUSION = 0, 1, 2, 3, 4, 5
 
 
 def round_away(value):
@@ -62,9 +70,13 @@ def nco_tables(base, step):
     return qsin(index + 256), qsin(index)
 
 
-def quarter_turn(inc):
-    advance = (inc * 128) % (1 << 24)
+def quarter_turn(inc, samples=128):
+    advance = (inc * samples) % (1 << 24)
     return ((advance + (1 << 21)) >> 22) & 3
+
+
+def pack_bits(bits):
+    return int.from_bytes(np.packbits(bits.astype(np.uint8), bitorder="little").tobytes(), "little")
 
 
 class Timeline:
@@ -109,12 +121,27 @@ class Protocol:
 
 class Chip:
     """The core from one clk_core reset on. Host writes are given as
-    (start period, address, data) and land WRITE_LANDS periods later."""
+    (start period, address, data) and land WRITE_LANDS periods later.
 
-    def __init__(self, lanes=4):
+    The switches bring back the behaviour before symbol timing and the
+    later fixes: timing=False never moves a window, legacy_history=True
+    keeps counting the history through a lock loss, legacy_sync=True
+    drives frame_sync for the whole window at frame position 0 and drops it
+    at a loss, and legacy_init=True lets a core reset restore FLOOR_INIT and
+    SCALE_INIT."""
+
+    def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
+                 legacy_init=False, floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
+        self.timing = timing
+        self.legacy_history = legacy_history
+        self.legacy_sync = legacy_sync
+        self.legacy_init = legacy_init
+        self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
+        self.regs[0x0007] = floor_init & 0xFFFFFF
+        self.regs[0x0008] = scale_init & 0xFF
         self.protocols = [Protocol() for _ in range(8)]
         self.notes = []
         self.timelines = {}
@@ -124,19 +151,23 @@ class Chip:
 
         # memories: floor and energy keep an internal value for the model
         # and a visible value that is None while it cannot be predicted
-        self.floor = [(0x40 << 24) | 0x400] * 256
-        self.floor_known = [True] * 256
-        self.energy = [0] * 256
-        self.energy_known = [True] * 256
+        self.floor_level = np.full(256, self.regs[0x0007], dtype=np.int64)
+        self.floor_scale = np.full(256, self.regs[0x0008], dtype=np.int64)
+        self.floor_known = np.ones(256, dtype=bool)
+        self.energy = np.zeros(256, dtype=np.int64)
+        self.energy_known = np.ones(256, dtype=bool)
         self.hop = [0] * 256
         self.report_mem = [0] * 256
-        self.sym_value = [[0] * 256, [0] * 256]
-        self.sym_known = [[(1 << 64) - 1] * 256, [(1 << 64) - 1] * 256]
-        self.bin_mem = [{}, {}]
+        self.sym_bits = np.zeros((2, 128, 128), dtype=np.uint8)
+        self.sym_known = np.ones((2, 128, 128), dtype=np.uint8)
+        self.bin_value = [np.zeros((128, 2), dtype=np.int64), np.zeros((128, 2), dtype=np.int64)]
+        self.bin_valid = [np.zeros(128, dtype=bool), np.zeros(128, dtype=bool)]
 
         # capture
         self.dc_acc = [0, 0]
-        self.samples = []
+        self.dc_next = 0
+        self.window_start = {0: 0}
+        self.window_done = {}
 
         # frame timer of the window being captured
         self.timer_pos = 0
@@ -146,7 +177,6 @@ class Chip:
         self.window_pred = {}
         self.window_bank = {}
         self.window_count = {}
-        self.window_mask = {}
         self.frame_best = {}
         self.frame_pred_hit = {}
         self.frame_any_hit = {}
@@ -158,11 +188,24 @@ class Chip:
         self.track_count = 0
         self.bank = 0
         self.hist_count = 0
+        self.history_restart = False
+        self.sync_high = False
         self.pending = [None] * 4
         self.report_wr = 0
         self.report_rd = 0
         self.overflow = False
         self.lists = {}
+        self.candidates = {}
+
+        # symbol timing
+        self.track = None
+        self.track_misses = 0
+        self.window_track = {}
+        self.halves = {}
+        self.moved = set()
+        self.move_pending = False
+        self.moves = 0
+        self.evidence = [0, 0, 0]
 
     # observables
 
@@ -172,7 +215,8 @@ class Chip:
         return self.timelines[key]
 
     def observe(self, key, time, value, initial=0):
-        self.line(key, initial).set(time, value)
+        if self.observing:
+            self.line(key, initial).set(time, value)
 
     def observe_pins(self, time):
         control = self.regs[0x0002]
@@ -185,11 +229,16 @@ class Chip:
         self.observe(("reg", 0x000A), time, self.report_rd)
         self.observe(("reg", 0x0002), time, control & 0x3)
 
+    def timing_word(self):
+        return (self.moves & 0xFFFF) | ((self.track is not None) << 16) | (self.move_pending << 17)
+
     def init_observables(self):
+        if not self.observing:
+            return
         for addr, value in self.regs.items():
             self.line(("reg", addr), value)
         for word in range(256):
-            self.line(("floor", word), self.floor[word])
+            self.line(("floor", word), self.floor_word(word))
             self.line(("energy", word), 0)
             self.line(("hop", word), 0)
             self.line(("report", word), (0, 0xFFFFFFFF))
@@ -201,6 +250,15 @@ class Chip:
         self.line(("pin", "sync"), 0)
         self.line(("reg", 0x0001), 0)
         self.observe(("reg", 0x0001), 16.0, 4)
+
+    def floor_word(self, word):
+        return (int(self.floor_scale[word]) << 24) | int(self.floor_level[word])
+
+    def kept_registers(self):
+        """FLOOR_INIT and SCALE_INIT as a core reset through CONTROL[31] leaves them."""
+        if self.legacy_init:
+            return RESET_REGS[0x0007], RESET_REGS[0x0008]
+        return self.regs[0x0007], self.regs[0x0008]
 
     # host writes
 
@@ -237,11 +295,10 @@ class Chip:
             self.regs[addr] = data
         elif 0x0100 <= addr < 0x0200:
             word = addr & 0xFF
-            old_scale = self.floor[word] >> 24
-            self.floor[word] = (self.floor[word] & 0xFFFFFF) | (data & 0xFF000000)
-            self.scale_writes.append((time, word, old_scale, data >> 24))
-            visible = self.floor[word] if self.floor_known[word] else None
-            self.observe(("floor", word), time, visible)
+            old_scale = int(self.floor_scale[word])
+            self.floor_scale[word] = (data >> 24) & 0xFF
+            self.scale_writes.append((time, word, old_scale, (data >> 24) & 0xFF))
+            self.observe(("floor", word), time, self.floor_word(word) if self.floor_known[word] else None)
             return
         else:
             return
@@ -251,18 +308,46 @@ class Chip:
 
     # capture, DC removal and window
 
-    def capture_window(self, codes, swaps):
+    def swaps(self, first, end):
+        """Channel swap of ADC periods first to end-1, with a note where it
+        changes within three periods of a live sample."""
+        swap = np.zeros(end - first, dtype=np.int64)
+        value = 0
+        for t, d in self.swap_times:
+            k0 = max(first, int(math.ceil(t - 0.5)))
+            if k0 < end:
+                swap[k0 - first:] = d & 1
+            if (d & 1) != value:
+                for k in range(max(first, k0), min(end, len(self.codes), k0 + 3)):
+                    if abs(t - (k + 0.5)) < 3.0 and self.codes[k] != 0x800:
+                        self.notes.append("channel swap changes near a live sample")
+            value = d & 1
+        return swap
+
+    def capture_window(self, w):
+        """Runs DC removal from the last sample taken up to the end of window
+        w. Samples that a window move lets pass go through DC removal only."""
+        start = self.window_start[w]
+        first, end = self.dc_next, start + WINDOW
+        codes = self.codes[first:end]
+        codes = np.array(codes + [0x800] * (end - first - len(codes)), dtype=np.int64)
+        x = ((codes & 0xFFF) ^ 0x800)
+        x = np.where(x >= 2048, x - 4096, x)
+        k = np.arange(first, end)
+        channels = (k & 1) ^ self.swaps(first, end) if self.swap_times else k & 1
         stored = np.zeros((2, 128), dtype=np.int64)
-        for p in range(256):
-            x = (codes[p] & 0xFFF) ^ 0x800
-            x = x - 4096 if x >= 2048 else x
-            channel = (p & 1) ^ swaps[p]
-            acc = self.dc_acc[channel]
-            d = x - (acc >> 8)
-            self.dc_acc[channel] = signed(acc + d, 20)
-            y = max(-2048, min(2047, d))
-            n = p >> 1
-            stored[channel, n] = (y * WINDOW_COEF[n]) >> 4
+        acc = self.dc_acc
+        coef = WINDOW_COEF
+        for i, (sample, channel) in enumerate(zip(x.tolist(), channels.tolist())):
+            a = acc[channel]
+            d = sample - (a >> 8)
+            a = (a + d) & 0xFFFFF
+            acc[channel] = a - 0x100000 if a & 0x80000 else a
+            p = first + i - start
+            if p >= 0:
+                y = -2048 if d < -2048 else (2047 if d > 2047 else d)
+                stored[channel, p >> 1] = (y * coef[p >> 1]) >> 4
+        self.dc_next = end
         return stored
 
     def filter_window(self, stored):
@@ -271,10 +356,23 @@ class Chip:
         acc_im = -(stored @ sin_t.T)
         return acc_re >> 3, acc_im >> 3      # (channel, carrier)
 
-    # frame timer, mask and history bank at win_done of window w
+    def half_sums(self, stored, bins, channel, c):
+        """A from the lane's accumulators after sample 63, B = S - A."""
+        cos_t, sin_t = self.nco
+        a_re = int(stored[channel, :64] @ cos_t[c, :64]) >> 19
+        a_im = int(-(stored[channel, :64] @ sin_t[c, :64])) >> 19
+        s_re = int(bins[0][channel, c]) >> 16
+        s_im = int(bins[1][channel, c]) >> 16
+        return a_re, a_im, s_re - a_re, s_im - a_im
+
+    # frame timer, mask, history bank and window moves at win_done of window w
 
     def win_done(self, time, w):
+        self.window_done[w] = time
         self.observe(("reg", 0x000B), time, (w + 1) & 0xFFFF)
+        if self.sync_high:
+            self.observe(("pin", "sync"), time, 0)
+            self.sync_high = False
         pos, frame = self.timer_pos, self.timer_frame
         self.window_pos[w] = pos
         self.window_frame[w] = frame
@@ -291,13 +389,36 @@ class Chip:
         if self.locked and pos == 0:
             self.bank ^= 1
             self.hist_count = 0
+        elif self.history_restart:
+            self.hist_count = 0
+        self.history_restart = False
         self.window_bank[w] = self.bank
         if w >= 1:
-            self.hist_count += 1
+            self.hist_count = min(255, self.hist_count + 1)
         self.window_count[w] = self.hist_count
-        self.observe(("pin", "sync"), time, 1 if (self.locked and pos == 0) else 0)
+        if self.legacy_sync:
+            self.observe(("pin", "sync"), time, 1 if (self.locked and pos == 0) else 0)
+
+        # a masked carrier gives a stale bin, so it is no track for its window
+        track = self.track
+        if track is not None and pred is not None and track[1] != pred:
+            track = None
+        self.window_track[w] = track
 
         self.move_timer(1)
+
+        gap = 0
+        if self.timing and self.move_pending and (not self.locked or self.timer_pos == 0):
+            self.move_pending = False
+            self.moves += 1
+            self.moved.add(w + 1)
+            gap = SKIP
+            self.events.append((time, "move", dict(window=w + 1)))
+            self.observe(("reg", 0x000D), time, self.timing_word())
+        self.window_start[w + 1] = self.window_start[w] + WINDOW + gap
+
+        if w >= 1 and self.window_frame[w] != self.window_frame[w - 1]:
+            self.schedule(time + CONCLUDE, CONCLUSION, "conclusion", w)
 
     def move_timer(self, step):
         frame_len = self.regs[0x0003]
@@ -307,110 +428,172 @@ class Chip:
         self.timer_frame += total // frame_len
         self.timer_pos = total % frame_len
 
-    # pruner and symbol former, one bin
+    # pruner and symbol former
 
-    def bin_times(self, w):
-        start = WINDOW * (w + 1) + 1.0
+    def bin_order(self):
+        """Cycles after win_done, channel and carrier of each bin, in order."""
         order = []
         for j in range(self.passes):
             for channel in range(2):
                 for lane in range(self.lanes):
                     c = j * self.lanes + lane
                     if c < CARRIERS:
-                        cycles = j * 256 + channel * 128 + 128 + 2 * lane + 4
-                        order.append((start + cycles / 16.0, channel, c))
+                        order.append((j * 256 + channel * 128 + 128 + 2 * lane + 4, channel, c))
         return order
 
-    def prune(self, time, w, channel, c, bin_re, bin_im):
+    def prune_bins(self, time, w, first):
+        """Bins of window w from index first up to the next host write of a
+        floor word, which must land between two bins as it does in the core."""
+        base = self.window_done[w]
+        offsets = self.bin_offsets
+        end = len(offsets)
+        later = [t for t in self.floor_write_times if t > time]
+        if later:
+            end = min(end, bisect.bisect_left(offsets, (later[0] - base) * 16.0, first))
+            end = max(end, first + 1)
+        index = np.arange(first, end)
+        times = base + offsets[index] / 16.0
+        channel = self.bin_channel[index]
+        carrier = self.bin_carrier[index]
+        word = channel * 64 + carrier
+        bins_re, bins_im = self.bins[w]
+        bin_re = bins_re[channel, carrier]
+        bin_im = bins_im[channel, carrier]
         pred = self.window_pred[w]
-        masked = pred is not None and c != pred
-        word = channel * 64 + c
+        masked = carrier != pred if pred is not None else np.zeros(len(index), dtype=bool)
         parity = self.window_frame[w] & 1
         eword = parity * 128 + word
-        self.bin_mem[w & 1][word] = None if masked else (bin_re, bin_im)
+
+        current = w & 1
+        self.bin_value[current][word, 0] = bin_re
+        self.bin_value[current][word, 1] = bin_im
+        self.bin_valid[current][word] = ~masked
 
         # symbol of window w against window w-1
         if w >= 1:
-            ref = self.bin_mem[(w - 1) & 1].get(word)
-            cur = self.bin_mem[w & 1][word]
-            if ref is None or cur is None:
-                bit, known = 0, 0
-            else:
-                i_w, q_w = bin_re >> 16, bin_im >> 16
-                i_r, q_r = ref[0] >> 16, ref[1] >> 16
-                re = i_w * i_r + q_w * q_r
-                im = q_w * i_r - i_w * q_r
-                v = (re, im, -re, -im)[quarter_turn(self.inc[c])]
-                bit, known = (1 if v < 0 else 0), 1
+            previous = (w - 1) & 1
+            ref = self.bin_value[previous][word]
+            known = (self.bin_valid[previous][word] & ~masked).astype(np.uint8)
+            i_w, q_w = bin_re >> 16, bin_im >> 16
+            i_r, q_r = ref[:, 0] >> 16, ref[:, 1] >> 16
+            re = i_w * i_r + q_w * q_r
+            im = q_w * i_r - i_w * q_r
+            quarter = (self.quarter_moved if w in self.moved else self.quarter)[carrier]
+            v = np.select([quarter == 0, quarter == 1, quarter == 2], [re, im, -re], -im)
+            bit = ((v < 0) & (known == 1)).astype(np.uint8)
             bank = self.window_bank[w]
-            address = ((w >> 6) & 1) * 128 + word
-            shift = w & 63
-            value = (self.sym_value[bank][address] & ~(1 << shift)) | (bit << shift)
-            mask = (self.sym_known[bank][address] & ~(1 << shift)) | (known << shift)
-            self.sym_value[bank][address] = value
-            self.sym_known[bank][address] = mask
-            half = shift >> 5
-            self.observe(("sym", bank, 2 * address + half), time + 0.5,
-                         ((value >> (32 * half)) & 0xFFFFFFFF, (mask >> (32 * half)) & 0xFFFFFFFF))
+            position = w & 127
+            self.sym_bits[bank, word, position] = bit
+            self.sym_known[bank, word, position] = known
+            if self.observing:
+                low = position & ~31
+                values = self.sym_bits[bank, word, low:low + 32].astype(np.uint64) << np.arange(32, dtype=np.uint64)
+                knowns = self.sym_known[bank, word, low:low + 32].astype(np.uint64) << np.arange(32, dtype=np.uint64)
+                half = (w & 63) >> 5
+                keys = (2 * (((w >> 6) & 1) * 128 + word) + half).tolist()
+                lines = self.timelines
+                for key, t, value, known_value in zip(keys, times.tolist(), values.sum(axis=1).tolist(),
+                                                      knowns.sum(axis=1).tolist()):
+                    lines[("sym", bank, key)].set(t + 0.5, (value, known_value))
 
         # Masked bins leave floor and energy alone in this model, but the
         # words are shown as unknown because the hardware may update them
         # from the unspecified bin.
-        if masked:
-            self.floor_known[word] = False
-            self.energy_known[eword] = False
-            self.observe(("floor", word), time + 0.3, None)
-            self.observe(("energy", eword), time + 0.3, None)
-            return
+        live = ~masked
+        self.floor_known[word[masked]] = False
+        self.energy_known[eword[masked]] = False
 
-        a, b = signed(bin_re, 32) >> 16, signed(bin_im, 32) >> 16
+        a, b = bin_re >> 16, bin_im >> 16
         e = (a * a + b * b) >> 7
-        scale = self.floor[word] >> 24
-        floor = self.floor[word] & 0xFFFFFF
-        passed = e * 16 > floor * scale
+        scale = self.floor_scale[word]
+        floor = self.floor_level[word]
+        passed = (e * 16 > floor * scale) & live
 
-        # a scale write close to this update may or may not be seen
         for wtime, wword, old_scale, new_scale in self.scale_writes:
-            if wword == word and abs(wtime - time) < 4.0:
-                if (e * 16 > floor * old_scale) != (e * 16 > floor * new_scale):
-                    self.notes.append("scale race changes the decision of word %d in window %d" % (word, w))
+            for i in np.nonzero((word == wword) & live & (np.abs(wtime - times) < 4.0))[0]:
+                if (e[i] * 16 > floor[i] * old_scale) != (e[i] * 16 > floor[i] * new_scale):
+                    self.notes.append("scale race changes the decision of word %d in window %d" % (wword, w))
 
         delta = e - floor
-        floor += (delta >> 8) if passed else (delta >> 4)
-        floor = max(0, min((1 << 24) - 1, floor))
-        self.floor[word] = (scale << 24) | floor
-        self.observe(("floor", word), time + 0.3,
-                     self.floor[word] if self.floor_known[word] else None)
+        updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, (1 << 24) - 1)
+        self.floor_level[word[live]] = updated[live]
 
         if self.window_pos[w] == 0:
-            self.energy[eword] = e
-            self.energy_known[eword] = True
+            self.energy[eword[live]] = e[live]
+            self.energy_known[eword[live]] = True
         else:
-            self.energy[eword] = min(0xFFFFFFFF, self.energy[eword] + e)
-        self.observe(("energy", eword), time + 0.3,
-                     self.energy[eword] if self.energy_known[eword] else None)
+            self.energy[eword[live]] = np.minimum(0xFFFFFFFF, self.energy[eword[live]] + e[live])
 
-        if passed:
-            entries = self.lists.setdefault(w, [])
-            slot = len(entries)
-            while slot > 0 and entries[slot - 1][2] < e:
-                slot -= 1
-            entries.insert(slot, (channel, c, e))
-            del entries[8:]
+        if self.observing:
+            lines = self.timelines
+            floors = ((self.floor_scale[word] << 24) | self.floor_level[word]).tolist()
+            floor_known = self.floor_known[word].tolist()
+            energies = self.energy[eword].tolist()
+            energy_known = self.energy_known[eword].tolist()
+            for i, (t, fw, ew) in enumerate(zip(times.tolist(), word.tolist(), eword.tolist())):
+                lines[("floor", fw)].set(t + 0.3, floors[i] if floor_known[i] else None)
+                lines[("energy", ew)].set(t + 0.3, energies[i] if energy_known[i] else None)
+
+        entries = self.candidates.setdefault(w, [])
+        for i in np.nonzero(passed)[0]:
+            entries.append((int(channel[i]), int(carrier[i]), int(e[i])))
+
+        if end < len(offsets):
+            self.schedule(base + offsets[end] / 16.0, BINS, "bins", (w, end))
+
+    # symbol timing at the arrival of the list of window w
+
+    def list_arrives(self, time, w):
+        entries = sorted(self.candidates.pop(w, []), key=lambda entry: -entry[2])[:8]
+        self.lists[w] = entries
+        if not self.timing:
+            return
+        before = self.timing_word()
+        track = self.track
+        if (track is not None and self.window_track.get(w) == track and self.window_track.get(w - 1) == track
+                and w not in self.moved and not self.move_pending):
+            a_re, a_im, b_re, b_im = self.halves[w]
+            bp_re, bp_im = self.halves[w - 1][2:]
+            inside = a_re * b_re + a_im * b_im
+            re = a_re * bp_re + a_im * bp_im
+            im = a_im * bp_re - a_re * bp_im
+            across = (re, im, -re, -im)[self.quarter[track[1]]]
+            sums = self.evidence
+            sums[0] = signed(sums[0] + inside, 40)
+            sums[1] = signed(sums[1] + across, 40)
+            sums[2] += 1
+            if sums[2] == EVIDENCE_WINDOWS:
+                if sums[1] > 0 and 4 * sums[0] < 3 * sums[1]:
+                    self.move_pending = True
+                    self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
+                self.evidence = [0, 0, 0]
+
+        if track is not None:
+            if any((channel, c) == track for channel, c, _ in entries):
+                self.track_misses = 0
+            else:
+                self.track_misses += 1
+                if self.track_misses == TRACK_MISSES:
+                    self.track = None
+                    self.evidence = [0, 0, 0]
+        if self.track is None and entries:
+            self.track = (entries[0][0], entries[0][1])
+            self.track_misses = 0
+            self.evidence = [0, 0, 0]
+
+        # the register follows within a few cycles of the list
+        after = self.timing_word()
+        if after != before:
+            self.observe(("reg", 0x000D), time, None)
+            self.observe(("reg", 0x000D), time + 1.0, after)
 
     # correlator bank, hop predictor and reports
 
     def history_row(self, w, channel, c):
         bank = self.window_bank[w]
+        positions = (w - np.arange(64)) % 128
         word = channel * 64 + c
-        value = self.sym_value[bank][word] | (self.sym_value[bank][128 + word] << 64)
-        known = self.sym_known[bank][word] | (self.sym_known[bank][128 + word] << 64)
-        row_value = row_known = 0
-        for i in range(64):
-            b = (w - i) % 128
-            row_value |= ((value >> b) & 1) << i
-            row_known |= ((known >> b) & 1) << i
-        return row_value, row_known
+        return pack_bits(self.sym_bits[bank, word, positions]), pack_bits(self.sym_known[bank, word, positions])
 
     def score(self, row, proto):
         value, known = row
@@ -448,7 +631,6 @@ class Chip:
         return words, known
 
     def slot(self, time, w):
-        frame_len = self.regs[0x0003]
         hits = []
         for channel, c, e in self.lists.get(w, []):
             row = self.history_row(w, channel, c)
@@ -493,11 +675,6 @@ class Chip:
             words, known = self.report_words(entry, bits, known_bits)
             self.write_report(time + 0.1, words, known)
             self.pending[index] = None
-
-        # a frame ends with the last window that carries its number
-        following = self.window_frame.get(w + 1, self.timer_frame)
-        if following != self.window_frame[w]:
-            self.frame_end(time + 0.3, self.window_frame[w])
         self.observe_pins(time + 0.4)
 
     def hop_hit(self, time, hit):
@@ -540,7 +717,9 @@ class Chip:
                 self.move_timer(-offset)
                 self.events.append((time, "drift", dict(window=v, step=-offset)))
 
-    def frame_end(self, time, frame):
+    def conclude(self, time, w):
+        """Conclusion of the frame before window w, the first of its frame."""
+        frame = self.window_frame[w - 1]
         best = self.frame_best.get(frame)
         word = 0
         if best is not None:
@@ -548,43 +727,58 @@ class Chip:
                     (best["channel"] << 23) | (best["carrier"] << 16) | best["score"])
         self.hop[frame % 256] = word
         self.observe(("hop", frame % 256), time, word)
-        if not self.locked:
-            return
-        pred = self.frame_pred.get(frame)
-        good = self.frame_pred_hit.get(frame, False) if pred is not None else self.frame_any_hit.get(frame, False)
-        self.misses = 0 if good else self.misses + 1
-        if self.misses >= 4:
-            self.locked = False
-            self.misses = 0
-            self.track_count = 0
-            self.events.append((time, "loss", dict(frame=frame)))
-            self.observe(("pin", "sync"), time, 0)
+        if self.locked:
+            pred = self.frame_pred.get(frame)
+            good = self.frame_pred_hit.get(frame, False) if pred is not None else self.frame_any_hit.get(frame, False)
+            self.misses = 0 if good else self.misses + 1
+            if self.misses >= 4:
+                self.locked = False
+                self.misses = 0
+                self.track_count = 0
+                self.history_restart = not self.legacy_history
+                self.events.append((time, "loss", dict(frame=frame)))
+                if self.legacy_sync:
+                    self.observe(("pin", "sync"), time, 0)
+        self.observe_pins(time + 0.1)
+        if self.locked and self.window_pos[w] == 0 and not self.legacy_sync:
+            self.observe(("pin", "sync"), time + 0.2, 1)
+            self.sync_high = True
 
     # the run
+
+    def schedule(self, time, order, kind, arg):
+        self.sequence += 1
+        heapq.heappush(self.queue, (time, order, self.sequence, kind, arg))
 
     def run(self, codes, writes, periods):
         """codes: ADC codes for k = 0, 1, ...; writes: (start, address, data)."""
         self.init_observables()
+        self.codes = codes
         self.scale_writes = []
         self.capture_window_now = 0
-
-        queue = []
-        for start, addr, data in writes:
-            queue.append((start + WRITE_LANDS, 0, "write", (addr, data)))
-        for w in range(periods):
-            queue.append((WINDOW * (w + 1) + 1.0, 1, "win_done", w))
-            for time, channel, c in self.bin_times(w):
-                queue.append((time, 3, "bin", (w, channel, c)))
-            last = self.bin_times(w)[-1][0]
-            queue.append((last + (8 + 64) / 16.0, 2, "slot", w))
-        queue.sort(key=lambda item: (item[0], item[1]))
-
-        bins = {}
-        swap_times = [(t, d) for t, _, kind, (a, d) in
-                      [(q[0], q[1], q[2], q[3]) for q in queue if q[2] == "write"] if a == 0x0002]
+        self.queue = []
+        self.sequence = 0
         self.nco = None
-        for time, _, kind, arg in queue:
-            if time >= WINDOW * periods:
+        self.bins = {}
+
+        order = self.bin_order()
+        self.bin_offsets = np.array([o[0] for o in order], dtype=np.float64)
+        self.bin_channel = np.array([o[1] for o in order], dtype=np.int64)
+        self.bin_carrier = np.array([o[2] for o in order], dtype=np.int64)
+        slot_delay = (self.bin_offsets[-1] + 8 + 64) / 16.0
+        list_delay = self.bin_offsets[-1] / 16.0 + 0.5
+
+        landed = sorted((start + WRITE_LANDS, addr, data) for start, addr, data in writes)
+        self.swap_times = [(t, data) for t, addr, data in landed if addr == 0x0002]
+        self.floor_write_times = [t for t, addr, _ in landed if 0x0100 <= addr < 0x0200]
+        for start, addr, data in writes:
+            self.schedule(start + WRITE_LANDS, WRITE, "write", (addr, data))
+        self.schedule(WINDOW + 1.0, WIN_DONE, "win_done", 0)
+
+        end = WINDOW * periods
+        while self.queue:
+            time, _, _, kind, arg = heapq.heappop(self.queue)
+            if time >= end:
                 break
             if kind == "write":
                 addr, data = arg
@@ -596,31 +790,32 @@ class Chip:
                 if self.nco is None:
                     self.inc = carrier_increments(self.regs[0x0005], self.regs[0x0006])
                     self.nco = nco_tables(self.regs[0x0005], self.regs[0x0006])
-                swaps = []
-                for p in range(256):
-                    k = WINDOW * w + p
-                    swap = 0
-                    for t, d in swap_times:
-                        if t <= k + 0.5:
-                            if (d & 1) != swap and abs(t - (k + 0.5)) < 3.0 and k < len(codes) \
-                                    and codes[k] != 0x800:
-                                self.notes.append("channel swap changes near a live sample")
-                            swap = d & 1
-                    swaps.append(swap)
-                chunk = [codes[WINDOW * w + p] if WINDOW * w + p < len(codes) else 0x800 for p in range(256)]
-                stored = self.capture_window(chunk, swaps)
-                bins[w] = self.filter_window(stored)
+                    inc = np.array(self.inc, dtype=np.int64)
+                    self.quarter = quarter_turn(inc)
+                    self.quarter_moved = quarter_turn(inc, 192)
+                stored = self.capture_window(w)
+                self.bins[w] = self.filter_window(stored)
                 self.capture_window_now = w + 1
                 self.win_done(time, w)
-            elif kind == "bin":
-                w, channel, c = arg
-                re, im = bins[w]
-                self.prune(time, w, channel, c, int(re[channel, c]), int(im[channel, c]))
+                track = self.window_track[w]
+                if self.timing and track is not None:
+                    self.halves[w] = self.half_sums(stored, self.bins[w], *track)
+                self.halves.pop(w - 3, None)
+                self.schedule(time + self.bin_offsets[0] / 16.0, BINS, "bins", (w, 0))
+                self.schedule(time + list_delay, LIST, "list", w)
+                self.schedule(time + slot_delay, SLOT, "slot", w)
+                self.schedule(self.window_start[w + 1] + WINDOW + 1.0, WIN_DONE, "win_done", w + 1)
+            elif kind == "bins":
+                self.prune_bins(time, *arg)
+            elif kind == "list":
+                self.list_arrives(time, arg)
             elif kind == "slot":
                 self.slot(time, arg)
-                bins.pop(arg - 2, None)
+                self.bins.pop(arg - 2, None)
+            elif kind == "conclusion":
+                self.conclude(time, arg)
         return self
 
 
-def run_lanes(codes, writes, periods, lanes=(4, 5, 6)):
-    return {n: Chip(n).run(codes, writes, periods) for n in lanes}
+def run_lanes(codes, writes, periods, lanes=(4, 5, 6), **options):
+    return {n: Chip(n, **options).run(codes, writes, periods) for n in lanes}
