@@ -2,6 +2,7 @@
 """Writes the bench cases (adc.hex and script.hex) from the reference model."""
 
 import argparse
+import bisect
 import math
 import os
 import sys
@@ -77,8 +78,19 @@ class Stream:
         self.x = np.zeros((2, 128 * windows))
         self.n = np.arange(128 * windows)
 
-    def tone(self, channel, carrier, amplitude, phase, start, end):
-        """Carrier tone on DFT bin carrier+1 over channel samples [start, end)."""
+    def tone(self, channel, carrier, amplitude, phase, start, end, clock=None):
+        """Carrier tone on DFT bin carrier+1 over channel samples [start, end).
+        With a panel clock (origin, rate), start and end are in the panel's
+        samples, and the panel's sample 0 is the pen's sample origin."""
+        if clock is not None:
+            origin, rate = clock
+            first = max(int(math.ceil(origin + start / rate)), 0)
+            last = min(int(math.ceil(origin + end / rate)), 128 * self.windows)
+            if first < last:
+                panel_time = (self.n[first:last] - origin) * rate
+                self.x[channel, first:last] += amplitude * np.cos(
+                    2 * np.pi * (carrier + 1) * panel_time / 128 + phase)
+            return
         start, end = max(start, 0), min(end, 128 * self.windows)
         if start >= end:
             return
@@ -98,10 +110,12 @@ class Stream:
         return [int(v) + 0x800 for v in out]
 
 
-def panel(stream, frames, amplitude, sync, rng, tail=True):
+def panel(stream, frames, amplitude, sync, rng, tail=True, clock=None):
     """A hopping panel. frames: list of dict(start, carrier, channel, payload).
     Position 0 straddles the hop, position 1 is the reference and the chips
-    start at position 2; a 1 flips the phase. Returns the expected beacons."""
+    start at position 2; a 1 flips the phase. Frame starts count the panel's
+    chips, which are the pen's windows unless a panel clock is given.
+    Returns the expected beacons."""
     beacons = []
     for k, frame in enumerate(frames):
         start, carrier, channel = frame["start"], frame["carrier"], frame["channel"]
@@ -112,15 +126,15 @@ def panel(stream, frames, amplitude, sync, rng, tail=True):
                     continue
 
         # second half of position 0, then the reference window
-        stream.tone(channel, carrier, amplitude, phase, 128 * start + 64, 128 * (start + 2))
+        stream.tone(channel, carrier, amplitude, phase, 128 * start + 64, 128 * (start + 2), clock)
         for j, chip in enumerate(chips):
             phase += np.pi * chip
             w = start + 2 + j
-            stream.tone(channel, carrier, amplitude, phase, 128 * w, 128 * (w + 1))
+            stream.tone(channel, carrier, amplitude, phase, 128 * w, 128 * (w + 1), clock)
         last = start + 2 + len(chips)
         if tail:
             pause = k + 1 < len(frames) and frames[k + 1].get("silent")
-            stream.tone(channel, carrier, amplitude, phase, 128 * last, 128 * end + (0 if pause else 64))
+            stream.tone(channel, carrier, amplitude, phase, 128 * last, 128 * end + (0 if pause else 64), clock)
         beacons.append(dict(carrier=carrier, channel=channel, sync_end=start + 1 + len(sync),
                             payload=frame["payload"], end=last - 1))
     return beacons
@@ -468,10 +482,20 @@ def hopping_frames(first_start, frame_len, count, sequence, payload_len, rng, sl
     return frames
 
 
-def reports_of(beacon, segment):
+def chip_window(model, clock, chip):
+    """The model's window that holds the middle of a panel chip."""
+    origin, rate = clock
+    middle = 2 * (origin + (128 * chip + 64) / rate)
+    windows = sorted(model.window_start)
+    index = bisect.bisect_right([model.window_start[w] for w in windows], middle) - 1
+    return windows[index] if index >= 0 else None
+
+
+def reports_of(beacon, segment, clock=None):
     """Reports of the beacon's own carrier, checked against its payload."""
+    window = beacon["sync_end"] if clock is None else chip_window(segment.model, clock, beacon["sync_end"])
     found = [r for r in segment.model.reports
-             if ((r[1][0] >> 21) & 63) == beacon["carrier"] and r[1][3] == beacon["sync_end"]
+             if ((r[1][0] >> 21) & 63) == beacon["carrier"] and r[1][3] == window
              and ((r[1][0] >> 27) & 1) == beacon["channel"]]
     for _, words, known in found:
         bits = words[1] | (words[2] << 32)

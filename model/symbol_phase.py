@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""Decoding at every symbol phase (design review S1).
+"""Beacons at every symbol offset, through the reference model."""
 
-A single beacon is sent with its chips starting OFFSET samples into the pen's
-windows, for offsets spread over a window, and the reference model is asked
-whether it reports the beacon. The pen has no symbol timing recovery, so the
-test is expected to fail at offsets near half a window; it stays as a listed
-miss until the recovery is built.
-"""
-
+import argparse
+import multiprocessing
 import os
 import sys
 
@@ -17,52 +12,82 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as cases  # noqa: E402
 import uplink_model as um  # noqa: E402
 
-SYNC_LENGTH = 16
-PAYLOAD = [1, 0, 1, 1]
-WINDOWS = 30
-CARRIER = 21
-CHANNEL = 0
+SYNC_LENGTH = 64
+PAYLOAD_LENGTH = 8
+FRAME_LEN = SYNC_LENGTH + PAYLOAD_LENGTH + 4
+FRAMES = 3
+WINDOWS = FRAMES * FRAME_LEN + 6
+SEQUENCE = [(21, 0), (44, 1), (9, 0)]
 AMPLITUDE = 1000.0
+NOISE = 20.0
+SEEDS = (1, 2, 3, 4)
+WORKERS = 4
+
+# 52 of 64 chips: a random row reaches 52 with probability 2.3e-7, which at
+# 8 rows a window (260,000 rows a second) is a false hit every 17 s that
+# lock, needing three hits a frame apart, rejects, while the 12 chips of
+# slack cover the windows that pass before the window move.
+THRESHOLD = 52
 
 
-def beacon_reported(offset, seed=7):
-    rng = np.random.default_rng(seed)
+def run(offset, seed, timing=True):
+    """Reported and expected beacons of one panel whose chips start offset
+    samples into the pen's windows."""
+    rng = np.random.default_rng(1000 * seed + offset)
     sync = cases.make_sync(SYNC_LENGTH, rng)
     stream = cases.Stream(WINDOWS)
+    frames = cases.hopping_frames(0, FRAME_LEN, FRAMES, SEQUENCE, PAYLOAD_LENGTH, rng)
+    clock = (offset, 1.0)
+    beacons = cases.panel(stream, frames, AMPLITUDE, sync, rng, clock=clock)
+    codes = stream.codes(NOISE, 1000 * seed + offset + 500)
 
-    # reference symbol, then one chip a window, all shifted by the offset
-    phase = float(rng.uniform(0, 2 * np.pi))
-    first = 128 * 3 + offset
-    stream.tone(CHANNEL, CARRIER, AMPLITUDE, phase, first - 128, first)
-    chips = sync + PAYLOAD
-    for j, chip in enumerate(chips):
-        phase += np.pi * chip
-        stream.tone(CHANNEL, CARRIER, AMPLITUDE, phase, first + 128 * j, first + 128 * (j + 1))
+    protocols = {0: (SYNC_LENGTH, THRESHOLD, PAYLOAD_LENGTH, cases.bits_to_int(sync))}
+    writes, start = cases.setup_writes(FRAME_LEN, 2, protocols)
 
-    codes = stream.codes(1.0, seed)
-    threshold = SYNC_LENGTH - 2
-    protocols = {0: (SYNC_LENGTH, threshold, len(PAYLOAD), cases.bits_to_int(sync))}
-    writes, _ = cases.setup_writes(None, None, protocols, control=0x2)
-    chip = um.Chip(lanes=4).run(codes, writes, WINDOWS)
-    for _, words, _ in chip.reports:
-        carrier = (words[0] >> 21) & 0x3F
-        channel = (words[0] >> 27) & 1
-        if carrier == CARRIER and channel == CHANNEL:
-            return True
-    return False
+    # Over a 64-chip sync a carrier's floor rises towards its own energy, so
+    # the beacon carriers get a scale of 0.5 to stay listed in the windows
+    # that hold two half chips of opposite phase.
+    for index, (carrier, channel) in enumerate(SEQUENCE):
+        writes.append((start + cases.SLOT * index, 0x0100 + 64 * channel + carrier, 0x08 << 24))
+    chip = um.Chip(4, timing=timing, observe=False).run(codes, writes, WINDOWS)
+
+    found = 0
+    for beacon in beacons:
+        window = cases.chip_window(chip, clock, beacon["sync_end"])
+        for _, words, _ in chip.reports:
+            if (((words[0] >> 21) & 63) == beacon["carrier"] and ((words[0] >> 27) & 1) == beacon["channel"]
+                    and words[3] == window and words[1] == cases.bits_to_int(beacon["payload"])):
+                found += 1
+                break
+    return offset, seed, found, len(beacons), chip.moves
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Report beacons at every symbol offset.")
+    parser.add_argument("--no-move", action="store_true", help="run the model without window moves")
+    parser.add_argument("--offsets", default="0:128", help="first:end of the offsets in samples")
+    args = parser.parse_args()
+    first, end = (int(v) for v in args.offsets.split(":"))
+
+    tasks = [(offset, seed, not args.no_move) for offset in range(first, end) for seed in SEEDS]
+    with multiprocessing.Pool(WORKERS) as pool:
+        results = pool.starmap(run, tasks)
+
     missed = []
-    for offset in range(0, 128, 16):
-        found = [beacon_reported(offset, seed) for seed in (1, 2, 3, 4)]
-        print("offset %3d samples: reported in %d of 4 noise seeds" % (offset, sum(found)))
-        if not all(found):
+    for offset in range(first, end):
+        rows = [r for r in results if r[0] == offset]
+        found = sum(r[2] for r in rows)
+        total = sum(r[3] for r in rows)
+        moves = [r[4] for r in rows]
+        print("offset %3d: %2d of %2d beacons reported, moves %s" % (offset, found, total, moves))
+        if found < total:
             missed.append(offset)
+
+    print("FIGURE symbol_phase_offsets_missed %d" % len(missed))
     if missed:
-        print("FAIL: beacon missed at symbol offsets %s" % missed)
+        print("FAIL symbol_phase: beacons missed at offsets %s" % missed)
         return 1
-    print("PASS: beacon reported at every symbol offset")
+    print("PASS symbol_phase: every beacon reported at offsets %d to %d, %d seeds" % (first, end - 1, len(SEEDS)))
     return 0
 
 
