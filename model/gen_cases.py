@@ -30,6 +30,7 @@ LEGACY_SWITCHES = {
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
 ADDR_REPORT_WR, ADDR_REPORT_RD, ADDR_WINDOW, ADDR_FRAME = 0x0009, 0x000A, 0x000B, 0x000C
+ADDR_FLOOR_INIT, ADDR_SCALE_INIT, ADDR_TIMING, ADDR_STATUS = 0x0007, 0x0008, 0x000D, 0x0001
 
 
 def burst_slot(words):
@@ -1062,6 +1063,382 @@ def case_protocols(out):
     return seg
 
 
+def clocked_hits(segment, beacons, clock):
+    """Splits the model's hits into hits of a beacon (its carrier or a
+    neighbour, in the window that holds its last sync chip) and others."""
+    expected = {}
+    for b in beacons:
+        window = chip_window(segment.model, clock, b["sync_end"])
+        expected.setdefault((b["channel"], window), []).append(b["carrier"])
+    good, other = [], []
+    for hit in segment.model.hits:
+        carriers = expected.get((hit["channel"], hit["window"]), [])
+        (good if any(abs(hit["carrier"] - c) <= 1 for c in carriers) else other).append(hit)
+    return good, other
+
+
+def moves_of(trace):
+    return [info["window"] for _, kind, info in trace.events if kind == "move"]
+
+
+def after_moves(segment, beacons, clock):
+    """Beacons whose reference chip starts after the last window move of
+    every lane count, and whose payload is due inside the run."""
+    origin, rate = clock
+    traces = segment.traces.values()
+    moved = max([trace.window_start[max(moves_of(trace))] for trace in traces if moves_of(trace)] + [0])
+    last = min(max(trace.window_done) for trace in traces)
+    chosen = []
+    for b in beacons:
+        reference = b["sync_end"] - len(b["sync"])
+        due = chip_window(segment.model, clock, b["end"])
+        if 2 * (origin + 128 * reference / rate) >= moved and due is not None and due + 3 < last:
+            chosen.append(b)
+    return chosen
+
+
+def read_timing(segment, earliest, latest=None, expect=None):
+    return segment.read(("reg", ADDR_TIMING), earliest, latest, required=expect is not None, expect=expect)
+
+
+def case_phase_offset(out):
+    """A panel whose chips start 64 samples into the pen's windows, the
+    worst symbol phase. The panel's first frame is under way at reset, so
+    that the window move is made before the first whole beacon."""
+    frame_len, hop_period, length, payload = 24, 2, 10, 8
+    sequence = [(23, 0), (41, 1)]
+    periods = 136
+    clock = (64, 1.0)
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(-11, frame_len, 7, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        for b in beacons:
+            b["sync"] = sync
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        for n, trace in seg.traces.items():
+            require(len(moves_of(trace)) == 1, "phase_offset: %d lanes move windows %s" % (n, moves_of(trace)))
+        expected = after_moves(seg, beacons, clock)
+        require(len(expected) >= 4, "phase_offset: %d beacons after the move" % len(expected))
+        for b in expected:
+            require(reports_of(b, seg, clock), "phase_offset: beacon of chip %d not reported" % b["sync_end"])
+        good, other = clocked_hits(seg, beacons, clock)
+        require(not other, "phase_offset: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "phase_offset: events %s" % events)
+        return seg, t
+
+    seg, t = with_retries(build, 3414)
+    model = seg.model
+    move = moves_of(model)[0]
+    require(read_timing(seg, model.window_done[3], model.window_done[9]), "phase_offset: no TIMING read before the move")
+    read_timing(seg, model.window_done[move + 1] + 40, expect=model.timelines[("reg", ADDR_TIMING)].at(
+        model.window_done[move + 2]))
+    for w in (move + 2, move + 20):
+        seg.read(("reg", ADDR_WINDOW), model.window_done[w] + 40)
+    check_reports(seg)
+    check_lock_pins(seg)
+    lock_time = [e[0] for e in model.events if e[1] == "lock"][0]
+    seg.sync_seen(lock_time - 100, expect=False)
+    seg.sync_seen(256 * (periods - 2), expect=True)
+    read_timing(seg, 256 * (periods - 3))
+    seg.pin("lock", 256 * (periods - 2))
+    write_case(out, "phase_offset", [seg])
+    describe("phase_offset", seg)
+    return seg
+
+
+def case_phase_random(out):
+    """Four core resets, each against a panel at a random symbol offset
+    whose first frame is under way at reset, as in phase_offset. The
+    offsets are drawn from four ranges, two of them in the middle of the
+    window where a move is due."""
+    frame_len, hop_period, length, payload = 24, 2, 10, 8
+    periods = 64
+    ranges = [(0, 40), (52, 64), (64, 76), (88, 128)]
+    segments = []
+
+    def build(seed, index):
+        rng = np.random.default_rng(seed)
+        clock = (int(rng.integers(*ranges[index])), 1.0)
+        first, second = (int(c) for c in rng.choice(64, 2, replace=False))
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(-11, frame_len, 4, [(first, 0), (second, 1)], payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        for b in beacons:
+            b["sync"] = sync
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        for n, trace in seg.traces.items():
+            require(len(moves_of(trace)) <= 1, "phase_random: %d lanes move windows %s" % (n, moves_of(trace)))
+        expected = after_moves(seg, beacons, clock)
+        require(len(expected) == 2, "phase_random: %d beacons after the move" % len(expected))
+        for b in expected:
+            require(reports_of(b, seg, clock), "phase_random: beacon of chip %d not reported" % b["sync_end"])
+        good, other = clocked_hits(seg, beacons, clock)
+        require(not other, "phase_random: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        print("  segment at offset %d samples, moves %s" % (clock[0], [moves_of(trace) for trace in seg.traces.values()]))
+        return seg, t
+
+    for index, seed in enumerate((1515, 1532, 2549, 1566)):
+        seg, t = with_retries(lambda seed: build(seed, index), seed)
+        model = seg.model
+        seg.read(("reg", ADDR_TIMING), t)
+        read_timing(seg, model.window_done[3], model.window_done[9])
+        check_reports(seg)
+        read_timing(seg, 256 * (periods - 3))
+        seg.read(("reg", ADDR_WINDOW), 256 * (periods - 3))
+        segments.append(seg)
+        describe("phase_random segment %d" % index, seg)
+    write_case(out, "phase_random", segments)
+    return segments
+
+
+def drift_case(out, name, rate, origin, seed, lanes=LANE_SET):
+    """A locked panel whose clock is 50 ppm off the pen's, from a symbol
+    offset near the move threshold. The run ends four frames after the
+    window move."""
+    frame_len, hop_period, length, payload = 32, 2, 12, 15
+    sequence = [(18, 0), (44, 1)]
+    clock = (origin, rate)
+    longest = 700
+
+    def signal(seed, periods):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, int(periods * rate / frame_len) + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        for b in beacons:
+            b["sync"] = sync
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
+
+        # A carrier's floor rises in each frame that it carries the beacon
+        # and stays where it is while masked, so at the reset scale the
+        # beacon carriers would drop out of the list after about ten frames.
+        for carrier, channel in sequence:
+            writes.append((t, 0x0100 + 64 * channel + carrier, 0x08 << 24))
+            t += SLOT
+        return stream.codes(4.0, seed + 1), writes, t, beacons
+
+    def build(seed):
+        codes, writes, t, beacons = signal(seed, longest)
+        probes = [moves_of(um.Chip(n, observe=False, **MODEL_OPTIONS).run(codes, writes, longest)) for n in lanes]
+        require(probes[0] and all(m[:1] == probes[0][:1] for m in probes), "%s: moves %s" % (name, probes))
+        periods = probes[0][0] + 4 * frame_len + 8
+        codes, writes, t, beacons = signal(seed, periods)
+        seg = Segment(codes, writes, periods, lanes)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(m == moves[0] for m in moves) and len(moves[0]) == 1, "%s: moves %s" % (name, moves))
+        events = [(kind, info.get("step")) for _, kind, info in seg.model.events if kind in ("lock", "loss", "drift")]
+        lock = [e[0] for e in seg.model.events if e[1] == "lock"]
+        require(events[0][0] == "lock" and lock[0] < 256 * (moves[0][0] - frame_len),
+                "%s: no lock a frame before the move, events %s" % (name, events))
+        steps = [step for kind, step in events[1:]]
+        require([kind for kind, _ in events].count("loss") == 0, "%s: lock lost" % name)
+        require(steps == ([1] if rate > 1 else []), "%s: frame timer steps %s" % (name, steps))
+        for b in beacons:
+            due = chip_window(seg.model, clock, b["end"])
+            if due is not None and due + 3 < periods:
+                require(reports_of(b, seg, clock), "%s: beacon of chip %d not reported" % (name, b["sync_end"]))
+        good, other = clocked_hits(seg, beacons, clock)
+        require(not other, "%s: unexpected hits %s" % (name, [(h["window"], h["carrier"]) for h in other]))
+        return seg
+
+    seg = with_retries(build, seed, attempts=40)
+    model = seg.model
+    move = moves_of(model)[0]
+    before, after = model.window_done[move - 1], model.window_done[move]
+    require(read_timing(seg, before - 256 * 24, before - 64), "%s: no TIMING read before the move" % name)
+    read_timing(seg, after + 40, expect=model.timelines[("reg", ADDR_TIMING)].at(after + 256))
+    seg.read(("reg", ADDR_WINDOW), before + 40)
+    seg.read(("reg", ADDR_WINDOW), after + 40)
+    for time, kind, info in model.events:
+        if kind == "drift":
+            seg.read(("reg", ADDR_FRAME), time + 256 + 40)
+    seg.read(("reg", ADDR_FRAME), after + 256 * 6 + 40)
+    check_reports(seg)
+    check_lock_pins(seg)
+    seg.sync_seen(before - 256 * 40, expect=True)
+
+    # frame_sync rises 192 cycles (12 periods) after win_done of position 0
+    first = min(w for w, pos in model.window_pos.items() if pos == 0 and w > move + 1)
+    seg.sync_seen(model.window_done[first] - 256 * 2, expect=True)
+    seg.sync_seen(model.window_done[first] + 2, expect=False)
+    seg.sync_seen(model.window_done[first] + 30, expect=True)
+    seg.sync_seen(256 * (seg.periods - 2), expect=True)
+    seg.pin("lock", 256 * (seg.periods - 2))
+    write_case(out, name, [seg])
+    describe(name, seg)
+    return seg
+
+
+def case_drift_fast(out):
+    """The panel's clock 50 ppm fast: the move skips the chip of frame
+    position 0 and the next sync ends a window early. At 4 lanes a window's
+    list arrives after the next win_done, so the tracks and the evidence
+    run a window later than at 5 and 6 lanes, and near the threshold the
+    move falls in another frame. The case therefore holds for 4 lanes only."""
+    return drift_case(out, "drift_fast", 1.0 + 50e-6, 82.0, 15616, lanes=(4,))
+
+
+def case_drift_slow(out):
+    """The panel's clock 50 ppm slow: the move keeps every chip."""
+    return drift_case(out, "drift_slow", 1.0 - 50e-6, 46.0, 5717)
+
+
+def case_stale_history(out):
+    """A locked panel on one carrier goes quiet, so that four frames pass
+    without a hit, and comes back two windows early: its next sync starts
+    in the window processed when the loss is concluded. The history
+    restarts after the loss, so that sync is not scored, and the chip locks
+    again on the three that follow. Frames without a hop word have no
+    prediction, so every symbol around the loss is known."""
+    frame_len, hop_period, length = 16, 2, 8
+    sequence = [(29, 1)]
+    periods = 232
+    quiet = (5, 6, 7)
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, 14, sequence, 0, rng, slips={8: frame_len - 2})
+        for k in quiet:
+            frames[k]["silent"] = True
+
+        # The carrier is off between beacons, or its floor would learn it.
+        beacons = panel(stream, frames, 800, sync, rng, tail=False)
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, 0, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
+        require(events == ["lock", "loss", "lock"], "stale_history: events %s" % events)
+        loss = [info["frame"] for _, kind, info in seg.model.events if kind == "loss"][0]
+        first = [w for w, frame in seg.model.window_frame.items() if frame == loss + 1 and seg.model.window_pos[w] == 0][0]
+        early = beacons[5]["sync_end"]
+        require(early == first + length - 1, "stale_history: sync after the pause ends in window %d, "
+                "the frame after the loss begins in window %d" % (early, first))
+        require(not [h for h in seg.model.hits if h["window"] == early],
+                "stale_history: hit in window %d from history before the loss" % early)
+        for b in beacons:
+            if b["sync_end"] == early:
+                continue
+            if b["sync_end"] + 3 < periods:
+                require(reports_of(b, seg), "stale_history: beacon of window %d not reported" % b["sync_end"])
+        return seg, beacons
+
+    seg, beacons = with_retries(build, 2818)
+    early = beacons[5]["sync_end"]
+    seg.read(("reg", ADDR_REPORT_WR), 256 * (early + 2) + 40, 256 * (early + 4))
+    seg.read(("sym", seg.model.window_bank[early], 2 * (((early >> 6) & 1) * 128 + 64 + 29) + ((early & 63) >> 5)),
+             256 * (early + 2) + 40, required=False)
+    check_reports(seg)
+    check_lock_pins(seg)
+    loss = event_times(seg, "loss")[0]
+    seg.sync_seen(loss[0] - 600, expect=True)
+    seg.sync_seen(256 * (early + 8), expect=False)
+    seg.sync_seen(256 * (periods - 2), expect=True)
+    write_case(out, "stale_history", [seg])
+    describe("stale_history", seg)
+    return seg
+
+
+def case_floor_init(out):
+    """FLOOR_INIT and SCALE_INIT written before a core reset through
+    CONTROL[31] set the floors of the sweep after it. A beacon too weak for
+    the reset floors is listed and reported after the reset."""
+    length, payload, periods = 8, 4, 18
+    carrier, channel = 27, 0
+    floor_init, scale_init = 0x000200, 0x18
+    segments = []
+    for index in range(2):
+        rng = np.random.default_rng(1919)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = [dict(start=1, carrier=carrier, channel=channel, length=40,
+                       payload=[int(b) for b in rng.integers(0, 2, payload)])]
+        beacons = panel(stream, frames, 250, sync, rng)
+        codes = stream.codes(2.0, 1920)
+        writes, t = setup_writes(None, None, {0: (length, length, payload, bits_to_int(sync))})
+        if index == 0:
+            writes += [(t + 4 * SLOT, ADDR_FLOOR_INIT, floor_init), (t + 5 * SLOT, ADDR_SCALE_INIT, scale_init)]
+            seg = Segment(codes, writes, periods)
+            kept = seg.model.kept_registers()
+            require(not seg.model.reports, "floor_init: beacon reported at the reset floors")
+        else:
+            seg = Segment(codes, writes, periods, kept=kept)
+            require(reports_of(beacons[0], seg), "floor_init: no report after the core reset")
+        seg.read(("reg", ADDR_FLOOR_INIT), t, t)
+        seg.read(("reg", ADDR_SCALE_INIT), t + SLOT, t + SLOT)
+        for word in (channel * 64 + carrier, 64 + 5):
+            seg.read(("floor", word), t + 2 * SLOT, 256 + 64)
+        if index == 0:
+            seg.read(("reg", ADDR_FLOOR_INIT), t + 6 * SLOT)
+            seg.read(("reg", ADDR_SCALE_INIT), t + 6 * SLOT)
+        seg.read(("floor", channel * 64 + carrier), 256 * (periods - 3))
+        check_reports(seg)
+        seg.read(("reg", ADDR_REPORT_WR), 256 * (periods - 3))
+        segments.append(seg)
+        describe("floor_init segment %d" % index, seg)
+    write_case(out, "floor_init", segments)
+    return segments
+
+
+def case_report_overflow(out):
+    """Sixteen carriers take turns so that a sync ends in every window, and
+    the host reads nothing: the buffer fills at 63 reports and the rest are
+    dropped. The flag is cleared once the beacons stop."""
+    length, cycle, quiet = 8, 16, 8
+    count = 72
+    periods = quiet + count + length + 10
+    rng = np.random.default_rng(2020)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    carriers = [(3 + 7 * (k // 2), k % 2) for k in range(cycle)]
+    for reference in range(quiet, quiet + count):
+        carrier, channel = carriers[reference % cycle]
+        phase = float(rng.uniform(0, 2 * np.pi))
+        stream.tone(channel, carrier, 320, phase, 128 * reference, 128 * (reference + 1))
+        for j, chip in enumerate(sync):
+            phase += np.pi * chip
+            w = reference + 1 + j
+            stream.tone(channel, carrier, 330 + 10 * j, phase, 128 * w, 128 * (w + 1))
+    codes = stream.codes(1.0, 2021)
+    writes, t = setup_writes(None, None, {0: (length, length, 0, bits_to_int(sync))})
+    seg = Segment(codes, writes, periods)
+    dropped = [n for n in seg.model.notes if "report dropped" in n]
+    require(len(seg.model.reports) == 63 and dropped, "report_overflow: %d reports, %d dropped" %
+            (len(seg.model.reports), len(dropped)))
+    full = seg.model.reports[-1][0]
+    last = quiet + count + length
+    seg.read(("reg", ADDR_STATUS), t)
+    seg.pin("irq", full - 256 * 4)
+    seg.read(("reg", ADDR_STATUS), full - 256 * 4)
+    seg.read_burst([("report", i) for i in range(4)], full - 256 * 4)
+    seg.read(("reg", ADDR_REPORT_WR), 256 * (last + 2), expect=252)
+    seg.read(("reg", ADDR_STATUS), 256 * (last + 2), expect=6)
+    seg.read_burst([("report", 248 + i) for i in range(4)], 256 * (last + 2))
+    seg.pin("irq", 256 * (last + 2))
+    clear = seg.read(("reg", ADDR_STATUS), 256 * (last + 3)) + SLOT
+    seg.rerun([(clear, ADDR_CONTROL, 0x12)])
+    require(seg.model.regs[ADDR_CONTROL] == 0x2 and not seg.model.overflow, "report_overflow: flag not cleared")
+    seg.read(("reg", ADDR_STATUS), clear + SLOT, expect=4)
+    seg.read(("reg", ADDR_CONTROL), clear + 2 * SLOT, expect=2)
+    seg.read(("reg", ADDR_REPORT_WR), clear + 2 * SLOT, expect=252)
+    seg.pin("irq", clear + 3 * SLOT)
+    write_case(out, "report_overflow", [seg])
+    describe("report_overflow", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -1076,6 +1453,13 @@ CASE_FUNCTIONS = {
     "first_frame": case_first_frame,
     "crowded": case_crowded,
     "protocols": case_protocols,
+    "phase_offset": case_phase_offset,
+    "phase_random": case_phase_random,
+    "drift_fast": case_drift_fast,
+    "drift_slow": case_drift_slow,
+    "stale_history": case_stale_history,
+    "floor_init": case_floor_init,
+    "report_overflow": case_report_overflow,
 }
 
 
