@@ -26,6 +26,10 @@ LEGACY_SWITCHES = {
     "history": ("legacy_history", True),
     "sync": ("legacy_sync", True),
     "init": ("legacy_init", True),
+    "decision": ("legacy_decision", True),
+    "floor": ("legacy_floor", True),
+    "evidence": ("legacy_evidence", True),
+    "move": ("legacy_move", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

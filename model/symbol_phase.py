@@ -30,7 +30,15 @@ WORKERS = 4
 THRESHOLD = 52
 
 
-def run(offset, seed, timing=True):
+LEGACY_SWITCHES = {
+    "decision": "legacy_decision",
+    "floor": "legacy_floor",
+    "evidence": "legacy_evidence",
+    "move": "legacy_move",
+}
+
+
+def run(offset, seed, options):
     """Reported and expected beacons of one panel whose chips start offset
     samples into the pen's windows."""
     rng = np.random.default_rng(1000 * seed + offset)
@@ -49,7 +57,7 @@ def run(offset, seed, timing=True):
     # that hold two half chips of opposite phase.
     for index, (carrier, channel) in enumerate(SEQUENCE):
         writes.append((start + cases.SLOT * index, 0x0100 + 64 * channel + carrier, 0x08 << 24))
-    chip = um.Chip(4, timing=timing, observe=False).run(codes, writes, WINDOWS)
+    chip = um.Chip(4, observe=False, **options).run(codes, writes, WINDOWS)
 
     found = 0
     for beacon in beacons:
@@ -66,10 +74,18 @@ def main():
     parser = argparse.ArgumentParser(description="Report beacons at every symbol offset.")
     parser.add_argument("--no-move", action="store_true", help="run the model without window moves")
     parser.add_argument("--offsets", default="0:128", help="first:end of the offsets in samples")
+    parser.add_argument("--seeds", default=",".join(str(seed) for seed in SEEDS),
+                        help="noise seeds, comma separated")
+    parser.add_argument("--legacy", action="append", default=[], choices=sorted(LEGACY_SWITCHES),
+                        help="run the model with an earlier behaviour of symbol timing")
     args = parser.parse_args()
     first, end = (int(v) for v in args.offsets.split(":"))
+    seeds = [int(seed) for seed in args.seeds.split(",")]
+    options = dict(timing=not args.no_move)
+    for name in args.legacy:
+        options[LEGACY_SWITCHES[name]] = True
 
-    tasks = [(offset, seed, not args.no_move) for offset in range(first, end) for seed in SEEDS]
+    tasks = [(offset, seed, options) for offset in range(first, end) for seed in seeds]
     with multiprocessing.Pool(WORKERS) as pool:
         results = pool.starmap(run, tasks)
 
@@ -87,7 +103,7 @@ def main():
     if missed:
         print("FAIL symbol_phase: beacons missed at offsets %s" % missed)
         return 1
-    print("PASS symbol_phase: every beacon reported at offsets %d to %d, %d seeds" % (first, end - 1, len(SEEDS)))
+    print("PASS symbol_phase: every beacon reported at offsets %d to %d, %d seeds" % (first, end - 1, len(seeds)))
     return 0
 
 

@@ -128,15 +128,25 @@ class Chip:
     keeps counting the history through a lock loss, legacy_sync=True
     drives frame_sync for the whole window at frame position 0 and drops it
     at a loss, and legacy_init=True lets a core reset restore FLOOR_INIT and
-    SCALE_INIT."""
+    SCALE_INIT. The first version of symbol timing comes back in parts:
+    legacy_decision=True moves on the signed sums, legacy_floor=True updates
+    the unmasked floors while a mask is active, legacy_evidence=True takes
+    evidence from every window but the moved one, and legacy_move=True
+    moves an unlocked chip at the next win_done."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
-                 legacy_init=False, floor_init=0x000400, scale_init=0x40, observe=True):
+                 legacy_init=False, legacy_decision=False, legacy_floor=False,
+                 legacy_evidence=False, legacy_move=False,
+                 floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
         self.legacy_history = legacy_history
         self.legacy_sync = legacy_sync
         self.legacy_init = legacy_init
+        self.legacy_decision = legacy_decision
+        self.legacy_floor = legacy_floor
+        self.legacy_evidence = legacy_evidence
+        self.legacy_move = legacy_move
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -203,6 +213,7 @@ class Chip:
         self.window_track = {}
         self.halves = {}
         self.moved = set()
+        self.last_moved = -1
         self.move_pending = False
         self.moves = 0
         self.evidence = [0, 0, 0]
@@ -408,10 +419,11 @@ class Chip:
         self.move_timer(1)
 
         gap = 0
-        if self.timing and self.move_pending and (not self.locked or self.timer_pos == 0):
+        if self.timing and self.move_pending and self.move_allowed():
             self.move_pending = False
             self.moves += 1
             self.moved.add(w + 1)
+            self.last_moved = w + 1
             gap = SKIP
             self.events.append((time, "move", dict(window=w + 1)))
             self.observe(("reg", 0x000D), time, self.timing_word())
@@ -419,6 +431,13 @@ class Chip:
 
         if w >= 1 and self.window_frame[w] != self.window_frame[w - 1]:
             self.schedule(time + CONCLUDE, CONCLUSION, "conclusion", w)
+
+    def move_allowed(self):
+        """A locked chip moves only into frame position 0, where no beacon
+        chip is sent, and an unlocked one only while no payload is due."""
+        if self.locked:
+            return self.timer_pos == 0
+        return self.legacy_move or all(entry is None for entry in self.pending)
 
     def move_timer(self, step):
         frame_len = self.regs[0x0003]
@@ -516,7 +535,8 @@ class Chip:
 
         delta = e - floor
         updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, (1 << 24) - 1)
-        self.floor_level[word[live]] = updated[live]
+        if pred is None or self.legacy_floor:
+            self.floor_level[word[live]] = updated[live]
 
         if self.window_pos[w] == 0:
             self.energy[eword[live]] = e[live]
@@ -550,8 +570,12 @@ class Chip:
             return
         before = self.timing_word()
         track = self.track
+        if self.legacy_evidence:
+            settled = w not in self.moved
+        else:
+            settled = w - 1 > self.last_moved
         if (track is not None and self.window_track.get(w) == track and self.window_track.get(w - 1) == track
-                and w not in self.moved and not self.move_pending):
+                and settled and not self.move_pending):
             a_re, a_im, b_re, b_im = self.halves[w]
             bp_re, bp_im = self.halves[w - 1][2:]
             inside = a_re * b_re + a_im * b_im
@@ -563,7 +587,11 @@ class Chip:
             sums[1] = signed(sums[1] + across, 40)
             sums[2] += 1
             if sums[2] == EVIDENCE_WINDOWS:
-                if sums[1] > 0 and 4 * sums[0] < 3 * sums[1]:
+                if self.legacy_decision:
+                    move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
+                else:
+                    move = 4 * abs(sums[0]) < 3 * abs(sums[1])
+                if move:
                     self.move_pending = True
                     self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
                 self.evidence = [0, 0, 0]
