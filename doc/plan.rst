@@ -332,18 +332,26 @@ near the middle of a window gives none, since each window then holds half of
 two chips. The symbol timing unit ``u_timing`` watches one strong carrier,
 measures whether its chip boundaries fall near the window edges or near the
 middle, and in the second case delays the next window by 64 samples. The
-boundaries then fall within about 24 samples of the window edges, and drift
+boundaries then fall within about 20 samples of the window edges, and drift
 moves them back towards the middle only slowly, so a move is made about once
 every 10,000 windows at 50 ppm.
 
 The tracked carrier is updated at the arrival of each window's list. A
-carrier that is tracked and appears in the list keeps its track with a miss
-count of 0; one that does not appear adds 1 to the miss count and is dropped
-at 3. With no track held after that, the list's first entry, if any, becomes
-the track. A track that is dropped or replaced clears the evidence below.
-The track in force at a window's ``win_done`` is that window's track, unless
-the mask fixed at that ``win_done`` masks its carrier. The window then has no
-track, because its lane is gated and its bin is stale.
+tracked carrier counts as listed when the list holds it or one of its
+neighbours on the same channel (carrier ``c-1`` or ``c+1``). It then keeps its
+track with a miss count of 0. Otherwise it adds 1 to the miss count and is
+dropped at 3. With no track held after that, the list's first entry, if any,
+becomes the track. A track that is dropped or replaced clears the evidence
+below. The track in force at a window's ``win_done`` is that window's track,
+unless the mask fixed at that ``win_done`` masks its carrier. The window then
+has no track, because its lane is gated and its bin is stale.
+
+The neighbours stand in for the tracked carrier because of what a chip flip
+does to a window whose boundaries lie near the middle. The two half chips of
+opposite phase cancel most of the carrier's energy in that window and leave
+it in the neighbours, so the carrier itself can miss the list for three
+windows in a row while its neighbours are listed. Dropping it there would
+restart the evidence on a neighbour and delay the move by a whole batch.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -362,21 +370,50 @@ before the track is updated, is
    re   = A_re*Bp_re + A_im*Bp_im                  (Bp: B of the window before)
    im   = A_im*Bp_re - A_re*Bp_im
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
-   sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
+   sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
 
-When ``count`` reaches 8, a move is requested if ``4 * |sum_in| < 3 *
-|sum_x|`` (compared at full width, 42 bits), and the sums and count are
+The evidence is taken in batches of six windows, three of each kind: a window
+is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is
+negative and the other is not), and of the second kind otherwise. A window
+whose kind already has three windows in the batch is left out of the sums.
+When the batch is complete, a move is requested if ``4 * |sum_in| < 3 *
+|sum_x|`` (compared at full width, 42 bits), and the sums and both counts are
 cleared in either case. With the
 boundaries at the window edges the two halves of a window hold one chip, so
 ``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
-With the boundaries in the middle it is the other way round. The 3/4 margin
-keeps a steady tone, whose two terms are equal in size, from causing a move,
-and puts the move point at about 46 to 48 samples from the window start, so
-the boundaries stay between -16 and +48 samples of it. The magnitudes matter
-because the window's leakage lists the neighbouring carriers too, and a
-track one carrier off sees a half-turn between the two halves, which flips
+With the boundaries in the middle it is the other way round. The magnitudes
+matter because the window's leakage lists the neighbouring carriers too, and
+a track one carrier off sees a half-turn between the two halves, which flips
 the sign of both sums but not their sizes. Since a move is always 64
 samples, the unit only has to decide whether to move, not which way.
+
+Only a window that holds a chip flip tells where the boundaries lie, since
+a window without one adds the same amount to both sums. With the boundaries
+in the middle, a window holds a flip exactly when its two terms differ in
+sign. A batch of any eight windows would decide on how many flips the chip
+data happened to give it, and with one flip or none it could not request a
+move even with the boundaries exactly in the middle. Three windows of each
+kind fix that mix, so the move point does not depend on the chips while the
+boundaries lie in the first half of the window. A steady tone, whose terms
+agree in sign, completes no batch unless noise turns one of them.
+
+The 3/4 margin puts the move point at 50 samples from the window start when
+the boundaries lie in the first half of the window. When they lie in the
+second half, ``P_x`` also depends on the flip in the window before, and the
+move point spreads with the chip data from about 76 to 85 samples. When the
+panel's clock is slower than the pen's the boundaries drift later and stay
+between about -14 and +50 samples of the window start. When it is faster they
+drift earlier and stay between about -52 and +21 samples.
+
+While the chip is not locked, only the first decision after a track is taken
+can request a move, and later decisions of that track clear the sums
+without a request. An unlocked chip cannot tell where a sync lies, and a move
+that skips a chip in the middle of a sync loses the sync. The first decision
+comes at least 8 and on average 10 windows after the track is taken, which
+for a hopping panel is early in its frame, while later decisions near the
+move point can go either way and would move at any point of a sync. A locked chip moves only at frame
+position 0, so every decision counts once the chip is locked. An unlocked
+chip whose track is never dropped follows drift only once it locks.
 
 A requested move waits until ``win_done``. It is made at the first
 ``win_done`` at which either the chip is locked and the window that capture

@@ -30,6 +30,9 @@ LEGACY_SWITCHES = {
     "floor": ("legacy_floor", True),
     "evidence": ("legacy_evidence", True),
     "move": ("legacy_move", True),
+    "standin": ("legacy_standin", True),
+    "redecide": ("legacy_redecide", True),
+    "batch": ("legacy_batch", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

@@ -35,6 +35,9 @@ LEGACY_SWITCHES = {
     "floor": "legacy_floor",
     "evidence": "legacy_evidence",
     "move": "legacy_move",
+    "standin": "legacy_standin",
+    "redecide": "legacy_redecide",
+    "batch": "legacy_batch",
 }
 
 

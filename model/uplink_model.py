@@ -10,7 +10,8 @@ WINDOW = 256                # ADC periods per window
 CARRIERS = 64
 SKIP = 128                  # ADC periods that a window move lets pass
 CONCLUDE = 12.0             # a frame is concluded 192 cycles after win_done
-EVIDENCE_WINDOWS = 8
+EVIDENCE_WINDOWS = 8        # batch of the first version
+EVIDENCE_EACH = 3           # windows of each kind in a batch
 TRACK_MISSES = 3
 RESET_REGS = {
     0x0000: 0x55AC0001, 0x0001: 0, 0x0002: 0, 0x0003: 128, 0x0004: 16,
@@ -132,11 +133,16 @@ class Chip:
     legacy_decision=True moves on the signed sums, legacy_floor=True updates
     the unmasked floors while a mask is active, legacy_evidence=True takes
     evidence from every window but the moved one, and legacy_move=True
-    moves an unlocked chip at the next win_done."""
+    moves an unlocked chip at the next win_done. Later changes come back
+    the same way: legacy_standin=True drops a track that only a neighbour
+    stands in for, legacy_redecide=True lets every decision of an unlocked
+    chip request a move, and legacy_batch=True decides on any eight
+    windows."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
-                 legacy_evidence=False, legacy_move=False,
+                 legacy_evidence=False, legacy_move=False, legacy_standin=False,
+                 legacy_redecide=False, legacy_batch=False,
                  floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -147,6 +153,9 @@ class Chip:
         self.legacy_floor = legacy_floor
         self.legacy_evidence = legacy_evidence
         self.legacy_move = legacy_move
+        self.legacy_standin = legacy_standin
+        self.legacy_redecide = legacy_redecide
+        self.legacy_batch = legacy_batch
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -216,7 +225,9 @@ class Chip:
         self.last_moved = -1
         self.move_pending = False
         self.moves = 0
-        self.evidence = [0, 0, 0]
+        # sum_in, sum_x, windows whose terms differ in sign, windows whose terms agree
+        self.evidence = [0, 0, 0, 0]
+        self.decided = False
 
     # observables
 
@@ -582,38 +593,63 @@ class Chip:
             re = a_re * bp_re + a_im * bp_im
             im = a_im * bp_re - a_re * bp_im
             across = (re, im, -re, -im)[self.quarter[track[1]]]
-            sums = self.evidence
-            sums[0] = signed(sums[0] + inside, 40)
-            sums[1] = signed(sums[1] + across, 40)
-            sums[2] += 1
-            if sums[2] == EVIDENCE_WINDOWS:
-                if self.legacy_decision:
-                    move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
-                else:
-                    move = 4 * abs(sums[0]) < 3 * abs(sums[1])
-                if move:
-                    self.move_pending = True
-                    self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
-                self.evidence = [0, 0, 0]
+            self.add_evidence(time, w, inside, across)
 
         if track is not None:
-            if any((channel, c) == track for channel, c, _ in entries):
+            if self.listed(track, entries):
                 self.track_misses = 0
             else:
                 self.track_misses += 1
                 if self.track_misses == TRACK_MISSES:
                     self.track = None
-                    self.evidence = [0, 0, 0]
+                    self.evidence = [0, 0, 0, 0]
         if self.track is None and entries:
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
-            self.evidence = [0, 0, 0]
+            self.evidence = [0, 0, 0, 0]
+            self.decided = False
 
         # the register follows within a few cycles of the list
         after = self.timing_word()
         if after != before:
             self.observe(("reg", 0x000D), time, None)
             self.observe(("reg", 0x000D), time + 1.0, after)
+
+    def listed(self, track, entries):
+        channel, c = track
+        if self.legacy_standin:
+            return any((ch, carrier) == track for ch, carrier, _ in entries)
+        return any(ch == channel and abs(carrier - c) <= 1 for ch, carrier, _ in entries)
+
+    def add_evidence(self, time, w, inside, across):
+        sums = self.evidence
+        kind = 2 if (inside < 0) != (across < 0) else 3
+        if self.legacy_batch:
+            kind = 2
+        elif sums[kind] == EVIDENCE_EACH:
+            return
+        sums[0] = signed(sums[0] + inside, 40)
+        sums[1] = signed(sums[1] + across, 40)
+        sums[kind] += 1
+        if self.legacy_batch:
+            if sums[2] < EVIDENCE_WINDOWS:
+                return
+        elif sums[2] < EVIDENCE_EACH or sums[3] < EVIDENCE_EACH:
+            return
+
+        if self.legacy_decision:
+            move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
+        else:
+            move = 4 * abs(sums[0]) < 3 * abs(sums[1])
+        # An unlocked chip can't tell where a sync lies, so only the first
+        # decision of a track may move its windows.
+        if self.decided and not self.locked and not self.legacy_redecide:
+            move = False
+        self.decided = True
+        if move:
+            self.move_pending = True
+            self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
+        self.evidence = [0, 0, 0, 0]
 
     # correlator bank, hop predictor and reports
 
