@@ -336,12 +336,14 @@ boundaries then fall within about 20 samples of the window edges, and drift
 moves them back towards the middle only slowly, so a move is made about once
 every 10,000 windows at 50 ppm.
 
-The tracked carrier is updated at the arrival of each window's list. A
-tracked carrier counts as listed when the list holds it or one of its
-neighbours on the same channel (carrier ``c-1`` or ``c+1``). It then keeps its
-track with a miss count of 0. Otherwise it adds 1 to the miss count and is
-dropped at 3. With no track held after that, the list's first entry, if any,
-becomes the track. A track that is dropped or replaced clears the evidence
+The tracked carrier is updated at the arrival of each window's list. A tracked
+carrier counts as listed when the list holds it or one of its neighbours on
+the same channel (carrier ``c-1`` or ``c+1``). It then keeps its track with a
+miss count of 0. Otherwise it adds 1 to the miss count and is dropped at 3.
+With no track held after that, the list's first entry becomes the track,
+provided that no other entry on the same channel within two carriers of it has
+more than half its energy (``2 * e_other <= e_first``). Otherwise no track is
+taken from that list. A track that is dropped or replaced clears the evidence
 below. The track in force at a window's ``win_done`` is that window's track,
 unless the mask fixed at that ``win_done`` masks its carrier. The window then
 has no track, because its lane is gated and its bin is stale.
@@ -351,7 +353,12 @@ does to a window whose boundaries lie near the middle. The two half chips of
 opposite phase cancel most of the carrier's energy in that window and leave
 it in the neighbours, so the carrier itself can miss the list for three
 windows in a row while its neighbours are listed. Dropping it there would
-restart the evidence on a neighbour and delay the move by a whole batch.
+restart the evidence and delay the move by a whole batch. The same windows
+are why a new track needs a clear peak. There the two neighbours lead the
+list with about equal energy, while in a window without a flip the carrier
+has about four times the energy of either neighbour. A neighbour makes a
+poor track (see below), and the neighbours stand in for a track only once
+it is held.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -373,19 +380,21 @@ before the track is updated, is
    sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
 
 The evidence is taken in batches of six windows, three of each kind: a window
-is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is
-negative and the other is not), and of the second kind otherwise. A window
-whose kind already has three windows in the batch is left out of the sums.
-When the batch is complete, a move is requested if ``4 * |sum_in| < 3 *
-|sum_x|`` (compared at full width, 42 bits), and the sums and both counts are
-cleared in either case. With the
-boundaries at the window edges the two halves of a window hold one chip, so
-``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
-With the boundaries in the middle it is the other way round. The magnitudes
-matter because the window's leakage lists the neighbouring carriers too, and
-a track one carrier off sees a half-turn between the two halves, which flips
-the sign of both sums but not their sizes. Since a move is always 64
-samples, the unit only has to decide whether to move, not which way.
+is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative
+and the other is not), and of the second kind otherwise. A window whose kind
+already has three windows in the batch is left out of the sums. When the batch
+is complete, a move is requested if ``4 * |sum_in| < 3 * |sum_x|`` (compared
+at full width, 42 bits), and the sums and both counts are cleared in either
+case. With the boundaries at the window edges the two halves of a window hold
+one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
+average out. With the boundaries in the middle it is the other way round. The
+magnitudes matter because the window's leakage lists the neighbouring carriers
+too, and a track one carrier off sees a half-turn between the two halves,
+which flips the sign of both sums. Their sizes do change, though: a neighbour
+requests a move once the boundaries lie more than about 25 samples from the
+window edges, so a neighbour track moves windows that need no move, which the
+rule for taking a track avoids. Since a move is always 64 samples, the unit
+only has to decide whether to move, not which way.
 
 Only a window that holds a chip flip tells where the boundaries lie, since
 a window without one adds the same amount to both sums. With the boundaries
@@ -406,14 +415,14 @@ between about -14 and +50 samples of the window start. When it is faster they
 drift earlier and stay between about -52 and +21 samples.
 
 While the chip is not locked, only the first decision after a track is taken
-can request a move, and later decisions of that track clear the sums
-without a request. An unlocked chip cannot tell where a sync lies, and a move
-that skips a chip in the middle of a sync loses the sync. The first decision
-comes at least 8 and on average 10 windows after the track is taken, which
-for a hopping panel is early in its frame, while later decisions near the
-move point can go either way and would move at any point of a sync. A locked chip moves only at frame
-position 0, so every decision counts once the chip is locked. An unlocked
-chip whose track is never dropped follows drift only once it locks.
+can request a move, and later decisions of that track clear the sums without a
+request. An unlocked chip cannot tell where a sync lies, and a move that skips
+a chip in the middle of a sync loses the sync. The first decision comes at
+least 8 and on average 10 windows after the track is taken, which for a
+hopping panel is early in its frame, while later decisions near the move point
+can go either way and would move at any point of a sync. A locked chip moves
+only at frame position 0, so every decision counts once the chip is locked. An
+unlocked chip whose track is never dropped follows drift only once it locks.
 
 A requested move waits until ``win_done``. It is made at the first
 ``win_done`` at which either the chip is locked and the window that capture

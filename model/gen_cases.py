@@ -33,6 +33,7 @@ LEGACY_SWITCHES = {
     "standin": ("legacy_standin", True),
     "redecide": ("legacy_redecide", True),
     "batch": ("legacy_batch", True),
+    "take": ("legacy_take", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

@@ -38,6 +38,7 @@ LEGACY_SWITCHES = {
     "standin": "legacy_standin",
     "redecide": "legacy_redecide",
     "batch": "legacy_batch",
+    "take": "legacy_take",
 }
 
 

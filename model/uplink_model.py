@@ -136,13 +136,14 @@ class Chip:
     moves an unlocked chip at the next win_done. Later changes come back
     the same way: legacy_standin=True drops a track that only a neighbour
     stands in for, legacy_redecide=True lets every decision of an unlocked
-    chip request a move, and legacy_batch=True decides on any eight
-    windows."""
+    chip request a move, legacy_batch=True decides on any eight windows,
+    and legacy_take=True takes the list's first entry as the track even
+    where a neighbour is nearly as strong."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
-                 legacy_redecide=False, legacy_batch=False,
+                 legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -156,6 +157,7 @@ class Chip:
         self.legacy_standin = legacy_standin
         self.legacy_redecide = legacy_redecide
         self.legacy_batch = legacy_batch
+        self.legacy_take = legacy_take
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -603,7 +605,7 @@ class Chip:
                 if self.track_misses == TRACK_MISSES:
                     self.track = None
                     self.evidence = [0, 0, 0, 0]
-        if self.track is None and entries:
+        if self.track is None and entries and self.clear_peak(entries):
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
             self.evidence = [0, 0, 0, 0]
@@ -620,6 +622,14 @@ class Chip:
         if self.legacy_standin:
             return any((ch, carrier) == track for ch, carrier, _ in entries)
         return any(ch == channel and abs(carrier - c) <= 1 for ch, carrier, _ in entries)
+
+    def clear_peak(self, entries):
+        """No entry within two carriers of the first on its channel has more
+        than half its energy."""
+        if self.legacy_take:
+            return True
+        channel, c, e = entries[0]
+        return all(2 * other <= e for ch, carrier, other in entries[1:] if ch == channel and abs(carrier - c) <= 2)
 
     def add_evidence(self, time, w, inside, across):
         sums = self.evidence
