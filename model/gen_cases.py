@@ -1209,7 +1209,7 @@ def case_phase_random(out):
     return segments
 
 
-def drift_case(out, name, rate, origin, seed, lanes=LANE_SET):
+def drift_case(out, name, rate, origin, seed):
     """A locked panel whose clock is 50 ppm off the pen's, from a symbol
     offset near the move threshold. The run ends four frames after the
     window move."""
@@ -1228,26 +1228,28 @@ def drift_case(out, name, rate, origin, seed, lanes=LANE_SET):
             b["sync"] = sync
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
 
-        # A carrier's floor rises in each frame that it carries the beacon
-        # and stays where it is while masked, so at the reset scale the
-        # beacon carriers would drop out of the list after about ten frames.
+        # A beacon carrier's floor still learns its energy in every frame
+        # without a prediction (before lock, and after a frame whose beacon
+        # was missed), so the reset scale of 4.0 lets it leave the list. At
+        # 2.0 it stays listed while its floor is frozen under the mask, and
+        # leaves the list if the floor goes on learning.
         for carrier, channel in sequence:
-            writes.append((t, 0x0100 + 64 * channel + carrier, 0x08 << 24))
+            writes.append((t, 0x0100 + 64 * channel + carrier, 0x20 << 24))
             t += SLOT
         return stream.codes(4.0, seed + 1), writes, t, beacons
 
     def build(seed):
         codes, writes, t, beacons = signal(seed, longest)
-        probes = [moves_of(um.Chip(n, observe=False, **MODEL_OPTIONS).run(codes, writes, longest)) for n in lanes]
+        probes = [moves_of(um.Chip(n, observe=False, **MODEL_OPTIONS).run(codes, writes, longest)) for n in LANE_SET]
         require(probes[0] and all(m[:1] == probes[0][:1] for m in probes), "%s: moves %s" % (name, probes))
         periods = probes[0][0] + 4 * frame_len + 8
         codes, writes, t, beacons = signal(seed, periods)
-        seg = Segment(codes, writes, periods, lanes)
+        seg = Segment(codes, writes, periods)
         moves = [moves_of(trace) for trace in seg.traces.values()]
         require(all(m == moves[0] for m in moves) and len(moves[0]) == 1, "%s: moves %s" % (name, moves))
         events = [(kind, info.get("step")) for _, kind, info in seg.model.events if kind in ("lock", "loss", "drift")]
         lock = [e[0] for e in seg.model.events if e[1] == "lock"]
-        require(events[0][0] == "lock" and lock[0] < 256 * (moves[0][0] - frame_len),
+        require(events and events[0][0] == "lock" and lock[0] < 256 * (moves[0][0] - frame_len),
                 "%s: no lock a frame before the move, events %s" % (name, events))
         steps = [step for kind, step in events[1:]]
         require([kind for kind, _ in events].count("loss") == 0, "%s: lock lost" % name)
@@ -1290,16 +1292,13 @@ def drift_case(out, name, rate, origin, seed, lanes=LANE_SET):
 
 def case_drift_fast(out):
     """The panel's clock 50 ppm fast: the move skips the chip of frame
-    position 0 and the next sync ends a window early. At 4 lanes a window's
-    list arrives after the next win_done, so the tracks and the evidence
-    run a window later than at 5 and 6 lanes, and near the threshold the
-    move falls in another frame. The case therefore holds for 4 lanes only."""
-    return drift_case(out, "drift_fast", 1.0 + 50e-6, 82.0, 15616, lanes=(4,))
+    position 0 and the next sync ends a window early."""
+    return drift_case(out, "drift_fast", 1.0 + 50e-6, 83.0, 15616)
 
 
 def case_drift_slow(out):
     """The panel's clock 50 ppm slow: the move keeps every chip."""
-    return drift_case(out, "drift_slow", 1.0 - 50e-6, 46.0, 5717)
+    return drift_case(out, "drift_slow", 1.0 - 50e-6, 48.0, 5717)
 
 
 def case_stale_history(out):
