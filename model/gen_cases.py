@@ -1209,6 +1209,74 @@ def case_phase_random(out):
     return segments
 
 
+# rule, model switch that drops it, offsets where it decides the outcome, seed
+TIMING_RULES = [
+    ("neighbours stand in", "legacy_standin", (56, 73), 3616),
+    ("clear peak", "legacy_take", (44, 51), 4633),
+    ("magnitudes", "legacy_decision", (76, 85), 42650),
+    ("payload first", "legacy_move", (76, 85), 7667),
+]
+
+
+def case_timing_rules(out):
+    """Core resets against the panel of phase_random, one for each rule of
+    symbol timing that the other cases leave open. Each segment is chosen
+    where the rule decides the outcome: without it, the model moves its
+    windows at other times or reports other beacons. TIMING is read every
+    four windows, so that a move at another window shows. The first
+    decision rule is left to drift_fast, and the sign kinds to crowded and
+    phase_offset."""
+    frame_len, hop_period, length, payload = 24, 2, 10, 8
+    periods = 64
+    segments = []
+
+    def signal(seed, offsets):
+        rng = np.random.default_rng(seed)
+        clock = (int(rng.integers(*offsets)), 1.0)
+        first, second = (int(c) for c in rng.choice(64, 2, replace=False))
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(-11, frame_len, 4, [(first, 0), (second, 1)], payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        for b in beacons:
+            b["sync"] = sync
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        return stream.codes(4.0, seed + 1), writes, t, beacons, clock
+
+    def outcome(chip):
+        return moves_of(chip), [words for _, words, _ in chip.reports]
+
+    def build(seed, rule, switch, offsets):
+        codes, writes, t, beacons, clock = signal(seed, offsets)
+        plain = outcome(um.Chip(4, observe=False, **MODEL_OPTIONS).run(codes, writes, periods))
+        other = outcome(um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **{switch: True})).run(codes, writes, periods))
+
+        # A run that already drops the rule builds the same segment, to be compared with this one.
+        if not MODEL_OPTIONS.get(switch):
+            require(plain != other, "timing_rules: %s makes no difference at offset %d" % (rule, clock[0]))
+        seg = Segment(codes, writes, periods)
+        reports = [[(words, known) for _, words, known in trace.reports] for trace in seg.traces.values()]
+        require(all(r == reports[0] for r in reports), "timing_rules: reports differ between lane counts")
+        for b in after_moves(seg, beacons, clock):
+            require(reports_of(b, seg, clock), "timing_rules: beacon of chip %d not reported" % b["sync_end"])
+        good, others = clocked_hits(seg, beacons, clock)
+        require(not others, "timing_rules: unexpected hits %s" % [(h["window"], h["carrier"]) for h in others])
+        print("  %s at offset %d samples: moves %s, without it %s" % (rule, clock[0], plain[0], other[0]))
+        return seg, t
+
+    for rule, switch, offsets, seed in TIMING_RULES:
+        seg, t = with_retries(lambda seed: build(seed, rule, switch, offsets), seed, attempts=40)
+        seg.read(("reg", ADDR_TIMING), t)
+        for w in range(4, periods - 3, 4):
+            read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+        check_reports(seg)
+        seg.read(("reg", ADDR_WINDOW), 256 * (periods - 3))
+        segments.append(seg)
+        describe("timing_rules segment %s" % rule, seg)
+    write_case(out, "timing_rules", segments)
+    return segments
+
+
 def drift_case(out, name, rate, origin, seed):
     """A locked panel whose clock is 50 ppm off the pen's, from a symbol
     offset near the move threshold. The run ends four frames after the
@@ -1462,6 +1530,7 @@ CASE_FUNCTIONS = {
     "protocols": case_protocols,
     "phase_offset": case_phase_offset,
     "phase_random": case_phase_random,
+    "timing_rules": case_timing_rules,
     "drift_fast": case_drift_fast,
     "drift_slow": case_drift_slow,
     "stale_history": case_stale_history,
