@@ -414,6 +414,16 @@ panel's clock is slower than the pen's the boundaries drift later and stay
 between about -14 and +50 samples of the window start. When it is faster they
 drift earlier and stay between about -52 and +21 samples.
 
+A steady tone two carriers from the tracked carrier on the same channel adds
+to both half sums but not to the bin, where the window has a null, and so
+gives both terms of every window the same negative part. At about the
+beacon's own level it can make a batch request a move with the boundaries at
+the window edges, while a much stronger tone makes both terms negative in
+every window, so that no batch completes. This matters once the chip is
+locked and tracks the predicted carrier with the tone masked. Before that, a
+tone near the beacon's level leaves neither carrier a clear peak, so neither
+becomes the track.
+
 While the chip is not locked, only the first decision after a track is taken
 can request a move, and later decisions of that track clear the sums without a
 request. An unlocked chip cannot tell where a sync lies, and a move that skips
