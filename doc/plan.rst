@@ -332,16 +332,33 @@ near the middle of a window gives none, since each window then holds half of
 two chips. The symbol timing unit ``u_timing`` watches one strong carrier,
 measures whether its chip boundaries fall near the window edges or near the
 middle, and in the second case delays the next window by 64 samples. The
-boundaries then fall within about 24 samples of the window edges, and drift
+boundaries then fall within about 20 samples of the window edges, and drift
 moves them back towards the middle only slowly, so a move is made about once
 every 10,000 windows at 50 ppm.
 
-The tracked carrier is updated at the arrival of each window's list. A
-carrier that is tracked and appears in the list keeps its track with a miss
-count of 0; one that does not appear adds 1 to the miss count and is dropped
-at 3. With no track held after that, the list's first entry, if any, becomes
-the track. A track that is dropped or replaced clears the evidence below.
-The track in force at a window's ``win_done`` is that window's track.
+The tracked carrier is updated at the arrival of each window's list. A tracked
+carrier counts as listed when the list holds it or one of its neighbours on
+the same channel (carrier ``c-1`` or ``c+1``). It then keeps its track with a
+miss count of 0. Otherwise it adds 1 to the miss count and is dropped at 3.
+With no track held after that, the list's first entry becomes the track,
+provided that no other entry on the same channel within two carriers of it has
+more than half its energy (``2 * e_other <= e_first``). Otherwise no track is
+taken from that list. A track that is dropped or replaced clears the evidence
+below. The track in force at a window's ``win_done`` is that window's track,
+unless the mask fixed at that ``win_done`` masks its carrier. The window then
+has no track, because its lane is gated and its bin is stale.
+
+The neighbours stand in for the tracked carrier because of what a chip flip
+does to a window whose boundaries lie near the middle. The two half chips of
+opposite phase cancel most of the carrier's energy in that window and leave
+it in the neighbours, so the carrier itself can miss the list for three
+windows in a row while its neighbours are listed. Dropping it there would
+restart the evidence and delay the move by a whole batch. The same windows
+are why a new track needs a clear peak. There the two neighbours lead the
+list with about equal energy, while in a window without a flip the carrier
+has about four times the energy of either neighbour. A neighbour makes a
+poor track (see below), and the neighbours stand in for a track only once
+it is held.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -349,9 +366,8 @@ which gives the half-window sum ``A`` (each part ``acc >>> 19``, 16 bits
 signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
-are both held and equal to the track in force at its list's arrival, the
-tracked carrier is unmasked in both windows (a masked lane's clock is gated,
-so its sums are stale), no move is pending, and both windows were captured
+are both held and equal to the track in force at its list's arrival, no
+move is pending, and both windows were captured
 after the last moved window. Its evidence, taken at the arrival of its list
 before the track is updated, is
 
@@ -361,26 +377,70 @@ before the track is updated, is
    re   = A_re*Bp_re + A_im*Bp_im                  (Bp: B of the window before)
    im   = A_im*Bp_re - A_re*Bp_im
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
-   sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
+   sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
 
-When ``count`` reaches 8, a move is requested if ``4 * |sum_in| < 3 *
-|sum_x|``, and the sums and count are cleared in either case. With the
-boundaries at the window edges the two halves of a window hold one chip, so
-``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
-With the boundaries in the middle it is the other way round. The 3/4 margin
-keeps a steady tone, whose two terms are equal in size, from causing a move,
-and puts the move point at about 46 to 48 samples from the window start, so
-the boundaries stay between -16 and +48 samples of it. The magnitudes matter
-because the window's leakage lists the neighbouring carriers too, and a
-track one carrier off sees a half-turn between the two halves, which flips
-the sign of both sums but not their sizes. Since a move is always 64
-samples, the unit only has to decide whether to move, not which way.
+The evidence is taken in batches of six windows, three of each kind: a window
+is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative
+and the other is not), and of the second kind otherwise. A window whose kind
+already has three windows in the batch is left out of the sums. When the batch
+is complete, a move is requested if ``4 * |sum_in| < 3 * |sum_x|`` (compared
+at full width, 42 bits), and the sums and both counts are cleared in either
+case. With the boundaries at the window edges the two halves of a window hold
+one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
+average out. With the boundaries in the middle it is the other way round. The
+magnitudes matter because the window's leakage lists the neighbouring carriers
+too, and a track one carrier off sees a half-turn between the two halves,
+which flips the sign of both sums. Their sizes do change, though: a neighbour
+requests a move once the boundaries lie more than about 25 samples from the
+window edges, so a neighbour track moves windows that need no move, which the
+rule for taking a track avoids. Since a move is always 64 samples, the unit
+only has to decide whether to move, not which way.
+
+Only a window that holds a chip flip tells where the boundaries lie, since
+a window without one adds the same amount to both sums. With the boundaries
+in the middle, a window holds a flip exactly when its two terms differ in
+sign. A batch of any eight windows would decide on how many flips the chip
+data happened to give it, and with one flip or none it could not request a
+move even with the boundaries exactly in the middle. Three windows of each
+kind fix that mix, so the move point does not depend on the chips while the
+boundaries lie in the first half of the window. A steady tone, whose terms
+agree in sign, completes no batch unless noise turns one of them.
+
+The 3/4 margin puts the move point at 50 samples from the window start when
+the boundaries lie in the first half of the window. When they lie in the
+second half, ``P_x`` also depends on the flip in the window before, and the
+move point spreads with the chip data from about 76 to 85 samples. When the
+panel's clock is slower than the pen's the boundaries drift later and stay
+between about -14 and +50 samples of the window start. When it is faster they
+drift earlier and stay between about -52 and +21 samples.
+
+A steady tone two carriers from the tracked carrier on the same channel adds
+to both half sums but not to the bin, where the window has a null, and so
+gives both terms of every window the same negative part. At about the
+beacon's own level it can make a batch request a move with the boundaries at
+the window edges, while a much stronger tone makes both terms negative in
+every window, so that no batch completes. This matters once the chip is
+locked and tracks the predicted carrier with the tone masked. Before that, a
+tone near the beacon's level leaves neither carrier a clear peak, so neither
+becomes the track.
+
+While the chip is not locked, only the first decision after a track is taken
+can request a move, and later decisions of that track clear the sums without a
+request. An unlocked chip cannot tell where a sync lies, and a move that skips
+a chip in the middle of a sync loses the sync. The first decision comes at
+least 8 and on average 10 windows after the track is taken, which for a
+hopping panel is early in its frame, while later decisions near the move point
+can go either way and would move at any point of a sync. A locked chip moves
+only at frame position 0, so every decision counts once the chip is locked. An
+unlocked chip whose track is never dropped follows drift only once it locks.
 
 A requested move waits until ``win_done``. It is made at the first
 ``win_done`` at which either the chip is locked and the window that capture
-begins is at frame position 0, or the chip is not locked and the correlator's
-pending table is empty. A locked chip so never moves a window that carries a
-beacon, and an unlocked one never cuts a payload that is being received. Capture then lets the next 128 ADC samples (64 of
+begins is at frame position 0 (the position that the frame timer takes as it
+advances at that ``win_done``), or the chip is not locked and the
+correlator's pending table is empty. A locked chip so never moves a window
+that carries a beacon, and an unlocked one never cuts a payload that is
+being received. Capture then lets the next 128 ADC samples (64 of
 each channel) pass without writing them, while DC removal runs on as usual,
 and begins the window after them. That window's ``win_done`` comes 2,048
 cycles late and the filter idles for those cycles. The window is marked as
@@ -389,7 +449,9 @@ its bins, since the window starts 192 samples after the one before. Without
 moves, windows stay 4,096 cycles apart. The 128 samples that a move lets pass
 are the one deliberate break in the sample stream, at most once every few
 thousand windows, and the filter's throughput of one window in 4,096 cycles
-is unchanged. The TIMING register counts moves.
+is unchanged. The TIMING register counts moves. Its track and pending bits
+change when a list arrives, and at the ``win_done`` that makes a move the
+count goes up and the pending bit clears.
 
 When the panel's clock is slower than the pen's, the chip boundaries drift
 later and a move keeps every chip. When it is faster they drift earlier, and
