@@ -1,9 +1,10 @@
 // Clocks and resets of the core.
 // The core clock comes straight from its pad. The ADC clock is a divide by 16
 // register, and the core reset is released through a two-flop synchronizer,
-// stretched over 16 cycles when the host asks for a core reset. In shift the
-// four group clocks take 0 to 3 stagger steps of delay cells, and in every
-// other mode they equal the core clock.
+// stretched over 16 cycles when the host asks for a core reset. The chip
+// reset has a synchronizer of its own, which that request leaves alone. In
+// shift the four group clocks take 0 to 3 stagger steps of delay cells, and in
+// every other mode they equal the core clock.
 module clocks #(
     // Twelve sg13g2_dlygate4sd3_1 cells in a chain give 2.93 ns at the fast
     // corner (0.244 ns a cell), where eleven would fall short of the 2.75 ns
@@ -18,6 +19,7 @@ module clocks #(
     input        core_reset_request,
     output       clk,
     output       rst_n,
+    output       chip_rst_n,
     output       spi_rst_n,
     output       core_ready,
     output       clk_sram,
@@ -69,6 +71,25 @@ module clocks #(
         .clk1    (rst_n_pad),
         .select  (test_mode),
         .clk_out (rst_n)
+    );
+
+    // Chip reset synchronizer
+    // FLOOR_INIT and SCALE_INIT take this reset, so that a core reset request
+    // keeps them. In test mode it is bypassed like the core reset.
+    wire chip_sync_out;
+
+    sync_2ff u_chip_rst_sync (
+        .clk   (clk),
+        .rst_n (rst_n_pad),
+        .d     (1'b1),
+        .q     (chip_sync_out)
+    );
+
+    clock_mux u_chip_reset_mux (
+        .clk0    (chip_sync_out),
+        .clk1    (rst_n_pad),
+        .select  (test_mode),
+        .clk_out (chip_rst_n)
     );
 
     assign core_ready = rst_n;

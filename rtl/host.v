@@ -2,6 +2,7 @@
 module host (
     input          clk,
     input          rst_n,
+    input          chip_rst_n,
 
     input          spi_sclk,
     input          spi_cs_n,
@@ -85,6 +86,7 @@ module host (
     host_registers u_registers (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .chip_rst_n          (chip_rst_n),
         .spi_request         (request),
         .spi_write           (request_write),
         .spi_address         (request_address),

@@ -11,6 +11,7 @@
 module host_registers (
     input              clk,
     input              rst_n,
+    input              chip_rst_n,
 
     input              spi_request,
     input              spi_write,
@@ -395,8 +396,6 @@ module host_registers (
             cfg_hop_period <= 8'd16;
             cfg_carrier_base <= 24'h020000;
             cfg_carrier_step <= 24'h020000;
-            cfg_floor_init <= 24'h000400;
-            cfg_scale_init <= 8'h40;
             cfg_sync <= 512'd0;
             cfg_sync_len <= 56'd0;
             cfg_threshold <= 56'd0;
@@ -421,12 +420,6 @@ module host_registers (
             if (write_carrier_step) begin
                 cfg_carrier_step <= access_data[23:0];
             end
-            if (write_floor_init) begin
-                cfg_floor_init <= access_data[23:0];
-            end
-            if (write_scale_init) begin
-                cfg_scale_init <= access_data[7:0];
-            end
 
             for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
                 if (write_sync_lo[protocol]) begin
@@ -440,6 +433,25 @@ module host_registers (
                     cfg_threshold[7 * protocol +: 7] <= access_data[14:8];
                     cfg_payload_len[7 * protocol +: 7] <= access_data[22:16];
                 end
+            end
+        end
+    end
+
+    // Initial floor and scale
+    // These keep their values through a core reset, so that the sweep after
+    // it writes what the host set. Their write enables come from the core
+    // reset's domain but are low for several cycles before that reset
+    // asserts, because the CONTROL[31] write is the last access before it.
+    always @(posedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
+            cfg_floor_init <= 24'h000400;
+            cfg_scale_init <= 8'h40;
+        end else begin
+            if (write_floor_init) begin
+                cfg_floor_init <= access_data[23:0];
+            end
+            if (write_scale_init) begin
+                cfg_scale_init <= access_data[7:0];
             end
         end
     end

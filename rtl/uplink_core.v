@@ -22,6 +22,7 @@ module uplink_core #(
     // Clocks and resets
     wire clk;
     wire rst_n;
+    wire chip_rst_n;
     wire spi_rst_n;
     wire core_ready;
     wire clk_sram;
@@ -201,6 +202,7 @@ module uplink_core #(
         .core_reset_request (core_reset_request),
         .clk                (clk),
         .rst_n              (rst_n),
+        .chip_rst_n         (chip_rst_n),
         .spi_rst_n          (spi_rst_n),
         .core_ready         (core_ready),
         .clk_sram           (clk_sram),
@@ -411,6 +413,7 @@ module uplink_core #(
     host u_host (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .chip_rst_n          (chip_rst_n),
         .spi_sclk            (spi_sclk),
         .spi_cs_n            (spi_cs_n),
         .spi_mosi            (spi_mosi),

@@ -143,9 +143,9 @@ reason = "BIST results stay fixed once done is set, and the TAP captures them on
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clocks.u_rst_sync.stage2"]
+from = ["u_core.u_clocks.u_rst_sync.stage2", "u_core.u_clocks.u_chip_rst_sync.stage2"]
 modes = ["func"]
-reason = "the core reset is released through its two-flop synchronizer"
+reason = "the core reset and the chip reset of FLOOR_INIT and SCALE_INIT are each released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
