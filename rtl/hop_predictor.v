@@ -52,7 +52,7 @@ module hop_predictor (
 
     // Hits of a window come in the slot after its last bin, which ends well
     // within this many cycles of the next win_done. The frame before is
-    // concluded then.
+    // concluded then, and frame_sync rises with it.
     localparam CONCLUDE_DELAY = 8'd192;
 
     // timer of the newest window
@@ -210,7 +210,7 @@ module hop_predictor (
             // conclusion of the frame that has just ended
             if (frame_changes) begin
                 conclude_wait <= 1'b1;
-                conclude_count <= CONCLUDE_DELAY;
+                conclude_count <= CONCLUDE_DELAY - 8'd1;
                 conclude_frame <= frame_number;
                 conclude_predicted <= mask_active;
             end else if (conclude) begin
@@ -501,15 +501,21 @@ module hop_predictor (
                 mask_active <= window_predicted;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
-                frame_sync <= locked & start_of_frame;
                 frame_pos <= new_pos;
                 frame_number <= new_frame;
                 hist_restart <= locked & start_of_frame;
                 if (locked & start_of_frame) begin
                     sym_bank <= ~sym_bank;
                 end
-            end else if (!locked) begin
+            end
+
+            // frame sync pulse
+            // It rises at a conclusion and falls at the next win_done. Lock
+            // is lost only at a conclusion, so a loss never cuts a pulse.
+            if (win_done) begin
                 frame_sync <= 1'b0;
+            end else if (conclude) begin
+                frame_sync <= frame_first & locked & ~lose_lock;
             end
         end
     end
