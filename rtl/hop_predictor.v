@@ -482,6 +482,10 @@ module hop_predictor (
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);
 
+    // The bins of masked carriers are stale while locked, so the first window
+    // processed after a loss restarts the history, as a bank change does.
+    reg history_stale;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier_mask <= {64{1'b1}};
@@ -490,6 +494,7 @@ module hop_predictor (
             frame_parity <= 1'b0;
             sym_bank <= 1'b0;
             hist_restart <= 1'b0;
+            history_stale <= 1'b0;
             frame_sync <= 1'b0;
             frame_lock <= 1'b0;
             frame_pos <= 8'd0;
@@ -503,10 +508,17 @@ module hop_predictor (
                 frame_parity <= new_frame[0];
                 frame_pos <= new_pos;
                 frame_number <= new_frame;
-                hist_restart <= locked & start_of_frame;
+                hist_restart <= (locked & start_of_frame) | history_stale;
                 if (locked & start_of_frame) begin
                     sym_bank <= ~sym_bank;
                 end
+            end
+
+            // history restart after a loss
+            if (lose_lock) begin
+                history_stale <= 1'b1;
+            end else if (win_done) begin
+                history_stale <= 1'b0;
             end
 
             // frame sync pulse
