@@ -76,9 +76,11 @@ Window numbers
 --------------
 
 Windows are numbered from 0 after every ``clk_core`` reset. Window ``w``
-holds ADC samples ``k = 256w .. 256w+255``, where ``k`` counts ADC periods from
-the first ``adc_clk`` period after the divider leaves reset. Within a window,
-position ``p = k mod 256`` holds sample ``n = p >> 1`` of channel
+holds ADC samples ``k = 256w + 128m .. 256w + 128m + 255``, where ``k`` counts
+ADC periods from the first ``adc_clk`` period after the divider leaves reset
+and ``m`` is the number of window moves made before window ``w`` (symbol
+timing, below). Within a window,
+position ``p = (k - 128m) mod 256`` holds sample ``n = p >> 1`` of channel
 ``ch = p & 1``, after the channel swap of the interface specification. Window
 ``w`` is captured during window period ``w``, filtered during period ``w+1``,
 and its symbols are scored at the start of period ``w+2``. All later units tag
@@ -128,7 +130,7 @@ signed (the product is 20 bits signed; its largest magnitude 2048 x 255 >> 4 =
 ``u_sb0`` for even ``w`` and ``u_sb1`` for odd ``w``, through port A.
 
 Capture raises ``win_done`` for one cycle on the cycle after the last write
-of window ``w`` (ADC sample ``k mod 256 = 255``, which is address 254 when the
+of window ``w`` (position ``p = 255``, which is address 254 when the
 channels are swapped), with ``win_index = w``. ``win_index`` holds until the
 next ``win_done``. The channel swap is sampled at each window's first sample,
 so a window never writes one address twice.
@@ -226,6 +228,11 @@ and the floor is then updated as
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+While a mask is active, no floor is updated, the predicted carrier's included.
+Its beacon passes in about ``L+N`` windows of each of its frames and is absent
+in the rest, so an updated floor would climb towards the beacon's own energy
+and lose the lock.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -334,7 +341,9 @@ carrier that is tracked and appears in the list keeps its track with a miss
 count of 0; one that does not appear adds 1 to the miss count and is dropped
 at 3. With no track held after that, the list's first entry, if any, becomes
 the track. A track that is dropped or replaced clears the evidence below.
-The track in force at a window's ``win_done`` is that window's track.
+The track in force at a window's ``win_done`` is that window's track, unless
+the mask fixed at that ``win_done`` masks its carrier. The window then has no
+track, because its lane is gated and its bin is stale.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -342,9 +351,10 @@ which gives the half-window sum ``A`` (each part ``acc >>> 19``, 16 bits
 signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
-are both held and equal to the track in force at its list's arrival, the
-window is not the first after a move, and no move is pending. Its evidence,
-taken at the arrival of its list before the track is updated, is
+are both held and equal to the track in force at its list's arrival, no
+move is pending, and both windows were captured
+after the last moved window. Its evidence, taken at the arrival of its list
+before the track is updated, is
 
 .. code-block:: text
 
@@ -354,23 +364,38 @@ taken at the arrival of its list before the track is updated, is
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
    sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
 
-When ``count`` reaches 8, a move is requested if ``sum_x > 0`` and ``4 *
-sum_in < 3 * sum_x``, and the sums and count are cleared in either case.
-With the boundaries at the window edges the two halves of a window hold one
-chip, so ``P_in`` is large and ``P_x`` follows the chip flips, which average
-out. With the boundaries in the middle it is the other way round. The 3/4
-margin keeps a steady tone, whose two terms are equal, from causing a move.
+When ``count`` reaches 8, a move is requested if ``4 * |sum_in| < 3 *
+|sum_x|`` (compared at full width, 42 bits), and the sums and count are
+cleared in either case. With the
+boundaries at the window edges the two halves of a window hold one chip, so
+``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
+With the boundaries in the middle it is the other way round. The 3/4 margin
+keeps a steady tone, whose two terms are equal in size, from causing a move,
+and puts the move point at about 46 to 48 samples from the window start, so
+the boundaries stay between -16 and +48 samples of it. The magnitudes matter
+because the window's leakage lists the neighbouring carriers too, and a
+track one carrier off sees a half-turn between the two halves, which flips
+the sign of both sums but not their sizes. Since a move is always 64
+samples, the unit only has to decide whether to move, not which way.
 
 A requested move waits until ``win_done``. It is made at the first
-``win_done`` at which the chip is not locked, or at which the window that
-capture begins is at frame position 0, so a locked chip never moves a window
-that carries a beacon. Capture then lets the next 128 ADC samples (64 of
+``win_done`` at which either the chip is locked and the window that capture
+begins is at frame position 0 (the position that the frame timer takes as it
+advances at that ``win_done``), or the chip is not locked and the
+correlator's pending table is empty. A locked chip so never moves a window
+that carries a beacon, and an unlocked one never cuts a payload that is
+being received. Capture then lets the next 128 ADC samples (64 of
 each channel) pass without writing them, while DC removal runs on as usual,
 and begins the window after them. That window's ``win_done`` comes 2,048
 cycles late and the filter idles for those cycles. The window is marked as
 moved, and the symbol former takes ``adv = (inc[c] * 192) mod 2**24`` for
 its bins, since the window starts 192 samples after the one before. Without
-moves, windows stay 4,096 cycles apart. The TIMING register counts moves.
+moves, windows stay 4,096 cycles apart. The 128 samples that a move lets pass
+are the one deliberate break in the sample stream, at most once every few
+thousand windows, and the filter's throughput of one window in 4,096 cycles
+is unchanged. The TIMING register counts moves. Its track and pending bits
+change when a list arrives, and at the ``win_done`` that makes a move the
+count goes up and the pending bit clears.
 
 When the panel's clock is slower than the pen's, the chip boundaries drift
 later and a move keeps every chip. When it is faster they drift earlier, and
@@ -688,6 +713,101 @@ never turned through 90 degrees; every macro has a 40 um halo.
      - none
      - clock root, reset synchronizers, TAP and BIST
 
+Pad ring
+--------
+
+The die is square: the core in the middle and a ring of 64 pads around it,
+16 a side, with an I/O filler between every two pads because some of the
+kit's supply pads break its rules where they abut another pad. From the die
+edge inward the ring holds the seal ring, a space, the bond pads, the pad
+cells and a space to the core. Every part below is taken from the kit, and
+the rules are those of SG13G2 Layout Rules (Rev. 0.4), sections 6.9 (Pad
+Dimensions) and 6.10 (Sealring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Depth
+     - Where it comes from
+   * - Seal ring
+     - 36.4 um
+     - The kit's seal ring generator (the ``sealring`` PCell with its default
+       25 um edge box) draws a 4.2 um Passiv ring from 25.0 to 29.2 um and
+       the metal and Activ ring from 32.2 to 36.4 um inside the die edge,
+       which meets Seal.a (3.5 um), Seal.e (4.2 um) and Seal.f (1.0 um,
+       here 3.0 um). Its 45 degree
+       corners reach 53.2 um along each edge, well short of the corner cells.
+   * - Seal ring to bond pad
+     - 23.1 um
+     - Pad.dR asks for 25 um from a pad opening to the seal ring for wire
+       bonding (Pad.d alone asks for 7.5 um). The bond pad's Passiv opening
+       lies 2.135 um inside its metal, so its metal needs 22.865 um, and the
+       bond pad then starts 59.265 um inside the die edge. We round that up
+       to 59.5 um, because the pad rows stand on 1 um sites and the far
+       rows would otherwise sit up to 1 um nearer the core.
+   * - Bond pad
+     - 70 um
+     - The bond pad lies outside the pad cell and abuts its outer edge. The
+       I/O cells have no opening of their own: their ``pad`` pin is a
+       70 x 3 um strip on Metal2 to TopMetal2 along that edge, 5 um in from
+       either side, and the rest of the cell holds devices (Pad.jR) and its
+       own TopMetal2 supply rails, which a bond pad over it would short. The
+       70 um pad matches the pin and lies between Pad.aR (30 um) and Pad.a1
+       (150 um). Abutting breaks two recommended rules at the joint, as it
+       does in the kit's own flow: Pad.fR (7 um of exit metal) and Pad.d1R
+       (11.2 um from the opening to Activ, where the cell's Activ starts
+       6 um inside its edge, 8.135 um from the opening). A 7 um strip
+       between cell and bond pad would meet both, for 7 um more depth.
+   * - Pad cell
+     - 180 um
+     - The kit's I/O cells are 80 x 180 um.
+   * - Pad cell to core
+     - 28 um
+     - The core's power ring takes 26 um (4 um from the core, then two
+       10 um rings 2 um apart), and 2 um more are kept to the pad cells.
+       The pad cells hold their own TopMetal1 2 um inside their inner edge,
+       so the ring keeps at least 4 um of TopMetal1 space (TM1.b is
+       1.64 um). Signals leave the pads' inner edge on Metal2 to Metal5
+       and pass under the ring, which is on the two top metals, so routing
+       needs no channel of its own. The old floorplan left 2.7 um on its
+       north side and routed clean (run record signoff_03).
+
+The ring is therefore 337.5 um deep, against 350 um in the first floorplan
+(70 um from the die edge to the bond pad, 30 um to the core). The floorplan
+puts the core's lower-left corner on the site and row grid at least 337.5 um
+in, rounds the die up to whole microns, and grows it wherever the core would
+come closer than that to the pads on the far sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core area
+     - Core
+     - Die side
+     - Die area
+   * - as built (56%)
+     - 1,634.4 x 1,636.7 um
+     - 2,315 um
+     - 5,359,225 um2
+   * - 1% larger
+     - 1,642.6 x 1,644.3 um
+     - 2,322 um
+     - 5,391,684 um2
+   * - 2% larger
+     - 1,650.7 x 1,651.9 um
+     - 2,330 um
+     - 5,428,900 um2
+
+The die area goal is 5,462,000 um2 (2,337 um a side), so the core can grow
+by up to about 2.6% at 56% utilization. With the old ring the 2% larger core
+would have needed 2,352 um (5,531,904 um2).
+
+Sign-off's DRC on a die this size leaves out the kit's extra rules, where
+Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
+at least 59.265 um from the die edge, centred on its pad cell's outer edge,
+and the core's power ring to at least 2 um from the pad cells.
+
 Power
 =====
 
@@ -704,7 +824,8 @@ power.
 Seal ring and fill
 ==================
 
-The kit's seal ring encloses the die. Fill brings every layer to the kit's
+The kit's seal ring encloses the die, drawn by the kit's generator over the
+whole die outline (see Pad ring). Fill brings every layer to the kit's
 density rules, global and in every 800 um window: Activ and GatPoly tiles in
 the die's empty places, the kit's metal fill on Metal1 to TopMetal2, and on
 Metal2 to Metal5 a second, finer metal fill of 1 to 4 um tiles between the
