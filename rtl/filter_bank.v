@@ -121,6 +121,15 @@ module filter_bank #(
     end
 
     // Head of the sample chain
+    // The bins are registered once, in the serializer, so the chain has two
+    // head stages and the first bin still leaves 137 cycles after win_done at
+    // 4 lanes.
+    reg [15:0] data_sample;
+    reg        data_valid;
+    reg        data_first;
+    reg        data_last;
+    reg        data_channel;
+    reg [3:0]  data_pass;
     reg [15:0] head_sample;
     reg        head_valid;
     reg        head_first;
@@ -130,6 +139,12 @@ module filter_bank #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            data_sample <= 16'd0;
+            data_valid <= 1'b0;
+            data_first <= 1'b0;
+            data_last <= 1'b0;
+            data_channel <= 1'b0;
+            data_pass <= 4'd0;
             head_sample <= 16'd0;
             head_valid <= 1'b0;
             head_first <= 1'b0;
@@ -137,12 +152,18 @@ module filter_bank #(
             head_channel <= 1'b0;
             head_pass <= 4'd0;
         end else begin
-            head_sample <= tag_2[7] ? sb1_data : sb0_data;
-            head_valid <= tag_2[8];
-            head_pass <= tag_2[6:3];
-            head_channel <= tag_2[2];
-            head_first <= tag_2[1];
-            head_last <= tag_2[0];
+            data_sample <= tag_2[7] ? sb1_data : sb0_data;
+            data_valid <= tag_2[8];
+            data_pass <= tag_2[6:3];
+            data_channel <= tag_2[2];
+            data_first <= tag_2[1];
+            data_last <= tag_2[0];
+            head_sample <= data_sample;
+            head_valid <= data_valid;
+            head_pass <= data_pass;
+            head_channel <= data_channel;
+            head_first <= data_first;
+            head_last <= data_last;
         end
     end
 

@@ -1,7 +1,7 @@
 // Each lane correlates the broadcast sample with one carrier per pass, using
 // a 24-bit NCO, a quarter-wave sine table and two multiply-accumulates. We
-// restart the NCO at the first sample of every channel and dump the
-// accumulators into the bin register in the cycle the next channel starts.
+// restart the NCO at the first sample of every channel, and the bank takes
+// the finished accumulators as the bin in the cycle the next channel starts.
 // The arithmetic runs on a gated clock that is open only while an unmasked
 // pass of this lane is in the pipeline.
 module filter_lane #(
@@ -30,11 +30,11 @@ module filter_lane #(
     input      [23:0]       carrier_step,
     input      [15:0]       pass_mask,
 
-    output reg              bin_valid,
-    output reg              bin_channel,
-    output reg [5:0]        bin_carrier,
-    output reg [31:0]       bin_re,
-    output reg [31:0]       bin_im
+    output                  bin_valid,
+    output                  bin_channel,
+    output     [5:0]        bin_carrier,
+    output     [31:0]       bin_re,
+    output     [31:0]       bin_im
 );
 
     // Passes whose carrier is below 64
@@ -265,25 +265,16 @@ module filter_lane #(
         end
     end
 
-    // Bin register, never gated
+    // Bin at the dump
+    // The accumulators hold the finished sums only in the dump cycle, and the
+    // bank registers them then. Lanes dump two cycles apart, so one output
+    // register in the bank serves them all.
     wire [5:0] carrier = {2'b00, tag_pass} * LANE_COUNT + LANE_INDEX;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bin_valid <= 1'b0;
-            bin_channel <= 1'b0;
-            bin_carrier <= 6'd0;
-            bin_re <= 32'd0;
-            bin_im <= 32'd0;
-        end else begin
-            bin_valid <= dump;
-            if (dump) begin
-                bin_channel <= tag_channel;
-                bin_carrier <= carrier;
-                bin_re <= acc_re[34:3];
-                bin_im <= acc_im[34:3];
-            end
-        end
-    end
+    assign bin_valid = dump;
+    assign bin_channel = tag_channel;
+    assign bin_carrier = carrier;
+    assign bin_re = acc_re[34:3];
+    assign bin_im = acc_im[34:3];
 
 endmodule
