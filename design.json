@@ -21,6 +21,7 @@
     "rtl/sync_correlator.v",
     "rtl/correlator.v",
     "rtl/hop_predictor.v",
+    "rtl/symbol_timing.v",
     "rtl/spi_target.v",
     "rtl/host_registers.v",
     "rtl/host.v",

@@ -1,18 +1,21 @@
 // Capture takes one ADC code per adc_capture pulse, removes the DC of each
 // channel, clips, applies the window and writes the sample into the buffer of
 // the window's parity three cycles later. win_done follows the last write of
-// every 256-sample window.
+// every 256-sample window. A move from symbol timing lets 128 samples go by
+// unwritten before the next window begins, and that window is marked as moved.
 module capture (
     input             clk,
     input             rst_n,
     input      [11:0] adc_data,
     input             adc_capture,
     input             cfg_swap,
+    input             move_window,
     output reg [1:0]  sb_wr_en,
     output reg [7:0]  sb_wr_addr,
     output reg [15:0] sb_wr_data,
     output reg        win_done,
     output reg [15:0] win_index,
+    output reg        win_moved,
     output reg [15:0] win_count
 );
 
@@ -34,6 +37,7 @@ module capture (
     // Position in the window and channel order
     reg  [7:0] position;
     reg        swap_latched;
+    reg        skipping;
 
     // The swap is sampled at the first sample of a window and held for the
     // rest of it, so a window never writes one address twice.
@@ -90,9 +94,13 @@ module capture (
             y_valid <= 1'b0;
             y_last <= 1'b0;
         end else begin
-            y_valid <= code_valid;
-            if (code_valid) begin
+            y_valid <= code_valid & ~skipping;
+            if (move_window) begin
+                position <= 8'd128;
+            end else if (code_valid) begin
                 position <= position + 8'd1;
+            end
+            if (code_valid) begin
                 swap_latched <= swap;
                 if (channel)
                     dc_acc1 <= dc_acc_next;
@@ -127,16 +135,39 @@ module capture (
         end
     end
 
+    // Window move
+    // The skipped samples run through positions 128 to 255, so the channel
+    // order and the swap carry on and the next window starts at position 0.
+    reg        moved;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skipping <= 1'b0;
+            moved <= 1'b0;
+        end else begin
+            if (move_window) begin
+                skipping <= 1'b1;
+                moved <= 1'b1;
+            end else if (code_valid & (position == 8'd255)) begin
+                skipping <= 1'b0;
+            end
+            if (write_last)
+                moved <= 1'b0;
+        end
+    end
+
     // Window completion
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_done <= 1'b0;
             win_index <= 16'd0;
+            win_moved <= 1'b0;
             win_count <= 16'd0;
         end else begin
             win_done <= write_last;
             if (write_last) begin
                 win_index <= win_count;
+                win_moved <= moved;
                 win_count <= win_count + 16'd1;
             end
         end

@@ -27,6 +27,12 @@ module correlator (
 
     input  wire         sym_bank,
     input  wire         hist_restart,
+    input  wire         win_moved,
+
+    input  wire         timing_multiply,
+    input  wire [12:0]  timing_left,
+    input  wire [12:0]  timing_right,
+    output wire [25:0]  timing_product,
 
     input  wire         list_valid,
     input  wire [15:0]  list_window,
@@ -103,6 +109,11 @@ module correlator (
         .cfg_carrier_step (cfg_carrier_step),
         .sym_bank         (sym_bank),
         .hist_restart     (hist_restart),
+        .win_moved        (win_moved),
+        .timing_multiply  (timing_multiply),
+        .timing_left      (timing_left),
+        .timing_right     (timing_right),
+        .timing_product   (timing_product),
         .sf_rd_en         (sf_rd_en),
         .sf_rd_bank       (sf_rd_bank),
         .sf_rd_addr       (sf_rd_addr),

@@ -1,7 +1,8 @@
 // The filter bank reads the finished window through port B once per pass and
 // sends every sample down a chain of LANES lanes, two cycles per lane. Lane l
 // works carrier pass * LANES + l. The lanes dump their bins two cycles apart,
-// and we pass them on one at a time in the order pass, channel, lane.
+// and we pass them on one at a time in the order pass, channel, lane. For
+// symbol timing we also keep the tracked carrier's sums after sample 63.
 module filter_bank #(
     parameter LANES = 4
 ) (
@@ -16,6 +17,9 @@ module filter_bank #(
     input      [23:0] cfg_carrier_step,
     input      [63:0] carrier_mask,
     input             mask_active,
+    input             track_valid,
+    input             track_channel,
+    input      [5:0]  track_carrier,
     output reg [1:0]  sb_rd_en,
     output     [7:0]  sb_rd_addr,
     output reg        bin_valid,
@@ -25,7 +29,11 @@ module filter_bank #(
     output reg        bin_channel,
     output reg [5:0]  bin_carrier,
     output reg [31:0] bin_re,
-    output reg [31:0] bin_im
+    output reg [31:0] bin_im,
+    output reg        half_valid,
+    output reg [12:0] half_re,
+    output reg [12:0] half_im,
+    output reg [1:0]  half_quarter
 );
 
     localparam PASSES = (64 + LANES - 1) / LANES;
@@ -180,6 +188,8 @@ module filter_bank #(
     wire [6*LANES-1:0]      lane_carrier;
     wire [32*LANES-1:0]     lane_re;
     wire [32*LANES-1:0]     lane_im;
+    wire [LANES-1:0]        lane_open;
+    wire [3*LANES-1:0]      lane_turn_bits;
 
     assign chain_sample[15:0] = head_sample;
     assign chain_valid[0] = head_valid;
@@ -229,10 +239,63 @@ module filter_bank #(
                 .bin_channel    (lane_channel[lane]),
                 .bin_carrier    (lane_carrier[6*lane +: 6]),
                 .bin_re         (lane_re[32*lane +: 32]),
-                .bin_im         (lane_im[32*lane +: 32])
+                .bin_im         (lane_im[32*lane +: 32]),
+                .pass_open      (lane_open[lane]),
+                .turn_bits      (lane_turn_bits[3*lane +: 3])
             );
         end
     endgenerate
+
+    // Half-window snapshot of the tracked carrier
+    // The read counters run without a gap, so the lane that works the tracked
+    // carrier has sample 63 in its accumulators when the read is seven samples
+    // further plus two per lane. Its sums are taken then at the scale of
+    // bin >>> 16, where 64 windowed samples stay within 4,079 and 13 bits
+    // hold them whole. A masked carrier's lane is gated and holds stale sums,
+    // so it gives no snapshot.
+    localparam [5:0] LANE_COUNT = LANES[5:0];
+    localparam [6:0] HALF_READ = 7'd70;
+
+    wire [5:0] track_pass = track_carrier / LANE_COUNT;
+    wire [5:0] track_lane = track_carrier % LANE_COUNT;
+    wire [6:0] half_sample = HALF_READ + {track_lane, 1'b0};
+
+    reg [12:0] select_half_re;
+    reg [12:0] select_half_im;
+    reg [2:0]  select_turn_bits;
+    reg        select_open;
+    integer    half_index;
+
+    always @* begin
+        select_half_re = 13'd0;
+        select_half_im = 13'd0;
+        select_turn_bits = 3'd0;
+        select_open = 1'b0;
+        for (half_index = 0; half_index < LANES; half_index = half_index + 1) begin
+            select_half_re = select_half_re | ({13{track_lane == half_index}} & lane_re[32*half_index + 16 +: 13]);
+            select_half_im = select_half_im | ({13{track_lane == half_index}} & lane_im[32*half_index + 16 +: 13]);
+            select_turn_bits = select_turn_bits | ({3{track_lane == half_index}} & lane_turn_bits[3*half_index +: 3]);
+            select_open = select_open | ((track_lane == half_index) & lane_open[half_index]);
+        end
+    end
+
+    wire half_due = reading & track_valid & select_open & (read_pass == track_pass[3:0]) & (read_channel == track_channel) & (read_sample == half_sample);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_valid <= 1'b0;
+            half_re <= 13'd0;
+            half_im <= 13'd0;
+            half_quarter <= 2'd0;
+        end else begin
+            half_valid <= half_due;
+            if (half_valid) begin
+                half_re <= select_half_re;
+                half_im <= select_half_im;
+                half_quarter <= select_turn_bits[2:1] + {1'b0, select_turn_bits[0]};
+            end
+        end
+    end
 
     // Serializer
     // Lanes dump two cycles apart, so at most one lane_valid is set in any

@@ -34,7 +34,9 @@ module filter_lane #(
     output                  bin_channel,
     output     [5:0]        bin_carrier,
     output     [31:0]       bin_re,
-    output     [31:0]       bin_im
+    output     [31:0]       bin_im,
+    output                  pass_open,
+    output     [2:0]        turn_bits
 );
 
     // Passes whose carrier is below 64
@@ -276,5 +278,11 @@ module filter_lane #(
     assign bin_carrier = carrier;
     assign bin_re = acc_re[34:3];
     assign bin_im = acc_im[34:3];
+
+    // Symbol timing takes its snapshot only of an open pass. Increment bits
+    // 16:14 set the nearest quarter turn of the carrier's phase advance over
+    // one window.
+    assign pass_open = pass_enable;
+    assign turn_bits = increment[16:14];
 
 endmodule

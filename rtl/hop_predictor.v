@@ -40,6 +40,7 @@ module hop_predictor (
     output reg         frame_lock,
     output reg  [7:0]  frame_pos,
     output reg  [7:0]  frame_number,
+    output wire        move_allowed,
 
     output reg         hop_men,
     output reg         hop_wen,
@@ -478,6 +479,10 @@ module hop_predictor (
             end
         end
     end
+
+    // Symbol timing may move the window that capture begins after this
+    // win_done only while unlocked or when that window starts a frame.
+    assign move_allowed = ~locked | ({1'b0, new_pos} + 9'd1 >= {1'b0, frame_len});
 
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);

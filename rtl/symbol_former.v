@@ -1,9 +1,10 @@
 // Differential PSK symbol former.
 // Every bin of window w is compared with the same carrier and channel's bin
 // of window w-1, read back from the pruner's bin macro, after we remove the
-// carrier's phase advance over one window rounded to a quarter turn. The sign
-// of the result is one symbol bit, written with a one-bit mask into the
-// carrier's 128-window history in the symbol macro of the current bank.
+// carrier's phase advance since that window rounded to a quarter turn. The
+// sign of the result is one symbol bit, written with a one-bit mask into the
+// carrier's 128-window history in the symbol macro of the current bank. A
+// window moved by symbol timing starts 192 samples after the one before.
 module symbol_former (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,6 +21,12 @@ module symbol_former (
     input  wire [23:0] cfg_carrier_step,
     input  wire        sym_bank,
     input  wire        hist_restart,
+    input  wire        win_moved,
+
+    input  wire        timing_multiply,
+    input  wire [12:0] timing_left,
+    input  wire [12:0] timing_right,
+    output wire [25:0] timing_product,
 
     output wire        sf_rd_en,
     output wire        sf_rd_bank,
@@ -37,18 +44,21 @@ module symbol_former (
 
     // history state per window
     reg have_reference;
+    reg window_moved;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             have_reference <= 1'b0;
             history_bank <= 1'b0;
             history_windows <= 8'd0;
+            window_moved <= 1'b0;
         end else if (bin_valid) begin
             if (bin_last) begin
                 have_reference <= 1'b1;
             end
             if (bin_first) begin
                 history_bank <= sym_bank;
+                window_moved <= win_moved;
                 if (have_reference) begin
                     if (hist_restart) begin
                         history_windows <= 8'd1;
@@ -100,10 +110,14 @@ module symbol_former (
 
     // quarter turn of the phase advance
     // Only bits 16:14 of the increment reach the rounded quarter turn of
-    // inc * 128, so the product is kept to 17 bits.
-    wire [16:0] carrier_offset = s1_carrier * cfg_carrier_step[16:0];
-    wire [16:0] increment_low = cfg_carrier_base[16:0] + carrier_offset;
-    wire [1:0]  quarter = increment_low[16:15] + {1'b0, increment_low[14]};
+    // inc * 128, and only bits 17:15 of 3 * inc that of inc * 192, so the
+    // product is kept to 18 bits.
+    wire [17:0] carrier_offset = s1_carrier * cfg_carrier_step[17:0];
+    wire [17:0] increment_low = cfg_carrier_base[17:0] + carrier_offset;
+    wire [17:0] increment_triple = increment_low + {increment_low[16:0], 1'b0};
+    wire [1:0]  quarter_window = increment_low[16:15] + {1'b0, increment_low[14]};
+    wire [1:0]  quarter_moved = increment_triple[17:16] + {1'b0, increment_triple[15]};
+    wire [1:0]  quarter = window_moved ? quarter_moved : quarter_window;
 
     // stage 2: real part of the reference back
     reg        s2_valid;
@@ -180,8 +194,14 @@ module symbol_former (
     wire       odd_quarter = s3_quarter[0];
     wire [15:0] first_left = odd_quarter ? s3_im : s3_re;
     wire [15:0] second_left = odd_quarter ? s3_re : s3_im;
-    wire [15:0] multiplicand = second_turn ? second_left : first_left;
-    wire [15:0] multiplier = second_turn ? s3_reference_im : s3_reference_re;
+    wire [15:0] bin_multiplicand = second_turn ? second_left : first_left;
+    wire [15:0] bin_multiplier = second_turn ? s3_reference_im : s3_reference_re;
+
+    // Symbol timing borrows the multiplier from five cycles after a window's
+    // last bin, when the last symbol has left stage 4, and returns it long
+    // before the next window's first bin. Its product comes from s4_product.
+    wire [15:0] multiplicand = timing_multiply ? {{3{timing_left[12]}}, timing_left} : bin_multiplicand;
+    wire [15:0] multiplier = timing_multiply ? {{3{timing_right[12]}}, timing_right} : bin_multiplier;
     wire signed [31:0] product = $signed(multiplicand) * $signed(multiplier);
 
     // stage 4: first product
@@ -203,10 +223,14 @@ module symbol_former (
                 s4_addr <= s3_addr;
                 s4_index <= s3_index;
                 s4_quarter <= s3_quarter;
+            end
+            if (s3_valid | timing_multiply) begin
                 s4_product <= product;
             end
         end
     end
+
+    assign timing_product = s4_product[25:0];
 
     // stage 5: second product
     reg               s5_valid;
@@ -262,5 +286,9 @@ module symbol_former (
     end
 
     assign busy = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | write_valid;
+
+    timing_multiply_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(timing_multiply & (s3_valid | s4_valid)))
+        else $error("symbol timing took the multiplier while a bin needed it");
 
 endmodule

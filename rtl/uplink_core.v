@@ -44,6 +44,7 @@ module uplink_core #(
     wire [15:0] sb1_rd_data;
     wire        win_done;
     wire [15:0] win_index;
+    wire        win_moved;
     wire [15:0] win_count;
 
     // Bins
@@ -65,6 +66,23 @@ module uplink_core #(
     wire        hist_restart;
     wire [7:0]  frame_pos;
     wire [7:0]  frame_number;
+    wire        move_allowed;
+
+    // Symbol timing
+    wire        track_valid;
+    wire        track_channel;
+    wire [5:0]  track_carrier;
+    wire        half_valid;
+    wire [12:0] half_re;
+    wire [12:0] half_im;
+    wire [1:0]  half_quarter;
+    wire        move_window;
+    wire [15:0] move_count;
+    wire        move_pending;
+    wire        multiply_valid;
+    wire [12:0] multiply_left;
+    wire [12:0] multiply_right;
+    wire [25:0] multiply_product;
 
     // Hypothesis list and bin reads
     wire        list_valid;
@@ -215,11 +233,13 @@ module uplink_core #(
         .adc_data    (adc_data),
         .adc_capture (adc_capture),
         .cfg_swap    (cfg_swap),
+        .move_window (move_window),
         .sb_wr_en    (sb_wr_en),
         .sb_wr_addr  (sb_wr_addr),
         .sb_wr_data  (sb_wr_data),
         .win_done    (win_done),
         .win_index   (win_index),
+        .win_moved   (win_moved),
         .win_count   (win_count)
     );
 
@@ -235,6 +255,9 @@ module uplink_core #(
         .cfg_carrier_step (cfg_carrier_step),
         .carrier_mask     (carrier_mask),
         .mask_active      (mask_active),
+        .track_valid      (track_valid),
+        .track_channel    (track_channel),
+        .track_carrier    (track_carrier),
         .sb_rd_en         (sb_rd_en),
         .sb_rd_addr       (sb_rd_addr),
         .bin_valid        (bin_valid),
@@ -244,7 +267,42 @@ module uplink_core #(
         .bin_channel      (bin_channel),
         .bin_carrier      (bin_carrier),
         .bin_re           (bin_re),
-        .bin_im           (bin_im)
+        .bin_im           (bin_im),
+        .half_valid       (half_valid),
+        .half_re          (half_re),
+        .half_im          (half_im),
+        .half_quarter     (half_quarter)
+    );
+
+    symbol_timing u_timing (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .win_done         (win_done),
+        .win_moved        (win_moved),
+        .move_allowed     (move_allowed),
+        .half_valid       (half_valid),
+        .half_re          (half_re),
+        .half_im          (half_im),
+        .half_quarter     (half_quarter),
+        .bin_valid        (bin_valid),
+        .bin_channel      (bin_channel),
+        .bin_carrier      (bin_carrier),
+        .bin_re           (bin_re),
+        .bin_im           (bin_im),
+        .list_valid       (list_valid),
+        .list_count       (list_count),
+        .list_channel     (list_channel),
+        .list_carrier     (list_carrier),
+        .multiply_valid   (multiply_valid),
+        .multiply_left    (multiply_left),
+        .multiply_right   (multiply_right),
+        .multiply_product (multiply_product),
+        .track_valid      (track_valid),
+        .track_channel    (track_channel),
+        .track_carrier    (track_carrier),
+        .move_window      (move_window),
+        .move_count       (move_count),
+        .move_pending     (move_pending)
     );
 
     pruner u_pruner (
@@ -329,6 +387,11 @@ module uplink_core #(
         .cfg_payload_len  (cfg_payload_len),
         .sym_bank         (sym_bank),
         .hist_restart     (hist_restart),
+        .win_moved        (win_moved),
+        .timing_multiply  (multiply_valid),
+        .timing_left      (multiply_left),
+        .timing_right     (multiply_right),
+        .timing_product   (multiply_product),
         .list_valid       (list_valid),
         .list_window      (list_window),
         .list_count       (list_count),
@@ -399,6 +462,7 @@ module uplink_core #(
         .frame_lock     (frame_lock),
         .frame_pos      (frame_pos),
         .frame_number   (frame_number),
+        .move_allowed   (move_allowed),
         .hop_men        (hop_men),
         .hop_wen        (hop_wen),
         .hop_ren        (hop_ren),
