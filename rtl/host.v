@@ -32,6 +32,7 @@ module host (
     input  [7:0]   frame_pos,
     input  [7:0]   frame_number,
     input  [15:0]  win_count,
+    input  [17:0]  timing_status,
     input          init_done,
 
     output         irq,
@@ -95,6 +96,7 @@ module host (
         .frame_pos           (frame_pos),
         .frame_number        (frame_number),
         .win_count           (win_count),
+        .timing_status       (timing_status),
         .init_done           (init_done),
         .rep_valid           (rep_valid),
         .rep_data            (rep_data),

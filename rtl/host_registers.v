@@ -23,6 +23,7 @@ module host_registers (
     input      [7:0]   frame_pos,
     input      [7:0]   frame_number,
     input      [15:0]  win_count,
+    input      [17:0]  timing_status,
     input              init_done,
 
     input              rep_valid,
@@ -151,6 +152,7 @@ module host_registers (
     reg        read_report_read;
     reg        read_window;
     reg        read_frame;
+    reg        read_timing;
     reg [7:0]  read_sync_lo;
     reg [7:0]  read_sync_hi;
     reg [7:0]  read_proto;
@@ -182,6 +184,7 @@ module host_registers (
             read_report_read <= 1'b0;
             read_window <= 1'b0;
             read_frame <= 1'b0;
+            read_timing <= 1'b0;
             read_sync_lo <= 8'd0;
             read_sync_hi <= 8'd0;
             read_proto <= 8'd0;
@@ -210,6 +213,7 @@ module host_registers (
             read_report_read <= decode_read && (offset == 8'h0A);
             read_window <= decode_read && (offset == 8'h0B);
             read_frame <= decode_read && (offset == 8'h0C);
+            read_timing <= decode_read && (offset == 8'h0D);
             read_sync_lo <= decode_read ? select_sync_lo : 8'd0;
             read_sync_hi <= decode_read ? select_sync_hi : 8'd0;
             read_proto <= decode_read ? select_proto : 8'd0;
@@ -246,6 +250,7 @@ module host_registers (
         register_value = register_value | ({32{read_report_read}} & {24'd0, report_read_pointer});
         register_value = register_value | ({32{read_window}} & {16'd0, win_count});
         register_value = register_value | ({32{read_frame}} & {8'd0, frame_number, 8'd0, frame_pos});
+        register_value = register_value | ({32{read_timing}} & {14'd0, timing_status});
         for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
             register_value = register_value | ({32{read_sync_lo[protocol]}} & cfg_sync[64 * protocol +: 32]);
             register_value = register_value | ({32{read_sync_hi[protocol]}} & cfg_sync[64 * protocol + 32 +: 32]);

@@ -501,6 +501,7 @@ module uplink_core #(
         .frame_pos           (frame_pos),
         .frame_number        (frame_number),
         .win_count           (win_count),
+        .timing_status       ({move_pending, track_valid, move_count}),
         .init_done           (init_done),
         .irq                 (irq),
         .cfg_swap            (cfg_swap),
