@@ -120,32 +120,19 @@ module symbol_former (
     wire [1:0]  quarter = window_moved ? quarter_moved : quarter_window;
 
     // stage 2: real part of the reference back
+    // Bins are at least two cycles apart, so stage 1 still holds the bin
+    // when stage 3 takes it, and only the reference needs a stage 2 register.
     reg        s2_valid;
-    reg [7:0]  s2_addr;
-    reg [5:0]  s2_index;
-    reg [15:0] s2_re;
-    reg [15:0] s2_im;
     reg [15:0] s2_reference_re;
-    reg [1:0]  s2_quarter;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s2_valid <= 1'b0;
-            s2_addr <= 8'd0;
-            s2_index <= 6'd0;
-            s2_re <= 16'd0;
-            s2_im <= 16'd0;
             s2_reference_re <= 16'd0;
-            s2_quarter <= 2'd0;
         end else begin
             s2_valid <= s1_valid;
             if (s1_valid) begin
-                s2_addr <= {s1_window[6], s1_channel, s1_carrier};
-                s2_index <= s1_window[5:0];
-                s2_re <= s1_re;
-                s2_im <= s1_im;
                 s2_reference_re <= sf_rd_data[31:16];
-                s2_quarter <= quarter;
             end
         end
     end
@@ -173,13 +160,13 @@ module symbol_former (
         end else begin
             s3_valid <= s2_valid;
             if (s2_valid) begin
-                s3_addr <= s2_addr;
-                s3_index <= s2_index;
-                s3_re <= s2_re;
-                s3_im <= s2_im;
+                s3_addr <= {s1_window[6], s1_channel, s1_carrier};
+                s3_index <= s1_window[5:0];
+                s3_re <= s1_re;
+                s3_im <= s1_im;
                 s3_reference_re <= s2_reference_re;
                 s3_reference_im <= sf_rd_data[31:16];
-                s3_quarter <= s2_quarter;
+                s3_quarter <= quarter;
             end
         end
     end
@@ -205,25 +192,16 @@ module symbol_former (
     wire signed [31:0] product = $signed(multiplicand) * $signed(multiplier);
 
     // stage 4: first product
-    reg [7:0]         s4_addr;
-    reg [5:0]         s4_index;
-    reg [1:0]         s4_quarter;
+    // Stage 3 holds its bin through this stage, so stage 5 takes the address
+    // from there.
     reg signed [31:0] s4_product;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s4_valid <= 1'b0;
-            s4_addr <= 8'd0;
-            s4_index <= 6'd0;
-            s4_quarter <= 2'd0;
             s4_product <= 32'sd0;
         end else begin
             s4_valid <= s3_valid;
-            if (s3_valid) begin
-                s4_addr <= s3_addr;
-                s4_index <= s3_index;
-                s4_quarter <= s3_quarter;
-            end
             if (s3_valid | timing_multiply) begin
                 s4_product <= product;
             end
@@ -251,9 +229,9 @@ module symbol_former (
         end else begin
             s5_valid <= s4_valid;
             if (s4_valid) begin
-                s5_addr <= s4_addr;
-                s5_index <= s4_index;
-                s5_quarter <= s4_quarter;
+                s5_addr <= s3_addr;
+                s5_index <= s3_index;
+                s5_quarter <= s3_quarter;
                 s5_first <= s4_product;
                 s5_second <= product;
             end
