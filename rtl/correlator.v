@@ -33,6 +33,7 @@ module correlator (
     input  wire [12:0]  timing_left,
     input  wire [12:0]  timing_right,
     output wire [25:0]  timing_product,
+    output wire         payload_idle,
 
     input  wire         list_valid,
     input  wire [15:0]  list_window,
@@ -745,6 +746,9 @@ module correlator (
             end
         end
     end
+
+    // no payload pending, which an unlocked window move waits for
+    assign payload_idle = ~(pending_valid[0] | pending_valid[1] | pending_valid[2] | pending_valid[3]);
 
     // hits and reports
     wire [31:0] hit_word = {1'b1, hit_index, head_channel, head_carrier, hit_row_score, slot_window[6:0], 7'd0};

@@ -22,6 +22,7 @@ module hop_predictor (
     input  wire [7:0]  cfg_frame_len,
     input  wire [7:0]  cfg_hop_period,
     input  wire [55:0] cfg_sync_len,
+    input  wire        payload_idle,
 
     input  wire        hm_req,
     input  wire        hm_we,
@@ -481,8 +482,9 @@ module hop_predictor (
     end
 
     // Symbol timing may move the window that capture begins after this
-    // win_done only while unlocked or when that window starts a frame.
-    assign move_allowed = ~locked | ({1'b0, new_pos} + 9'd1 >= {1'b0, frame_len});
+    // win_done when locked only if that window starts a frame, and when not
+    // locked only while no payload is pending.
+    assign move_allowed = locked ? ({1'b0, new_pos} + 9'd1 >= {1'b0, frame_len}) : payload_idle;
 
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);

@@ -3,15 +3,14 @@
 // first half, from the filter bank's snapshot after sample 63, against the
 // second half of the same window and of the window before. After eight
 // windows of such evidence a 64-sample move of the next window is requested
-// when the halves agree better across windows than within them, and capture
-// makes the move at the first win_done that the hop predictor allows. The
-// products are formed on the symbol former's multiplier while it is idle.
+// when the halves agree better in size across windows than within them, and
+// capture makes the move at the first win_done that the hop predictor
+// allows. The products are formed on the symbol former's idle multiplier.
 module symbol_timing (
     input  wire        clk,
     input  wire        rst_n,
 
     input  wire        win_done,
-    input  wire        win_moved,
     input  wire        move_allowed,
 
     input  wire        half_valid,
@@ -88,17 +87,21 @@ module symbol_timing (
     // win_done. At 4 lanes the list of the window before arrives after that
     // win_done. A window's snapshot always comes after the list of the
     // window before and ahead of the next win_done, and its list after all
-    // of its bins.
-    reg track_changed;
-    reg half_match;
-    reg half_moved;
-    reg previous_match;
+    // of its bins. The window and the one before are captured after the last
+    // moved window when three win_dones have passed since the last move at
+    // the snapshot, and no move comes before the list.
+    reg       track_changed;
+    reg [1:0] move_age;
+    reg       half_match;
+    reg       half_settled;
+    reg       previous_match;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             track_changed <= 1'b0;
+            move_age <= 2'd3;
             half_match <= 1'b0;
-            half_moved <= 1'b0;
+            half_settled <= 1'b0;
             previous_match <= 1'b0;
         end else begin
             if (list_valid & track_change)
@@ -106,12 +109,19 @@ module symbol_timing (
             else if (win_done)
                 track_changed <= 1'b0;
 
+            if (move_window)
+                move_age <= 2'd0;
+            else if (win_done & (move_age != 2'd3))
+                move_age <= move_age + 2'd1;
+
             if (half_valid) begin
                 half_match <= ~track_changed;
-                half_moved <= win_moved;
+                half_settled <= (move_age == 2'd3);
             end else if (list_valid) begin
                 half_match <= 1'b0;
-                half_moved <= 1'b0;
+                half_settled <= 1'b0;
+            end else if (move_window) begin
+                half_settled <= 1'b0;
             end
 
             if (list_valid)
@@ -144,31 +154,31 @@ module symbol_timing (
     end
 
     // Evidence
-    // Instead of sum_within we keep margin = 3 * sum_across - 4 * sum_within,
-    // so that the request is two sign tests. The symbol former registers
-    // each product, and we add it in the following steps: A.B twice into the
-    // margin times -4, then each rotated A.Bp term into sum_across once and
-    // into the margin three times. A track change at the same list clears
-    // the sums, so the products are only formed when they complete a count
-    // of eight.
+    // The symbol former registers each product, and we add it in the step
+    // after: steps 2 to 5 take A.B into sum_within and the rotated A.Bp into
+    // sum_across. At a count of eight, steps 6 to 8 turn sum_within into
+    // 3 * |sum_across| - 4 * |sum_within|, whose sign decides in step 9. A
+    // track change at the same list clears the sums, so the products are
+    // only formed when they complete a count of eight.
     localparam [3:0] STEP_IDLE = 4'd0;
-    localparam [3:0] STEP_DECIDE = 4'd10;
+    localparam [3:0] STEP_ACROSS_LAST = 4'd5;
+    localparam [3:0] STEP_DECIDE = 4'd9;
 
     reg        [3:0]  step;
     reg        [2:0]  evidence_count;
+    reg signed [31:0] sum_within;
     reg signed [28:0] sum_across;
-    reg signed [31:0] margin;
 
-    wire evidence = half_match & previous_match & ~half_moved & ~move_pending;
+    wire evidence = half_match & previous_match & half_settled & ~move_pending;
     wire evidence_last = (evidence_count == 3'd7);
     wire products_start = list_valid & evidence & (~track_change | evidence_last);
     wire evidence_clear = list_valid & track_change & ~products_start;
 
-    // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 6
+    // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 4
     wire odd_quarter = half_quarter[0];
-    wire left_im = (step == 4'd2) | ((step == 4'd3) & odd_quarter) | ((step == 4'd6) & ~odd_quarter);
+    wire left_im = (step == 4'd2) | ((step == 4'd3) & odd_quarter) | ((step == 4'd4) & ~odd_quarter);
 
-    assign multiply_valid = (step == 4'd1) | (step == 4'd2) | (step == 4'd3) | (step == 4'd6);
+    assign multiply_valid = (step != STEP_IDLE) & (step < 4'd5);
     assign multiply_left = left_im ? half_im : half_re;
 
     always @* begin
@@ -180,56 +190,75 @@ module symbol_timing (
         endcase
     end
 
-    // accumulation of the product of the step before
-    wire step_within = (step == 4'd2) | (step == 4'd3);
-    wire step_first_term = (step == 4'd4) | (step == 4'd5) | (step == 4'd6);
-    wire step_second_term = (step == 4'd7) | (step == 4'd8) | (step == 4'd9);
-    wire step_across = (step == 4'd4) | (step == 4'd7);
-    wire step_double = (step == 4'd6) | (step == 4'd9);
-    wire negate = step_within | (step_first_term & half_quarter[1]) | (step_second_term & (half_quarter[1] ^ half_quarter[0]));
-
-    reg signed [31:0] scaled;
+    // additions
+    wire               within_negative = sum_within[31];
+    wire               across_negative = sum_across[28];
+    wire signed [31:0] across_wide = {{3{sum_across[28]}}, sum_across};
+    wire signed [31:0] product_wide = {{6{multiply_product[25]}}, multiply_product};
+    reg  signed [31:0] target;
+    reg  signed [31:0] operand;
+    reg                negate;
 
     always @* begin
-        if (step_within)
-            scaled = {{4{multiply_product[25]}}, multiply_product, 2'b00};
-        else if (step_double)
-            scaled = {{5{multiply_product[25]}}, multiply_product, 1'b0};
-        else
-            scaled = {{6{multiply_product[25]}}, multiply_product};
+        target = sum_within;
+        operand = product_wide;
+        negate = 1'b0;
+        case (step)
+            4'd4: begin
+                target = across_wide;
+                negate = half_quarter[1];
+            end
+            4'd5: begin
+                target = across_wide;
+                negate = half_quarter[1] ^ half_quarter[0];
+            end
+            4'd6: begin
+                target = 32'sd0;
+                operand = sum_within <<< 2;
+                negate = ~within_negative;
+            end
+            4'd7: begin
+                operand = across_wide;
+                negate = across_negative;
+            end
+            4'd8: begin
+                operand = across_wide <<< 1;
+                negate = across_negative;
+            end
+            default: begin
+            end
+        endcase
     end
 
-    wire signed [31:0] addend = scaled ^ {32{negate}};
-    wire signed [31:0] target = step_across ? {{3{sum_across[28]}}, sum_across} : margin;
-    wire signed [31:0] total = target + addend + {31'd0, negate};
-    wire               accumulate = step_within | step_first_term | step_second_term;
+    wire signed [31:0] total = target + (operand ^ {32{negate}}) + {31'd0, negate};
+    wire               adding = (step >= 4'd2) & (step <= 4'd8);
     wire               decide = (step == STEP_DECIDE);
-    wire               request = ~sum_across[28] & (|sum_across) & ~margin[31] & (|margin);
+    wire               request = ~within_negative & (|sum_within);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= STEP_IDLE;
             evidence_count <= 3'd0;
+            sum_within <= 32'sd0;
             sum_across <= 29'sd0;
-            margin <= 32'sd0;
         end else begin
             if (products_start)
                 step <= 4'd1;
-            else if (decide)
+            else if (decide | ((step == STEP_ACROSS_LAST) & ~evidence_last))
                 step <= STEP_IDLE;
             else if (step != STEP_IDLE)
                 step <= step + 4'd1;
 
-            if (accumulate & step_across)
+            if (adding & ((step == 4'd4) | (step == 4'd5)))
                 sum_across <= total[28:0];
-            if (accumulate & ~step_across)
-                margin <= total;
+            else if (adding)
+                sum_within <= total;
 
-            if (evidence_clear | (decide & evidence_last)) begin
+            if (evidence_clear | decide) begin
                 evidence_count <= 3'd0;
+                sum_within <= 32'sd0;
                 sum_across <= 29'sd0;
-                margin <= 32'sd0;
-            end else if (decide) begin
+            end else if (step == STEP_ACROSS_LAST) begin
                 evidence_count <= evidence_count + 3'd1;
             end
         end
@@ -249,7 +278,7 @@ module symbol_timing (
             move_pending <= 1'b0;
             move_count <= 16'd0;
         end else begin
-            if (decide & evidence_last)
+            if (decide)
                 move_pending <= request;
             else if (move_window)
                 move_pending <= 1'b0;

@@ -67,6 +67,7 @@ module uplink_core #(
     wire [7:0]  frame_pos;
     wire [7:0]  frame_number;
     wire        move_allowed;
+    wire        payload_idle;
 
     // Symbol timing
     wire        track_valid;
@@ -278,7 +279,6 @@ module uplink_core #(
         .clk              (clk),
         .rst_n            (rst_n),
         .win_done         (win_done),
-        .win_moved        (win_moved),
         .move_allowed     (move_allowed),
         .half_valid       (half_valid),
         .half_re          (half_re),
@@ -392,6 +392,7 @@ module uplink_core #(
         .timing_left      (multiply_left),
         .timing_right     (multiply_right),
         .timing_product   (multiply_product),
+        .payload_idle     (payload_idle),
         .list_valid       (list_valid),
         .list_window      (list_window),
         .list_count       (list_count),
@@ -446,6 +447,7 @@ module uplink_core #(
         .cfg_frame_len  (cfg_frame_len),
         .cfg_hop_period (cfg_hop_period),
         .cfg_sync_len   (cfg_sync_len),
+        .payload_idle   (payload_idle),
         .hm_req         (hm_req_hop),
         .hm_we          (hm_we),
         .hm_addr        (hm_addr),
