@@ -1,17 +1,19 @@
 // Symbol timing recovery.
 // We track one listed carrier and compare the halves of its windows: the
 // first half, from the filter bank's snapshot after sample 63, against the
-// second half of the same window and of the window before. After eight
-// windows of such evidence a 64-sample move of the next window is requested
-// when the halves agree better in size across windows than within them, and
-// capture makes the move at the first win_done that the hop predictor
-// allows. The products are formed on the symbol former's idle multiplier.
+// second half of the same window and of the window before. After a batch of
+// three windows whose two terms differ in sign and three whose terms agree,
+// a 64-sample move of the next window is requested when the halves agree
+// better in size across windows than within them, and capture makes the move
+// at the first win_done that the hop predictor allows. The products are
+// formed on the symbol former's multiplier while it is idle.
 module symbol_timing (
     input  wire        clk,
     input  wire        rst_n,
 
     input  wire        win_done,
     input  wire        move_allowed,
+    input  wire        frame_lock,
 
     input  wire        half_valid,
     input  wire [12:0] half_re,
@@ -42,14 +44,17 @@ module symbol_timing (
     output reg         move_pending
 );
 
-    // Track in the list
+    // Track in the list, or one of its neighbours on the same channel
     reg [1:0] track_misses;
     reg [7:0] listed;
     integer   entry;
 
+    wire [6:0] track_below = {1'b0, track_carrier} - 7'd1;
+    wire [6:0] track_above = {1'b0, track_carrier} + 7'd1;
+
     always @* begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            listed[entry] = (entry < list_count) & (list_channel[entry] == track_channel) & (list_carrier[6*entry +: 6] == track_carrier);
+            listed[entry] = (entry < list_count) & (list_channel[entry] == track_channel) & (({1'b0, list_carrier[6*entry +: 6]} == {1'b0, track_carrier}) | ({1'b0, list_carrier[6*entry +: 6]} == track_below) | ({1'b0, list_carrier[6*entry +: 6]} == track_above));
         end
     end
 
@@ -131,48 +136,41 @@ module symbol_timing (
 
     // Second halves of this window and the one before
     // Sums of 64 windowed samples fit in 13 bits, so the difference of the
-    // whole and the first half is taken in 13 bits.
+    // whole and the first half is taken in 13 bits. Once the products with
+    // the window before are formed, its halves are not needed again, and
+    // their 26 bits hold P_x until the next tracked bin.
     reg [12:0] second_re;
     reg [12:0] second_im;
     reg [12:0] previous_re;
     reg [12:0] previous_im;
 
-    wire bin_tracked = bin_valid & half_match & (bin_channel == track_channel) & (bin_carrier == track_carrier);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            second_re <= 13'd0;
-            second_im <= 13'd0;
-            previous_re <= 13'd0;
-            previous_im <= 13'd0;
-        end else if (bin_tracked) begin
-            second_re <= bin_re[28:16] - half_re;
-            second_im <= bin_im[28:16] - half_im;
-            previous_re <= second_re;
-            previous_im <= second_im;
-        end
-    end
+    wire        bin_tracked = bin_valid & half_match & (bin_channel == track_channel) & (bin_carrier == track_carrier);
+    wire [25:0] across_term = {previous_re, previous_im};
 
     // Evidence
     // The symbol former registers each product, and we add it in the step
-    // after: steps 2 to 5 take A.B into sum_within and the rotated A.Bp into
-    // sum_across. At a count of eight, steps 6 to 8 turn sum_within into
-    // 3 * |sum_across| - 4 * |sum_within|, whose sign decides in step 9. A
-    // track change at the same list clears the sums, so the products are
-    // only formed when they complete a count of eight.
+    // after: P_in = A.B in steps 2 and 3, the rotated P_x = A.Bp in steps 4
+    // and 5. Step 6 takes the window into the batch if there is room for its
+    // kind, and when both kinds are full steps 8 to 10 turn sum_within into
+    // 3 * |sum_across| - 4 * |sum_within|, whose sign decides in step 11.
+    // While unlocked, only the first decision of a track may request a move.
     localparam [3:0] STEP_IDLE = 4'd0;
-    localparam [3:0] STEP_ACROSS_LAST = 4'd5;
-    localparam [3:0] STEP_DECIDE = 4'd9;
+    localparam [3:0] STEP_TAKE = 4'd6;
+    localparam [3:0] STEP_ACROSS = 4'd7;
+    localparam [3:0] STEP_DECIDE = 4'd11;
 
     reg        [3:0]  step;
-    reg        [2:0]  evidence_count;
+    reg        [1:0]  count_differ;
+    reg        [1:0]  count_agree;
     reg signed [31:0] sum_within;
     reg signed [28:0] sum_across;
+    reg        [25:0] within_term;
+    reg               change_pending;
+    reg               decided;
+    reg               request_open;
 
     wire evidence = half_match & previous_match & half_settled & ~move_pending;
-    wire evidence_last = (evidence_count == 3'd7);
-    wire products_start = list_valid & evidence & (~track_change | evidence_last);
-    wire evidence_clear = list_valid & track_change & ~products_start;
+    wire products_start = list_valid & evidence;
 
     // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 4
     wire odd_quarter = half_quarter[0];
@@ -190,6 +188,16 @@ module symbol_timing (
         endcase
     end
 
+    // kind of the window and room for it in the batch
+    wire kind_differ = within_term[25] ^ across_term[25];
+    wire kind_room = kind_differ ? (count_differ != 2'd3) : (count_agree != 2'd3);
+    wire batch_full = (count_differ == 2'd3) & (count_agree == 2'd3);
+    wire continue_step = (step < STEP_TAKE) | ((step == STEP_TAKE) & kind_room) | ((step == STEP_ACROSS) & batch_full) | (step > STEP_ACROSS);
+
+    // A track change at the list clears the batch once the window's own
+    // evidence is in, so a batch that this window completes still decides.
+    wire evidence_clear = (list_valid & track_change & ~evidence) | ((step != STEP_IDLE) & change_pending & ((step == STEP_DECIDE) | ~continue_step));
+
     // additions
     wire               within_negative = sum_within[31];
     wire               across_negative = sum_across[28];
@@ -204,24 +212,37 @@ module symbol_timing (
         operand = product_wide;
         negate = 1'b0;
         case (step)
+            4'd2: begin
+                target = 32'sd0;
+            end
+            4'd3: begin
+                target = {{6{within_term[25]}}, within_term};
+            end
             4'd4: begin
-                target = across_wide;
+                target = 32'sd0;
                 negate = half_quarter[1];
             end
             4'd5: begin
-                target = across_wide;
+                target = {{6{across_term[25]}}, across_term};
                 negate = half_quarter[1] ^ half_quarter[0];
             end
             4'd6: begin
+                operand = {{6{within_term[25]}}, within_term};
+            end
+            4'd7: begin
+                target = across_wide;
+                operand = {{6{across_term[25]}}, across_term};
+            end
+            4'd8: begin
                 target = 32'sd0;
                 operand = sum_within <<< 2;
                 negate = ~within_negative;
             end
-            4'd7: begin
+            4'd9: begin
                 operand = across_wide;
                 negate = across_negative;
             end
-            4'd8: begin
+            4'd10: begin
                 operand = across_wide <<< 1;
                 negate = across_negative;
             end
@@ -231,43 +252,84 @@ module symbol_timing (
     end
 
     wire signed [31:0] total = target + (operand ^ {32{negate}}) + {31'd0, negate};
-    wire               adding = (step >= 4'd2) & (step <= 4'd8);
     wire               decide = (step == STEP_DECIDE);
-    wire               request = ~within_negative & (|sum_within);
+    wire               request = ~within_negative & (|sum_within) & request_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_re <= 13'd0;
+            second_im <= 13'd0;
+            previous_re <= 13'd0;
+            previous_im <= 13'd0;
+            within_term <= 26'd0;
+        end else begin
+            if (bin_tracked) begin
+                second_re <= bin_re[28:16] - half_re;
+                second_im <= bin_im[28:16] - half_im;
+                previous_re <= second_re;
+                previous_im <= second_im;
+            end
+            if ((step == 4'd2) | (step == 4'd3))
+                within_term <= total[25:0];
+            if ((step == 4'd4) | (step == 4'd5))
+                {previous_re, previous_im} <= total[25:0];
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= STEP_IDLE;
-            evidence_count <= 3'd0;
+            count_differ <= 2'd0;
+            count_agree <= 2'd0;
             sum_within <= 32'sd0;
             sum_across <= 29'sd0;
+            change_pending <= 1'b0;
+            decided <= 1'b0;
+            request_open <= 1'b0;
         end else begin
             if (products_start)
                 step <= 4'd1;
-            else if (decide | ((step == STEP_ACROSS_LAST) & ~evidence_last))
-                step <= STEP_IDLE;
-            else if (step != STEP_IDLE)
+            else if ((step != STEP_IDLE) & continue_step & ~decide)
                 step <= step + 4'd1;
+            else
+                step <= STEP_IDLE;
 
-            if (adding & ((step == 4'd4) | (step == 4'd5)))
+            if (list_valid) begin
+                change_pending <= track_change;
+                request_open <= frame_lock | ~decided;
+            end
+
+            if ((step == STEP_TAKE) & kind_room) begin
+                sum_within <= total;
+                if (kind_differ)
+                    count_differ <= count_differ + 2'd1;
+                else
+                    count_agree <= count_agree + 2'd1;
+            end
+            if (step == STEP_ACROSS)
                 sum_across <= total[28:0];
-            else if (adding)
+            if ((step > STEP_ACROSS) & ~decide)
                 sum_within <= total;
 
             if (evidence_clear | decide) begin
-                evidence_count <= 3'd0;
+                count_differ <= 2'd0;
+                count_agree <= 2'd0;
                 sum_within <= 32'sd0;
                 sum_across <= 29'sd0;
-            end else if (step == STEP_ACROSS_LAST) begin
-                evidence_count <= evidence_count + 3'd1;
             end
+
+            // A track taken at the list of the deciding window starts undecided.
+            if (list_valid & track_taken)
+                decided <= 1'b0;
+            else if (decide)
+                decided <= ~change_pending;
         end
     end
 
-    // The snapshot and the second halves must hold from the list to the
+    // The snapshot and both second halves must hold from the list to the
     // decision, which the unit's place in each window's timing ensures.
     operands_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !((step != STEP_IDLE) & (half_valid | bin_tracked)))
+        !((step != STEP_IDLE) & (half_valid | bin_tracked | list_valid)))
         else $error("symbol timing operands changed during the products");
 
     // Move request and count

@@ -280,6 +280,7 @@ module uplink_core #(
         .rst_n            (rst_n),
         .win_done         (win_done),
         .move_allowed     (move_allowed),
+        .frame_lock       (frame_lock),
         .half_valid       (half_valid),
         .half_re          (half_re),
         .half_im          (half_im),
