@@ -356,6 +356,11 @@ module pruner (
     // A masked bin carries no defined value, so it leaves floor and energy alone
     wire s3_write   = s3_valid & ~s3_masked;
 
+    // While a mask is active no floor is written, the predicted carrier's
+    // included. Its beacon passes in most windows of its own frames, and an
+    // updated floor would climb towards the beacon's energy and lose the lock.
+    wire s3_floor_write = s3_write & ~window_mask_active;
+
     // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;
 
@@ -397,7 +402,7 @@ module pruner (
         end else if (bin_valid) begin
             floor_men  = 1'b1;
             floor_ren  = 1'b1;
-        end else if (s3_write) begin
+        end else if (s3_floor_write) begin
             // Floor bits only, so a scale write between the read and here survives
             floor_men  = 1'b1;
             floor_wen  = 1'b1;
