@@ -14,7 +14,8 @@ module hypothesis_list (
     output reg [15:0] list_window,
     output reg [3:0]  list_count,
     output     [7:0]  list_channel,
-    output     [47:0] list_carrier
+    output     [47:0] list_carrier,
+    output            list_clear_peak
 );
 
     reg [7:0]   entry_valid;
@@ -110,5 +111,30 @@ module hypothesis_list (
 
     assign list_channel = entry_channel;
     assign list_carrier = entry_carrier;
+
+    // Clear peak for symbol timing: no other entry on the first entry's
+    // channel within two carriers has more than half its energy. The entries
+    // are sorted, so only the first such entry needs the comparison.
+    reg [7:0]  near;
+    reg [6:0]  near_gap;
+    reg [24:0] near_energy;
+    integer    rank;
+
+    always @* begin
+        near = 8'd0;
+        for (rank = 1; rank < 8; rank = rank + 1) begin
+            near_gap = {1'b0, entry_carrier[6*rank +: 6]} - {1'b0, entry_carrier[5:0]};
+            near[rank] = entry_valid[rank] & (entry_channel[rank] == entry_channel[0]) & ((near_gap <= 7'd2) | (near_gap >= 7'd126));
+        end
+    end
+
+    always @* begin
+        near_energy = 25'd0;
+        for (rank = 1; rank < 8; rank = rank + 1) begin
+            near_energy = near_energy | ({25{near[rank] & ~(|(near & ((8'd1 << rank) - 8'd1)))}} & entry_energy[25*rank +: 25]);
+        end
+    end
+
+    assign list_clear_peak = ({near_energy, 1'b0} <= {1'b0, entry_energy[24:0]});
 
 endmodule

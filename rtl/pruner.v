@@ -34,6 +34,7 @@ module pruner (
     output     [3:0]  list_count,
     output     [7:0]  list_channel,
     output     [47:0] list_carrier,
+    output            list_clear_peak,
 
     input             hm_req,
     input             hm_we,
@@ -332,7 +333,8 @@ module pruner (
         .list_window    (list_window),
         .list_count     (list_count),
         .list_channel   (list_channel),
-        .list_carrier   (list_carrier)
+        .list_carrier   (list_carrier),
+        .list_clear_peak (list_clear_peak)
     );
 
     // Initialization sweep

@@ -30,6 +30,7 @@ module symbol_timing (
     input  wire [3:0]  list_count,
     input  wire [7:0]  list_channel,
     input  wire [47:0] list_carrier,
+    input  wire        list_clear_peak,
 
     output wire        multiply_valid,
     output wire [12:0] multiply_left,
@@ -44,7 +45,8 @@ module symbol_timing (
     output reg         move_pending
 );
 
-    // Track in the list, or one of its neighbours on the same channel
+    // Track in the list, or one of its neighbours on the same channel. A new
+    // track is taken only where the list's first entry is a clear peak.
     reg [1:0] track_misses;
     reg [7:0] listed;
     integer   entry;
@@ -60,7 +62,7 @@ module symbol_timing (
 
     wire track_listed = track_valid & (|listed);
     wire track_dropped = track_valid & ~track_listed & (track_misses == 2'd2);
-    wire track_taken = (~track_valid | track_dropped) & (list_count != 4'd0);
+    wire track_taken = (~track_valid | track_dropped) & (list_count != 4'd0) & list_clear_peak;
     wire track_change = track_dropped | track_taken;
 
     always @(posedge clk or negedge rst_n) begin

@@ -91,6 +91,7 @@ module uplink_core #(
     wire [3:0]  list_count;
     wire [7:0]  list_channel;
     wire [47:0] list_carrier;
+    wire        list_clear_peak;
     wire        sf_rd_en;
     wire        sf_rd_bank;
     wire [7:0]  sf_rd_addr;
@@ -294,6 +295,7 @@ module uplink_core #(
         .list_count       (list_count),
         .list_channel     (list_channel),
         .list_carrier     (list_carrier),
+        .list_clear_peak  (list_clear_peak),
         .multiply_valid   (multiply_valid),
         .multiply_left    (multiply_left),
         .multiply_right   (multiply_right),
@@ -338,6 +340,7 @@ module uplink_core #(
         .list_count     (list_count),
         .list_channel   (list_channel),
         .list_carrier   (list_carrier),
+        .list_clear_peak (list_clear_peak),
         .init_done      (init_done),
         .bin0_men       (bin0_men),
         .bin0_wen       (bin0_wen),
