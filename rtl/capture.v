@@ -14,7 +14,7 @@ module capture (
     output reg [7:0]  sb_wr_addr,
     output reg [15:0] sb_wr_data,
     output reg        win_done,
-    output reg [15:0] win_index,
+    output     [15:0] win_index,
     output reg        win_moved,
     output reg [15:0] win_count
 );
@@ -157,20 +157,22 @@ module capture (
     end
 
     // Window completion
+    // The count moves on with the last write, so from win_done on the window
+    // just finished is one less. The units read win_index only at win_done.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_done <= 1'b0;
-            win_index <= 16'd0;
             win_moved <= 1'b0;
             win_count <= 16'd0;
         end else begin
             win_done <= write_last;
             if (write_last) begin
-                win_index <= win_count;
                 win_moved <= moved;
                 win_count <= win_count + 16'd1;
             end
         end
     end
+
+    assign win_index = win_count - 16'd1;
 
 endmodule

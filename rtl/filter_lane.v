@@ -103,15 +103,15 @@ module filter_lane #(
     end
 
     // Stage flags, never gated
+    // A channel's start and end two stages in are read from the sample
+    // chain, which carries the same flags.
+    wire      start_2 = valid_out & first_out;
+    wire      end_2 = valid_out & last_out & PASS_IN_RANGE[pass_out];
     reg       active_1;
     reg       active_2;
     reg       active_3;
     reg       active_4;
-    reg       start_1;
-    reg       start_2;
     reg       start_3;
-    reg       end_1;
-    reg       end_2;
     reg       end_3;
     reg       dump;
     reg       tag_channel;
@@ -123,11 +123,7 @@ module filter_lane #(
             active_2 <= 1'b0;
             active_3 <= 1'b0;
             active_4 <= 1'b0;
-            start_1 <= 1'b0;
-            start_2 <= 1'b0;
             start_3 <= 1'b0;
-            end_1 <= 1'b0;
-            end_2 <= 1'b0;
             end_3 <= 1'b0;
             dump <= 1'b0;
             tag_channel <= 1'b0;
@@ -137,11 +133,7 @@ module filter_lane #(
             active_2 <= active_1;
             active_3 <= active_2;
             active_4 <= active_3;
-            start_1 <= valid_in & first_in;
-            start_2 <= start_1;
             start_3 <= start_2;
-            end_1 <= valid_in & last_in & carrier_in_range;
-            end_2 <= end_1;
             end_3 <= end_2;
             dump <= end_3;
             if (valid_in & last_in) begin

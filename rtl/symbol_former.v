@@ -122,6 +122,7 @@ module symbol_former (
     // stage 2: real part of the reference back
     // Bins are at least two cycles apart, so stage 1 still holds the bin
     // when stage 3 takes it, and only the reference needs a stage 2 register.
+    // That register holds through stage 3, where the first product uses it.
     reg        s2_valid;
     reg [15:0] s2_reference_re;
 
@@ -143,7 +144,6 @@ module symbol_former (
     reg [5:0]  s3_index;
     reg [15:0] s3_re;
     reg [15:0] s3_im;
-    reg [15:0] s3_reference_re;
     reg [15:0] s3_reference_im;
     reg [1:0]  s3_quarter;
 
@@ -154,7 +154,6 @@ module symbol_former (
             s3_index <= 6'd0;
             s3_re <= 16'd0;
             s3_im <= 16'd0;
-            s3_reference_re <= 16'd0;
             s3_reference_im <= 16'd0;
             s3_quarter <= 2'd0;
         end else begin
@@ -164,7 +163,6 @@ module symbol_former (
                 s3_index <= s1_window[5:0];
                 s3_re <= s1_re;
                 s3_im <= s1_im;
-                s3_reference_re <= s2_reference_re;
                 s3_reference_im <= sf_rd_data[31:16];
                 s3_quarter <= quarter;
             end
@@ -182,10 +180,10 @@ module symbol_former (
     wire [15:0] first_left = odd_quarter ? s3_im : s3_re;
     wire [15:0] second_left = odd_quarter ? s3_re : s3_im;
     wire [15:0] bin_multiplicand = second_turn ? second_left : first_left;
-    wire [15:0] bin_multiplier = second_turn ? s3_reference_im : s3_reference_re;
+    wire [15:0] bin_multiplier = second_turn ? s3_reference_im : s2_reference_re;
 
-    // Symbol timing borrows the multiplier from five cycles after a window's
-    // last bin, when the last symbol has left stage 4, and returns it long
+    // Symbol timing borrows the multiplier from six cycles after a window's
+    // last bin, when the last symbol has left stage 5, and returns it long
     // before the next window's first bin. Its product comes from s4_product.
     wire [15:0] multiplicand = timing_multiply ? {{3{timing_left[12]}}, timing_left} : bin_multiplicand;
     wire [15:0] multiplier = timing_multiply ? {{3{timing_right[12]}}, timing_right} : bin_multiplier;
@@ -211,11 +209,12 @@ module symbol_former (
     assign timing_product = s4_product[25:0];
 
     // stage 5: second product
+    // The first product stays in s4_product through this stage, since the
+    // next bin's first product comes two cycles after this bin's.
     reg               s5_valid;
     reg [7:0]         s5_addr;
     reg [5:0]         s5_index;
     reg [1:0]         s5_quarter;
-    reg signed [31:0] s5_first;
     reg signed [31:0] s5_second;
 
     always @(posedge clk or negedge rst_n) begin
@@ -224,7 +223,6 @@ module symbol_former (
             s5_addr <= 8'd0;
             s5_index <= 6'd0;
             s5_quarter <= 2'd0;
-            s5_first <= 32'sd0;
             s5_second <= 32'sd0;
         end else begin
             s5_valid <= s4_valid;
@@ -232,14 +230,13 @@ module symbol_former (
                 s5_addr <= s3_addr;
                 s5_index <= s3_index;
                 s5_quarter <= s3_quarter;
-                s5_first <= s4_product;
                 s5_second <= product;
             end
         end
     end
 
     // decision
-    wire signed [32:0] first_wide = {s5_first[31], s5_first};
+    wire signed [32:0] first_wide = {s4_product[31], s4_product};
     wire signed [32:0] second_wide = {s5_second[31], s5_second};
     wire signed [32:0] rotated = s5_quarter[0] ? (first_wide - second_wide) : (first_wide + second_wide);
     wire rotated_negative = rotated[32];
@@ -266,7 +263,7 @@ module symbol_former (
     assign busy = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | write_valid;
 
     timing_multiply_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(timing_multiply & (s3_valid | s4_valid)))
+        !(timing_multiply & (s3_valid | s4_valid | s5_valid)))
         else $error("symbol timing took the multiplier while a bin needed it");
 
 endmodule
