@@ -1,7 +1,7 @@
 // Each lane correlates the broadcast sample with one carrier per pass, using
 // a 24-bit NCO, a quarter-wave sine table and two multiply-accumulates. We
-// restart the NCO at the first sample of every channel and dump the
-// accumulators into the bin register in the cycle the next channel starts.
+// restart the NCO at the first sample of every channel, and the bank takes
+// the finished accumulators as the bin in the cycle the next channel starts.
 // The arithmetic runs on a gated clock that is open only while an unmasked
 // pass of this lane is in the pipeline.
 module filter_lane #(
@@ -30,11 +30,13 @@ module filter_lane #(
     input      [23:0]       carrier_step,
     input      [15:0]       pass_mask,
 
-    output reg              bin_valid,
-    output reg              bin_channel,
-    output reg [5:0]        bin_carrier,
-    output reg [31:0]       bin_re,
-    output reg [31:0]       bin_im
+    output                  bin_valid,
+    output                  bin_channel,
+    output     [5:0]        bin_carrier,
+    output     [31:0]       bin_re,
+    output     [31:0]       bin_im,
+    output                  pass_open,
+    output     [2:0]        turn_bits
 );
 
     // Passes whose carrier is below 64
@@ -101,15 +103,15 @@ module filter_lane #(
     end
 
     // Stage flags, never gated
+    // A channel's start and end two stages in are read from the sample
+    // chain, which carries the same flags.
+    wire      start_2 = valid_out & first_out;
+    wire      end_2 = valid_out & last_out & PASS_IN_RANGE[pass_out];
     reg       active_1;
     reg       active_2;
     reg       active_3;
     reg       active_4;
-    reg       start_1;
-    reg       start_2;
     reg       start_3;
-    reg       end_1;
-    reg       end_2;
     reg       end_3;
     reg       dump;
     reg       tag_channel;
@@ -121,11 +123,7 @@ module filter_lane #(
             active_2 <= 1'b0;
             active_3 <= 1'b0;
             active_4 <= 1'b0;
-            start_1 <= 1'b0;
-            start_2 <= 1'b0;
             start_3 <= 1'b0;
-            end_1 <= 1'b0;
-            end_2 <= 1'b0;
             end_3 <= 1'b0;
             dump <= 1'b0;
             tag_channel <= 1'b0;
@@ -135,11 +133,7 @@ module filter_lane #(
             active_2 <= active_1;
             active_3 <= active_2;
             active_4 <= active_3;
-            start_1 <= valid_in & first_in;
-            start_2 <= start_1;
             start_3 <= start_2;
-            end_1 <= valid_in & last_in & carrier_in_range;
-            end_2 <= end_1;
             end_3 <= end_2;
             dump <= end_3;
             if (valid_in & last_in) begin
@@ -265,25 +259,22 @@ module filter_lane #(
         end
     end
 
-    // Bin register, never gated
+    // Bin at the dump
+    // The accumulators hold the finished sums only in the dump cycle, and the
+    // bank registers them then. Lanes dump two cycles apart, so one output
+    // register in the bank serves them all.
     wire [5:0] carrier = {2'b00, tag_pass} * LANE_COUNT + LANE_INDEX;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bin_valid <= 1'b0;
-            bin_channel <= 1'b0;
-            bin_carrier <= 6'd0;
-            bin_re <= 32'd0;
-            bin_im <= 32'd0;
-        end else begin
-            bin_valid <= dump;
-            if (dump) begin
-                bin_channel <= tag_channel;
-                bin_carrier <= carrier;
-                bin_re <= acc_re[34:3];
-                bin_im <= acc_im[34:3];
-            end
-        end
-    end
+    assign bin_valid = dump;
+    assign bin_channel = tag_channel;
+    assign bin_carrier = carrier;
+    assign bin_re = acc_re[34:3];
+    assign bin_im = acc_im[34:3];
+
+    // Symbol timing takes its snapshot only of an open pass. Increment bits
+    // 16:14 set the nearest quarter turn of the carrier's phase advance over
+    // one window.
+    assign pass_open = pass_enable;
+    assign turn_bits = increment[16:14];
 
 endmodule

@@ -22,6 +22,7 @@ module hop_predictor (
     input  wire [7:0]  cfg_frame_len,
     input  wire [7:0]  cfg_hop_period,
     input  wire [55:0] cfg_sync_len,
+    input  wire        payload_idle,
 
     input  wire        hm_req,
     input  wire        hm_we,
@@ -40,6 +41,7 @@ module hop_predictor (
     output reg         frame_lock,
     output reg  [7:0]  frame_pos,
     output reg  [7:0]  frame_number,
+    output wire        move_allowed,
 
     output reg         hop_men,
     output reg         hop_wen,
@@ -478,6 +480,11 @@ module hop_predictor (
             end
         end
     end
+
+    // Symbol timing may move the window that capture begins after this
+    // win_done when locked only if that window starts a frame, and when not
+    // locked only while no payload is pending.
+    assign move_allowed = locked ? ({1'b0, new_pos} + 9'd1 >= {1'b0, frame_len}) : payload_idle;
 
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);

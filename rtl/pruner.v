@@ -34,6 +34,7 @@ module pruner (
     output     [3:0]  list_count,
     output     [7:0]  list_channel,
     output     [47:0] list_carrier,
+    output            list_clear_peak,
 
     input             hm_req,
     input             hm_we,
@@ -332,7 +333,8 @@ module pruner (
         .list_window    (list_window),
         .list_count     (list_count),
         .list_channel   (list_channel),
-        .list_carrier   (list_carrier)
+        .list_carrier   (list_carrier),
+        .list_clear_peak (list_clear_peak)
     );
 
     // Initialization sweep
@@ -355,6 +357,11 @@ module pruner (
 
     // A masked bin carries no defined value, so it leaves floor and energy alone
     wire s3_write   = s3_valid & ~s3_masked;
+
+    // While a mask is active no floor is written, the predicted carrier's
+    // included. Its beacon passes in most windows of its own frames, and an
+    // updated floor would climb towards the beacon's energy and lose the lock.
+    wire s3_floor_write = s3_write & ~window_mask_active;
 
     // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;
@@ -397,7 +404,7 @@ module pruner (
         end else if (bin_valid) begin
             floor_men  = 1'b1;
             floor_ren  = 1'b1;
-        end else if (s3_write) begin
+        end else if (s3_floor_write) begin
             // Floor bits only, so a scale write between the read and here survives
             floor_men  = 1'b1;
             floor_wen  = 1'b1;

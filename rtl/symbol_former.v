@@ -1,9 +1,10 @@
 // Differential PSK symbol former.
 // Every bin of window w is compared with the same carrier and channel's bin
 // of window w-1, read back from the pruner's bin macro, after we remove the
-// carrier's phase advance over one window rounded to a quarter turn. The sign
-// of the result is one symbol bit, written with a one-bit mask into the
-// carrier's 128-window history in the symbol macro of the current bank.
+// carrier's phase advance since that window rounded to a quarter turn. The
+// sign of the result is one symbol bit, written with a one-bit mask into the
+// carrier's 128-window history in the symbol macro of the current bank. A
+// window moved by symbol timing starts 192 samples after the one before.
 module symbol_former (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,6 +21,12 @@ module symbol_former (
     input  wire [23:0] cfg_carrier_step,
     input  wire        sym_bank,
     input  wire        hist_restart,
+    input  wire        win_moved,
+
+    input  wire        timing_multiply,
+    input  wire [12:0] timing_left,
+    input  wire [12:0] timing_right,
+    output wire [25:0] timing_product,
 
     output wire        sf_rd_en,
     output wire        sf_rd_bank,
@@ -37,18 +44,21 @@ module symbol_former (
 
     // history state per window
     reg have_reference;
+    reg window_moved;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             have_reference <= 1'b0;
             history_bank <= 1'b0;
             history_windows <= 8'd0;
+            window_moved <= 1'b0;
         end else if (bin_valid) begin
             if (bin_last) begin
                 have_reference <= 1'b1;
             end
             if (bin_first) begin
                 history_bank <= sym_bank;
+                window_moved <= win_moved;
                 if (have_reference) begin
                     if (hist_restart) begin
                         history_windows <= 8'd1;
@@ -100,38 +110,30 @@ module symbol_former (
 
     // quarter turn of the phase advance
     // Only bits 16:14 of the increment reach the rounded quarter turn of
-    // inc * 128, so the product is kept to 17 bits.
-    wire [16:0] carrier_offset = s1_carrier * cfg_carrier_step[16:0];
-    wire [16:0] increment_low = cfg_carrier_base[16:0] + carrier_offset;
-    wire [1:0]  quarter = increment_low[16:15] + {1'b0, increment_low[14]};
+    // inc * 128, and only bits 17:15 of 3 * inc that of inc * 192, so the
+    // product is kept to 18 bits.
+    wire [17:0] carrier_offset = s1_carrier * cfg_carrier_step[17:0];
+    wire [17:0] increment_low = cfg_carrier_base[17:0] + carrier_offset;
+    wire [17:0] increment_triple = increment_low + {increment_low[16:0], 1'b0};
+    wire [1:0]  quarter_window = increment_low[16:15] + {1'b0, increment_low[14]};
+    wire [1:0]  quarter_moved = increment_triple[17:16] + {1'b0, increment_triple[15]};
+    wire [1:0]  quarter = window_moved ? quarter_moved : quarter_window;
 
     // stage 2: real part of the reference back
+    // Bins are at least two cycles apart, so stage 1 still holds the bin
+    // when stage 3 takes it, and only the reference needs a stage 2 register.
+    // That register holds through stage 3, where the first product uses it.
     reg        s2_valid;
-    reg [7:0]  s2_addr;
-    reg [5:0]  s2_index;
-    reg [15:0] s2_re;
-    reg [15:0] s2_im;
     reg [15:0] s2_reference_re;
-    reg [1:0]  s2_quarter;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s2_valid <= 1'b0;
-            s2_addr <= 8'd0;
-            s2_index <= 6'd0;
-            s2_re <= 16'd0;
-            s2_im <= 16'd0;
             s2_reference_re <= 16'd0;
-            s2_quarter <= 2'd0;
         end else begin
             s2_valid <= s1_valid;
             if (s1_valid) begin
-                s2_addr <= {s1_window[6], s1_channel, s1_carrier};
-                s2_index <= s1_window[5:0];
-                s2_re <= s1_re;
-                s2_im <= s1_im;
                 s2_reference_re <= sf_rd_data[31:16];
-                s2_quarter <= quarter;
             end
         end
     end
@@ -142,7 +144,6 @@ module symbol_former (
     reg [5:0]  s3_index;
     reg [15:0] s3_re;
     reg [15:0] s3_im;
-    reg [15:0] s3_reference_re;
     reg [15:0] s3_reference_im;
     reg [1:0]  s3_quarter;
 
@@ -153,19 +154,17 @@ module symbol_former (
             s3_index <= 6'd0;
             s3_re <= 16'd0;
             s3_im <= 16'd0;
-            s3_reference_re <= 16'd0;
             s3_reference_im <= 16'd0;
             s3_quarter <= 2'd0;
         end else begin
             s3_valid <= s2_valid;
             if (s2_valid) begin
-                s3_addr <= s2_addr;
-                s3_index <= s2_index;
-                s3_re <= s2_re;
-                s3_im <= s2_im;
-                s3_reference_re <= s2_reference_re;
+                s3_addr <= {s1_window[6], s1_channel, s1_carrier};
+                s3_index <= s1_window[5:0];
+                s3_re <= s1_re;
+                s3_im <= s1_im;
                 s3_reference_im <= sf_rd_data[31:16];
-                s3_quarter <= s2_quarter;
+                s3_quarter <= quarter;
             end
         end
     end
@@ -180,40 +179,42 @@ module symbol_former (
     wire       odd_quarter = s3_quarter[0];
     wire [15:0] first_left = odd_quarter ? s3_im : s3_re;
     wire [15:0] second_left = odd_quarter ? s3_re : s3_im;
-    wire [15:0] multiplicand = second_turn ? second_left : first_left;
-    wire [15:0] multiplier = second_turn ? s3_reference_im : s3_reference_re;
+    wire [15:0] bin_multiplicand = second_turn ? second_left : first_left;
+    wire [15:0] bin_multiplier = second_turn ? s3_reference_im : s2_reference_re;
+
+    // Symbol timing borrows the multiplier from six cycles after a window's
+    // last bin, when the last symbol has left stage 5, and returns it long
+    // before the next window's first bin. Its product comes from s4_product.
+    wire [15:0] multiplicand = timing_multiply ? {{3{timing_left[12]}}, timing_left} : bin_multiplicand;
+    wire [15:0] multiplier = timing_multiply ? {{3{timing_right[12]}}, timing_right} : bin_multiplier;
     wire signed [31:0] product = $signed(multiplicand) * $signed(multiplier);
 
     // stage 4: first product
-    reg [7:0]         s4_addr;
-    reg [5:0]         s4_index;
-    reg [1:0]         s4_quarter;
+    // Stage 3 holds its bin through this stage, so stage 5 takes the address
+    // from there.
     reg signed [31:0] s4_product;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s4_valid <= 1'b0;
-            s4_addr <= 8'd0;
-            s4_index <= 6'd0;
-            s4_quarter <= 2'd0;
             s4_product <= 32'sd0;
         end else begin
             s4_valid <= s3_valid;
-            if (s3_valid) begin
-                s4_addr <= s3_addr;
-                s4_index <= s3_index;
-                s4_quarter <= s3_quarter;
+            if (s3_valid | timing_multiply) begin
                 s4_product <= product;
             end
         end
     end
 
+    assign timing_product = s4_product[25:0];
+
     // stage 5: second product
+    // The first product stays in s4_product through this stage, since the
+    // next bin's first product comes two cycles after this bin's.
     reg               s5_valid;
     reg [7:0]         s5_addr;
     reg [5:0]         s5_index;
     reg [1:0]         s5_quarter;
-    reg signed [31:0] s5_first;
     reg signed [31:0] s5_second;
 
     always @(posedge clk or negedge rst_n) begin
@@ -222,22 +223,20 @@ module symbol_former (
             s5_addr <= 8'd0;
             s5_index <= 6'd0;
             s5_quarter <= 2'd0;
-            s5_first <= 32'sd0;
             s5_second <= 32'sd0;
         end else begin
             s5_valid <= s4_valid;
             if (s4_valid) begin
-                s5_addr <= s4_addr;
-                s5_index <= s4_index;
-                s5_quarter <= s4_quarter;
-                s5_first <= s4_product;
+                s5_addr <= s3_addr;
+                s5_index <= s3_index;
+                s5_quarter <= s3_quarter;
                 s5_second <= product;
             end
         end
     end
 
     // decision
-    wire signed [32:0] first_wide = {s5_first[31], s5_first};
+    wire signed [32:0] first_wide = {s4_product[31], s4_product};
     wire signed [32:0] second_wide = {s5_second[31], s5_second};
     wire signed [32:0] rotated = s5_quarter[0] ? (first_wide - second_wide) : (first_wide + second_wide);
     wire rotated_negative = rotated[32];
@@ -262,5 +261,9 @@ module symbol_former (
     end
 
     assign busy = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | write_valid;
+
+    timing_multiply_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(timing_multiply & (s3_valid | s4_valid | s5_valid)))
+        else $error("symbol timing took the multiplier while a bin needed it");
 
 endmodule

@@ -45,6 +45,7 @@ module uplink_core #(
     wire [15:0] sb1_rd_data;
     wire        win_done;
     wire [15:0] win_index;
+    wire        win_moved;
     wire [15:0] win_count;
 
     // Bins
@@ -66,6 +67,24 @@ module uplink_core #(
     wire        hist_restart;
     wire [7:0]  frame_pos;
     wire [7:0]  frame_number;
+    wire        move_allowed;
+    wire        payload_idle;
+
+    // Symbol timing
+    wire        track_valid;
+    wire        track_channel;
+    wire [5:0]  track_carrier;
+    wire        half_valid;
+    wire [12:0] half_re;
+    wire [12:0] half_im;
+    wire [1:0]  half_quarter;
+    wire        move_window;
+    wire [15:0] move_count;
+    wire        move_pending;
+    wire        multiply_valid;
+    wire [12:0] multiply_left;
+    wire [12:0] multiply_right;
+    wire [25:0] multiply_product;
 
     // Hypothesis list and bin reads
     wire        list_valid;
@@ -73,6 +92,7 @@ module uplink_core #(
     wire [3:0]  list_count;
     wire [7:0]  list_channel;
     wire [47:0] list_carrier;
+    wire        list_clear_peak;
     wire        sf_rd_en;
     wire        sf_rd_bank;
     wire [7:0]  sf_rd_addr;
@@ -217,11 +237,13 @@ module uplink_core #(
         .adc_data    (adc_data),
         .adc_capture (adc_capture),
         .cfg_swap    (cfg_swap),
+        .move_window (move_window),
         .sb_wr_en    (sb_wr_en),
         .sb_wr_addr  (sb_wr_addr),
         .sb_wr_data  (sb_wr_data),
         .win_done    (win_done),
         .win_index   (win_index),
+        .win_moved   (win_moved),
         .win_count   (win_count)
     );
 
@@ -237,6 +259,9 @@ module uplink_core #(
         .cfg_carrier_step (cfg_carrier_step),
         .carrier_mask     (carrier_mask),
         .mask_active      (mask_active),
+        .track_valid      (track_valid),
+        .track_channel    (track_channel),
+        .track_carrier    (track_carrier),
         .sb_rd_en         (sb_rd_en),
         .sb_rd_addr       (sb_rd_addr),
         .bin_valid        (bin_valid),
@@ -246,7 +271,43 @@ module uplink_core #(
         .bin_channel      (bin_channel),
         .bin_carrier      (bin_carrier),
         .bin_re           (bin_re),
-        .bin_im           (bin_im)
+        .bin_im           (bin_im),
+        .half_valid       (half_valid),
+        .half_re          (half_re),
+        .half_im          (half_im),
+        .half_quarter     (half_quarter)
+    );
+
+    symbol_timing u_timing (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .win_done         (win_done),
+        .move_allowed     (move_allowed),
+        .frame_lock       (frame_lock),
+        .half_valid       (half_valid),
+        .half_re          (half_re),
+        .half_im          (half_im),
+        .half_quarter     (half_quarter),
+        .bin_valid        (bin_valid),
+        .bin_channel      (bin_channel),
+        .bin_carrier      (bin_carrier),
+        .bin_re           (bin_re),
+        .bin_im           (bin_im),
+        .list_valid       (list_valid),
+        .list_count       (list_count),
+        .list_channel     (list_channel),
+        .list_carrier     (list_carrier),
+        .list_clear_peak  (list_clear_peak),
+        .multiply_valid   (multiply_valid),
+        .multiply_left    (multiply_left),
+        .multiply_right   (multiply_right),
+        .multiply_product (multiply_product),
+        .track_valid      (track_valid),
+        .track_channel    (track_channel),
+        .track_carrier    (track_carrier),
+        .move_window      (move_window),
+        .move_count       (move_count),
+        .move_pending     (move_pending)
     );
 
     pruner u_pruner (
@@ -281,6 +342,7 @@ module uplink_core #(
         .list_count     (list_count),
         .list_channel   (list_channel),
         .list_carrier   (list_carrier),
+        .list_clear_peak (list_clear_peak),
         .init_done      (init_done),
         .bin0_men       (bin0_men),
         .bin0_wen       (bin0_wen),
@@ -331,6 +393,12 @@ module uplink_core #(
         .cfg_payload_len  (cfg_payload_len),
         .sym_bank         (sym_bank),
         .hist_restart     (hist_restart),
+        .win_moved        (win_moved),
+        .timing_multiply  (multiply_valid),
+        .timing_left      (multiply_left),
+        .timing_right     (multiply_right),
+        .timing_product   (multiply_product),
+        .payload_idle     (payload_idle),
         .list_valid       (list_valid),
         .list_window      (list_window),
         .list_count       (list_count),
@@ -385,6 +453,7 @@ module uplink_core #(
         .cfg_frame_len  (cfg_frame_len),
         .cfg_hop_period (cfg_hop_period),
         .cfg_sync_len   (cfg_sync_len),
+        .payload_idle   (payload_idle),
         .hm_req         (hm_req_hop),
         .hm_we          (hm_we),
         .hm_addr        (hm_addr),
@@ -401,6 +470,7 @@ module uplink_core #(
         .frame_lock     (frame_lock),
         .frame_pos      (frame_pos),
         .frame_number   (frame_number),
+        .move_allowed   (move_allowed),
         .hop_men        (hop_men),
         .hop_wen        (hop_wen),
         .hop_ren        (hop_ren),
@@ -440,6 +510,7 @@ module uplink_core #(
         .frame_pos           (frame_pos),
         .frame_number        (frame_number),
         .win_count           (win_count),
+        .timing_status       ({move_pending, track_valid, move_count}),
         .init_done           (init_done),
         .irq                 (irq),
         .cfg_swap            (cfg_swap),
