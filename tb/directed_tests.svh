@@ -22,10 +22,9 @@ register_entry defaults[$] = '{
   '{16'h0004, 32'd16,       32'h0000_00FF, "HOP_PERIOD"},
   '{16'h0005, 32'h02_0000,  32'h00FF_FFFF, "CARRIER_BASE"},
   '{16'h0006, 32'h02_0000,  32'h00FF_FFFF, "CARRIER_STEP"},
-  '{16'h0007, 32'h00_0400,  32'h00FF_FFFF, "FLOOR_INIT"},
-  '{16'h0008, 32'h40,       32'h0000_00FF, "SCALE_INIT"},
   '{16'h0009, 32'h0,        32'h0000_00FF, "REPORT_WR"},
-  '{16'h000A, 32'h0,        32'h0000_00FF, "REPORT_RD"}
+  '{16'h000A, 32'h0,        32'h0000_00FF, "REPORT_RD"},
+  '{16'h000D, 32'h0,        32'h0003_FFFF, "TIMING"}
 };
 
 // written values; PROTO keeps a sync length of 0 so no protocol runs
@@ -44,8 +43,19 @@ register_entry patterns[$] = '{
   '{16'h002E, 32'h003D_4000, 32'h007F_7F7F, "PROTO[7]"}
 };
 
-logic [15:0] unlisted[$] = '{16'h000D, 16'h000F, 16'h0013, 16'h002F, 16'h0030,
+logic [15:0] unlisted[$] = '{16'h000E, 16'h000F, 16'h0013, 16'h002F, 16'h0030,
                              16'h00FF, 16'h0500, 16'h07FF, 16'h0C00, 16'hFFFF};
+
+// FLOOR_INIT and SCALE_INIT are reset by rst_n alone. The sweep words are
+// read after the 256-cycle sweep and before the first bin can move a floor,
+// 4,096 cycles after capture starts.
+task automatic expect_initial_floors(input logic [23:0] floor, input logic [7:0] scale, input string when);
+  wait_cycles(300);
+  spi_expect(16'h0100, {scale, floor}, 32'hFFFF_FFFF, {"floor word 0 ", when});
+  spi_expect(16'h01FF, {scale, floor}, 32'hFFFF_FFFF, {"floor word 255 ", when});
+  spi_expect(16'h0007, {8'h0, floor}, 32'h00FF_FFFF, {"FLOOR_INIT ", when});
+  spi_expect(16'h0008, {24'h0, scale}, 32'h0000_00FF, {"SCALE_INIT ", when});
+endtask
 
 task automatic expect_defaults(input string when);
   foreach (defaults[i])
@@ -124,6 +134,8 @@ task automatic run_registers();
 
   // reset values
   expect_defaults("after reset");
+  spi_expect(16'h0007, 32'h00_0400, 32'h00FF_FFFF, "FLOOR_INIT after reset");
+  spi_expect(16'h0008, 32'h40, 32'h0000_00FF, "SCALE_INIT after reset");
 
   // memory windows that the host only reads
   spi_write(16'h0200, 32'hFFFF_FFFF);
@@ -141,6 +153,8 @@ task automatic run_registers();
   end
   spi_write(16'h0000, 32'h0);
   spi_expect(16'h0000, CHIP_ID, 32'hFFFF_FFFF, "ID after a write");
+  spi_write(16'h000D, 32'hFFFF_FFFF);
+  spi_expect(16'h000D, 32'h0, 32'hFFFF_FFFF, "TIMING after a write");
 
   // read-back of writable registers
   foreach (patterns[i]) begin
@@ -205,11 +219,13 @@ task automatic run_registers();
     expect_burst(16'h00FE, 8, expected, masks, "burst into the floor window");
   end
 
-  // configuration returns to reset values after CONTROL[31]
+  // configuration returns to reset values after CONTROL[31], but for the
+  // initial floor and scale, which the sweep then writes
   core_reset(0, 1'b0);
+  expect_initial_floors(24'h65_4321, 8'h9C, "after the core reset");
   expect_irq(1'b0, "after the core reset");
   expect_defaults("after the core reset");
-  spi_expect(16'h0105, 32'h4000_0400, 32'hFF00_0000, "scale of floor word 5 after the core reset");
+  spi_expect(16'h0105, 32'h9C00_0000, 32'hFF00_0000, "scale of floor word 5 after the core reset");
 
   // window count against the ADC period count
   wait_period(3 * 256 + 16);
@@ -218,6 +234,10 @@ task automatic run_registers();
   last_period = adc_period;
   if (status !== STATUS_READY || data[15:0] + 1 < first_period / 256 || data[15:0] > last_period / 256 + 1)
     fail($sformatf("WINDOW reads %0d between ADC periods %0d and %0d", data[15:0], first_period, last_period));
+
+  // rst_n restores the initial floor and scale
+  chip_reset();
+  expect_initial_floors(24'h00_0400, 8'h40, "after rst_n");
 endtask
 
 // Reset tests in mid-traffic, then the reset_data case with an access right
@@ -329,6 +349,7 @@ task automatic cut_by_reset();
   #(period_ns * 0.3);
   rst_n = 1'b0;
   forget_frames();
+  forget_host();
   wait_cycles(8);
   rst_n = 1'b1;
 endtask

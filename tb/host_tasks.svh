@@ -44,9 +44,11 @@ endtask
 
 task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
   logic [63:0] unused;
+  note_write_start(address, 1);
   spi_select();
   spi_shift({SPI_WRITE, address, data}, 56, unused);
   spi_deselect();
+  note_write(address, data);
 endtask
 
 // count words from address in one transfer, the address incrementing after each
@@ -68,6 +70,9 @@ task automatic spi_read_burst(input logic [15:0] address, input int count,
   spi_deselect();
   if ($isunknown(status))
     fail($sformatf("SPI read of 0x%04h returned an unknown status byte (%b)", address, status));
+  else if (status === STATUS_READY)
+    for (int i = 0; i < count; i++)
+      note_read(address + 16'(i), words[i]);
 endtask
 
 task automatic spi_read(input logic [15:0] address, output logic [31:0] data, output logic [7:0] status);
@@ -79,11 +84,14 @@ endtask
 task automatic spi_write_burst(input logic [15:0] address, input int count,
                                input logic [31:0] words [0:BURST_WORDS-1]);
   logic [63:0] unused;
+  note_write_start(address, count);
   spi_select();
   spi_shift({SPI_WRITE, address}, 24, unused);
   for (int i = 0; i < count; i++)
     spi_shift({32'h0, words[i]}, 32, unused);
   spi_deselect();
+  for (int i = 0; i < count; i++)
+    note_write(address + 16'(i), words[i]);
 endtask
 
 // read and compare on the bits of mask, with the core expected ready

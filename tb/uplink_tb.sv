@@ -89,6 +89,8 @@ module uplink_tb;
   bit rise_seen = 1'b0;
   int low_cycles = 0;
   int high_cycles = 0;
+  longint monitor_cycle = 0;
+  longint adc_origin = 0;
   event adc_tick;
 
   function automatic logic [11:0] sample_at(input int index);
@@ -116,6 +118,7 @@ module uplink_tb;
         sample_base = pending_base;
         adc_restart = 1'b0;
         restart_expected = 1'b0;
+        adc_origin = monitor_cycle;
       end else begin
         adc_period++;
         if (adc_checks && rise_seen && !restart_expected && !nearly(edge_time - rise_time, 16.0 * period_ns))
@@ -225,7 +228,19 @@ module uplink_tb;
     end
   end
 
-  // frame_sync period and pulse width
+  // frame_sync pulses
+  // Every pulse is 3,904 cycles wide and ends at a window start. Window
+  // starts lie on a grid of 2,048 cycles from the ADC restart, because a
+  // window moved by symbol timing starts exactly half a window late. The
+  // first fall of a run fixes the grid phase, which must lie within 64
+  // cycles after the capture of a window's last sample, and every later
+  // fall must keep it.
+  localparam int SYNC_WIDTH = 3904;
+  localparam int WINDOW_CYCLES = 4096;
+  localparam int MOVE_CYCLES = 2048;
+  localparam int LAST_CAPTURE = 255 * 16 + 8;
+  localparam int WIN_DONE_LATENCY = 64;
+
   int frame_len = 128;
   bit frame_sync_seen = 1'b0;
   int sync_first_period = 0;
@@ -233,31 +248,44 @@ module uplink_tb;
   bit sync_prev = 1'b0;
   bit lock_held = 1'b0;
   bit have_rise = 1'b0;
+  bit rise_watched = 1'b0;
+  bit sync_unlocked = 1'b0;
   longint last_rise = 0;
   int rise_frame_len = 128;
   longint frame_cycles = 0;
   longint frame_windows = 0;
   int frame_intervals = 0;
-  int sync_unlocked = 0;
   int sync_high_cycles = 0;
-  longint monitor_cycle = 0;
   bit figure_printed = 1'b0;
+  bit grid_known = 1'b0;
+  int grid_phase = 0;
 
   task automatic forget_frames();
     have_rise = 1'b0;
     lock_held = 1'b0;
     sync_prev = 1'b0;
+    rise_watched = 1'b0;
     frame_len = 128;
+    grid_known = 1'b0;
   endtask
+
+  function automatic int grid_of(input longint cycle);
+    return int'((cycle - adc_origin) % MOVE_CYCLES);
+  endfunction
 
   always @(posedge clk_core) begin
     monitor_cycle++;
-    if (outputs_judged && rst_n && !test_mode && !adc_restart) begin
+    if (outputs_judged && rst_n && !test_mode && !adc_restart && !restart_expected) begin
       if (frame_sync === 1'b1) begin
         if (!frame_sync_seen)
           sync_first_period = adc_period;
         sync_last_period = adc_period;
         frame_sync_seen = 1'b1;
+      end
+
+      if (frame_sync === 1'b1 && frame_lock !== 1'b1 && !sync_unlocked) begin
+        fail("frame_sync high while frame_lock is low");
+        sync_unlocked = 1'b1;
       end
 
       // a lock loss ends the measured stretch
@@ -266,39 +294,64 @@ module uplink_tb;
         have_rise = 1'b0;
       end
 
-      // falling edge: one window of 4,096 cycles
-      if (frame_sync !== 1'b1 && sync_prev && lock_held && sync_high_cycles != 4096)
-        fail($sformatf("frame_sync high for %0d cycles, expected 4096", sync_high_cycles));
+      // falling edge: width and place on the window grid
+      if (frame_sync !== 1'b1 && sync_prev && rise_watched) begin
+        if (sync_high_cycles != SYNC_WIDTH)
+          fail($sformatf("frame_sync high for %0d cycles, expected %0d", sync_high_cycles, SYNC_WIDTH));
+        if (!grid_known) begin
+          grid_phase = grid_of(monitor_cycle);
+          grid_known = 1'b1;
+          if ((grid_phase - LAST_CAPTURE % MOVE_CYCLES + MOVE_CYCLES) % MOVE_CYCLES > WIN_DONE_LATENCY)
+            fail($sformatf("frame_sync fell %0d cycles into the 2048-cycle grid, not within %0d cycles after a window's last capture",
+                           grid_phase, WIN_DONE_LATENCY));
+        end else if (grid_of(monitor_cycle) != grid_phase) begin
+          fail($sformatf("frame_sync fell %0d cycles into the 2048-cycle grid, earlier pulses fell at %0d",
+                         grid_of(monitor_cycle), grid_phase));
+        end
+      end
+      if (frame_sync !== 1'b1) begin
+        rise_watched = 1'b0;
+        sync_unlocked = 1'b0;
+      end
       sync_high_cycles = frame_sync === 1'b1 ? sync_high_cycles + 1 : 0;
 
       // rising edge: one more frame period
-      if (frame_sync === 1'b1 && !sync_prev && frame_lock === 1'b1) begin
+      if (frame_sync === 1'b1 && !sync_prev) begin
+        rise_watched = 1'b1;
         if (have_rise && lock_held) begin
+          check_frame_period(monitor_cycle - last_rise);
           frame_cycles += monitor_cycle - last_rise;
           frame_windows += rise_frame_len;
           frame_intervals++;
         end
         have_rise = 1'b1;
-        lock_held = 1'b1;
+        lock_held = frame_lock === 1'b1;
         last_rise = monitor_cycle;
         rise_frame_len = frame_len;
-      end
-
-      if (frame_sync === 1'b1 && frame_lock !== 1'b1) begin
-        sync_unlocked++;
-        if (sync_unlocked == 3)
-          fail("frame_sync high while frame_lock is low");
-      end else begin
-        sync_unlocked = 0;
       end
       sync_prev = frame_sync === 1'b1;
     end else begin
       sync_prev = 1'b0;
       have_rise = 1'b0;
       lock_held = 1'b0;
+      rise_watched = 1'b0;
       sync_high_cycles = 0;
+      if (!rst_n || restart_expected)
+        grid_known = 1'b0;
     end
   end
+
+  // One frame between two pulses of a lock, give or take the window that a
+  // drift step moves the timer by and the half window of a symbol timing
+  // move. A FRAME_LEN write in between leaves the period unjudged.
+  task automatic check_frame_period(input longint cycles);
+    longint shortest = longint'(rise_frame_len - 1) * WINDOW_CYCLES;
+    longint longest = longint'(rise_frame_len + 1) * WINDOW_CYCLES + MOVE_CYCLES;
+    if (rise_frame_len != frame_len)
+      return;
+    if (cycles % MOVE_CYCLES != 0 || cycles < shortest || cycles > longest)
+      fail($sformatf("frame_sync period of %0d cycles with FRAME_LEN %0d", cycles, rise_frame_len));
+  endtask
 
   task automatic print_figure(input logic [31:0] bound);
     longint cycles;
@@ -340,6 +393,7 @@ module uplink_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     forget_frames();
+    forget_host();
     wait_cycles(8);
     #(period_ns * 0.4);
     rst_n = 1'b1;
@@ -362,6 +416,7 @@ module uplink_tb;
       restart_expected = 1'b0;
     end
     forget_frames();
+    forget_host();
     #1.0;
   endtask
 
@@ -396,6 +451,95 @@ module uplink_tb;
 
   always @(spi_cs_n)
     sclk_rises = 0;
+
+  // Interrupt watch
+  // irq must be low while CONTROL[1] is 0. Once a read shows REPORT_WR away
+  // from REPORT_RD, or STATUS[1] set with no REPORT_RD write since the flag
+  // was last cleared, irq must stay high until the host writes CONTROL or
+  // REPORT_RD. A full buffer drops a report rather than let the write pointer
+  // reach the read pointer, so only the host can make the two equal again.
+  localparam int IRQ_SETTLE = 32;
+  bit irq_enabled = 1'b0;
+  logic [7:0] report_read = 8'h00;
+  bit read_pointer_written = 1'b0;
+  bit irq_held = 1'b0;
+  bit irq_paused = 1'b0;
+  bit irq_low_failed = 1'b0;
+  int irq_holds = 0;
+  int irq_settle = 0;
+  string irq_cause = "";
+
+  task automatic forget_host();
+    irq_enabled = 1'b0;
+    report_read = 8'h00;
+    read_pointer_written = 1'b0;
+    irq_held = 1'b0;
+    irq_paused = 1'b0;
+    irq_low_failed = 1'b0;
+    irq_settle = IRQ_SETTLE;
+  endtask
+
+  // The write takes effect before the transfer ends, so the watch pauses
+  // from its start.
+  task automatic note_write_start(input logic [15:0] address, input int count);
+    int first = int'(address);
+    if ((first <= 'h0002 && first + count > 'h0002) || (first <= 'h000A && first + count > 'h000A)) begin
+      irq_paused = 1'b1;
+      irq_held = 1'b0;
+    end
+  endtask
+
+  task automatic note_write(input logic [15:0] address, input logic [31:0] data);
+    case (address)
+      16'h0002: begin
+        irq_enabled = data[1] && !data[31];
+        if (data[4])
+          read_pointer_written = 1'b0;
+      end
+      16'h000A: begin
+        report_read = data[7:0];
+        read_pointer_written = 1'b1;
+      end
+      default: return;
+    endcase
+    irq_paused = 1'b0;
+    irq_held = 1'b0;
+    irq_low_failed = 1'b0;
+    irq_settle = IRQ_SETTLE;
+  endtask
+
+  task automatic note_read(input logic [15:0] address, input logic [31:0] data);
+    if (!irq_enabled)
+      return;
+    if (address == 16'h0009 && data[7:0] != report_read)
+      hold_irq($sformatf("REPORT_WR read as 0x%02h with REPORT_RD at 0x%02h", data[7:0], report_read));
+    if (address == 16'h0001 && data[1] && !read_pointer_written)
+      hold_irq("STATUS[1] read as set with no REPORT_RD write since its clear");
+  endtask
+
+  task automatic hold_irq(input string cause);
+    if (!irq_held)
+      irq_holds++;
+    irq_held = 1'b1;
+    irq_cause = cause;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_n || test_mode || restart_expected || irq_paused) begin
+      irq_settle = IRQ_SETTLE;
+    end else if (irq_settle > 0) begin
+      irq_settle--;
+    end else if (outputs_judged) begin
+      if (!irq_enabled && irq === 1'b1 && !irq_low_failed) begin
+        fail("irq high while CONTROL[1] is 0");
+        irq_low_failed = 1'b1;
+      end
+      if (irq_held && irq !== 1'b1) begin
+        fail($sformatf("irq is %b after %s", irq, irq_cause));
+        irq_held = 1'b0;
+      end
+    end
+  end
 
   `include "host_tasks.svh"
 
@@ -477,21 +621,27 @@ module uplink_tb;
           spi_write(address, value);
           if (address == 16'h0003)
             frame_len = value[7:0];
+          if (address == 16'h0002 && value[4] && overflow_checks > 0)
+            overflow_cleared = 1'b1;
         end
-        4'h2: spi_expect(address, value, 32'hFFFF_FFFF, where);
+        4'h2: begin
+          spi_expect(address, value, 32'hFFFF_FFFF, where);
+          note_status_check(address, value, 32'hFFFF_FFFF);
+        end
         4'h3: begin
           if (previous_op != 4'h0)
             fail($sformatf("%s: masked read without a mask line before it", where));
           spi_expect(address, value, mask, where);
+          note_status_check(address, value, mask);
         end
         4'h4: if (irq !== value[0])
           fail($sformatf("%s: irq is %b, expected %b", where, irq, value[0]));
         4'h5: if (frame_lock !== value[0])
           fail($sformatf("%s: frame_lock is %b, expected %b", where, frame_lock, value[0]));
-        // Value 2 restarts the frame_sync watch without a verdict. The cases
-        // use it where a pulse depends on LANES, such as one cut by a lock loss.
         4'h6: begin
-          if (!value[1] && frame_sync_seen != value[0])
+          if (value > 1)
+            fail($sformatf("%s: frame_sync check with value %0d, expected 0 or 1", where, value));
+          else if (frame_sync_seen != value[0])
             fail(frame_sync_seen
                  ? $sformatf("%s: frame_sync was high from period %0d to %0d since the last check",
                              where, sync_first_period, sync_last_period)
@@ -549,10 +699,27 @@ module uplink_tb;
       fail($sformatf("%s: burst read of 0x%04h gave status 0x%02h, expected 0x80", where, address, status));
       return;
     end
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) begin
       if ((words[i] & masks[i]) !== (expected[i] & masks[i]))
         fail($sformatf("%s: word %0d of the burst from 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h",
                        where, i, address, words[i], expected[i], masks[i]));
+      note_status_check(address + 16'(i), expected[i], masks[i]);
+    end
+  endtask
+
+  // STATUS[1] checks of a case, so that the overflow run can be held to
+  // showing the flag set and then cleared through CONTROL[4]
+  int overflow_checks = 0;
+  bit overflow_cleared = 1'b0;
+  bit overflow_clear_checked = 1'b0;
+
+  task automatic note_status_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    if (address != 16'h0001 || !mask[1])
+      return;
+    if (expected[1])
+      overflow_checks++;
+    else if (overflow_cleared)
+      overflow_clear_checked = 1'b1;
   endtask
 
   task automatic run_case(input string name, input bit probe);
@@ -565,10 +732,20 @@ module uplink_tb;
     set_watchdog(limit);
     pending_base = 0;
     frame_sync_seen = 1'b0;
+    overflow_checks = 0;
+    overflow_cleared = 1'b0;
+    overflow_clear_checked = 1'b0;
+    irq_holds = 0;
     chip_reset();
     play_case(probe);
     if (test_name == "workload" && !figure_printed)
       fail("the workload script printed no window_cycles figure");
+    if (name == "report_overflow") begin
+      if (overflow_checks == 0 || !overflow_clear_checked)
+        fail("report_overflow: the case does not read STATUS[1] set and then cleared through CONTROL[4]");
+      if (irq_holds == 0)
+        fail("report_overflow: no read showed the buffer full with the interrupt enabled, so irq went unjudged");
+    end
   endtask
 
   `include "directed_tests.svh"
