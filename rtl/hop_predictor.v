@@ -40,6 +40,7 @@ module hop_predictor (
     output reg         frame_lock,
     output reg  [7:0]  frame_pos,
     output reg  [7:0]  frame_number,
+    output wire        move_allowed,
 
     output reg         hop_men,
     output reg         hop_wen,
@@ -52,7 +53,7 @@ module hop_predictor (
 
     // Hits of a window come in the slot after its last bin, which ends well
     // within this many cycles of the next win_done. The frame before is
-    // concluded then.
+    // concluded then, and frame_sync rises with it.
     localparam CONCLUDE_DELAY = 8'd192;
 
     // timer of the newest window
@@ -210,7 +211,7 @@ module hop_predictor (
             // conclusion of the frame that has just ended
             if (frame_changes) begin
                 conclude_wait <= 1'b1;
-                conclude_count <= CONCLUDE_DELAY;
+                conclude_count <= CONCLUDE_DELAY - 8'd1;
                 conclude_frame <= frame_number;
                 conclude_predicted <= mask_active;
             end else if (conclude) begin
@@ -479,8 +480,16 @@ module hop_predictor (
         end
     end
 
+    // Symbol timing may move the window that capture begins after this
+    // win_done only while unlocked or when that window starts a frame.
+    assign move_allowed = ~locked | ({1'b0, new_pos} + 9'd1 >= {1'b0, frame_len});
+
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);
+
+    // The bins of masked carriers are stale while locked, so the first window
+    // processed after a loss restarts the history, as a bank change does.
+    reg history_stale;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -490,6 +499,7 @@ module hop_predictor (
             frame_parity <= 1'b0;
             sym_bank <= 1'b0;
             hist_restart <= 1'b0;
+            history_stale <= 1'b0;
             frame_sync <= 1'b0;
             frame_lock <= 1'b0;
             frame_pos <= 8'd0;
@@ -501,15 +511,28 @@ module hop_predictor (
                 mask_active <= window_predicted;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
-                frame_sync <= locked & start_of_frame;
                 frame_pos <= new_pos;
                 frame_number <= new_frame;
-                hist_restart <= locked & start_of_frame;
+                hist_restart <= (locked & start_of_frame) | history_stale;
                 if (locked & start_of_frame) begin
                     sym_bank <= ~sym_bank;
                 end
-            end else if (!locked) begin
+            end
+
+            // history restart after a loss
+            if (lose_lock) begin
+                history_stale <= 1'b1;
+            end else if (win_done) begin
+                history_stale <= 1'b0;
+            end
+
+            // frame sync pulse
+            // It rises at a conclusion and falls at the next win_done. Lock
+            // is lost only at a conclusion, so a loss never cuts a pulse.
+            if (win_done) begin
                 frame_sync <= 1'b0;
+            end else if (conclude) begin
+                frame_sync <= frame_first & locked & ~lose_lock;
             end
         end
     end

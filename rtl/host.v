@@ -2,6 +2,7 @@
 module host (
     input          clk,
     input          rst_n,
+    input          chip_rst_n,
 
     input          spi_sclk,
     input          spi_cs_n,
@@ -32,6 +33,7 @@ module host (
     input  [7:0]   frame_pos,
     input  [7:0]   frame_number,
     input  [15:0]  win_count,
+    input  [17:0]  timing_status,
     input          init_done,
 
     output         irq,
@@ -85,6 +87,7 @@ module host (
     host_registers u_registers (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .chip_rst_n          (chip_rst_n),
         .spi_request         (request),
         .spi_write           (request_write),
         .spi_address         (request_address),
@@ -95,6 +98,7 @@ module host (
         .frame_pos           (frame_pos),
         .frame_number        (frame_number),
         .win_count           (win_count),
+        .timing_status       (timing_status),
         .init_done           (init_done),
         .rep_valid           (rep_valid),
         .rep_data            (rep_data),

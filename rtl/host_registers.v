@@ -11,6 +11,7 @@
 module host_registers (
     input              clk,
     input              rst_n,
+    input              chip_rst_n,
 
     input              spi_request,
     input              spi_write,
@@ -23,6 +24,7 @@ module host_registers (
     input      [7:0]   frame_pos,
     input      [7:0]   frame_number,
     input      [15:0]  win_count,
+    input      [17:0]  timing_status,
     input              init_done,
 
     input              rep_valid,
@@ -151,6 +153,7 @@ module host_registers (
     reg        read_report_read;
     reg        read_window;
     reg        read_frame;
+    reg        read_timing;
     reg [7:0]  read_sync_lo;
     reg [7:0]  read_sync_hi;
     reg [7:0]  read_proto;
@@ -182,6 +185,7 @@ module host_registers (
             read_report_read <= 1'b0;
             read_window <= 1'b0;
             read_frame <= 1'b0;
+            read_timing <= 1'b0;
             read_sync_lo <= 8'd0;
             read_sync_hi <= 8'd0;
             read_proto <= 8'd0;
@@ -210,6 +214,7 @@ module host_registers (
             read_report_read <= decode_read && (offset == 8'h0A);
             read_window <= decode_read && (offset == 8'h0B);
             read_frame <= decode_read && (offset == 8'h0C);
+            read_timing <= decode_read && (offset == 8'h0D);
             read_sync_lo <= decode_read ? select_sync_lo : 8'd0;
             read_sync_hi <= decode_read ? select_sync_hi : 8'd0;
             read_proto <= decode_read ? select_proto : 8'd0;
@@ -246,6 +251,7 @@ module host_registers (
         register_value = register_value | ({32{read_report_read}} & {24'd0, report_read_pointer});
         register_value = register_value | ({32{read_window}} & {16'd0, win_count});
         register_value = register_value | ({32{read_frame}} & {8'd0, frame_number, 8'd0, frame_pos});
+        register_value = register_value | ({32{read_timing}} & {14'd0, timing_status});
         for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
             register_value = register_value | ({32{read_sync_lo[protocol]}} & cfg_sync[64 * protocol +: 32]);
             register_value = register_value | ({32{read_sync_hi[protocol]}} & cfg_sync[64 * protocol + 32 +: 32]);
@@ -395,8 +401,6 @@ module host_registers (
             cfg_hop_period <= 8'd16;
             cfg_carrier_base <= 24'h020000;
             cfg_carrier_step <= 24'h020000;
-            cfg_floor_init <= 24'h000400;
-            cfg_scale_init <= 8'h40;
             cfg_sync <= 512'd0;
             cfg_sync_len <= 56'd0;
             cfg_threshold <= 56'd0;
@@ -421,12 +425,6 @@ module host_registers (
             if (write_carrier_step) begin
                 cfg_carrier_step <= access_data[23:0];
             end
-            if (write_floor_init) begin
-                cfg_floor_init <= access_data[23:0];
-            end
-            if (write_scale_init) begin
-                cfg_scale_init <= access_data[7:0];
-            end
 
             for (protocol = 0; protocol < 8; protocol = protocol + 1) begin
                 if (write_sync_lo[protocol]) begin
@@ -440,6 +438,25 @@ module host_registers (
                     cfg_threshold[7 * protocol +: 7] <= access_data[14:8];
                     cfg_payload_len[7 * protocol +: 7] <= access_data[22:16];
                 end
+            end
+        end
+    end
+
+    // Initial floor and scale
+    // These keep their values through a core reset, so that the sweep after
+    // it writes what the host set. Their write enables come from the core
+    // reset's domain but are low for several cycles before that reset
+    // asserts, because the CONTROL[31] write is the last access before it.
+    always @(posedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
+            cfg_floor_init <= 24'h000400;
+            cfg_scale_init <= 8'h40;
+        end else begin
+            if (write_floor_init) begin
+                cfg_floor_init <= access_data[23:0];
+            end
+            if (write_scale_init) begin
+                cfg_scale_init <= access_data[7:0];
             end
         end
     end
