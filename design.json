@@ -73,7 +73,7 @@
       "+test=frame_bound",
       "+test=phases",
       "+test=relock",
-      "+test=floor_race",
+      "+test=phase_offset",
       "+test=drift",
       "+test=payload_unlisted",
       "+test=resets",

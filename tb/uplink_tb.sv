@@ -381,77 +381,6 @@ module uplink_tb;
     end
   end
 
-  // Resets driven by the bench
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk_core);
-    #(period_ns / 4.0);
-  endtask
-
-  // rst_n starts high so that its fall is an edge for every asynchronous
-  // reset, the spi_sclk domain included, which has no clock during reset.
-  task automatic chip_reset();
-    #(period_ns * 0.3);
-    rst_n = 1'b0;
-    forget_frames();
-    forget_host();
-    wait_cycles(8);
-    #(period_ns * 0.4);
-    rst_n = 1'b1;
-    adc_checks = !test_mode;
-  endtask
-
-  // Core reset through CONTROL[31], after which k restarts at 0
-  task automatic core_reset(input int next_line, input bit probe, input int probe_gap = 0);
-    pending_base = next_line;
-    restart_expected = 1'b1;
-    spi_write(16'h0002, 32'h8000_0000);
-    if (probe) begin
-      #(probe_gap * period_ns);
-      probe_after_reset();
-    end
-    for (int waited = 0; restart_expected && waited < CORE_RESET_TIMEOUT; waited++)
-      @(posedge clk_core);
-    if (restart_expected) begin
-      fail("no adc_clk restart after the core reset through CONTROL[31]");
-      restart_expected = 1'b0;
-    end
-    forget_frames();
-    forget_host();
-    #1.0;
-  endtask
-
-  // Right behind the reset the core may still be held. The status is then
-  // not ready with a zero word, and otherwise the ID must come back whole.
-  task automatic probe_after_reset();
-    logic [31:0] data;
-    logic [7:0] status;
-    spi_read(16'h0000, data, status);
-    if (!((status === 8'h00 && data === 32'h0) || (status === STATUS_READY && data === 32'h55AC0001)))
-      fail($sformatf("read of ID after the core reset gave status 0x%02h, word 0x%08h", status, data));
-  endtask
-
-  // MISO sampling
-  // The path from spi_cs_n to the MISO output enable is not timed. That
-  // holds only while the master samples MISO from the dummy byte on, 24 SCLK
-  // rises after spi_cs_n falls, and finds it driven whenever it does.
-  localparam int MISO_FIRST_RISE = 24;
-  bit miso_sampling = 1'b0;
-  int sclk_rises = 0;
-
-  always @(posedge spi_sclk) begin
-    if (!test_mode && spi_cs_n === 1'b0) begin
-      if (miso_sampling && sclk_rises < MISO_FIRST_RISE)
-        fail($sformatf("MISO sampled at SCLK rise %0d of the transfer, before rise %0d",
-                       sclk_rises + 1, MISO_FIRST_RISE + 1));
-      if (miso_sampling && spi_miso !== 1'b0 && spi_miso !== 1'b1)
-        fail($sformatf("MISO is %b at SCLK rise %0d, where the master samples it", spi_miso, sclk_rises + 1));
-      sclk_rises++;
-    end
-  end
-
-  always @(spi_cs_n)
-    sclk_rises = 0;
-
   // Interrupt watch
   // irq must be low while CONTROL[1] is 0. Once a read shows REPORT_WR away
   // from REPORT_RD, or STATUS[1] set with no REPORT_RD write since the flag
@@ -541,6 +470,77 @@ module uplink_tb;
     end
   end
 
+  // Resets driven by the bench
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  // rst_n starts high so that its fall is an edge for every asynchronous
+  // reset, the spi_sclk domain included, which has no clock during reset.
+  task automatic chip_reset();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    forget_frames();
+    forget_host();
+    wait_cycles(8);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    adc_checks = !test_mode;
+  endtask
+
+  // Core reset through CONTROL[31], after which k restarts at 0
+  task automatic core_reset(input int next_line, input bit probe, input int probe_gap = 0);
+    pending_base = next_line;
+    restart_expected = 1'b1;
+    spi_write(16'h0002, 32'h8000_0000);
+    if (probe) begin
+      #(probe_gap * period_ns);
+      probe_after_reset();
+    end
+    for (int waited = 0; restart_expected && waited < CORE_RESET_TIMEOUT; waited++)
+      @(posedge clk_core);
+    if (restart_expected) begin
+      fail("no adc_clk restart after the core reset through CONTROL[31]");
+      restart_expected = 1'b0;
+    end
+    forget_frames();
+    forget_host();
+    #1.0;
+  endtask
+
+  // Right behind the reset the core may still be held. The status is then
+  // not ready with a zero word, and otherwise the ID must come back whole.
+  task automatic probe_after_reset();
+    logic [31:0] data;
+    logic [7:0] status;
+    spi_read(16'h0000, data, status);
+    if (!((status === 8'h00 && data === 32'h0) || (status === STATUS_READY && data === 32'h55AC0001)))
+      fail($sformatf("read of ID after the core reset gave status 0x%02h, word 0x%08h", status, data));
+  endtask
+
+  // MISO sampling
+  // The path from spi_cs_n to the MISO output enable is not timed. That
+  // holds only while the master samples MISO from the dummy byte on, 24 SCLK
+  // rises after spi_cs_n falls, and finds it driven whenever it does.
+  localparam int MISO_FIRST_RISE = 24;
+  bit miso_sampling = 1'b0;
+  int sclk_rises = 0;
+
+  always @(posedge spi_sclk) begin
+    if (!test_mode && spi_cs_n === 1'b0) begin
+      if (miso_sampling && sclk_rises < MISO_FIRST_RISE)
+        fail($sformatf("MISO sampled at SCLK rise %0d of the transfer, before rise %0d",
+                       sclk_rises + 1, MISO_FIRST_RISE + 1));
+      if (miso_sampling && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+        fail($sformatf("MISO is %b at SCLK rise %0d, where the master samples it", spi_miso, sclk_rises + 1));
+      sclk_rises++;
+    end
+  end
+
+  always @(spi_cs_n)
+    sclk_rises = 0;
+
   `include "host_tasks.svh"
 
   // Case files
@@ -588,6 +588,21 @@ module uplink_tb;
     while (adc_period < period)
       @(adc_tick);
     #1.0;
+  endtask
+
+  // STATUS[1] checks of a case, so that the overflow run can be held to
+  // showing the flag set and then cleared through CONTROL[4]
+  int overflow_checks = 0;
+  bit overflow_cleared = 1'b0;
+  bit overflow_clear_checked = 1'b0;
+
+  task automatic note_status_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    if (address != 16'h0001 || !mask[1])
+      return;
+    if (expected[1])
+      overflow_checks++;
+    else if (overflow_cleared)
+      overflow_clear_checked = 1'b1;
   endtask
 
   // Script player
@@ -707,21 +722,6 @@ module uplink_tb;
     end
   endtask
 
-  // STATUS[1] checks of a case, so that the overflow run can be held to
-  // showing the flag set and then cleared through CONTROL[4]
-  int overflow_checks = 0;
-  bit overflow_cleared = 1'b0;
-  bit overflow_clear_checked = 1'b0;
-
-  task automatic note_status_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    if (address != 16'h0001 || !mask[1])
-      return;
-    if (expected[1])
-      overflow_checks++;
-    else if (overflow_cleared)
-      overflow_clear_checked = 1'b1;
-  endtask
-
   task automatic run_case(input string name, input bit probe);
     bit loaded;
     real limit;
@@ -755,9 +755,13 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame"};
+      "startup": return '{"first_frame", "floor_race", "floor_init"};
       "lanes": return '{"crowded"};
       "phases": return '{"protocols"};
+      "relock": return '{"stale_history"};
+      "drift": return '{"drift_slow", "drift_fast"};
+      "payload_unlisted": return '{"report_overflow"};
+      "phase_offset": return '{"phase_random"};
       default: return '{};
     endcase
   endfunction
