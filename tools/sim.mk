@@ -8,7 +8,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_TOP := uplink_tb
 SIM_PERIOD_NS ?= 7.5
 SIM_SEED ?= 1
-SIM_RUNS ?= workload lanes startup frame_bound phases relock floor_race drift \
+SIM_RUNS ?= workload lanes startup frame_bound phases relock phase_offset drift \
             payload_unlisted resets bist registers
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
