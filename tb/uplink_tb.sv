@@ -250,6 +250,8 @@ module uplink_tb;
   bit have_rise = 1'b0;
   bit rise_watched = 1'b0;
   bit sync_unlocked = 1'b0;
+  longint sync_wait = 0;
+  bit sync_overdue = 1'b0;
   longint last_rise = 0;
   int rise_frame_len = 128;
   longint frame_cycles = 0;
@@ -265,6 +267,7 @@ module uplink_tb;
     lock_held = 1'b0;
     sync_prev = 1'b0;
     rise_watched = 1'b0;
+    sync_wait = 0;
     frame_len = 128;
     grid_known = 1'b0;
   endtask
@@ -292,6 +295,20 @@ module uplink_tb;
       if (frame_lock !== 1'b1) begin
         lock_held = 1'b0;
         have_rise = 1'b0;
+      end
+
+      // A pulse is due at the first frame start after lock and then once a
+      // frame. The bound allows two windows from the locking hit to the
+      // frame end, on top of a move.
+      if (frame_lock === 1'b1 && frame_sync !== 1'b1) begin
+        sync_wait++;
+        if (sync_wait > longint'(frame_len + 2) * WINDOW_CYCLES + MOVE_CYCLES && !sync_overdue) begin
+          fail($sformatf("no frame_sync pulse for %0d cycles while locked with FRAME_LEN %0d", sync_wait, frame_len));
+          sync_overdue = 1'b1;
+        end
+      end else begin
+        sync_wait = 0;
+        sync_overdue = 1'b0;
       end
 
       // falling edge: width and place on the window grid
@@ -336,6 +353,7 @@ module uplink_tb;
       lock_held = 1'b0;
       rise_watched = 1'b0;
       sync_high_cycles = 0;
+      sync_wait = 0;
       if (!rst_n || restart_expected)
         grid_known = 1'b0;
     end
@@ -634,8 +652,10 @@ module uplink_tb;
         4'h0: mask = value;
         4'h1: begin
           spi_write(address, value);
-          if (address == 16'h0003)
+          if (address == 16'h0003) begin
             frame_len = value[7:0];
+            sync_wait = 0;
+          end
           if (address == 16'h0002 && value[4] && overflow_checks > 0)
             overflow_cleared = 1'b1;
         end
