@@ -76,9 +76,11 @@ Window numbers
 --------------
 
 Windows are numbered from 0 after every ``clk_core`` reset. Window ``w``
-holds ADC samples ``k = 256w .. 256w+255``, where ``k`` counts ADC periods from
-the first ``adc_clk`` period after the divider leaves reset. Within a window,
-position ``p = k mod 256`` holds sample ``n = p >> 1`` of channel
+holds ADC samples ``k = 256w + 128m .. 256w + 128m + 255``, where ``k`` counts
+ADC periods from the first ``adc_clk`` period after the divider leaves reset
+and ``m`` is the number of window moves made before window ``w`` (symbol
+timing, below). Within a window,
+position ``p = (k - 128m) mod 256`` holds sample ``n = p >> 1`` of channel
 ``ch = p & 1``, after the channel swap of the interface specification. Window
 ``w`` is captured during window period ``w``, filtered during period ``w+1``,
 and its symbols are scored at the start of period ``w+2``. All later units tag
@@ -128,7 +130,7 @@ signed (the product is 20 bits signed; its largest magnitude 2048 x 255 >> 4 =
 ``u_sb0`` for even ``w`` and ``u_sb1`` for odd ``w``, through port A.
 
 Capture raises ``win_done`` for one cycle on the cycle after the last write
-of window ``w`` (ADC sample ``k mod 256 = 255``, which is address 254 when the
+of window ``w`` (position ``p = 255``, which is address 254 when the
 channels are swapped), with ``win_index = w``. ``win_index`` holds until the
 next ``win_done``. The channel swap is sampled at each window's first sample,
 so a window never writes one address twice.
@@ -226,6 +228,11 @@ and the floor is then updated as
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+While a mask is active, no floor is updated, the predicted carrier's included.
+Its beacon passes in about ``L+N`` windows of each of its frames and is absent
+in the rest, so an updated floor would climb towards the beacon's own energy
+and lose the lock.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -325,18 +332,26 @@ near the middle of a window gives none, since each window then holds half of
 two chips. The symbol timing unit ``u_timing`` watches one strong carrier,
 measures whether its chip boundaries fall near the window edges or near the
 middle, and in the second case delays the next window by 64 samples. The
-boundaries then fall within about 24 samples of the window edges, and drift
+boundaries then fall within about 20 samples of the window edges, and drift
 moves them back towards the middle only slowly, so a move is made about once
 every 10,000 windows at 50 ppm.
 
 The tracked carrier is updated at the arrival of each window's list. A
-carrier that is tracked and appears in the list keeps its track with a miss
-count of 0; one that does not appear adds 1 to the miss count and is dropped
-at 3. With no track held after that, the list's first entry, if any, becomes
-the track. A track that is dropped or replaced clears the evidence below.
-The track in force at a window's ``win_done`` is that window's track, unless
-the mask fixed at that ``win_done`` masks its carrier. The window then has no
-track, because its lane is gated and its bin is stale.
+tracked carrier counts as listed when the list holds it or one of its
+neighbours on the same channel (carrier ``c-1`` or ``c+1``). It then keeps its
+track with a miss count of 0. Otherwise it adds 1 to the miss count and is
+dropped at 3. With no track held after that, the list's first entry, if any,
+becomes the track. A track that is dropped or replaced clears the evidence
+below. The track in force at a window's ``win_done`` is that window's track,
+unless the mask fixed at that ``win_done`` masks its carrier. The window then
+has no track, because its lane is gated and its bin is stale.
+
+The neighbours stand in for the tracked carrier because of what a chip flip
+does to a window whose boundaries lie near the middle. The two half chips of
+opposite phase cancel most of the carrier's energy in that window and leave
+it in the neighbours, so the carrier itself can miss the list for three
+windows in a row while its neighbours are listed. Dropping it there would
+restart the evidence on a neighbour and delay the move by a whole batch.
 
 For a window with a track (channel ``ch``, carrier ``c``), the filter lane
 that works ``c`` on ``ch`` latches its accumulators after sample ``n = 63``,
@@ -344,9 +359,10 @@ which gives the half-window sum ``A`` (each part ``acc >>> 19``, 16 bits
 signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
-are both held and equal to the track in force at its list's arrival, the
-window is not the first after a move, and no move is pending. Its evidence,
-taken at the arrival of its list before the track is updated, is
+are both held and equal to the track in force at its list's arrival, no
+move is pending, and both windows were captured
+after the last moved window. Its evidence, taken at the arrival of its list
+before the track is updated, is
 
 .. code-block:: text
 
@@ -354,29 +370,69 @@ taken at the arrival of its list before the track is updated, is
    re   = A_re*Bp_re + A_im*Bp_im                  (Bp: B of the window before)
    im   = A_im*Bp_re - A_re*Bp_im
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
-   sum_in += P_in, sum_x += P_x, count += 1        (sums 40 bits signed)
+   sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
 
-When ``count`` reaches 8, a move is requested if ``sum_x > 0`` and ``4 *
-sum_in < 3 * sum_x`` (compared at full width, 42 bits), and the sums and
-count are cleared in either case.
-With the boundaries at the window edges the two halves of a window hold one
-chip, so ``P_in`` is large and ``P_x`` follows the chip flips, which average
-out. With the boundaries in the middle it is the other way round. The 3/4
-margin keeps a steady tone, whose two terms are equal, from causing a move.
+The evidence is taken in batches of six windows, three of each kind: a window
+is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is
+negative and the other is not), and of the second kind otherwise. A window
+whose kind already has three windows in the batch is left out of the sums.
+When the batch is complete, a move is requested if ``4 * |sum_in| < 3 *
+|sum_x|`` (compared at full width, 42 bits), and the sums and both counts are
+cleared in either case. With the
+boundaries at the window edges the two halves of a window hold one chip, so
+``|P_in|`` is large and ``P_x`` follows the chip flips, which average out.
+With the boundaries in the middle it is the other way round. The magnitudes
+matter because the window's leakage lists the neighbouring carriers too, and
+a track one carrier off sees a half-turn between the two halves, which flips
+the sign of both sums but not their sizes. Since a move is always 64
+samples, the unit only has to decide whether to move, not which way.
+
+Only a window that holds a chip flip tells where the boundaries lie, since
+a window without one adds the same amount to both sums. With the boundaries
+in the middle, a window holds a flip exactly when its two terms differ in
+sign. A batch of any eight windows would decide on how many flips the chip
+data happened to give it, and with one flip or none it could not request a
+move even with the boundaries exactly in the middle. Three windows of each
+kind fix that mix, so the move point does not depend on the chips while the
+boundaries lie in the first half of the window. A steady tone, whose terms
+agree in sign, completes no batch unless noise turns one of them.
+
+The 3/4 margin puts the move point at 50 samples from the window start when
+the boundaries lie in the first half of the window. When they lie in the
+second half, ``P_x`` also depends on the flip in the window before, and the
+move point spreads with the chip data from about 76 to 85 samples. When the
+panel's clock is slower than the pen's the boundaries drift later and stay
+between about -14 and +50 samples of the window start. When it is faster they
+drift earlier and stay between about -52 and +21 samples.
+
+While the chip is not locked, only the first decision after a track is taken
+can request a move, and later decisions of that track clear the sums
+without a request. An unlocked chip cannot tell where a sync lies, and a move
+that skips a chip in the middle of a sync loses the sync. The first decision
+comes at least 8 and on average 10 windows after the track is taken, which
+for a hopping panel is early in its frame, while later decisions near the
+move point can go either way and would move at any point of a sync. A locked chip moves only at frame
+position 0, so every decision counts once the chip is locked. An unlocked
+chip whose track is never dropped follows drift only once it locks.
 
 A requested move waits until ``win_done``. It is made at the first
-``win_done`` at which the chip is not locked, or at which the window that
-capture begins is at frame position 0 (the position that the frame timer
-takes as it advances at that ``win_done``), so a locked chip never moves a
-window that carries a beacon. Capture then lets the next 128 ADC samples (64 of
+``win_done`` at which either the chip is locked and the window that capture
+begins is at frame position 0 (the position that the frame timer takes as it
+advances at that ``win_done``), or the chip is not locked and the
+correlator's pending table is empty. A locked chip so never moves a window
+that carries a beacon, and an unlocked one never cuts a payload that is
+being received. Capture then lets the next 128 ADC samples (64 of
 each channel) pass without writing them, while DC removal runs on as usual,
 and begins the window after them. That window's ``win_done`` comes 2,048
 cycles late and the filter idles for those cycles. The window is marked as
 moved, and the symbol former takes ``adv = (inc[c] * 192) mod 2**24`` for
 its bins, since the window starts 192 samples after the one before. Without
-moves, windows stay 4,096 cycles apart. The TIMING register counts moves.
-Its track and pending bits change when a list arrives, and at the
-``win_done`` that makes a move the count goes up and the pending bit clears.
+moves, windows stay 4,096 cycles apart. The 128 samples that a move lets pass
+are the one deliberate break in the sample stream, at most once every few
+thousand windows, and the filter's throughput of one window in 4,096 cycles
+is unchanged. The TIMING register counts moves. Its track and pending bits
+change when a list arrives, and at the ``win_done`` that makes a move the
+count goes up and the pending bit clears.
 
 When the panel's clock is slower than the pen's, the chip boundaries drift
 later and a move keeps every chip. When it is faster they drift earlier, and
@@ -694,6 +750,101 @@ never turned through 90 degrees; every macro has a 40 um halo.
      - none
      - clock root, reset synchronizers, TAP and BIST
 
+Pad ring
+--------
+
+The die is square: the core in the middle and a ring of 64 pads around it,
+16 a side, with an I/O filler between every two pads because some of the
+kit's supply pads break its rules where they abut another pad. From the die
+edge inward the ring holds the seal ring, a space, the bond pads, the pad
+cells and a space to the core. Every part below is taken from the kit, and
+the rules are those of SG13G2 Layout Rules (Rev. 0.4), sections 6.9 (Pad
+Dimensions) and 6.10 (Sealring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Depth
+     - Where it comes from
+   * - Seal ring
+     - 36.4 um
+     - The kit's seal ring generator (the ``sealring`` PCell with its default
+       25 um edge box) draws a 4.2 um Passiv ring from 25.0 to 29.2 um and
+       the metal and Activ ring from 32.2 to 36.4 um inside the die edge,
+       which meets Seal.a (3.5 um), Seal.e (4.2 um) and Seal.f (1.0 um,
+       here 3.0 um). Its 45 degree
+       corners reach 53.2 um along each edge, well short of the corner cells.
+   * - Seal ring to bond pad
+     - 23.1 um
+     - Pad.dR asks for 25 um from a pad opening to the seal ring for wire
+       bonding (Pad.d alone asks for 7.5 um). The bond pad's Passiv opening
+       lies 2.135 um inside its metal, so its metal needs 22.865 um, and the
+       bond pad then starts 59.265 um inside the die edge. We round that up
+       to 59.5 um, because the pad rows stand on 1 um sites and the far
+       rows would otherwise sit up to 1 um nearer the core.
+   * - Bond pad
+     - 70 um
+     - The bond pad lies outside the pad cell and abuts its outer edge. The
+       I/O cells have no opening of their own: their ``pad`` pin is a
+       70 x 3 um strip on Metal2 to TopMetal2 along that edge, 5 um in from
+       either side, and the rest of the cell holds devices (Pad.jR) and its
+       own TopMetal2 supply rails, which a bond pad over it would short. The
+       70 um pad matches the pin and lies between Pad.aR (30 um) and Pad.a1
+       (150 um). Abutting breaks two recommended rules at the joint, as it
+       does in the kit's own flow: Pad.fR (7 um of exit metal) and Pad.d1R
+       (11.2 um from the opening to Activ, where the cell's Activ starts
+       6 um inside its edge, 8.135 um from the opening). A 7 um strip
+       between cell and bond pad would meet both, for 7 um more depth.
+   * - Pad cell
+     - 180 um
+     - The kit's I/O cells are 80 x 180 um.
+   * - Pad cell to core
+     - 28 um
+     - The core's power ring takes 26 um (4 um from the core, then two
+       10 um rings 2 um apart), and 2 um more are kept to the pad cells.
+       The pad cells hold their own TopMetal1 2 um inside their inner edge,
+       so the ring keeps at least 4 um of TopMetal1 space (TM1.b is
+       1.64 um). Signals leave the pads' inner edge on Metal2 to Metal5
+       and pass under the ring, which is on the two top metals, so routing
+       needs no channel of its own. The old floorplan left 2.7 um on its
+       north side and routed clean (run record signoff_03).
+
+The ring is therefore 337.5 um deep, against 350 um in the first floorplan
+(70 um from the die edge to the bond pad, 30 um to the core). The floorplan
+puts the core's lower-left corner on the site and row grid at least 337.5 um
+in, rounds the die up to whole microns, and grows it wherever the core would
+come closer than that to the pads on the far sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core area
+     - Core
+     - Die side
+     - Die area
+   * - as built (56%)
+     - 1,634.4 x 1,636.7 um
+     - 2,315 um
+     - 5,359,225 um2
+   * - 1% larger
+     - 1,642.6 x 1,644.3 um
+     - 2,322 um
+     - 5,391,684 um2
+   * - 2% larger
+     - 1,650.7 x 1,651.9 um
+     - 2,330 um
+     - 5,428,900 um2
+
+The die area goal is 5,462,000 um2 (2,337 um a side), so the core can grow
+by up to about 2.6% at 56% utilization. With the old ring the 2% larger core
+would have needed 2,352 um (5,531,904 um2).
+
+Sign-off's DRC on a die this size leaves out the kit's extra rules, where
+Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
+at least 59.265 um from the die edge, centred on its pad cell's outer edge,
+and the core's power ring to at least 2 um from the pad cells.
+
 Power
 =====
 
@@ -710,7 +861,8 @@ power.
 Seal ring and fill
 ==================
 
-The kit's seal ring encloses the die. Fill brings every layer to the kit's
+The kit's seal ring encloses the die, drawn by the kit's generator over the
+whole die outline (see Pad ring). Fill brings every layer to the kit's
 density rules, global and in every 800 um window: Activ and GatPoly tiles in
 the die's empty places, the kit's metal fill on Metal1 to TopMetal2, and on
 Metal2 to Metal5 a second, finer metal fill of 1 to 4 um tiles between the

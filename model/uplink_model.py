@@ -10,7 +10,8 @@ WINDOW = 256                # ADC periods per window
 CARRIERS = 64
 SKIP = 128                  # ADC periods that a window move lets pass
 CONCLUDE = 12.0             # a frame is concluded 192 cycles after win_done
-EVIDENCE_WINDOWS = 8
+EVIDENCE_WINDOWS = 8        # batch of the first version
+EVIDENCE_EACH = 3           # windows of each kind in a batch
 TRACK_MISSES = 3
 RESET_REGS = {
     0x0000: 0x55AC0001, 0x0001: 0, 0x0002: 0, 0x0003: 128, 0x0004: 16,
@@ -128,15 +129,33 @@ class Chip:
     keeps counting the history through a lock loss, legacy_sync=True
     drives frame_sync for the whole window at frame position 0 and drops it
     at a loss, and legacy_init=True lets a core reset restore FLOOR_INIT and
-    SCALE_INIT."""
+    SCALE_INIT. The first version of symbol timing comes back in parts:
+    legacy_decision=True moves on the signed sums, legacy_floor=True updates
+    the unmasked floors while a mask is active, legacy_evidence=True takes
+    evidence from every window but the moved one, and legacy_move=True
+    moves an unlocked chip at the next win_done. Later changes come back
+    the same way: legacy_standin=True drops a track that only a neighbour
+    stands in for, legacy_redecide=True lets every decision of an unlocked
+    chip request a move, and legacy_batch=True decides on any eight
+    windows."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
-                 legacy_init=False, floor_init=0x000400, scale_init=0x40, observe=True):
+                 legacy_init=False, legacy_decision=False, legacy_floor=False,
+                 legacy_evidence=False, legacy_move=False, legacy_standin=False,
+                 legacy_redecide=False, legacy_batch=False,
+                 floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
         self.legacy_history = legacy_history
         self.legacy_sync = legacy_sync
         self.legacy_init = legacy_init
+        self.legacy_decision = legacy_decision
+        self.legacy_floor = legacy_floor
+        self.legacy_evidence = legacy_evidence
+        self.legacy_move = legacy_move
+        self.legacy_standin = legacy_standin
+        self.legacy_redecide = legacy_redecide
+        self.legacy_batch = legacy_batch
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -203,9 +222,12 @@ class Chip:
         self.window_track = {}
         self.halves = {}
         self.moved = set()
+        self.last_moved = -1
         self.move_pending = False
         self.moves = 0
-        self.evidence = [0, 0, 0]
+        # sum_in, sum_x, windows whose terms differ in sign, windows whose terms agree
+        self.evidence = [0, 0, 0, 0]
+        self.decided = False
 
     # observables
 
@@ -408,10 +430,11 @@ class Chip:
         self.move_timer(1)
 
         gap = 0
-        if self.timing and self.move_pending and (not self.locked or self.timer_pos == 0):
+        if self.timing and self.move_pending and self.move_allowed():
             self.move_pending = False
             self.moves += 1
             self.moved.add(w + 1)
+            self.last_moved = w + 1
             gap = SKIP
             self.events.append((time, "move", dict(window=w + 1)))
             self.observe(("reg", 0x000D), time, self.timing_word())
@@ -419,6 +442,13 @@ class Chip:
 
         if w >= 1 and self.window_frame[w] != self.window_frame[w - 1]:
             self.schedule(time + CONCLUDE, CONCLUSION, "conclusion", w)
+
+    def move_allowed(self):
+        """A locked chip moves only into frame position 0, where no beacon
+        chip is sent, and an unlocked one only while no payload is due."""
+        if self.locked:
+            return self.timer_pos == 0
+        return self.legacy_move or all(entry is None for entry in self.pending)
 
     def move_timer(self, step):
         frame_len = self.regs[0x0003]
@@ -516,7 +546,8 @@ class Chip:
 
         delta = e - floor
         updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, (1 << 24) - 1)
-        self.floor_level[word[live]] = updated[live]
+        if pred is None or self.legacy_floor:
+            self.floor_level[word[live]] = updated[live]
 
         if self.window_pos[w] == 0:
             self.energy[eword[live]] = e[live]
@@ -550,42 +581,75 @@ class Chip:
             return
         before = self.timing_word()
         track = self.track
+        if self.legacy_evidence:
+            settled = w not in self.moved
+        else:
+            settled = w - 1 > self.last_moved
         if (track is not None and self.window_track.get(w) == track and self.window_track.get(w - 1) == track
-                and w not in self.moved and not self.move_pending):
+                and settled and not self.move_pending):
             a_re, a_im, b_re, b_im = self.halves[w]
             bp_re, bp_im = self.halves[w - 1][2:]
             inside = a_re * b_re + a_im * b_im
             re = a_re * bp_re + a_im * bp_im
             im = a_im * bp_re - a_re * bp_im
             across = (re, im, -re, -im)[self.quarter[track[1]]]
-            sums = self.evidence
-            sums[0] = signed(sums[0] + inside, 40)
-            sums[1] = signed(sums[1] + across, 40)
-            sums[2] += 1
-            if sums[2] == EVIDENCE_WINDOWS:
-                if sums[1] > 0 and 4 * sums[0] < 3 * sums[1]:
-                    self.move_pending = True
-                    self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
-                self.evidence = [0, 0, 0]
+            self.add_evidence(time, w, inside, across)
 
         if track is not None:
-            if any((channel, c) == track for channel, c, _ in entries):
+            if self.listed(track, entries):
                 self.track_misses = 0
             else:
                 self.track_misses += 1
                 if self.track_misses == TRACK_MISSES:
                     self.track = None
-                    self.evidence = [0, 0, 0]
+                    self.evidence = [0, 0, 0, 0]
         if self.track is None and entries:
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
-            self.evidence = [0, 0, 0]
+            self.evidence = [0, 0, 0, 0]
+            self.decided = False
 
         # the register follows within a few cycles of the list
         after = self.timing_word()
         if after != before:
             self.observe(("reg", 0x000D), time, None)
             self.observe(("reg", 0x000D), time + 1.0, after)
+
+    def listed(self, track, entries):
+        channel, c = track
+        if self.legacy_standin:
+            return any((ch, carrier) == track for ch, carrier, _ in entries)
+        return any(ch == channel and abs(carrier - c) <= 1 for ch, carrier, _ in entries)
+
+    def add_evidence(self, time, w, inside, across):
+        sums = self.evidence
+        kind = 2 if (inside < 0) != (across < 0) else 3
+        if self.legacy_batch:
+            kind = 2
+        elif sums[kind] == EVIDENCE_EACH:
+            return
+        sums[0] = signed(sums[0] + inside, 40)
+        sums[1] = signed(sums[1] + across, 40)
+        sums[kind] += 1
+        if self.legacy_batch:
+            if sums[2] < EVIDENCE_WINDOWS:
+                return
+        elif sums[2] < EVIDENCE_EACH or sums[3] < EVIDENCE_EACH:
+            return
+
+        if self.legacy_decision:
+            move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
+        else:
+            move = 4 * abs(sums[0]) < 3 * abs(sums[1])
+        # An unlocked chip can't tell where a sync lies, so only the first
+        # decision of a track may move its windows.
+        if self.decided and not self.locked and not self.legacy_redecide:
+            move = False
+        self.decided = True
+        if move:
+            self.move_pending = True
+            self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
+        self.evidence = [0, 0, 0, 0]
 
     # correlator bank, hop predictor and reports
 
