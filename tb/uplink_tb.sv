@@ -781,7 +781,7 @@ module uplink_tb;
       "relock": return '{"stale_history"};
       "drift": return '{"drift_slow", "drift_fast"};
       "payload_unlisted": return '{"report_overflow"};
-      "phase_offset": return '{"phase_random"};
+      "phase_offset": return '{"phase_random", "timing_rules"};
       default: return '{};
     endcase
   endfunction
