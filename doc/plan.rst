@@ -819,9 +819,11 @@ Dimensions) and 6.10 (Sealring).
      - 180 um
      - The kit's I/O cells are 80 x 180 um.
    * - Pad cell to core
-     - 28 um
-     - The core's power ring takes 26 um (4 um from the core, then two
-       10 um rings 2 um apart), and 2 um more are kept to the pad cells.
+     - 31 um
+     - The core's power ring takes 29 um (4 um from the core, then two
+       10 um rings 5 um apart, since TM2.bR recommends 5 um between
+       TopMetal2 lines wider than 5 um over a 50 um run), and 2 um more are
+       kept to the pad cells.
        The pad cells hold their own TopMetal1 2 um inside their inner edge,
        so the ring keeps at least 4 um of TopMetal1 space (TM1.b is
        1.64 um). Signals leave the pads' inner edge on Metal2 to Metal5
@@ -829,9 +831,9 @@ Dimensions) and 6.10 (Sealring).
        needs no channel of its own. The old floorplan left 2.7 um on its
        north side and routed clean (run record signoff_03).
 
-The ring is therefore 337.5 um deep, against 350 um in the first floorplan
+The ring is therefore 340.5 um deep, against 350 um in the first floorplan
 (70 um from the die edge to the bond pad, 30 um to the core). The floorplan
-puts the core's lower-left corner on the site and row grid at least 337.5 um
+puts the core's lower-left corner on the site and row grid at least 340.5 um
 in, rounds the die up to whole microns, and grows it wherever the core would
 come closer than that to the pads on the far sides.
 
@@ -842,22 +844,19 @@ come closer than that to the pads on the far sides.
      - Core
      - Die side
      - Die area
-   * - as built (56%)
+   * - signoff_03's core (56%)
      - 1,634.4 x 1,636.7 um
-     - 2,315 um
-     - 5,359,225 um2
-   * - 1% larger
-     - 1,642.6 x 1,644.3 um
-     - 2,322 um
-     - 5,391,684 um2
+     - 2,321 um
+     - 5,387,041 um2
    * - 2% larger
      - 1,650.7 x 1,651.9 um
-     - 2,330 um
-     - 5,428,900 um2
+     - 2,336 um
+     - 5,456,896 um2
 
 The die area goal is 5,462,000 um2 (2,337 um a side), so the core can grow
-by up to about 2.6% at 56% utilization. With the old ring the 2% larger core
-would have needed 2,352 um (5,531,904 um2).
+by up to about 2% at 56% utilization. With the first floorplan's ring the 2%
+larger core would have needed 2,352 um (5,531,904 um2). The die of the
+released layout is given in the README with its run.
 
 Sign-off's DRC on a die this size leaves out the kit's extra rules, where
 Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to

@@ -72,7 +72,9 @@ set back_gap 40.0
 
 # Power grid
 set ring_width 10.0
-set ring_spacing 2.0
+# The kit recommends 5 um between TopMetal2 lines wider than 5 um over a 50 um run
+# (TM2.bR), which the deck doesn't check. The rings run the whole core side.
+set ring_spacing 5.0
 set ring_core_offset 4.0
 set strap_width 4.0
 set strap_pitch 75.6
