@@ -45,13 +45,12 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Everything that runs on every landing
-ci: lock check-cases function synth floorplan place check-floorplan check-floorplan-selftest equivalence early
+ci: lock check-cases symbol-phase function synth floorplan place check-floorplan check-floorplan-selftest equivalence early
 
 clean:
 	rm -rf $(BUILD)/*
 
-# Beacons at every symbol phase, in the reference model (a listed miss until
-# symbol timing recovery is built)
+# Beacons at every symbol phase, in the reference model with symbol timing recovery
 symbol-phase:
 	$(PYTHON) model/symbol_phase.py
 
