@@ -50,3 +50,42 @@ Changes after the freeze
      - the own four-state start-up check failed: the core runs a few unknown
        cycles after power-up before the pad reset, and the assertions
        compared unknown values there. The logic is unchanged.
+   * - bb0a8e7
+     - FLOOR_INIT and SCALE_INIT on a reset of their own from ``rst_n``,
+       kept through the CONTROL[31] core reset
+     - listed defect: the two registers never took effect, since the only
+       sweep after a write followed a reset that restored them. The
+       ``floor_init`` case failed on the frozen RTL (FLOOR_INIT read back
+       0x000400 for 0x000200 after the core reset)
+   * - d2a2642
+     - ``frame_sync`` raised at the frame's conclusion, 192 cycles after the
+       ``win_done`` of the window at position 0, for 3,904 cycles
+     - listed defect: at ``LANES`` = 4 a loss gave a 192-cycle pulse; the
+       ``relock`` and ``stale_history`` cases showed it on the frozen RTL
+   * - 4fe4bb9
+     - the symbol history restarts at the first window after a lock loss
+     - listed defect: stale bits of carriers masked while locked gave a
+       false hit; ``stale_history`` reported one report too many on the
+       frozen RTL
+   * - e9b6641, ebc788c, 03e4866
+     - lanes give their bin straight to the bank's output register; copies
+       of bins and window flags that repeat others removed
+     - room on the full die for symbol timing recovery (the die area goal
+       and 56% utilization); bins, symbol writes and window flags are
+       unchanged bit and cycle in the bench
+   * - d77349a, 5225bea, 98ffb8a, fa81094, 76a64a7
+     - symbol timing recovery (``u_timing``), the 64-sample window move in
+       capture, the 192-sample phase step in the symbol former, the TIMING
+       register, then the rules of its review
+     - design review S1 and T1 to T8: beacons whose chips start 64 to 80
+       samples into a window were missed. On the frozen behaviour the model
+       reports 0 of 5 beacons in ``phase_offset`` and never locks, and
+       ``make symbol-phase`` misses 67 of 1,536 beacons at offsets 63 to 73
+   * - 75921c1
+     - no floor is written while a mask is active
+     - design review T2: a locked beacon's floor climbed over its own
+       energy and lost the lock; ``drift_fast`` catches it
+   * - 558b9eb
+     - none in the logic: the bench's run list (the seven new cases played
+       within the twelve sign-off runs)
+     - the sign-off configuration runs twelve bench runs
