@@ -138,12 +138,13 @@ Second reading of the plan
        window off integrates half a symbol at each phase; with a phase flip
        the halves cancel and sync is never found
      - serious
-     - open: symbol timing recovery (estimating the symbol phase from
-       partial-window sums and moving the window start) is not built; the
-       bench aligns beacons to windows. In the model, beacons whose chips
-       start 64 to 80 samples into a window are missed in one to three of
-       four noise seeds, and every other offset decodes
-     - ``make symbol-phase`` (reference model), a listed miss
+     - symbol timing recovery (plan.rst "Symbol timing"): one tracked
+       carrier's half-window sums show whether chip boundaries fall near
+       the window's middle, and the next window then starts 64 samples
+       later. Its own review is the third table below
+     - ``make symbol-phase`` (every offset 0 to 127, four seeds), bench runs
+       ``phase_offset`` (with ``phase_random`` and ``timing_rules``) and
+       ``drift`` (with ``drift_fast`` and ``drift_slow``)
    * - S2
      - The frame timer counts the pen's own windows; at 50 ppm of clock
        offset the boundary slips one window in about 0.6 s, and after three
@@ -202,9 +203,13 @@ noise-only tracks). The plan was then changed as stated.
        the true carrier moved the window to 0, the track then fell to the
        neighbour, whose batch moved it back to 64
      - serious
-     - the decision compares the sums' sizes, ``4 |sum_in| < 3 |sum_x|``;
-       a move is always 64 samples, so only its need is decided
-     - ``phase_offset``, ``make symbol-phase``
+     - the decision compares the sums' sizes, ``4 |sum_in| < 3 |sum_x|``.
+       Bringing the model to the sweep then added three rules: a track
+       counts as listed while it or a neighbour on its channel is listed, a
+       new track is taken only where the list's first entry is a clear peak
+       (no entry within two carriers has half its energy), and a batch
+       holds three windows of each sign kind
+     - ``timing_rules``, ``make symbol-phase``
    * - T2
      - While locked, the predicted carrier's floor is updated only in its own
        frames, where its beacon passes, so it climbs to about 0.56 of the
@@ -230,8 +235,9 @@ noise-only tracks). The plan was then changed as stated.
      - An unlocked move during a payload, on the side that skips a chip,
        gave 4 to 6 wrong payload bits of 16 without a flag
      - moderate
-     - while unlocked, a move waits until the pending table is empty
-     - ``phase_random``
+     - while unlocked, a move waits until the pending table is empty, and
+       only the first decision after a track is taken can ask for one
+     - ``timing_rules``, ``drift_fast``
    * - T6
      - The pruner's energy ``(a*a + b*b) >> 7`` is 0 for a bin under about
        11 LSB, so weak beacons near the noise are never listed
@@ -249,7 +255,7 @@ noise-only tracks). The plan was then changed as stated.
        (their lists arrive after the move), and could move the window back
      - minor
      - evidence only from windows captured after the last moved window
-     - ``phase_offset``
+     - none: no case found makes the rule decide (a listed miss)
    * - T9
      - Window numbering ``k = 256w ..`` no longer holds after a move
      - minor
