@@ -5,6 +5,9 @@
 
 source flow/backend_settings.tcl
 source flow/extract.tcl
+# The hand-off views add the typical corner, at the extraction's nominal capacitance
+dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+dict set extraction_scale typ 1.0
 set view_corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_OUT)
 if {![dict exists $corners $view_corner]} {
@@ -49,5 +52,6 @@ write_timing_model -scene func_$view_corner -library_name uplink_chip_$view_corn
 report_checks -scene func_$view_corner -path_delay max -format end -group_path_count 5 > $out_dir/func_$view_corner.rpt
 
 if {$view_corner eq "slow"} {
+  write_verilog -include_pwr_gnd $out_dir/uplink_chip_supplies.v
   write_abstract_lef -bloat_occupied_layers $out_dir/uplink_chip.lef
 }
