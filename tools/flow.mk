@@ -135,7 +135,7 @@ final: eco
 views: final
 	$(call flow_stage,views,$(BUILD)/final/$(FLOW_TOP).odb $(BUILD)/final/$(FLOW_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_LAYOUT_INPUTS),,\
 	  cp $(BUILD)/final/$(FLOW_TOP).gds $(BUILD)/final/$(FLOW_TOP).v $(BUILD)/scan/scan_chains.json $(BUILD)/views/ && \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/views FINAL_DB=$(BUILD)/final/$(FLOW_TOP).odb \
 	      $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl || exit 1; \
 	  done)
