@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function signoff symbol-phase clean scan-definitions pad-table
+.PHONY: all ci cases check-cases lock function signoff symbol-phase clean ir-views scan-definitions pad-table
 
 all: place
 
@@ -58,4 +58,13 @@ symbol-phase:
 # own checks
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
-	$(MAKE) checks || status=1; exit $$status
+	$(MAKE) checks || status=1; \
+	$(MAKE) ir-views || status=1; exit $$status
+
+# The two IR results beside the other hand-off views: the workload's from sign-off, the
+# scan shift's from the own check
+ir-views:
+	rm -rf $(BUILD)/views/ir_workload $(BUILD)/views/ir_shift
+	cp -r $(BUILD)/signoff/uplink_chip/ir $(BUILD)/views/ir_workload
+	cp -r $(BUILD)/checks/ir_shift $(BUILD)/views/ir_shift
+	cp $(BUILD)/checks/ir_shift.log $(BUILD)/views/ir_shift/
