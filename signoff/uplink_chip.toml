@@ -143,15 +143,15 @@ reason = "BIST results stay fixed once done is set, and the TAP captures them on
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clocks.u_rst_sync.stage2", "u_core.u_clocks.u_chip_rst_sync.stage2"]
+from = ["u_core.u_clocks.u_rst_sync.stage2"]
 modes = ["func"]
-reason = "the core reset and the chip reset of FLOOR_INIT and SCALE_INIT are each released through a two-flop synchronizer"
+reason = "the synchronized core reset also holds the SPI domain's ready synchronizer, which it releases with the core"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the spi_sclk domain is reset asynchronously from the pad and leaves reset at the next transfer, while spi_sclk stands still, so no clock edge meets the release"
+reason = "the pad reset asserts asynchronously: the spi_sclk domain leaves reset at the next transfer, while spi_sclk stands still, so no clock edge meets the release, and the core reset and the chip reset of FLOOR_INIT and SCALE_INIT each release through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
