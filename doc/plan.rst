@@ -837,26 +837,10 @@ puts the core's lower-left corner on the site and row grid at least 340.5 um
 in, rounds the die up to whole microns, and grows it wherever the core would
 come closer than that to the pads on the far sides.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Core area
-     - Core
-     - Die side
-     - Die area
-   * - signoff_03's core (56%)
-     - 1,634.4 x 1,636.7 um
-     - 2,321 um
-     - 5,387,041 um2
-   * - 2% larger
-     - 1,650.7 x 1,651.9 um
-     - 2,336 um
-     - 5,456,896 um2
-
-The die area goal is 5,462,000 um2 (2,337 um a side), so the core can grow
-by up to about 2% at 56% utilization. With the first floorplan's ring the 2%
-larger core would have needed 2,352 um (5,531,904 um2). The die of the
-released layout is given in the README with its run.
+For release 1.0 the core of 2,685,991 um2 gives a die of 2,325 um square
+(5,405,625 um2, runs/signoff_04), under the die area goal of 5,462,000 um2
+(2,337 um a side). With the first floorplan's 350 um ring the same core
+would have needed about 2,339 um (its side of about 1,639 um plus 700 um).
 
 Sign-off's DRC on a die this size leaves out the kit's extra rules, where
 Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
