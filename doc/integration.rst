@@ -16,7 +16,8 @@ Pads
 ====
 
 The die outline and the tables below are written by scripts/pad_table.py
-from the final layout (``make pad-table``), here the layout of signoff_03,
+from the final layout (``make pad-table``), here the layout of release 1.0
+(runs/signoff_04),
 so the die size and the bond pad positions follow the layout whenever it is
 rebuilt.
 
@@ -76,20 +77,19 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - Limit
      - Run
    * - Sustained-window workload
-     - 52.5 mW, taken as it is
-     - 5.80 mV (0.483%)
-     - 3.42 mV (0.285%)
+     - 51.7 mW, taken as it is
+     - 7.17 mV (0.598%)
+     - 3.15 mV (0.262%)
      - 1.6% (2% at 1.25 times)
-     - sign-off ``ir``, signoff_03
+     - sign-off ``ir``, signoff_04
    * - Scan shift at 40 MHz
-     - 48.7 mW, taken at 1.25 times (60.9 mW)
-     - 6.65 mV
-     - 4.63 mV
+     - 48.6 mW, taken at 1.25 times (60.8 mW)
+     - 6.90 mV
+     - 4.62 mV
      - 24 mV (2%)
-     - own check ``ir-shift``, on the layout of signoff_03
+     - own check ``ir-shift``, signoff_04
 
-These figures are from the layout of signoff_03 and will be replaced by
-those of the final sign-off run.
+These figures are from the release run of release 1.0 (runs/signoff_04).
 
 Start-up
 ========
@@ -126,7 +126,7 @@ Timing at the pads
 ==================
 
 Every figure is at the pad and was met by sign-off in every mode at the
-slow, typical and fast corners (signoff_03). Inputs were timed with a
+slow, typical and fast corners (signoff_04). Inputs were timed with a
 driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
 
 .. list-table::
@@ -214,7 +214,7 @@ check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
 after group 0, each about 2.9 ns at the fast corner and 6.8 ns at the slow
-one (own check ``stagger`` on the layout of signoff_03). The tester does not
+one (own check ``stagger``, signoff_04). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
@@ -271,9 +271,10 @@ Open items
    * - MISO's pad pin carries 10.25 pF against the 10 pF range of the
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
-   * - The design is not signed off: sign-off is open on the MISO item
-       alone, and the final run is still to come
-     - the IR and timing figures above will be replaced by that run's
-   * - Symbol timing recovery is not in the layout yet
-     - none on the pins; until it is built, beacons whose chips start 64
-       to 80 samples into a window can be missed
+   * - The chip is not signed off: the release run (runs/signoff_04) failed
+       the crossings check on a configuration entry, fixed after the release,
+       and the record check, whose figures predate the RTL changes
+     - none on the pins
+   * - Lock tracking keeps one candidate, so two panels whose frames are
+       offset may not lock (signoff/pending)
+     - a pen near two panels may take longer to lock, or none

@@ -5,7 +5,9 @@ Runs
 Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it (last from the layout of
-signoff_03), and every later run's ``record`` check holds its figures to it. Slacks are the func
+signoff_03, before the RTL changed, so signoff_04's ``record`` check fails
+until a whole run records the new figures), and every later run's ``record``
+check holds its figures to it. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
 uncertainty, from wires estimated at placement unless the stage says
 otherwise; hold is before the clock tree where the stage is ``place``. Area is
@@ -94,6 +96,17 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 888,675
      - 55.6%
+   * - :doc:`signoff_04 <signoff_04>`
+     - 3b12fa7 (``v1.0``)
+     - release 1.0: clean checkout to the GDS and views, whole sign-off,
+       own checks
+     - +0.119 (func, slow, sign-off)
+     - 0.000
+     - +0.019 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 889,274
+     - 55.4%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
