@@ -2,13 +2,19 @@
 signoff_04
 ==========
 
-The release run of release 1.0: ``make FLOW_THREADS=8 signoff`` from a clean
-checkout of commit 3b12fa7 (tag ``v1.0``), with symbol timing recovery, the
-three defect fixes, the pad ring derived from the kit's rules, the flow's
-extraction brought to sign-off's and the scripted ECO stage. Every stage ran
-from synthesis to the GDS and the hand-off views, then the whole sign-off run
-in all four modes at the slow, typical and fast corners, then the own checks.
-The flow took about 45 minutes and sign-off 68 minutes on the shared machine.
+The release run of release 1.0 (tag ``v1.0``, commit 3b12fa7), with symbol
+timing recovery, the three defect fixes, the pad ring derived from the kit's
+rules, the flow's extraction brought to sign-off's and the scripted ECO
+stage. ``make FLOW_THREADS=8 signoff`` started from a clean checkout of
+commit cca9081 and built every stage from synthesis to the GDS and the views
+in about 42 minutes. Its sign-off run was stopped a few minutes in, the
+checkout was brought to 3b12fa7, which changed only the views script, the
+Makefile's IR copy, records and signoff/pending, and ``make FLOW_THREADS=8
+signoff`` was started again: every layout stage found its inputs unchanged,
+the views stage ran again (now with the typical corner and the netlist with
+supply pins), and then came the whole sign-off run in all four modes at the
+slow, typical and fast corners (68 minutes on the shared machine) and the own
+checks.
 
 The verdict is not a pass, so the chip is not signed off:
 
