@@ -143,7 +143,8 @@ Second reading of the plan
        the window's middle, and the next window then starts 64 samples
        later. Its own review is the third table below
      - ``make symbol-phase`` (every offset 0 to 127, four seeds), bench runs
-       ``phase_offset`` (with ``phase_random`` and ``timing_rules``) and
+       ``phase_offset`` (with ``phase_random``, ``timing_rules`` and
+       ``steady_carrier``) and
        ``drift`` (with ``drift_fast`` and ``drift_slow``)
    * - S2
      - The frame timer counts the pen's own windows; at 50 ppm of clock
@@ -237,7 +238,7 @@ noise-only tracks). The plan was then changed as stated.
      - moderate
      - while unlocked, a move waits until the pending table is empty, and
        only the first decision after a track is taken can ask for one
-     - ``timing_rules``, ``drift_fast``
+     - ``timing_rules``, ``drift_fast``, ``steady_carrier``
    * - T6
      - The pruner's energy ``(a*a + b*b) >> 7`` is 0 for a bin under about
        11 LSB, so weak beacons near the noise are never listed

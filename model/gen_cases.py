@@ -565,6 +565,23 @@ def case_workload(out):
     for period in (20, 60, 90):
         seg.read(("reg", ADDR_WINDOW), 256 * period + 64)
         seg.read(("reg", ADDR_FRAME), 256 * period + 64)
+
+    # symbol reads that meet the correlator's row reads
+    # The bench's first fetch of a read reaches the symbol macros 174 core
+    # cycles after the command starts, and the rows of a window's list are read
+    # from cycle 29 of the window on, so a read started 9 periods before a
+    # window boundary lands on the second row read. Only the first settled word
+    # at that exact start is taken.
+    met = 0
+    for window in (13, 25, 33, 41, 49, 57, 69, 81, 97):
+        start = 256 * window - 9
+        for word in (64 + 9, 37, 128 + 64 + 9, 128 + 37):
+            keys = [("sym", bank, 2 * word + half) for bank in (0, 1) for half in (0, 1)]
+            if any(seg.read(key, start, start, required=False) is not None for key in keys):
+                met += 1
+                break
+    require(met >= 6, "workload: %d symbol reads meet the row reads" % met)
+
     seg.sync_seen(256 * (periods - 3), expect=True)
     seg.pin("lock", 256 * (periods - 2))
     write_case(out, "workload", [seg], figure=True)
@@ -728,6 +745,38 @@ def case_lanes(out):
     print("  masked frames", [(f, c) for f, c, _, _ in masked])
     write_case(out, "lanes", [seg])
     describe("lanes", seg)
+    return seg
+
+
+def case_long_lock(out):
+    """A short frame that keeps the lock past frame 19, where bit 4 of the
+    frame number takes part in the hop history and the lock tally. A frame
+    of 9 windows puts the hits of four frames in a row into all four window
+    records, and the hop words of those frames are read."""
+    frame_len, periods = 9, 184
+    sequence = [(9, 0), (40, 1), (27, 0)]
+
+    def build(seed):
+        seg, beacons, t = locked_run("long_lock", seed, frame_len, 3, 5, 0, sequence, -1, periods,
+                                     periods // frame_len + 1, noise=1.0)
+        events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "long_lock: events %s" % events)
+        return seg
+
+    seg = with_retries(build, 1616)
+    model = seg.model
+    firsts = {}
+    for w in sorted(model.window_frame):
+        firsts.setdefault(model.window_frame[w], w)
+    concluded = [f for f in sorted(firsts) if f + 1 in firsts and firsts[f + 1] + 3 < periods]
+    require(concluded[-1] >= 19, "long_lock: last concluded frame %d" % concluded[-1])
+    for frame in concluded[-4:]:
+        seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
+    check_lock_pins(seg)
+    seg.read(("reg", ADDR_FRAME), 256 * (periods - 3))
+    seg.pin("lock", 256 * (periods - 2))
+    write_case(out, "long_lock", [seg])
+    describe("long_lock", seg)
     return seg
 
 
@@ -1224,7 +1273,7 @@ def case_timing_rules(out):
     where the rule decides the outcome: without it, the model moves its
     windows at other times or reports other beacons. TIMING is read every
     four windows, so that a move at another window shows. The first
-    decision rule is left to drift_fast, and the sign kinds to crowded and
+    decision rule is left to steady_carrier, and the sign kinds to crowded and
     phase_offset."""
     frame_len, hop_period, length, payload = 24, 2, 10, 8
     periods = 64
@@ -1275,6 +1324,48 @@ def case_timing_rules(out):
         describe("timing_rules segment %s" % rule, seg)
     write_case(out, "timing_rules", segments)
     return segments
+
+
+def case_steady_carrier(out):
+    """One carrier that never hops, with a random chip in every panel window
+    and no protocol, 81 samples off the pen's windows. The chip stays
+    unlocked, so only the first decision of its track may request a move,
+    and with these chips none does. Were every unlocked decision open, the
+    model would move a window in the thirties. TIMING is read every four
+    windows."""
+    periods = 64
+    carrier, channel, offset = 20, 0, 81
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        phase = float(rng.uniform(0, 2 * np.pi))
+        for w in range(-1, periods + 1):
+            if rng.integers(0, 2):
+                phase += np.pi
+            stream.tone(channel, carrier, 800, phase, 128 * w, 128 * (w + 1), (offset, 1.0))
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(None, None, {})
+        seg = Segment(codes, writes, periods)
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        redecide = moves_of(um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_redecide=True)).run(
+            codes, writes, periods))
+        require(all(m == moves[4] for m in moves.values()), "steady_carrier: moves %s" % moves)
+        if not MODEL_OPTIONS.get("legacy_redecide"):
+            require(moves[4] != redecide, "steady_carrier: the first decision rule makes no difference")
+        require(not [e for e in seg.model.events if e[1] == "lock"], "steady_carrier: the chip locks")
+        print("  moves %s, with every unlocked decision open %s" % (moves[4], redecide))
+        return seg, t
+
+    seg, t = with_retries(build, 7)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    seg.read(("reg", ADDR_WINDOW), 256 * (periods - 3))
+    seg.pin("lock", 256 * (periods - 2))
+    write_case(out, "steady_carrier", [seg])
+    describe("steady_carrier", seg)
+    return seg
 
 
 def drift_case(out, name, rate, origin, seed):
@@ -1519,6 +1610,7 @@ CASE_FUNCTIONS = {
     "startup": case_startup,
     "frame_bound": case_frame_bound,
     "lanes": case_lanes,
+    "long_lock": case_long_lock,
     "relock": case_relock,
     "drift": case_drift,
     "phases": case_phases,
@@ -1531,6 +1623,7 @@ CASE_FUNCTIONS = {
     "phase_offset": case_phase_offset,
     "phase_random": case_phase_random,
     "timing_rules": case_timing_rules,
+    "steady_carrier": case_steady_carrier,
     "drift_fast": case_drift_fast,
     "drift_slow": case_drift_slow,
     "stale_history": case_stale_history,

@@ -778,10 +778,10 @@ module uplink_tb;
       "startup": return '{"first_frame", "floor_race", "floor_init"};
       "lanes": return '{"crowded"};
       "phases": return '{"protocols"};
-      "relock": return '{"stale_history"};
+      "relock": return '{"stale_history", "long_lock"};
       "drift": return '{"drift_slow", "drift_fast"};
       "payload_unlisted": return '{"report_overflow"};
-      "phase_offset": return '{"phase_random", "timing_rules"};
+      "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
     endcase
   endfunction
