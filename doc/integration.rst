@@ -17,7 +17,7 @@ Pads
 
 The die outline and the tables below are written by scripts/pad_table.py
 from the final layout (``make pad-table``), here the layout of release 1.0
-(runs/signoff_04),
+(runs/signoff_04, rebuilt unchanged in signoff_05),
 so the die size and the bond pad positions follow the layout whenever it is
 rebuilt.
 
@@ -89,7 +89,8 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - 24 mV (2%)
      - own check ``ir-shift``, signoff_04
 
-These figures are from the release run of release 1.0 (runs/signoff_04).
+These figures are from the release run of release 1.0 (runs/signoff_04),
+and signoff_05 repeats them on the same layout.
 
 Start-up
 ========
@@ -258,7 +259,7 @@ TDO ``spi_miso``, up to 20 MHz). A tester runs it as follows, with
 A good chip reads 0x003. A chip whose ``u_hop`` fails reads 0x401. On the
 routed netlist the run holds the SRAMs' BIST ports for 2,563 core cycles
 (2,560 operations and the pipeline), and done reaches BIST_STATUS within
-2,680 cycles of the Update-DR that starts it (run record bist_01).
+2,680 cycles of the Update-DR that starts it (run records bist_01 and bist_02).
 
 Open items
 ==========
@@ -271,10 +272,12 @@ Open items
    * - MISO's pad pin carries 10.25 pF against the 10 pF range of the
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
-   * - The chip is not signed off: the release run (runs/signoff_04) failed
-       the crossings check on a configuration entry, fixed after the release,
-       and the record check, whose figures predate the RTL changes
-     - none on the pins
+   * - The chip is not signed off for MISO's load alone: the whole run on
+       the release layout from a clean checkout (runs/signoff_05) ends
+       SIGNOFF OPEN on that row, with every other check passing; the
+       release run itself (runs/signoff_04) also failed crossings on a
+       configuration entry and record on old figures, both since passed
+     - the MISO board load above
    * - Lock tracking keeps one candidate, so two panels whose frames are
        offset may not lock (signoff/pending)
      - a pen near two panels may take longer to lock, or none
