@@ -19,6 +19,10 @@ MIDSCALE = 0x800
 SYNC_MARGIN = 8             # periods kept clear of a frame_sync edge at a check
 SYNC_UNJUDGED = 2
 BURST_WORD = 14             # ADC periods per further word of a burst read, rounded up
+CYCLES = 16                 # core cycles per ADC period
+HOP_FETCH = 163             # core cycles from a read's start to its fetch at the hop history
+CORE_WIN_DONE = -21         # core cycles from the model's window_done to the core's win_done
+CONCLUDE_CYCLES = 192
 LANE_SET = (4, 5, 6)
 MODEL_OPTIONS = {}
 LEGACY_SWITCHES = {
@@ -254,6 +258,23 @@ class Segment:
             raise ValueError("no settled time to read %s after %d" % (str(key), earliest))
         return None
 
+    def read_at(self, key, cycle, expect=None):
+        """Read a word whose fetch reaches the unit in one given core cycle,
+        counted from the ADC restart. The command starts inside its period."""
+        start = (cycle - HOP_FETCH) / CYCLES
+        period = int(math.floor(start))
+        if not self.free(period, SLOT):
+            raise ValueError("command slot at %d taken" % period)
+        self.reach(period + SLOT)
+        value = self.stable(key, start + um.READ_SPREAD[0], start + um.READ_SPREAD[1])
+        if value is None or isinstance(value, tuple):
+            raise ValueError("%s not settled for a read at cycle %d" % (str(key), cycle))
+        if expect is not None and value != expect:
+            raise ValueError("%s reads %r, expected %r" % (key, value, expect))
+        self.reserve(period, SLOT)
+        self.commands.append((start, 2, self.host_address(key), value))
+        return value
+
     def read_burst(self, keys, earliest, latest=None, required=True):
         """Read consecutive words in one transfer where every word is settled
         from the first fetch to the last."""
@@ -404,7 +425,7 @@ def write_case(out, name, segments, figure=False):
         for start, op, addr, data in commands:
             lines.append((start, op, addr, data))
         codes.extend(segment.codes)
-        end = max([c[0] for c in commands] + [0]) + SLOT
+        end = int(math.ceil(max([c[0] for c in commands] + [0]))) + SLOT
         if end > WINDOW * segment.periods:
             raise ValueError("%s: command at period %d lies past the modelled %d windows" %
                              (name, end - SLOT, segment.periods))
@@ -422,7 +443,9 @@ def write_case(out, name, segments, figure=False):
     with open(os.path.join(folder, "script.hex"), "w") as f:
         f.write(HEADER + "\n")
         for start, op, addr, data in lines:
-            f.write("%06x%x0%04x%08x\n" % (start, op, addr, data & 0xFFFFFFFF))
+            period = int(math.floor(start))
+            delay = int(round((start - period) * CYCLES))
+            f.write("%06x%x%x%04x%08x\n" % (period, op, delay, addr, data & 0xFFFFFFFF))
     return lines
 
 
@@ -753,11 +776,11 @@ def case_long_lock(out):
     frame number takes part in the hop history and the lock tally. A frame
     of 9 windows puts the hits of four frames in a row into all four window
     records, and the hop words of those frames are read."""
-    frame_len, periods = 9, 184
+    frame_len, hop_period, periods = 9, 3, 184
     sequence = [(9, 0), (40, 1), (27, 0)]
 
     def build(seed):
-        seg, beacons, t = locked_run("long_lock", seed, frame_len, 3, 5, 0, sequence, -1, periods,
+        seg, beacons, t = locked_run("long_lock", seed, frame_len, hop_period, 5, 0, sequence, -1, periods,
                                      periods // frame_len + 1, noise=1.0)
         events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
         require(events == ["lock"], "long_lock: events %s" % events)
@@ -772,6 +795,16 @@ def case_long_lock(out):
     require(concluded[-1] >= 19, "long_lock: last concluded frame %d" % concluded[-1])
     for frame in concluded[-4:]:
         seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
+
+    # Hop words read in the two cycles after a conclusion, while the
+    # concluded word and then the next prediction hold the macro. The word
+    # read is that of frame f - 2, which neither of them carries.
+    for index, frame in enumerate(concluded[-8:-4]):
+        conclusion = CYCLES * model.window_done[firsts[frame + 1]] + CORE_WIN_DONE + CONCLUDE_CYCLES
+        words = {model.hop[frame % 256], model.hop[(frame + 2 - hop_period) % 256]}
+        require(model.hop[(frame - 2) % 256] not in words, "long_lock: hop word of frame %d repeats" % (frame - 2))
+        seg.read_at(("hop", (frame - 2) % 256), int(conclusion) + 1 + index % 2)
+
     check_lock_pins(seg)
     seg.read(("reg", ADDR_FRAME), 256 * (periods - 3))
     seg.pin("lock", 256 * (periods - 2))

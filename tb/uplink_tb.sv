@@ -634,6 +634,7 @@ module uplink_tb;
       logic [15:0] address;
       logic [31:0] value;
       int start;
+      int delay;
       string where;
 
       if (line >= SCRIPT_DEPTH || script[line] === NO_COMMAND) begin
@@ -643,10 +644,16 @@ module uplink_tb;
       command = script[line];
       start = int'(command[79:56]);
       op = command[55:52];
+      delay = int'(command[51:48]);
       address = command[47:32];
       value = command[31:0];
       where = $sformatf("script line %0d (period %0d)", line + 1, start);
       wait_period(start);
+
+      // A command aimed at one core cycle, such as a read whose fetch must
+      // meet a frame's conclusion, starts that many cycles into its period.
+      if (delay > 0 && adc_period == start && $realtime < rise_time + 1.0 + delay * period_ns)
+        #(rise_time + 1.0 + delay * period_ns - $realtime);
 
       case (op)
         4'h0: mask = value;
