@@ -805,6 +805,12 @@ def case_long_lock(out):
         require(model.hop[(frame - 2) % 256] not in words, "long_lock: hop word of frame %d repeats" % (frame - 2))
         seg.read_at(("hop", (frame - 2) % 256), int(conclusion) + 1 + index % 2)
 
+    # The first predicted carrier's floors stay frozen from the first window
+    # of its frame on, whose prediction comes from the cache entry read at
+    # the conclusion before. No earlier mask has made them unknown.
+    frame, carrier, first, last = masked_frames(seg)[0]
+    for channel in (0, 1):
+        seg.read(("floor", 64 * channel + carrier), model.window_done[first + 1] + 40, model.window_done[last])
     check_lock_pins(seg)
     seg.read(("reg", ADDR_FRAME), 256 * (periods - 3))
     seg.pin("lock", 256 * (periods - 2))
