@@ -1101,7 +1101,7 @@ def case_crowded(out):
 # protocol, sync length, threshold, payload length, carrier, channel, first window, amplitude
 PROTOCOL_BEACONS = [
     (3, 13, 13, 61, 27, 1, 0, 420),
-    (4, 64, 62, 0, 35, 0, 2, 500),
+    (4, 64, 62, 0, 35, 0, 14, 500),
     (1, 50, 50, 0, 9, 1, 5, 500),
     (6, 33, 33, 20, 52, 0, 3, 450),
     (0, 12, 12, 4, 3, 0, 4, 400),
@@ -1116,7 +1116,7 @@ def case_protocols(out):
     a 64-chip sync, a 50-chip sync and a 61-bit payload. Three syncs end in
     the same window. The beacon carriers get a threshold scale of 2.0, so
     that the long syncs are still listed when they end."""
-    periods = 80
+    periods = 84
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1126,9 +1126,12 @@ def case_protocols(out):
         for p, length, threshold, payload, carrier, channel, start, amplitude in PROTOCOL_BEACONS:
             sync = make_sync(length, rng)
             bits = [int(b) for b in rng.integers(0, 2, payload)]
-            # a 0 where the row's bit 44 is compared
+            # a 0 where the row's bit 44 is compared, and bit 26 of the
+            # 64-chip sync that ends in window 79
             if length > 44:
                 sync[length - 45] = 0
+            if length == 64:
+                sync[length - 27] = 0
             if payload > 44:
                 bits[payload - 45] = 0
             protocols[p] = (length, threshold, payload, bits_to_int(sync))
