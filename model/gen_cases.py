@@ -1600,6 +1600,55 @@ def case_floor_init(out):
     return segments
 
 
+def case_full_list(out):
+    """A beacon that ends its sync as the eighth entry of a full list, below
+    three steady tones and four of their neighbours. A steady tone on the
+    window's last bin lies between the beacon and the seventh entry, but its
+    threshold scale of 15.9 keeps it off the list, so it must leave the list
+    as it stands."""
+    length, periods = 8, 16
+    beacon = (0, 33, 420)
+    tones = [(0, 12, 1000), (1, 40, 1000), (1, 25, 600)]
+    unkept = (1, 63, 350)
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        for channel, carrier, amplitude in tones + [unkept]:
+            stream.tone(channel, carrier, amplitude, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        channel, carrier, amplitude = beacon
+        frames = [dict(start=3, carrier=carrier, channel=channel, length=periods, payload=[])]
+        beacons = panel(stream, frames, amplitude, sync, rng, tail=False)
+        codes = stream.codes(2.0, seed + 1)
+        writes, t = setup_writes(None, None, {0: (length, length, 0, bits_to_int(sync))})
+        writes.append((t, 0x0100 + 64 * unkept[0] + unkept[1], 0xFF << 24))
+        seg = Segment(codes, writes, periods)
+        end = beacons[0]["sync_end"]
+        word = 64 * unkept[0] + unkept[1]
+        for trace in seg.traces.values():
+            entries = trace.lists.get(end, [])
+            require([(ch, c) for ch, c, _ in entries[7:]] == [(channel, carrier)],
+                    "full_list: list of window %d is %s" % (end, entries))
+            energy = trace.timelines[("energy", word)]
+            unkept_energy = energy.at(trace.window_done[end] + 1) - energy.at(trace.window_done[end - 1] + 1)
+            require(entries[7][2] < unkept_energy <= entries[6][2],
+                    "full_list: energy %d of the unlisted tone against the list %s" % (unkept_energy, entries))
+            require(all((ch, c) != unkept[:2] for entries in trace.lists.values() for ch, c, _ in entries),
+                    "full_list: the tone on the last bin is listed")
+        require(reports_of(beacons[0], seg), "full_list: beacon not reported")
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "full_list: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        return seg, t
+
+    seg, t = with_retries(build, 2121)
+    check_reports(seg)
+    seg.read(("floor", 64 * unkept[0] + unkept[1]), t + SLOT)
+    write_case(out, "full_list", [seg])
+    describe("full_list", seg)
+    return seg
+
+
 def case_report_overflow(out):
     """Sixteen carriers take turns so that a sync ends in every window, and
     the host reads nothing: the buffer fills at 63 reports and the rest are
@@ -1671,6 +1720,7 @@ CASE_FUNCTIONS = {
     "stale_history": case_stale_history,
     "floor_init": case_floor_init,
     "report_overflow": case_report_overflow,
+    "full_list": case_full_list,
 }
 
 

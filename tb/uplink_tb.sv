@@ -782,7 +782,7 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame", "floor_race", "floor_init"};
+      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list"};
       "lanes": return '{"crowded"};
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock"};
