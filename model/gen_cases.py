@@ -1649,6 +1649,54 @@ def case_full_list(out):
     return seg
 
 
+def case_moved_quarter(out):
+    """One unhopping carrier with a random chip in every panel window, 64
+    samples off the pen's windows, so that symbol timing moves a window.
+    CARRIER_BASE 0x02E000 puts every NCO 0.4375 bin above its DFT bin, and
+    the tone lies 0.146 bin above the NCO, so the moved window's symbol is
+    decoded only with the quarter turn of its 192-sample advance rounded up
+    (3 * 0xE000 leaves 0xA000 of a quarter)."""
+    periods = 24
+    carrier, channel, offset = 19, 0, 64
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        phase = float(rng.uniform(0, 2 * np.pi))
+        flips = {}
+        for w in range(-1, periods + 1):
+            flips[w] = int(rng.integers(0, 2))
+            phase += np.pi * flips[w]
+            stream.tone(channel, carrier + 0.5833, 800, phase, 128 * w, 128 * (w + 1), (offset, 1.0))
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(None, None, {})
+        writes.append((t, 0x0005, 0x02E000))
+
+        # Five and six lanes decide the move a few windows earlier than
+        # four, so the case is built for the chip's four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        moves = moves_of(seg.model)
+        require(len(moves) == 1 and moves[0] < periods - 4, "moved_quarter: moves %s" % moves)
+
+        # The moved window m holds chip m alone. Its reference, window m - 1,
+        # holds halves of chips m - 2 and m - 1, which must not differ, or
+        # the reference turns by a quarter and either rounding decodes.
+        require(not flips[moves[0] - 1], "moved_quarter: chip flip inside the reference of window %d" % moves[0])
+        require(not seg.notes(), "moved_quarter: %s" % seg.notes())
+        return seg, t
+
+    seg, t = with_retries(build, 2424)
+    model = seg.model
+    moved = moves_of(model)[0]
+    seg.read(("reg", 0x0005), t + SLOT, expect=0x02E000)
+    word = 2 * (((moved >> 6) & 1) * 128 + 64 * channel + carrier) + ((moved & 63) >> 5)
+    seg.read(("sym", model.window_bank[moved], word), model.window_done[moved + 1] + 40)
+    read_timing(seg, model.window_done[moved] + 40)
+    write_case(out, "moved_quarter", [seg])
+    describe("moved_quarter", seg)
+    return seg
+
+
 def case_report_overflow(out):
     """Sixteen carriers take turns so that a sync ends in every window, and
     the host reads nothing: the buffer fills at 63 reports and the rest are
@@ -1721,6 +1769,7 @@ CASE_FUNCTIONS = {
     "floor_init": case_floor_init,
     "report_overflow": case_report_overflow,
     "full_list": case_full_list,
+    "moved_quarter": case_moved_quarter,
 }
 
 

@@ -787,7 +787,7 @@ module uplink_tb;
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock"};
       "drift": return '{"drift_slow", "drift_fast"};
-      "payload_unlisted": return '{"report_overflow"};
+      "payload_unlisted": return '{"report_overflow", "moved_quarter"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
     endcase
