@@ -19,6 +19,10 @@ MIDSCALE = 0x800
 SYNC_MARGIN = 8             # periods kept clear of a frame_sync edge at a check
 SYNC_UNJUDGED = 2
 BURST_WORD = 14             # ADC periods per further word of a burst read, rounded up
+CYCLES = 16                 # core cycles per ADC period
+HOP_FETCH = 163             # core cycles from a read's start to its fetch at the hop history
+CORE_WIN_DONE = -21         # core cycles from the model's window_done to the core's win_done
+CONCLUDE_CYCLES = 192
 LANE_SET = (4, 5, 6)
 MODEL_OPTIONS = {}
 LEGACY_SWITCHES = {
@@ -254,6 +258,23 @@ class Segment:
             raise ValueError("no settled time to read %s after %d" % (str(key), earliest))
         return None
 
+    def read_at(self, key, cycle, expect=None):
+        """Read a word whose fetch reaches the unit in one given core cycle,
+        counted from the ADC restart. The command starts inside its period."""
+        start = (cycle - HOP_FETCH) / CYCLES
+        period = int(math.floor(start))
+        if not self.free(period, SLOT):
+            raise ValueError("command slot at %d taken" % period)
+        self.reach(period + SLOT)
+        value = self.stable(key, start + um.READ_SPREAD[0], start + um.READ_SPREAD[1])
+        if value is None or isinstance(value, tuple):
+            raise ValueError("%s not settled for a read at cycle %d" % (str(key), cycle))
+        if expect is not None and value != expect:
+            raise ValueError("%s reads %r, expected %r" % (key, value, expect))
+        self.reserve(period, SLOT)
+        self.commands.append((start, 2, self.host_address(key), value))
+        return value
+
     def read_burst(self, keys, earliest, latest=None, required=True):
         """Read consecutive words in one transfer where every word is settled
         from the first fetch to the last."""
@@ -404,7 +425,7 @@ def write_case(out, name, segments, figure=False):
         for start, op, addr, data in commands:
             lines.append((start, op, addr, data))
         codes.extend(segment.codes)
-        end = max([c[0] for c in commands] + [0]) + SLOT
+        end = int(math.ceil(max([c[0] for c in commands] + [0]))) + SLOT
         if end > WINDOW * segment.periods:
             raise ValueError("%s: command at period %d lies past the modelled %d windows" %
                              (name, end - SLOT, segment.periods))
@@ -422,7 +443,9 @@ def write_case(out, name, segments, figure=False):
     with open(os.path.join(folder, "script.hex"), "w") as f:
         f.write(HEADER + "\n")
         for start, op, addr, data in lines:
-            f.write("%06x%x0%04x%08x\n" % (start, op, addr, data & 0xFFFFFFFF))
+            period = int(math.floor(start))
+            delay = int(round((start - period) * CYCLES))
+            f.write("%06x%x%x%04x%08x\n" % (period, op, delay, addr, data & 0xFFFFFFFF))
     return lines
 
 
@@ -753,11 +776,11 @@ def case_long_lock(out):
     frame number takes part in the hop history and the lock tally. A frame
     of 9 windows puts the hits of four frames in a row into all four window
     records, and the hop words of those frames are read."""
-    frame_len, periods = 9, 184
+    frame_len, hop_period, periods = 9, 3, 184
     sequence = [(9, 0), (40, 1), (27, 0)]
 
     def build(seed):
-        seg, beacons, t = locked_run("long_lock", seed, frame_len, 3, 5, 0, sequence, -1, periods,
+        seg, beacons, t = locked_run("long_lock", seed, frame_len, hop_period, 5, 0, sequence, -1, periods,
                                      periods // frame_len + 1, noise=1.0)
         events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
         require(events == ["lock"], "long_lock: events %s" % events)
@@ -772,6 +795,22 @@ def case_long_lock(out):
     require(concluded[-1] >= 19, "long_lock: last concluded frame %d" % concluded[-1])
     for frame in concluded[-4:]:
         seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
+
+    # Hop words read in the two cycles after a conclusion, while the
+    # concluded word and then the next prediction hold the macro. The word
+    # read is that of frame f - 2, which neither of them carries.
+    for index, frame in enumerate(concluded[-8:-4]):
+        conclusion = CYCLES * model.window_done[firsts[frame + 1]] + CORE_WIN_DONE + CONCLUDE_CYCLES
+        words = {model.hop[frame % 256], model.hop[(frame + 2 - hop_period) % 256]}
+        require(model.hop[(frame - 2) % 256] not in words, "long_lock: hop word of frame %d repeats" % (frame - 2))
+        seg.read_at(("hop", (frame - 2) % 256), int(conclusion) + 1 + index % 2)
+
+    # The first predicted carrier's floors stay frozen from the first window
+    # of its frame on, whose prediction comes from the cache entry read at
+    # the conclusion before. No earlier mask has made them unknown.
+    frame, carrier, first, last = masked_frames(seg)[0]
+    for channel in (0, 1):
+        seg.read(("floor", 64 * channel + carrier), model.window_done[first + 1] + 40, model.window_done[last])
     check_lock_pins(seg)
     seg.read(("reg", ADDR_FRAME), 256 * (periods - 3))
     seg.pin("lock", 256 * (periods - 2))
@@ -1062,7 +1101,7 @@ def case_crowded(out):
 # protocol, sync length, threshold, payload length, carrier, channel, first window, amplitude
 PROTOCOL_BEACONS = [
     (3, 13, 13, 61, 27, 1, 0, 420),
-    (4, 64, 62, 0, 35, 0, 2, 500),
+    (4, 64, 62, 0, 35, 0, 14, 500),
     (1, 50, 50, 0, 9, 1, 5, 500),
     (6, 33, 33, 20, 52, 0, 3, 450),
     (0, 12, 12, 4, 3, 0, 4, 400),
@@ -1077,7 +1116,7 @@ def case_protocols(out):
     a 64-chip sync, a 50-chip sync and a 61-bit payload. Three syncs end in
     the same window. The beacon carriers get a threshold scale of 2.0, so
     that the long syncs are still listed when they end."""
-    periods = 80
+    periods = 84
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1087,9 +1126,12 @@ def case_protocols(out):
         for p, length, threshold, payload, carrier, channel, start, amplitude in PROTOCOL_BEACONS:
             sync = make_sync(length, rng)
             bits = [int(b) for b in rng.integers(0, 2, payload)]
-            # a 0 where the row's bit 44 is compared
+            # a 0 where the row's bit 44 is compared, and bit 26 of the
+            # 64-chip sync that ends in window 79
             if length > 44:
                 sync[length - 45] = 0
+            if length == 64:
+                sync[length - 27] = 0
             if payload > 44:
                 bits[payload - 45] = 0
             protocols[p] = (length, threshold, payload, bits_to_int(sync))
@@ -1558,6 +1600,103 @@ def case_floor_init(out):
     return segments
 
 
+def case_full_list(out):
+    """A beacon that ends its sync as the eighth entry of a full list, below
+    three steady tones and four of their neighbours. A steady tone on the
+    window's last bin lies between the beacon and the seventh entry, but its
+    threshold scale of 15.9 keeps it off the list, so it must leave the list
+    as it stands."""
+    length, periods = 8, 16
+    beacon = (0, 33, 420)
+    tones = [(0, 12, 1000), (1, 40, 1000), (1, 25, 600)]
+    unkept = (1, 63, 350)
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        for channel, carrier, amplitude in tones + [unkept]:
+            stream.tone(channel, carrier, amplitude, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        channel, carrier, amplitude = beacon
+        frames = [dict(start=3, carrier=carrier, channel=channel, length=periods, payload=[])]
+        beacons = panel(stream, frames, amplitude, sync, rng, tail=False)
+        codes = stream.codes(2.0, seed + 1)
+        writes, t = setup_writes(None, None, {0: (length, length, 0, bits_to_int(sync))})
+        writes.append((t, 0x0100 + 64 * unkept[0] + unkept[1], 0xFF << 24))
+        seg = Segment(codes, writes, periods)
+        end = beacons[0]["sync_end"]
+        word = 64 * unkept[0] + unkept[1]
+        for trace in seg.traces.values():
+            entries = trace.lists.get(end, [])
+            require([(ch, c) for ch, c, _ in entries[7:]] == [(channel, carrier)],
+                    "full_list: list of window %d is %s" % (end, entries))
+            energy = trace.timelines[("energy", word)]
+            unkept_energy = energy.at(trace.window_done[end] + 1) - energy.at(trace.window_done[end - 1] + 1)
+            require(entries[7][2] < unkept_energy <= entries[6][2],
+                    "full_list: energy %d of the unlisted tone against the list %s" % (unkept_energy, entries))
+            require(all((ch, c) != unkept[:2] for entries in trace.lists.values() for ch, c, _ in entries),
+                    "full_list: the tone on the last bin is listed")
+        require(reports_of(beacons[0], seg), "full_list: beacon not reported")
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "full_list: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        return seg, t
+
+    seg, t = with_retries(build, 2121)
+    check_reports(seg)
+    seg.read(("floor", 64 * unkept[0] + unkept[1]), t + SLOT)
+    write_case(out, "full_list", [seg])
+    describe("full_list", seg)
+    return seg
+
+
+def case_moved_quarter(out):
+    """One unhopping carrier with a random chip in every panel window, 64
+    samples off the pen's windows, so that symbol timing moves a window.
+    CARRIER_BASE 0x02E000 puts every NCO 0.4375 bin above its DFT bin, and
+    the tone lies 0.146 bin above the NCO, so the moved window's symbol is
+    decoded only with the quarter turn of its 192-sample advance rounded up
+    (3 * 0xE000 leaves 0xA000 of a quarter)."""
+    periods = 24
+    carrier, channel, offset = 19, 0, 64
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        phase = float(rng.uniform(0, 2 * np.pi))
+        flips = {}
+        for w in range(-1, periods + 1):
+            flips[w] = int(rng.integers(0, 2))
+            phase += np.pi * flips[w]
+            stream.tone(channel, carrier + 0.5833, 800, phase, 128 * w, 128 * (w + 1), (offset, 1.0))
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(None, None, {})
+        writes.append((t, 0x0005, 0x02E000))
+
+        # Five and six lanes decide the move a few windows earlier than
+        # four, so the case is built for the chip's four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        moves = moves_of(seg.model)
+        require(len(moves) == 1 and moves[0] < periods - 4, "moved_quarter: moves %s" % moves)
+
+        # The moved window m holds chip m alone. Its reference, window m - 1,
+        # holds halves of chips m - 2 and m - 1, which must not differ, or
+        # the reference turns by a quarter and either rounding decodes.
+        require(not flips[moves[0] - 1], "moved_quarter: chip flip inside the reference of window %d" % moves[0])
+        require(not seg.notes(), "moved_quarter: %s" % seg.notes())
+        return seg, t
+
+    seg, t = with_retries(build, 2424)
+    model = seg.model
+    moved = moves_of(model)[0]
+    seg.read(("reg", 0x0005), t + SLOT, expect=0x02E000)
+    word = 2 * (((moved >> 6) & 1) * 128 + 64 * channel + carrier) + ((moved & 63) >> 5)
+    seg.read(("sym", model.window_bank[moved], word), model.window_done[moved + 1] + 40)
+    read_timing(seg, model.window_done[moved] + 40)
+    write_case(out, "moved_quarter", [seg])
+    describe("moved_quarter", seg)
+    return seg
+
+
 def case_report_overflow(out):
     """Sixteen carriers take turns so that a sync ends in every window, and
     the host reads nothing: the buffer fills at 63 reports and the rest are
@@ -1629,6 +1768,8 @@ CASE_FUNCTIONS = {
     "stale_history": case_stale_history,
     "floor_init": case_floor_init,
     "report_overflow": case_report_overflow,
+    "full_list": case_full_list,
+    "moved_quarter": case_moved_quarter,
 }
 
 

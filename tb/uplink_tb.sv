@@ -634,6 +634,7 @@ module uplink_tb;
       logic [15:0] address;
       logic [31:0] value;
       int start;
+      int delay;
       string where;
 
       if (line >= SCRIPT_DEPTH || script[line] === NO_COMMAND) begin
@@ -643,10 +644,16 @@ module uplink_tb;
       command = script[line];
       start = int'(command[79:56]);
       op = command[55:52];
+      delay = int'(command[51:48]);
       address = command[47:32];
       value = command[31:0];
       where = $sformatf("script line %0d (period %0d)", line + 1, start);
       wait_period(start);
+
+      // A command aimed at one core cycle, such as a read whose fetch must
+      // meet a frame's conclusion, starts that many cycles into its period.
+      if (delay > 0 && adc_period == start && $realtime < rise_time + 1.0 + delay * period_ns)
+        #(rise_time + 1.0 + delay * period_ns - $realtime);
 
       case (op)
         4'h0: mask = value;
@@ -775,12 +782,12 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame", "floor_race", "floor_init"};
+      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list"};
       "lanes": return '{"crowded"};
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock"};
       "drift": return '{"drift_slow", "drift_fast"};
-      "payload_unlisted": return '{"report_overflow"};
+      "payload_unlisted": return '{"report_overflow", "moved_quarter"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
     endcase
