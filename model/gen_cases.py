@@ -1697,6 +1697,54 @@ def case_moved_quarter(out):
     return seg
 
 
+def case_weak_track(out):
+    """One unhopping carrier only 10 LSB strong at the ADC, with a random
+    chip in every panel window, 51 samples off the pen's windows. A threshold
+    scale of 0 on its floor word lists it although its energy is a few LSB,
+    so its window terms are a few hundred and the track's first decision
+    requests a move with 3 * |sum_x| only a few tens above 4 * |sum_in|. An
+    error of a few units in any product or sum of the evidence then changes
+    whether the window moves. TIMING is read every two windows."""
+    periods = 18
+    carrier, channel, offset = 20, 0, 51
+    word = 64 * channel + carrier
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        phase = float(rng.uniform(0, 2 * np.pi))
+        for w in range(-1, periods + 1):
+            if rng.integers(0, 2):
+                phase += np.pi
+            stream.tone(channel, carrier, 10, phase, 128 * w, 128 * (w + 1), (offset, 1.0))
+        codes = stream.codes(0.5, seed + 1)
+        writes, t = setup_writes(None, None, {})
+        writes.append((t, 0x0100 + word, 0))
+        t += SLOT
+
+        # Five and six lanes take their snapshots at other times and decide
+        # on other windows, so the case is built for four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        moves = moves_of(seg.model)
+        require(len(moves) == 1 and moves[0] < periods - 4, "weak_track: moves %s" % moves)
+        requests = [info for _, kind, info in seg.model.events if kind == "request"]
+        margin = 3 * abs(requests[0]["across"]) - 4 * abs(requests[0]["inside"])
+        require(len(requests) == 1 and 0 < margin <= 48, "weak_track: requests %s" % requests)
+        require(not [e for e in seg.model.events if e[1] == "lock"], "weak_track: the chip locks")
+        require(not seg.notes(), "weak_track: %s" % seg.notes())
+        print("  move into window %d, decision margin %d" % (moves[0], margin))
+        return seg, t
+
+    seg, t = with_retries(build, 46)
+    seg.read(("floor", word), t)
+    for w in range(2, periods - 3, 2):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    seg.read(("reg", ADDR_WINDOW), 256 * (periods - 3))
+    write_case(out, "weak_track", [seg])
+    describe("weak_track", seg)
+    return seg
+
+
 def case_report_overflow(out):
     """Sixteen carriers take turns so that a sync ends in every window, and
     the host reads nothing: the buffer fills at 63 reports and the rest are
@@ -1770,6 +1818,7 @@ CASE_FUNCTIONS = {
     "report_overflow": case_report_overflow,
     "full_list": case_full_list,
     "moved_quarter": case_moved_quarter,
+    "weak_track": case_weak_track,
 }
 
 
