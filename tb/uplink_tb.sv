@@ -784,6 +784,7 @@ module uplink_tb;
     case (name)
       "startup": return '{"first_frame", "floor_race", "floor_init", "full_list"};
       "lanes": return '{"crowded"};
+      "frame_bound": return '{"weak_track"};
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock"};
       "drift": return '{"drift_slow", "drift_fast"};
