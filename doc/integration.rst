@@ -17,7 +17,7 @@ Pads
 
 The die outline and the tables below are written by scripts/pad_table.py
 from the final layout (``make pad-table``), here the layout of release 1.0
-(runs/signoff_04, rebuilt unchanged in signoff_05),
+(runs/signoff_04, rebuilt unchanged in signoff_05 and signoff_06),
 so the die size and the bond pad positions follow the layout whenever it is
 rebuilt.
 
@@ -90,7 +90,7 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - own check ``ir-shift``, signoff_04
 
 These figures are from the release run of release 1.0 (runs/signoff_04),
-and signoff_05 repeats them on the same layout.
+and signoff_05 and signoff_06 repeat them on the same layout.
 
 Start-up
 ========
@@ -273,7 +273,7 @@ Open items
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
    * - The chip is not signed off for MISO's load alone: the whole run on
-       the release layout from a clean checkout (runs/signoff_05) ends
+       the release layout from a clean checkout (runs/signoff_06) ends
        SIGNOFF OPEN on that row, with every other check passing; the
        release run itself (runs/signoff_04) also failed crossings on a
        configuration entry and record on old figures, both since passed

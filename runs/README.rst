@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_04 (release 1.0), and signoff_05, which rebuilt that
-layout, holds to them in all 17 items. Slacks are the func
+layout of signoff_04 (release 1.0), and signoff_05 and signoff_06, which
+rebuilt that layout, hold to them in all 17 items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
 uncertainty, from wires estimated at placement unless the stage says
 otherwise; hold is before the clock tree where the stage is ``place``. Area is
@@ -118,6 +118,17 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 889,274
      - 55.4%
+   * - :doc:`signoff_06 <signoff_06>`
+     - 23a494a
+     - clean checkout to the GDS and views, whole sign-off, own checks
+       (``SIGNOFF OPEN``, MISO only), with the cases of mutants_02
+     - +0.119 (func, slow, sign-off)
+     - 0.000
+     - +0.019 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 889,274
+     - 55.4%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
@@ -125,4 +136,6 @@ netlist, and :doc:`miso_pad <miso_pad>`, the kit's pads that could carry
 MISO, with sign-off's electrical and slack checks on a copy of the routed
 database with the 4 mA tri-state pad in MISO's place. :doc:`bist_02
 <bist_02>` repeats the memory BIST on the routed netlist of release 1.0,
-which signoff_05 rebuilt byte for byte.
+which signoff_05 and signoff_06 rebuilt byte for byte. :doc:`mutants_02
+<mutants_02>` is a second draw of sign-off's mutants, with the cases added
+for it.

@@ -5,8 +5,10 @@ bist_02
 ``make bist`` and ``make bist-fault`` again, now on the routed netlist of the
 release layout (signoff_04, commit 3b12fa7; build/final/uplink_chip.v with
 SHA-256 ad06beca...371f), in a checkout at 2bf5d41 whose layout stages are
-those of signoff_04. The clean rebuild of signoff_05 gave a routed netlist
-with the same SHA-256, so these runs stand for it too. The bench (tb/bist/bist_tb.sv) and its pass rule are
+those of signoff_04. The clean rebuilds of signoff_05 and signoff_06 gave
+a routed netlist with the same SHA-256. Both targets were run again in the
+build of signoff_06 (commit 23a494a) and printed the same status, cycle and
+flag lines. The bench (tb/bist/bist_tb.sv) and its pass rule are
 unchanged from bist_01.
 
 .. code-block:: text
