@@ -5,9 +5,17 @@ Uplink acquisition chip specification
 The uplink acquisition chip finds a panel's uplink carrier among 64
 candidates, locks to the panel's frame, and decodes the panel's beacon before
 the carrier hops. It is one flat level, ``uplink_chip``: a ring of 64 pads
-around the core ``uplink_core``, which holds ten SRAM macros and about 30,000
-standard cells in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz
-(7.5 ns) at the slow corner (1.08 V, 125 C).
+around the core ``uplink_core``, which holds ten SRAM macros and the standard
+cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
+the slow corner (1.08 V, 125 C).
+
+The released design, at ``LANES`` = 4, synthesizes to 55,186 cells by
+sign-off's count (``synth_cells``, signoff_06). The synthesis report of the
+same run gives 55,154, because it counts standard cells alone and leaves out
+the 32 signal pads (19 input, 12 output and one tri-state). Neither figure
+includes the supply pads or the macros. The first plan estimated about
+30,000 cells before any synthesis, and the design was neither cut nor padded
+to meet that estimate.
 
 Pins, registers, the SPI protocol, reports, the TAP and the test protocol are
 given in the interface specification (doc/interface.rst). This document gives
