@@ -326,8 +326,13 @@ free slot, and an entry falls due in the first slot with ``w - v >= N``.
 The history count is the number of windows written since the history began:
 after window ``w`` it is ``w`` (window 0 writes no symbols), it restarts at 1
 in the window that begins a new bank, and it saturates at 255. The symbol
-macro's cycles go to symbol writes first, then host reads, then slot reads; the
-slot ends 42 to 58 cycles after the list arrives.
+macro's cycles go to symbol writes first, then host reads, then slot reads.
+
+The slot ends 3 or 4 cycles after an empty list arrives and 38 cycles after
+a full list of eight, and each payload that falls due adds 8 cycles (run
+record cycles_01). The longest slot, eight rows and four due payloads, so
+ends about 70 cycles after the list, well before the next window's first
+bin.
 
 Symbol timing
 -------------
@@ -554,7 +559,7 @@ Budgets
      - one masked write per bin, 16 list reads and up to 8 payload reads per
        window
      - reads in a slot after the window's last bin, before the next window's
-       first bin (about 128 cycles)
+       first bin (122 cycles later at ``LANES`` = 4)
    * - SRAM read
      - clock to output 5.1 to 5.3 ns at the slow corner
      - every read data bus goes straight into a register beside its macro
