@@ -330,9 +330,9 @@ macro's cycles go to symbol writes first, then host reads, then slot reads.
 
 The slot ends 3 or 4 cycles after an empty list arrives and 38 cycles after
 a full list of eight, and each payload that falls due adds 8 cycles (run
-record cycles_01). The longest slot, eight rows and four due payloads, so
-ends about 70 cycles after the list, well before the next window's first
-bin.
+record cycles_01). The longest slot, eight rows and four due payloads,
+therefore ends about 70 cycles after the list, well before the next window's
+first bin.
 
 Symbol timing
 -------------
@@ -731,8 +731,11 @@ delay.
 
 A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
-slow corner, so group 3 fires about 20 ns after group 0 there. The 35 ns dead
-period covers that offset and a 12.5 ns high phase.
+slow corner. On the routed chip the three steps measure 2.93 to 3.02 ns at
+the fast corner and 6.75 to 6.91 ns at the slow one, and group 3 fires
+20.5 ns after group 0 there (own check ``stagger``, signoff_06). The 35 ns
+dead period covers that offset and a 12.5 ns high phase, with 9.75 ns to
+spare.
 
 The groups are cut from the placed design by flop count: group 0 in the
 north-west, then south-west, south-east and north-east. A gated lane goes with
@@ -750,8 +753,11 @@ Floorplan
 =========
 
 The core is square, its side set from 56% utilization (cells and macros over
-core area). Macros keep their pins facing the logic that uses them and are
-never turned through 90 degrees; every macro has a 40 um halo.
+core area). The floorplan rounds the side up to whole sites (0.48 um) across
+and whole rows (3.78 um) up, so the released core is 1,637.28 um wide and
+1,640.52 um high (2,685,991 um2), and cells and macros fill 55.38% of it
+after routing (signoff_06). Macros keep their pins facing the logic that uses
+them and are never turned through 90 degrees; every macro has a 40 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -851,9 +857,10 @@ in, rounds the die up to whole microns, and grows it wherever the core would
 come closer than that to the pads on the far sides.
 
 For release 1.0 the core of 2,685,991 um2 gives a die of 2,325 um square
-(5,405,625 um2, runs/signoff_04), under the die area goal of 5,462,000 um2
-(2,337 um a side). With the first floorplan's 350 um ring the same core
-would have needed about 2,339 um (its side of about 1,639 um plus 700 um).
+(5,405,625 um2, signoff_04, rebuilt unchanged in signoff_06), under the die
+area goal of 5,462,000 um2 (2,337 um a side). With the first floorplan's
+350 um ring the same core would have needed at least 2,341 um (its height of
+1,640.52 um plus 700 um).
 
 Sign-off's DRC on a die this size leaves out the kit's extra rules, where
 Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
