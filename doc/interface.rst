@@ -79,10 +79,17 @@ Pins
      - scan chain outputs; low in functional mode
 
 The supply pads (six core VDD, six core VSS, ten IOVDD and ten IOVSS) and
-their places are in the specification's pad table.
+their places are in the pad table of the integration notes (doc/pads.rst).
 
 All outputs are valid 12 ns after their clock edge at its pad into 10 pF;
 ``spi_miso`` is valid within 15 ns of ``spi_sclk`` falling.
+
+The released chip does not meet the 10 pF on ``spi_miso``. Its timing is met
+with 10 pF on the board, but the tri-state pad adds 0.25 pF of its own, and
+the kit characterizes that pad only up to 10 pF on its pin. Sign-off's
+electrical check is open on MISO's pad pin at 10.25 pF (signoff_06), so the
+board load on ``spi_miso`` must stay at or below 9.75 pF (run record
+miso_pad).
 
 SPI protocol
 ============
