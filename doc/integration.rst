@@ -214,8 +214,8 @@ the same file, so a file that no longer matches the netlist fails that
 check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
-after group 0, each about 2.9 ns at the fast corner and 6.8 ns at the slow
-one (own check ``stagger``, signoff_04). The tester does not
+after group 0, each 2.93 to 3.02 ns at the fast corner and 6.75 to 6.91 ns
+at the slow one (own check ``stagger``, signoff_06). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
