@@ -42,9 +42,9 @@ The figures, over all eight runs:
      - 122 cycles
    * - slot end after the list arrives
      - 42 to 58 cycles
-     - 3 or 4 cycles for an empty list, 11 to 13 for one row, 38 (once
-       43, behind a host read) for eight rows, and 8 cycles more for each
-       payload that falls due (46 for four rows and three payloads)
+     - 3 or 4 cycles for an empty list, 11 to 13 for one row, 38 for eight
+       rows (43 once), and 8 cycles more for each payload that falls due
+       (46 for four rows and three payloads)
    * - slot end to the next window's first bin
      - not given
      - at least 71 cycles
@@ -57,8 +57,8 @@ The figures, over all eight runs:
      - 3,904 cycles, high from the 193rd cycle after the ``win_done``
        cycle, which is 192 cycles after the filter starts the window
 
-The slot figure of the specification no longer held. It was written for an
-earlier slot sequencer, and every slot that the bench gives is shorter. The
+The slot figure of the specification no longer held: every slot that the
+bench gives ends earlier than its lower bound, a full list included. The
 specification now gives the measured figures and the bound they imply for
 the longest slot, eight rows and four due payloads, about 70 cycles, which
 no case reaches. The others held and stay as they were.
