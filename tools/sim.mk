@@ -38,7 +38,7 @@ define sim_verdict
   fi
 endef
 
-.PHONY: bench bench-build bench-4state bench-run
+.PHONY: bench bench-build bench-4state bench-run cycles
 
 bench-build: $(VERILATOR_BIN)
 
@@ -75,4 +75,30 @@ bench-4state:
 	  poppy sim $(POPPY_FLAGS) $(SIM_SOURCES) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  $(sim_verdict); \
 	done; \
+	exit $$failed
+
+# Cycle counts of the core's events: the bench under the probe top, then the summary
+CYCLES_DIR := $(BUILD)/cycles
+CYCLES_TOP := cycle_probe
+CYCLES_PROBE := tb/probes/cycle_probe.sv
+CYCLES_RUNS ?= workload phases payload_unlisted frame_bound startup relock registers bist
+CYCLES_BIN := $(CYCLES_DIR)/verilator/V$(CYCLES_TOP)
+CYCLES_FLAGS := $(filter-out --top-module $(SIM_TOP),$(VERILATOR_FLAGS)) --top-module $(CYCLES_TOP)
+CYCLES_LOGS := $(foreach run,$(CYCLES_RUNS),$(CYCLES_DIR)/logs/$(run).log)
+
+$(CYCLES_BIN): $(SIM_SOURCES) $(SIM_INCLUDES) $(CYCLES_PROBE)
+	@mkdir -p $(CYCLES_DIR)/verilator
+	verilator $(CYCLES_FLAGS) --Mdir $(CYCLES_DIR)/verilator -o V$(CYCLES_TOP) $(SIM_SOURCES) $(CYCLES_PROBE) \
+	  > $(CYCLES_DIR)/verilator/build.log 2>&1 || (tail -40 $(CYCLES_DIR)/verilator/build.log; false)
+
+cycles: $(CYCLES_BIN)
+	@mkdir -p $(CYCLES_DIR)/logs
+	@failed=0; \
+	for run in $(CYCLES_RUNS); do \
+	  log=$(CYCLES_DIR)/logs/$$run.log; \
+	  $(CYCLES_BIN) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(sim_verdict); \
+	done; \
+	$(PYTHON) scripts/cycle_summary.py $(CYCLES_LOGS) > $(CYCLES_DIR)/summary.txt || failed=1; \
+	cat $(CYCLES_DIR)/summary.txt; \
 	exit $$failed
