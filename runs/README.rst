@@ -139,4 +139,4 @@ database with the 4 mA tri-state pad in MISO's place. :doc:`bist_02
 which signoff_05 and signoff_06 rebuilt byte for byte. :doc:`mutants_02
 <mutants_02>` is a second draw of sign-off's mutants, with the cases added
 for it. :doc:`cycles_01 <cycles_01>` measures the specification's cycle
-counts on the RTL of signoff_06 in the bench's runs.
+counts on the RTL of signoff_06 in the bench's runs (``make cycles``).
