@@ -329,10 +329,15 @@ in the window that begins a new bank, and it saturates at 255. The symbol
 macro's cycles go to symbol writes first, then host reads, then slot reads.
 
 The slot ends 3 or 4 cycles after an empty list arrives and 38 cycles after
-a full list of eight, and each payload that falls due adds 8 cycles (run
-record cycles_01). The longest slot, eight rows and four due payloads,
-therefore ends about 70 cycles after the list, well before the next window's
-first bin.
+a full list of eight with no hit or one, and each payload that falls due
+adds 8 cycles (run record cycles_01). A row's result stays in the two-entry
+result queue until its hits have gone to the hop predictor, one a cycle, so
+a row with several hits holds back the rows behind it. A full list with four
+hits ended after 43 cycles. Every slot in the bench's runs ended at least 71
+cycles before the next window's first bin, which comes 117 cycles after the
+list. The longest slot, eight rows that hit in all eight protocols and four
+due payloads, ends at least 99 cycles after the list and has not been
+measured.
 
 Symbol timing
 -------------
