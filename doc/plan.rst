@@ -5,9 +5,17 @@ Uplink acquisition chip specification
 The uplink acquisition chip finds a panel's uplink carrier among 64
 candidates, locks to the panel's frame, and decodes the panel's beacon before
 the carrier hops. It is one flat level, ``uplink_chip``: a ring of 64 pads
-around the core ``uplink_core``, which holds ten SRAM macros and about 30,000
-standard cells in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz
-(7.5 ns) at the slow corner (1.08 V, 125 C).
+around the core ``uplink_core``, which holds ten SRAM macros and the standard
+cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
+the slow corner (1.08 V, 125 C).
+
+The released design, at ``LANES`` = 4, synthesizes to 55,186 cells by
+sign-off's count (``synth_cells``, signoff_06). The synthesis report of the
+same run gives 55,154, because it counts standard cells alone and leaves out
+the 32 signal pads (19 input, 12 output and one tri-state). Neither figure
+includes the supply pads or the macros. The first plan estimated about
+30,000 cells before any synthesis, and the design was neither cut nor padded
+to meet that estimate.
 
 Pins, registers, the SPI protocol, reports, the TAP and the test protocol are
 given in the interface specification (doc/interface.rst). This document gives
@@ -318,8 +326,18 @@ free slot, and an entry falls due in the first slot with ``w - v >= N``.
 The history count is the number of windows written since the history began:
 after window ``w`` it is ``w`` (window 0 writes no symbols), it restarts at 1
 in the window that begins a new bank, and it saturates at 255. The symbol
-macro's cycles go to symbol writes first, then host reads, then slot reads; the
-slot ends 42 to 58 cycles after the list arrives.
+macro's cycles go to symbol writes first, then host reads, then slot reads.
+
+The slot ends 3 or 4 cycles after an empty list arrives and 38 cycles after
+a full list of eight with no hit or one, and each payload that falls due
+adds 8 cycles (run record cycles_01). A row's result stays in the two-entry
+result queue until its hits have gone to the hop predictor, one a cycle, so
+a row with several hits holds back the rows behind it. A full list with four
+hits ended after 43 cycles. Every slot in the bench's runs ended at least 71
+cycles before the next window's first bin, which comes 117 cycles after the
+list. The longest slot, eight rows that hit in all eight protocols and four
+due payloads, ends at least 99 cycles after the list and has not been
+measured.
 
 Symbol timing
 -------------
@@ -546,7 +564,7 @@ Budgets
      - one masked write per bin, 16 list reads and up to 8 payload reads per
        window
      - reads in a slot after the window's last bin, before the next window's
-       first bin (about 128 cycles)
+       first bin (122 cycles later at ``LANES`` = 4)
    * - SRAM read
      - clock to output 5.1 to 5.3 ns at the slow corner
      - every read data bus goes straight into a register beside its macro
@@ -718,8 +736,11 @@ delay.
 
 A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
-slow corner, so group 3 fires about 20 ns after group 0 there. The 35 ns dead
-period covers that offset and a 12.5 ns high phase.
+slow corner. On the routed chip the three steps measure 2.93 to 3.02 ns at
+the fast corner and 6.75 to 6.91 ns at the slow one, and group 3 fires
+20.5 ns after group 0 there (own check ``stagger``, signoff_06). The 35 ns
+dead period covers that offset and a 12.5 ns high phase, with 9.75 ns to
+spare.
 
 The groups are cut from the placed design by flop count: group 0 in the
 north-west, then south-west, south-east and north-east. A gated lane goes with
@@ -737,8 +758,11 @@ Floorplan
 =========
 
 The core is square, its side set from 56% utilization (cells and macros over
-core area). Macros keep their pins facing the logic that uses them and are
-never turned through 90 degrees; every macro has a 40 um halo.
+core area). The floorplan rounds the side up to whole sites (0.48 um) across
+and whole rows (3.78 um) up, so the released core is 1,637.28 um wide and
+1,640.52 um high (2,685,991 um2), and cells and macros fill 55.38% of it
+after routing (signoff_06). Macros keep their pins facing the logic that uses
+them and are never turned through 90 degrees; every macro has a 40 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -838,9 +862,10 @@ in, rounds the die up to whole microns, and grows it wherever the core would
 come closer than that to the pads on the far sides.
 
 For release 1.0 the core of 2,685,991 um2 gives a die of 2,325 um square
-(5,405,625 um2, runs/signoff_04), under the die area goal of 5,462,000 um2
-(2,337 um a side). With the first floorplan's 350 um ring the same core
-would have needed about 2,339 um (its side of about 1,639 um plus 700 um).
+(5,405,625 um2, signoff_04, rebuilt unchanged in signoff_06), under the die
+area goal of 5,462,000 um2 (2,337 um a side). With the first floorplan's
+350 um ring the same core would have needed at least 2,341 um (its height of
+1,640.52 um plus 700 um).
 
 Sign-off's DRC on a die this size leaves out the kit's extra rules, where
 Pad.d and Pad.dR are checked, so the floorplan check holds every bond pad to
