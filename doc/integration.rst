@@ -16,8 +16,8 @@ Pads
 ====
 
 The die outline and the tables below are written by scripts/pad_table.py
-from the final layout (``make pad-table``), here the layout of release 1.0
-(runs/signoff_04, rebuilt unchanged in signoff_05 and signoff_06),
+from the final layout (``make pad-table``), here the layout of release 1.0.1
+(commit 61da3f9, tag ``v1.0.1``, run signoff_07), which is release 1.0's,
 so the die size and the bond pad positions follow the layout whenever it is
 rebuilt.
 
@@ -81,16 +81,15 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - 7.17 mV (0.598%)
      - 3.15 mV (0.262%)
      - 1.6% (2% at 1.25 times)
-     - sign-off ``ir``, signoff_04
+     - sign-off ``ir``, signoff_07
    * - Scan shift at 40 MHz
      - 48.6 mW, taken at 1.25 times (60.8 mW)
      - 6.90 mV
      - 4.62 mV
      - 24 mV (2%)
-     - own check ``ir-shift``, signoff_04
+     - own check ``ir-shift``, signoff_07
 
-These figures are from the release run of release 1.0 (runs/signoff_04),
-and signoff_05 and signoff_06 repeat them on the same layout.
+These figures are from the release run of release 1.0.1 (runs/signoff_07).
 
 Start-up
 ========
@@ -127,7 +126,7 @@ Timing at the pads
 ==================
 
 Every figure is at the pad and was met by sign-off in every mode at the
-slow, typical and fast corners (signoff_04). Inputs were timed with a
+slow, typical and fast corners (signoff_07). Inputs were timed with a
 driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
 
 .. list-table::
@@ -215,7 +214,7 @@ check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
 after group 0, each 2.93 to 3.02 ns at the fast corner and 6.75 to 6.91 ns
-at the slow one (own check ``stagger``, signoff_06). The tester does not
+at the slow one (own check ``stagger``, signoff_07). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
@@ -272,11 +271,10 @@ Open items
    * - MISO's pad pin carries 10.25 pF against the 10 pF range of the
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
-   * - The chip is not signed off for MISO's load alone: the whole run on
-       the release layout from a clean checkout (runs/signoff_06) ends
-       SIGNOFF OPEN on that row, with every other check passing; the
-       release run itself (runs/signoff_04) also failed crossings on a
-       configuration entry and record on old figures, both since passed
+   * - The chip is not signed off for MISO's load alone: the release run
+       of release 1.0.1 (runs/signoff_07, a clean checkout of its tagged
+       commit) ends SIGNOFF OPEN on that row, with every other check
+       passing
      - the MISO board load above
    * - Lock tracking keeps one candidate, so two panels whose frames are
        offset may not lock (signoff/pending)

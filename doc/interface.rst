@@ -87,7 +87,7 @@ All outputs are valid 12 ns after their clock edge at its pad into 10 pF;
 The released chip does not meet the 10 pF on ``spi_miso``. Its timing is met
 with 10 pF on the board, but the tri-state pad adds 0.25 pF of its own, and
 the kit characterizes that pad only up to 10 pF on its pin. Sign-off's
-electrical check is open on MISO's pad pin at 10.25 pF (signoff_06), so the
+electrical check is open on MISO's pad pin at 10.25 pF (signoff_07), so the
 board load on ``spi_miso`` must stay at or below 9.75 pF (run record
 miso_pad).
 

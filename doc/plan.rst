@@ -10,7 +10,7 @@ cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
 the slow corner (1.08 V, 125 C).
 
 The released design, at ``LANES`` = 4, synthesizes to 55,186 cells by
-sign-off's count (``synth_cells``, signoff_06). The synthesis report of the
+sign-off's count (``synth_cells``, signoff_07). The synthesis report of the
 same run gives 55,154, because it counts standard cells alone and leaves out
 the 32 signal pads (19 input, 12 output and one tri-state). Neither figure
 includes the supply pads or the macros. The first plan estimated about
@@ -738,7 +738,7 @@ A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
 slow corner. On the routed chip the three steps measure 2.93 to 3.02 ns at
 the fast corner and 6.75 to 6.91 ns at the slow one, and group 3 fires
-20.5 ns after group 0 there (own check ``stagger``, signoff_06). The 35 ns
+20.5 ns after group 0 there (own check ``stagger``, signoff_07). The 35 ns
 dead period covers that offset and a 12.5 ns high phase, with 9.75 ns to
 spare.
 
@@ -761,7 +761,7 @@ The core is square, its side set from 56% utilization (cells and macros over
 core area). The floorplan rounds the side up to whole sites (0.48 um) across
 and whole rows (3.78 um) up, so the released core is 1,637.28 um wide and
 1,640.52 um high (2,685,991 um2), and cells and macros fill 55.38% of it
-after routing (signoff_06). Macros keep their pins facing the logic that uses
+after routing (signoff_07). Macros keep their pins facing the logic that uses
 them and are never turned through 90 degrees; every macro has a 40 um halo.
 
 .. list-table::
@@ -862,7 +862,7 @@ in, rounds the die up to whole microns, and grows it wherever the core would
 come closer than that to the pads on the far sides.
 
 For release 1.0 the core of 2,685,991 um2 gives a die of 2,325 um square
-(5,405,625 um2, signoff_04, rebuilt unchanged in signoff_06), under the die
+(5,405,625 um2, signoff_04, rebuilt unchanged in signoff_07), under the die
 area goal of 5,462,000 um2 (2,337 um a side). With the first floorplan's
 350 um ring the same core would have needed at least 2,341 um (its height of
 1,640.52 um plus 700 um).

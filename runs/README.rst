@@ -6,8 +6,9 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_04 (release 1.0), and signoff_05 and signoff_06, which
-rebuilt that layout, hold to them in all 17 items. Slacks are the func
+layout of signoff_04 (release 1.0), and signoff_05, signoff_06 and
+signoff_07 (release 1.0.1), which rebuilt that layout, hold to them in all 17
+items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
 uncertainty, from wires estimated at placement unless the stage says
 otherwise; hold is before the clock tree where the stage is ``place``. Area is
@@ -122,6 +123,17 @@ the standard-cell area without pads and macros.
      - 23a494a
      - clean checkout to the GDS and views, whole sign-off, own checks
        (``SIGNOFF OPEN``, MISO only), with the cases of mutants_02
+     - +0.119 (func, slow, sign-off)
+     - 0.000
+     - +0.019 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 889,274
+     - 55.4%
+   * - :doc:`signoff_07 <signoff_07>`
+     - 61da3f9 (``v1.0.1``)
+     - release 1.0.1: clean checkout to the GDS and views, whole sign-off,
+       own checks (``SIGNOFF OPEN``, MISO only)
      - +0.119 (func, slow, sign-off)
      - 0.000
      - +0.019 (fast)
