@@ -176,8 +176,10 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
      - FLOOR_INIT
      - rw
      - 0x000400
-     - [23:0] floor written by the initialization sweep; reset by ``rst_n``
-       only, kept through CONTROL[31]
+     - [23:0] floor written by the initialization sweep, in the pruner's
+       energy units (specification, Pruner: one unit for each squared LSB of
+       a bin's top 16 bits); reset by ``rst_n`` only, kept through
+       CONTROL[31]
    * - 0x0008
      - SCALE_INIT
      - rw
@@ -242,11 +244,13 @@ Memory windows
    * - 0x0100 to 0x01FF
      - ``u_floor``
      - read; write changes bits 31:24 only
-     - address ``ch*64 + c``: [31:24] threshold scale, [23:0] floor
+     - address ``ch*64 + c``: [31:24] threshold scale, [23:0] floor (at
+       least 1 once updated; energy units)
    * - 0x0200 to 0x02FF
      - ``u_energy``
      - read
-     - address ``parity*128 + ch*64 + c``: frame energy
+     - address ``parity*128 + ch*64 + c``: frame energy, the sum of the
+       frame's ``e`` (each at most 2**24 - 1)
    * - 0x0300 to 0x03FF
      - ``u_hop``
      - read

@@ -206,8 +206,8 @@ For each bin the pruner computes
 .. code-block:: text
 
    a  = bin_re >>> 16, b = bin_im >>> 16       (16 bits signed)
-   E  = a*a + b*b                              (32 bits unsigned)
-   e  = E >> 7                                 (25 bits, at most 2**24)
+   E  = a*a + b*b                              (32 bits unsigned, below 2**29)
+   e  = min(E, 2**24 - 1)                      (24 bits, saturating)
 
 It reads word ``{ch, c}`` (address ``ch*64 + c``) of ``u_floor``, whose bits
 23:0 are the floor ``F`` and bits 31:24 the threshold scale ``S`` (unsigned,
@@ -222,12 +222,30 @@ and the floor is then updated as
 .. code-block:: text
 
    delta = e - F                                (26 bits signed)
-   F'    = F + (delta >>> 8)   if the bin passed
-   F'    = F + (delta >>> 4)   otherwise
-   F'    = clip(F', 0, 2**24 - 1)
+   F'    = F + ((delta + 128) >>> 8)   if the bin passed
+   F'    = F + ((delta + 8) >>> 4)     otherwise
+   F'    = clip(F', 1, 2**24 - 1)
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+Energy scale. ``e`` counts one unit for each squared LSB of the bins' top 16
+bits, so a bin of magnitude 1 or more there has a non-zero energy, and ``e``
+saturates at 2**24 - 1 from a magnitude of 4,096 (a full-scale tone on one
+carrier gives about 4,070). Both steps of the update round to nearest, so the
+floor settles at the mean energy of noise alone rather than about 8 units
+under it, and it never falls below 1, so that with the reset scale of 4.0 a
+bin needs ``e >= 5`` to pass over a floor that noise has driven down to zero.
+A floor of 0 written by the host or the initialization sweep holds until the
+word's first update. The floor and the frame energy are in the same units as
+``e``: for a bin of magnitude 12 to 4,095 they read about 128 times what
+release 1.0 gave (``e = E >> 7`` there, which is 0 under a magnitude of about
+11.3), and a saturated bin reads 2**24 - 1. ``FLOOR_INIT`` keeps its reset
+value, 0x000400, which is now the energy of a magnitude of 32. The threshold
+test ``e * 16 > F * S`` and the scale's format are unchanged. Saturated bins
+tie in the hypothesis list, where the earlier keeps the higher entry. A frame
+energy word reaches at most 255 * (2**24 - 1), under its saturation at
+2**32 - 1.
 
 While a mask is active, no floor is updated, the predicted carrier's included.
 Its beacon passes in about ``L+N`` windows of each of its frames and is absent
@@ -482,10 +500,55 @@ lock holds, 192 cycles after the ``win_done`` of the window at frame position
 0, and falls at the next ``win_done``, so every pulse lasts 3,904 cycles and
 a loss never cuts one short.
 
-Lock tracking keeps one candidate: a hit exactly ``FRAME_LEN`` windows after
-the candidate's last hit advances it, further hits in the same window are
-ignored, and any other hit restarts it. At lock, the third hit's window keeps
-its frame number and takes position ``L+1``.
+Lock tracking keeps four candidates, entries 0 to 3. Each holds the window
+number of its last hit (16 bits) and a count of 1 or 2. For a hit in window
+``v``, a candidate's age is ``(v - last) mod 2**16``; a candidate whose age is
+more than ``FRAME_LEN``, or an unused entry, is free, and the others are live.
+While the chip is not locked, a hit in window ``v``:
+
+1. advances every live candidate of age ``FRAME_LEN``: its count grows by
+   one and ``v`` becomes its last hit. A count of 3 locks the frame;
+2. is otherwise ignored if a live candidate has age 0 (the hits of one window
+   count once, and the first of them decides);
+3. otherwise starts a candidate (count 1, last hit ``v``) in the lowest free
+   entry; with none free, in the entry of the count-1 candidate of the lowest
+   age (the lowest entry on a tie); and with four live candidates at count 2
+   it is dropped.
+
+A hit on one candidate leaves the others as they are. At lock and at a loss
+every entry is freed, and while locked no candidate is kept. Hits arrive one a
+cycle, in window order; a hit in the cycle of a loss comes while locked and is
+not counted. Two candidates can share a last window (a hit that starts one
+and a later hit of the same window that advances another); a later hit then
+advances both, and the first of them to reach 3 locks.
+
+What this gives:
+
+- A candidate of count 1 is replaced only when every entry is live and it has
+  the lowest age of the count-1 candidates, so the oldest live count-1
+  candidate is never replaced unless the three other entries hold live count-2
+  candidates, and a count-2 candidate is never replaced. A panel whose hits
+  recur every ``FRAME_LEN`` windows, and whose first hit starts the oldest
+  candidate, therefore locks at its third hit, two frames after its first,
+  however many stray hits come in between, unless another candidate reaches
+  3 first. Stray hits never delay that lock; they can only take it, by
+  recurring at ``FRAME_LEN`` three times first.
+- Two panels whose frames are offset by any number of windows each hold a
+  candidate, and the panel heard first locks at its third hit. With a hit in
+  every window, every window's candidate advances, and the lock goes to the
+  first candidate started after reset or the loss.
+- Release 1.0 kept one candidate that any other hit restarted: two panels
+  offset by 17 windows never locked there, and one stray hit between two hits
+  of a panel delayed its lock by a frame or more.
+
+At lock, the third hit's window keeps its frame number and takes position
+``L+1``.
+
+While locked, a hit counts for the frame's best hit (hop history, below) and
+for the loss rule's "any hit" only if its sync end lies at frame position
+``L``, ``L+1`` or ``L+2`` of its own protocol (one window either side of the
+beacon's place). A second panel whose frames are offset by two windows or more
+then neither writes the hop history nor keeps a lock whose own panel has gone.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 first found on a tie) is written into ``u_hop`` at the frame number mod 256,
