@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/bist.mk
+include tools/eco.mk
 
 # Reference model cases
 cases:
