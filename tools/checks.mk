@@ -17,7 +17,7 @@ CHECK_DIR := $(BUILD)/checks
 LAYOUT_BUILD ?= $(BUILD)
 CHECK_STAGES := final eco route cts scan
 CHECK_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_BUILD)/$(stage)/uplink_chip.odb)) $(LAYOUT_BUILD)/final/uplink_chip.odb)
-SCAN_HANDOFF ?= $(LAYOUT_BUILD)/scan/scan_chains.json
+SCAN_HANDOFF ?= $(LAYOUT_BUILD)/$(FLOW_SCAN_STAGE)/scan_chains.json
 SCAN_DEFINITIONS ?= $(LAYOUT_BUILD)/views/scan_definitions.json
 
 CHECK_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

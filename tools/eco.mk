@@ -28,3 +28,44 @@ release:
 	  echo "release: routed netlist $$(sha256sum < $(RELEASE_BUILD)/eco/$(FLOW_TOP).v | cut -c1-16) differs from release 1.0's"; \
 	  exit 1; \
 	fi
+
+# The patch: cones of the registers that the new RTL changes, copied from its synthesis into
+# the start database, and the logic left dead swept
+ECO_BEFORE := $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
+ECO_ROUTED := $(RELEASE_BUILD)/eco/$(FLOW_TOP).v
+ECO_START_SCAN := $(RELEASE_BUILD)/scan/scan_chains.json
+ECO_INPUTS := flow/eco_settings.tcl $(FLOW_LAYOUT_INPUTS)
+ECO_TIMING_SCRIPT := flow/eco.tcl
+
+.PHONY: eco_patch eco_place eco_route eco_timing
+
+eco_patch: release synth
+	$(call flow_stage,eco_patch,$(RELEASE_DB) $(ECO_BEFORE) $(ECO_ROUTED) $(BUILD)/synth/$(FLOW_TOP).v \
+	  flow/patch_netlist.py flow/eco_patch.tcl $(ECO_INPUTS),,\
+	  $(PYTHON) flow/patch_netlist.py --before $(ECO_BEFORE) --after $(BUILD)/synth/$(FLOW_TOP).v --routed $(ECO_ROUTED) \
+	    --liberty $(FLOW_LIBS) --work $(BUILD)/eco_patch && \
+	  START_DB=$(RELEASE_DB) PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl STAGE_OUT=$(BUILD)/eco_patch \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_patch.tcl)
+	@grep -h "^patch:\|^eco patch:" $(BUILD)/eco_patch/eco_patch.log
+
+eco_place: eco_patch
+	$(call flow_stage,eco_place,$(BUILD)/eco_patch/$(FLOW_TOP).odb $(ECO_START_SCAN) flow/scan_chains.py flow/eco_place.tcl $(ECO_INPUTS),,\
+	  $(PYTHON) flow/scan_chains.py $(ECO_START_SCAN) $(BUILD)/eco_place/scan_start.tcl && \
+	  PATCH_DB=$(BUILD)/eco_patch/$(FLOW_TOP).odb PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl \
+	  SCAN_START=$(BUILD)/eco_place/scan_start.tcl STAGE_OUT=$(BUILD)/eco_place \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_place.tcl)
+	@grep -h "^eco place:" $(BUILD)/eco_place/eco_place.log
+
+eco_route: eco_place
+	$(call flow_stage,eco_route,$(BUILD)/eco_place/$(FLOW_TOP).odb $(BUILD)/eco_patch/touched_nets.txt flow/eco_route.tcl $(ECO_INPUTS),,\
+	  PLACED_DB=$(BUILD)/eco_place/$(FLOW_TOP).odb STAGE_OUT=$(BUILD)/eco_route \
+	  TOUCHED_NETS="$(BUILD)/eco_patch/touched_nets.txt $(BUILD)/eco_place/touched_nets.txt" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_route.tcl)
+	@grep -h "^eco route:\|DRT-0199\|ANT-0002" $(BUILD)/eco_route/eco_route.log | tail -4
+
+eco_timing: eco_route
+	$(call flow_stage,eco_timing,$(BUILD)/eco_route/$(FLOW_TOP).odb $(BUILD)/eco_place/scan_chains.json $(ECO_TIMING_SCRIPT) \
+	  flow/extract.tcl flow/clock_report.tcl $(ECO_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/eco_timing ROUTE_DB=$(BUILD)/eco_route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/eco_place/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(ECO_TIMING_SCRIPT))
+	@grep -h "^eco" $(BUILD)/eco_timing/eco_timing.log

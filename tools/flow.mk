@@ -5,6 +5,10 @@ PYTHON ?= python3
 LANES ?= 4
 FLOW_THREADS ?= 4
 FLOW_DESIGN ?= design.json
+# The stage whose database the final stage takes, and the stage whose scan chains the views
+# carry
+FLOW_FINAL_FROM ?= eco
+FLOW_SCAN_STAGE ?= scan
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -114,9 +118,9 @@ FLOW_GDS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.
 
 # Fillers and the final DEF, then the GDS: cells merged, seal ring, metal fill, Activ and
 # GatPoly fill, picture
-final: eco
-	$(call flow_stage,final,$(BUILD)/eco/$(FLOW_TOP).odb flow/final.tcl flow/extract.tcl flow/gds.py flow/fill.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
-	  STAGE_OUT=$(BUILD)/final ECO_DB=$(BUILD)/eco/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+final: $(FLOW_FINAL_FROM)
+	$(call flow_stage,final,$(BUILD)/$(FLOW_FINAL_FROM)/$(FLOW_TOP).odb flow/final.tcl flow/extract.tcl flow/gds.py flow/fill.py flow/layout_image.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/final ECO_DB=$(BUILD)/$(FLOW_FINAL_FROM)/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/$(FLOW_SCAN_STAGE)/scan_chains.json \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/final.tcl && \
 	  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(FLOW_TOP).def -rd lef_files="$(FLOW_LEFS)" \
 	    -rd gds_files="$(FLOW_GDS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map -rd output=$(BUILD)/final/merged.gds && \
@@ -134,7 +138,7 @@ final: eco
 # timing model at each corner and every mode's constraints as the layout tool reads them
 views: final
 	$(call flow_stage,views,$(BUILD)/final/$(FLOW_TOP).odb $(BUILD)/final/$(FLOW_TOP).gds flow/views.tcl flow/extract.tcl $(FLOW_LAYOUT_INPUTS),,\
-	  cp $(BUILD)/final/$(FLOW_TOP).gds $(BUILD)/final/$(FLOW_TOP).v $(BUILD)/scan/scan_chains.json $(BUILD)/views/ && \
+	  cp $(BUILD)/final/$(FLOW_TOP).gds $(BUILD)/final/$(FLOW_TOP).v $(BUILD)/$(FLOW_SCAN_STAGE)/scan_chains.json $(BUILD)/views/ && \
 	  for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner VIEW_OUT=$(BUILD)/views FINAL_DB=$(BUILD)/final/$(FLOW_TOP).odb \
 	      $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl || exit 1; \
