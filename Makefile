@@ -9,6 +9,11 @@ SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
 all: place
 
+# Release 1.1 is a functional ECO on release 1.0's layout. The final stage takes the ECO's
+# repaired database, and the views carry the ECO's scan chains.
+FLOW_FINAL_FROM := eco_timing
+FLOW_SCAN_STAGE := eco_place
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -27,9 +32,9 @@ check-cases:
 # Scan definitions for the tester, from the scan stage's chains, beside the hand-off views
 views: scan-definitions
 
-scan-definitions: scan
+scan-definitions: $(FLOW_SCAN_STAGE)
 	@mkdir -p $(BUILD)/views
-	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/scan/scan_chains.json \
+	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/$(FLOW_SCAN_STAGE)/scan_chains.json \
 	  --out $(BUILD)/views/scan_definitions.json
 
 # Pad list of the integration notes, from the final layout
