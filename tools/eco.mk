@@ -35,7 +35,6 @@ ECO_BEFORE := $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
 ECO_ROUTED := $(RELEASE_BUILD)/eco/$(FLOW_TOP).v
 ECO_START_SCAN := $(RELEASE_BUILD)/scan/scan_chains.json
 ECO_INPUTS := flow/eco_settings.tcl $(FLOW_LAYOUT_INPUTS)
-ECO_TIMING_SCRIPT := flow/eco.tcl
 
 .PHONY: eco_patch eco_place eco_route eco_timing
 
@@ -64,8 +63,18 @@ eco_route: eco_place
 	@grep -h "^eco route:\|DRT-0199\|ANT-0002" $(BUILD)/eco_route/eco_route.log | tail -4
 
 eco_timing: eco_route
-	$(call flow_stage,eco_timing,$(BUILD)/eco_route/$(FLOW_TOP).odb $(BUILD)/eco_place/scan_chains.json $(ECO_TIMING_SCRIPT) \
+	$(call flow_stage,eco_timing,$(BUILD)/eco_route/$(FLOW_TOP).odb $(BUILD)/eco_place/scan_chains.json flow/eco_timing.tcl \
 	  flow/extract.tcl flow/clock_report.tcl $(ECO_INPUTS),,\
-	  STAGE_OUT=$(BUILD)/eco_timing ROUTE_DB=$(BUILD)/eco_route/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/eco_place/scan_chains.json \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(ECO_TIMING_SCRIPT))
-	@grep -h "^eco" $(BUILD)/eco_timing/eco_timing.log
+	  input=$(BUILD)/eco_route/$(FLOW_TOP).odb; round=1; \
+	  while true; do \
+	    out=$(BUILD)/eco_timing/round_$$round; mkdir -p $$out; \
+	    STAGE_OUT=$$out ROUTE_DB=$$input ROUND=$$round SCAN_GROUPS=$(BUILD)/eco_place/scan_chains.json \
+	    PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_timing.tcl \
+	      > $$out/eco_timing.log 2>&1 || { tail -20 $$out/eco_timing.log; exit 1; }; \
+	    grep -h "^eco timing" $$out/eco_timing.log; \
+	    input=$$out/$(FLOW_TOP).odb; \
+	    grep -q "^eco timing: \(targets met\|last round\)" $$out/eco_timing.log && break; \
+	    round=$$((round + 1)); \
+	  done; \
+	  cp $$input $(BUILD)/eco_timing/$(FLOW_TOP).odb && cp $${input%.odb}.def $(BUILD)/eco_timing/$(FLOW_TOP).def)
+	@grep -h "^eco timing" $(BUILD)/eco_timing/eco_timing.log
