@@ -376,22 +376,17 @@ def main():
             raise SystemExit(f"patch: the clock of {key} ({pin}) changed, and the clock trees stay")
     changed += [(key, pin) for key, pin in sorted(after_ends) if key in added and pin != "CLK"]
 
-    # Nodes of the start's synthesis that the routed netlist still carries: every boundary
-    # output, and the output of each gate that kept its name and function through the layout
+    # Boundary outputs of the start, found in the routed netlist by name. Gates are never
+    # reused by name: one that kept its name and master through the layout's repair was seen
+    # to carry another function (the patch then failed equivalence on the floor macro's data).
     reuse = {}
     for net, identity in before_ids.items():
         if net not in before.driver:
             continue
         name, pin = before.driver[net]
-        master = before.masters[name]
         if GATE_NAME.match(name):
-            if BUFFER_MASTER.match(master) or master in TIE_MASTERS:
-                continue
-            if name not in routed.masters or base_master(routed.masters[name]) != base_master(master):
-                continue
-            routed_net = routed.pins[name].get(pin)
-        else:
-            routed_net = routed.pins[routed.boundary[boundary_key(name, master)]].get(pin)
+            continue
+        routed_net = routed.pins[routed.boundary[boundary_key(name, before.masters[name])]].get(pin)
         if routed_net:
             reuse.setdefault(identity, routed_net)
 
