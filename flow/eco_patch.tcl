@@ -41,6 +41,13 @@ proc find_pin {inst pin} {
 
 set start_cells [llength [$block getInsts]]
 
+# The start's cells by name, which the later stages keep as they are
+set file [open $out_dir/start_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} { puts $file [$inst getName] }
+}
+close $file
+
 # Nets whose pins change, for the router
 set touched [dict create]
 

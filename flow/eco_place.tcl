@@ -1,7 +1,8 @@
 # Legal places for the patch's cells with every other cell locked, then its registers on
-# the scan chains, the clock leaves, the resets and the scan enable nearest to them
+# the scan chains, the clock leaves, the resets and the scan enable nearest to them, and
+# the patch sized for timing ahead of routing
 
-source flow/read_design.tcl
+source flow/read_corners.tcl
 source flow/eco_settings.tcl
 set out_dir $::env(STAGE_OUT)
 read_db $::env(PATCH_DB)
@@ -281,6 +282,60 @@ if {[llength $clock_copy_cells]} {
   check_placement -verbose
 }
 puts "eco place: [llength $new_flops] registers stitched, $clock_copies clock leaf buffers copied"
+
+# Sizing and buffering of the patch on estimated wires, before any is routed. The start's
+# cells and nets stay as they are, so only the patch's cells and nets change here. The
+# routed rounds of the timing stage take what is left.
+set ::clock_tree_built 1
+source flow/read_modes.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set start_names [dict create]
+set file [open $::env(START_CELLS)]
+foreach name [split [read $file] "\n"] {
+  if {$name ne ""} { dict set start_names $name 1 }
+}
+close $file
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] && [[$inst getMaster] isCore]} { lappend start_cells $inst }
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set ours 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_names [[$iterm getInst] getName]]} { set ours 1; break }
+  }
+  if {!$ours} { lappend start_nets $net }
+}
+set_dont_touch [lmap inst $start_cells {sta::db_inst_to_sta $inst}]
+set_dont_touch [lmap net $start_nets {sta::db_net_to_sta $net}]
+estimate_parasitics -placement
+set before [sta::worst_slack -max]
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+repair_design
+repair_timing -setup -setup_margin $patch_setup_margin -skip_last_gasp
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "eco place: setup on estimated wires %.3f ns before sizing, %.3f ns after" $before [sta::worst_slack -max]]
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set_dont_touch [get_cells -hierarchical *.u_cell]
+set_dont_touch [get_cells scan_head_delay_*]
 
 set file [open $out_dir/touched_nets.txt w]
 puts $file [join [dict keys $touched] "\n"]

@@ -15,18 +15,17 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/clock_report.tcl
-source $::env(PATCH_CHANGES)
 
-# Cells of the patch, by name: copied cells, new registers and copied clock leaf buffers
-set patch_cells_by_name [dict create]
-foreach flop $patch_flops {
-  dict set patch_cells_by_name [string map {[ \\[ ] \\]} [lindex $flop 0]] 1
+# The start's cells, which keep their masters and places
+set start_names [dict create]
+set file [open $::env(START_CELLS)]
+foreach name [split [read $file] "\n"] {
+  if {$name ne ""} { dict set start_names $name 1 }
 }
+close $file
 set start_cells {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(patch_|eco_clock_leaf_)} $name] || [dict exists $patch_cells_by_name $name]} continue
-  if {[[$inst getMaster] isCore]} { lappend start_cells $inst }
+  if {[dict exists $start_names [$inst getName]] && [[$inst getMaster] isCore]} { lappend start_cells $inst }
 }
 set_dont_touch [lmap inst $start_cells {sta::db_inst_to_sta $inst}]
 
@@ -93,6 +92,9 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 repair_design
 repair_timing -setup -setup_margin $patch_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $patch_hold_margin
@@ -177,6 +179,10 @@ while {[check_antennas -report_file $out_dir/antenna.rpt] && $rounds < 3} {
   detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
   incr rounds
 }
+
+unset_dont_touch [get_cells *]
+set_dont_touch [get_cells -hierarchical *.u_cell]
+set_dont_touch [get_cells scan_head_delay_*]
 
 # The database is written before extraction, which drops the router's patches
 write_db $out_dir/uplink_chip.odb

@@ -27,7 +27,7 @@ def main():
     removed = tcl_names(args.patch, "patch_removed")
     added = tcl_names(args.patch, "patch_flops")
     with open(args.swept) as file:
-        swept = sorted({line.split()[0] for line in file if line.strip()})
+        swept = sorted({line.split()[0].replace("\\", "") for line in file if line.strip()})
 
     def block(comment, names):
         print(f"  # {comment}")
@@ -35,7 +35,6 @@ def main():
             print(f'  "{name}",')
 
     print("except = [")
-    block("decap cells and fillers, placed again around the new cells", ["FILLER_*"])
     block("copies of clock leaf buffers beside new registers", ["eco_clock_leaf_*"])
     block("registers that the new RTL adds, new sinks of the clock trees", added)
     block("registers that the new RTL removes", removed)
