@@ -48,10 +48,12 @@ eco_patch: release synth
 	@grep -h "^patch:\|^eco patch:" $(BUILD)/eco_patch/eco_patch.log
 
 eco_place: eco_patch
-	$(call flow_stage,eco_place,$(BUILD)/eco_patch/$(FLOW_TOP).odb $(ECO_START_SCAN) flow/scan_chains.py flow/eco_place.tcl $(ECO_INPUTS),,\
+	$(call flow_stage,eco_place,$(BUILD)/eco_patch/$(FLOW_TOP).odb $(ECO_START_SCAN) flow/scan_chains.py flow/eco_place.tcl \
+	  tools/eco_repair.tcl $(ECO_INPUTS),,\
 	  $(PYTHON) flow/scan_chains.py $(ECO_START_SCAN) $(BUILD)/eco_place/scan_start.tcl && \
 	  PATCH_DB=$(BUILD)/eco_patch/$(FLOW_TOP).odb PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl \
-	  SCAN_START=$(BUILD)/eco_place/scan_start.tcl STAGE_OUT=$(BUILD)/eco_place \
+	  SCAN_START=$(BUILD)/eco_place/scan_start.tcl START_CELLS=$(BUILD)/eco_patch/start_cells.txt \
+	  STAGE_OUT=$(BUILD)/eco_place REPAIR_HOOK=tools/eco_repair.tcl \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_place.tcl)
 	@grep -h "^eco place:" $(BUILD)/eco_place/eco_place.log
 
@@ -63,13 +65,14 @@ eco_route: eco_place
 	@grep -h "^eco route:\|DRT-0199\|ANT-0002" $(BUILD)/eco_route/eco_route.log | tail -4
 
 eco_timing: eco_route
-	$(call flow_stage,eco_timing,$(BUILD)/eco_route/$(FLOW_TOP).odb $(BUILD)/eco_place/scan_chains.json flow/eco_timing.tcl \
+	$(call flow_stage,eco_timing,$(BUILD)/eco_route/$(FLOW_TOP).odb $(BUILD)/eco_place/scan_chains.json flow/eco_timing.tcl tools/eco_repair.tcl \
 	  flow/extract.tcl flow/clock_report.tcl $(ECO_INPUTS),,\
 	  input=$(BUILD)/eco_route/$(FLOW_TOP).odb; round=1; \
 	  while true; do \
 	    out=$(BUILD)/eco_timing/round_$$round; mkdir -p $$out; \
 	    STAGE_OUT=$$out ROUTE_DB=$$input ROUND=$$round SCAN_GROUPS=$(BUILD)/eco_place/scan_chains.json \
-	    PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_timing.tcl \
+	    START_CELLS=$(BUILD)/eco_patch/start_cells.txt REPAIR_HOOK=tools/eco_repair.tcl \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_timing.tcl \
 	      > $$out/eco_timing.log 2>&1 || { tail -20 $$out/eco_timing.log; exit 1; }; \
 	    grep -h "^eco timing" $$out/eco_timing.log; \
 	    input=$$out/$(FLOW_TOP).odb; \
