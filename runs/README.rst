@@ -129,6 +129,17 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 889,274
      - 55.4%
+   * - :doc:`eco_01 <eco_01>`
+     - d2aa0a7
+     - ECO stages to the repaired routed database, on an uncommitted trial
+       change of the pruner and the hop predictor (draft)
+     - -4.000 (func, slow, flow's extraction)
+     - -364.3
+     - +0.091 (fast)
+     - none
+     - 0 router, 0 antenna
+     - 922,983
+     - 56.6%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed

@@ -1,0 +1,109 @@
+======
+eco_01
+======
+
+Draft. The first runs of the functional ECO on release 1.0's layout, made
+before the 1.1 RTL was merged, on a trial change written for the purpose and
+never committed: the pruner's energy without its ``>> 7``, saturated at
+2**24 - 1, with the floor update rounded to nearest and clipped at 1, and in
+the hop predictor three more lock candidates beside the one it has (56 new
+registers). The runs were made with ``make FLOW_THREADS=4 eco_timing`` and
+scratch calls of the same scripts, on the database that ``make release``
+rebuilt (its routed netlist equals release 1.0's, SHA-256 ad06beca...371f, in
+5 min 23 s on 8 threads).
+
+Patch
+=====
+
+The new synthesis restructured logic far from the change, so 4,938 pins of
+registers, macros and pads had cones of another structure. SAT sweeping of a
+miter proved 4,780 of them equal, and the patch copied the cones of the rest:
+
+.. code-block:: text
+
+   patch: 60 registers added, 3 removed, 135 boundaries with a changed cone
+     (4780 of 4938 restructured pins proved equal), 278 pins rewired, 2987 cells copied
+   eco patch: 2987 cells and 60 registers added, 3 registers removed,
+     1625 cells and 1628 nets swept, 144001 cells before, 145420 after
+
+A first version of the patch reused start gates that kept their name and cell
+through the layout. The patched netlist then differed from the new synthesis
+on ``u_floor``'s data pins and the ``s3_delta`` registers (110 points). Copying
+every gate of a changed cone fixed it: the repaired layout's netlist, with the
+scan enables held at 0, is equal to the new synthesis register by register
+(equivalence checker, strict mode).
+
+Placement, scan and routing
+===========================
+
+The new cells moved 13.3 um from their first places in the median and 279 um
+at most, since the rows around the pruner are full. All 56 new hop predictor
+registers fell in group 2, whose two chains then reach the 5% bound exactly:
+
+.. code-block:: text
+
+   eco place: group 2 has 1512 flops (25.71%)
+   eco place: chain lengths 730 731 758 758 730 730 722 723
+   eco place: 60 registers stitched, 10 clock leaf buffers copied
+
+Routing of the 5,223 touched nets ended with no violation and no antenna
+fault. On the layout of the pruner change alone, sign-off's placement and
+routing checks passed (routing 6 of 6, 37 min), and its frozen check listed
+only the expected changes: 946 cells removed (the swept cones and 3
+registers) and 7 changes of the clock tree's sinks.
+
+Timing and area
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (eco stage)
+     - Trial, routed
+     - Trial, after two rounds
+   * - setup, func slow (ns)
+     - +0.007
+     - -4.003
+     - -4.000
+   * - setup, shift slow (ns)
+     - +0.014
+     - -0.169
+     - -0.039
+   * - hold, fast (ns)
+     - +0.022
+     - +0.014
+     - +0.091
+   * - cell area (um2)
+     - 889,156
+     - 922,229
+     - 922,983
+   * - utilization
+     - 55.38%
+     - 56.61%
+     - 56.64%
+   * - hold buffers
+     - 0.52%
+     -
+     - 0.54%
+
+Setup is far from the release's figure, on paths of the trial itself (a
+16-bit add and compare of each candidate in front of a priority chain, 50
+levels from ``cfg_frame_len`` to ``cand_count_1``). Two things keep the repair
+from closing it. The patch's nets route two to three times their half
+perimeter around the full rows of the centre column (``net20778``: 184 um of
+half perimeter, 398 um routed), and the repair's own timing of the nets it
+changes reads far better than the extracted wires, so each round is taken
+back (``RSZ-9930``, -0.166 ns in its steps, -4.004 ns timed in full).
+
+Utilization is over the 56% cap already after the patch (56.02%, 906,237 um2)
+and rises by 16,000 um2 in the sizing ahead of routing. Release 1.0 leaves
+16,650 um2 under the cap, which the trial's copied cones and 60 scan flops
+take on their own.
+
+Not run
+=======
+
+The whole sign-off on an ECO layout, the views, the scan shift simulation of
+the new chains and the stagger check. The frozen, equivalence and own checks
+ran on the trial builds only.
