@@ -94,7 +94,7 @@ from closing it. The patch's nets route two to three times their half
 perimeter around the full rows of the centre column (``net20778``: 184 um of
 half perimeter, 398 um routed), and the repair's own timing of the nets it
 changes reads far better than the extracted wires, so each round is taken
-back (``RSZ-9930``, -0.166 ns in its steps, -4.004 ns timed in full).
+back (-0.166 ns in its own steps, -4.004 ns timed in full).
 
 Utilization is over the 56% cap already after the patch (56.02%, 906,237 um2)
 and rises by 16,000 um2 in the sizing ahead of routing. Release 1.0 leaves
