@@ -38,6 +38,8 @@ LEGACY_SWITCHES = {
     "redecide": ("legacy_redecide", True),
     "batch": ("legacy_batch", True),
     "take": ("legacy_take", True),
+    "lock": ("legacy_lock", True),
+    "energy": ("legacy_energy", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

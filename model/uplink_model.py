@@ -13,6 +13,8 @@ CONCLUDE = 12.0             # a frame is concluded 192 cycles after win_done
 EVIDENCE_WINDOWS = 8        # batch of the first version
 EVIDENCE_EACH = 3           # windows of each kind in a batch
 TRACK_MISSES = 3
+LOCK_ENTRIES = 4
+ENERGY_MAX = (1 << 24) - 1
 RESET_REGS = {
     0x0000: 0x55AC0001, 0x0001: 0, 0x0002: 0, 0x0003: 128, 0x0004: 16,
     0x0005: 0x020000, 0x0006: 0x020000, 0x0007: 0x000400, 0x0008: 0x40,
@@ -138,12 +140,17 @@ class Chip:
     stands in for, legacy_redecide=True lets every decision of an unlocked
     chip request a move, legacy_batch=True decides on any eight windows,
     and legacy_take=True takes the list's first entry as the track even
-    where a neighbour is nearly as strong."""
+    where a neighbour is nearly as strong. Release 1.0's frame lock and
+    energy come back with legacy_lock=True (one lock candidate that any
+    other hit restarts, and every hit counted while locked) and
+    legacy_energy=True (e = E >> 7, a floor update that truncates, a floor
+    of at least 0)."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
+                 legacy_lock=False, legacy_energy=False,
                  floor_init=0x000400, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -158,6 +165,8 @@ class Chip:
         self.legacy_redecide = legacy_redecide
         self.legacy_batch = legacy_batch
         self.legacy_take = legacy_take
+        self.legacy_lock = legacy_lock
+        self.legacy_energy = legacy_energy
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -207,6 +216,8 @@ class Chip:
         self.misses = 0
         self.track_last = None
         self.track_count = 0
+        # lock candidates: (window of the last hit, count) or None
+        self.lock_entries = [None] * LOCK_ENTRIES
         self.bank = 0
         self.hist_count = 0
         self.history_restart = False
@@ -536,7 +547,10 @@ class Chip:
         self.energy_known[eword[masked]] = False
 
         a, b = bin_re >> 16, bin_im >> 16
-        e = (a * a + b * b) >> 7
+        if self.legacy_energy:
+            e = (a * a + b * b) >> 7
+        else:
+            e = np.minimum(a * a + b * b, ENERGY_MAX)
         scale = self.floor_scale[word]
         floor = self.floor_level[word]
         passed = (e * 16 > floor * scale) & live
@@ -547,7 +561,10 @@ class Chip:
                     self.notes.append("scale race changes the decision of word %d in window %d" % (wword, w))
 
         delta = e - floor
-        updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, (1 << 24) - 1)
+        if self.legacy_energy:
+            updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, ENERGY_MAX)
+        else:
+            updated = np.clip(floor + np.where(passed, (delta + 128) >> 8, (delta + 8) >> 4), 1, ENERGY_MAX)
         if pred is None or self.legacy_floor:
             self.floor_level[word[live]] = updated[live]
 
@@ -754,33 +771,39 @@ class Chip:
     def hop_hit(self, time, hit):
         v = hit["window"]
         frame = self.window_frame[v]
-        best = self.frame_best.get(frame)
-        if best is None or hit["score"] > best["score"]:
-            self.frame_best[frame] = hit
-        self.frame_any_hit[frame] = True
         length = self.protocols[hit["protocol"]].length
         frame_len = self.regs[0x0003]
         capture = self.capture_window_now
 
+        # While locked, only hits at the beacon's place or one window either
+        # side of it count for the hop history and for keeping the lock.
+        if not self.locked or self.legacy_lock or length <= self.window_pos[v] <= length + 2:
+            best = self.frame_best.get(frame)
+            if best is None or hit["score"] > best["score"]:
+                self.frame_best[frame] = hit
+            self.frame_any_hit[frame] = True
+
         if not self.locked:
-            # several hits of one window (a carrier and its neighbours) count once
-            if self.track_count and v == self.track_last:
-                return
-            if self.track_count and v == self.track_last + frame_len:
-                self.track_count += 1
+            if self.legacy_lock:
+                locks = self.single_candidate(v, frame_len)
             else:
-                self.track_count = 1
-            self.track_last = v
-            if self.track_count == 3:
+                locks = self.lock_candidates(v, frame_len)
+            if locks:
                 if self.window_pos[v] > frame_len - 3 and self.window_pos[v] != length + 1:
                     self.notes.append("lock in window %d moves the timer across a frame bound" % v)
                 self.events.append((time, "lock", dict(window=v, old=self.window_pos[v], carrier=hit["carrier"])))
                 self.timer_pos = length + 1
                 self.timer_frame = self.window_frame[v]
                 self.move_timer(capture - v)
+
+                # Later hits of this window come while locked and are placed
+                # at the position that the lock gave it.
+                if not self.legacy_lock:
+                    self.window_pos[v] = length + 1
                 self.locked = True
                 self.misses = 0
                 self.track_count = 0
+                self.lock_entries = [None] * LOCK_ENTRIES
             return
 
         pred = self.window_pred.get(v)
@@ -790,6 +813,43 @@ class Chip:
             if offset in (-1, 1):
                 self.move_timer(-offset)
                 self.events.append((time, "drift", dict(window=v, step=-offset)))
+
+    def single_candidate(self, v, frame_len):
+        """Release 1.0: one candidate that any other hit restarts."""
+        # several hits of one window (a carrier and its neighbours) count once
+        if self.track_count and v == self.track_last:
+            return False
+        if self.track_count and v == self.track_last + frame_len:
+            self.track_count += 1
+        else:
+            self.track_count = 1
+        self.track_last = v
+        return self.track_count == 3
+
+    def lock_candidates(self, v, frame_len):
+        """Four candidates, each the window of its last hit and a count of 1
+        or 2. Returns True when a candidate reaches a count of 3."""
+        entries = self.lock_entries
+        ages = [None if entry is None else (v - entry[0]) % (1 << 16) for entry in entries]
+        live = [age is not None and age <= frame_len for age in ages]
+
+        advanced = [i for i in range(LOCK_ENTRIES) if live[i] and ages[i] == frame_len]
+        for i in advanced:
+            entries[i] = (v, entries[i][1] + 1)
+        if advanced:
+            return any(entries[i][1] == 3 for i in advanced)
+
+        if any(live[i] and ages[i] == 0 for i in range(LOCK_ENTRIES)):
+            return False
+
+        free = [i for i in range(LOCK_ENTRIES) if not live[i]]
+        if free:
+            entries[free[0]] = (v, 1)
+            return False
+        single = [i for i in range(LOCK_ENTRIES) if entries[i][1] == 1]
+        if single:
+            entries[min(single, key=lambda i: (ages[i], i))] = (v, 1)
+        return False
 
     def conclude(self, time, w):
         """Conclusion of the frame before window w, the first of its frame."""
@@ -809,6 +869,7 @@ class Chip:
                 self.locked = False
                 self.misses = 0
                 self.track_count = 0
+                self.lock_entries = [None] * LOCK_ENTRIES
                 self.history_restart = not self.legacy_history
                 self.events.append((time, "loss", dict(frame=frame)))
                 if self.legacy_sync:
