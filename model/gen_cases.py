@@ -1804,6 +1804,182 @@ def case_report_overflow(out):
     return seg
 
 
+def lock_window(seg):
+    locks = [info["window"] for _, kind, info in seg.model.events if kind == "lock"]
+    return locks[0] if locks else None
+
+
+def lock_checks(seg):
+    """Lock pin and STATUS around the lock, the FRAME register after it,
+    frame_sync before and after it, and every hop word concluded in the run."""
+    model = seg.model
+    check_reports(seg)
+    check_lock_pins(seg)
+    lock_time = event_times(seg, "lock")[0]
+    seg.read(("reg", ADDR_FRAME), lock_time[1] + 40)
+    seg.sync_seen(lock_time[0] - 100, expect=False)
+    seg.sync_seen(256 * (seg.periods - 3), expect=True)
+    concluded = sorted({model.window_frame[w] for w in model.window_frame if w + 3 < seg.periods})[:-1]
+    for frame in concluded:
+        seg.read(("hop", frame), 256 * (seg.periods - 3) - 24 * SLOT, required=False)
+    seg.pin("lock", 256 * (seg.periods - 2))
+
+
+def case_two_panels(out):
+    """Two hopping panels on the same protocol whose frames are offset by
+    1, 17 and FRAME_LEN - 1 windows, one core reset for each offset. The
+    panel heard first must lock at its third hit, two frames after its
+    first, although the other panel's hits fall between its own."""
+    frame_len, hop_period, length, payload = 20, 2, 8, 4
+    first_start = 1
+    periods = 4 * frame_len + 6
+    segments = []
+
+    def build(seed, offset):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        count = periods // frame_len + 2
+        first = hopping_frames(first_start, frame_len, count, [(9, 1), (37, 0)], payload, rng)
+        second = hopping_frames(first_start + offset, frame_len, count, [(22, 0), (52, 1)], payload, rng)
+        beacons = panel(stream, first, 800, sync, rng)
+        beacons += panel(stream, second, 800, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "two_panels: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "two_panels: %s" % seg.notes())
+        third = first_start + 1 + length + 2 * frame_len
+        for b in beacons:
+            if b["end"] + 3 < periods and b["sync_end"] <= third:
+                require(reports_of(b, seg), "two_panels: beacon of window %d not reported" % b["sync_end"])
+        events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "two_panels: events %s" % events)
+        require(lock_window(seg) == third, "two_panels: lock in window %s, not %d" % (lock_window(seg), third))
+        return seg
+
+    for offset, seed in ((1, 3131), (17, 3132), (frame_len - 1, 3133)):
+        seg = with_retries(lambda seed: build(seed, offset), seed)
+        lock_checks(seg)
+        segments.append(seg)
+        describe("two_panels segment at offset %d" % offset, seg)
+    write_case(out, "two_panels", segments)
+    return segments
+
+
+def case_stray_hits(out):
+    """A hopping panel with stray syncs between its hits: after each of its
+    first three hits one ends a window later three carriers up, and others
+    end in windows of their own on carriers that the panel never uses, more
+    than the four candidates can hold. The panel must lock at its third hit.
+    After the lock a stray ends two windows ahead of the panel's next hit,
+    and must stay out of the hop history."""
+    frame_len, hop_period, length, payload = 16, 2, 8, 2
+    first_start = 1
+    sequence = [(12, 0), (44, 1)]
+    periods = 4 * frame_len + 6
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(first_start, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 600, sync, rng)
+        ends = [b["sync_end"] for b in beacons]
+        strays = []
+        for k in range(3):
+            carrier, channel = sequence[k % len(sequence)]
+            strays.append((ends[k] + 1, carrier + 3, channel))
+        for k in range(2):
+            for step, other in ((4, 28), (8, 57), (11, 20)):
+                strays.append((ends[k] + step, other, k & 1))
+
+        # The history restarts at frame position 0 after the lock, so L - 1
+        # is the earliest position at which a sync can end in that frame.
+        strays.append((ends[3] - 2, 33, 0))
+        for end, carrier, channel in strays:
+            reference = end - length
+            phase = float(rng.uniform(0, 2 * np.pi))
+            stream.tone(channel, carrier, 400, phase, 128 * reference, 128 * (reference + 1))
+            for j, chip in enumerate(sync):
+                phase += np.pi * chip
+                w = reference + 1 + j
+                stream.tone(channel, carrier, 400, phase, 128 * w, 128 * (w + 1))
+            beacons.append(dict(carrier=carrier, channel=channel, sync_end=end, payload=[], end=end))
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "stray_hits: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "stray_hits: %s" % seg.notes())
+        hit_windows = {h["window"] for h in seg.model.hits}
+        require(all(end in hit_windows for end, _, _ in strays), "stray_hits: a stray sync gives no hit")
+        model = seg.model
+        late = ends[3] - 2
+        require(model.window_frame[late] == model.window_frame[ends[3]] and
+                (model.hop[model.window_frame[late] % 256] >> 16) & 63 == sequence[1][0],
+                "stray_hits: hop word of the frame after the lock")
+        require(lock_window(seg) == ends[2], "stray_hits: lock in window %s, not %d" % (lock_window(seg), ends[2]))
+        return seg
+
+    seg = with_retries(build, 3232)
+    lock_checks(seg)
+    write_case(out, "stray_hits", [seg])
+    describe("stray_hits", seg)
+    return seg
+
+
+def case_weak_beacon(out):
+    """A single beacon of 4 ADC codes in noise of 6 codes, a bin magnitude of
+    about 8. FLOOR_INIT is set to 8, about the noise's mean energy, and a
+    core reset makes the sweep write it. The beacon must then be listed, hit
+    and reported. Its energy would be 0 with a >> 7 in it, so it would never
+    be listed."""
+    length, payload, periods = 12, 4, 26
+    carrier, channel, start = 26, 1, 3
+    word = 64 * channel + carrier
+    floor_init = 8
+
+    writes, t = setup_writes(None, None, {}, control=None)
+    writes.append((t, ADDR_FLOOR_INIT, floor_init))
+    setup = Segment([MIDSCALE] * (3 * WINDOW), writes, 3)
+    setup.read(("reg", ADDR_FLOOR_INIT), t + SLOT)
+    kept = setup.model.kept_registers()
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = [dict(start=start, carrier=carrier, channel=channel, length=periods,
+                       payload=[int(b) for b in rng.integers(0, 2, payload)])]
+        beacons = panel(stream, frames, 4.0, sync, rng, tail=False)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(None, None, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods, kept=kept)
+        require(reports_of(beacons[0], seg), "weak_beacon: no report")
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "weak_beacon: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        options = dict(seg.options, legacy_energy=True)
+        legacy = um.Chip(4, observe=False, **options).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_energy"):
+            require(not any(c == carrier for entries in legacy.lists.values() for _, c, _ in entries),
+                    "weak_beacon: listed with the energy shifted by 7")
+        return seg, beacons, t
+
+    seg, beacons, t = with_retries(build, 3333)
+    model = seg.model
+    seg.read(("reg", ADDR_FLOOR_INIT), t)
+    for w in (start, beacons[0]["sync_end"]):
+        seg.read(("floor", word), model.window_done[w] + 40, model.window_done[w + 1])
+        seg.read(("floor", 64 * (1 - channel) + 5), model.window_done[w] + 40, model.window_done[w + 1])
+    seg.read(("energy", word), model.window_done[beacons[0]["end"]] + 40)
+    check_reports(seg)
+    write_case(out, "weak_beacon", [setup, seg])
+    describe("weak_beacon", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -1831,6 +2007,9 @@ CASE_FUNCTIONS = {
     "full_list": case_full_list,
     "moved_quarter": case_moved_quarter,
     "weak_track": case_weak_track,
+    "two_panels": case_two_panels,
+    "stray_hits": case_stray_hits,
+    "weak_beacon": case_weak_beacon,
 }
 
 

@@ -784,9 +784,9 @@ module uplink_tb;
     case (name)
       "startup": return '{"first_frame", "floor_race", "floor_init", "full_list"};
       "lanes": return '{"crowded"};
-      "frame_bound": return '{"weak_track"};
+      "frame_bound": return '{"weak_track", "weak_beacon"};
       "phases": return '{"protocols"};
-      "relock": return '{"stale_history", "long_lock"};
+      "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
       "drift": return '{"drift_slow", "drift_fast"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
