@@ -5,7 +5,8 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function signoff symbol-phase clean ir-views scan-definitions pad-table
+.PHONY: all ci cases check-cases lock function signoff symbol-phase weak-beacon clean ir-views scan-definitions \
+        pad-table
 
 all: place
 
@@ -53,6 +54,11 @@ clean:
 # Beacons at every symbol phase, in the reference model with symbol timing recovery
 symbol-phase:
 	$(PYTHON) model/symbol_phase.py
+
+# Weakest beacon that the reference model decodes in noise, with the energy of
+# release 1.0 and with the current one
+weak-beacon:
+	$(PYTHON) model/weak_beacon.py
 
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
