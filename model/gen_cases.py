@@ -1819,9 +1819,12 @@ def lock_checks(seg):
     seg.read(("reg", ADDR_FRAME), lock_time[1] + 40)
     seg.sync_seen(lock_time[0] - 100, expect=False)
     seg.sync_seen(256 * (seg.periods - 3), expect=True)
-    concluded = sorted({model.window_frame[w] for w in model.window_frame if w + 3 < seg.periods})[:-1]
-    for frame in concluded:
-        seg.read(("hop", frame), 256 * (seg.periods - 3) - 24 * SLOT, required=False)
+    firsts = {}
+    for w in sorted(model.window_frame):
+        firsts.setdefault(model.window_frame[w], w)
+    for frame in sorted(firsts):
+        if frame + 1 in firsts and firsts[frame + 1] + 3 < seg.periods:
+            seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
     seg.pin("lock", 256 * (seg.periods - 2))
 
 
