@@ -138,4 +138,7 @@ database with the 4 mA tri-state pad in MISO's place. :doc:`bist_02
 <bist_02>` repeats the memory BIST on the routed netlist of release 1.0,
 which signoff_05 and signoff_06 rebuilt byte for byte. :doc:`mutants_02
 <mutants_02>` is a second draw of sign-off's mutants, with the cases added
-for it.
+for it. :doc:`lock_energy_01 <lock_energy_01>` plays the bench of
+release 1.1's lock and energy rules on the release 1.0 RTL, where its three
+new cases fail, and gives the weakest beacon that the model decodes with
+each energy.
