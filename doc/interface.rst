@@ -250,7 +250,9 @@ Memory windows
      - ``u_energy``
      - read
      - address ``parity*128 + ch*64 + c``: frame energy, the sum of the
-       frame's ``e`` (each at most 2**24 - 1)
+       frame's ``e`` (each at most 2**24 - 1); a carrier masked while locked
+       keeps the sum of the last frame of that parity in which it was not
+       masked
    * - 0x0300 to 0x03FF
      - ``u_hop``
      - read

@@ -205,7 +205,8 @@ For each bin the pruner computes
 
 .. code-block:: text
 
-   a  = bin_re >>> 16, b = bin_im >>> 16       (16 bits signed)
+   a  = (bin_re + 2**15) >>> 16                (16 bits signed, rounded)
+   b  = (bin_im + 2**15) >>> 16
    E  = a*a + b*b                              (32 bits unsigned, below 2**29)
    e  = min(E, 2**24 - 1)                      (24 bits, saturating)
 
@@ -222,22 +223,27 @@ and the floor is then updated as
 .. code-block:: text
 
    delta = e - F                                (26 bits signed)
-   F'    = F + ((delta + 128) >>> 8)   if the bin passed
-   F'    = F + ((delta + 8) >>> 4)     otherwise
-   F'    = clip(F', 1, 2**24 - 1)
+   step  = delta >>> 8         if the bin passed
+   step  = delta >>> 4         otherwise
+   step  = 1                   if delta > 0 and step = 0
+   F'    = clip(F + step, 1, 2**24 - 1)
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
 
 Energy scale. ``e`` counts one unit for each squared LSB of the bins' top 16
-bits, so a bin of magnitude 1 or more there has a non-zero energy, and ``e``
-saturates at 2**24 - 1 from a magnitude of 4,096 (a full-scale tone on one
-carrier gives about 4,070). Both steps of the update round to nearest, so the
-floor settles at the mean energy of noise alone rather than about 8 units
-under it, and it never falls below 1, so that with the reset scale of 4.0 a
-bin needs ``e >= 5`` to pass over a floor that noise has driven down to zero.
-A floor of 0 written by the host or the initialization sweep holds until the
-word's first update. The floor and the frame energy are in the same units as
+bits, rounded to nearest (the bins never reach 2**30 in magnitude, so the
+rounding cannot overflow). A bin of magnitude 0.5 or more there has a
+non-zero energy, and ``e`` saturates at 2**24 - 1 from a magnitude of 4,096
+(a full-scale tone on one carrier gives about 4,076; only a clipped input
+saturates). The update moves the floor at least one unit towards ``e``
+whenever they differ (a shift alone rounds towards minus infinity, so a rise
+under 16 or 256 units would be lost), so the floor follows noise alone to
+about its median energy and a steady tone's floor always climbs until the
+tone stops passing. The floor never falls below 1, so that with the reset
+scale of 4.0 a bin needs ``e >= 5`` to pass over a floor that noise has
+driven down. A floor of 0 written by the host or the initialization sweep
+holds until the word's first update. The floor and the frame energy are in the same units as
 ``e``: for a bin of magnitude 12 to 4,095 they read about 128 times what
 release 1.0 gave (``e = E >> 7`` there, which is 0 under a magnitude of about
 11.3), and a saturated bin reads 2**24 - 1. ``FLOOR_INIT`` keeps its reset
@@ -500,11 +506,15 @@ lock holds, 192 cycles after the ``win_done`` of the window at frame position
 0, and falls at the next ``win_done``, so every pulse lasts 3,904 cycles and
 a loss never cuts one short.
 
-Lock tracking keeps four candidates, entries 0 to 3. Each holds the window
-number of its last hit (16 bits) and a count of 1 or 2. For a hit in window
-``v``, a candidate's age is ``(v - last) mod 2**16``; a candidate whose age is
-more than ``FRAME_LEN``, or an unused entry, is free, and the others are live.
-While the chip is not locked, a hit in window ``v``:
+Lock tracking keeps four candidates, entries 0 to 3. Each holds a valid bit,
+the window number of its last hit (16 bits) and a count of 1 or 2. For a hit
+in window ``v``, a candidate's age is ``(v - last) mod 2**16``; a candidate
+whose age is more than ``FRAME_LEN``, or an entry that is not valid, is free,
+and the others are live. The valid bit is cleared at the ``win_done`` of any
+window more than ``FRAME_LEN + 3`` windows after the entry's last hit (no
+later hit can then be ``FRAME_LEN`` after it, since hits arrive at most three
+windows late), so an age never wraps round. While the chip is not locked, a
+hit in window ``v``:
 
 1. advances every live candidate of age ``FRAME_LEN``: its count grows by
    one and ``v`` becomes its last hit. A count of 3 locks the frame;
@@ -518,9 +528,8 @@ While the chip is not locked, a hit in window ``v``:
 A hit on one candidate leaves the others as they are. At lock and at a loss
 every entry is freed, and while locked no candidate is kept. Hits arrive one a
 cycle, in window order; a hit in the cycle of a loss comes while locked and is
-not counted. Two candidates can share a last window (a hit that starts one
-and a later hit of the same window that advances another); a later hit then
-advances both, and the first of them to reach 3 locks.
+not counted. Because the first hit of a window advances every candidate that
+it can, no two live candidates share a last window.
 
 What this gives:
 
@@ -534,9 +543,12 @@ What this gives:
   3 first. Stray hits never delay that lock; they can only take it, by
   recurring at ``FRAME_LEN`` three times first.
 - Two panels whose frames are offset by any number of windows each hold a
-  candidate, and the panel heard first locks at its third hit. With a hit in
-  every window, every window's candidate advances, and the lock goes to the
-  first candidate started after reset or the loss.
+  candidate, and the panel heard first locks at its third hit.
+- With a hit in every window (a source that meets a sync threshold in every
+  window), the candidates of the first three windows advance and the first
+  locks, wherever a panel is. Timing alone cannot tell such a source from a
+  panel. A steady tone cannot be one, because its symbols are constant and
+  a sync has between 30 and 70% ones.
 - Release 1.0 kept one candidate that any other hit restarted: two panels
   offset by 17 windows never locked there, and one stray hit between two hits
   of a panel delayed its lock by a frame or more.
@@ -544,11 +556,21 @@ What this gives:
 At lock, the third hit's window keeps its frame number and takes position
 ``L+1``.
 
-While locked, a hit counts for the frame's best hit (hop history, below) and
-for the loss rule's "any hit" only if its sync end lies at frame position
-``L``, ``L+1`` or ``L+2`` of its own protocol (one window either side of the
-beacon's place). A second panel whose frames are offset by two windows or more
-then neither writes the hop history nor keeps a lock whose own panel has gone.
+While locked, a hit counts for the frame's best hit (hop history, below), as
+a hit on the predicted carrier and as the loss rule's "any hit" only if its
+sync end lies at frame position ``L``, ``L+1`` or ``L+2`` of its own protocol
+(one window either side of the beacon's place), positions taken in the frame
+as the timer gives it. Of the hits that count, one at ``L+1`` beats one at
+``L`` or ``L+2`` whatever the scores. A second panel whose frames are offset
+by 2 to ``FRAME_LEN - 2`` windows then neither writes the hop history nor
+keeps a lock whose own panel has gone, and one offset by a single window
+either way (sync end at ``L`` or ``L+2``) loses every frame to the locked
+panel's hit at ``L+1``.
+
+The timer moves at most once a window: the first hit of a window on the
+predicted carrier at ``L`` or ``L+2`` moves it, and later hits of that window
+(the other channel, another protocol) don't, so a drift step is always one
+window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 first found on a tie) is written into ``u_hop`` at the frame number mod 256,
@@ -557,7 +579,15 @@ none. A frame is concluded, and its word written with bit 30 set from the lock
 state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. The prediction for frame
 ``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
-and 30 set.
+and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
+of the lock (a saturating count of frame starts while locked, cleared at
+lock). Every word that predicts is then from a frame that began while locked,
+whose hits were filtered by position, and no word of an earlier lock or of
+the search before it is used. A lock can renumber the frames so that a frame
+number that was already concluded comes round again, and that frame is then
+concluded a second time, with the best hit of both passes. Hits of the
+search that fall in the lock's frame count for its best hit, but its word
+never predicts.
 
 Mask: while locked and a prediction exists for the frame of the window being
 processed, only the predicted carrier (both channels) is unmasked. Mask, lane
