@@ -109,6 +109,7 @@ module pruner (
     reg        [5:0]  s1_carrier;
     reg               s1_parity;
     reg signed [15:0] s1_part_re;
+    reg               s1_round_re;
     reg        [31:0] s1_bin_im;
 
     always @(posedge clk or negedge rst_n) begin
@@ -121,6 +122,7 @@ module pruner (
             s1_carrier <= 6'd0;
             s1_parity  <= 1'b0;
             s1_part_re <= 16'sd0;
+            s1_round_re <= 1'b0;
             s1_bin_im  <= 32'd0;
         end else begin
             s1_valid <= bin_valid;
@@ -132,6 +134,7 @@ module pruner (
                 s1_carrier <= bin_carrier;
                 s1_parity  <= arrival_parity;
                 s1_part_re <= bin_re[31:16];
+                s1_round_re <= bin_re[15];
                 s1_bin_im  <= bin_im;
             end
         end
@@ -139,6 +142,11 @@ module pruner (
 
     wire signed [15:0] s1_part_im = s1_bin_im[31:16];
     wire               s1_masked  = window_mask_active & ~window_mask[s1_carrier];
+
+    // Components rounded to nearest. Bins stay under 2**30 in magnitude, so
+    // the increment never overflows.
+    wire signed [15:0] s1_rounded_re = s1_part_re + {15'd0, s1_round_re};
+    wire signed [15:0] s1_rounded_im = s1_part_im + {15'd0, s1_bin_im[15]};
 
     // Read data registers
     reg [31:0] floor_read;
@@ -191,8 +199,8 @@ module pruner (
                 s2_parity      <= s1_parity;
                 s2_masked      <= s1_masked;
                 s2_frame_first <= window_frame_first;
-                s2_square_re   <= s1_part_re * s1_part_re;
-                s2_square_im   <= s1_part_im * s1_part_im;
+                s2_square_re   <= s1_rounded_re * s1_rounded_re;
+                s2_square_im   <= s1_rounded_im * s1_rounded_im;
             end
         end
     end
@@ -202,11 +210,16 @@ module pruner (
     wire [23:0] s2_floor       = floor_read[23:0];
     wire [7:0]  s2_scale       = floor_read[31:24];
 
-    // (E >> 7) - F and (E >> 7) + energy are formed as (E - 128 F) >> 7 and
-    // (E + 128 energy) >> 7, which gives the same result with one carry chain each.
-    // Only delta >>> 4 is kept because the floor update never uses the low bits.
-    wire [32:0] s2_difference_full = {1'b0, s2_square_re} + {1'b0, s2_square_im} - {2'b00, s2_floor, 7'd0};
-    wire [39:0] s2_total_full      = {8'd0, s2_square_re} + {8'd0, s2_square_im} + {1'b0, energy_read, 7'd0};
+    // The difference and the frame sum take the two squares directly, in
+    // parallel with the saturation test, which then only picks a result. A
+    // saturated e is 2**24 - 1, so its difference is ~F.
+    wire        s2_saturated       = |s2_energy_full[31:24];
+    wire [23:0] s2_energy          = s2_saturated ? 24'hFFFFFF : s2_energy_full[23:0];
+    wire [25:0] s2_difference_full = {2'b00, s2_square_re[23:0]} + {2'b00, s2_square_im[23:0]} - {2'b00, s2_floor};
+    wire [25:0] s2_difference      = s2_saturated ? {2'b00, ~s2_floor} : s2_difference_full;
+    wire [32:0] s2_total_full      = {9'd0, s2_square_re[23:0]} + {9'd0, s2_square_im[23:0]} + {1'b0, energy_read};
+    wire [32:0] s2_total_saturated = {1'b0, energy_read} + 33'h0FFFFFF;
+    wire [32:0] s2_total           = s2_saturated ? s2_total_saturated : s2_total_full;
 
     reg        s3_valid;
     reg        s3_first;
@@ -217,8 +230,8 @@ module pruner (
     reg        s3_parity;
     reg        s3_masked;
     reg        s3_frame_first;
-    reg [24:0] s3_energy;
-    reg [21:0] s3_delta;
+    reg [23:0] s3_energy;
+    reg [25:0] s3_delta;
     reg [31:0] s3_threshold;
     reg [23:0] s3_floor;
     reg [32:0] s3_energy_total;
@@ -234,8 +247,8 @@ module pruner (
             s3_parity       <= 1'b0;
             s3_masked       <= 1'b0;
             s3_frame_first  <= 1'b0;
-            s3_energy       <= 25'd0;
-            s3_delta        <= 22'd0;
+            s3_energy       <= 24'd0;
+            s3_delta        <= 26'd0;
             s3_threshold    <= 32'd0;
             s3_floor        <= 24'd0;
             s3_energy_total <= 33'd0;
@@ -250,33 +263,41 @@ module pruner (
                 s3_parity       <= s2_parity;
                 s3_masked       <= s2_masked;
                 s3_frame_first  <= s2_frame_first;
-                s3_energy       <= s2_energy_full[31:7];
-                s3_delta        <= s2_difference_full[32:11];
+                s3_energy       <= s2_energy;
+                s3_delta        <= s2_difference;
                 s3_threshold    <= s2_floor * s2_scale;
                 s3_floor        <= s2_floor;
-                s3_energy_total <= s2_total_full[39:7];
+                s3_energy_total <= s2_total;
             end
         end
     end
 
     // Threshold test
-    wire s3_pass = {3'b000, s3_energy, 4'd0} > s3_threshold;
+    wire s3_pass = {4'b0000, s3_energy, 4'd0} > s3_threshold;
 
-    // Floor update, both step sizes in parallel. With 0 <= e <= 2**24 and a
-    // 24-bit F the result always lies between 0 and 2**24 - 1, so the clip of
-    // the formula never acts and 24-bit adders are enough.
-    wire [23:0] s3_step_slow  = {{6{s3_delta[21]}}, s3_delta[21:4]};
-    wire [23:0] s3_step_fast  = {{2{s3_delta[21]}}, s3_delta};
-    wire [23:0] s3_floor_slow = s3_floor + s3_step_slow;
-    wire [23:0] s3_floor_fast = s3_floor + s3_step_fast;
-    wire [23:0] s3_floor_next = s3_pass ? s3_floor_slow : s3_floor_fast;
+    // Floor update, both step sizes in parallel. A step that the shift
+    // leaves at 0 for a positive difference becomes 1, taken as F + 1. The
+    // sum stays between e and F, so only the lower clip can act, and only
+    // for e = 0 with F of 0 or 1, where the sum is 0 and bit 0 is forced.
+    wire [23:0] s3_step_slow   = {{6{s3_delta[25]}}, s3_delta[25:8]};
+    wire [23:0] s3_step_fast   = {{2{s3_delta[25]}}, s3_delta[25:4]};
+    wire        s3_raise_slow  = (s3_delta[25:8] == 18'd0) & (s3_delta[7:0] != 8'd0);
+    wire        s3_raise_fast  = (s3_delta[25:4] == 22'd0) & (s3_delta[3:0] != 4'd0);
+    wire [23:0] s3_floor_slow  = s3_floor + s3_step_slow;
+    wire [23:0] s3_floor_fast  = s3_floor + s3_step_fast;
+    wire [23:0] s3_floor_raise = s3_floor + 24'd1;
+    wire [23:0] s3_floor_pass  = s3_raise_slow ? s3_floor_raise : s3_floor_slow;
+    wire [23:0] s3_floor_fail  = s3_raise_fast ? s3_floor_raise : s3_floor_fast;
+    wire [23:0] s3_floor_sum   = s3_pass ? s3_floor_pass : s3_floor_fail;
+    wire        s3_floor_empty = (s3_energy == 24'd0) & (s3_floor[23:1] == 23'd0);
+    wire [23:0] s3_floor_next  = {s3_floor_sum[23:1], s3_floor_sum[0] | s3_floor_empty};
 
     // Frame energy, saturating
     reg [31:0] s3_frame_energy_next;
 
     always @(*) begin
         if (s3_frame_first) begin
-            s3_frame_energy_next = {7'd0, s3_energy};
+            s3_frame_energy_next = {8'd0, s3_energy};
         end else if (s3_energy_total[32]) begin
             s3_frame_energy_next = 32'hFFFFFFFF;
         end else begin
@@ -292,7 +313,7 @@ module pruner (
     reg [15:0] s4_window;
     reg        s4_channel;
     reg [5:0]  s4_carrier;
-    reg [24:0] s4_energy;
+    reg [23:0] s4_energy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -303,7 +324,7 @@ module pruner (
             s4_window  <= 16'd0;
             s4_channel <= 1'b0;
             s4_carrier <= 6'd0;
-            s4_energy  <= 25'd0;
+            s4_energy  <= 24'd0;
         end else begin
             s4_valid <= s3_valid;
             if (s3_valid) begin
@@ -328,7 +349,7 @@ module pruner (
         .insert_window  (s4_window),
         .insert_channel (s4_channel),
         .insert_carrier (s4_carrier),
-        .insert_energy  (s4_energy),
+        .insert_energy  ({1'b0, s4_energy}),
         .list_valid     (list_valid),
         .list_window    (list_window),
         .list_count     (list_count),
