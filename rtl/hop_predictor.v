@@ -1,10 +1,11 @@
 // Frame timer, frame lock and hop prediction.
 // We count windows into frames of FRAME_LEN and keep the position, frame and
 // prediction of the last four windows, so a hit that arrives one or two
-// windows late is placed in its own window. Three hits exactly one frame
-// apart give lock and align the timer to the beacon. The best hit of every
-// frame goes to u_hop, and the word recorded HOP_PERIOD frames earlier
-// predicts the one carrier that the scan is masked to while locked.
+// windows late is placed in its own window. Four lock candidates follow hits
+// one frame apart, and the third hit of one gives lock and aligns the timer
+// to the beacon. While locked only hits next to the beacon's place count, the
+// best hit of every frame goes to u_hop, and the word recorded HOP_PERIOD
+// frames earlier predicts the one carrier that the scan is masked to.
 module hop_predictor (
     input  wire        clk,
     input  wire        rst_n,
@@ -73,6 +74,12 @@ module hop_predictor (
     wire [7:0] new_frame = !started ? 8'd0 : (pos_last ? timer_frame + 8'd1 : timer_frame);
     wire       frame_changes = win_done & started & (new_frame != frame_number);
 
+    // Only words of frames that began after the lock's frame predict. The
+    // count includes a frame that begins at this win_done.
+    reg  [8:0] frames_since_lock;
+    wire [8:0] frames_begun = frames_since_lock + {8'd0, started & pos_last};
+    wire       prediction_due = frames_begun > {1'b0, cfg_hop_period};
+
     // prediction cache for the current and the next frame
     reg       current_loaded;
     reg [7:0] current_tag;
@@ -87,13 +94,14 @@ module hop_predictor (
     wire use_next = ~use_current & next_loaded & (next_tag == new_frame);
     wire lookup_valid = use_current ? current_valid : (use_next ? next_valid : 1'b0);
     wire [5:0] lookup_carrier = use_current ? current_carrier : next_carrier;
-    wire window_predicted = locked & lookup_valid;
+    wire window_predicted = locked & lookup_valid & prediction_due;
 
     // records of the last four windows
     reg [7:0] record_pos [0:3];
     reg [7:0] record_frame [0:3];
     reg       record_predicted [0:3];
     reg [5:0] record_carrier [0:3];
+    reg       record_drifted [0:3];
     integer   record_slot;
 
     // hit in its own window
@@ -109,15 +117,60 @@ module hop_predictor (
     wire [6:0]  hit_sync_len = cfg_sync_len[7 * hit_protocol +: 7];
     wire [7:0]  sync_end = {1'b0, hit_sync_len} + 8'd1;
 
-    // search: three hits, each one frame after the one before
-    reg [1:0]  track_count;
-    reg [15:0] track_window;
+    // search: four candidates with the window of their last hit, and a
+    // count of 1 or 2 (repeated)
+    reg [3:0]  candidate_valid;
+    reg [3:0]  candidate_repeated;
+    reg [15:0] candidate_last [0:3];
+    integer    index;
 
     wire        searching = hit_usable & ~locked;
-    wire        same_window = (track_count != 2'd0) & (hit_window == track_window);
-    wire [15:0] track_next = track_window + {8'd0, frame_len};
-    wire        chain = (track_count != 2'd0) & (hit_window == track_next);
-    wire        lock_now = searching & ~same_window & chain & (track_count == 2'd2);
+    wire [3:0]  candidate_due;
+    wire [3:0]  candidate_live;
+    wire [3:0]  candidate_same;
+    wire [3:0]  candidate_expired;
+    wire [7:0]  candidate_age [0:3];
+    wire [15:0] expiry_limit = {8'd0, frame_len} + 16'd3;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_candidate
+            wire [15:0] age = hit_window - candidate_last[entry];
+            wire [15:0] idle = win_index - candidate_last[entry];
+            assign candidate_age[entry] = age[7:0];
+            assign candidate_due[entry] = candidate_valid[entry] & (age == {8'd0, frame_len});
+            assign candidate_live[entry] = candidate_valid[entry] & (age[15:8] == 8'd0) & (age[7:0] <= frame_len);
+            assign candidate_same[entry] = candidate_valid[entry] & (age == 16'd0);
+            assign candidate_expired[entry] = candidate_valid[entry] & (idle > expiry_limit);
+        end
+    endgenerate
+
+    // A new candidate takes the lowest free entry, or else the youngest
+    // count-1 candidate, the lowest entry on a tie.
+    wire [3:0] free_pick = ~candidate_live & {&candidate_live[2:0], &candidate_live[1:0], candidate_live[0], 1'b1};
+    reg  [3:0] young_pick;
+    integer    pick;
+    integer    other;
+
+    always @(*) begin
+        young_pick = 4'd0;
+        for (pick = 0; pick < 4; pick = pick + 1) begin
+            young_pick[pick] = ~candidate_repeated[pick];
+            for (other = 0; other < 4; other = other + 1) begin
+                if (other < pick) begin
+                    young_pick[pick] = young_pick[pick] & (candidate_repeated[other] | (candidate_age[pick] < candidate_age[other]));
+                end else if (other > pick) begin
+                    young_pick[pick] = young_pick[pick] & (candidate_repeated[other] | (candidate_age[pick] <= candidate_age[other]));
+                end
+            end
+        end
+    end
+
+    wire       any_due = |candidate_due;
+    wire       any_same = |candidate_same;
+    wire [3:0] start_pick = (candidate_live == 4'hF) ? young_pick : free_pick;
+    wire       candidate_start = searching & ~any_due & ~any_same;
+    wire       lock_now = searching & |(candidate_due & candidate_repeated);
 
     // timer set so that the third hit ends its sync at position L+1
     wire [8:0] aligned_total = {1'b0, sync_end} + {1'b0, hit_age[7:0]};
@@ -125,10 +178,18 @@ module hop_predictor (
     wire [8:0] aligned_pos = aligned_wraps ? (aligned_total - {1'b0, frame_len}) : aligned_total;
     wire [7:0] aligned_frame = aligned_wraps ? hit_frame + 8'd1 : hit_frame;
 
-    // tracking: a hit on the predicted carrier, one window early or late
-    wire on_prediction = hit_usable & locked & record_predicted[slot] & (hit_carrier == record_carrier[slot]);
-    wire drift_early = on_prediction & (hit_pos + 8'd1 == sync_end);
-    wire drift_late = on_prediction & (hit_pos == sync_end + 8'd1);
+    // While locked a hit counts only with its sync end at L, L+1 or L+2
+    wire at_early = (hit_pos + 8'd1 == sync_end);
+    wire at_place = (hit_pos == sync_end);
+    wire at_late = (hit_pos == sync_end + 8'd1);
+    wire hit_counts = hit_usable & (~locked | at_early | at_place | at_late);
+    wire hit_in_place = locked & at_place;
+
+    // tracking: a hit on the predicted carrier, one window early or late,
+    // moves the timer once a window
+    wire on_prediction = hit_counts & locked & record_predicted[slot] & (hit_carrier == record_carrier[slot]);
+    wire drift_early = on_prediction & at_early & ~record_drifted[slot];
+    wire drift_late = on_prediction & at_late & ~record_drifted[slot];
     wire [7:0] step_up = base_pos + 8'd1;
     wire       up_wraps = (step_up >= frame_len);
     wire       down_wraps = (base_pos == 8'd0);
@@ -150,6 +211,7 @@ module hop_predictor (
     reg        best_channel [0:1];
     reg [5:0]  best_carrier [0:1];
     reg [6:0]  best_score [0:1];
+    reg        best_in_place [0:1];
     reg        any_hit [0:1];
     reg        predicted_hit [0:1];
     integer    parity;
@@ -171,8 +233,7 @@ module hop_predictor (
             timer_frame <= 8'd0;
             locked <= 1'b0;
             misses <= 2'd0;
-            track_count <= 2'd0;
-            track_window <= 16'd0;
+            frames_since_lock <= 9'd0;
             conclude_wait <= 1'b0;
             conclude_count <= 8'd0;
             conclude_frame <= 8'd0;
@@ -182,7 +243,13 @@ module hop_predictor (
                 record_frame[record_slot] <= 8'd0;
                 record_predicted[record_slot] <= 1'b0;
                 record_carrier[record_slot] <= 6'd0;
+                record_drifted[record_slot] <= 1'b0;
             end
+            for (index = 0; index < 4; index = index + 1) begin
+                candidate_last[index] <= 16'd0;
+            end
+            candidate_valid <= 4'd0;
+            candidate_repeated <= 4'd0;
         end else begin
             // records
             if (win_done) begin
@@ -192,6 +259,10 @@ module hop_predictor (
                 record_frame[win_index[1:0]] <= new_frame;
                 record_predicted[win_index[1:0]] <= window_predicted;
                 record_carrier[win_index[1:0]] <= lookup_carrier;
+                record_drifted[win_index[1:0]] <= 1'b0;
+            end
+            if (drift_early | drift_late) begin
+                record_drifted[slot] <= 1'b1;
             end
 
             // timer
@@ -232,19 +303,35 @@ module hop_predictor (
                 misses <= frame_kept ? 2'd0 : misses + 2'd1;
             end
 
+            // frames begun since the lock's frame
+            if (lock_now) begin
+                frames_since_lock <= 9'd0;
+            end else if (win_done & locked & ~frames_since_lock[8]) begin
+                frames_since_lock <= frames_begun;
+            end
+
             // search
-            if (lock_now | lose_lock) begin
-                track_count <= 2'd0;
-            end else if (searching & ~same_window) begin
-                track_window <= hit_window;
-                track_count <= chain ? track_count + 2'd1 : 2'd1;
+            for (index = 0; index < 4; index = index + 1) begin
+                if (lock_now | lose_lock) begin
+                    candidate_valid[index] <= 1'b0;
+                end else if (searching & candidate_due[index]) begin
+                    candidate_repeated[index] <= 1'b1;
+                    candidate_last[index] <= hit_window;
+                end else if (candidate_start & start_pick[index]) begin
+                    candidate_valid[index] <= 1'b1;
+                    candidate_repeated[index] <= 1'b0;
+                    candidate_last[index] <= hit_window;
+                end else if (win_done & candidate_expired[index]) begin
+                    candidate_valid[index] <= 1'b0;
+                end
             end
         end
     end
 
     // best hit and tracking per frame parity
     wire tally_fresh = (tally_frame[hit_parity] != hit_frame);
-    wire better = tally_fresh | ~best_valid[hit_parity] | (hit_score > best_score[hit_parity]);
+    wire better = tally_fresh | ~best_valid[hit_parity] | (hit_in_place & ~best_in_place[hit_parity]) |
+                  ((hit_in_place == best_in_place[hit_parity]) & (hit_score > best_score[hit_parity]));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -255,10 +342,11 @@ module hop_predictor (
                 best_channel[parity] <= 1'b0;
                 best_carrier[parity] <= 6'd0;
                 best_score[parity] <= 7'd0;
+                best_in_place[parity] <= 1'b0;
                 any_hit[parity] <= 1'b0;
                 predicted_hit[parity] <= 1'b0;
             end
-        end else if (hit_usable) begin
+        end else if (hit_counts) begin
             tally_frame[hit_parity] <= hit_frame;
             any_hit[hit_parity] <= 1'b1;
             if (better) begin
@@ -267,6 +355,7 @@ module hop_predictor (
                 best_channel[hit_parity] <= hit_channel;
                 best_carrier[hit_parity] <= hit_carrier;
                 best_score[hit_parity] <= hit_score;
+                best_in_place[hit_parity] <= hit_in_place;
             end
             if (on_prediction) begin
                 predicted_hit[hit_parity] <= 1'b1;
