@@ -276,19 +276,17 @@ module pruner (
     wire s3_pass = {4'b0000, s3_energy, 4'd0} > s3_threshold;
 
     // Floor update, both step sizes in parallel. A step that the shift
-    // leaves at 0 for a positive difference becomes 1, taken as F + 1. The
-    // sum stays between e and F, so only the lower clip can act, and only
-    // for e = 0 with F of 0 or 1, where the sum is 0 and bit 0 is forced.
+    // leaves at 0 for a positive difference becomes 1 through the adder's
+    // carry in. The sum stays between e and F, so only the lower clip can
+    // act, and only for e = 0 with F of 0 or 1, where the sum is 0 and bit 0
+    // is forced.
     wire [23:0] s3_step_slow   = {{6{s3_delta[25]}}, s3_delta[25:8]};
     wire [23:0] s3_step_fast   = {{2{s3_delta[25]}}, s3_delta[25:4]};
     wire        s3_raise_slow  = (s3_delta[25:8] == 18'd0) & (s3_delta[7:0] != 8'd0);
     wire        s3_raise_fast  = (s3_delta[25:4] == 22'd0) & (s3_delta[3:0] != 4'd0);
-    wire [23:0] s3_floor_slow  = s3_floor + s3_step_slow;
-    wire [23:0] s3_floor_fast  = s3_floor + s3_step_fast;
-    wire [23:0] s3_floor_raise = s3_floor + 24'd1;
-    wire [23:0] s3_floor_pass  = s3_raise_slow ? s3_floor_raise : s3_floor_slow;
-    wire [23:0] s3_floor_fail  = s3_raise_fast ? s3_floor_raise : s3_floor_fast;
-    wire [23:0] s3_floor_sum   = s3_pass ? s3_floor_pass : s3_floor_fail;
+    wire [23:0] s3_floor_slow  = s3_floor + s3_step_slow + {23'd0, s3_raise_slow};
+    wire [23:0] s3_floor_fast  = s3_floor + s3_step_fast + {23'd0, s3_raise_fast};
+    wire [23:0] s3_floor_sum   = s3_pass ? s3_floor_slow : s3_floor_fast;
     wire        s3_floor_empty = (s3_energy == 24'd0) & (s3_floor[23:1] == 23'd0);
     wire [23:0] s3_floor_next  = {s3_floor_sum[23:1], s3_floor_sum[0] | s3_floor_empty};
 
