@@ -175,7 +175,7 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
    * - 0x0007
      - FLOOR_INIT
      - rw
-     - 0x000400
+     - 0x020000
      - [23:0] floor written by the initialization sweep, in the pruner's
        energy units (specification, Pruner: one unit for each squared LSB of
        a bin's top 16 bits); reset by ``rst_n`` only, kept through

@@ -246,8 +246,10 @@ driven down. A floor of 0 written by the host or the initialization sweep
 holds until the word's first update. The floor and the frame energy are in the same units as
 ``e``: for a bin of magnitude 12 to 4,095 they read about 128 times what
 release 1.0 gave (``e = E >> 7`` there, which is 0 under a magnitude of about
-11.3), and a saturated bin reads 2**24 - 1. ``FLOOR_INIT`` keeps its reset
-value, 0x000400, which is now the energy of a magnitude of 32. The threshold
+11.3), and a saturated bin reads 2**24 - 1. ``FLOOR_INIT`` resets to
+0x020000, 128 times release 1.0's 0x000400, so the sweep starts every floor
+at the energy of a magnitude of 362, as before, and the first windows after
+a reset list the same bins. The threshold
 test ``e * 16 > F * S`` and the scale's format are unchanged. Saturated bins
 tie in the hypothesis list, where the earlier keeps the higher entry. A frame
 energy word reaches at most 255 * (2**24 - 1), under its saturation at

@@ -449,7 +449,7 @@ module host_registers (
     // asserts, because the CONTROL[31] write is the last access before it.
     always @(posedge clk or negedge chip_rst_n) begin
         if (!chip_rst_n) begin
-            cfg_floor_init <= 24'h000400;
+            cfg_floor_init <= 24'h020000;
             cfg_scale_init <= 8'h40;
         end else begin
             if (write_floor_init) begin
