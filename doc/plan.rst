@@ -561,9 +561,12 @@ At lock, the third hit's window keeps its frame number and takes position
 While locked, a hit counts for the frame's best hit (hop history, below), as
 a hit on the predicted carrier and as the loss rule's "any hit" only if its
 sync end lies at frame position ``L``, ``L+1`` or ``L+2`` of its own protocol
-(one window either side of the beacon's place), positions taken in the frame
-as the timer gives it. Of the hits that count, one at ``L+1`` beats one at
-``L`` or ``L+2`` whatever the scores. A second panel whose frames are offset
+(one window either side of the beacon's place). A hit's position is the one
+that the frame timer gave its window at that window's ``win_done``, so a hit
+of a window processed before a lock or a drift step keeps its old position.
+Of the hits taken while locked, one at ``L+1`` beats one at ``L`` or ``L+2``
+whatever the scores; in the lock's own frame, hits of the search compete on
+score alone. A second panel whose frames are offset
 by 2 to ``FRAME_LEN - 2`` windows then neither writes the hop history nor
 keeps a lock whose own panel has gone, and one offset by a single window
 either way (sync end at ``L`` or ``L+2``) loses every frame to the locked
@@ -582,8 +585,9 @@ state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. The prediction for frame
 ``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
 and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
-of the lock (a saturating count of frame starts while locked, cleared at
-lock). Every word that predicts is then from a frame that began while locked,
+of the lock. The count is of ``win_done`` events at which the timer enters a
+new frame number while locked, saturating, and cleared at lock; a frame that
+begins at a ``win_done`` already counts for that window's prediction. Every word that predicts is then from a frame that began while locked,
 whose hits were filtered by position, and no word of an earlier lock or of
 the search before it is used. A lock can renumber the frames so that a frame
 number that was already concluded comes round again, and that frame is then
