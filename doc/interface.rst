@@ -175,7 +175,7 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
    * - 0x0007
      - FLOOR_INIT
      - rw
-     - 0x000400
+     - 0x020000
      - [23:0] floor written by the initialization sweep, in the pruner's
        energy units (specification, Pruner: one unit for each squared LSB of
        a bin's top 16 bits); reset by ``rst_n`` only, kept through
@@ -250,7 +250,9 @@ Memory windows
      - ``u_energy``
      - read
      - address ``parity*128 + ch*64 + c``: frame energy, the sum of the
-       frame's ``e`` (each at most 2**24 - 1)
+       frame's ``e`` (each at most 2**24 - 1); a carrier masked while locked
+       keeps the sum of the last frame of that parity in which it was not
+       masked
    * - 0x0300 to 0x03FF
      - ``u_hop``
      - read
