@@ -17,9 +17,10 @@ LOCK_ENTRIES = 4
 ENERGY_MAX = (1 << 24) - 1
 RESET_REGS = {
     0x0000: 0x55AC0001, 0x0001: 0, 0x0002: 0, 0x0003: 128, 0x0004: 16,
-    0x0005: 0x020000, 0x0006: 0x020000, 0x0007: 0x000400, 0x0008: 0x40,
+    0x0005: 0x020000, 0x0006: 0x020000, 0x0007: 0x020000, 0x0008: 0x40,
     0x0009: 0, 0x000A: 0, 0x000B: 0, 0x000C: 0, 0x000D: 0,
 }
+LEGACY_FLOOR_INIT = 0x000400
 
 # Host timing in ADC periods from the start of a command. A write lands in
 # the core about 24 periods after it starts; a read samples its word between
@@ -143,15 +144,15 @@ class Chip:
     where a neighbour is nearly as strong. Release 1.0's frame lock and
     energy come back with legacy_lock=True (one lock candidate that any
     other hit restarts, and every hit counted while locked) and
-    legacy_energy=True (e = E >> 7, a floor update that truncates, a floor
-    of at least 0)."""
+    legacy_energy=True (e = E >> 7 of truncated components, a floor update
+    that truncates, a floor of at least 0 and FLOOR_INIT reset to 0x000400)."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  legacy_lock=False, legacy_energy=False,
-                 floor_init=0x000400, scale_init=0x40, observe=True):
+                 floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
         self.legacy_history = legacy_history
@@ -170,6 +171,8 @@ class Chip:
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
+        if floor_init is None:
+            floor_init = self.reset_value(0x0007)
         self.regs[0x0007] = floor_init & 0xFFFFFF
         self.regs[0x0008] = scale_init & 0xFF
         self.protocols = [Protocol() for _ in range(8)]
@@ -214,6 +217,9 @@ class Chip:
 
         self.locked = False
         self.misses = 0
+        self.frames_begun = 0
+        self.timer_restarted = False
+        self.drifted = set()
         self.track_last = None
         self.track_count = 0
         # lock candidates: (window of the last hit, count) or None
@@ -289,10 +295,15 @@ class Chip:
     def floor_word(self, word):
         return (int(self.floor_scale[word]) << 24) | int(self.floor_level[word])
 
+    def reset_value(self, addr):
+        if addr == 0x0007 and self.legacy_energy:
+            return LEGACY_FLOOR_INIT
+        return RESET_REGS[addr]
+
     def kept_registers(self):
         """FLOOR_INIT and SCALE_INIT as a core reset through CONTROL[31] leaves them."""
         if self.legacy_init:
-            return RESET_REGS[0x0007], RESET_REGS[0x0008]
+            return self.reset_value(0x0007), self.reset_value(0x0008)
         return self.regs[0x0007], self.regs[0x0008]
 
     # host writes
@@ -413,8 +424,13 @@ class Chip:
         self.window_frame[w] = frame
         self.observe(("reg", 0x000C), time, pos | ((frame & 0xFF) << 16))
 
+        # Frames begun while locked: a win_done at which the timer leaves the
+        # last position of a frame. A restart from beyond a shortened frame
+        # keeps the frame number, so it does not count.
+        if self.locked and pos == 0 and not self.timer_restarted:
+            self.frames_begun = min(256, self.frames_begun + 1)
         pred = None
-        if self.locked:
+        if self.locked and (self.legacy_lock or self.frames_begun > self.regs[0x0004]):
             word = self.hop[(frame - self.regs[0x0004]) % 256]
             if (word >> 31) & 1 and (word >> 30) & 1:
                 pred = (word >> 16) & 0x3F
@@ -439,6 +455,12 @@ class Chip:
         if track is not None and pred is not None and track[1] != pred:
             track = None
         self.window_track[w] = track
+
+        if not self.legacy_lock:
+            limit = self.regs[0x0003] + 3
+            for i, entry in enumerate(self.lock_entries):
+                if entry is not None and (w - entry[0]) % (1 << 16) > limit:
+                    self.lock_entries[i] = None
 
         self.move_timer(1)
 
@@ -466,7 +488,8 @@ class Chip:
     def move_timer(self, step):
         frame_len = self.regs[0x0003]
         total = self.timer_pos + step
-        if self.timer_pos >= frame_len:
+        self.timer_restarted = self.timer_pos >= frame_len
+        if self.timer_restarted:
             total = step - 1
         self.timer_frame += total // frame_len
         self.timer_pos = total % frame_len
@@ -546,10 +569,11 @@ class Chip:
         self.floor_known[word[masked]] = False
         self.energy_known[eword[masked]] = False
 
-        a, b = bin_re >> 16, bin_im >> 16
         if self.legacy_energy:
+            a, b = bin_re >> 16, bin_im >> 16
             e = (a * a + b * b) >> 7
         else:
+            a, b = (bin_re + (1 << 15)) >> 16, (bin_im + (1 << 15)) >> 16
             e = np.minimum(a * a + b * b, ENERGY_MAX)
         scale = self.floor_scale[word]
         floor = self.floor_level[word]
@@ -564,7 +588,9 @@ class Chip:
         if self.legacy_energy:
             updated = np.clip(floor + np.where(passed, delta >> 8, delta >> 4), 0, ENERGY_MAX)
         else:
-            updated = np.clip(floor + np.where(passed, (delta + 128) >> 8, (delta + 8) >> 4), 1, ENERGY_MAX)
+            step = np.where(passed, delta >> 8, delta >> 4)
+            step = np.where((delta > 0) & (step == 0), 1, step)
+            updated = np.clip(floor + step, 1, ENERGY_MAX)
         if pred is None or self.legacy_floor:
             self.floor_level[word[live]] = updated[live]
 
@@ -776,11 +802,16 @@ class Chip:
         capture = self.capture_window_now
 
         # While locked, only hits at the beacon's place or one window either
-        # side of it count for the hop history and for keeping the lock.
-        if not self.locked or self.legacy_lock or length <= self.window_pos[v] <= length + 2:
+        # side of it count, by the position that their window was given at
+        # its own win_done. One at the place beats the others of the frame.
+        position = self.window_pos[v]
+        counts = not self.locked or self.legacy_lock or length <= position <= length + 2
+        place = self.locked and not self.legacy_lock and position == length + 1
+        if counts:
             best = self.frame_best.get(frame)
-            if best is None or hit["score"] > best["score"]:
-                self.frame_best[frame] = hit
+            if best is None or (place and not best["place"]) or \
+                    (place == best["place"] and hit["score"] > best["score"]):
+                self.frame_best[frame] = dict(hit, place=place)
             self.frame_any_hit[frame] = True
 
         if not self.locked:
@@ -789,28 +820,27 @@ class Chip:
             else:
                 locks = self.lock_candidates(v, frame_len)
             if locks:
-                if self.window_pos[v] > frame_len - 3 and self.window_pos[v] != length + 1:
+                if position > frame_len - 3 and position != length + 1:
                     self.notes.append("lock in window %d moves the timer across a frame bound" % v)
-                self.events.append((time, "lock", dict(window=v, old=self.window_pos[v], carrier=hit["carrier"])))
+                self.events.append((time, "lock", dict(window=v, old=position, carrier=hit["carrier"])))
                 self.timer_pos = length + 1
                 self.timer_frame = self.window_frame[v]
                 self.move_timer(capture - v)
-
-                # Later hits of this window come while locked and are placed
-                # at the position that the lock gave it.
-                if not self.legacy_lock:
-                    self.window_pos[v] = length + 1
                 self.locked = True
                 self.misses = 0
+                self.frames_begun = 0
                 self.track_count = 0
                 self.lock_entries = [None] * LOCK_ENTRIES
             return
 
         pred = self.window_pred.get(v)
-        if pred is not None and hit["carrier"] == pred:
+        if pred is not None and hit["carrier"] == pred and counts:
             self.frame_pred_hit[frame] = True
-            offset = self.window_pos[v] - (length + 1)
-            if offset in (-1, 1):
+            offset = position - (length + 1)
+
+            # the first hit of a window that can move the timer does
+            if offset in (-1, 1) and (self.legacy_lock or v not in self.drifted):
+                self.drifted.add(v)
                 self.move_timer(-offset)
                 self.events.append((time, "drift", dict(window=v, step=-offset)))
 
