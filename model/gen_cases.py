@@ -24,12 +24,6 @@ HOP_FETCH = 163             # core cycles from a read's start to its fetch at th
 CORE_WIN_DONE = -21         # core cycles from the model's window_done to the core's win_done
 CONCLUDE_CYCLES = 192
 
-# The pruner's energy is a*a + b*b, and FLOOR_INIT (0x400) now stands for a
-# bin magnitude of 32. A stimulus that relies on the reset floor to keep a
-# tone's neighbours off the list divides its amplitudes by this, which keeps
-# its energies against that floor where they were with a >> 7 in the energy.
-RESCALE = math.sqrt(128)
-
 LANE_SET = (4, 5, 6)
 MODEL_OPTIONS = {}
 LEGACY_SWITCHES = {
@@ -831,13 +825,20 @@ def case_long_lock(out):
 def case_relock(out):
     old = [(12, 0), (30, 1), (47, 0), (22, 1)]
     new = [(7, 1), (55, 0), (26, 1), (40, 0)]
-    periods = 118
 
     # The panel pauses for the frame after the loss, so that no carrier is
-    # listed while its history still holds symbols from masked windows.
+    # listed while its history still holds symbols from masked windows. The
+    # new sequence starts in frame 6, which has no prediction yet and so
+    # records the new carrier, and that word predicts frame 10 right. The
+    # panel is therefore also silent in frame 10, the fourth miss. Where the
+    # lock's own frame already predicts (release 1.0), frames 6 to 9 miss
+    # and frame 10 is the one after the loss.
+    silent = (10,) if MODEL_OPTIONS.get("legacy_lock") else (10, 11)
+    periods = 8 * max(silent) + 38
+
     def build(seed):
-        seg, beacons, t = locked_run("relock", seed, 8, 4, 5, 0, old, -1, periods, 15,
-                                     changes={6: new}, silent=(10,), noise=1.0)
+        seg, beacons, t = locked_run("relock", seed, 8, 4, 5, 0, old, -1, periods, max(silent) + 5,
+                                     changes={6: new}, silent=silent, noise=1.0)
         events = [e[1] for e in seg.model.events]
         require(events[:3] == ["lock", "loss", "lock"], "relock: events %s" % events)
         return seg, beacons
@@ -897,11 +898,11 @@ def case_phases(out):
     for reference in range(quiet, periods - length - 3):
         carrier, channel = carriers[reference % cycle]
         phase = float(rng.uniform(0, 2 * np.pi))
-        stream.tone(channel, carrier, 320 / RESCALE, phase, 128 * reference, 128 * (reference + 1))
+        stream.tone(channel, carrier, 320, phase, 128 * reference, 128 * (reference + 1))
         for j, chip in enumerate(sync):
             phase += np.pi * chip
             w = reference + 1 + j
-            stream.tone(channel, carrier, (330 + 10 * j) / RESCALE, phase, 128 * w, 128 * (w + 1))
+            stream.tone(channel, carrier, 330 + 10 * j, phase, 128 * w, 128 * (w + 1))
         beacons.append(dict(carrier=carrier, channel=channel, sync_end=reference + length,
                             payload=[], end=reference + length))
     codes = stream.codes(1.0, 708)
@@ -1010,7 +1011,7 @@ def case_first_frame(out):
     every hit of frame 0 scores 0 and the frame's hop word holds the first."""
     frame_len, periods = 8, 12
     stream = Stream(periods)
-    stream.tone(0, 17, 600 / RESCALE, 0.3, 0, 128 * frame_len)
+    stream.tone(0, 17, 600, 0.3, 0, 128 * frame_len)
     codes = stream.codes(1.0, 1112)
     writes, t = setup_writes(frame_len, None, {6: (1, 0, 0, 1)})
     seg = Segment(codes, writes, periods)
@@ -1309,15 +1310,12 @@ def case_phase_random(out):
     return segments
 
 
-# rule, model switch that drops it, offsets where it decides the outcome, seed, amplitude
-# The magnitudes rule decides only where a neighbour becomes the track. Both
-# neighbours of a beacon at 800 now pass the reset floor, so neither stands
-# out as a clear peak, and that rule's beacon is scaled down.
+# rule, model switch that drops it, offsets where it decides the outcome, seed
 TIMING_RULES = [
-    ("neighbours stand in", "legacy_standin", (56, 73), 3616, 800),
-    ("clear peak", "legacy_take", (44, 51), 4633, 800),
-    ("magnitudes", "legacy_decision", (76, 85), 42650, 800 / RESCALE),
-    ("payload first", "legacy_move", (76, 85), 7667, 800),
+    ("neighbours stand in", "legacy_standin", (56, 73), 3616),
+    ("clear peak", "legacy_take", (44, 51), 4633),
+    ("magnitudes", "legacy_decision", (76, 85), 42650),
+    ("payload first", "legacy_move", (76, 85), 7667),
 ]
 
 
@@ -1333,14 +1331,14 @@ def case_timing_rules(out):
     periods = 64
     segments = []
 
-    def signal(seed, offsets, amplitude):
+    def signal(seed, offsets):
         rng = np.random.default_rng(seed)
         clock = (int(rng.integers(*offsets)), 1.0)
         first, second = (int(c) for c in rng.choice(64, 2, replace=False))
         sync = make_sync(length, rng)
         stream = Stream(periods)
         frames = hopping_frames(-11, frame_len, 4, [(first, 0), (second, 1)], payload, rng)
-        beacons = panel(stream, frames, amplitude, sync, rng, clock=clock)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
         for b in beacons:
             b["sync"] = sync
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
@@ -1349,8 +1347,8 @@ def case_timing_rules(out):
     def outcome(chip):
         return moves_of(chip), [words for _, words, _ in chip.reports]
 
-    def build(seed, rule, switch, offsets, amplitude):
-        codes, writes, t, beacons, clock = signal(seed, offsets, amplitude)
+    def build(seed, rule, switch, offsets):
+        codes, writes, t, beacons, clock = signal(seed, offsets)
         plain = outcome(um.Chip(4, observe=False, **MODEL_OPTIONS).run(codes, writes, periods))
         other = outcome(um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **{switch: True})).run(codes, writes, periods))
 
@@ -1367,8 +1365,8 @@ def case_timing_rules(out):
         print("  %s at offset %d samples: moves %s, without it %s" % (rule, clock[0], plain[0], other[0]))
         return seg, t
 
-    for rule, switch, offsets, seed, amplitude in TIMING_RULES:
-        seg, t = with_retries(lambda seed: build(seed, rule, switch, offsets, amplitude), seed, attempts=40)
+    for rule, switch, offsets, seed in TIMING_RULES:
+        seg, t = with_retries(lambda seed: build(seed, rule, switch, offsets), seed, attempts=40)
         seg.read(("reg", ADDR_TIMING), t)
         for w in range(4, periods - 3, 4):
             read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
@@ -1585,7 +1583,7 @@ def case_floor_init(out):
         stream = Stream(periods)
         frames = [dict(start=1, carrier=carrier, channel=channel, length=40,
                        payload=[int(b) for b in rng.integers(0, 2, payload)])]
-        beacons = panel(stream, frames, 250 / RESCALE, sync, rng)
+        beacons = panel(stream, frames, 250, sync, rng)
         codes = stream.codes(2.0, 1920)
         writes, t = setup_writes(None, None, {0: (length, length, payload, bits_to_int(sync))})
         if index == 0:
@@ -1619,9 +1617,9 @@ def case_full_list(out):
     threshold scale of 15.9 keeps it off the list, so it must leave the list
     as it stands."""
     length, periods = 8, 16
-    beacon = (0, 33, 420 / RESCALE)
-    tones = [(0, 12, 1000 / RESCALE), (1, 40, 1000 / RESCALE), (1, 25, 600 / RESCALE)]
-    unkept = (1, 63, 350 / RESCALE)
+    beacon = (0, 33, 420)
+    tones = [(0, 12, 1000), (1, 40, 1000), (1, 25, 600)]
+    unkept = (1, 63, 350)
 
     def build(seed):
         rng = np.random.default_rng(seed)

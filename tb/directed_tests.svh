@@ -126,15 +126,15 @@ task automatic run_registers();
   spi_expect(16'h0000, CHIP_ID, 32'hFFFF_FFFF, "ID");
 
   // floor and scale before the first bin arrives
-  spi_expect(16'h0100, 32'h4000_0400, 32'hFFFF_FFFF, "floor word 0 after the sweep");
+  spi_expect(16'h0100, 32'h4002_0000, 32'hFFFF_FFFF, "floor word 0 after the sweep");
   spi_write(16'h0105, 32'hA5FF_FFFF);
-  spi_expect(16'h0105, 32'hA500_0400, 32'hFFFF_FFFF, "floor word 5 after a scale write");
-  spi_expect(16'h01FF, 32'h4000_0400, 32'hFFFF_FFFF, "floor word 255 after the sweep");
+  spi_expect(16'h0105, 32'hA502_0000, 32'hFFFF_FFFF, "floor word 5 after a scale write");
+  spi_expect(16'h01FF, 32'h4002_0000, 32'hFFFF_FFFF, "floor word 255 after the sweep");
   spi_expect(16'h0001, 32'h4, 32'h7, "STATUS after the sweep");
 
   // reset values
   expect_defaults("after reset");
-  spi_expect(16'h0007, 32'h00_0400, 32'h00FF_FFFF, "FLOOR_INIT after reset");
+  spi_expect(16'h0007, 32'h02_0000, 32'h00FF_FFFF, "FLOOR_INIT after reset");
   spi_expect(16'h0008, 32'h40, 32'h0000_00FF, "SCALE_INIT after reset");
 
   // memory windows that the host only reads
@@ -237,7 +237,7 @@ task automatic run_registers();
 
   // rst_n restores the initial floor and scale
   chip_reset();
-  expect_initial_floors(24'h00_0400, 8'h40, "after rst_n");
+  expect_initial_floors(24'h02_0000, 8'h40, "after rst_n");
 endtask
 
 // Reset tests in mid-traffic, then the reset_data case with an access right
