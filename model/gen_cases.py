@@ -1981,6 +1981,172 @@ def case_weak_beacon(out):
     return seg
 
 
+def case_floor_step(out):
+    """FLOOR_INIT is written as 0 and a core reset makes the sweep start
+    every floor there. Noise alone then passes the threshold, and the
+    floors climb a unit a window, the least step, until four times the
+    floor reaches the noise energy, and then follow the noise. A steady
+    tone of 4 codes, a bin energy of about 60, climbs the same way until
+    its floor passes a quarter of its energy, and then leaves the list for
+    good. With a step that may be 0 every floor would stay at 0."""
+    periods = 40
+    carrier, channel = 33, 0
+    word = 64 * channel + carrier
+    quiet = 64 * (1 - channel) + 20
+
+    writes, t = setup_writes(None, None, {}, control=None)
+    writes.append((t, ADDR_FLOOR_INIT, 0))
+    setup = Segment([MIDSCALE] * (3 * WINDOW), writes, 3)
+    setup.read(("reg", ADDR_FLOOR_INIT), t + SLOT)
+    kept = setup.model.kept_registers()
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        stream.tone(channel, carrier, 4.0, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(None, None, {}, control=None)
+        seg = Segment(codes, writes, periods, kept=kept)
+        model = seg.model
+        for trace in seg.traces.values():
+            listed = [w for w, entries in trace.lists.items() if any((ch, c) == (channel, carrier) for ch, c, _ in entries)]
+            require(listed and max(listed) < periods // 2, "floor_step: tone listed in windows %s" % listed)
+        floors = [model.timelines[("floor", word)].at(model.window_done[w + 1]) & 0xFFFFFF for w in range(12)]
+        require(all(b - a == 1 for a, b in zip(floors[1:9], floors[2:10])),
+                "floor_step: tone floors %s" % floors)
+        return seg, t
+
+    seg, t = with_retries(build, 3434)
+    model = seg.model
+    seg.read(("reg", ADDR_FLOOR_INIT), t)
+    for key in (("floor", word), ("floor", quiet)):
+        seg.read(key, t + SLOT, 256 + 64)
+    for w in range(1, periods - 3, 2):
+        for key in (("floor", word), ("floor", quiet)):
+            seg.read(key, model.window_done[w] + 40, model.window_done[w + 1])
+    seg.read(("reg", ADDR_TIMING), 256 * (periods - 3))
+    write_case(out, "floor_step", [setup, seg])
+    describe("floor_step", seg)
+    return seg
+
+
+def case_panel_change(out):
+    """Panel A locks at its third hit and goes after its frame 5, and panel
+    B, whose frames begin 17 windows after A's, starts in the same frame.
+    B's syncs end before position L - 1 of A's frames, where the history
+    has too few windows to score them. Stray syncs end at positions L + 3
+    to L + 6 of frames 6 to 9, which have no prediction, and the lock
+    counts none of them, so it is lost at the conclusion of frame 9, four
+    frames after A went. The history restarts after the loss, so B's first
+    hit comes in frame 11, and B locks at its third hit, in frame 13, and
+    keeps the lock. HOP_PERIOD is 12, so A's words of frames 2 to 5 would
+    mask B's first four locked frames if they were used for a prediction."""
+    frame_len, hop_period, length, payload = 20, 12, 8, 4
+    first_start, offset, last_a = 1, 17, 5
+    periods = 18 * frame_len + 8
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        count = periods // frame_len + 1
+        first = hopping_frames(first_start, frame_len, last_a + 1, [(9, 1), (37, 0)], payload, rng)
+        second = hopping_frames(first_start + offset + frame_len * last_a, frame_len, count - last_a,
+                                [(22, 0), (52, 1)], payload, rng)
+        beacons = panel(stream, first, 800, sync, rng)
+        beacons += panel(stream, second, 800, sync, rng)
+        strays = []
+        for k, (position, carrier, channel) in enumerate(((12, 30, 0), (14, 45, 1), (11, 30, 0), (13, 45, 1))):
+            end = first[0]["start"] + frame_len * (last_a + 1 + k) + position
+            reference = end - length
+            phase = float(rng.uniform(0, 2 * np.pi))
+            stream.tone(channel, carrier, 800, phase, 128 * reference, 128 * (reference + 1))
+            for j, chip in enumerate(sync):
+                phase += np.pi * chip
+                stream.tone(channel, carrier, 800, phase, 128 * (reference + 1 + j), 128 * (reference + 2 + j))
+            strays.append(dict(carrier=carrier, channel=channel, sync_end=end, payload=[], end=end))
+        codes = stream.codes(1.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons + strays)
+        require(not other, "panel_change: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "panel_change: %s" % seg.notes())
+        hit_windows = {h["window"] for h in seg.model.hits}
+        require(all(b["sync_end"] in hit_windows for b in strays), "panel_change: a stray sync gives no hit")
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        require(not any(moves.values()), "panel_change: window moves %s" % moves)
+        model = seg.model
+        events = [(kind, info) for _, kind, info in model.events if kind in ("lock", "loss")]
+        require([kind for kind, _ in events] == ["lock", "loss", "lock"], "panel_change: events %s" % events)
+        ends = [b["sync_end"] for b in beacons]
+        require(events[0][1]["window"] == ends[2] and events[1][1]["frame"] == last_a + 4,
+                "panel_change: events %s" % events)
+        loss = int(event_times(seg, "loss")[0][1] // WINDOW)
+        heard = [b["sync_end"] for b in beacons[last_a + 1:] if b["sync_end"] - length > loss]
+        relock = events[2][1]["window"]
+        require(relock == heard[2], "panel_change: B locks in window %d, not %d" % (relock, heard[2]))
+        require(not any(model.window_pred.get(w) is not None for w in model.window_pred if w > relock),
+                "panel_change: a prediction after B's lock")
+        for b in beacons:
+            if b["end"] + 3 < periods and b["sync_end"] > relock:
+                require(reports_of(b, seg), "panel_change: beacon of window %d not reported" % b["sync_end"])
+        return seg
+
+    seg = with_retries(build, 3535, attempts=40)
+    lock_checks(seg)
+    write_case(out, "panel_change", [seg])
+    describe("panel_change", seg)
+    return seg
+
+
+def case_drift_both(out):
+    """A locked panel that sends its beacon on both channels at once, as in
+    crowded, and whose frame 6 begins a window late and frame 7 on time
+    again. Each slip gives hits at L or L+2 on the predicted carrier on both
+    channels in one window, and the frame timer moves once for that window."""
+    frame_len, hop_period, length, payload = 12, 2, 8, 1
+    sequence = [(18, 0), (44, 0)]
+    periods = 10 * frame_len + 4
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, 11, sequence, payload, rng, slips={6: 1, 7: -1})
+        beacons = panel(stream, frames, 600, sync, rng)
+        beacons += panel(stream, [dict(f, channel=1) for f in frames], 600, sync, rng)
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "drift_both: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "drift_both: %s" % seg.notes())
+        model = seg.model
+        events = [kind for _, kind, _ in model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "drift_both: events %s" % events)
+        drifts = [info for _, kind, info in model.events if kind == "drift"]
+        require([d["step"] for d in drifts] == [-1, 1], "drift_both: steps %s" % drifts)
+        for d in drifts:
+            channels = {h["channel"] for h in model.hits
+                        if h["window"] == d["window"] and h["carrier"] == model.window_pred[d["window"]]}
+            require(channels == {0, 1}, "drift_both: hits of window %d on channels %s" % (d["window"], channels))
+        for b in beacons:
+            if b["end"] + 3 < periods:
+                require(reports_of(b, seg), "drift_both: beacon of window %d not reported" % b["sync_end"])
+        return seg
+
+    seg = with_retries(build, 3636)
+    model = seg.model
+    for time, kind, info in model.events:
+        if kind == "drift":
+            seg.read(("reg", ADDR_FRAME), time + 40)
+            seg.read(("reg", ADDR_FRAME), time + 256 * 4 + 40)
+    lock_checks(seg)
+    write_case(out, "drift_both", [seg])
+    describe("drift_both", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2011,6 +2177,9 @@ CASE_FUNCTIONS = {
     "two_panels": case_two_panels,
     "stray_hits": case_stray_hits,
     "weak_beacon": case_weak_beacon,
+    "floor_step": case_floor_step,
+    "panel_change": case_panel_change,
+    "drift_both": case_drift_both,
 }
 
 

@@ -782,12 +782,12 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list"};
-      "lanes": return '{"crowded"};
+      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step"};
+      "lanes": return '{"crowded", "panel_change"};
       "frame_bound": return '{"weak_track", "weak_beacon"};
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
-      "drift": return '{"drift_slow", "drift_fast"};
+      "drift": return '{"drift_slow", "drift_fast", "drift_both"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
