@@ -139,6 +139,6 @@ database with the 4 mA tri-state pad in MISO's place. :doc:`bist_02
 which signoff_05 and signoff_06 rebuilt byte for byte. :doc:`mutants_02
 <mutants_02>` is a second draw of sign-off's mutants, with the cases added
 for it. :doc:`lock_energy_01 <lock_energy_01>` plays the bench of
-release 1.1's lock and energy rules on the release 1.0 RTL, where its three
-new cases fail, and gives the weakest beacon that the model decodes with
-each energy.
+release 1.1's amended lock and energy rules on the release 1.0 RTL, where
+its six new cases fail, and on the release 1.1 RTL, where every run passes,
+and gives the weakest beacon that the model decodes with each energy.
