@@ -223,9 +223,10 @@ noise-only tracks). The plan was then changed as stated.
        panels 17 windows apart never lock, and one-window-late hits a few
        carriers away delayed a lock by eight frames
      - serious
-     - open: not changed in this release (the lock rule predates symbol
-       timing); listed in signoff/pending
-     - none
+     - release 1.1: four candidates, of which a new hit replaces only the
+       newest count-1 entry (plan.rst, Hop predictor and frame lock, and
+       the fourth table below)
+     - ``two_panels``, ``stray_hits``, ``panel_change``, ``drift_both``
    * - T4
      - At a hop the track is two lists old and can name a carrier that the
        new frame masks; its lane is gated, so its sums are stale
@@ -243,9 +244,10 @@ noise-only tracks). The plan was then changed as stated.
      - The pruner's energy ``(a*a + b*b) >> 7`` is 0 for a bin under about
        11 LSB, so weak beacons near the noise are never listed
      - moderate
-     - open: the energy scaling predates symbol timing and is kept; the
-       bench's beacons are well above it
-     - none
+     - release 1.1: ``e = min(a*a + b*b, 2**24 - 1)`` of rounded
+       components, with a floor step of at least one unit (plan.rst,
+       Pruner, and the fourth table below)
+     - ``weak_beacon``, ``floor_step``
    * - T7
      - The 3/4 margin moves at 46 to 48 samples, not at about 40
      - minor
@@ -268,3 +270,129 @@ noise-only tracks). The plan was then changed as stated.
      - stated as the one deliberate break; the filter's throughput is
        unchanged
      - ``workload`` (``FIGURE window_cycles``)
+
+Review of lock tracking and energy scaling
+==========================================
+
+The changed sections of plan.rst ("Pruner", energy scale and floor update,
+and "Hop predictor and frame lock", four lock candidates and the position
+rule while locked) were reviewed before their RTL, from the requirements
+and the plan alone, by working eight cases through them with a bit-level
+sketch of the pruner's data path (two panels offset by 1, 17 and
+``FRAME_LEN``-1 windows with ``FRAME_LEN`` = 32 and ``L`` = 8, a stray hit in
+every window, a loss while a second panel plays, a hop history written from
+the wrong panel, a beacon at the weakest listed level and 6 dB under it, a
+strong tone beside a weak beacon, a bin at saturation, the floor near zero).
+The plan was then changed as stated. A tone of ADC amplitude ``A`` gives a
+bin magnitude of about 1.99 ``A`` there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - L1
+     - The floor update's rounding to nearest had a dead band of 8 units,
+       so a floor falling from ``FLOOR_INIT`` stopped at 8 over noise of
+       1 LSB rms (mean ``e`` about 1), and the threshold at the reset
+       scale was ``e >= 33`` (ADC amplitude 2.9), not the ``e >= 5`` stated
+     - serious
+     - the step is the plain shift, at least 1 when ``delta > 0``, so the
+       floor follows noise to about its median energy
+     - ``floor_step``, ``weak_beacon``
+   * - L2
+     - A floor of 1 or 2 (after a ``FLOOR_INIT`` of 0) could never rise at
+       the reset scale, and noise of 4 LSB rms then passed 44 of the 128
+       bins in every window
+     - serious
+     - the same step of at least 1 towards ``e``
+     - ``floor_step`` (``FLOOR_INIT`` of 0)
+   * - L3
+     - The passing step's dead band of 128 units kept a steady tone with
+       ``e`` of 33 to about 130, or a strong tone's leakage three carriers
+       away, listed in every window, which can push a weaker beacon off the
+       eight entries
+     - serious
+     - the same step of at least 1, so a steady tone's floor climbs until
+       the tone stops passing
+     - ``floor_step`` (a steady tone of 4 codes leaves the list)
+   * - L4
+     - Hop words written during an earlier lock keep bits 31 and 30, so
+       after panel A is lost and panel B (offset 17) locks, B's next frames
+       are predicted from A's old words, B is masked and the lock is lost
+       again
+     - serious
+     - a prediction is used only once ``HOP_PERIOD + 1`` frames have begun
+       since the frame of the lock
+     - ``panel_change``
+   * - L5
+     - A panel offset by ``FRAME_LEN``-1 windows ends its sync at ``L`` and
+       passed the position rule, and its earlier hit won ties on score, so
+       it wrote the hop history
+     - moderate
+     - among hits taken while locked, one at ``L+1`` beats one at ``L`` or
+       ``L+2`` whatever the scores
+     - ``two_panels`` plays offsets of 1 and ``FRAME_LEN``-1; no run without the rule was made, so the case is not seen to need it
+   * - L6
+     - Tip and ring hits of one window on the predicted carrier could each
+       move the timer, a drift step of two windows and a swing back
+       (release 1.0 did the same)
+     - moderate
+     - the timer moves at most once a window, on the first qualifying hit
+     - ``drift_both``
+   * - L7
+     - The 16-bit candidate age wraps after 65,536 windows (2 s), so a stale
+       count-2 entry could lock on one stray hit 65,568 windows later
+     - moderate
+     - each entry has a valid bit, cleared at the ``win_done`` of any window
+       more than ``FRAME_LEN + 3`` windows after its last hit
+     - none: an entry can only outlive 65,536 windows in a run of about 268 million cycles (a listed miss)
+   * - L8
+     - The frame change at a lock that renumbers frames was not given, and
+       hits of the search in the lock's frame were written with bit 30 set,
+       so a stray could become a prediction
+     - moderate
+     - the plan gives release 1.0's behaviour (a renumbered frame is
+       concluded again with the best hit of both passes), and the lock's
+       own frame never predicts (finding L4's rule)
+     - ``stray_hits`` (the lock frame's word names a stray and never predicts), ``panel_change``
+   * - L9
+     - The predicted-carrier arm of the loss rule ignored position, so
+       stray hits on the predicted carrier held a lock whose panel had gone
+       for 16.8 frames on average, not 4
+     - moderate
+     - the position rule applies to hits on the predicted carrier too
+     - ``panel_change`` (the loss comes four frames after the panel goes, with strays still hitting)
+   * - L10
+     - A source with a hit in every window takes the lock 64 windows after
+       its first hit, wherever a panel is
+     - moderate
+     - kept and stated in the plan: timing alone cannot tell such a source
+       from a panel, and a steady tone cannot be one, because a sync has 30
+       to 70% ones
+     - none (a stated limit)
+   * - L11
+     - The note on two candidates sharing a last window described a case
+       that the rules cannot produce
+     - minor
+     - note removed; the plan says that no two live candidates share a last
+       window
+     - none (documentation)
+   * - L12
+     - ``>>> 16`` rounds down, so noise of any tiny negative part had ``e`` of
+       1 or 2, and at the threshold magnitude ``e`` varied from 20 to 50 with
+       the phase
+     - minor
+     - the components are rounded to nearest before squaring
+     - ``weak_beacon`` and the floor reads of ``workload``; no run without the rounding was made
+   * - L13
+     - Frame energy words of masked carriers keep the sum of an earlier
+       frame, which a host read cannot tell from a current one
+     - minor
+     - stated in the interface specification (``u_energy``); unchanged from
+       release 1.0
+     - none (documentation)

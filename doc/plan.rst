@@ -255,6 +255,16 @@ tie in the hypothesis list, where the earlier keeps the higher entry. A frame
 energy word reaches at most 255 * (2**24 - 1), under its saturation at
 2**32 - 1.
 
+The weakest beacon that the reference model decodes at every one of six
+seeds, in noise of 6 codes rms with the reset floors and scale, is 7.0
+codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
+2.5 dB better, once the floors have settled over 240 windows of noise
+(``model/weak_beacon.py --quiet 240``, run record lock_energy_01). After only
+120 windows (``make weak-beacon``) the figures are 10.0 and 11.5 codes, because the floors fall from
+``FLOOR_INIT`` by a sixteenth of the gap a window and need about 150
+windows to reach the noise. A host that wants the full sensitivity sooner
+writes a lower ``FLOOR_INIT`` before a core reset.
+
 While a mask is active, no floor is updated, the predicted carrier's included.
 Its beacon passes in about ``L+N`` windows of each of its frames and is absent
 in the rest, so an updated floor would climb towards the beacon's own energy
@@ -565,8 +575,11 @@ sync end lies at frame position ``L``, ``L+1`` or ``L+2`` of its own protocol
 that the frame timer gave its window at that window's ``win_done``, so a hit
 of a window processed before a lock or a drift step keeps its old position.
 Of the hits taken while locked, one at ``L+1`` beats one at ``L`` or ``L+2``
-whatever the scores; in the lock's own frame, hits of the search compete on
-score alone. A second panel whose frames are offset
+whatever the scores. A hit of the search counts as one away from ``L+1``, so
+in the lock's own frame a hit at ``L+1`` taken after the lock beats every hit
+of the search. The lock's window takes position ``L+1`` for the timer only;
+its later hits (the other channel, another protocol) are judged by the
+position recorded at its ``win_done``. A second panel whose frames are offset
 by 2 to ``FRAME_LEN - 2`` windows then neither writes the hop history nor
 keeps a lock whose own panel has gone, and one offset by a single window
 either way (sync end at ``L`` or ``L+2``) loses every frame to the locked
@@ -587,7 +600,10 @@ window, once every hit of its windows has arrived. The prediction for frame
 and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
 of the lock. The count is of ``win_done`` events at which the timer enters a
 new frame number while locked, saturating, and cleared at lock; a frame that
-begins at a ``win_done`` already counts for that window's prediction. Every word that predicts is then from a frame that began while locked,
+begins at a ``win_done`` already counts for that window's prediction. A
+frame that a drift step leaves backwards counts again when the timer enters
+it anew at the next ``win_done``, and a frame entered by a forward drift step
+does not count, since that is not a ``win_done``. Every word that predicts is then from a frame that began while locked,
 whose hits were filtered by position, and no word of an earlier lock or of
 the search before it is used. A lock can renumber the frames so that a frame
 number that was already concluded comes round again, and that frame is then

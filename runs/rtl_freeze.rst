@@ -89,3 +89,37 @@ Changes after the freeze
      - none in the logic: the bench's run list (the seven new cases played
        within the twelve sign-off runs)
      - the sign-off configuration runs twelve bench runs
+
+Release 1.1
+===========
+
+Release 1.1 changes the RTL of release 1.0 (tag ``v1.0``) in three files,
+for the two findings of the symbol timing review that release 1.0 left open
+and for the method review of their fix (doc/design_review.rst, third and
+fourth tables). The layout takes the change as a functional ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason and failing cases
+   * - 66753ee, 9a60246
+     - pruner: rounded components, ``e = min(a*a + b*b, 2**24 - 1)``, a
+       floor step of at least one unit towards a larger ``e``, floor clipped
+       to at least 1
+     - T6 and L1 to L3, L12: a beacon under a bin magnitude of about 11
+       was never listed. ``weak_beacon`` and ``floor_step`` fail on release
+       1.0 (run record lock_energy_01)
+   * - ac2698a
+     - hop predictor: four lock candidates that expire, the position rule
+       for every hit taken while locked with ``L+1`` first, one timer move a
+       window, predictions only from frames begun while locked
+     - T3 and L4 to L9: two panels 17 windows apart never locked, and a
+       stray hit restarted the search. ``two_panels``, ``stray_hits``,
+       ``panel_change`` and ``drift_both`` fail on release 1.0
+   * - 4f8f757
+     - host registers: ``FLOOR_INIT`` resets to 0x020000
+     - the new energy is 128 times the old, so the old reset value started
+       every floor at a magnitude of 32 in place of 362 and listed many more
+       bins after a reset
