@@ -35,6 +35,9 @@ ECO_BEFORE := $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
 ECO_ROUTED := $(RELEASE_BUILD)/eco/$(FLOW_TOP).v
 ECO_START_SCAN := $(RELEASE_BUILD)/scan/scan_chains.json
 ECO_INPUTS := flow/eco_settings.tcl $(FLOW_LAYOUT_INPUTS)
+# Placement, repair and routing of the patch depend on the thread count, as the release's
+# stages do, so the ECO's stages run on the release's count whatever FLOW_THREADS says
+ECO_THREADS := $(RELEASE_THREADS)
 
 .PHONY: eco_patch eco_place eco_route eco_timing
 
@@ -44,7 +47,7 @@ eco_patch: release synth
 	  $(PYTHON) flow/patch_netlist.py --before $(ECO_BEFORE) --after $(BUILD)/synth/$(FLOW_TOP).v --routed $(ECO_ROUTED) \
 	    --liberty $(FLOW_LIBS) --work $(BUILD)/eco_patch && \
 	  START_DB=$(RELEASE_DB) PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl STAGE_OUT=$(BUILD)/eco_patch \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_patch.tcl)
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_patch.tcl)
 	@grep -h "^patch:\|^eco patch:" $(BUILD)/eco_patch/eco_patch.log
 
 eco_place: eco_patch
@@ -54,14 +57,14 @@ eco_place: eco_patch
 	  PATCH_DB=$(BUILD)/eco_patch/$(FLOW_TOP).odb PATCH_CHANGES=$(BUILD)/eco_patch/patch.tcl \
 	  SCAN_START=$(BUILD)/eco_place/scan_start.tcl START_CELLS=$(BUILD)/eco_patch/start_cells.txt \
 	  STAGE_OUT=$(BUILD)/eco_place REPAIR_HOOK=tools/eco_repair.tcl \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_place.tcl)
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_place.tcl)
 	@grep -h "^eco place:" $(BUILD)/eco_place/eco_place.log
 
 eco_route: eco_place
 	$(call flow_stage,eco_route,$(BUILD)/eco_place/$(FLOW_TOP).odb $(BUILD)/eco_patch/touched_nets.txt flow/eco_route.tcl $(ECO_INPUTS),,\
 	  PLACED_DB=$(BUILD)/eco_place/$(FLOW_TOP).odb STAGE_OUT=$(BUILD)/eco_route \
 	  TOUCHED_NETS="$(BUILD)/eco_patch/touched_nets.txt $(BUILD)/eco_place/touched_nets.txt" \
-	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_route.tcl)
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_route.tcl)
 	@grep -h "^eco route:\|DRT-0199\|ANT-0002" $(BUILD)/eco_route/eco_route.log | tail -4
 
 eco_timing: eco_route
@@ -72,7 +75,7 @@ eco_timing: eco_route
 	    out=$(BUILD)/eco_timing/round_$$round; mkdir -p $$out; \
 	    STAGE_OUT=$$out ROUTE_DB=$$input ROUND=$$round SCAN_GROUPS=$(BUILD)/eco_place/scan_chains.json \
 	    START_CELLS=$(BUILD)/eco_patch/start_cells.txt REPAIR_HOOK=tools/eco_repair.tcl \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_timing.tcl \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_timing.tcl \
 	      > $$out/eco_timing.log 2>&1 || { tail -20 $$out/eco_timing.log; exit 1; }; \
 	    grep -h "^eco timing" $$out/eco_timing.log; \
 	    input=$$out/$(FLOW_TOP).odb; \
