@@ -71,6 +71,7 @@ foreach flop $patch_flops {
   lappend new_insts $inst
   lappend new_flops $inst
 }
+set new_names [lmap inst $new_insts {$inst getName}]
 
 # Copied cells
 foreach cell $patch_cells {
@@ -79,7 +80,7 @@ foreach cell $patch_cells {
   foreach {pin net} $pins {
     [find_pin $inst $pin] connect [find_net $net]
   }
-  lappend new_insts $inst
+  lappend new_names $name
 }
 
 # Pins that take the new cones
@@ -195,6 +196,13 @@ while {[llength $loosened]} {
   odb::dbNet_destroy $net
   incr swept_nets
 }
+
+# Ties on a removed register's outputs go with the last of the logic that read them
+set new_insts [lmap name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
 
 # First places, each new cell at the mean of what it joins: the driver of each net it
 # loads, and the loads of each net it drives. Nets with many pins count by their driver

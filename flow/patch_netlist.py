@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import re
 import subprocess
 import sys
@@ -32,8 +33,9 @@ def split_names(text):
     return [unescape(text)] if text else []
 
 
-def read_directions(liberty_files):
-    """Output pins of every cell, buses by their base name."""
+def read_directions(liberty_files, functions=None):
+    """Output pins of every cell, buses by their base name, and the logic function of each
+    combinational output into functions if given."""
     outputs = defaultdict(set)
     for path in liberty_files:
         cell = None
@@ -52,7 +54,30 @@ def read_directions(liberty_files):
                 if match and cell and pin:
                     if match.group(1) == "output":
                         outputs[cell].add(re.sub(r"\[\d+\]$", "", pin))
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin and functions is not None:
+                    functions[cell][pin] = match.group(1)
     return outputs
+
+
+SEQUENTIAL_TERMS = re.compile(r"\b(IQN?|int_\w+|CLK)\b")
+
+
+def compile_functions(functions, width):
+    """Bit-parallel evaluators of the combinational cells: pin values in, output values out."""
+    mask = (1 << width) - 1
+    compiled = {}
+    for cell, pins in functions.items():
+        if any(SEQUENTIAL_TERMS.search(text) for text in pins.values()):
+            continue
+        outputs = {}
+        for pin, text in pins.items():
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
+            expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b1\b", str(mask), expression)
+            outputs[pin] = eval(f"lambda v: ({expression}) & {mask}")
+        compiled[cell] = outputs
+    return compiled
 
 
 class Netlist:
@@ -102,6 +127,15 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.boundary = {boundary_key(name, master): name for name, master in self.masters.items()
                          if not GATE_NAME.match(name)}
+        self.gates = None
+        self.constants = {}
+
+    def is_gate(self, name):
+        """Synthesized gates by their name. A laid-out netlist names gates of its own, so
+        there every combinational cell counts, once gates are set from the cell functions."""
+        if self.gates is None:
+            return bool(GATE_NAME.match(name))
+        return self.masters[name] in self.gates
 
     def is_output(self, name, pin):
         return re.sub(r"\[\d+\]$", "", pin) in self.outputs.get(self.masters[name], ())
@@ -184,7 +218,7 @@ def cone_gates(netlist, nets):
             continue
         seen.add(net)
         name, pin = netlist.driver[net]
-        if not GATE_NAME.match(name) or name in gates:
+        if not netlist.is_gate(name) or name in gates:
             continue
         gates.add(name)
         stack.extend(netlist.pins[name].values())
@@ -195,9 +229,19 @@ def verilog_name(text):
     return "\\" + text + " "
 
 
-def write_miter(path, sides, points):
-    """One module holding both cones of every point, with an output that is high where
-    the two differ. Boundary outputs are shared inputs."""
+def boundary_source(netlist, net):
+    """Shared name of a net that no gate drives: a boundary output or a port."""
+    driver = netlist.driver.get(net)
+    if driver:
+        name, pin = driver
+        return f"{boundary_key(name, netlist.masters[name])}/{pin}"
+    return f"port/{net}"
+
+
+def write_miter(path, sides, points, inverted=None):
+    """One module holding both cones of every point (a list of nets for each side), with
+    an output that is high where the two differ, or agree where the point is inverted.
+    Boundary outputs are shared inputs."""
     inputs = set()
     wires = set()
     lines = []
@@ -206,17 +250,15 @@ def write_miter(path, sides, points):
             if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
                 return net
             driver = netlist.driver.get(net)
-            if driver and GATE_NAME.match(driver[0]):
+            if driver and netlist.is_gate(driver[0]):
                 wires.add(verilog_name(prefix + net))
                 return verilog_name(prefix + net)
-            if driver:
-                name, pin = driver
-                source = f"{boundary_key(name, netlist.masters[name])}/{pin}"
-            else:
-                source = f"port/{net}"
+            source = boundary_source(netlist, net)
+            if source in netlist.constants:
+                return f"1'b{netlist.constants[source]}"
             inputs.add(source)
             return verilog_name("in:" + source)
-        nets = [netlist.pins[name][pin] for name, pin in points[prefix]]
+        nets = points[prefix]
         for gate in sorted(cone_gates(netlist, nets)):
             connections = ", ".join(f".{pin}({net_of(net)})" for pin, net in sorted(netlist.pins[gate].items()))
             lines.append(f"  {netlist.masters[gate]} {verilog_name(prefix + gate)} ({connections});")
@@ -237,7 +279,8 @@ def write_miter(path, sides, points):
         file.write("\n".join(lines) + "\n")
         first, second = sides[0][0], sides[1][0]
         for index in range(count):
-            file.write(f"  assign differ{index} = {verilog_name(f'{first}point{index}')} ^ {verilog_name(f'{second}point{index}')};\n")
+            flip = " ^ 1'b1" if inverted and inverted[index] else ""
+            file.write(f"  assign differ{index} = {verilog_name(f'{first}point{index}')} ^ {verilog_name(f'{second}point{index}')}{flip};\n")
         file.write("endmodule\n")
 
 
@@ -246,35 +289,162 @@ def prove_equal(work, before, after, points, cell_liberty):
     if not points:
         return set()
     sides = [("before:", before), ("after:", after)]
-    named = {
-        "before:": [(before.boundary[key], pin) for key, pin in points],
-        "after:": [(after.boundary[key], pin) for key, pin in points],
+    nets = {
+        "before:": [before.pins[before.boundary[key]][pin] for key, pin in points],
+        "after:": [after.pins[after.boundary[key]][pin] for key, pin in points],
     }
-    write_miter(f"{work}/miter.v", sides, named)
-    with open(f"{work}/miter.ys", "w") as file:
+    proved = sweep_miter(work, "miter", sides, nets, None, cell_liberty)
+    return {points[index] for index in proved}
+
+
+def sweep_miter(work, stem, sides, nets, inverted, cell_liberty):
+    """Indices of the points whose miter output SAT sweeping reduces to 0."""
+    count = len(nets[sides[0][0]])
+    write_miter(f"{work}/{stem}.v", sides, nets, inverted)
+    with open(f"{work}/{stem}.ys", "w") as file:
         file.write(f"read_liberty -ignore_miss_func {cell_liberty}\n")
-        file.write("read_verilog miter.v\nhierarchy -top miter\nflatten -noscopeinfo\naigmap\nopt_clean\n")
-        file.write("write_aiger -map miter.map miter.aig\n")
-    subprocess.run([os.environ.get("YOSYS", "yosys"), "-q", "-l", "miter_yosys.log", "miter.ys"],
+        file.write(f"read_verilog {stem}.v\nhierarchy -top miter\nflatten -noscopeinfo\naigmap\nopt_clean\n")
+        file.write(f"write_aiger -map {stem}.map {stem}.aig\n")
+    subprocess.run([os.environ.get("YOSYS", "yosys"), "-q", "-l", f"{stem}_yosys.log", f"{stem}.ys"],
                    cwd=work, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-    subprocess.run([os.environ.get("ABC", "yosys-abc"), "-c", "&r miter.aig; &fraig; &w swept.aig"],
-                   cwd=work, check=True, stdout=open(f"{work}/miter_abc.log", "w"), stderr=subprocess.STDOUT)
+    subprocess.run([os.environ.get("ABC", "yosys-abc"), "-c", f"&r {stem}.aig; &fraig; &w {stem}_swept.aig"],
+                   cwd=work, check=True, stdout=open(f"{work}/{stem}_abc.log", "w"), stderr=subprocess.STDOUT)
 
     # Outputs are listed after the latches in the binary format's header block
-    with open(f"{work}/swept.aig", "rb") as file:
+    with open(f"{work}/{stem}_swept.aig", "rb") as file:
         lines = file.read().split(b"\n")
     header = lines[0].split()
-    latches, count = int(header[3]), int(header[4])
-    if count != len(points):
-        raise SystemExit(f"patch: the swept miter has {count} outputs for {len(points)} points")
+    latches = int(header[3])
+    outputs = int(header[4])
+    if outputs != count:
+        raise SystemExit(f"patch: the swept miter {stem} has {outputs} outputs for {count} points")
     literals = [int(line) for line in lines[1 + latches:1 + latches + count]]
     order = {}
-    with open(f"{work}/miter.map") as file:
+    with open(f"{work}/{stem}.map") as file:
         for line in file:
             words = line.split()
             if words[0] == "output":
                 order[int(words[1])] = int(words[3][len("differ"):])
-    return {points[order[index]] for index, literal in enumerate(literals) if literal == 0}
+    return {order[index] for index, literal in enumerate(literals) if literal == 0}
+
+
+SIGNATURE_WIDTH = 256
+SLOW_MASTER = re.compile(r"^sg13g2_(buf|dlygate|dlyg|clkbuf)")
+
+
+def simulate(netlist, compiled, nets, width):
+    """Values of the nets under random values of the boundary outputs and ports, seeded by
+    each source's name so that both netlists see the same."""
+    mask = (1 << width) - 1
+    values = {}
+    expanding = set()
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(net)
+            if net in ("1'b0", "1'h0", "1'b1", "1'h1") or not driver or not netlist.is_gate(driver[0]):
+                constant = netlist.constants.get(boundary_source(netlist, net)) if driver else None
+                if net in ("1'b0", "1'h0") or constant == 0:
+                    values[net] = 0
+                elif net in ("1'b1", "1'h1") or constant == 1:
+                    values[net] = mask
+                else:
+                    values[net] = random.Random(boundary_source(netlist, net)).getrandbits(width)
+                stack.pop()
+                continue
+            name, pin = driver
+            inputs = {p: n for p, n in netlist.pins[name].items() if not netlist.is_output(name, p)}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                if net in expanding:
+                    raise SystemExit(f"patch: combinational loop through {net}")
+                expanding.add(net)
+                stack.extend(missing)
+                continue
+            expanding.discard(net)
+            evaluators = compiled.get(netlist.masters[name])
+            if evaluators is None:
+                raise SystemExit(f"patch: no function for {netlist.masters[name]} ({name})")
+            pin_values = {p: values[n] for p, n in inputs.items()}
+            for output_pin, output_net in netlist.pins[name].items():
+                if netlist.is_output(name, output_pin):
+                    values[output_net] = evaluators[output_pin](pin_values)
+            stack.pop()
+    return values
+
+
+def dead_gates(routed, gone):
+    """Gates of the start whose every load is a pin in gone or another such gate, which the
+    patch leaves dead. Antenna diodes count as no load."""
+    dead = set()
+
+    def live(net):
+        if net in routed.ports:
+            return True
+        for name, pin in routed.loads.get(net, ()):
+            if (name, pin) in gone or name in dead or "antenna" in routed.masters[name]:
+                continue
+            return True
+        return False
+
+    stack = [routed.pins[name][pin] for name, pin in gone if pin in routed.pins[name]]
+    while stack:
+        driver = routed.driver.get(stack.pop())
+        if not driver or not routed.is_gate(driver[0]) or driver[0] in dead:
+            continue
+        name = driver[0]
+        if any(live(net) for pin, net in routed.pins[name].items() if routed.is_output(name, pin)):
+            continue
+        dead.add(name)
+        stack.extend(net for pin, net in routed.pins[name].items() if not routed.is_output(name, pin))
+    return dead
+
+
+def equal_nets(work, after, routed, compiled, targets, dead, cell_liberty):
+    """Nets of the start's routed netlist that carry the function of a gate output of the new
+    netlist, or its complement, found by random simulation and proved by SAT sweeping.
+    The outputs of removed registers count as the constants that replace them. Gates that
+    the patch leaves dead are not taken: the start's are sized for its own paths and larger
+    than a new copy, so keeping them alive costs more area than it saves."""
+    mask = (1 << SIGNATURE_WIDTH) - 1
+    gates = cone_gates(after, targets)
+    wanted = sorted(net for gate in gates for pin, net in after.pins[gate].items()
+                    if after.is_output(gate, pin) and not BUFFER_MASTER.match(after.masters[gate])
+                    and after.masters[gate] not in TIE_MASTERS)
+    after_values = simulate(after, compiled, wanted, SIGNATURE_WIDTH)
+    routed_nets = [net for net, (name, pin) in routed.driver.items() if routed.is_gate(name) and name not in dead]
+    routed_values = simulate(routed, compiled, routed_nets, SIGNATURE_WIDTH)
+
+    by_value = defaultdict(list)
+    for net in routed_nets:
+        value = routed_values[net]
+        if value in (0, mask):
+            continue
+        by_value[value].append(net)
+
+    def preference(net):
+        name = routed.driver[net][0]
+        return (bool(SLOW_MASTER.match(routed.masters[name])), len(routed.loads.get(net, ())), net)
+
+    pairs = []
+    for net in wanted:
+        value = after_values[net]
+        if value in (0, mask):
+            continue
+        for inverted, key in ((False, value), (True, value ^ mask)):
+            if key in by_value:
+                pairs.append((net, min(by_value[key], key=preference), inverted))
+                break
+    if not pairs:
+        return {}, 0
+    sides = [("after:", after), ("routed:", routed)]
+    nets = {"after:": [pair[0] for pair in pairs], "routed:": [pair[1] for pair in pairs]}
+    proved = sweep_miter(work, "reuse", sides, nets, [pair[2] for pair in pairs], cell_liberty)
+    return {pairs[index][0]: pairs[index][1:] for index in proved}, len(pairs)
 
 
 def tcl_word(text):
@@ -284,10 +454,12 @@ def tcl_word(text):
 class Patch:
     """Cells and nets copied from the new netlist into the routed one."""
 
-    def __init__(self, after, routed, reuse):
+    def __init__(self, after, routed, reuse, equal):
         self.after = after
         self.routed = routed
         self.reuse = reuse
+        self.equal = equal
+        self.inverters = 0
         self.cells = []
         self.nets = []
         self.copied = {}
@@ -309,6 +481,15 @@ class Patch:
             return self.copied[net]
         if identity.get(net) in self.reuse:
             return self.reuse[identity[net]]
+        if net in self.equal:
+            routed_net, inverted = self.equal[net]
+            if inverted:
+                output = self.new_net()
+                self.new_cell("sg13g2_inv_1", [("A", routed_net), ("Y", output)])
+                self.inverters += 1
+                routed_net = output
+            self.copied[net] = routed_net
+            return routed_net
         after = self.after
         if net not in after.driver:
             raise SystemExit(f"patch: {net} has no driver in the new netlist and none in the start")
@@ -345,10 +526,13 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the patch and its proofs")
     args = parser.parse_args()
 
-    outputs = read_directions(args.liberty)
+    functions = defaultdict(dict)
+    outputs = read_directions(args.liberty, functions)
+    compiled = compile_functions(functions, SIGNATURE_WIDTH)
     before = Netlist(args.before, outputs)
     after = Netlist(args.after, outputs)
     routed = Netlist(args.routed, outputs)
+    routed.gates = set(compiled)
 
     # Boundaries that come or go. Only registers may.
     removed = sorted(set(before.boundary) - set(after.boundary))
@@ -390,8 +574,28 @@ def main():
         if routed_net:
             reuse.setdefault(identity, routed_net)
 
+    # Gates of the start that the new cones can take as they are, wherever their function is
+    # proved equal, so that only what really changed is copied
+    targets = [after.pins[after.boundary[key]][pin] for key, pin in changed if pin in after.pins[after.boundary[key]]]
+    # A removed register's outputs are tied to 0 (Q) and 1 (Q_N), for the start's logic that
+    # still reads them, so the proofs take them as those constants
+    ties = []
+    for key in removed:
+        name = routed.boundary[key]
+        for pin, value in (("Q", 0), ("Q_N", 1)):
+            net = routed.pins[name].get(pin)
+            if net and routed.loads.get(net):
+                routed.constants[f"{key}/{pin}"] = value
+                ties.append((net, value))
+    gone = {(routed.boundary[key], pin) for key, pin in changed if key not in added}
+    for key in removed:
+        name = routed.boundary[key]
+        gone |= {(name, pin) for pin in routed.pins[name] if not routed.is_output(name, pin)}
+    dead = dead_gates(routed, gone)
+    equal, tried = equal_nets(args.work, after, routed, compiled, targets, dead, args.liberty[0])
+
     # New registers first, so that the cones can take their outputs
-    patch = Patch(after, routed, reuse)
+    patch = Patch(after, routed, reuse, equal)
     flops = []
     for key in added:
         name = after.boundary[key]
@@ -414,6 +618,9 @@ def main():
     for name, master, output in flops:
         if not peers[after_ends.get((boundary_key(name, master), "CLK"))]:
             raise SystemExit(f"patch: no register of the start shares the clock of {name}")
+
+    for net, value in ties:
+        patch.new_cell("sg13g2_tiehi" if value else "sg13g2_tielo", [("L_HI" if value else "L_LO", net)])
 
     connections = []
     for key, pin in changed:
@@ -460,9 +667,12 @@ def main():
             for key in keys:
                 file.write(f"  {mark} {key}\n")
         file.write(f"pins rewired: {len(connections)}\ncells copied: {len(patch.cells)}\nnets made: {len(patch.nets)}\n")
+        file.write(f"start nets proved equal to new gates: {len(equal)} of {tried} tried, "
+                   f"{patch.inverters} through an inverter\n")
     print(f"patch: {len(added)} registers added, {len(removed)} removed, {len(changed_keys)} boundaries with a "
           f"changed cone ({len(proved)} of {len(candidates)} restructured pins proved equal), "
-          f"{len(connections)} pins rewired, {len(patch.cells)} cells copied")
+          f"{len(connections)} pins rewired, {len(patch.cells)} cells copied, {len(equal)} of {tried} start nets "
+          f"proved equal to new gates reused")
 
 
 if __name__ == "__main__":
