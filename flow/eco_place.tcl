@@ -31,8 +31,12 @@ foreach flop $patch_flops {
   lappend new_flops [$block findInst [db_name [lindex $flop 0]]]
 }
 set new_cells [dict create]
-foreach inst [concat $new_flops [lmap cell $patch_cells {$block findInst [lindex $cell 0]}]] {
-  if {$inst eq "NULL"} { error "eco place: a cell of the patch is missing" }
+foreach inst [concat $new_flops [lmap cell $patch_cells {
+  set inst [$block findInst [lindex $cell 0]]
+  if {$inst eq "NULL" && [lindex $cell 1] ni {sg13g2_tielo sg13g2_tiehi}} { error "eco place: [lindex $cell 0] of the patch is missing" }
+  if {$inst eq "NULL"} continue
+  set inst
+}]] {
   dict set new_cells [$inst getName] $inst
 }
 
@@ -110,6 +114,40 @@ proc driver_of {net} {
 }
 
 set scan_flops [concat $group_flops(0) $group_flops(1) $group_flops(2) $group_flops(3)]
+
+# Distance from a place to each group's nearest scan flop, nearest group first
+proc group_gaps {location} {
+  global scan_flops group_of
+  set gaps [dict create]
+  foreach other $scan_flops {
+    set gap [distance [centre $other] $location]
+    set k [dict get $group_of [$other getName]]
+    if {![dict exists $gaps $k] || $gap < [dict get $gaps $k]} { dict set gaps $k $gap }
+  }
+  lsort -stride 2 -integer -index 1 $gaps
+}
+
+# Room on each chain: the mean length after the patch and a few flops more. The new
+# registers sit together, so their own group's chains fill first and the rest go to the
+# nearest other group. Those deepest inside their group take its room first, so that the
+# ones sent elsewhere lie near a border.
+set chain_total [llength $new_flops]
+for {set c 0} {$c < 8} {incr c} {
+  incr chain_total [llength $chain_flops($c)]
+}
+set chain_room [expr {($chain_total + 7) / 8 + $eco_chain_slack}]
+set ranked_flops {}
+foreach inst $new_flops flop $patch_flops {
+  set gaps [dict values [group_gaps [centre $inst]]]
+  set depth [expr {[llength $gaps] > 1 ? [lindex $gaps 1] - [lindex $gaps 0] : 0}]
+  lappend ranked_flops [list $depth $inst $flop]
+}
+set new_flops {}
+set patch_flops {}
+foreach entry [lsort -integer -decreasing -index 0 $ranked_flops] {
+  lappend new_flops [lindex $entry 1]
+  lappend patch_flops [lindex $entry 2]
+}
 set new_clock_peers {}
 set touched [dict create]
 set clock_copies 0
@@ -127,37 +165,35 @@ foreach inst $new_flops flop $patch_flops {
     }]
   }
 
-  # Group: the one that most of the five nearest scan flops belong to, unless the clock
-  # peers all sit in other groups, as behind a lane's clock gate
-  set ranked [lsort -integer -index 0 [lmap other $scan_flops {list [distance [centre $other] $location] $other}]]
-  set votes [dict create]
-  foreach entry [lrange $ranked 0 4] {
-    dict incr votes [dict get $group_of [[lindex $entry 1] getName]]
-  }
-  set group [lindex [lsort -stride 2 -integer -index 1 -decreasing $votes] 0]
+  # Groups by their nearest scan flop, only those of the clock peers where those sit in
+  # some groups alone, as behind a lane's clock gate
   set clock_groups [lsort -unique [lmap peer [dict get $peers CLK] {
     if {![dict exists $group_of [$peer getName]]} continue
     dict get $group_of [$peer getName]
   }]]
-  if {[llength $clock_groups] && $group ni $clock_groups} { set group [lindex $clock_groups 0] }
+  set order {}
+  foreach {k gap} [group_gaps $location] {
+    if {[llength $clock_groups] == 0 || $k in $clock_groups} { lappend order $k }
+  }
 
-  # Chain: the cheapest place between two inner flops of the group's chains that keeps
-  # the chains within 5%. Heads and tails stay, so every chain still begins and ends in
+  # Chain: the cheapest place between two inner flops of a chain with room, in the nearest
+  # group that has one. Heads and tails stay, so every chain still begins and ends in
   # group 0.
   set best {}
-  for {set c 0} {$c < 8} {incr c} {
-    if {$scan_chain_group($c) != $group} continue
-    set lengths [lmap d {0 1 2 3 4 5 6 7} {expr {[llength $chain_flops($d)] + ($d == $c)}}]
-    if {[tcl::mathfunc::max {*}$lengths] > 1.05 * [tcl::mathfunc::min {*}$lengths]} continue
-    set flops $chain_flops($c)
-    for {set i 1} {$i < [llength $flops] - 2} {incr i} {
-      set before [centre [lindex $flops $i]]
-      set after [centre [lindex $flops [expr {$i + 1}]]]
-      set cost [expr {[distance $before $location] + [distance $location $after] - [distance $before $after]}]
-      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $c $i] }
+  foreach group $order {
+    for {set c 0} {$c < 8} {incr c} {
+      if {$scan_chain_group($c) != $group || [llength $chain_flops($c)] >= $chain_room} continue
+      set flops $chain_flops($c)
+      for {set i 1} {$i < [llength $flops] - 2} {incr i} {
+        set before [centre [lindex $flops $i]]
+        set after [centre [lindex $flops [expr {$i + 1}]]]
+        set cost [expr {[distance $before $location] + [distance $location $after] - [distance $before $after]}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $c $i] }
+      }
     }
+    if {$best ne ""} break
   }
-  if {$best eq ""} { error "eco place: no chain of group $group takes [$inst getName] within 5%" }
+  if {$best eq ""} { error "eco place: no chain takes [$inst getName] within $chain_room flops" }
   lassign $best cost chain index
   set next [lindex $chain_flops($chain) [expr {$index + 1}]]
   set scan_input [[$next findITerm SCD] getNet]

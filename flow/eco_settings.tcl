@@ -8,6 +8,9 @@ source flow/backend_settings.tcl
 # that buffer's own parent net beside the register. Leaves of the release span about this
 # much.
 set eco_clock_leaf_reach 60.0
+# A chain may take new registers up to this many flops over the mean length after the
+# patch. The release's chains differ by 8 flops (1.1%), and the bound of 5% is 36 flops.
+set eco_chain_slack 6
 
 # Repair
 # The flow's extraction reads setup up to 0.10 ns under sign-off's: the release's worst
