@@ -101,9 +101,83 @@ and rises by 16,000 um2 in the sizing ahead of routing. Release 1.0 leaves
 16,650 um2 under the cap, which the trial's copied cones and 60 scan flops
 take on their own.
 
+Release 1.1 RTL
+===============
+
+The same flow on the merged 1.1 RTL (pruner, hop predictor and
+``FLOOR_INIT``), with every ECO stage on 8 threads. Synthesis gave 56,726
+standard cells here (release 1.0: 55,154). The first patch copied every
+changed cone from its boundaries:
+
+.. code-block:: text
+
+   patch: 92 registers added, 20 removed, 566 boundaries with a changed cone
+     (4614 of 5203 restructured pins proved equal), 773 pins rewired, 7202 cells copied
+   eco place: no chain of group 2 takes u_core.u_hop_predictor.candidate_last[2][0] within 5%
+
+The removed registers are ``track_window``, ``track_count`` and the top bit
+of ``s3_energy`` and ``s4_energy``. Much of the copy redid logic that the
+start still holds, such as the hypothesis list's compares, which read
+``s4_energy[24]``. The patch now simulates both netlists on random values of
+the boundaries, takes a start net wherever SAT sweeping proves it equal to
+a new gate (or its complement, through an inverter), and ties the outputs of
+removed registers to 0 for the start logic that still reads them. Gates that
+the patch leaves dead are not taken. Taking them as well copied only 3,793
+cells but swept 2,274 instead of 4,607, and left about 2,700 um2 more, because the
+start's gates were sized for its own paths.
+
+The chains now take new registers up to six flops over the mean length, in
+the nearest group with room, so that 43 new registers went to group 0, 17
+to group 1, 28 to group 2 and 4 to group 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Copy of whole cones
+     - Proved start gates reused
+   * - cells copied
+     - 7,202
+     - 5,758 (1,356 start nets reused, 45 through an inverter)
+   * - cells swept
+     - 4,588
+     - 4,607
+   * - cell area after the patch (um2)
+     - about 917,000
+     - 905,756
+   * - utilization after the patch
+     - about 56.4%
+     - 56.00% (66 um2 under the cap)
+   * - utilization after sizing on estimated wires
+     - not reached
+     - 56.86% (928,811 um2)
+   * - setup, func slow, estimated wires (ns)
+     - not reached
+     - -8.898 before sizing, -4.105 after
+   * - chain lengths
+     - 758 at the bound
+     - 731 744 744 744 716 730 744 744 (3.9%)
+   * - hold buffers
+     -
+     - 0.49%
+
+The patch alone fits the cap, with nothing to spare for timing. The
+worst path after sizing is new hop predictor logic, from
+``candidate_last[2][1]`` to ``candidate_valid[2]``: about 80 stages and
+10.3 ns of data path against the 7.5 ns clock, launched 1.0 ns late (clock
+at 2.695 ns, capture at 1.674 ns). That register went to group 0 on
+``clknet_leaf_69``, with its reset net 193 um away. The repair sizes every
+failing cell of the patch, so the 23,000 um2 of sizing follow from the
+size of the miss. Closing this path needs the hop predictor's new flops
+kept on their own group's leaves and its compare chain placed together, and
+likely more area than the 66 um2 that is left, so the 1.1 RTL probably
+cannot be laid out within 56% through this ECO unless the hop predictor's
+logic becomes shallower.
+
 Not run
 =======
 
-The whole sign-off on an ECO layout, the views, the scan shift simulation of
-the new chains and the stagger check. The frozen, equivalence and own checks
-ran on the trial builds only.
+Routing, the repair rounds and the final stage on the 1.1 patch, the
+whole sign-off on an ECO layout, the ``[frozen]`` table, the views, the
+scan shift simulation of the new chains and the stagger check. The frozen,
+equivalence and own checks ran on the trial builds only.
