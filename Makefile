@@ -10,10 +10,13 @@ SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
 all: place
 
-# Release 1.1 is a functional ECO on release 1.0's layout. The final stage takes the ECO's
-# repaired database, and the views carry the ECO's scan chains.
-FLOW_FINAL_FROM := eco_timing
-FLOW_SCAN_STAGE := eco_place
+# The ECO stages (tools/eco.mk) patch release 1.0's layout with the current RTL, but the
+# release 1.1 patch did not fit the 56% utilization cap nor close setup (runs/eco_01), so the
+# layout is built again from synthesis, with the die, pad ring and pins of release 1.0 held by
+# sign-off's frozen check. FLOW_FINAL_FROM=eco_timing FLOW_SCAN_STAGE=eco_place builds the
+# ECO instead.
+FLOW_FINAL_FROM := eco
+FLOW_SCAN_STAGE := scan
 
 include tools/flow.mk
 include tools/sim.mk
@@ -68,7 +71,8 @@ weak-beacon:
 
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
-signoff: final views
+# release builds the frozen check's start, release 1.0's routed database
+signoff: final views release
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) ir-views || status=1; exit $$status

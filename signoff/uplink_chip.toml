@@ -73,6 +73,12 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = "flow/views/bondpad_70x70.lib"
 model = ["flow/views/bondpad_70x70.v"]
 
+# Release 1.0's routed database, rebuilt by make release from its committed netlist
+[frozen]
+start = "build/release_1.0/eco/uplink_chip.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 keeps release 1.0's die, pad ring and pins, so the package, the board and the abstract stay valid; the layout inside the core is built again (runs/eco_01)"
+
 # Modes
 
 [[mode]]
