@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 }
 set needed_area [expr {$macro_area + $cell_area * (1.0 + $repair_allowance)}]
 set core_side [expr {sqrt($needed_area / $core_utilization)}]
+puts [format "floorplan: %.1f um side for %.0f%% utilization, %.1f um kept from release 1.0" \
+  $core_side [expr {100 * $core_utilization}] $core_side_frozen]
+set core_side $core_side_frozen
 foreach lib [[ord::get_db] getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} break

@@ -11,6 +11,9 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 
 # Floorplan
 set core_utilization 0.56
+# Release 1.0's core side, before rounding to the site and row grid. Later releases keep its
+# die, pad ring and pins, so the core no longer follows the netlist's area.
+set core_side_frozen 1637.0
 set repair_allowance 0.08
 set ring_to_pad_space 2.0
 set macro_halo 40.0
