@@ -1873,10 +1873,15 @@ def case_stray_hits(out):
     """A hopping panel with stray syncs between its hits: after each of its
     first three hits one ends a window later three carriers up, and others
     end in windows of their own on carriers that the panel never uses, more
-    than the four candidates can hold. The panel must lock at its third hit.
-    After the lock a stray ends two windows ahead of the panel's next hit,
-    and must stay out of the hop history."""
+    than the four candidates can hold. One more ends a window before the
+    panel's first hit, so the panel's candidate starts in entry 1. The
+    panel must lock at its third hit. After the lock a stray ends two
+    windows ahead of the panel's next hit, and must stay out of the hop
+    history. So must a sync of a longer second protocol that ends four
+    windows after the lock, away from its own L..L+2, on the other channel
+    than the lock frame's best hit and with a higher score."""
     frame_len, hop_period, length, payload = 16, 2, 8, 2
+    long_length = 10
     first_start = 1
     sequence = [(12, 0), (44, 1)]
     periods = 4 * frame_len + 6
@@ -1884,44 +1889,57 @@ def case_stray_hits(out):
     def build(seed):
         rng = np.random.default_rng(seed)
         sync = make_sync(length, rng)
+        long_sync = make_sync(long_length, rng)
         stream = Stream(periods)
         frames = hopping_frames(first_start, frame_len, periods // frame_len + 2, sequence, payload, rng)
         beacons = panel(stream, frames, 600, sync, rng)
         ends = [b["sync_end"] for b in beacons]
-        strays = []
+        strays = [(ends[0] - 1, 60, 1, sync)]
         for k in range(3):
             carrier, channel = sequence[k % len(sequence)]
-            strays.append((ends[k] + 1, carrier + 3, channel))
+            strays.append((ends[k] + 1, carrier + 3, channel, sync))
         for k in range(2):
             for step, other in ((4, 28), (8, 57), (11, 20)):
-                strays.append((ends[k] + step, other, k & 1))
+                strays.append((ends[k] + step, other, k & 1, sync))
 
         # The history restarts at frame position 0 after the lock, so L - 1
         # is the earliest position at which a sync can end in that frame.
-        strays.append((ends[3] - 2, 33, 0))
-        for end, carrier, channel in strays:
-            reference = end - length
+        strays.append((ends[3] - 2, 33, 0, sync))
+        strays.append((ends[2] + 4, 5, 0, long_sync))
+        for end, carrier, channel, chips in strays:
+            reference = end - len(chips)
             phase = float(rng.uniform(0, 2 * np.pi))
             stream.tone(channel, carrier, 400, phase, 128 * reference, 128 * (reference + 1))
-            for j, chip in enumerate(sync):
+            for j, chip in enumerate(chips):
                 phase += np.pi * chip
                 w = reference + 1 + j
                 stream.tone(channel, carrier, 400, phase, 128 * w, 128 * (w + 1))
             beacons.append(dict(carrier=carrier, channel=channel, sync_end=end, payload=[], end=end))
         codes = stream.codes(6.0, seed + 1)
-        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        protocols = {0: (length, length, payload, bits_to_int(sync)),
+                     1: (long_length, long_length, 0, bits_to_int(long_sync))}
+        writes, t = setup_writes(frame_len, hop_period, protocols)
         seg = Segment(codes, writes, periods)
         good, other = beacon_hits(seg, beacons)
         require(not other, "stray_hits: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
         require(not seg.notes(), "stray_hits: %s" % seg.notes())
         hit_windows = {h["window"] for h in seg.model.hits}
-        require(all(end in hit_windows for end, _, _ in strays), "stray_hits: a stray sync gives no hit")
+        require(all(s[0] in hit_windows for s in strays), "stray_hits: a stray sync gives no hit")
         model = seg.model
         late = ends[3] - 2
         require(model.window_frame[late] == model.window_frame[ends[3]] and
                 (model.hop[model.window_frame[late] % 256] >> 16) & 63 == sequence[1][0],
                 "stray_hits: hop word of the frame after the lock")
         require(lock_window(seg) == ends[2], "stray_hits: lock in window %s, not %d" % (lock_window(seg), ends[2]))
+
+        # The longer sync would take the lock frame's word if it counted.
+        end, carrier, channel, _ = strays[-1]
+        frame = model.window_frame[end]
+        word = model.hop[frame % 256]
+        stray = [h for h in model.hits if h["window"] == end and h["protocol"] == 1]
+        require(frame == model.window_frame[ends[2]] and not model.frame_best[frame]["place"] and
+                (word >> 23) & 1 != channel and stray and all(h["score"] > word & 0x7F for h in stray),
+                "stray_hits: word 0x%08x of the lock frame against the longer sync %s" % (word, stray))
         return seg
 
     seg = with_retries(build, 3232)
