@@ -2121,8 +2121,10 @@ def case_drift_both(out):
     """A locked panel that sends its beacon on both channels at once, as in
     crowded, and whose frame 6 begins a window late and frame 7 on time
     again. Each slip gives hits at L or L+2 on the predicted carrier on both
-    channels in one window, and the frame timer moves once for that window."""
-    frame_len, hop_period, length, payload = 12, 2, 8, 1
+    channels in one window, and the frame timer moves once for that window.
+    A frame of 13 windows puts the two steps 12 windows apart, so they use
+    the same window record, whose flag must clear in between."""
+    frame_len, hop_period, length, payload = 13, 2, 8, 1
     sequence = [(18, 0), (44, 0)]
     periods = 10 * frame_len + 4
 
@@ -2130,7 +2132,7 @@ def case_drift_both(out):
         rng = np.random.default_rng(seed)
         sync = make_sync(length, rng)
         stream = Stream(periods)
-        frames = hopping_frames(3, frame_len, 11, sequence, payload, rng, slips={6: 1, 7: -1})
+        frames = hopping_frames(1, frame_len, 11, sequence, payload, rng, slips={6: 1, 7: -1})
         beacons = panel(stream, frames, 600, sync, rng)
         beacons += panel(stream, [dict(f, channel=1) for f in frames], 600, sync, rng)
         codes = stream.codes(4.0, seed + 1)
@@ -2144,6 +2146,7 @@ def case_drift_both(out):
         require(events == ["lock"], "drift_both: events %s" % events)
         drifts = [info for _, kind, info in model.events if kind == "drift"]
         require([d["step"] for d in drifts] == [-1, 1], "drift_both: steps %s" % drifts)
+        require(drifts[1]["window"] - drifts[0]["window"] == 12, "drift_both: steps in windows %s" % drifts)
         for d in drifts:
             channels = {h["channel"] for h in model.hits
                         if h["window"] == d["window"] and h["carrier"] == model.window_pred[d["window"]]}
