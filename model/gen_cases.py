@@ -1873,18 +1873,19 @@ def case_stray_hits(out):
     """A hopping panel with stray syncs between its hits: after each of its
     first three hits one ends a window later three carriers up, and others
     end in windows of their own on carriers that the panel never uses, more
-    than the four candidates can hold. One more ends a window before the
-    panel's first hit, so the panel's candidate starts in entry 1. The
-    panel must lock at its third hit. After the lock a stray ends two
+    than the four candidates can hold. Before the panel's first hit one
+    stray recurs a frame later, and another ends in between and has
+    expired by then, so the panel's candidate starts in entry 1 beside a
+    count-2 entry 0. The panel must lock at its third hit. After the lock a stray ends two
     windows ahead of the panel's next hit, and must stay out of the hop
     history. So must a sync of a longer second protocol that ends four
     windows after the lock, away from its own L..L+2, on the other channel
     than the lock frame's best hit and with a higher score."""
     frame_len, hop_period, length, payload = 16, 2, 8, 2
     long_length = 10
-    first_start = 1
+    first_start = 20
     sequence = [(12, 0), (44, 1)]
-    periods = 4 * frame_len + 6
+    periods = first_start + 4 * frame_len + 5
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1894,7 +1895,7 @@ def case_stray_hits(out):
         frames = hopping_frames(first_start, frame_len, periods // frame_len + 2, sequence, payload, rng)
         beacons = panel(stream, frames, 600, sync, rng)
         ends = [b["sync_end"] for b in beacons]
-        strays = [(ends[0] - 1, 60, 1, sync)]
+        strays = [(9, 60, 1, sync), (11, 50, 0, sync), (9 + frame_len, 60, 1, sync)]
         for k in range(3):
             carrier, channel = sequence[k % len(sequence)]
             strays.append((ends[k] + 1, carrier + 3, channel, sync))
