@@ -5,14 +5,24 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
 
-.PHONY: all ci cases check-cases lock function signoff symbol-phase clean ir-views scan-definitions pad-table
+.PHONY: all ci cases check-cases lock function signoff symbol-phase weak-beacon clean ir-views scan-definitions \
+        pad-table
 
 all: place
+
+# The ECO stages (tools/eco.mk) patch release 1.0's layout with the current RTL, but the
+# release 1.1 patch did not fit the 56% utilization cap nor close setup (runs/eco_01), so the
+# layout is built again from synthesis, with the die, pad ring and pins of release 1.0 held by
+# sign-off's frozen check. FLOW_FINAL_FROM=eco_timing FLOW_SCAN_STAGE=eco_place builds the
+# ECO instead.
+FLOW_FINAL_FROM := eco
+FLOW_SCAN_STAGE := scan
 
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/bist.mk
+include tools/eco.mk
 
 # Reference model cases
 cases:
@@ -26,9 +36,9 @@ check-cases:
 # Scan definitions for the tester, from the scan stage's chains, beside the hand-off views
 views: scan-definitions
 
-scan-definitions: scan
+scan-definitions: $(FLOW_SCAN_STAGE)
 	@mkdir -p $(BUILD)/views
-	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/scan/scan_chains.json \
+	$(PYTHON) scripts/scan_definitions.py --handoff $(BUILD)/$(FLOW_SCAN_STAGE)/scan_chains.json \
 	  --out $(BUILD)/views/scan_definitions.json
 
 # Pad list of the integration notes, from the final layout
@@ -54,9 +64,15 @@ clean:
 symbol-phase:
 	$(PYTHON) model/symbol_phase.py
 
+# Weakest beacon that the reference model decodes in noise, with the energy of
+# release 1.0 and with the current one
+weak-beacon:
+	$(PYTHON) model/weak_beacon.py
+
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
-signoff: final views
+# release builds the frozen check's start, release 1.0's routed database
+signoff: final views release
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) ir-views || status=1; exit $$status

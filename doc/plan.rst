@@ -213,9 +213,10 @@ For each bin the pruner computes
 
 .. code-block:: text
 
-   a  = bin_re >>> 16, b = bin_im >>> 16       (16 bits signed)
-   E  = a*a + b*b                              (32 bits unsigned)
-   e  = E >> 7                                 (25 bits, at most 2**24)
+   a  = (bin_re + 2**15) >>> 16                (16 bits signed, rounded)
+   b  = (bin_im + 2**15) >>> 16
+   E  = a*a + b*b                              (32 bits unsigned, below 2**29)
+   e  = min(E, 2**24 - 1)                      (24 bits, saturating)
 
 It reads word ``{ch, c}`` (address ``ch*64 + c``) of ``u_floor``, whose bits
 23:0 are the floor ``F`` and bits 31:24 the threshold scale ``S`` (unsigned,
@@ -230,12 +231,47 @@ and the floor is then updated as
 .. code-block:: text
 
    delta = e - F                                (26 bits signed)
-   F'    = F + (delta >>> 8)   if the bin passed
-   F'    = F + (delta >>> 4)   otherwise
-   F'    = clip(F', 0, 2**24 - 1)
+   step  = delta >>> 8         if the bin passed
+   step  = delta >>> 4         otherwise
+   step  = 1                   if delta > 0 and step = 0
+   F'    = clip(F + step, 1, 2**24 - 1)
 
 ``F'`` is written back with the bit mask 0x00FFFFFF, so a host write of the
 scale (mask 0xFF000000) to the same word is never lost, whichever comes first.
+
+Energy scale. ``e`` counts one unit for each squared LSB of the bins' top 16
+bits, rounded to nearest (the bins never reach 2**30 in magnitude, so the
+rounding cannot overflow). A bin of magnitude 0.5 or more there has a
+non-zero energy, and ``e`` saturates at 2**24 - 1 from a magnitude of 4,096
+(a full-scale tone on one carrier gives about 4,076; only a clipped input
+saturates). The update moves the floor at least one unit towards ``e``
+whenever they differ (a shift alone rounds towards minus infinity, so a rise
+under 16 or 256 units would be lost), so the floor follows noise alone to
+about its median energy and a steady tone's floor always climbs until the
+tone stops passing. The floor never falls below 1, so that with the reset
+scale of 4.0 a bin needs ``e >= 5`` to pass over a floor that noise has
+driven down. A floor of 0 written by the host or the initialization sweep
+holds until the word's first update. The floor and the frame energy are in the same units as
+``e``: for a bin of magnitude 12 to 4,095 they read about 128 times what
+release 1.0 gave (``e = E >> 7`` there, which is 0 under a magnitude of about
+11.3), and a saturated bin reads 2**24 - 1. ``FLOOR_INIT`` resets to
+0x020000, 128 times release 1.0's 0x000400, so the sweep starts every floor
+at the energy of a magnitude of 362, as before, and the first windows after
+a reset list the same bins. The threshold
+test ``e * 16 > F * S`` and the scale's format are unchanged. Saturated bins
+tie in the hypothesis list, where the earlier keeps the higher entry. A frame
+energy word reaches at most 255 * (2**24 - 1), under its saturation at
+2**32 - 1.
+
+The weakest beacon that the reference model decodes at every one of six
+seeds, in noise of 6 codes rms with the reset floors and scale, is 7.0
+codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
+2.5 dB better, once the floors have settled over 240 windows of noise
+(``model/weak_beacon.py --quiet 240``, run record lock_energy_01). After only
+120 windows (``make weak-beacon``) the figures are 10.0 and 11.5 codes, because the floors fall from
+``FLOOR_INIT`` by a sixteenth of the gap a window and need about 150
+windows to reach the noise. A host that wants the full sensitivity sooner
+writes a lower ``FLOOR_INIT`` before a core reset.
 
 While a mask is active, no floor is updated, the predicted carrier's included.
 Its beacon passes in about ``L+N`` windows of each of its frames and is absent
@@ -500,10 +536,77 @@ lock holds, 192 cycles after the ``win_done`` of the window at frame position
 0, and falls at the next ``win_done``, so every pulse lasts 3,904 cycles and
 a loss never cuts one short.
 
-Lock tracking keeps one candidate: a hit exactly ``FRAME_LEN`` windows after
-the candidate's last hit advances it, further hits in the same window are
-ignored, and any other hit restarts it. At lock, the third hit's window keeps
-its frame number and takes position ``L+1``.
+Lock tracking keeps four candidates, entries 0 to 3. Each holds a valid bit,
+the window number of its last hit (16 bits) and a count of 1 or 2. For a hit
+in window ``v``, a candidate's age is ``(v - last) mod 2**16``; a candidate
+whose age is more than ``FRAME_LEN``, or an entry that is not valid, is free,
+and the others are live. The valid bit is cleared at the ``win_done`` of any
+window more than ``FRAME_LEN + 3`` windows after the entry's last hit (no
+later hit can then be ``FRAME_LEN`` after it, since hits arrive at most three
+windows late), so an age never wraps round. While the chip is not locked, a
+hit in window ``v``:
+
+1. advances every live candidate of age ``FRAME_LEN``: its count grows by
+   one and ``v`` becomes its last hit. A count of 3 locks the frame;
+2. is otherwise ignored if a live candidate has age 0 (the hits of one window
+   count once, and the first of them decides);
+3. otherwise starts a candidate (count 1, last hit ``v``) in the lowest free
+   entry; with none free, in the entry of the count-1 candidate of the lowest
+   age (the lowest entry on a tie); and with four live candidates at count 2
+   it is dropped.
+
+A hit on one candidate leaves the others as they are. At lock and at a loss
+every entry is freed, and while locked no candidate is kept. Hits arrive one a
+cycle, in window order; a hit in the cycle of a loss comes while locked and is
+not counted. Because the first hit of a window advances every candidate that
+it can, no two live candidates share a last window.
+
+What this gives:
+
+- A candidate of count 1 is replaced only when every entry is live and it has
+  the lowest age of the count-1 candidates, so the oldest live count-1
+  candidate is never replaced unless the three other entries hold live count-2
+  candidates, and a count-2 candidate is never replaced. A panel whose hits
+  recur every ``FRAME_LEN`` windows, and whose first hit starts the oldest
+  candidate, therefore locks at its third hit, two frames after its first,
+  however many stray hits come in between, unless another candidate reaches
+  3 first. Stray hits never delay that lock; they can only take it, by
+  recurring at ``FRAME_LEN`` three times first.
+- Two panels whose frames are offset by any number of windows each hold a
+  candidate, and the panel heard first locks at its third hit.
+- With a hit in every window (a source that meets a sync threshold in every
+  window), the candidates of the first three windows advance and the first
+  locks, wherever a panel is. Timing alone cannot tell such a source from a
+  panel. A steady tone cannot be one, because its symbols are constant and
+  a sync has between 30 and 70% ones.
+- Release 1.0 kept one candidate that any other hit restarted: two panels
+  offset by 17 windows never locked there, and one stray hit between two hits
+  of a panel delayed its lock by a frame or more.
+
+At lock, the third hit's window keeps its frame number and takes position
+``L+1``.
+
+While locked, a hit counts for the frame's best hit (hop history, below), as
+a hit on the predicted carrier and as the loss rule's "any hit" only if its
+sync end lies at frame position ``L``, ``L+1`` or ``L+2`` of its own protocol
+(one window either side of the beacon's place). A hit's position is the one
+that the frame timer gave its window at that window's ``win_done``, so a hit
+of a window processed before a lock or a drift step keeps its old position.
+Of the hits taken while locked, one at ``L+1`` beats one at ``L`` or ``L+2``
+whatever the scores. A hit of the search counts as one away from ``L+1``, so
+in the lock's own frame a hit at ``L+1`` taken after the lock beats every hit
+of the search. The lock's window takes position ``L+1`` for the timer only;
+its later hits (the other channel, another protocol) are judged by the
+position recorded at its ``win_done``. A second panel whose frames are offset
+by 2 to ``FRAME_LEN - 2`` windows then neither writes the hop history nor
+keeps a lock whose own panel has gone, and one offset by a single window
+either way (sync end at ``L`` or ``L+2``) loses every frame to the locked
+panel's hit at ``L+1``.
+
+The timer moves at most once a window: the first hit of a window on the
+predicted carrier at ``L`` or ``L+2`` moves it, and later hits of that window
+(the other channel, another protocol) don't, so a drift step is always one
+window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 first found on a tie) is written into ``u_hop`` at the frame number mod 256,
@@ -512,7 +615,19 @@ none. A frame is concluded, and its word written with bit 30 set from the lock
 state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. The prediction for frame
 ``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
-and 30 set.
+and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
+of the lock. The count is of ``win_done`` events at which the timer enters a
+new frame number while locked, saturating, and cleared at lock; a frame that
+begins at a ``win_done`` already counts for that window's prediction. A
+frame that a drift step leaves backwards counts again when the timer enters
+it anew at the next ``win_done``, and a frame entered by a forward drift step
+does not count, since that is not a ``win_done``. Every word that predicts is then from a frame that began while locked,
+whose hits were filtered by position, and no word of an earlier lock or of
+the search before it is used. A lock can renumber the frames so that a frame
+number that was already concluded comes round again, and that frame is then
+concluded a second time, with the best hit of both passes. Hits of the
+search that fall in the lock's frame count for its best hit, but its word
+never predicts.
 
 Mask: while locked and a prediction exists for the frame of the window being
 processed, only the predicted carrier (both channels) is unmasked. Mask, lane

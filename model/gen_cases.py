@@ -23,6 +23,7 @@ CYCLES = 16                 # core cycles per ADC period
 HOP_FETCH = 163             # core cycles from a read's start to its fetch at the hop history
 CORE_WIN_DONE = -21         # core cycles from the model's window_done to the core's win_done
 CONCLUDE_CYCLES = 192
+
 LANE_SET = (4, 5, 6)
 MODEL_OPTIONS = {}
 LEGACY_SWITCHES = {
@@ -38,6 +39,8 @@ LEGACY_SWITCHES = {
     "redecide": ("legacy_redecide", True),
     "batch": ("legacy_batch", True),
     "take": ("legacy_take", True),
+    "lock": ("legacy_lock", True),
+    "energy": ("legacy_energy", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -822,13 +825,20 @@ def case_long_lock(out):
 def case_relock(out):
     old = [(12, 0), (30, 1), (47, 0), (22, 1)]
     new = [(7, 1), (55, 0), (26, 1), (40, 0)]
-    periods = 118
 
     # The panel pauses for the frame after the loss, so that no carrier is
-    # listed while its history still holds symbols from masked windows.
+    # listed while its history still holds symbols from masked windows. The
+    # new sequence starts in frame 6, which has no prediction yet and so
+    # records the new carrier, and that word predicts frame 10 right. The
+    # panel is therefore also silent in frame 10, the fourth miss. Where the
+    # lock's own frame already predicts (release 1.0), frames 6 to 9 miss
+    # and frame 10 is the one after the loss.
+    silent = (10,) if MODEL_OPTIONS.get("legacy_lock") else (10, 11)
+    periods = 8 * max(silent) + 38
+
     def build(seed):
-        seg, beacons, t = locked_run("relock", seed, 8, 4, 5, 0, old, -1, periods, 15,
-                                     changes={6: new}, silent=(10,), noise=1.0)
+        seg, beacons, t = locked_run("relock", seed, 8, 4, 5, 0, old, -1, periods, max(silent) + 5,
+                                     changes={6: new}, silent=silent, noise=1.0)
         events = [e[1] for e in seg.model.events]
         require(events[:3] == ["lock", "loss", "lock"], "relock: events %s" % events)
         return seg, beacons
@@ -1792,6 +1802,373 @@ def case_report_overflow(out):
     return seg
 
 
+def lock_window(seg):
+    locks = [info["window"] for _, kind, info in seg.model.events if kind == "lock"]
+    return locks[0] if locks else None
+
+
+def lock_checks(seg):
+    """Lock pin and STATUS around the lock, the FRAME register after it,
+    frame_sync before and after it, and every hop word concluded in the run."""
+    model = seg.model
+    check_reports(seg)
+    check_lock_pins(seg)
+    lock_time = event_times(seg, "lock")[0]
+    seg.read(("reg", ADDR_FRAME), lock_time[1] + 40)
+    seg.sync_seen(lock_time[0] - 100, expect=False)
+    seg.sync_seen(256 * (seg.periods - 3), expect=True)
+    firsts = {}
+    for w in sorted(model.window_frame):
+        firsts.setdefault(model.window_frame[w], w)
+    for frame in sorted(firsts):
+        if frame + 1 in firsts and firsts[frame + 1] + 3 < seg.periods:
+            seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
+    seg.pin("lock", 256 * (seg.periods - 2))
+
+
+def case_two_panels(out):
+    """Two hopping panels on the same protocol whose frames are offset by
+    1, 17 and FRAME_LEN - 1 windows, one core reset for each offset. The
+    panel heard first must lock at its third hit, two frames after its
+    first, although the other panel's hits fall between its own."""
+    frame_len, hop_period, length, payload = 20, 2, 8, 4
+    first_start = 1
+    periods = 4 * frame_len + 6
+    segments = []
+
+    def build(seed, offset):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        count = periods // frame_len + 2
+        first = hopping_frames(first_start, frame_len, count, [(9, 1), (37, 0)], payload, rng)
+        second = hopping_frames(first_start + offset, frame_len, count, [(22, 0), (52, 1)], payload, rng)
+        beacons = panel(stream, first, 800, sync, rng)
+        beacons += panel(stream, second, 800, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "two_panels: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "two_panels: %s" % seg.notes())
+        third = first_start + 1 + length + 2 * frame_len
+        for b in beacons:
+            if b["end"] + 3 < periods and b["sync_end"] <= third:
+                require(reports_of(b, seg), "two_panels: beacon of window %d not reported" % b["sync_end"])
+        events = [kind for _, kind, _ in seg.model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "two_panels: events %s" % events)
+        require(lock_window(seg) == third, "two_panels: lock in window %s, not %d" % (lock_window(seg), third))
+        return seg
+
+    for offset, seed in ((1, 3131), (17, 3132), (frame_len - 1, 3133)):
+        seg = with_retries(lambda seed: build(seed, offset), seed)
+        lock_checks(seg)
+        segments.append(seg)
+        describe("two_panels segment at offset %d" % offset, seg)
+    write_case(out, "two_panels", segments)
+    return segments
+
+
+def case_stray_hits(out):
+    """A hopping panel with stray syncs between its hits: after each of its
+    first three hits one ends a window later three carriers up, and others
+    end in windows of their own on carriers that the panel never uses, more
+    than the four candidates can hold. Before the panel's first hit one
+    stray recurs a frame later, and another ends in between and has
+    expired by then, so the panel's candidate starts in entry 1 beside a
+    count-2 entry 0. The panel must lock at its third hit. After the lock a stray ends two
+    windows ahead of the panel's next hit, and must stay out of the hop
+    history. So must a sync of a longer second protocol that ends four
+    windows after the lock, away from its own L..L+2, on the other channel
+    than the lock frame's best hit and with a higher score."""
+    frame_len, hop_period, length, payload = 16, 2, 8, 2
+    long_length = 10
+    first_start = 20
+    sequence = [(12, 0), (44, 1)]
+    periods = first_start + 4 * frame_len + 5
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        long_sync = make_sync(long_length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(first_start, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 600, sync, rng)
+        ends = [b["sync_end"] for b in beacons]
+        strays = [(9, 60, 1, sync), (11, 50, 0, sync), (9 + frame_len, 60, 1, sync)]
+        for k in range(3):
+            carrier, channel = sequence[k % len(sequence)]
+            strays.append((ends[k] + 1, carrier + 3, channel, sync))
+        for k in range(2):
+            for step, other in ((4, 28), (8, 57), (11, 20)):
+                strays.append((ends[k] + step, other, k & 1, sync))
+
+        # The history restarts at frame position 0 after the lock, so L - 1
+        # is the earliest position at which a sync can end in that frame.
+        strays.append((ends[3] - 2, 33, 0, sync))
+        strays.append((ends[2] + 4, 5, 0, long_sync))
+        for end, carrier, channel, chips in strays:
+            reference = end - len(chips)
+            phase = float(rng.uniform(0, 2 * np.pi))
+            stream.tone(channel, carrier, 400, phase, 128 * reference, 128 * (reference + 1))
+            for j, chip in enumerate(chips):
+                phase += np.pi * chip
+                w = reference + 1 + j
+                stream.tone(channel, carrier, 400, phase, 128 * w, 128 * (w + 1))
+            beacons.append(dict(carrier=carrier, channel=channel, sync_end=end, payload=[], end=end))
+        codes = stream.codes(6.0, seed + 1)
+        protocols = {0: (length, length, payload, bits_to_int(sync)),
+                     1: (long_length, long_length, 0, bits_to_int(long_sync))}
+        writes, t = setup_writes(frame_len, hop_period, protocols)
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "stray_hits: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "stray_hits: %s" % seg.notes())
+        hit_windows = {h["window"] for h in seg.model.hits}
+        require(all(s[0] in hit_windows for s in strays), "stray_hits: a stray sync gives no hit")
+        model = seg.model
+        late = ends[3] - 2
+        require(model.window_frame[late] == model.window_frame[ends[3]] and
+                (model.hop[model.window_frame[late] % 256] >> 16) & 63 == sequence[1][0],
+                "stray_hits: hop word of the frame after the lock")
+        require(lock_window(seg) == ends[2], "stray_hits: lock in window %s, not %d" % (lock_window(seg), ends[2]))
+
+        # The longer sync would take the lock frame's word if it counted.
+        end, carrier, channel, _ = strays[-1]
+        frame = model.window_frame[end]
+        word = model.hop[frame % 256]
+        stray = [h for h in model.hits if h["window"] == end and h["protocol"] == 1]
+        require(frame == model.window_frame[ends[2]] and not model.frame_best[frame]["place"] and
+                (word >> 23) & 1 != channel and stray and all(h["score"] > word & 0x7F for h in stray),
+                "stray_hits: word 0x%08x of the lock frame against the longer sync %s" % (word, stray))
+        return seg
+
+    seg = with_retries(build, 3232)
+    lock_checks(seg)
+    write_case(out, "stray_hits", [seg])
+    describe("stray_hits", seg)
+    return seg
+
+
+def case_weak_beacon(out):
+    """A single beacon of 4 ADC codes in noise of 6 codes, a bin magnitude of
+    about 8. FLOOR_INIT is set to 8, about the noise's mean energy, and a
+    core reset makes the sweep write it. The beacon must then be listed, hit
+    and reported. Its energy would be 0 with a >> 7 in it, so it would never
+    be listed."""
+    length, payload, periods = 12, 4, 26
+    carrier, channel, start = 26, 1, 3
+    word = 64 * channel + carrier
+    floor_init = 8
+
+    writes, t = setup_writes(None, None, {}, control=None)
+    writes.append((t, ADDR_FLOOR_INIT, floor_init))
+    setup = Segment([MIDSCALE] * (3 * WINDOW), writes, 3)
+    setup.read(("reg", ADDR_FLOOR_INIT), t + SLOT)
+    kept = setup.model.kept_registers()
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = [dict(start=start, carrier=carrier, channel=channel, length=periods,
+                       payload=[int(b) for b in rng.integers(0, 2, payload)])]
+        beacons = panel(stream, frames, 4.0, sync, rng, tail=False)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(None, None, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods, kept=kept)
+        require(reports_of(beacons[0], seg), "weak_beacon: no report")
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "weak_beacon: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        options = dict(seg.options, legacy_energy=True)
+        legacy = um.Chip(4, observe=False, **options).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_energy"):
+            require(not any(c == carrier for entries in legacy.lists.values() for _, c, _ in entries),
+                    "weak_beacon: listed with the energy shifted by 7")
+        return seg, beacons, t
+
+    seg, beacons, t = with_retries(build, 3333)
+    model = seg.model
+    seg.read(("reg", ADDR_FLOOR_INIT), t)
+    for w in (start, beacons[0]["sync_end"]):
+        seg.read(("floor", word), model.window_done[w] + 40, model.window_done[w + 1])
+        seg.read(("floor", 64 * (1 - channel) + 5), model.window_done[w] + 40, model.window_done[w + 1])
+    seg.read(("energy", word), model.window_done[beacons[0]["end"]] + 40)
+    check_reports(seg)
+    write_case(out, "weak_beacon", [setup, seg])
+    describe("weak_beacon", seg)
+    return seg
+
+
+def case_floor_step(out):
+    """FLOOR_INIT is written as 0 and a core reset makes the sweep start
+    every floor there. Noise alone then passes the threshold, and the
+    floors climb a unit a window, the least step, until four times the
+    floor reaches the noise energy, and then follow the noise. A steady
+    tone of 4 codes, a bin energy of about 60, climbs the same way until
+    its floor passes a quarter of its energy, and then leaves the list for
+    good. With a step that may be 0 every floor would stay at 0."""
+    periods = 40
+    carrier, channel = 33, 0
+    word = 64 * channel + carrier
+    quiet = 64 * (1 - channel) + 20
+
+    writes, t = setup_writes(None, None, {}, control=None)
+    writes.append((t, ADDR_FLOOR_INIT, 0))
+    setup = Segment([MIDSCALE] * (3 * WINDOW), writes, 3)
+    setup.read(("reg", ADDR_FLOOR_INIT), t + SLOT)
+    kept = setup.model.kept_registers()
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        stream.tone(channel, carrier, 4.0, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(None, None, {}, control=None)
+        seg = Segment(codes, writes, periods, kept=kept)
+        model = seg.model
+        for trace in seg.traces.values():
+            listed = [w for w, entries in trace.lists.items() if any((ch, c) == (channel, carrier) for ch, c, _ in entries)]
+            require(listed and max(listed) < periods // 2, "floor_step: tone listed in windows %s" % listed)
+        floors = [model.timelines[("floor", word)].at(model.window_done[w + 1]) & 0xFFFFFF for w in range(12)]
+        require(all(b - a == 1 for a, b in zip(floors[1:9], floors[2:10])),
+                "floor_step: tone floors %s" % floors)
+        return seg, t
+
+    seg, t = with_retries(build, 3434)
+    model = seg.model
+    seg.read(("reg", ADDR_FLOOR_INIT), t)
+    for key in (("floor", word), ("floor", quiet)):
+        seg.read(key, t + SLOT, 256 + 64)
+    for w in range(1, periods - 3, 2):
+        for key in (("floor", word), ("floor", quiet)):
+            seg.read(key, model.window_done[w] + 40, model.window_done[w + 1])
+    seg.read(("reg", ADDR_TIMING), 256 * (periods - 3))
+    write_case(out, "floor_step", [setup, seg])
+    describe("floor_step", seg)
+    return seg
+
+
+def case_panel_change(out):
+    """Panel A locks at its third hit and goes after its frame 5, and panel
+    B, whose frames begin 17 windows after A's, starts in the same frame.
+    B's syncs end before position L - 1 of A's frames, where the history
+    has too few windows to score them. Stray syncs end at positions L + 3
+    to L + 6 of frames 6 to 9, which have no prediction, and the lock
+    counts none of them, so it is lost at the conclusion of frame 9, four
+    frames after A went. The history restarts after the loss, so B's first
+    hit comes in frame 11, and B locks at its third hit, in frame 13, and
+    keeps the lock. HOP_PERIOD is 12, so A's words of frames 2 to 5 would
+    mask B's first four locked frames if they were used for a prediction."""
+    frame_len, hop_period, length, payload = 20, 12, 8, 4
+    first_start, offset, last_a = 1, 17, 5
+    periods = 18 * frame_len + 8
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        count = periods // frame_len + 1
+        first = hopping_frames(first_start, frame_len, last_a + 1, [(9, 1), (37, 0)], payload, rng)
+        second = hopping_frames(first_start + offset + frame_len * last_a, frame_len, count - last_a,
+                                [(22, 0), (52, 1)], payload, rng)
+        beacons = panel(stream, first, 800, sync, rng)
+        beacons += panel(stream, second, 800, sync, rng)
+        strays = []
+        for k, (position, carrier, channel) in enumerate(((12, 30, 0), (14, 45, 1), (11, 30, 0), (13, 45, 1))):
+            end = first[0]["start"] + frame_len * (last_a + 1 + k) + position
+            reference = end - length
+            phase = float(rng.uniform(0, 2 * np.pi))
+            stream.tone(channel, carrier, 800, phase, 128 * reference, 128 * (reference + 1))
+            for j, chip in enumerate(sync):
+                phase += np.pi * chip
+                stream.tone(channel, carrier, 800, phase, 128 * (reference + 1 + j), 128 * (reference + 2 + j))
+            strays.append(dict(carrier=carrier, channel=channel, sync_end=end, payload=[], end=end))
+        codes = stream.codes(1.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons + strays)
+        require(not other, "panel_change: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "panel_change: %s" % seg.notes())
+        hit_windows = {h["window"] for h in seg.model.hits}
+        require(all(b["sync_end"] in hit_windows for b in strays), "panel_change: a stray sync gives no hit")
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        require(not any(moves.values()), "panel_change: window moves %s" % moves)
+        model = seg.model
+        events = [(kind, info) for _, kind, info in model.events if kind in ("lock", "loss")]
+        require([kind for kind, _ in events] == ["lock", "loss", "lock"], "panel_change: events %s" % events)
+        ends = [b["sync_end"] for b in beacons]
+        require(events[0][1]["window"] == ends[2] and events[1][1]["frame"] == last_a + 4,
+                "panel_change: events %s" % events)
+        loss = int(event_times(seg, "loss")[0][1] // WINDOW)
+        heard = [b["sync_end"] for b in beacons[last_a + 1:] if b["sync_end"] - length > loss]
+        relock = events[2][1]["window"]
+        require(relock == heard[2], "panel_change: B locks in window %d, not %d" % (relock, heard[2]))
+        require(not any(model.window_pred.get(w) is not None for w in model.window_pred if w > relock),
+                "panel_change: a prediction after B's lock")
+        for b in beacons:
+            if b["end"] + 3 < periods and b["sync_end"] > relock:
+                require(reports_of(b, seg), "panel_change: beacon of window %d not reported" % b["sync_end"])
+        return seg
+
+    seg = with_retries(build, 3535, attempts=40)
+    lock_checks(seg)
+    write_case(out, "panel_change", [seg])
+    describe("panel_change", seg)
+    return seg
+
+
+def case_drift_both(out):
+    """A locked panel that sends its beacon on both channels at once, as in
+    crowded, and whose frame 6 begins a window late and frame 7 on time
+    again. Each slip gives hits at L or L+2 on the predicted carrier on both
+    channels in one window, and the frame timer moves once for that window.
+    A frame of 13 windows puts the two steps 12 windows apart, so they use
+    the same window record, whose flag must clear in between."""
+    frame_len, hop_period, length, payload = 13, 2, 8, 1
+    sequence = [(18, 0), (44, 0)]
+    periods = 10 * frame_len + 4
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(1, frame_len, 11, sequence, payload, rng, slips={6: 1, 7: -1})
+        beacons = panel(stream, frames, 600, sync, rng)
+        beacons += panel(stream, [dict(f, channel=1) for f in frames], 600, sync, rng)
+        codes = stream.codes(4.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "drift_both: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "drift_both: %s" % seg.notes())
+        model = seg.model
+        events = [kind for _, kind, _ in model.events if kind in ("lock", "loss")]
+        require(events == ["lock"], "drift_both: events %s" % events)
+        drifts = [info for _, kind, info in model.events if kind == "drift"]
+        require([d["step"] for d in drifts] == [-1, 1], "drift_both: steps %s" % drifts)
+        require(drifts[1]["window"] - drifts[0]["window"] == 12, "drift_both: steps in windows %s" % drifts)
+        for d in drifts:
+            channels = {h["channel"] for h in model.hits
+                        if h["window"] == d["window"] and h["carrier"] == model.window_pred[d["window"]]}
+            require(channels == {0, 1}, "drift_both: hits of window %d on channels %s" % (d["window"], channels))
+        for b in beacons:
+            if b["end"] + 3 < periods:
+                require(reports_of(b, seg), "drift_both: beacon of window %d not reported" % b["sync_end"])
+        return seg
+
+    seg = with_retries(build, 3636)
+    model = seg.model
+    for time, kind, info in model.events:
+        if kind == "drift":
+            seg.read(("reg", ADDR_FRAME), time + 40)
+            seg.read(("reg", ADDR_FRAME), time + 256 * 4 + 40)
+    lock_checks(seg)
+    write_case(out, "drift_both", [seg])
+    describe("drift_both", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -1819,6 +2196,12 @@ CASE_FUNCTIONS = {
     "full_list": case_full_list,
     "moved_quarter": case_moved_quarter,
     "weak_track": case_weak_track,
+    "two_panels": case_two_panels,
+    "stray_hits": case_stray_hits,
+    "weak_beacon": case_weak_beacon,
+    "floor_step": case_floor_step,
+    "panel_change": case_panel_change,
+    "drift_both": case_drift_both,
 }
 
 

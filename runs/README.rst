@@ -141,6 +141,17 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 889,274
      - 55.4%
+   * - :doc:`eco_01 <eco_01>`
+     - d2aa0a7
+     - ECO stages to the repaired routed database, on an uncommitted trial
+       change of the pruner and the hop predictor (draft)
+     - -4.000 (func, slow, flow's extraction)
+     - -364.3
+     - +0.091 (fast)
+     - none
+     - 0 router, 0 antenna
+     - 922,983
+     - 56.6%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
@@ -152,3 +163,7 @@ which signoff_05 and signoff_06 rebuilt byte for byte. :doc:`mutants_02
 <mutants_02>` is a second draw of sign-off's mutants, with the cases added
 for it. :doc:`cycles_01 <cycles_01>` measures the specification's cycle
 counts on the RTL of signoff_06 in the bench's runs (``make cycles``).
+:doc:`lock_energy_01 <lock_energy_01>` plays the bench of
+release 1.1's amended lock and energy rules on the release 1.0 RTL, where
+its six new cases fail, and on the release 1.1 RTL, where every run passes,
+and gives the weakest beacon that the model decodes with each energy.
