@@ -142,3 +142,6 @@ for it. :doc:`lock_energy_01 <lock_energy_01>` plays the bench of
 release 1.1's amended lock and energy rules on the release 1.0 RTL, where
 its six new cases fail, and on the release 1.1 RTL, where every run passes,
 and gives the weakest beacon that the model decodes with each energy.
+:doc:`mutants_03 <mutants_03>` runs both mutant draws on release 1.1's RTL,
+before and after the changes to stray_hits and drift_both that catch its
+new survivors.
