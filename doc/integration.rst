@@ -277,5 +277,11 @@ Open items
        passing
      - the MISO board load above
    * - Lock tracking keeps one candidate, so two panels whose frames are
-       offset may not lock (signoff/pending)
+       offset may not lock (design review T3). Release 1.1's RTL fixes it
+       but has no signed-off layout yet (runs/signoff_08)
      - a pen near two panels may take longer to lock, or none
+   * - The pruner's energy is 0 for a bin under a magnitude of about 11 in
+       its top 16 bits, so a beacon near the noise is never listed (design
+       review T6). Release 1.1's RTL fixes it, with the same layout status
+     - a pen far from its panel, under 7 to 10 ADC codes of beacon in
+       6 codes of noise, is not decoded (run record lock_energy_01)

@@ -152,6 +152,29 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna
      - 922,983
      - 56.6%
+   * - :doc:`eco_01 <eco_01>`
+     - c819e8b
+     - ECO stages to placement on release 1.1's RTL, sized on estimated
+       wires (stopped there: over the utilization cap)
+     - -4.105 (func, slow, estimated wires)
+     - not read
+     - not read
+     - none
+     - not routed
+     - 928,811
+     - 56.9%
+   * - :doc:`signoff_08 <signoff_08>`
+     - 117d736
+     - release 1.1's RTL laid out from synthesis in release 1.0's frozen
+       die: clean checkout, whole sign-off (``SIGNOFF FAIL``: shift setup,
+       record), own checks (utilization over 56%)
+     - +0.063 (func, slow, sign-off); -0.131 (shift, slow)
+     - -0.300 (shift, slow)
+     - +0.030 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 913,111
+     - 56.3%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed

@@ -2,7 +2,7 @@
 eco_01
 ======
 
-Draft. The first runs of the functional ECO on release 1.0's layout, made
+The runs of the functional ECO on release 1.0's layout. The first were made
 before the 1.1 RTL was merged, on a trial change written for the purpose and
 never committed: the pruner's energy without its ``>> 7``, saturated at
 2**24 - 1, with the floor update rounded to nearest and clipped at 1, and in
@@ -173,6 +173,17 @@ kept on their own group's leaves and its compare chain placed together, and
 likely more area than the 66 um2 that is left, so the 1.1 RTL probably
 cannot be laid out within 56% through this ECO unless the hop predictor's
 logic becomes shallower.
+
+Outcome
+=======
+
+The 1.1 patch fits the cap only before any repair, and the repair that its
+setup miss calls for takes it to 56.86%. The layout of release 1.1 was
+therefore built again from synthesis inside release 1.0's frozen core, die,
+pad ring and pins (run record signoff_08), and the ECO stages stay in the
+flow (``make eco_timing``) for a smaller change. That layout did not fit
+the cap either (56.27%), so the 1.1 RTL as it stands needs about 7,300 um2
+less cell area in this die, whichever way it is laid out.
 
 Not run
 =======

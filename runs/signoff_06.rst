@@ -5,7 +5,7 @@ signoff_06
 The last whole run: ``make FLOW_THREADS=8 signoff`` from a clean clone of
 commit 23a494a with an empty build folder, 99 minutes from 13:54 (27 to the
 GDS, 59 for the views and sign-off, 13 for the own checks), beside a CI run
-and a helper's bench runs. Against signoff_05 the commit adds bench cases
+and other bench runs. Against signoff_05 the commit adds bench cases
 only: full_list and moved_quarter, a longer protocols case, hop history
 reads in long_lock timed to the core cycle after a frame's conclusion, and
 the floor reads of long_lock's first predicted carrier (run record

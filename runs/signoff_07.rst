@@ -7,7 +7,7 @@ clean clone of commit 61da3f9 (tag ``v1.0.1``) with an empty build folder.
 Against signoff_06 (23a494a) the commit adds the weak_track case, the record
 of the second mutant draw and documents, and nothing that the layout reads.
 The run took 109 minutes from 17:25: 22 to the GDS, 1 for the views, 65 for
-sign-off and 21 for the own checks, beside other engineers' simulations and
+sign-off and 21 for the own checks, beside other simulations and
 layout runs that kept the load at twice the cores for its second hour.
 
 The layout is release 1.0's. The routed netlist's SHA-256 is
