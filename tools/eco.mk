@@ -84,3 +84,20 @@ eco_timing: eco_route
 	  done; \
 	  cp $$input $(BUILD)/eco_timing/$(FLOW_TOP).odb && cp $${input%.odb}.def $(BUILD)/eco_timing/$(FLOW_TOP).def)
 	@grep -h "^eco timing" $(BUILD)/eco_timing/eco_timing.log
+
+# Release 1.0's hand-off views, from the rebuilt database, beside this release's: the
+# abstract, the pad list and the port timing must not change for integration. Fillers are
+# the only cells that the final stage adds, so the routed database gives the same views.
+RELEASE_VIEWS := $(RELEASE_BUILD)/views
+
+.PHONY: release-views
+
+release-views: release
+	@mkdir -p $(RELEASE_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_OUT=$(RELEASE_VIEWS) FINAL_DB=$(RELEASE_DB) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(RELEASE_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(RELEASE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/pad_table.py --def $(RELEASE_BUILD)/eco/$(FLOW_TOP).def $(PAD_TABLE_LIBS) --out $(RELEASE_VIEWS)/pads.rst
+
