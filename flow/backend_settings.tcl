@@ -25,6 +25,12 @@ set head_delay_extra_cells 3
 # and half of it is kept for routing and the fast corner.
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# Cells of the tree, named: left to choose, the tree builder kept release 1.1's netlist to
+# buffers alone so that every path from the clock is alike, which put 32% on the latency and
+# 5,600 um2 on the area, and made shift setup into the SRAMs miss (run record signoff_08).
+# With inverters and buffers named it builds release 1.0's tree exactly as it did unasked.
+set cts_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 # The SRAM clock gate hangs this much higher in the tree than the flops' leaves, measured
 # at the slow corner

@@ -16,7 +16,7 @@ set_dont_touch [get_cells scan_head_delay_*]
 # Clock trees
 # Leaves hold at most eight sinks, the kit's fanout limit, which binds clock nets too.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_cells
 set_propagated_clock [all_clocks]
 
 # SRAM clock branch
