@@ -4,9 +4,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/uplink_chip.toml
+# --record for a release run, which renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci cases check-cases lock function signoff symbol-phase weak-beacon clean ir-views scan-definitions \
-        pad-table
+        pad-table views-compare
 
 all: place
 
@@ -42,10 +44,17 @@ scan-definitions: $(FLOW_SCAN_STAGE)
 	  --out $(BUILD)/views/scan_definitions.json
 
 # Pad list of the integration notes, from the final layout
+PAD_TABLE_LIBS = --io-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	  --bond-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 pad-table:
-	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def \
-	  --io-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-	  --bond-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --out doc/pads.rst
+	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out doc/pads.rst
+
+# The abstract, the pad list and the port timing against release 1.0's, which integration
+# keeps: equal, or the report says what moved
+views-compare: views release-views
+	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out $(BUILD)/views/pads.rst
+	$(PYTHON) scripts/compare_views.py --before $(RELEASE_VIEWS) --after $(BUILD)/views \
+	  --out $(BUILD)/views/compare_release_1.0.rpt
 
 # Sign-off groups that need only the sources
 lock:
@@ -73,9 +82,10 @@ weak-beacon:
 # own checks
 # release builds the frozen check's start, release 1.0's routed database
 signoff: final views release
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) ir-views || status=1; exit $$status
+	$(MAKE) ir-views || status=1; \
+	$(MAKE) views-compare || status=1; exit $$status
 
 # The two IR results beside the other hand-off views: the workload's from sign-off, the
 # scan shift's from the own check
