@@ -62,7 +62,9 @@ set limits_before [llength [limit_misses]]
 puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d core pins over a limit" \
   $setup_before $hold_before $limits_before]
 
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+# Hold under the repair's margin is repaired too, not only a miss: sign-off's extraction read
+# hold 3 ps lower than this stage's in runs signoff_07 and signoff_08.
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $limits_before == 0} {
   file copy -force $route_db $out_dir/uplink_chip.odb
   file copy -force [file rootname $route_db].def $out_dir/uplink_chip.def
   puts "eco: nothing to repair, the routed database is passed on unchanged ([expr {[clock seconds] - $start}] s)"
@@ -89,7 +91,7 @@ if {$setup_before < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp -skip_remap \
     -skip_gate_cloning
 }
-if {$hold_before < 0 || [least_slack min] < 0} {
+if {$hold_before < $eco_hold_margin || [least_slack min] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
 }
 
