@@ -2,7 +2,8 @@
 """Compares two releases' hand-off views for integration: the abstract (LEF), the pad list
 and the port timing of the timing models.
 
-The abstract and the pad list must be equal byte for byte. The timing models must have the
+The abstract must be equal byte for byte, and the pad list line for line after the comment
+that names the layout it was written from. The timing models must have the
 same pins, directions and arcs (related pin, timing type, sense and tables); their values
 are listed by how far they moved, since a new layout moves every delay a little. Exit 0 only
 if every view was read and nothing that must be equal differs.
@@ -131,15 +132,32 @@ def read_liberty(path):
     return pins
 
 
-def compare_bytes(label, before, after, report):
+def without_header(text):
+    """The text after its leading reST comment lines, which name the file it was written from."""
+    lines = text.splitlines()
+    while lines and lines[0].startswith(".. ") and "::" not in lines[0]:
+        lines.pop(0)
+    return lines
+
+
+def compare_bytes(label, before, after, report, header=False):
     for path in (before, after):
         if not path.is_file():
             raise ViewError(f"{path} is missing")
-    if before.read_bytes() == after.read_bytes():
+    if header:
+        old = without_header(before.read_text())
+        new = without_header(after.read_text())
+        if not old:
+            raise ViewError(f"{before} has nothing after its header")
+        if old == new:
+            report.append(f"equal     {label}: {after.name}, {len(new)} lines after the header comment")
+            return True
+    elif before.read_bytes() == after.read_bytes():
         report.append(f"equal     {label}: {after.name}, {after.stat().st_size} bytes")
         return True
-    old = before.read_text().splitlines()
-    new = after.read_text().splitlines()
+    else:
+        old = before.read_text().splitlines()
+        new = after.read_text().splitlines()
     changed = sum(1 for a, b in zip(old, new) if a != b) + abs(len(old) - len(new))
     first = next((i for i, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
     report.append(f"DIFFERENT {label}: {changed} lines differ, the first at line {first + 1}")
@@ -202,7 +220,7 @@ def main():
     report = [f"before {args.before}", f"after  {args.after}"]
     try:
         same = compare_bytes("abstract", args.before / "uplink_chip.lef", args.after / "uplink_chip.lef", report)
-        same &= compare_bytes("pad list", args.before / "pads.rst", args.after / "pads.rst", report)
+        same &= compare_bytes("pad list", args.before / "pads.rst", args.after / "pads.rst", report, header=True)
         for corner in CORNERS:
             name = f"uplink_chip_{corner}.lib"
             same &= compare_timing(corner, args.before / name, args.after / name, report, args.moved)
