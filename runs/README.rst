@@ -6,9 +6,10 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_04 (release 1.0), and signoff_05, signoff_06 and
-signoff_07 (release 1.0.1), which rebuilt that layout, hold to them in all 17
-items. Slacks are the func
+layout of signoff_10 (release 1.1), written there with ``--record``.
+Before it they came from signoff_04 (release 1.0), and signoff_05,
+signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
+to them in all 17 items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
 uncertainty, from wires estimated at placement unless the stage says
 otherwise; hold is before the clock tree where the stage is ``place``. Area is
@@ -175,6 +176,31 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 913,111
      - 56.3%
+   * - :doc:`signoff_09 <signoff_09>`
+     - c0e5b41
+     - release 1.1 with the tree's cells named, synthesis at its highest
+       effort and hold repaired to a margin after routing: clean checkout,
+       whole sign-off (``SIGNOFF FAIL``: ``rtl`` on registers that synthesis
+       moved), own checks pass, views comparison failed on a comment line
+     - +0.342 (func, slow, sign-off); +0.065 (shift, slow)
+     - 0.000
+     - +0.088 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 903,085
+     - 55.9%
+   * - :doc:`signoff_10 <signoff_10>`
+     - f422d13
+     - release run of release 1.1: clean checkout, whole sign-off
+       (``SIGNOFF OPEN`` on MISO's listed row), own checks, views compared
+       with release 1.0's
+     - +0.342 (func, slow, sign-off); +0.065 (shift, slow)
+     - 0.000
+     - +0.088 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 903,085
+     - 55.9%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed

@@ -182,8 +182,12 @@ setup miss calls for takes it to 56.86%. The layout of release 1.1 was
 therefore built again from synthesis inside release 1.0's frozen core, die,
 pad ring and pins (run record signoff_08), and the ECO stages stay in the
 flow (``make eco_timing``) for a smaller change. That layout did not fit
-the cap either (56.27%), so the 1.1 RTL as it stands needs about 7,300 um2
-less cell area in this die, whichever way it is laid out.
+the cap either (56.27%), so the 1.1 RTL as it stands needed about 7,300 um2
+less cell area in this die, whichever way it is laid out. The layout from
+synthesis then fitted at 55.90%, with the clock tree built from inverters
+and buffers as release 1.0's and synthesis at its highest effort (run
+records signoff_09 and signoff_10). The ECO was not tried again with that
+synthesis.
 
 Not run
 =======
