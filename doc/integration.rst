@@ -12,6 +12,68 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.1
+===========
+
+Release 1.1 (tag ``v1.1``, run signoff_10) changes the lock tracking and
+the pruner's energy scale (design review T3 and T6). It was laid out again
+inside release 1.0's die, pad ring and pins, which sign-off's frozen check
+holds to release 1.0's database, so the package, the bond plan and the
+board stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View (build/views)
+     - Release 1.1 against release 1.0
+   * - Netlist, with and without supply pins
+     - new: 54,781 cells by sign-off's count against 55,186, and a new
+       placement, so every instance name of the logic may differ
+   * - Parasitics (SPEF) at three corners
+     - new, from the new routing
+   * - Timing model (Liberty) at three corners
+     - same pins, directions, capacitances, arcs and tables; values moved
+       by up to 0.97 ns at the slow corner (below)
+   * - GDS
+     - new core; the pad ring, the seal ring and the die are release 1.0's
+   * - Scan definitions for the tester
+     - new: chains of 731 to 739 flops in place of 722 to 730, 5,897 flops
+       in all against 5,825; pins, groups, periods and the dead period as
+       before
+   * - Abstract (LEF)
+     - equal byte for byte
+   * - Pad list
+     - equal line for line
+   * - Each mode's constraints as the tools read them
+     - the same constraints, written against the new netlist
+
+``make views-compare`` builds release 1.0's views from its rebuilt database
+and compares them with release 1.1's (scripts/compare_views.py; the
+report is build/views/compare_release_1.0.rpt). From signoff_10:
+
+.. code-block:: text
+
+   before build/release_1.0/views
+   after  build/views
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 966.4 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at typ: 151 tables, largest move 554.2 ps at the tables' first or last point
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at fast: 151 tables, largest move 323.0 ps at the tables' first or last point
+   PASS compare_views: abstract, pad list and port arcs equal
+
+At the slow corner the largest moves of the port timing are the path from
+``spi_cs_n`` to MISO's enable (0.97 ns earlier), the setup of ``rst_n``
+at ``spi_sclk`` (0.81 ns less), MISO after SCLK falls (0.58 ns earlier)
+and the windows of the SPI inputs at ``spi_sclk`` (up to 0.41 ns). Clock
+to ``irq``, ``frame_sync``, ``adc_clk`` and ``frame_lock`` moved by 0.34
+ns at most, and the setup and hold windows of ``adc_data`` at ``clk_core``
+by 0.27 ns at most. Every budget of "Timing at the pads" below is met in
+every mode at every corner.
+
 Pads
 ====
 
@@ -19,7 +81,7 @@ The die outline and the tables below are written by scripts/pad_table.py
 from the final layout (``make pad-table``), here the layout of release 1.0.1
 (commit 61da3f9, tag ``v1.0.1``, run signoff_07), which is release 1.0's,
 so the die size and the bond pad positions follow the layout whenever it is
-rebuilt.
+rebuilt. Release 1.1's layout gives the same list line for line (below).
 
 .. include:: pads.rst
 
@@ -77,19 +139,21 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - Limit
      - Run
    * - Sustained-window workload
-     - 51.7 mW, taken as it is
-     - 7.17 mV (0.598%)
-     - 3.15 mV (0.262%)
+     - 54.1 mW, taken as it is
+     - 5.22 mV (0.435%)
+     - 3.45 mV (0.288%)
      - 1.6% (2% at 1.25 times)
-     - sign-off ``ir``, signoff_07
+     - sign-off ``ir``, signoff_10
    * - Scan shift at 40 MHz
-     - 48.6 mW, taken at 1.25 times (60.8 mW)
-     - 6.90 mV
-     - 4.62 mV
+     - 49.1 mW, taken at 1.25 times (61.4 mW)
+     - 6.61 mV
+     - 4.64 mV
      - 24 mV (2%)
-     - own check ``ir-shift``, signoff_07
+     - own check ``ir-shift``, signoff_10
 
-These figures are from the release run of release 1.0.1 (runs/signoff_07).
+These figures are from the release run of release 1.1 (runs/signoff_10).
+Release 1.0.1's were 51.7 mW, 7.17 and 3.15 mV, and 48.6 mW, 6.90 and
+4.62 mV (signoff_07).
 
 Start-up
 ========
@@ -126,7 +190,8 @@ Timing at the pads
 ==================
 
 Every figure is at the pad and was met by sign-off in every mode at the
-slow, typical and fast corners (signoff_07). Inputs were timed with a
+slow, typical and fast corners (signoff_10, and signoff_07 for release
+1.0.1). Inputs were timed with a
 driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
 
 .. list-table::
@@ -213,8 +278,8 @@ the same file, so a file that no longer matches the netlist fails that
 check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
-after group 0, each 2.93 to 3.02 ns at the fast corner and 6.75 to 6.91 ns
-at the slow one (own check ``stagger``, signoff_07). The tester does not
+after group 0, each 2.95 to 3.00 ns at the fast corner and 6.79 to 6.89 ns
+at the slow one (own check ``stagger``, signoff_10). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
@@ -272,16 +337,15 @@ Open items
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
    * - The chip is not signed off for MISO's load alone: the release run
-       of release 1.0.1 (runs/signoff_07, a clean checkout of its tagged
-       commit) ends SIGNOFF OPEN on that row, with every other check
-       passing
+       of release 1.1 (runs/signoff_10, a clean checkout) ends SIGNOFF OPEN
+       on that row, with every other check passing, as release 1.0.1's
+       did (signoff_07)
      - the MISO board load above
-   * - Lock tracking keeps one candidate, so two panels whose frames are
-       offset may not lock (design review T3). Release 1.1's RTL fixes it
-       but has no signed-off layout yet (runs/signoff_08)
-     - a pen near two panels may take longer to lock, or none
-   * - The pruner's energy is 0 for a bin under a magnitude of about 11 in
-       its top 16 bits, so a beacon near the noise is never listed (design
-       review T6). Release 1.1's RTL fixes it, with the same layout status
-     - a pen far from its panel, under 7 to 10 ADC codes of beacon in
-       6 codes of noise, is not decoded (run record lock_energy_01)
+   * - Release 1.0.1 keeps one lock candidate, so two panels whose frames
+       are offset may not lock (design review T3), and its pruner's energy
+       is 0 for a bin under a magnitude of about 11 in its top 16 bits, so
+       a beacon near the noise is never listed (T6). Release 1.1 fixes both
+     - on release 1.0.1 hardware, a pen near two panels may take longer to
+       lock, or none, and a pen far from its panel, under 7 to 10 ADC codes
+       of beacon in 6 codes of noise, is not decoded (run record
+       lock_energy_01)

@@ -9,10 +9,11 @@ around the core ``uplink_core``, which holds ten SRAM macros and the standard
 cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
 the slow corner (1.08 V, 125 C).
 
-The released design, at ``LANES`` = 4, synthesizes to 55,186 cells by
-sign-off's count (``synth_cells``, signoff_07). The synthesis report of the
-same run gives 55,154, because it counts standard cells alone and leaves out
-the 32 signal pads (19 input, 12 output and one tri-state). Neither figure
+Release 1.1, at ``LANES`` = 4, synthesizes to 54,781 cells by sign-off's
+count (``synth_cells``, signoff_10), at the synthesis tool's highest effort.
+The synthesis report of the same run gives 54,749, because it counts
+standard cells alone and leaves out the 32 signal pads (19 input, 12 output
+and one tri-state). Release 1.0.1 gave 55,186 and 55,154 (signoff_07). Neither figure
 includes the supply pads or the macros. The first plan estimated about
 30,000 cells before any synthesis, and the design was neither cut nor padded
 to meet that estimate.
