@@ -15,7 +15,7 @@ specification.
 Release 1.1
 ===========
 
-Release 1.1 (tag ``v1.1``, run signoff_10) changes the lock tracking and
+Release 1.1 (commit dbb3563, tag ``v1.1``, run signoff_10) changes the lock tracking and
 the pruner's energy scale (design review T3 and T6). It was laid out again
 inside release 1.0's die, pad ring and pins, which sign-off's frozen check
 holds to release 1.0's database, so the package, the bond plan and the
