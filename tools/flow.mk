@@ -56,9 +56,10 @@ define flow_stage
 endef
 
 synth:
-	$(call flow_stage,synth,$(FLOW_RTL) tools/synth.tcl flow/settings.tcl $(FLOW_SDC),LANES=$(LANES) $(FLOW_RTL),\
+	$(call flow_stage,synth,$(FLOW_RTL) tools/synth.tcl flow/settings.tcl scripts/expand_delay_lines.py $(FLOW_SDC),LANES=$(LANES) $(FLOW_RTL),\
 	  SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT=$(BUILD)/synth LANES=$(LANES) SYNTH_FILES="$(FLOW_RTL)" \
-	  $(GATESYN) tools/synth.tcl)
+	  $(GATESYN) tools/synth.tcl && \
+	  $(PYTHON) scripts/expand_delay_lines.py $(BUILD)/synth/$(FLOW_TOP).boxed.v --expect 3 --out $(BUILD)/synth/$(FLOW_TOP).v)
 	@awk '/sg13g2_IOPad/ {pads += $$1; next} /RM_IHPSG13/ {macros += $$1; next} \
 	  /sg13g2_/ {cells += $$1} END {printf "synth: %d standard cells, %d pads, %d macros (LANES=$(LANES))\n", cells, pads, macros}' \
 	  $(BUILD)/synth/cell_usage.rpt | tee $(BUILD)/synth/cell_count.rpt

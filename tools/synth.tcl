@@ -16,8 +16,12 @@ read_lef -library $platform_dir/lef/sg13g2_stdcell.lef
 
 # Pads come only from the RTL, and the platform's unused cells stay out
 set_dont_use $dont_use_cells
+unset_dont_use sg13g2_slgcp_1
 
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(SYNTH_FILES)
+# The stagger delay lines stay out of synthesis as boxes: with their delay cells on the core
+# clock, no enable of that clock was turned into a clock gate (SEQ-011, "no enable can be
+# taken"). The synthesis recipe puts their cells back, under the RTL's names.
+read_rtl -top $top -parameter LANES=$::env(LANES) -blackbox delay_line {*}$::env(SYNTH_FILES)
 
 # Every register of the RTL stays under its own name and polarity, so that scan and the
 # equivalence proof see the same flops as the source.
@@ -25,15 +29,23 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates for load enables of four bits and more, with the kit's gate that has a test
+# enable. Synthesis ties that pin low, and the scan stage joins it to scan_en. Up to eight
+# registers behind a gate keep its output within the fanout limit, with no tree behind it.
+# The SPI target and the TAP run on spi_sclk, on both edges, and keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -except {u_core.u_host.u_spi u_core.u_test.u_tap}
+
+# Synthesis times every clock at one period, without the constraints: with the core clock
+# created on its port, no enable was turned into a clock gate (SEQ-011). The period is the
+# core's 7.5 ns less the constraints' 0.225 ns uncertainty and 5% derate. The layout stages
+# and sign-off time the netlist against the full constraints. The highest effort gave 0.6%
+# less area than the default (2,214,026 against 2,227,720 um2, pads and macros included) for
+# about four minutes more.
+synthesize -effort max -period 6.9 -stages $out_dir/stages
+
 set flow_test_pins_free 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-
-# Highest effort: release 1.1's netlist at the default effort laid out to 56.01% utilization
-# in release 1.0's core, over the 56% cap; at this effort it came to 55.89%, with 3,000 um2
-# less cell area after the clock tree and better setup, for about three minutes more.
-# Release 1.0's netlist is kept as it was built (tools/release_1.0/synth.tcl).
-synthesize -effort max -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+write_netlist $out_dir/$top.boxed.v
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
