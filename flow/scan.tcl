@@ -23,6 +23,31 @@ proc pad_core_net {port pin} {
 
 source flow/scan_plan.tcl
 
+# Test enable of the clock gates that synthesis made
+# Synthesis ties it low. On scan_en, like the lane gates' own, every gate stays open in shift.
+set scan_enable_net [[lindex [pad_core_net scan_en p2c] 1] getNet]
+# Every such gate hangs on the core clock or behind a lane gate, and gates rising-edge flops.
+set gate_clock_nets [list $clock_net]
+foreach gate $lane_gates { lappend gate_clock_nets [[$gate findITerm GCLK] getNet] }
+set inferred_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {clockgate$*} [$inst getName]]} continue
+  if {[[$inst findITerm CLK] getNet] ni $gate_clock_nets} {
+    error "scan: clock gate [$inst getName] is not on the core clock"
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      error "scan: clock gate [$inst getName] drives [[$iterm getInst] getName], not a scan flop"
+    }
+  }
+  set test_enable [$inst findITerm SCE]
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  incr inferred_gates
+}
+puts "scan: test enable of $inferred_gates inferred clock gates on scan_en"
+
 # Group clocks
 for {set k 1} {$k < 4} {incr k} {
   set group_clock [[[$block findInst u_core.u_clocks.u_group_mux_$k.u_cell] findITerm X] getNet]

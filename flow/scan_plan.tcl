@@ -15,25 +15,48 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # A gated branch moves as one item, so that each gate and its flops share a group clock
+# Flops behind a gate, also behind the gates that synthesis put inside a gated lane
+proc gated_members {gate} {
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match sg13g2_sdfrbp* $master]} {
+      lappend members $inst
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      lappend members {*}[gated_members $inst]
+    }
+  }
+  return $members
+}
 set gated_flops {}
 set members_of [dict create]
 foreach gate $lane_gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend gated_flops $inst
-      dict lappend members_of $gate $inst
-    }
-  }
+  set members [gated_members $gate]
+  lappend gated_flops {*}$members
+  dict set members_of $gate $members
 }
 set flop_count [expr {[llength $scan_flops] + [llength $gated_flops]}]
 
 # Port registers join group 0 wherever they are placed, so that every port path is
-# timed on the unstaggered clock
+# timed on the unstaggered clock. So do the registers that feed an SRAM input: the SRAMs
+# take the direct clock, and in shift group 3 launches 20 ns late at the slow corner, which
+# left deep paths into the SRAMs short of setup.
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    lappend sram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
 set port_registers [dict create]
 foreach cell [concat \
     [get_fanin -to [get_ports $group0_outputs] -startpoints_only -only_cells] \
-    [get_fanout -from [get_ports $group0_inputs] -endpoints_only -only_cells]] {
+    [get_fanout -from [get_ports $group0_inputs] -endpoints_only -only_cells] \
+    [get_fanin -to $sram_inputs -startpoints_only -only_cells]] {
   if {[get_full_name $cell] eq ""} continue
   set inst [sta::sta_to_db_inst $cell]
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
@@ -46,6 +69,25 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A gate with a port register behind it goes to group 0 with all its flops
+set forced_gates {}
+foreach gate $lane_gates {
+  foreach inst [dict get $members_of $gate] {
+    if {[dict exists $port_registers [$inst getName]]} {
+      lappend forced_gates $gate
+      break
+    }
+  }
+}
+set forced_flops {}
+foreach gate $forced_gates {
+  foreach inst [dict get $members_of $gate] {
+    lappend forced_flops $inst
+    dict unset port_registers [$inst getName]
+  }
+}
+lappend forced_flops {*}[dict values $port_registers]
+
 # Items: {x y weight instance}
 set items {}
 foreach inst $scan_flops {
@@ -54,6 +96,7 @@ foreach inst $scan_flops {
   }
 }
 foreach gate $lane_gates {
+  if {$gate in $forced_gates} continue
   set members [dict get $members_of $gate]
   set sum_x 0
   set sum_y 0
@@ -89,7 +132,7 @@ set group_target [list]
 for {set k 0} {$k < 4} {incr k} {
   lappend group_target [expr {$flop_count / 4 + ($k < $flop_count % 4 ? 1 : 0)}]
 }
-set forced [dict size $port_registers]
+set forced [llength $forced_flops]
 lassign [split_items $items [expr {[lindex $group_target 1] + [lindex $group_target 2]}] 1] south north
 lassign [split_items $north [expr {[lindex $group_target 0] - $forced}] 0] region(0) region(3)
 lassign [split_items $south [lindex $group_target 1] 0] region(1) region(2)
@@ -108,7 +151,8 @@ for {set k 0} {$k < 4} {incr k} {
     }
   }
 }
-lappend group_flops(0) {*}[dict values $port_registers]
+lappend group_flops(0) {*}$forced_flops
+lappend group_gates(0) {*}$forced_gates
 for {set k 0} {$k < 4} {incr k} {
   set share [expr {100.0 * [llength $group_flops($k)] / $flop_count}]
   puts [format "scan: group %d has %d flops (%.1f%%) and %d clock gates" $k [llength $group_flops($k)] $share [llength $group_gates($k)]]
@@ -120,7 +164,7 @@ for {set k 0} {$k < 4} {incr k} {
 # taken from group 0's edge nearest that chain, and never from a synchronizer's first stage.
 set spare_group0 {}
 foreach inst $group_flops(0) {
-  if {![regexp {\.stage1(\$|$)} [$inst getName]] && ![dict exists $port_registers [$inst getName]]} {
+  if {![regexp {\.stage1(\$|$)} [$inst getName]] && $inst ni $forced_flops} {
     lappend spare_group0 $inst
   }
 }
@@ -212,3 +256,11 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan: chain lengths $lengths"
 if {$longest > 1.05 * $shortest} { error "scan: chains differ by over 5%" }
+
+# Every scan flop on a chain
+set design_scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr design_scan_flops }
+}
+set chained [tcl::mathop::+ {*}$lengths]
+if {$chained != $design_scan_flops} { error "scan: $chained flops on the chains, $design_scan_flops in the design" }
