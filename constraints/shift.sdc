@@ -39,8 +39,9 @@ set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" *]
 set_false_path -from [get_clocks {clk_core clk_group*}] \
   -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
-# Every lane clock gate has its test enable on scan_en, so it is open throughout shift and
-# its functional enable, which may come from another group, is not sampled. Proof: the
-# gate's clock is CLK and latch(GATE | SCE) by its Liberty function, with SCE at 1 here.
-set lane_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *u_lane.u_gate*]
-set_false_path -to [get_pins -of_objects $lane_gates -filter "lib_pin_name == GATE"]
+# Every lane clock gate and every gate that synthesis infers has its test enable on
+# scan_en, so it is open throughout shift and its functional enable, which may come from
+# another group, is not sampled. Proof: the gate's clock is CLK and latch(GATE | SCE) by its
+# Liberty function, with SCE at 1 here.
+set test_enabled_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" {*u_lane.u_gate* clockgate*}]
+set_false_path -to [get_pins -of_objects $test_enabled_gates -filter "lib_pin_name == GATE"]
