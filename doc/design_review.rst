@@ -396,3 +396,120 @@ bin magnitude of about 1.99 ``A`` there.
      - stated in the interface specification (``u_energy``); unchanged from
        release 1.0
      - none (documentation)
+
+Review of register clock gating and the spare cells
+===================================================
+
+The new sections of plan.rst ("Register clock gating" under Clocks, resets
+and modes, and "Spare cells" under Floorplan) were reviewed before the
+synthesis, scan and layout changes, from the requirements, the plan and the
+interface specification alone. The cases worked through were a gated bank
+across two scan groups, an enable launched from another group in shift and
+in capture, the first cycle after each reset, a host write in the cycle that
+its bank's gate closes, BIST at 133 MHz, four-state start-up, and fast-corner
+hold between gated and ungated branches. The gated bank across groups, the
+enable in capture, the resets, the host write, BIST, start-up and the enable
+budget held as written. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - G1
+     - The rule reached falling-edge registers and the ``spi_sclk`` domain:
+       the kit's gate is transparent while its clock is low, so a bank on a
+       falling edge, such as the SPI output shifter, would load one edge late
+     - serious
+     - only rising-edge ``clk_core`` registers are gated; synthesis leaves
+       out the SPI target and the TAP, and the scan stage stops on a gate
+       that is not on the core clock or behind a lane gate
+     - scan stage (``scan: ... inferred clock gates``); ``bench`` on the
+       netlists (``gatesim``); ``equiv``
+   * - G2
+     - Nothing took the gates' enables out of shift timing: an enable from
+       group 0 into a gate of group 3 showed as a hold miss of about 8.8 ns
+       at the fast corner, which no repair can mend within the functional
+       budget
+     - serious
+     - constraints/shift.sdc extends the lane gates' false path to the
+       ``GATE`` pin of every inferred gate, with the proof from the cell's
+       function (``SCE`` is ``scan_en``, 1 in shift)
+     - ``slack`` in shift at both corners; ``exceptions``
+   * - G3
+     - The requirements put clock gates behind wrappers, and the inferred
+       gates are kit cells that synthesis places
+     - moderate
+     - kept and stated in the plan: the rule binds the gates that the RTL
+       writes, which stay in ``clock_gate``; the inferred gates are no RTL,
+       and the proofs take each as its bank's enable
+     - ``equiv``, ``rtl``
+   * - G4
+     - The plan showed no area budget: 55.90% with 1% of reserve on top
+       would pass the 56% ceiling
+     - moderate
+     - the area that gating returns and the reserve are measured on the
+       placed and routed design (runs/power_01), against a 55.0% target
+     - placement utilization in signoff_11
+   * - G5
+     - A spare flip-flop with its scan enable tied low samples its data pin
+       in shift, so a fix that uses one across groups makes a shift hold
+       path that no repair can mend
+     - moderate
+     - the spare flip-flops' scan enable is on ``scan_en`` and their scan
+       input is tied low, so in shift they load 0 and their data pin is never
+       sampled
+     - own check ``check-spares``
+   * - G6
+     - The plan assumed that the tree builder balances gated against ungated
+       registers, without a figure
+     - moderate
+     - measured: the skew within each group and the fast-corner hold are
+       given for the routed design (runs/power_01)
+     - ``clocks``, ``slack``
+   * - G7
+     - The reserve conflicts with the requirement that every cell serves
+       the function
+     - moderate
+     - kept: the reserve serves metal-only fixes of the next release, and
+       its cells are counted apart from the design's own in the README and
+       the run record
+     - none (documentation)
+   * - G8
+     - "One gate for each eight bits" can leave a gate with one register
+     - minor
+     - the plan says a wide bank is shared over gates of four to eight
+       registers; the synthesized netlist has 4 to 8 behind every inferred
+       gate
+     - runs/power_01 (registers behind each gate)
+   * - G9
+     - The four-bit threshold was argued on area, where two bits already pay
+       for a gate
+     - minor
+     - the plan gives the real reason: the gate's latch and clock pin switch
+       every cycle, and each gate is one more clock sink and one more early
+       enable
+     - none (documentation)
+   * - G10
+     - One tie cell for a whole cluster would drive about 28 pins, over the
+       fanout limit of 8
+     - minor
+     - each tie cell of a cluster drives at most eight inputs
+     - ``electrical``; own check ``check-spares``
+   * - G11
+     - Lane clock gating said that the bin output registers are never gated,
+       which the new rule contradicts
+     - minor
+     - reworded: they are never behind a lane gate
+     - none (documentation)
+   * - G12
+     - The dead-period margin of 9.75 ns in the Scan section did not follow
+       from the figures beside it
+     - minor
+     - recomputed from the last falling edge at the pad: the muxes switch
+       14.5 ns after group 3's clock has fallen at the slow corner
+     - own check ``stagger``

@@ -201,7 +201,7 @@ filtered. A lane whose carrier in pass ``j`` is masked gets its clock gated
 for that pass. Each lane's gate follows its own pass count, which starts two
 cycles per lane later than lane 0, and stays open through the dump cycle into
 the output register, so a watched carrier's bin is never cut. The sample chain
-and the bin output registers are never gated. A gate is also closed while the
+and the bin output registers are never behind a lane gate. A gate is also closed while the
 bank idles and for carriers of 64 and above. A masked carrier's bin is still
 emitted with a stale value. The pruner leaves its floor and energy words
 untouched and never lists it, but stores it in the bin macro, so the symbol
@@ -831,6 +831,53 @@ holds the BIST instruction; it is off in shift and capture. Every functional
 clock gate has its test enable tied to ``scan_en``, so it is open throughout
 shift, and its functional enable is not timed in shift.
 
+Register clock gating
+---------------------
+
+A register that keeps its value unless its load enable is 1 is clocked
+through a clock gate where four or more bits share that enable, so the bank
+neither toggles its clock pins nor needs a feedback multiplexer while it
+holds. Synthesis infers the gates from the enables that the RTL writes
+(``if (enable) bank <= value``), with the kit's latch-based gate
+``sg13g2_slgcp_1`` (enable ``GATE``, test enable ``SCE``). At most eight
+registers hang behind one gate, so a gate drives its registers directly within
+the kit's fanout limit of 8 and needs no tree of its own. A wider bank is
+shared out over several gates on the same enable, each with four to eight
+registers. A gate's latch and clock pin switch every cycle, whether it is open
+or not, and every gate is one more sink for the clock tree and one more
+enable to time against the earlier clock at the gate. Below four bits that
+outweighs the saving, so such banks keep their multiplexers. Registers without
+a load enable (counters that move every cycle, pipeline and sample registers,
+synchronizers) are never gated. Only rising-edge registers of ``clk_core``
+are gated: the SPI target and the TAP, which run on both edges of
+``spi_sclk``, keep their multiplexers, since the gate's latch is built for a
+rising edge.
+
+The gates are inferred rather than written into the RTL because the RTL, its
+bench and its cases stay exactly as in release 1.1: each gate carries the
+enable that the RTL gives its bank, and the equivalence proofs take a gate as
+that enable. The ``clock_gate`` wrapper stays for the four lane gates, whose
+enable follows the carrier mask and pass count (see Lane clock gating), and
+for the SRAM gate.
+
+The gate takes the clock one level above its registers, so the enable must
+settle ahead of the edge at the gate, earlier than at the registers by the
+gate's own delay (about 0.3 ns at the slow corner). That leaves the enable
+the period less the uncertainty, the gate's setup and that delay, about
+6.8 ns at 133 MHz, which sign-off times as clock-gating setup. Each inferred
+gate's test enable is joined to ``scan_en`` by the scan stage, as the lane
+gates' is, so every gate is open throughout shift and its enable is not timed
+in shift. In capture and BIST the gates follow their enables, and all groups
+take the direct clock.
+
+A gate and every register behind it belong to one scan group: when the scan
+stage cuts the groups from the placed design, it moves a gate and its
+registers as one item, as it does for a lane, and hangs the gate on its
+group's clock. A gate with a port register behind it goes to group 0 with all
+its registers. While the core reset is asserted the registers are cleared
+asynchronously, whatever their gates do, and the first edge after its release
+loads only banks whose enable is then 1, exactly as the RTL's hold does.
+
 Scan
 ====
 
@@ -854,9 +901,10 @@ A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
 slow corner. On the routed chip the three steps measure 2.93 to 3.02 ns at
 the fast corner and 6.75 to 6.91 ns at the slow one, and group 3 fires
-20.5 ns after group 0 there (own check ``stagger``, signoff_07). The 35 ns
-dead period covers that offset and a 12.5 ns high phase, with 9.75 ns to
-spare.
+20.5 ns after group 0 there (own check ``stagger``, signoff_07). The dead
+period holds ``clk_core`` low for 35 ns from its last falling edge at the pad
+before ``scan_en`` changes. Group 3's copy of that edge comes 20.5 ns later,
+so the stagger muxes switch 14.5 ns after every group's clock has fallen.
 
 The groups are cut from the placed design by flop count: group 0 in the
 north-west, then south-west, south-east and north-east. A gated lane goes with
@@ -908,6 +956,56 @@ them and are never turned through 90 degrees; every macro has a 40 um halo.
    * - South, middle
      - none
      - clock root, reset synchronizers, TAP and BIST
+
+Spare cells
+-----------
+
+The core holds a reserve of spare cells, so that a later fix can be made by
+changing metal alone. The reserve serves no function: its cells count in the
+utilization, and it stays below 1% of the core. A cluster holds the cells
+that a small fix most often needs, all inputs tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity fixes
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - a missing term or qualifier
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or bypass
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity or parity term
+   * - ``sg13g2_buf_8``
+     - 1
+     - a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a missing register, with reset
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the ties of the cluster's inputs
+
+A fix cuts a tie and draws the new wires. Clusters sit on a grid over every
+standard-cell region, outside the macros' halos, with more of them where the
+control logic lies (hop predictor, correlator bank, pruner and host
+interface), where fixes are likeliest. A spare flip-flop takes the clock of
+the scan group whose region holds it, from that group's own clock net, so a
+new register needs no change to the clock tree; its scan input and scan
+enable are tied low, so it stays off the chains. Every spare instance and
+net is named ``spare_*``, which is how the flow and sign-off find them. The
+flow places the reserve in a stage of its own after scan and before the clock
+tree.
 
 Pad ring
 --------
