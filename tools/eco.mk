@@ -1,39 +1,84 @@
-# Functional ECO on release 1.0's layout, included by the top Makefile
+# Released layouts and the functional ECO on release 1.0's, included by the top Makefile
 
-# Release 1.0's routed database, laid out again from its committed netlist with the
-# release's own stages. The release ran them on 8 threads, and the router's result depends
-# on the count, so it is pinned here.
-RELEASE := release_1.0
-RELEASE_BUILD := $(BUILD)/$(RELEASE)
+# Released layouts, each rebuilt from its own commit: git archive unpacks the commit's tree
+# under the build folder, and the tree's own Makefile runs its synthesis and layout there
+# with the tree's build folder inside it. The netlists must repeat the release's byte for byte.
+
+# Every release was laid out on 8 threads, and the router's result depends on the count
 RELEASE_THREADS := 8
-RELEASE_NETLIST := eco/$(RELEASE)/$(FLOW_TOP).v.gz
-RELEASE_NETLIST_SHA256 := 6e02eb94541a48a71fb80f9c7053ab97be83103e1dc74b8ef3f702b6e45829fa
-RELEASE_ROUTED_SHA256 := ad06beca3e79be350d49fdb4f9f3b36d6a3842f012b2216578ce95a4c93b371f
-RELEASE_DB := $(RELEASE_BUILD)/eco/$(FLOW_TOP).odb
 
-.PHONY: release
+# Release 1.0, tag v1.0
+RELEASE_1.0_COMMIT := 3b12fa7
+RELEASE_1.0_SYNTH_SHA256 := 6e02eb94541a48a71fb80f9c7053ab97be83103e1dc74b8ef3f702b6e45829fa
+RELEASE_1.0_ROUTED_SHA256 := ad06beca3e79be350d49fdb4f9f3b36d6a3842f012b2216578ce95a4c93b371f
+
+# Release 1.1, tag v1.1
+RELEASE_1.1_COMMIT := dbb3563
+RELEASE_1.1_SYNTH_SHA256 := 280a368988be66d7fcbac8dcf3b1c177d4d98c5e8412e2faea956f4e4a765932
+RELEASE_1.1_ROUTED_SHA256 := dea528cd4bc071628cb9a507436af93c9cef8050399f78ce78b4240db8d2dfec
+
+release_dir = $(BUILD)/release_$(1)
+release_tree = $(BUILD)/release_$(1)/tree
+release_build = $(BUILD)/release_$(1)/tree/build
+release_routed = $(BUILD)/release_$(1)/routed/$(FLOW_TOP).v
+
+# $(1) release, $(2) stage, $(3) netlist, $(4) expected SHA-256
+define release_check
+	@sum=$$(sha256sum < $(3) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(4)" ]; then \
+	  echo "release $(1): $(2) netlist SHA-256 $$sum, as released"; \
+	else \
+	  echo "release $(1): $(2) netlist SHA-256 $$sum differs from the release's $(4)"; \
+	  echo "release $(1): failed at the $(2) stage"; exit 1; \
+	fi
+endef
+
+# The tree's make gets none of this make's flags or command-line variables, to keep a LANES
+# or BUILD given here out of it. Make exports command-line variables to every recipe, so
+# they are taken out of the environment by name. The tree's make is not named as $(MAKE)
+# in a recipe line, so make -n shows the tree's build and does not run it.
+release_command_line = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+RELEASE_MAKE = env -u MAKEFLAGS $(addprefix -u ,$(release_command_line)) \
+	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_THREADS)
+
+# The tree is unpacked again only for another commit, and the tree's stages rerun only when
+# their inputs change, so a second call costs little. $(1) release
+define release_rebuild
+	@commit=$$(git rev-parse -q --verify '$(RELEASE_$(1)_COMMIT)^{commit}') || { \
+	  echo "release $(1): commit $(RELEASE_$(1)_COMMIT) is not in this clone, which needs its full history (git fetch --unshallow)"; \
+	  exit 1; }; \
+	tree=$(call release_tree,$(1)); \
+	if [ "$$(cat $$tree/.commit 2>/dev/null)" != "$$commit" ]; then \
+	  echo "release $(1): unpacking $$commit into $$tree"; \
+	  rm -rf $$tree && mkdir -p $$tree && git archive $$commit | tar -x -C $$tree && echo $$commit > $$tree/.commit \
+	    || { echo "release $(1): could not unpack $$commit"; exit 1; }; \
+	fi
+	cd $(call release_tree,$(1)) && $(RELEASE_MAKE) synth
+	$(call release_check,$(1),synthesis,$(call release_build,$(1))/synth/$(FLOW_TOP).v,$(RELEASE_$(1)_SYNTH_SHA256))
+	cd $(call release_tree,$(1)) && $(RELEASE_MAKE) eco
+	@mkdir -p $(dir $(call release_routed,$(1)))
+	@ROUTED_DB=$(call release_build,$(1))/eco/$(FLOW_TOP).odb NETLIST_OUT=$(call release_routed,$(1)) \
+	  $(LAYPNR) -threads 1 -exit flow/routed_netlist.tcl > $(call release_dir,$(1))/routed/routed_netlist.log 2>&1 \
+	  || { tail -5 $(call release_dir,$(1))/routed/routed_netlist.log; echo "release $(1): no routed netlist"; exit 1; }
+	$(call release_check,$(1),routed,$(call release_routed,$(1)),$(RELEASE_$(1)_ROUTED_SHA256))
+endef
+
+.PHONY: release release-1.1
 
 release:
-	@mkdir -p $(RELEASE_BUILD)/synth
-	@gunzip -c $(RELEASE_NETLIST) > $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
-	@echo "$(RELEASE_NETLIST_SHA256)  $(RELEASE_BUILD)/synth/$(FLOW_TOP).v" | sha256sum --status -c \
-	  || { echo "release: $(RELEASE_NETLIST) is not release 1.0's netlist"; exit 1; }
-	$(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) FLOW_THREADS=$(RELEASE_THREADS) -o synth eco
-	@ROUTED_DB=$(RELEASE_DB) NETLIST_OUT=$(RELEASE_BUILD)/eco/$(FLOW_TOP).v \
-	  $(LAYPNR) -threads 1 -exit flow/routed_netlist.tcl > $(RELEASE_BUILD)/eco/routed_netlist.log 2>&1 \
-	  || { tail -5 $(RELEASE_BUILD)/eco/routed_netlist.log; echo "release: no netlist from $(RELEASE_DB)"; exit 1; }
-	@if echo "$(RELEASE_ROUTED_SHA256)  $(RELEASE_BUILD)/eco/$(FLOW_TOP).v" | sha256sum --status -c; then \
-	  echo "release: routed netlist equals release 1.0's (SHA-256 $(RELEASE_ROUTED_SHA256))"; \
-	else \
-	  echo "release: routed netlist $$(sha256sum < $(RELEASE_BUILD)/eco/$(FLOW_TOP).v | cut -c1-16) differs from release 1.0's"; \
-	  exit 1; \
-	fi
+	$(call release_rebuild,1.0)
+
+release-1.1:
+	$(call release_rebuild,1.1)
+
+# Release 1.0's routed database, the start of the ECO
+RELEASE_DB := $(call release_build,1.0)/eco/$(FLOW_TOP).odb
 
 # The patch: cones of the registers that the new RTL changes, copied from its synthesis into
 # the start database, and the logic left dead swept
-ECO_BEFORE := $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
-ECO_ROUTED := $(RELEASE_BUILD)/eco/$(FLOW_TOP).v
-ECO_START_SCAN := $(RELEASE_BUILD)/scan/scan_chains.json
+ECO_BEFORE := $(call release_build,1.0)/synth/$(FLOW_TOP).v
+ECO_ROUTED := $(call release_routed,1.0)
+ECO_START_SCAN := $(call release_build,1.0)/scan/scan_chains.json
 ECO_INPUTS := flow/eco_settings.tcl $(FLOW_LAYOUT_INPUTS)
 # Placement, repair and routing of the patch depend on the thread count, as the release's
 # stages do, so the ECO's stages run on the release's count whatever FLOW_THREADS says
@@ -85,19 +130,30 @@ eco_timing: eco_route
 	  cp $$input $(BUILD)/eco_timing/$(FLOW_TOP).odb && cp $${input%.odb}.def $(BUILD)/eco_timing/$(FLOW_TOP).def)
 	@grep -h "^eco timing" $(BUILD)/eco_timing/eco_timing.log
 
-# Release 1.0's hand-off views, from the rebuilt database, beside this release's: the
-# abstract, the pad list and the port timing must not change for integration. Fillers are
-# the only cells that the final stage adds, so the routed database gives the same views.
-RELEASE_VIEWS := $(RELEASE_BUILD)/views
+# Hand-off views of the releases, which integration keeps: the abstract, the pad list and
+# the port timing of a new layout are compared with them. Release 1.1's come from its tree's
+# own views target, which runs the final stage first.
+RELEASE_1.1_VIEWS := $(call release_build,1.1)/views
+
+.PHONY: release-views-1.1
+
+release-views-1.1: release-1.1
+	cd $(call release_tree,1.1) && $(RELEASE_MAKE) views
+	$(PYTHON) scripts/pad_table.py --def $(call release_build,1.1)/final/$(FLOW_TOP).def $(PAD_TABLE_LIBS) \
+	  --out $(RELEASE_1.1_VIEWS)/pads.rst
+
+# Release 1.0's views come from its routed database without the final stage, because
+# fillers are the only cells that the final stage adds and they change none of these views
+RELEASE_1.0_VIEWS := $(call release_dir,1.0)/views
 
 .PHONY: release-views
 
 release-views: release
-	@mkdir -p $(RELEASE_VIEWS)
+	@mkdir -p $(RELEASE_1.0_VIEWS)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_OUT=$(RELEASE_VIEWS) FINAL_DB=$(RELEASE_DB) \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(RELEASE_VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -5 $(RELEASE_VIEWS)/views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_OUT=$(RELEASE_1.0_VIEWS) FINAL_DB=$(RELEASE_DB) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(RELEASE_1.0_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(RELEASE_1.0_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/pad_table.py --def $(RELEASE_BUILD)/eco/$(FLOW_TOP).def $(PAD_TABLE_LIBS) --out $(RELEASE_VIEWS)/pads.rst
-
+	$(PYTHON) scripts/pad_table.py --def $(call release_build,1.0)/eco/$(FLOW_TOP).def $(PAD_TABLE_LIBS) \
+	  --out $(RELEASE_1.0_VIEWS)/pads.rst

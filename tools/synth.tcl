@@ -31,7 +31,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Highest effort: release 1.1's netlist at the default effort laid out to 56.01% utilization
 # in release 1.0's core, over the 56% cap; at this effort it came to 55.89%, with 3,000 um2
 # less cell area after the clock tree and better setup, for about three minutes more.
-# Release 1.0's netlist is kept as it was built (tools/release_1.0/synth.tcl).
+# Releases are rebuilt with the script of their own commit (make release).
 synthesize -effort max -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/cell_usage.rpt
