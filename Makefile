@@ -15,8 +15,8 @@ all: place
 # The ECO stages (tools/eco.mk) patch release 1.0's layout with the current RTL, but the
 # release 1.1 patch did not fit the 56% utilization cap nor close setup (runs/eco_01), so the
 # layout is built again from synthesis, with the die, pad ring and pins of release 1.0 held by
-# sign-off's frozen check. FLOW_FINAL_FROM=eco_timing FLOW_SCAN_STAGE=eco_place builds the
-# ECO instead.
+# sign-off's frozen check against release 1.1's layout, which kept them.
+# FLOW_FINAL_FROM=eco_timing FLOW_SCAN_STAGE=eco_place builds the ECO instead.
 FLOW_FINAL_FROM := eco
 FLOW_SCAN_STAGE := scan
 
@@ -49,12 +49,12 @@ PAD_TABLE_LIBS = --io-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_i
 pad-table:
 	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out doc/pads.rst
 
-# The abstract, the pad list and the port timing against release 1.0's, which integration
+# The abstract, the pad list and the port timing against release 1.1's, which integration
 # keeps: equal, or the report says what moved
-views-compare: views release-views
+views-compare: views release-views-1.1
 	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out $(BUILD)/views/pads.rst
-	$(PYTHON) scripts/compare_views.py --before $(RELEASE_VIEWS) --after $(BUILD)/views \
-	  --out $(BUILD)/views/compare_release_1.0.rpt
+	$(PYTHON) scripts/compare_views.py --before $(RELEASE_1.1_VIEWS) --after $(BUILD)/views \
+	  --out $(BUILD)/views/compare_release_1.1.rpt
 
 # Sign-off groups that need only the sources
 lock:
@@ -80,8 +80,9 @@ weak-beacon:
 
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
-# release builds the frozen check's start, release 1.0's routed database
-signoff: final views release
+# release-1.1 builds the frozen check's start and release-views-1.1 the views compared last.
+# A release run also runs make release, which rebuilds release 1.0 for the ECO stages.
+signoff: final views release-1.1 release-views-1.1
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) ir-views || status=1; \

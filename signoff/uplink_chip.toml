@@ -73,11 +73,11 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = "flow/views/bondpad_70x70.lib"
 model = ["flow/views/bondpad_70x70.v"]
 
-# Release 1.0's routed database, rebuilt by make release from its committed netlist
+# Release 1.1's routed layout, rebuilt from its own commit by make release-1.1
 [frozen]
-start = "build/release_1.0/eco/uplink_chip.def"
+start = "build/release_1.1/tree/build/eco/uplink_chip.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.1 keeps release 1.0's die, pad ring and pins, so the package, the board and the abstract stay valid; the layout inside the core is built again (runs/eco_01)"
+reason = "release 1.2 keeps release 1.1's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; the layout inside the core is built again (runs/eco_01)"
 
 # Modes
 
