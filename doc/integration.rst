@@ -47,9 +47,8 @@ board stay as they are.
    * - Each mode's constraints as the tools read them
      - the same constraints, written against the new netlist
 
-``make views-compare`` builds release 1.0's views from its rebuilt database
-and compares them with release 1.1's (scripts/compare_views.py; the
-report is build/views/compare_release_1.0.rpt). From signoff_10:
+In signoff_10, release 1.0's views from its rebuilt database were compared
+with release 1.1's by scripts/compare_views.py:
 
 .. code-block:: text
 
@@ -73,6 +72,11 @@ to ``irq``, ``frame_sync``, ``adc_clk`` and ``frame_lock`` moved by 0.34
 ns at most, and the setup and hold windows of ``adc_data`` at ``clk_core``
 by 0.27 ns at most. Every budget of "Timing at the pads" below is met in
 every mode at every corner.
+
+A later layout is compared with release 1.1 in the same way. ``make
+views-compare`` builds release 1.1's views from its own commit (``make
+release-views-1.1``, in build/release_1.1/tree) and writes the report to
+build/views/compare_release_1.1.rpt.
 
 Pads
 ====

@@ -13,25 +13,37 @@ database and scan chains.
 Start
 =====
 
-``release_1.0/uplink_chip.v.gz`` is release 1.0's synthesized netlist, as
-``make synth`` wrote it at tag ``v1.0`` (commit 3b12fa7) with the synthesis
-script kept beside the other tool files (tools/release_1.0/synth.tcl). The
-layout stages of that commit are the ones in flow/ today, and ``make release``
-runs them on this netlist in build/release_1.0 on 8 threads, as the release
-did. The router's result depends on the thread count, so the count is pinned.
+The start is release 1.0's routed database, rebuilt from the sources of
+its own commit (3b12fa7, tag ``v1.0``). ``make release`` unpacks that
+commit with ``git archive`` into build/release_1.0/tree and runs the tree's
+own ``make FLOW_THREADS=8 eco`` there, so its synthesis script, layout
+scripts and Makefile are the ones that made the release. The tree keeps its
+own build folder (build/release_1.0/tree/build). The routed netlist is then
+written from the tree's database by today's ``flow/routed_netlist.tcl``
+into build/release_1.0/routed. The router's result depends on the thread
+count, so the count is pinned at the release's 8.
+
+Both netlists are checked against the release, and a rebuild that differs
+fails the make and names the stage (synthesis or routed):
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Netlist
      - SHA-256
-   * - synthesized netlist (unpacked)
+   * - synthesized (build/synth/uplink_chip.v in the tree)
      - 6e02eb94541a48a71fb80f9c7053ab97be83103e1dc74b8ef3f702b6e45829fa
-   * - routed netlist, physical cells left out
+   * - routed, physical cells left out
      - ad06beca3e79be350d49fdb4f9f3b36d6a3842f012b2216578ce95a4c93b371f
 
-Both are checked in the flow, and a start that differs fails the make. The
-rebuild takes about 5 minutes on 8 threads.
+The ECO stages read the tree's database, synthesized netlist and scan
+chains, and the routed netlist. ``make release-1.1`` rebuilds release 1.1
+(commit dbb3563) in the same way in build/release_1.1, for sign-off's
+frozen check, and ``make release-views-1.1`` runs that tree's own final
+stage and views for the views comparison. From an empty build folder
+release 1.0 takes about 5 minutes, release 1.1 about 7 and release 1.1's
+views about 15 more. The commit must be in the clone's history, so a
+shallow clone fails here until it is deepened (``git fetch --unshallow``).
 
 Stages
 ======
