@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/uplink_chip.toml
 SIGNOFF_ARGS ?=
 
 .PHONY: all ci cases check-cases lock function signoff symbol-phase weak-beacon clean ir-views scan-definitions \
-        pad-table views-compare
+        pad-table views-compare area-by-unit
 
 all: place
 
@@ -48,6 +48,14 @@ PAD_TABLE_LIBS = --io-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_i
 	  --bond-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 pad-table:
 	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out doc/pads.rst
+
+# Standard-cell area of the final layout by unit and kind
+AREA_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+area-by-unit:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/area_by_unit.py --def $(LAYOUT_BUILD)/final/uplink_chip.def --cell-lef $(AREA_CELL_LEF) \
+	  $(addprefix --lef ,$(filter-out %/sg13g2_tech.lef $(AREA_CELL_LEF),$(FLOW_LEFS))) \
+	  --rst $(BUILD)/reports/area_by_unit.rst --csv $(BUILD)/reports/area_by_unit.csv
 
 # The abstract, the pad list and the port timing against release 1.0's, which integration
 # keeps: equal, or the report says what moved
