@@ -219,3 +219,6 @@ and gives the weakest beacon that the model decodes with each energy.
 :doc:`mutants_03 <mutants_03>` runs both mutant draws on release 1.1's RTL,
 before and after the changes to stray_hits and drift_both that catch its
 new survivors.
+:doc:`power_01 <power_01>` gives release 1.1's standard-cell area by unit
+and kind on the layout of signoff_10 (``make area-by-unit``) and its
+workload power, beside columns for release 1.2 whose figures are to come.
