@@ -49,13 +49,17 @@ foreach inst [$block getInsts] {
 puts "scan: test enable of $inferred_gates inferred clock gates on scan_en"
 
 # Group clocks
+# The lane gates are kept cells, so they are freed for the move and kept again after it.
 for {set k 1} {$k < 4} {incr k} {
   set group_clock [[[$block findInst u_core.u_clocks.u_group_mux_$k.u_cell] findITerm X] getNet]
   foreach inst [concat $group_gates($k) $group_flops($k)] {
     set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] ne $clock_net} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $clock_pin disconnect
     $clock_pin connect $group_clock
+    $inst setDoNotTouch $kept
   }
 }
 
