@@ -20,6 +20,26 @@ set stagger_delay_cell sg13g2_dlygate4sd3_1
 set stagger_cells 12
 set head_delay_extra_cells 3
 
+# Spares
+# One cluster, with a tie-high and a tie-low cell that hold every input
+set spare_cluster {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 2
+}
+# Inputs on the tie-high net, which splits the 30 inputs of a cluster 14 high and 16 low
+set spare_high_inputs {
+  sg13g2_inv_2 A sg13g2_nand2_2 {A B} sg13g2_nor2_2 {} sg13g2_a21oi_2 {A1 A2 B1} sg13g2_o21ai_1 {}
+  sg13g2_mux2_1 {A0 A1 S} sg13g2_xor2_1 {} sg13g2_buf_8 {} sg13g2_sdfrbpq_1 RESET_B
+}
+# A cluster's cells stand in rows of at most this width, four rows in all
+set spare_cluster_width 26.0
+# 215 um makes a 7 by 7 grid, of which 22 points lie clear of the macros and channels
+set spare_pitch 215.0
+# 14 clusters in the control units make 36 in all, 540 cells or 1% of the 54,749 synthesized
+set spare_units {u_core.u_hop_predictor 3 u_core.u_correlator 4 u_core.u_pruner 3 u_core.u_host 4}
+# Macro gaps up to this wide carry the broadcast and pin nets, and clusters keep out of them
+set spare_channel_width 200.0
+
 # Clock tree
 # The kit's fanout limit of 8 binds the leaves. Skew within a scan group may reach 0.6 ns,
 # and half of it is kept for routing and the fast corner.
