@@ -2,7 +2,8 @@
 
 # Release 1.0's routed database, laid out again from its committed netlist with the
 # release's own stages. The release ran them on 8 threads, and the router's result depends
-# on the count, so it is pinned here.
+# on the count, so it is pinned here. Release 1.0 had no spare cells, so its clock trees
+# take the scan stage's database.
 RELEASE := release_1.0
 RELEASE_BUILD := $(BUILD)/$(RELEASE)
 RELEASE_THREADS := 8
@@ -18,7 +19,7 @@ release:
 	@gunzip -c $(RELEASE_NETLIST) > $(RELEASE_BUILD)/synth/$(FLOW_TOP).v
 	@echo "$(RELEASE_NETLIST_SHA256)  $(RELEASE_BUILD)/synth/$(FLOW_TOP).v" | sha256sum --status -c \
 	  || { echo "release: $(RELEASE_NETLIST) is not release 1.0's netlist"; exit 1; }
-	$(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) FLOW_THREADS=$(RELEASE_THREADS) -o synth eco
+	$(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) FLOW_THREADS=$(RELEASE_THREADS) FLOW_CTS_FROM=scan -o synth eco
 	@ROUTED_DB=$(RELEASE_DB) NETLIST_OUT=$(RELEASE_BUILD)/eco/$(FLOW_TOP).v \
 	  $(LAYPNR) -threads 1 -exit flow/routed_netlist.tcl > $(RELEASE_BUILD)/eco/routed_netlist.log 2>&1 \
 	  || { tail -5 $(RELEASE_BUILD)/eco/routed_netlist.log; echo "release: no netlist from $(RELEASE_DB)"; exit 1; }

@@ -9,6 +9,9 @@ FLOW_DESIGN ?= design.json
 # carry
 FLOW_FINAL_FROM ?= eco
 FLOW_SCAN_STAGE ?= scan
+# The stage whose database the clock trees take: spares, or scan for a layout without the
+# spare-cell reserve (release 1.0's)
+FLOW_CTS_FROM ?= spares
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -34,7 +37,7 @@ flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 FLOW_LIBS_QUOTED := $(subst $(flow_space),$(flow_comma) ,$(patsubst %,'%',$(strip $(FLOW_LIBS))))
 
-.PHONY: synth floorplan scan_swap place scan cts route eco final views check-floorplan check-floorplan-selftest equivalence early
+.PHONY: synth floorplan scan_swap place scan spares cts route eco final views check-floorplan check-floorplan-selftest equivalence early
 
 # A stage reruns only when the content of its inputs or its settings changed, or its
 # database is gone. $(1) stage, $(2) input files, $(3) settings, $(4) command
@@ -87,9 +90,16 @@ scan: place
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/scan.tcl)
 	@grep -h "^scan:" $(BUILD)/scan/scan.log
 
-cts: scan
-	$(call flow_stage,cts,$(BUILD)/scan/$(FLOW_TOP).odb $(BUILD)/scan/scan_chains.json flow/cts.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
-	  STAGE_OUT=$(BUILD)/cts SCAN_DB=$(BUILD)/scan/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+# Spare cells in clusters, with their flops on the scan groups' clocks
+spares: scan
+	$(call flow_stage,spares,$(BUILD)/scan/$(FLOW_TOP).odb $(BUILD)/scan/scan_chains.json flow/spares.tcl flow/clock_report.tcl flow/backend_settings.tcl $(FLOW_SETTINGS),,\
+	  STAGE_OUT=$(BUILD)/spares SCAN_DB=$(BUILD)/scan/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/spares.tcl)
+	@grep -h "^spares:" $(BUILD)/spares/spares.log
+
+cts: $(FLOW_CTS_FROM)
+	$(call flow_stage,cts,$(BUILD)/$(FLOW_CTS_FROM)/$(FLOW_TOP).odb $(BUILD)/scan/scan_chains.json flow/cts.tcl flow/clock_report.tcl $(FLOW_LAYOUT_INPUTS),,\
+	  STAGE_OUT=$(BUILD)/cts SCAN_DB=$(BUILD)/$(FLOW_CTS_FROM)/$(FLOW_TOP).odb SCAN_GROUPS=$(BUILD)/scan/scan_chains.json \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/cts.tcl)
 	@tail -n +1 $(BUILD)/cts/final.rpt
 
