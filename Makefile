@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/uplink_chip.toml
 SIGNOFF_ARGS ?=
 
 .PHONY: all ci cases check-cases lock function signoff symbol-phase weak-beacon clean ir-views scan-definitions \
-        pad-table views-compare
+        pad-table views-compare check-spares check-spares-selftest
 
 all: place
 
@@ -55,6 +55,23 @@ views-compare: views release-views
 	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out $(BUILD)/views/pads.rst
 	$(PYTHON) scripts/compare_views.py --before $(RELEASE_VIEWS) --after $(BUILD)/views \
 	  --out $(BUILD)/views/compare_release_1.0.rpt
+
+# The spare-cell reserve in the routed layout and the final netlist, against the spares
+# stage's report
+SPARES_ARGS = --report $(BUILD)/spares/spares.rpt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+check-spares: final
+	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def \
+	  --netlist $(BUILD)/final/uplink_chip.v
+
+# The check must catch a spare cell taken out of the layout
+check-spares-selftest: final
+	@mkdir -p $(BUILD)/check_spares
+	grep -v '^    - spare_c3_nand2_1 ' $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def > $(BUILD)/check_spares/removed.def
+	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/check_spares/removed.def; then \
+	  echo "check-spares-selftest: the removed spare cell passed"; exit 1; \
+	else \
+	  echo "check-spares-selftest: the removed spare cell was caught"; \
+	fi
 
 # Sign-off groups that need only the sources
 lock:
