@@ -39,9 +39,10 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -except {u_core.u
 # created on its port, no enable was turned into a clock gate (SEQ-011). The period is the
 # core's 7.5 ns less the constraints' 0.225 ns uncertainty and 5% derate. The layout stages
 # and sign-off time the netlist against the full constraints. The highest effort gave 0.6%
-# less area than the default (2,214,026 against 2,227,720 um2, pads and macros included) for
-# about four minutes more.
-synthesize -effort max -period 6.9 -stages $out_dir/stages
+# less area (2,214,026 against 2,227,720 um2, pads and macros included), but with gated banks
+# sign-off's rtl check then found 61 hop-predictor registers whose next states it could not
+# pair with the RTL, so the default effort stands.
+synthesize -period 6.9 -stages $out_dir/stages
 
 set flow_test_pins_free 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
