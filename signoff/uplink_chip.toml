@@ -104,12 +104,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
 
-# Synthesis at the highest effort (tools/synth.tcl) moved one register of the hop predictor
-# (run record signoff_09), which the register-by-register check cannot follow
-[[retimed]]
-registers = ["u_core.u_hop_predictor.candidate_valid*"]
-reason = "synthesis at the highest effort keeps the hop predictor's lock candidates' valid bits in another form, so that candidate_valid[1] has no partner in the RTL and eleven registers that read the valid bits differ one step at a time; the placed netlist is proved equal to the RTL as a whole, registers free, by the equivalence proof (make equivalence)"
-
 # Ports
 
 [[timing.port]]
