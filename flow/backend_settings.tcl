@@ -26,7 +26,12 @@ set spare_cluster {
   sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
   sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 2
 }
-# Inputs on the tie-high net, which splits the 30 inputs of a cluster 14 high and 16 low
+# Tie cells of each kind in a cluster, and the inputs that one tie holds: the kit's fanout
+# limit of 8
+set spare_ties 2
+set spare_tie_fanout 8
+# Inputs on the tie-high nets, which split the 28 tied inputs of a cluster 14 high and 14 low,
+# the flops' scan enables being on scan_en
 set spare_high_inputs {
   sg13g2_inv_2 A sg13g2_nand2_2 {A B} sg13g2_nor2_2 {} sg13g2_a21oi_2 {A1 A2 B1} sg13g2_o21ai_1 {}
   sg13g2_mux2_1 {A0 A1 S} sg13g2_xor2_1 {} sg13g2_buf_8 {} sg13g2_sdfrbpq_1 RESET_B

@@ -79,7 +79,10 @@ proc in_channel {x y} {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_limit [ord::microns_to_dbu $spare_cluster_width]
-set cluster_cells {{sg13g2_tiehi tiehi} {sg13g2_tielo tielo}}
+set cluster_cells {}
+for {set n 0} {$n < $spare_ties} {incr n} {
+  lappend cluster_cells [list sg13g2_tiehi tiehi_$n] [list sg13g2_tielo tielo_$n]
+}
 foreach {master count} $spare_cluster {
   regsub {^sg13g2_(.*)_\d+$} $master {\1} kind
   for {set n 0} {$n < $count} {incr n} { lappend cluster_cells [list $master ${kind}_$n] }
@@ -193,9 +196,33 @@ proc nearest_group {x y} {
   return $best
 }
 
+# Scan enable of the nearest scan flop
+# A spare flop's scan enable is on scan_en and its scan input tied low, so in shift it loads 0
+# and its data pin, which a fix may wire to another group, is never sampled.
+set enable_sites {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+  lappend enable_sites [list {*}[centre $inst] [[$inst findITerm SCE] getNet]]
+}
+proc nearest_enable {x y} {
+  global enable_sites
+  set best_distance -1
+  foreach site $enable_sites {
+    lassign $site sx sy net
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
 # Clusters
 # Detailed placement makes the cells legal. Flop reset pins and the inputs listed in
-# spare_high_inputs take the tie-high net, every other input the tie-low net. Outputs stay open.
+# spare_high_inputs take a tie-high net, every other input a tie-low net, each tie within the
+# fanout limit. Outputs stay open.
 set index 0
 set clusters {}
 foreach point $points {
@@ -204,8 +231,13 @@ foreach point $points {
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   set group [nearest_group $x $y]
   set name spare_c$index
-  set tie_high [odb::dbNet_create $block ${name}_tie_hi]
-  set tie_low [odb::dbNet_create $block ${name}_tie_lo]
+  set tie_nets [dict create]
+  for {set n 0} {$n < $spare_ties} {incr n} {
+    dict set tie_nets hi $n [odb::dbNet_create $block ${name}_tie_hi_$n]
+    dict set tie_nets lo $n [odb::dbNet_create $block ${name}_tie_lo_$n]
+  }
+  set tie_loads [dict create hi 0 lo 0]
+  set scan_enable [nearest_enable $x $y]
   foreach cell $cluster_cells offset $offsets {
     lassign $cell master_name suffix
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_$suffix]
@@ -216,18 +248,28 @@ foreach point $points {
       set pin [$mterm getName]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       if {$pin eq "L_HI"} {
-        $iterm connect $tie_high
+        $iterm connect [dict get $tie_nets hi [lindex [split $suffix _] end]]
+        continue
       } elseif {$pin eq "L_LO"} {
-        $iterm connect $tie_low
+        $iterm connect [dict get $tie_nets lo [lindex [split $suffix _] end]]
+        continue
       } elseif {[$mterm getIoType] ne "INPUT"} {
         continue
       } elseif {[string match sg13g2_sdfrbp* $master_name] && $pin eq "CLK"} {
         $iterm connect $group_net($group)
+        continue
+      } elseif {[string match sg13g2_sdfrbp* $master_name] && $pin eq "SCE"} {
+        $iterm connect $scan_enable
+        continue
       } elseif {$pin in [dict get $spare_high_inputs $master_name]} {
-        $iterm connect $tie_high
+        set level hi
       } else {
-        $iterm connect $tie_low
+        set level lo
       }
+      set load [dict get $tie_loads $level]
+      if {$load >= $spare_ties * $spare_tie_fanout} { error "spares: $name needs more tie cells" }
+      $iterm connect [dict get $tie_nets $level [expr {$load / $spare_tie_fanout}]]
+      dict set tie_loads $level [expr {$load + 1}]
     }
   }
   lappend clusters [list $name $origin $x $y $group]

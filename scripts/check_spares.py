@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 NEAR_CORNER_UM = 50.0
 LONGEST_TREE = 64
+TIE_FANOUT = 8
 
 
 def read_report(path):
@@ -126,8 +127,8 @@ def main():
     for name, cell in report["cells"].items():
         mixes[cell["cluster"]][cell["master"]] += 1
     reference = mixes[min(mixes, key=lambda c: int(c[7:]))] if mixes else Counter()
-    if reference["sg13g2_tiehi"] != 1 or reference["sg13g2_tielo"] != 1:
-        faults.append("a cluster needs one sg13g2_tiehi and one sg13g2_tielo")
+    if reference["sg13g2_tiehi"] < 1 or reference["sg13g2_tielo"] < 1:
+        faults.append("a cluster needs a sg13g2_tiehi and a sg13g2_tielo")
     for name in clusters:
         if mixes[name] != reference:
             faults.append(f"{name} holds {dict(mixes[name])}, not {dict(reference)}")
@@ -170,13 +171,22 @@ def main():
                     faults.append(f"{name}/CLK is on group {group}'s clock, not group {clusters[cluster]['group']}'s")
                 elif inverters % 2:
                     faults.append(f"{name}/CLK sits behind {inverters} inverters")
+            elif cell["master"].startswith("sg13g2_sdfrbp") and pin == "SCE":
+                design_flops = [inst for inst, member_pin in members.get(net, [])
+                                if member_pin == "SCE" and not inst.startswith("spare_")
+                                and components.get(inst, {}).get("master", "").startswith("sg13g2_sdfrbp")]
+                if not design_flops:
+                    faults.append(f"{name}/SCE is on {net}, which reaches no scan enable of the design's flops")
             else:
                 driver = driver_of(net, members, components, lef_pins)
-                ties = {f"{cluster}_tiehi": "L_HI", f"{cluster}_tielo": "L_LO"}
-                if driver is None or ties.get(driver[0]) != driver[1]:
+                tie_pin = {"tiehi": "L_HI", "tielo": "L_LO"}
+                kind = driver[0][len(cluster) + 1:].split("_")[0] if driver and driver[0].startswith(cluster + "_") else None
+                if driver is None or tie_pin.get(kind) != driver[1]:
                     faults.append(f"{name}/{pin} is on {net}, not on a tie of {cluster}")
-                elif pin == "RESET_B" and driver[0] != f"{cluster}_tiehi":
+                elif pin == "RESET_B" and kind != "tiehi":
                     faults.append(f"{name}/RESET_B is tied low")
+                elif len(members[net]) - 1 > TIE_FANOUT:
+                    faults.append(f"{net} ties {len(members[net]) - 1} inputs, over {TIE_FANOUT}")
 
     # Netlist
     netlist_cells = 0
