@@ -77,10 +77,12 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set gap_filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The repair after routing aims only a little past zero, so that it touches few cells. Hold
-# ends that it leaves get a delay cell each, up to a few.
+# The repair after routing aims only a little past zero for setup, so that it touches few
+# cells, and keeps the clock tree stage's 0.1 ns for hold: at 0.02 ns release 1.2 signed off
+# at +0.065 ns, under release 1.1's +0.088 ns. Hold ends that it leaves get a delay cell
+# each, up to a few.
 set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+set eco_hold_margin 0.1
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_delay_cells_most 20
 
