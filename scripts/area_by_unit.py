@@ -29,7 +29,7 @@ BUFFER = re.compile(r"sg13g2_(buf|inv)_")
 DELAY = re.compile(r"sg13g2_dlygate")
 MUX = re.compile(r"sg13g2_mux2_")
 
-SYNTHESIS_NAME = re.compile(r"_\d+_$")
+SYNTHESIS_NAME = re.compile(r"_\d+_$|clockgate\$_\d+$")
 SPARE_NAME = re.compile(r"(^|\.)spare_")
 TREE_NAME = re.compile(r"(clkbuf_|clone_|eco_clock_leaf_)")
 SCAN_NAME = re.compile(r"(scan_head_delay_|scan_out_gate_)")
@@ -319,7 +319,7 @@ def classify(layout):
         unit = unit_of_name(name)
         if unit:
             named[instance] = unit
-        elif SYNTHESIS_NAME.match(name):
+        elif SYNTHESIS_NAME.match(name) or SYNTHESIS_NAME.search(name):
             traced.add(instance)
         elif (TREE_NAME.match(name) or SCAN_NAME.match(name) or REPAIR_NAME.match(name)
               or PHYSICAL_NAME.match(name) or SPARE_NAME.search(name)):
