@@ -993,19 +993,23 @@ that a small fix most often needs, all inputs tied:
      - 2
      - a missing register, with reset
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 1 each
-     - the ties of the cluster's inputs
+     - 2 each
+     - the ties of the cluster's inputs, at most eight on each
 
-A fix cuts a tie and draws the new wires. Clusters sit on a grid over every
-standard-cell region, outside the macros' halos, with more of them where the
-control logic lies (hop predictor, correlator bank, pruner and host
-interface), where fixes are likeliest. A spare flip-flop takes the clock of
-the scan group whose region holds it, from that group's own clock net, so a
-new register needs no change to the clock tree; its scan input and scan
-enable are tied low, so it stays off the chains. Every spare instance and
-net is named ``spare_*``, which is how the flow and sign-off find them. The
-flow places the reserve in a stage of its own after scan and before the clock
-tree.
+A fix cuts a tie and draws the new wires. There are 36 clusters, 612 cells
+of 10,582 um2 (1.1% of the standard cells and 0.39% of the core): 22 on a
+215 um grid over every standard-cell region, outside the macros' halos and
+the channels between facing macros, and 14 more where the control logic
+lies, where fixes are likeliest (hop predictor 3, correlator bank 4, pruner
+3, host interface 4). A spare flip-flop takes the clock of the scan group
+whose region holds it, from that group's own clock net, so a new register
+needs no change to the clock tree. Its scan enable is on ``scan_en`` and its
+scan input is tied low, so it stays off the chains and loads 0 in shift,
+and a fix that wires its data pin to another group makes no shift hold path.
+Every spare instance and net is named ``spare_*``, which is how the flow and
+sign-off find them. The flow places the reserve in a stage of its own after
+scan and before the clock tree, and ``make check-spares`` finds every cell of
+it, placed and tied, in the routed layout and the final netlist.
 
 Pad ring
 --------
