@@ -110,6 +110,9 @@ weak-beacon:
 signoff: final views release-1.1 release-views-1.1
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-spares check-spares-selftest || status=1; \
+	$(MAKE) bist bist-fault || status=1; \
+	$(MAKE) area-by-unit || status=1; \
 	$(MAKE) ir-views || status=1; \
 	$(MAKE) views-compare || status=1; exit $$status
 
