@@ -123,3 +123,35 @@ fourth tables). The layout takes the change as a functional ECO.
      - the new energy is 128 times the old, so the old reset value started
        every floor at a magnitude of 32 in place of 362 and listed many more
        bins after a reset
+
+Release 1.2
+===========
+
+Release 1.2 changes no file of rtl/ and leaves design.json as release 1.1
+has it (``git diff v1.1 -- rtl design.json`` is empty). Its savings come
+from synthesis and the layout flow alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and saving
+   * - register clock gating: load enables of four to eight rising-edge
+       ``clk_core`` registers become kit clock gates, 600 of them over
+       4,489 registers
+     - tools/synth.tcl, flow/scan.tcl, flow/scan_plan.tcl,
+       constraints/shift.sdc
+     - power and area: the registers' feedback multiplexers go and held
+       banks stop their clocks (run record power_01)
+   * - synthesis at the default effort, at one period of 6.9 ns, with the
+       stagger delay lines as boxes filled in afterwards
+     - tools/synth.tcl, scripts/expand_delay_lines.py
+     - no gate was inferred otherwise (tools/README.rst); the default
+       effort lets sign-off's rtl check pair every register with the RTL
+   * - spare-cell reserve, 36 clusters of 17 cells
+     - flow/spares.tcl, flow/backend_settings.tcl
+     - room for a metal-only fix; no function
+
+The bench, its cases and the reference model are those of release 1.1, so
+coverage and the mutant draws of the RTL are unchanged.
