@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_10 (release 1.1), written there with ``--record``.
-Before it they came from signoff_04 (release 1.0), and signoff_05,
+layout of signoff_11 (release 1.2), written there with ``--record``.
+Before it they came from signoff_10 (release 1.1), and before that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
 to them in all 17 items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
@@ -201,6 +201,18 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 903,085
      - 55.9%
+   * - :doc:`signoff_11 <signoff_11>`
+     - 524bec5
+     - release run of release 1.2: clean checkout, register clock gating
+       and the spare reserve, whole sign-off (``SIGNOFF OPEN`` on MISO's
+       listed row), own checks, views compared with release 1.1's
+     - +0.304 (func, slow, sign-off); +2.200 (shift, slow)
+     - 0.000
+     - +0.112 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 873,282
+     - 54.79%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
@@ -221,4 +233,4 @@ before and after the changes to stray_hits and drift_both that catch its
 new survivors.
 :doc:`power_01 <power_01>` gives release 1.1's standard-cell area by unit
 and kind on the layout of signoff_10 (``make area-by-unit``) and its
-workload power, beside columns for release 1.2 whose figures are to come.
+workload power, beside release 1.2's from signoff_11.

@@ -4,14 +4,14 @@ power_01: register clock gating and spare cells
 
 This record compares the area and power of release 1.1, as laid out and
 signed off in signoff_10, with those of release 1.2, which adds register
-clock gating and spare cells. Release 1.2 has not been laid out yet, so
-every release 1.2 column below reads "to come" and will be filled in from
-its release run.
+clock gating and spare cells. Release 1.2's columns come from its release
+run, signoff_11 (commit 524bec5): its final DEF through ``make
+area-by-unit`` and its sign-off report.
 
 Area by unit
 ============
 
-We ran ``make area-by-unit`` with ``LAYOUT_BUILD`` set to signoff_10's
+``make area-by-unit`` ran with ``LAYOUT_BUILD`` set to signoff_10's
 build folder. It reads the final DEF and the kit's LEF files and writes
 build/reports/area_by_unit.rst and .csv, and the first two tables of that
 report follow as scripts/area_by_unit.py wrote them, with the release 1.2
@@ -56,7 +56,7 @@ tie cells that the flow named after their macros.
      -
      - 246,495
      - 27.3%
-     - to come
+     - 239,085
    * - ``u_core.u_filter``
      - 114,458
      - 88,686
@@ -68,7 +68,7 @@ tie cells that the flow named after their macros.
      -
      - 203,267
      - 22.5%
-     - to come
+     - 207,263
    * - ``u_core.u_pruner``
      - 51,725
      - 53,919
@@ -80,7 +80,7 @@ tie cells that the flow named after their macros.
      -
      - 105,643
      - 11.7%
-     - to come
+     - 101,180
    * - ``u_core.u_host``
      - 30,892
      - 72,487
@@ -92,7 +92,7 @@ tie cells that the flow named after their macros.
      -
      - 103,379
      - 11.4%
-     - to come
+     - 95,938
    * - ``u_core.u_hop_predictor``
      - 30,578
      - 34,891
@@ -104,7 +104,7 @@ tie cells that the flow named after their macros.
      -
      - 65,469
      - 7.3%
-     - to come
+     - 62,858
    * - ``u_core.u_test``
      - 12,761
      - 27,094
@@ -116,7 +116,7 @@ tie cells that the flow named after their macros.
      -
      - 39,873
      - 4.4%
-     - to come
+     - 35,918
    * - ``u_core.u_timing``
      - 17,201
      - 11,625
@@ -128,7 +128,7 @@ tie cells that the flow named after their macros.
      -
      - 28,825
      - 3.2%
-     - to come
+     - 29,237
    * - ``u_core.u_capture``
      - 9,932
      - 8,832
@@ -140,7 +140,7 @@ tie cells that the flow named after their macros.
      -
      - 18,765
      - 2.1%
-     - to come
+     - 18,159
    * - ``u_core.u_clocks``
      - 316
      - 954
@@ -152,7 +152,7 @@ tie cells that the flow named after their macros.
      - 15
      - 1,958
      - 0.2%
-     - to come
+     - 2,595
    * - ``u_core.u_sb1``
      -
      -
@@ -164,7 +164,7 @@ tie cells that the flow named after their macros.
      - 740
      - 740
      - 0.1%
-     - to come
+     - 740
    * - ``u_core.u_sb0``
      -
      -
@@ -176,7 +176,7 @@ tie cells that the flow named after their macros.
      - 740
      - 740
      - 0.1%
-     - to come
+     - 740
    * - ``u_core.u_bin0``
      -
      -
@@ -188,7 +188,7 @@ tie cells that the flow named after their macros.
      - 472
      - 472
      - 0.1%
-     - to come
+     - 472
    * - ``u_core.u_sym0``
      -
      -
@@ -200,7 +200,7 @@ tie cells that the flow named after their macros.
      - 472
      - 472
      - 0.1%
-     - to come
+     - 472
    * - ``u_core.u_energy``
      -
      -
@@ -212,7 +212,7 @@ tie cells that the flow named after their macros.
      - 240
      - 240
      - 0.0%
-     - to come
+     - 240
    * - ``u_core.u_hop``
      -
      -
@@ -224,7 +224,7 @@ tie cells that the flow named after their macros.
      - 240
      - 240
      - 0.0%
-     - to come
+     - 240
    * - added by the flow
      -
      -
@@ -236,7 +236,7 @@ tie cells that the flow named after their macros.
      -
      - 86,371
      - 9.6%
-     - to come
+     - 78,016
    * - Total
      - 428,151
      - 384,695
@@ -248,7 +248,7 @@ tie cells that the flow named after their macros.
      - 2,918
      - 902,949
      - 100.0%
-     - to come
+     - 873,151
 
 Sign-off's ``cell_area_um2`` of 903,084.94 um2 also counts the 25 antenna
 diodes (136.08 um2), which the report lists apart with 57,727 decap and
@@ -268,52 +268,52 @@ cells and 25 diodes make up sign-off's ``placed_cells`` of 61,410, and the
      - 0
      - 0
      - 1,353
-     - to come
+     - 167 gates, 1,287 behind them, 66 others
    * - ``u_core.u_filter``
      - 4
      - 800
      - 596
-     - to come
+     - 53, 1,076, 320
    * - ``u_core.u_pruner``
      - 0
      - 0
      - 848
-     - to come
+     - 107, 771, 77
    * - ``u_core.u_host``
      - 0
      - 0
      - 1,173
-     - to come
+     - 121, 924, 249
    * - ``u_core.u_hop_predictor``
      - 0
      - 0
      - 549
-     - to come
+     - 71, 493, 56
    * - ``u_core.u_test``
      - 0
      - 0
      - 438
-     - to come
+     - 45, 360, 78
    * - ``u_core.u_timing``
      - 0
      - 0
      - 183
-     - to come
+     - 23, 165, 18
    * - ``u_core.u_capture``
      - 0
      - 0
      - 139
-     - to come
+     - 16, 113, 26
    * - ``u_core.u_clocks``
      - 1
      - 0
      - 15
-     - to come
+     - 2, 4, 11
    * - Total
      - 5
      - 800
      - 5,294
-     - to come
+     - 605, 5,193, 901
 
 Only the four filter lanes have gated registers in release 1.1. The fifth
 gate, in ``u_core.u_clocks``, switches the SRAM clock and has no register
@@ -365,39 +365,39 @@ so do internal, switching and leakage power.
    * - Total
      - ``power_mw``
      - 54.11
-     - to come
+     - 29.10
    * - Registers
      - ``sequential_power_mw``
      - 33.29
-     - to come
+     - 10.28
    * - Clock tree and gates
      - ``clock_power_mw``
      - 11.90
-     - to come
+     - 9.76
    * - Combinational logic
      - ``combinational_power_mw``
      - 6.71
-     - to come
+     - 6.87
    * - SRAM macros
      - ``macro_power_mw``
      - 1.12
-     - to come
+     - 1.12
    * - Pads
      - ``pad_power_mw``
      - 1.08
-     - to come
+     - 1.08
    * - Internal
      - ``internal_power_mw``
      - 38.89
-     - to come
+     - 18.17
    * - Switching
      - ``switching_power_mw``
      - 15.16
-     - to come
+     - 10.88
    * - Leakage
      - ``leakage_power_mw``
      - 0.055
-     - to come
+     - 0.057
 
 The workload ran for 3,321,680 ns (``workload_ns``) and used 179,728 nJ
 (``workload_energy_nj``). Registers take 62% of the power and the clock
@@ -414,28 +414,51 @@ what register clock gating in release 1.2 is meant to reduce.
    * - Standard cells and antenna diodes (um2)
      - ``cell_area_um2``
      - 903,085
-     - to come
+     - 873,282
    * - SRAM macros (um2)
      - ``macro_area_um2``
      - 598,333
-     - to come
+     - 598,333
    * - Core (um2)
      - ``core_area_um2``
      - 2,685,991
-     - to come
+     - 2,685,991
    * - Utilization
      - ``utilisation_pct``
      - 55.90%
-     - to come
+     - 54.79%
 
 Release 1.1 leaves 2,737 um2 of cell area under the specification's 56%
-utilization in this core, and release 1.2's clock gates and spare cells
-must fit in it.
+utilization in this core. Release 1.2 takes 29,803 um2 less with its 605
+clock gates (18,661 um2) and 612 spare cells (10,582 um2) in it, and
+stands at 54.79%, under the release's 55.0% target.
+
+Release 1.2
+===========
+
+Workload power falls from 54.11 to 29.10 mW (46.2% less; the target is
+20%). Registers draw 10.28 mW in place of 33.29: 5,193 of the 6,094
+registers now sit behind 605 gates (4 to 8 registers each, 600 inferred by
+synthesis and the five of the RTL), so a held bank's clock stops and its
+feedback multiplexer is gone. The clock tree and gates fall from 11.90 to
+9.76 mW: the gates add cells to the tree, but the branches behind closed
+gates stop. Combinational power rises from 6.71 to 6.87 mW. The workload
+used 96,675 nJ in place of 179,728.
+
+The standard-cell area by kind moves as follows (release 1.1, then 1.2,
+from the two area tables): logic 428,151 to 363,969 um2, since the
+registers' feedback multiplexers go; registers 384,695 to 384,600; clock
+gates 0 to 18,661; clock tree 16,435 to 24,988, since the gated branches
+take their own buffers; scan 9,963 to 10,912; repair 60,634 to 56,522;
+spares 0 to 10,582; tie 2,918 to 2,918. The three largest units stay the
+correlator bank (239,085 um2, 27.4%), the filter bank (207,263, 23.7%) and
+the pruner (101,180, 11.6%); each pays for what the section above says.
 
 Open
 ====
 
-Release 1.2's layout, its sign-off run and every figure in its columns are
-still to come. Power by unit was not computed, since the report's figures
-are for the whole chip. The shift power, which the IR-drop check uses, is
-not in these tables.
+Power by unit was not computed, since the report's figures are for the
+whole chip. The shift power, which the IR-drop check uses, is not in these
+tables; its IR result is in signoff_11. No further area was recovered at a
+unit's cause: the gating met the utilization target, and no unit's
+structure was changed.
