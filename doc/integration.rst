@@ -12,6 +12,42 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.2
+===========
+
+Release 1.2 (tag ``v1.2``, run signoff_11) changes no RTL, pin, pad or
+register. It adds register clock gating in synthesis and a reserve of 612
+spare cells for metal-only fixes, inside release 1.0's die, pad ring and
+pins, which sign-off's frozen check holds to release 1.1's rebuilt layout.
+For integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.1's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new; the netlist holds 605 clock
+  gates (``clockgate$*`` from synthesis and the RTL's five) and the spare
+  cells (``spare_c*``), which serve no function.
+- The timing models keep release 1.1's pins, arcs and tables; values moved
+  by up to 1.74 ns at the slow corner, most on ``irq`` and ``frame_lock``
+  after ``clk_core`` (later) and on MISO after ``spi_cs_n``. Every budget
+  of "Timing at the pads" below is still met in every mode at every corner.
+- Scan definitions keep the chains' lengths (731 to 739), groups and
+  periods; the groups' separation at the fast corner is 2.039 ns (2.104
+  in release 1.1, 2.0 in the plan).
+- Workload power is 29.1 mW (54.1 in release 1.1), with a static IR drop
+  of 4.05 mV; the shift case reads 7.94 mV on VDD.
+
+``make views-compare`` (build/views/compare_release_1.1.rpt, signoff_11):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1743.6 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+   PASS compare_views: abstract, pad list and port arcs equal
+
 Release 1.1
 ===========
 
@@ -340,8 +376,9 @@ Open items
    * - MISO's pad pin carries 10.25 pF against the 10 pF range of the
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
-   * - The chip is not signed off for MISO's load alone: the release run
-       of release 1.1 (runs/signoff_10, a clean checkout) ends SIGNOFF OPEN
+   * - The chip is not signed off for MISO's load alone: the release runs
+       of release 1.1 (runs/signoff_10) and release 1.2 (runs/signoff_11),
+       each from a clean checkout, end SIGNOFF OPEN
        on that row, with every other check passing, as release 1.0.1's
        did (signoff_07)
      - the MISO board load above
