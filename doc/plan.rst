@@ -9,9 +9,12 @@ around the core ``uplink_core``, which holds ten SRAM macros and the standard
 cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
 the slow corner (1.08 V, 125 C).
 
-Release 1.1, at ``LANES`` = 4, synthesizes to 54,781 cells by sign-off's
-count (``synth_cells``, signoff_10), at the synthesis tool's highest effort.
-The synthesis report of the same run gives 54,749, because it counts
+Release 1.2, at ``LANES`` = 4, synthesizes to 48,044 cells by sign-off's
+count (``synth_cells``, signoff_11), at the default effort with register
+clock gating; its routed core holds 56,731 standard cells, 612 of them
+spares. Release 1.1 synthesized to 54,781 (signoff_10), at the synthesis
+tool's highest effort.
+Release 1.1's synthesis report gives 54,749, because it counts
 standard cells alone and leaves out the 32 signal pads (19 input, 12 output
 and one tri-state). Release 1.0.1 gave 55,186 and 55,154 (signoff_07). Neither figure
 includes the supply pads or the macros. The first plan estimated about
