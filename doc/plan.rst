@@ -613,7 +613,7 @@ predicted carrier at ``L`` or ``L+2`` moves it, and later hits of that window
 window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
-first found on a tie) is written into ``u_hop`` at the frame number mod 256,
+with the tie rule below) is written into ``u_hop`` at the frame number mod 256,
 as given in the interface specification, or an empty word if the frame had
 none. A frame is concluded, and its word written with bit 30 set from the lock
 state at that time, 192 cycles after the ``win_done`` of the next frame's first
@@ -632,6 +632,43 @@ number that was already concluded comes round again, and that frame is then
 concluded a second time, with the best hit of both passes. Hits of the
 search that fall in the lock's frame count for its best hit, but its word
 never predicts.
+
+Tie rule (release 1.3): a strong beacon's carrier ``c`` and both its
+neighbours ``c-1`` and ``c+1`` on the same channel are listed in its sync-end
+window, and all three hit at the same score, since a neighbour carries the
+carrier's leakage with the same chip phases. In a window without a chip flip
+the carrier leads the list; in one whose chip boundaries lie near the middle
+and that holds a flip, the two neighbours lead it with about equal energy
+(Symbol timing above), and the carrier comes last. "First found on a tie"
+then gives the frame's hop word to a neighbour. In a frame with a prediction
+the mask lists the predicted carrier alone, so the neighbours are not there
+to tie; in a frame without one, which is every frame of the search and the
+first ``HOP_PERIOD + 1`` frames of a lock, the neighbour's word is written
+locked, predicts the frame ``HOP_PERIOD`` frames on, and the mask then
+follows the neighbour, which goes on hitting with the carrier's leakage and
+so keeps predicting itself, while the beacon is reported on the neighbour's
+carrier.
+
+A hit takes the frame's best when it is better than the best as above, or
+when all of these hold:
+
+- it ties the best: same score, and both or neither at the beacon's place;
+- it is on the best's channel, an odd number of carriers from the best's
+  (``(c_hit - c_best) mod 4`` is 1 or 3);
+- the window is marked: earlier in the same window, a hit on the best's
+  channel ``2 (mod 4)`` carriers from the best's did not beat it.
+
+The mark is cleared at every ``win_done`` (a window's hits all come in one
+slot between two) and whenever the best changes. Of a carrier and both its
+neighbours at one score, the middle one takes the frame's word in either
+order of the list: with the carrier first, neither neighbour is two carriers
+from it; with the neighbours first, the second marks the window and the
+carrier takes the word. Every other tie keeps the first hit found. The rule
+needs no score order beyond the existing compare, two carrier bits, the
+channel bit and one register, which fit the spare cells beside the hop
+predictor (Spare cells, below). A carrier and a single neighbour, in a frame
+where the other neighbour is not listed, still give the word to the first
+found.
 
 Mask: while locked and a prediction exists for the frame of the window being
 processed, only the predicted carrier (both channels) is unmasked. Mask, lane

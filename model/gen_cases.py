@@ -41,6 +41,7 @@ LEGACY_SWITCHES = {
     "take": ("legacy_take", True),
     "lock": ("legacy_lock", True),
     "energy": ("legacy_energy", True),
+    "tie": ("legacy_tie", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -1420,34 +1421,45 @@ def case_steady_carrier(out):
     return seg
 
 
+DRIFT_FRAME = (32, 2, 12, 15)       # FRAME_LEN, HOP_PERIOD, sync length, payload
+DRIFT_SEQUENCE = [(18, 0), (44, 1)]
+
+
+def drift_signal(seed, periods, clock):
+    """A hopping panel whose clock runs at rate from a symbol offset of
+    origin samples, clock = (origin, rate)."""
+    frame_len, hop_period, length, payload = DRIFT_FRAME
+    rate = clock[1]
+    rng = np.random.default_rng(seed)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    frames = hopping_frames(3, frame_len, int(periods * rate / frame_len) + 2, DRIFT_SEQUENCE, payload, rng)
+    beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+    for b in beacons:
+        b["sync"] = sync
+    writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
+
+    # A beacon carrier's floor still learns its energy in every frame
+    # without a prediction (before lock, and after a frame whose beacon
+    # was missed), so the reset scale of 4.0 lets it leave the list. At
+    # 2.0 it stays listed while its floor is frozen under the mask, and
+    # leaves the list if the floor goes on learning.
+    for carrier, channel in DRIFT_SEQUENCE:
+        writes.append((t, 0x0100 + 64 * channel + carrier, 0x20 << 24))
+        t += SLOT
+    return stream.codes(4.0, seed + 1), writes, t, beacons
+
+
 def drift_case(out, name, rate, origin, seed):
     """A locked panel whose clock is 50 ppm off the pen's, from a symbol
     offset near the move threshold. The run ends four frames after the
     window move."""
-    frame_len, hop_period, length, payload = 32, 2, 12, 15
-    sequence = [(18, 0), (44, 1)]
+    frame_len = DRIFT_FRAME[0]
     clock = (origin, rate)
     longest = 700
 
     def signal(seed, periods):
-        rng = np.random.default_rng(seed)
-        sync = make_sync(length, rng)
-        stream = Stream(periods)
-        frames = hopping_frames(3, frame_len, int(periods * rate / frame_len) + 2, sequence, payload, rng)
-        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
-        for b in beacons:
-            b["sync"] = sync
-        writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
-
-        # A beacon carrier's floor still learns its energy in every frame
-        # without a prediction (before lock, and after a frame whose beacon
-        # was missed), so the reset scale of 4.0 lets it leave the list. At
-        # 2.0 it stays listed while its floor is frozen under the mask, and
-        # leaves the list if the floor goes on learning.
-        for carrier, channel in sequence:
-            writes.append((t, 0x0100 + 64 * channel + carrier, 0x20 << 24))
-            t += SLOT
-        return stream.codes(4.0, seed + 1), writes, t, beacons
+        return drift_signal(seed, periods, clock)
 
     def build(seed):
         codes, writes, t, beacons = signal(seed, longest)
@@ -1505,6 +1517,55 @@ def case_drift_fast(out):
     """The panel's clock 50 ppm fast: the move skips the chip of frame
     position 0 and the next sync ends a window early."""
     return drift_case(out, "drift_fast", 1.0 + 50e-6, 83.0, 15616)
+
+
+def case_tie_neighbour(out):
+    """drift_fast's first stimulus (seed 15616), whose sync-end windows hold
+    a chip flip with the boundaries near their middle: the two neighbours of
+    the beacon's carrier lead the window's list and every hit scores 12. The
+    frame after the lock has no prediction, so the tie rule decides its hop
+    word, which predicts the carrier two frames on. The run ends before the
+    window move."""
+    seed, clock = 15616, (83.0, 1.0 + 50e-6)
+    frame_len = DRIFT_FRAME[0]
+    periods = 244
+    codes, writes, t, beacons = drift_signal(seed, periods, clock)
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+    events = [(kind, info.get("window")) for _, kind, info in model.events if kind in ("lock", "loss", "drift", "move")]
+    require([kind for kind, _ in events] == ["lock"], "tie_neighbour: events %s" % events)
+
+    # The first frame without a prediction after the lock, and the frame
+    # that its word predicts
+    lock_window = events[0][1]
+    unpredicted = model.window_frame[lock_window] + 2
+    predicted = unpredicted + DRIFT_FRAME[1]
+    legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
+    legacy.run(codes, writes, periods)
+    fixed_word, legacy_word = model.hop[unpredicted % 256], legacy.hop[unpredicted % 256]
+    require((fixed_word >> 16) & 63 == DRIFT_SEQUENCE[unpredicted % 2][0] and fixed_word != legacy_word,
+            "tie_neighbour: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
+    require({pred for w, pred in model.window_pred.items() if model.window_frame[w] == predicted} ==
+            {DRIFT_SEQUENCE[predicted % 2][0]}, "tie_neighbour: frame %d not predicted" % predicted)
+
+    # Every beacon of a predicted frame is reported on its own carrier
+    for b in beacons:
+        due = chip_window(model, clock, b["end"])
+        frame = model.window_frame.get(chip_window(model, clock, b["sync_end"]))
+        if frame is not None and frame >= predicted and due is not None and due + 3 < periods:
+            require(reports_of(b, seg, clock), "tie_neighbour: beacon of chip %d not reported" % b["sync_end"])
+
+    # the hop words from the lock's frame on, each read once concluded
+    for frame in range(model.window_frame[lock_window], predicted + 1):
+        first = min(w for w, f in model.window_frame.items() if f == frame + 1 and model.window_pos[w] == 0)
+        seg.read(("hop", frame % 256), model.window_done[first] + 2 * 16 + 40)
+    seg.read(("reg", ADDR_FRAME), model.window_done[min(w for w, f in model.window_frame.items() if f == predicted)] + 40)
+    check_reports(seg)
+    check_lock_pins(seg)
+    seg.pin("lock", 256 * (seg.periods - 2))
+    write_case(out, "tie_neighbour", [seg])
+    describe("tie_neighbour", seg)
+    return seg
 
 
 def case_drift_slow(out):
@@ -2190,6 +2251,7 @@ CASE_FUNCTIONS = {
     "steady_carrier": case_steady_carrier,
     "drift_fast": case_drift_fast,
     "drift_slow": case_drift_slow,
+    "tie_neighbour": case_tie_neighbour,
     "stale_history": case_stale_history,
     "floor_init": case_floor_init,
     "report_overflow": case_report_overflow,

@@ -151,7 +151,7 @@ class Chip:
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
-                 legacy_lock=False, legacy_energy=False,
+                 legacy_lock=False, legacy_energy=False, legacy_tie=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -167,6 +167,7 @@ class Chip:
         self.legacy_batch = legacy_batch
         self.legacy_take = legacy_take
         self.legacy_lock = legacy_lock
+        self.legacy_tie = legacy_tie
         self.legacy_energy = legacy_energy
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
@@ -809,9 +810,22 @@ class Chip:
         place = self.locked and not self.legacy_lock and position == length + 1
         if counts:
             best = self.frame_best.get(frame)
+            # A tie keeps the first hit found, with one exception: a hit on
+            # the best's channel an odd number of carriers from it takes it
+            # on a tie when, earlier in the same window, a hit on that
+            # channel 2 (mod 4) carriers from the best did not beat it (the
+            # window is marked). The mark is cleared when the best changes.
+            # Of a carrier and both its neighbours at one score, the middle
+            # one then wins whatever the list's order.
+            same = best is not None and hit["channel"] == best["channel"] and not self.legacy_tie
+            distance = (hit["carrier"] - best["carrier"]) % 4 if same else 0
+            tie = same and place == best["place"] and hit["score"] == best["score"]
             if best is None or (place and not best["place"]) or \
-                    (place == best["place"] and hit["score"] > best["score"]):
-                self.frame_best[frame] = dict(hit, place=place)
+                    (place == best["place"] and hit["score"] > best["score"]) or \
+                    (tie and best["marked"] == v and distance % 2 == 1):
+                self.frame_best[frame] = dict(hit, place=place, marked=None)
+            elif same and distance == 2:
+                best["marked"] = v
             self.frame_any_hit[frame] = True
 
         if not self.locked:

@@ -328,10 +328,34 @@ module hop_predictor (
         end
     end
 
+    // Tie rule: a hit on the best's channel an odd number of carriers from
+    // it takes it on a tie once the window is marked, that is once a hit of
+    // the same window on that channel 2 (mod 4) carriers from the best did
+    // not beat it. Of a carrier and both its neighbours at one score, the
+    // middle one wins, in any order of the list.
+    reg        tie_marked;
+    wire       tie_channel = (hit_channel == best_channel[hit_parity]);
+    wire [1:0] tie_distance = hit_carrier[1:0] - best_carrier[hit_parity][1:0];
+    wire       tie_takes = tie_marked & tie_channel & tie_distance[0];
+    wire       tie_marks = tie_channel & (tie_distance == 2'd2);
+    wire       tie_wins = (hit_score == best_score[hit_parity]) & tie_takes;
+
     // best hit and tracking per frame parity
     wire tally_fresh = (tally_frame[hit_parity] != hit_frame);
     wire better = tally_fresh | ~best_valid[hit_parity] | (hit_in_place & ~best_in_place[hit_parity]) |
-                  ((hit_in_place == best_in_place[hit_parity]) & (hit_score > best_score[hit_parity]));
+                  ((hit_in_place == best_in_place[hit_parity]) & ((hit_score > best_score[hit_parity]) | tie_wins));
+
+    // The mark lasts until the next win_done, as a window's hits come in
+    // one slot between two, or until the best changes.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tie_marked <= 1'b0;
+        end else if (win_done | (hit_counts & better)) begin
+            tie_marked <= 1'b0;
+        end else if (hit_counts & tie_marks) begin
+            tie_marked <= 1'b1;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
