@@ -17,6 +17,13 @@ RELEASE_1.1_COMMIT := dbb3563
 RELEASE_1.1_SYNTH_SHA256 := 280a368988be66d7fcbac8dcf3b1c177d4d98c5e8412e2faea956f4e4a765932
 RELEASE_1.1_ROUTED_SHA256 := dea528cd4bc071628cb9a507436af93c9cef8050399f78ce78b4240db8d2dfec
 
+# Release 1.2, tag v1.2: the layout at 524bec5, which release 1.2's run built (3bc218a
+# changes only documents after it). Its netlists' SHA-256 were first taken in the rebuild
+# of runs/eco_02, whose layout repeats release 1.2's figures in runs/signoff_11.
+RELEASE_1.2_COMMIT := 524bec5
+RELEASE_1.2_SYNTH_SHA256 := 170ac56f072439c3dea3b890fb13ad07f51bfae00172993e759d85696d97d2b1
+RELEASE_1.2_ROUTED_SHA256 := 25cc16e2ce329ec07622daa5c545f750ac725c206f722cdc9791e100e9fc3a0c
+
 release_dir = $(BUILD)/release_$(1)
 release_tree = $(BUILD)/release_$(1)/tree
 release_build = $(BUILD)/release_$(1)/tree/build
@@ -63,13 +70,16 @@ define release_rebuild
 	$(call release_check,$(1),routed,$(call release_routed,$(1)),$(RELEASE_$(1)_ROUTED_SHA256))
 endef
 
-.PHONY: release release-1.1
+.PHONY: release release-1.1 release-1.2
 
 release:
 	$(call release_rebuild,1.0)
 
 release-1.1:
 	$(call release_rebuild,1.1)
+
+release-1.2:
+	$(call release_rebuild,1.2)
 
 # Release 1.0's routed database, the start of the ECO
 RELEASE_DB := $(call release_build,1.0)/eco/$(FLOW_TOP).odb
@@ -142,6 +152,17 @@ release-views-1.1: release-1.1
 	$(PYTHON) scripts/pad_table.py --def $(call release_build,1.1)/final/$(FLOW_TOP).def $(PAD_TABLE_LIBS) \
 	  --out $(RELEASE_1.1_VIEWS)/pads.rst
 
+# Release 1.2's final layout, with its fillers, is the start of the metal-only patch, and its
+# views are compared with release 1.3's
+RELEASE_1.2_VIEWS := $(call release_build,1.2)/views
+RELEASE_1.2_FINAL := $(call release_build,1.2)/final/$(FLOW_TOP)
+
+.PHONY: release-views-1.2
+
+release-views-1.2: release-1.2
+	cd $(call release_tree,1.2) && $(RELEASE_MAKE) views
+	$(PYTHON) scripts/pad_table.py --def $(RELEASE_1.2_FINAL).def $(PAD_TABLE_LIBS) --out $(RELEASE_1.2_VIEWS)/pads.rst
+
 # Release 1.0's views come from its routed database without the final stage, because
 # fillers are the only cells that the final stage adds and they change none of these views
 RELEASE_1.0_VIEWS := $(call release_dir,1.0)/views
@@ -157,3 +178,17 @@ release-views: release
 	done
 	$(PYTHON) scripts/pad_table.py --def $(call release_build,1.0)/eco/$(FLOW_TOP).def $(PAD_TABLE_LIBS) \
 	  --out $(RELEASE_1.0_VIEWS)/pads.rst
+
+# Release 1.3: the tie rule patched into release 1.2's final layout with spare cells and metal
+# alone (eco/tie_rule.tcl). The patch's register stays off the chains, so the scan chains are
+# release 1.2's. The router's result depends on the thread count, so it is the release's.
+TIE_PATCH_START := $(RELEASE_1.2_FINAL).odb
+
+.PHONY: tie_patch
+
+tie_patch: release-views-1.2
+	$(call flow_stage,tie_patch,$(TIE_PATCH_START) eco/tie_rule.tcl flow/extract.tcl $(FLOW_LAYOUT_INPUTS),threads $(RELEASE_THREADS),\
+	  STAGE_OUT=$(BUILD)/tie_patch START_DB=$(TIE_PATCH_START) \
+	  $(LAYPNR) -threads $(RELEASE_THREADS) -exit eco/tie_rule.tcl && \
+	  cp $(call release_build,1.2)/scan/scan_chains.json $(BUILD)/tie_patch/)
+	@grep -h "^tie rule:" $(BUILD)/tie_patch/tie_patch.log | tail -2
