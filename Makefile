@@ -12,13 +12,13 @@ SIGNOFF_ARGS ?=
 
 all: place
 
-# The ECO stages (tools/eco.mk) patch release 1.0's layout with the current RTL, but the
-# release 1.1 patch did not fit the 56% utilization cap nor close setup (runs/eco_01), so the
-# layout is built again from synthesis, with the die, pad ring and pins of release 1.0 held by
-# sign-off's frozen check against release 1.1's layout, which kept them.
-# FLOW_FINAL_FROM=eco_timing FLOW_SCAN_STAGE=eco_place builds the ECO instead.
-FLOW_FINAL_FROM := eco
-FLOW_SCAN_STAGE := scan
+# Release 1.3 is release 1.2's final layout with the tie rule patched in by spare cells and
+# metal alone (tools/eco.mk, eco/tie_rule.tcl), so the final stage and the views take the
+# patch's database and release 1.2's scan chains. Synthesis of the changed RTL is what
+# sign-off's equivalence compares the patched netlist with. FLOW_FINAL_FROM=eco
+# FLOW_SCAN_STAGE=scan lays the RTL out again from synthesis instead.
+FLOW_FINAL_FROM := tie_patch
+FLOW_SCAN_STAGE := tie_patch
 
 include tools/flow.mk
 include tools/sim.mk
@@ -57,21 +57,23 @@ area-by-unit:
 	  $(addprefix --lef ,$(filter-out %/sg13g2_tech.lef $(AREA_CELL_LEF),$(FLOW_LEFS))) \
 	  --rst $(BUILD)/reports/area_by_unit.rst --csv $(BUILD)/reports/area_by_unit.csv
 
-# The abstract, the pad list and the port timing against release 1.1's, which integration
+# The abstract, the pad list and the port timing against release 1.2's, which integration
 # keeps: equal, or the report says what moved
-views-compare: views release-views-1.1
+views-compare: views release-views-1.2
 	$(PYTHON) scripts/pad_table.py --def $(LAYOUT_BUILD)/final/uplink_chip.def $(PAD_TABLE_LIBS) --out $(BUILD)/views/pads.rst
-	$(PYTHON) scripts/compare_views.py --before $(RELEASE_1.1_VIEWS) --after $(BUILD)/views \
-	  --out $(BUILD)/views/compare_release_1.1.rpt
+	$(PYTHON) scripts/compare_views.py --before $(RELEASE_1.2_VIEWS) --after $(BUILD)/views \
+	  --out $(BUILD)/views/compare_release_1.2.rpt
 
-# The spare-cell reserve in the routed layout and the final netlist, against the spares
-# stage's report
-SPARES_ARGS = --report $(BUILD)/spares/spares.rpt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+# The spare-cell reserve in the routed layout and the final netlist, against release 1.2's
+# spares stage's report, with the cells that the patch took
+SPARES_ARGS = --report $(BUILD)/release_1.2/tree/build/spares/spares.rpt \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --used $(BUILD)/tie_patch/patch.rpt
 check-spares: final
 	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def \
 	  --netlist $(BUILD)/final/uplink_chip.v
 
-# The check must catch a spare cell taken out of the layout
+# The check must catch a spare cell taken out of the layout, and one that the patch claims
+# but left on its ties
 check-spares-selftest: final
 	@mkdir -p $(BUILD)/check_spares
 	grep -v '^    - spare_c3_nand2_1 ' $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def > $(BUILD)/check_spares/removed.def
@@ -79,6 +81,14 @@ check-spares-selftest: final
 	  echo "check-spares-selftest: the removed spare cell passed"; exit 1; \
 	else \
 	  echo "check-spares-selftest: the removed spare cell was caught"; \
+	fi
+	cp $(BUILD)/tie_patch/patch.rpt $(BUILD)/check_spares/patch.rpt
+	echo "cell spare_c3_nand2_1 sg13g2_nand2_2 0 0" >> $(BUILD)/check_spares/patch.rpt
+	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS:$(BUILD)/tie_patch/patch.rpt=$(BUILD)/check_spares/patch.rpt) \
+	  --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def; then \
+	  echo "check-spares-selftest: a spare listed as taken but still tied passed"; exit 1; \
+	else \
+	  echo "check-spares-selftest: a spare listed as taken but still tied was caught"; \
 	fi
 
 # Sign-off groups that need only the sources
@@ -105,9 +115,9 @@ weak-beacon:
 
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
-# release-1.1 builds the frozen check's start and release-views-1.1 the views compared last.
-# A release run also runs make release, which rebuilds release 1.0 for the ECO stages.
-signoff: final views release-1.1 release-views-1.1
+# release-views-1.2 builds the frozen check's start and the views compared last, and synth
+# the netlist that equivalence compares with.
+signoff: synth final views release-views-1.2
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-spares check-spares-selftest || status=1; \

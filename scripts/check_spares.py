@@ -112,12 +112,20 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist")
+    parser.add_argument("--used", help="report of a metal-only patch, whose 'cell NAME ...' lines name the spares it took")
     args = parser.parse_args()
 
     report = read_report(args.report)
     lef_pins = read_lef_pins(args.lef)
     components, net_of, members = read_def(args.def_file)
     faults = []
+    used = set()
+    if args.used:
+        used = {line.split()[1] for line in open(args.used) if line.startswith("cell ")}
+        if not used:
+            faults.append(f"{args.used} names no cell")
+        for name in sorted(used - set(report["cells"])):
+            faults.append(f"{name}, taken by the patch, is not a spare cell")
 
     # Clusters and their mix
     clusters = report["clusters"]
@@ -171,6 +179,16 @@ def main():
                     faults.append(f"{name}/CLK is on group {group}'s clock, not group {clusters[cluster]['group']}'s")
                 elif inverters % 2:
                     faults.append(f"{name}/CLK sits behind {inverters} inverters")
+            elif name in used and cell["master"].startswith("sg13g2_sdfrbp") and pin == "SCD":
+                driver = driver_of(net, members, components, lef_pins)
+                if driver is None or not driver[0].startswith(cluster + "_tielo"):
+                    faults.append(f"{name}/SCD is on {net}, not tied low, so the register joined a chain")
+            elif name in used:
+                driver = driver_of(net, members, components, lef_pins)
+                if driver is None:
+                    faults.append(f"{name}/{pin} is on {net}, which has no driver")
+                elif re.match(r"spare_c\d+_tie(hi|lo)_", driver[0]):
+                    faults.append(f"{name}/{pin} is still on the tie {driver[0]}, though the patch took the cell")
             elif cell["master"].startswith("sg13g2_sdfrbp") and pin == "SCE":
                 design_flops = [inst for inst, member_pin in members.get(net, [])
                                 if member_pin == "SCE" and not inst.startswith("spare_")
@@ -187,6 +205,14 @@ def main():
                     faults.append(f"{name}/RESET_B is tied low")
                 elif len(members[net]) - 1 > TIE_FANOUT:
                     faults.append(f"{net} ties {len(members[net]) - 1} inputs, over {TIE_FANOUT}")
+
+    # Outputs of the cells in use drive the function
+    for name in sorted(used & set(report["cells"])):
+        master = report["cells"][name]["master"]
+        for pin in sorted(lef_pins.get(master, (set(), set()))[1]):
+            net = net_of.get((name, pin))
+            if net is None or len(members.get(net, [])) < 2:
+                faults.append(f"{name}/{pin} drives nothing, though the patch took the cell")
 
     # Netlist
     netlist_cells = 0
@@ -205,7 +231,8 @@ def main():
             print(f"FAIL check_spares: {len(faults) - 20} more faults")
         return 1
     flops = sum(1 for cell in report["cells"].values() if cell["master"].startswith("sg13g2_sdfrbp"))
-    print(f"PASS check_spares: {len(clusters)} clusters, {len(report['cells'])} cells placed and tied, "
+    print(f"PASS check_spares: {len(clusters)} clusters, {len(report['cells']) - len(used)} cells placed and tied, "
+          f"{len(used)} in use, "
           f"{flops} flops on their group clocks" + (f", {netlist_cells} cells in the netlist" if args.netlist else ""))
     return 0
 
