@@ -1425,7 +1425,7 @@ DRIFT_FRAME = (32, 2, 12, 15)       # FRAME_LEN, HOP_PERIOD, sync length, payloa
 DRIFT_SEQUENCE = [(18, 0), (44, 1)]
 
 
-def drift_signal(seed, periods, clock):
+def drift_signal(seed, periods, clock, sequence=DRIFT_SEQUENCE):
     """A hopping panel whose clock runs at rate from a symbol offset of
     origin samples, clock = (origin, rate)."""
     frame_len, hop_period, length, payload = DRIFT_FRAME
@@ -1433,7 +1433,7 @@ def drift_signal(seed, periods, clock):
     rng = np.random.default_rng(seed)
     sync = make_sync(length, rng)
     stream = Stream(periods)
-    frames = hopping_frames(3, frame_len, int(periods * rate / frame_len) + 2, DRIFT_SEQUENCE, payload, rng)
+    frames = hopping_frames(3, frame_len, int(periods * rate / frame_len) + 2, sequence, payload, rng)
     beacons = panel(stream, frames, 800, sync, rng, clock=clock)
     for b in beacons:
         b["sync"] = sync
@@ -1444,7 +1444,7 @@ def drift_signal(seed, periods, clock):
     # was missed), so the reset scale of 4.0 lets it leave the list. At
     # 2.0 it stays listed while its floor is frozen under the mask, and
     # leaves the list if the floor goes on learning.
-    for carrier, channel in DRIFT_SEQUENCE:
+    for carrier, channel in sequence:
         writes.append((t, 0x0100 + 64 * channel + carrier, 0x20 << 24))
         t += SLOT
     return stream.codes(4.0, seed + 1), writes, t, beacons
@@ -1565,6 +1565,39 @@ def case_tie_neighbour(out):
     seg.pin("lock", 256 * (seg.periods - 2))
     write_case(out, "tie_neighbour", [seg])
     describe("tie_neighbour", seg)
+    return seg
+
+
+def case_tie_middle(out):
+    """A panel on carriers 5 and 28 whose chips start 212 samples into the
+    pen's windows: in its first sync-end window the carrier is listed
+    between its two neighbours, all three at score 12, so the neighbour
+    found first is passed over by the carrier and the other neighbour then
+    hands the frame's word to the carrier between them."""
+    seed, clock, sequence = 15616, (212.0, 1.0 + 50e-6), [(5, 0), (28, 1)]
+    periods = 120
+    codes, writes, t, beacons = drift_signal(seed, periods, clock, sequence)
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+    first = min(h["window"] for h in model.hits)
+    order = [h["carrier"] for h in model.hits if h["window"] == first and h["channel"] == 0]
+    require(order[:3] == [4, 5, 6], "tie_middle: first window lists %s" % order)
+    frame = model.window_frame[first]
+    legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
+    legacy.run(codes, writes, periods)
+    fixed_word, legacy_word = model.hop[frame % 256], legacy.hop[frame % 256]
+    require((fixed_word >> 16) & 63 == 5 and (legacy_word >> 16) & 63 == 4,
+            "tie_middle: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
+
+    # the hop words of the first frames, each read once concluded
+    last = max(model.window_frame.values())
+    for number in range(frame, min(frame + 3, last)):
+        start = min(w for w, f in model.window_frame.items() if f == number + 1 and model.window_pos[w] == 0)
+        seg.read(("hop", number % 256), model.window_done[start] + 2 * 16 + 40)
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "tie_middle", [seg])
+    describe("tie_middle", seg)
     return seg
 
 
@@ -2252,6 +2285,7 @@ CASE_FUNCTIONS = {
     "drift_fast": case_drift_fast,
     "drift_slow": case_drift_slow,
     "tie_neighbour": case_tie_neighbour,
+    "tie_middle": case_tie_middle,
     "stale_history": case_stale_history,
     "floor_init": case_floor_init,
     "report_overflow": case_report_overflow,

@@ -810,22 +810,28 @@ class Chip:
         place = self.locked and not self.legacy_lock and position == length + 1
         if counts:
             best = self.frame_best.get(frame)
-            # A tie keeps the first hit found, with one exception: a hit on
-            # the best's channel an odd number of carriers from it takes it
-            # on a tie when, earlier in the same window, a hit on that
-            # channel 2 (mod 4) carriers from the best did not beat it (the
-            # window is marked). The mark is cleared when the best changes.
-            # Of a carrier and both its neighbours at one score, the middle
-            # one then wins whatever the list's order.
-            same = best is not None and hit["channel"] == best["channel"] and not self.legacy_tie
-            distance = (hit["carrier"] - best["carrier"]) % 4 if same else 0
-            tie = same and place == best["place"] and hit["score"] == best["score"]
+            # Of a carrier and both its neighbours on one channel tying in
+            # one window, the middle one takes the best in any list order.
+            # A tying hit one or two carriers from the best that does not
+            # take it is remembered by side for the rest of the window, until
+            # the best changes.
+            tie = best is not None and not self.legacy_tie and place == best["place"] and \
+                hit["score"] == best["score"] and hit["channel"] == best["channel"]
+            step = hit["carrier"] - best["carrier"] if tie else 0
+            marks = best["marks"] if tie and best["marks"][0] == v else (v, set())
+            carrier = hit["carrier"]
+            if tie and step in (1, -1) and 2 * step in marks[1]:
+                taken = True
+            elif tie and step in (2, -2) and step // 2 in marks[1]:
+                taken = True
+                carrier = hit["carrier"] - step // 2
+            else:
+                taken = False
             if best is None or (place and not best["place"]) or \
-                    (place == best["place"] and hit["score"] > best["score"]) or \
-                    (tie and best["marked"] == v and distance % 2 == 1):
-                self.frame_best[frame] = dict(hit, place=place, marked=None)
-            elif same and distance == 2:
-                best["marked"] = v
+                    (place == best["place"] and hit["score"] > best["score"]) or taken:
+                self.frame_best[frame] = dict(hit, carrier=carrier, place=place, marks=(None, set()))
+            elif tie and step in (1, -1, 2, -2):
+                best["marks"] = (v, marks[1] | {step})
             self.frame_any_hit[frame] = True
 
         if not self.locked:

@@ -328,32 +328,53 @@ module hop_predictor (
         end
     end
 
-    // Tie rule: a hit on the best's channel an odd number of carriers from
-    // it takes it on a tie once the window is marked, that is once a hit of
-    // the same window on that channel 2 (mod 4) carriers from the best did
-    // not beat it. Of a carrier and both its neighbours at one score, the
-    // middle one wins, in any order of the list.
-    reg        tie_marked;
-    wire       tie_channel = (hit_channel == best_channel[hit_parity]);
-    wire [1:0] tie_distance = hit_carrier[1:0] - best_carrier[hit_parity][1:0];
-    wire       tie_takes = tie_marked & tie_channel & tie_distance[0];
-    wire       tie_marks = tie_channel & (tie_distance == 2'd2);
-    wire       tie_wins = (hit_score == best_score[hit_parity]) & tie_takes;
+    // Tie rule: of a carrier and both its neighbours on one channel hitting
+    // in one window at one score, the middle one takes the best in any
+    // order of the list. A tying hit one or two carriers from the best that
+    // does not take it is remembered by side until the next win_done or a
+    // new best. A later tying hit one carrier away, on the side where one
+    // two away was seen, takes the best; one two away, on the side where
+    // one a carrier away was passed over, makes that carrier the best.
+    reg        passed_up;
+    reg        passed_down;
+    reg        two_up;
+    reg        two_down;
+    wire [6:0] carrier_step = {1'b0, hit_carrier} - {1'b0, best_carrier[hit_parity]};
+    wire       step_up = (carrier_step == 7'd1);
+    wire       step_down = (carrier_step == 7'h7F);
+    wire       step_two_up = (carrier_step == 7'd2);
+    wire       step_two_down = (carrier_step == 7'h7E);
+    wire       hit_ties = (hit_in_place == best_in_place[hit_parity]) & (hit_score == best_score[hit_parity]) &
+                          (hit_channel == best_channel[hit_parity]);
+    wire       tie_takes = hit_ties & ((step_up & two_up) | (step_down & two_down));
+    wire       tie_middle = hit_ties & ((step_two_up & passed_up) | (step_two_down & passed_down));
+    wire [5:0] middle_carrier = step_two_up ? hit_carrier - 6'd1 : hit_carrier + 6'd1;
+    wire [5:0] best_carrier_next = tie_middle ? middle_carrier : hit_carrier;
 
     // best hit and tracking per frame parity
     wire tally_fresh = (tally_frame[hit_parity] != hit_frame);
     wire better = tally_fresh | ~best_valid[hit_parity] | (hit_in_place & ~best_in_place[hit_parity]) |
-                  ((hit_in_place == best_in_place[hit_parity]) & ((hit_score > best_score[hit_parity]) | tie_wins));
+                  ((hit_in_place == best_in_place[hit_parity]) & (hit_score > best_score[hit_parity])) |
+                  tie_takes | tie_middle;
 
-    // The mark lasts until the next win_done, as a window's hits come in
+    // The marks last until the next win_done, as a window's hits come in
     // one slot between two, or until the best changes.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tie_marked <= 1'b0;
+            passed_up <= 1'b0;
+            passed_down <= 1'b0;
+            two_up <= 1'b0;
+            two_down <= 1'b0;
         end else if (win_done | (hit_counts & better)) begin
-            tie_marked <= 1'b0;
-        end else if (hit_counts & tie_marks) begin
-            tie_marked <= 1'b1;
+            passed_up <= 1'b0;
+            passed_down <= 1'b0;
+            two_up <= 1'b0;
+            two_down <= 1'b0;
+        end else if (hit_counts & hit_ties) begin
+            passed_up <= passed_up | step_up;
+            passed_down <= passed_down | step_down;
+            two_up <= two_up | step_two_up;
+            two_down <= two_down | step_two_down;
         end
     end
 
@@ -377,7 +398,7 @@ module hop_predictor (
                 best_valid[hit_parity] <= 1'b1;
                 best_protocol[hit_parity] <= hit_protocol;
                 best_channel[hit_parity] <= hit_channel;
-                best_carrier[hit_parity] <= hit_carrier;
+                best_carrier[hit_parity] <= best_carrier_next;
                 best_score[hit_parity] <= hit_score;
                 best_in_place[hit_parity] <= hit_in_place;
             end
