@@ -513,3 +513,133 @@ budget held as written. The findings and their fixes follow.
      - recomputed from the last falling edge at the pad: the muxes switch
        14.5 ns after group 3's clock has fallen at the slow corner
      - own check ``stagger``
+
+Review of the hop word's tie rule
+=================================
+
+The tie rule of release 1.3 was reviewed from the requirements, the
+specification (Hop predictor and frame lock, Symbol timing), the interface
+specification (Memory windows), the changed hop predictor, the reference
+model's ``hop_hit`` and the case ``tie_neighbour``, and the metal-only patch
+on release 1.2's layout. The cases worked through were the six list orders of
+a carrier and its two neighbours at one score, a carrier with one neighbour,
+two beacons two carriers apart, ties across protocols with different sync
+lengths and across channels in interleaved lists, hits of two windows in one
+frame, the window at the beacon's place while locked, a lock in the middle of
+a window's hits, ``win_done`` in the same cycle as a hit, reset, scan shift
+and capture for the mark's register, changes of ``hit_parity`` and the mark's
+clearing. The RTL and the model compute the same function. The patch's gate
+equations were compared with the RTL's ``better`` and the mark's next state
+over every value of their inputs (scores cut to three bits, carrier bits 1:0,
+channels, place, valid, fresh, ``hit_counts``, ``win_done``) and agree. This
+holds when bit 0 of the scores reaches the compare only through the replaced
+cell and when the clock gate's AND takes ``better`` on its shared input. The
+carrier first, the neighbours first, protocols, channels, the lock, the two
+windows, reset, scan and the clearing held as written. A hit cannot come in a
+``win_done`` cycle, because a window's hits start after its last bin (15
+cycles after the next ``win_done``) and end about 150 cycles later. The patch
+itself was not run, so its timing, the equivalence of the patched netlist and
+``tie_neighbour`` on that netlist are unchecked.
+
+The energies in T1 come from the window of the specification's Window
+section with one chip flip, for 24 carrier phases. With the flip 42 samples
+from a window edge, the carrier lies between its two neighbours in 10 of
+them. Drift carries the boundaries through this point before every window
+move, at either sign of the clock offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The carrier listed between its neighbours keeps a neighbour's word.
+       Locked, in a frame without a prediction, the window at the beacon's
+       place lists (ch 0, carrier 19), (0, 20), (0, 21), each hitting
+       protocol 0 at score 12. Carrier 19 becomes the best, 20 ties one
+       carrier away with the window unmarked and is passed over, and 21
+       marks the window after the last odd hit. The word and then the mask
+       follow carrier 19. The specification and the interface specification
+       say that the middle carrier wins in any order, but only four of the six
+       orders give it.
+     - serious
+     - extend the rule in the RTL: a tying hit one carrier from the best that
+       does not take sets a second register, and a later tying hit exactly two
+       carriers from the best then makes the carrier between them the best
+       (best carrier plus or minus one, the hit's protocol); correct both
+       documents. If the reserve near the hop predictor cannot carry the
+       incrementer, lay the rule out again from synthesis as the plan allows
+     - a case like ``tie_neighbour`` with the chip boundaries about 42
+       samples from the window start, where the model lists the carrier
+       second in the sync-end window of a frame without a prediction, plus
+       a model check of all six orders
+   * - T2
+     - Carriers are compared mod 4, and any hit two carriers away marks the
+       window, whatever its score. So "every other tie keeps the first hit
+       found" is false, and a second panel can hand the word to a neighbour.
+       With two frame-aligned panels on carriers 20 and 22 of channel 0, both
+       at full score in the window at the beacon's place, the list 20, 22,
+       19 makes 20 the best, 22 marks, and 19 (panel A's neighbour) ties
+       three carriers away mod 4 and takes the word. Release 1.2 kept 20.
+       A hit on carrier 26 or 30 marks in the same way, and 23 or 25 can
+       then take the word
+     - moderate
+     - mark only on a hit that ties the best (score and place) exactly two
+       carriers away, and keep its side in one more register (carrier bits
+       2:0, difference 2 or 6); take only the carrier between them
+       (difference 1 with 2, 7 with 6). Write the remaining alias (eight
+       carriers) into the specification
+     - a new case with two frame-aligned panels two carriers apart on one
+       channel at full score
+   * - T3
+     - The patch picks ``better`` and the two ``hit_counts`` terms at the
+       best registers' clock gates only by which AND input the two parities
+       share. If synthesis formed the enable as ``(hit_counts & better) &
+       parity``, the patch's ``hit_counts`` is 1 in every cycle. After a
+       window whose last hit lies two carriers from the best, the stale hit
+       registers then set the mark again in the cycle after ``win_done``, so
+       the next window's first odd tie takes the word unmarked. If the
+       enable is ``hit_counts & (better & parity)``, the mark is never set
+       and ``tie_neighbour`` fails. A separate synthesis of the hop predictor
+       gave a ``nor2b`` at these gates, so the queries fit release 1.2's
+       locked netlist only. No equivalence proof of the patched netlist is
+       recorded
+     - moderate
+     - take the ``hit_counts`` terms from the enable of the ``tally_frame``
+       banks, which is ``hit_counts`` and the parity alone, and stop the
+       patch when the two do not match. Record the equivalence of the
+       patched netlist against the changed RTL, the patch's setup and hold,
+       and ``tie_neighbour`` on the final netlist in a run record
+     - ``equivalence``; ``tie_neighbour`` on the final netlist
+   * - T4
+     - Carriers 0 and 63 have one neighbour. A beacon on carrier 0 lists
+       carrier 1 first in every flip window, carrier 0 ties one carrier away
+       unmarked, and the word goes to carrier 1 in each such frame without a
+       prediction. The specification describes a single neighbour only as a
+       chance event
+     - minor
+     - state that carriers 0 and 63 are not covered, and that a host keeps
+       the panels' carriers off them through ``CARRIER_BASE``
+     - none (documentation)
+   * - T5
+     - The rule assumes that carriers lie one bin apart (``CARRIER_STEP`` of
+       0x020000). At half a bin, a flip at the window's middle lists c+2,
+       c-2, c+3, c-3, c+1, c-1 and then c. Carrier c+2 becomes the best, c
+       only marks, and the word goes to c+2
+     - minor
+     - state the assumption beside the rule and on ``CARRIER_STEP``
+     - none (documentation)
+   * - T6
+     - The ECO notes still describe only release 1.1's ECO stages on
+       release 1.0, while the Makefile now builds release 1.3 by the
+       metal-only patch on release 1.2's final layout. The mark's register is
+       off the chains and loads 0 in every shift, so scan can observe it
+       only through a second capture, and the notes do not say so
+     - minor
+     - add a section on the metal-only patch: start, cells taken, the
+       mark's register and its scan behaviour, and the checks that hold it
+     - none (documentation)
