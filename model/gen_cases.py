@@ -2230,6 +2230,92 @@ def case_drift_both(out):
     return seg
 
 
+def case_locked_move(out):
+    """An aligned panel, its chips 32 samples into the pen's windows, locks
+    with no window move. A steady tone of 1,200 codes then appears two
+    carriers below the panel's tip carrier and turns a batch of the track's
+    evidence into a move request. The chip is locked, so the move waits for
+    frame position 0, which falls in the last frame without a prediction
+    (HOP_PERIOD 4). The run goes on for four frames after the move and
+    records what the panel's beacons, the lock and the registers show, with
+    no expectation of its own."""
+    frame_len, hop_period, length, payload = 24, 4, 10, 8
+    sequence = [(23, 0), (41, 1)]
+    offset, tone_carrier, tone_amplitude, tone_start = 32, 21, 1200, 64
+    periods = 220
+    clock = (offset, 1.0)
+
+    def signal(seed, tone):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        for b in beacons:
+            b["sync"] = sync
+        if tone:
+            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * periods)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        return stream.codes(4.0, seed + 1), writes, t, beacons
+
+    def build(seed):
+        quiet = signal(seed, False)
+        require(not moves_of(um.Chip(4, observe=False, **MODEL_OPTIONS).run(quiet[0], quiet[1], periods)),
+                "locked_move: the panel moves without the tone")
+        codes, writes, t, beacons = signal(seed, True)
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(m == moves[0] for m in moves) and len(moves[0]) == 1, "locked_move: moves %s" % moves)
+        move = moves[0][0]
+        lock = lock_window(seg)
+        require(lock is not None and lock < tone_start, "locked_move: lock at window %s" % lock)
+        require(model.window_pos[move] == 0 and model.window_pred[move] is None,
+                "locked_move: move into position %s with prediction %s" % (model.window_pos[move],
+                                                                          model.window_pred[move]))
+        require(move + 3 * frame_len < periods, "locked_move: move at window %d leaves too few frames" % move)
+        return seg, beacons, t
+
+    seg, beacons, t = with_retries(build, 1)
+    model = seg.model
+    move = moves_of(model)[0]
+
+    # what follows the move
+    events = [(kind, info.get("window"), info.get("step")) for _, kind, info in model.events
+              if kind in ("lock", "loss", "drift", "move")]
+    print("  move into window %d (frame %d, position 0, no prediction), events %s" %
+          (move, model.window_frame[move], events))
+    for b in beacons:
+        due = chip_window(model, clock, b["end"])
+        if due is None or due + 3 >= periods:
+            continue
+        window = chip_window(model, clock, b["sync_end"])
+        found = reports_of(b, seg, clock)
+        print("  beacon of chip %d (window %d, position %s, carrier %d): %s" %
+              (b["sync_end"], window, model.window_pos.get(window), b["carrier"],
+               "reported" if found else "missed"))
+
+    # registers and pins around the move
+    before, after = model.window_done[move - 1], model.window_done[move]
+    require(read_timing(seg, before - 256 * 20, before - 64), "locked_move: no TIMING read before the move")
+    read_timing(seg, after + 40, expect=model.timelines[("reg", ADDR_TIMING)].at(after + 256))
+    seg.read(("reg", ADDR_WINDOW), before + 40)
+    seg.read(("reg", ADDR_WINDOW), after + 40)
+    seg.read(("reg", ADDR_FRAME), after + 40)
+    for frames in (1, 2, 3):
+        first = move + frames * frame_len
+        seg.read(("reg", ADDR_FRAME), model.window_done[first] + 40)
+        seg.read(("reg", ADDR_WINDOW), model.window_done[first] + 40)
+    for time, kind, info in model.events:
+        if kind == "drift":
+            seg.read(("reg", ADDR_FRAME), time + 256 + 40)
+    read_timing(seg, 256 * (periods - 3))
+    lock_checks(seg)
+    write_case(out, "locked_move", [seg])
+    describe("locked_move", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2264,6 +2350,7 @@ CASE_FUNCTIONS = {
     "floor_step": case_floor_step,
     "panel_change": case_panel_change,
     "drift_both": case_drift_both,
+    "locked_move": case_locked_move,
 }
 
 

@@ -787,7 +787,7 @@ module uplink_tb;
       "frame_bound": return '{"weak_track", "weak_beacon"};
       "phases": return '{"protocols"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
-      "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour"};
+      "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "locked_move"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
