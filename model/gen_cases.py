@@ -2316,6 +2316,51 @@ def case_locked_move(out):
     return seg
 
 
+def case_longest_slot(out):
+    """Eight steady tones with their threshold scale at 0 fill the list in
+    every window, and all eight protocols share a sync of 8 chips with a
+    threshold of 0 and a payload of 12, so every listed row hits in every
+    protocol once 8 windows of history are written. The first four hits of
+    a window fill the pending table, the other 60 are dropped, and those
+    four payloads fall due 12 windows later, in a slot whose eight rows hit
+    64 times again. That is the longest slot the correlator can be given,
+    and the bench's slot probe times it."""
+    length, payload = 8, 12
+    tones = [(0, 6), (0, 19), (0, 33), (0, 50), (1, 11), (1, 27), (1, 40), (1, 57)]
+    periods = 56
+
+    rng = np.random.default_rng(2424)
+    sync = bits_to_int(make_sync(length, rng))
+    stream = Stream(periods)
+    for channel, carrier in tones:
+        stream.tone(channel, carrier, 250, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+    codes = stream.codes(4.0, 2425)
+    writes, t = setup_writes(None, None, {p: (length, 0, payload, sync) for p in range(8)})
+    for channel, carrier in tones:
+        writes.append((t, 0x0100 + 64 * channel + carrier, 0))
+        t += SLOT
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+
+    # slots with a full list, 64 hits and four payloads due
+    full = []
+    for w in sorted(model.lists):
+        hits = [h for h in model.hits if h["window"] == w]
+        if len(model.lists[w]) == 8 and len(hits) == 64 and w - payload in {h["window"] for h in model.hits}:
+            full.append(w)
+    due = sorted({w for w in full if len([r for r in model.reports if r[1][3] == w - payload]) == 4})
+    require(len(due) >= 3, "longest_slot: full slots with four payloads due in windows %s" % due)
+    print("  full slots with four payloads due in windows %s" % due)
+
+    seg.read(("reg", ADDR_STATUS), t)
+    check_reports(seg)
+    for w in due:
+        seg.read(("reg", ADDR_WINDOW), model.window_done[w] + 40)
+    write_case(out, "longest_slot", [seg])
+    describe("longest_slot", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2351,6 +2396,7 @@ CASE_FUNCTIONS = {
     "panel_change": case_panel_change,
     "drift_both": case_drift_both,
     "locked_move": case_locked_move,
+    "longest_slot": case_longest_slot,
 }
 
 

@@ -785,7 +785,7 @@ module uplink_tb;
       "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step"};
       "lanes": return '{"crowded", "panel_change"};
       "frame_bound": return '{"weak_track", "weak_beacon"};
-      "phases": return '{"protocols"};
+      "phases": return '{"protocols", "longest_slot"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "locked_move"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter"};
