@@ -38,7 +38,7 @@ define sim_verdict
   fi
 endef
 
-.PHONY: bench bench-build bench-4state bench-run cycles
+.PHONY: bench bench-build bench-4state bench-run cycles slots
 
 bench-build: $(VERILATOR_BIN)
 
@@ -101,4 +101,32 @@ cycles: $(CYCLES_BIN)
 	done; \
 	$(PYTHON) scripts/cycle_summary.py $(CYCLES_LOGS) > $(CYCLES_DIR)/summary.txt || failed=1; \
 	cat $(CYCLES_DIR)/summary.txt; \
+	exit $$failed
+
+# Correlator slots against the next window's first bin, under the slot probe top.
+# SLOT_RUNS_FULL must reach a slot with eight rows, four due payloads and 64 hits.
+SLOTS_DIR := $(BUILD)/slots
+SLOTS_TOP := slot_probe
+SLOTS_PROBE := tb/probes/slot_probe.sv
+SLOTS_RUNS ?= phases
+SLOTS_RUNS_FULL ?= phases
+SLOTS_ARGS ?=
+SLOTS_BIN := $(SLOTS_DIR)/verilator/V$(SLOTS_TOP)
+SLOTS_FLAGS := $(filter-out --top-module $(SIM_TOP),$(VERILATOR_FLAGS)) --top-module $(SLOTS_TOP)
+
+$(SLOTS_BIN): $(SIM_SOURCES) $(SIM_INCLUDES) $(SLOTS_PROBE)
+	@mkdir -p $(SLOTS_DIR)/verilator
+	verilator $(SLOTS_FLAGS) --Mdir $(SLOTS_DIR)/verilator -o V$(SLOTS_TOP) $(SIM_SOURCES) $(SLOTS_PROBE) \
+	  > $(SLOTS_DIR)/verilator/build.log 2>&1 || (tail -40 $(SLOTS_DIR)/verilator/build.log; false)
+
+slots: $(SLOTS_BIN)
+	@mkdir -p $(SLOTS_DIR)/logs
+	@failed=0; \
+	for run in $(SLOTS_RUNS); do \
+	  log=$(SLOTS_DIR)/logs/$$run.log; \
+	  full=; case " $(SLOTS_RUNS_FULL) " in *" $$run "*) full=+slot_full;; esac; \
+	  $(SLOTS_BIN) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) $$full $(SLOTS_ARGS) > $$log 2>&1; status=$$?; \
+	  grep -h '^slot probe' $$log; \
+	  $(sim_verdict); \
+	done; \
 	exit $$failed
