@@ -376,8 +376,7 @@ a row with several hits holds back the rows behind it. A full list with four
 hits ended after 43 cycles. Every slot in the bench's runs ended at least 71
 cycles before the next window's first bin, which comes 117 cycles after the
 list. The longest slot, eight rows that hit in all eight protocols and four
-due payloads, ends at least 99 cycles after the list and has not been
-measured.
+due payloads, ends 107 cycles after the list (run record weakness_01).
 
 Symbol timing
 -------------

@@ -231,6 +231,9 @@ and gives the weakest beacon that the model decodes with each energy.
 :doc:`mutants_03 <mutants_03>` runs both mutant draws on release 1.1's RTL,
 before and after the changes to stray_hits and drift_both that catch its
 new survivors.
+:doc:`weakness_01 <weakness_01>` adds the cases of a window move while
+locked without a prediction and of the longest correlator slot, which the
+slot probe times (``make slots``).
 :doc:`power_01 <power_01>` gives release 1.1's standard-cell area by unit
 and kind on the layout of signoff_10 (``make area-by-unit``) and its
 workload power, beside release 1.2's from signoff_11.
