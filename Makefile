@@ -12,13 +12,12 @@ SIGNOFF_ARGS ?=
 
 all: place
 
-# Release 1.3 is release 1.2's final layout with the tie rule patched in by spare cells and
-# metal alone (tools/eco.mk, eco/tie_rule.tcl), so the final stage and the views take the
-# patch's database and release 1.2's scan chains. Synthesis of the changed RTL is what
-# sign-off's equivalence compares the patched netlist with. FLOW_FINAL_FROM=eco
-# FLOW_SCAN_STAGE=scan lays the RTL out again from synthesis instead.
-FLOW_FINAL_FROM := tie_patch
-FLOW_SCAN_STAGE := tie_patch
+# Release 1.3 is laid out again from synthesis inside release 1.2's die, pad ring and pins,
+# which sign-off's frozen check holds, because the tie rule's full form needs more than the
+# spare reserve near the hop predictor carries (runs/eco_02). The metal-only patch of the
+# first form stays buildable: FLOW_FINAL_FROM=tie_patch FLOW_SCAN_STAGE=tie_patch.
+FLOW_FINAL_FROM := eco
+FLOW_SCAN_STAGE := scan
 
 include tools/flow.mk
 include tools/sim.mk
@@ -64,10 +63,9 @@ views-compare: views release-views-1.2
 	$(PYTHON) scripts/compare_views.py --before $(RELEASE_1.2_VIEWS) --after $(BUILD)/views \
 	  --out $(BUILD)/views/compare_release_1.2.rpt
 
-# The spare-cell reserve in the routed layout and the final netlist, against release 1.2's
-# spares stage's report, with the cells that the patch took
-SPARES_ARGS = --report $(BUILD)/release_1.2/tree/build/spares/spares.rpt \
-	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --used $(BUILD)/tie_patch/patch.rpt
+# The spare-cell reserve in the routed layout and the final netlist, against the spares
+# stage's report. A metal-only patch names the cells it took with --used.
+SPARES_ARGS = --report $(BUILD)/spares/spares.rpt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 check-spares: final
 	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def \
 	  --netlist $(BUILD)/final/uplink_chip.v
@@ -82,9 +80,8 @@ check-spares-selftest: final
 	else \
 	  echo "check-spares-selftest: the removed spare cell was caught"; \
 	fi
-	cp $(BUILD)/tie_patch/patch.rpt $(BUILD)/check_spares/patch.rpt
-	echo "cell spare_c3_nand2_1 sg13g2_nand2_2 0 0" >> $(BUILD)/check_spares/patch.rpt
-	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS:$(BUILD)/tie_patch/patch.rpt=$(BUILD)/check_spares/patch.rpt) \
+	echo "cell spare_c3_nand2_1 sg13g2_nand2_2 0 0" > $(BUILD)/check_spares/used.rpt
+	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --used $(BUILD)/check_spares/used.rpt \
 	  --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def; then \
 	  echo "check-spares-selftest: a spare listed as taken but still tied passed"; exit 1; \
 	else \
@@ -115,9 +112,8 @@ weak-beacon:
 
 # Every stage to the GDS and the hand-off views, the whole sign-off run, then the project's
 # own checks
-# release-views-1.2 builds the frozen check's start and the views compared last, and synth
-# the netlist that equivalence compares with.
-signoff: synth final views release-views-1.2
+# release-views-1.2 builds the frozen check's start and the views compared last.
+signoff: final views release-views-1.2
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/uplink_chip; status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-spares check-spares-selftest || status=1; \

@@ -76,8 +76,8 @@ model = ["flow/views/bondpad_70x70.v"]
 # Release 1.2's final layout, rebuilt from its own commit by make release-views-1.2
 [frozen]
 start = "build/release_1.2/tree/build/final/uplink_chip.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only patch of release 1.2's layout: only spare cells of the reserve are wired in, and every cell, filler and tie stays where it was, so the base layers, the clock trees, the pad ring and the pins are release 1.2's"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; the tie rule's full form did not fit the spare reserve, so the core is laid out again from synthesis (runs/eco_02)"
 
 # Modes
 
