@@ -340,15 +340,15 @@ module hop_predictor (
     reg        two_up;
     reg        two_down;
     wire [6:0] carrier_step = {1'b0, hit_carrier} - {1'b0, best_carrier[hit_parity]};
-    wire       step_up = (carrier_step == 7'd1);
-    wire       step_down = (carrier_step == 7'h7F);
-    wire       step_two_up = (carrier_step == 7'd2);
-    wire       step_two_down = (carrier_step == 7'h7E);
+    wire       carrier_up = (carrier_step == 7'd1);
+    wire       carrier_down = (carrier_step == 7'h7F);
+    wire       carrier_two_up = (carrier_step == 7'd2);
+    wire       carrier_two_down = (carrier_step == 7'h7E);
     wire       hit_ties = (hit_in_place == best_in_place[hit_parity]) & (hit_score == best_score[hit_parity]) &
                           (hit_channel == best_channel[hit_parity]);
-    wire       tie_takes = hit_ties & ((step_up & two_up) | (step_down & two_down));
-    wire       tie_middle = hit_ties & ((step_two_up & passed_up) | (step_two_down & passed_down));
-    wire [5:0] middle_carrier = step_two_up ? hit_carrier - 6'd1 : hit_carrier + 6'd1;
+    wire       tie_takes = hit_ties & ((carrier_up & two_up) | (carrier_down & two_down));
+    wire       tie_middle = hit_ties & ((carrier_two_up & passed_up) | (carrier_two_down & passed_down));
+    wire [5:0] middle_carrier = carrier_two_up ? hit_carrier - 6'd1 : hit_carrier + 6'd1;
     wire [5:0] best_carrier_next = tie_middle ? middle_carrier : hit_carrier;
 
     // best hit and tracking per frame parity
@@ -371,10 +371,10 @@ module hop_predictor (
             two_up <= 1'b0;
             two_down <= 1'b0;
         end else if (hit_counts & hit_ties) begin
-            passed_up <= passed_up | step_up;
-            passed_down <= passed_down | step_down;
-            two_up <= two_up | step_two_up;
-            two_down <= two_down | step_two_down;
+            passed_up <= passed_up | carrier_up;
+            passed_down <= passed_down | carrier_down;
+            two_up <= two_up | carrier_two_up;
+            two_down <= two_down | carrier_two_down;
         end
     end
 
