@@ -205,3 +205,15 @@ equivalence: place
 
 early: place
 	$(SIGNOFF) run signoff/uplink_chip.toml --early $(BUILD)/place/$(FLOW_TOP).def --out $(BUILD)/signoff_early
+
+# One unit synthesized alone with the chip's settings, to count what an RTL change costs:
+# make synth-unit UNIT=hop_predictor, and UNIT_FILES=FILE for an older copy of its RTL
+UNIT ?= hop_predictor
+UNIT_FILES ?= rtl/$(UNIT).v
+UNIT_OUT ?= $(BUILD)/synth_unit/$(UNIT)
+.PHONY: synth-unit
+synth-unit:
+	@mkdir -p $(UNIT_OUT)
+	UNIT=$(UNIT) UNIT_FILES="$(UNIT_FILES)" UNIT_OUT=$(UNIT_OUT) $(GATESYN) tools/synth_unit.tcl > $(UNIT_OUT)/synth.log 2>&1 \
+	  || { tail -20 $(UNIT_OUT)/synth.log; exit 1; }
+	@grep -h "cells$$" $(UNIT_OUT)/cell_usage.rpt
