@@ -567,16 +567,15 @@ move, at either sign of the clock offset.
        say that the middle carrier wins in any order, but only four of the six
        orders give it.
      - serious
-     - extend the rule in the RTL: a tying hit one carrier from the best that
-       does not take sets a second register, and a later tying hit exactly two
-       carriers from the best then makes the carrier between them the best
-       (best carrier plus or minus one, the hit's protocol); correct both
-       documents. If the reserve near the hop predictor cannot carry the
-       incrementer, lay the rule out again from synthesis as the plan allows
-     - a case like ``tie_neighbour`` with the chip boundaries about 42
-       samples from the window start, where the model lists the carrier
-       second in the sync-end window of a frame without a prediction, plus
-       a model check of all six orders
+     - the rule now keeps the ties one and two carriers off by side (four
+       registers), and a tying hit two carriers off on the side of a passed
+       neighbour makes the carrier between them the best; both documents
+       give the full rule. The spare reserve cannot carry it (runs/eco_02),
+       so release 1.3 is laid out again from synthesis
+     - ``model/tie_orders.py`` (all six orders); case ``tie_middle``
+       (carriers 4, 5, 6 listed in that order), which fails on release
+       1.2's RTL and passes on 1.3's; sign-off's bench and gate-level runs
+       in signoff_12
    * - T2
      - Carriers are compared mod 4, and any hit two carriers away marks the
        window, whatever its score. So "every other tie keeps the first hit
@@ -588,13 +587,11 @@ move, at either sign of the clock offset.
        A hit on carrier 26 or 30 marks in the same way, and 23 or 25 can
        then take the word
      - moderate
-     - mark only on a hit that ties the best (score and place) exactly two
-       carriers away, and keep its side in one more register (carrier bits
-       2:0, difference 2 or 6); take only the carrier between them
-       (difference 1 with 2, 7 with 6). Write the remaining alias (eight
-       carriers) into the specification
-     - a new case with two frame-aligned panels two carriers apart on one
-       channel at full score
+     - only tying hits exactly one or two carriers off, by side and on the
+       full carrier number, are kept, so no alias remains. A carrier that is
+       a tying neighbour of both panels (20, 22, 21) still takes the word,
+       which the specification states
+     - ``model/tie_orders.py`` (20, 22, 19 keeps 20); no bench case
    * - T3
      - The patch picks ``better`` and the two ``hit_counts`` terms at the
        best registers' clock gates only by which AND input the two parities
@@ -609,12 +606,11 @@ move, at either sign of the clock offset.
        locked netlist only. No equivalence proof of the patched netlist is
        recorded
      - moderate
-     - take the ``hit_counts`` terms from the enable of the ``tally_frame``
-       banks, which is ``hit_counts`` and the parity alone, and stop the
-       patch when the two do not match. Record the equivalence of the
-       patched netlist against the changed RTL, the patch's setup and hold,
-       and ``tie_neighbour`` on the final netlist in a run record
-     - ``equivalence``; ``tie_neighbour`` on the final netlist
+     - no patch is released (T1). runs/eco_02 records the patch of the
+       first form with this weakness of its queries, and its flow timing;
+       its equivalence was not judged
+     - ``equiv``, ``rtl`` and the gate-level bench on release 1.3's
+       layout (signoff_12)
    * - T4
      - Carriers 0 and 63 have one neighbour. A beacon on carrier 0 lists
        carrier 1 first in every flip window, carrier 0 ties one carrier away
@@ -622,16 +618,16 @@ move, at either sign of the clock offset.
        prediction. The specification describes a single neighbour only as a
        chance event
      - minor
-     - state that carriers 0 and 63 are not covered, and that a host keeps
-       the panels' carriers off them through ``CARRIER_BASE``
-     - none (documentation)
+     - the specification states that carriers 0 and 63, and a carrier whose
+       other neighbour is not listed, keep the first hit found
+     - none; listed in ``signoff/pending`` (``bench_edge_carrier_tie``)
    * - T5
      - The rule assumes that carriers lie one bin apart (``CARRIER_STEP`` of
        0x020000). At half a bin, a flip at the window's middle lists c+2,
        c-2, c+3, c-3, c+1, c-1 and then c. Carrier c+2 becomes the best, c
        only marks, and the word goes to c+2
      - minor
-     - state the assumption beside the rule and on ``CARRIER_STEP``
+     - the specification states the assumption beside the rule
      - none (documentation)
    * - T6
      - The ECO notes still describe only release 1.1's ECO stages on
@@ -640,6 +636,7 @@ move, at either sign of the clock offset.
        off the chains and loads 0 in every shift, so scan can observe it
        only through a second capture, and the notes do not say so
      - minor
-     - add a section on the metal-only patch: start, cells taken, the
-       mark's register and its scan behaviour, and the checks that hold it
+     - eco/README.rst has a section on the metal-only patch of the first
+       form: its start, the cells taken, the mark's register off the chains
+       and its scan behaviour, and why it is not the release
      - none (documentation)

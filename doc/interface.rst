@@ -285,13 +285,15 @@ at the beacon's place beats one a window either side of it. On a tie the
 first hit found keeps the word, except that, from release 1.3, of a carrier
 and both its neighbours on one channel hitting in one window at one score,
 the middle carrier takes it whatever order they were listed in (the plan's
-Hop predictor and frame lock section gives the rule in full). So a frame without a prediction
-records the beacon's own carrier, and the mask of the frame that its word
-predicts (``HOP_PERIOD`` frames later) unmasks that carrier and not a
-neighbour. Reports are unchanged: every hit of an unmasked frame is still
-reported, the neighbours' too. With release 1.2 such a frame could record a
-neighbour, which was then predicted, masked to and reported in place of the
-beacon's carrier from that frame on.
+Hop predictor and frame lock section gives the rule in full). So a frame
+without a prediction records the beacon's own carrier, and the mask of the
+frame that its word predicts (``HOP_PERIOD`` frames later) unmasks that
+carrier and not a neighbour. Carriers 0 and 63, and a carrier listed with
+one neighbour only, keep the first hit found. Reports are unchanged: every
+hit of an unmasked frame is still reported, the neighbours' too. With
+release 1.2 such a frame could record a neighbour, which was then
+predicted, masked to and reported in place of the beacon's carrier from
+that frame on.
 
 A host access to a memory waits for a free cycle of its macro, at most 32
 core cycles. The first word of a read is returned when the core answers

@@ -648,26 +648,35 @@ follows the neighbour, which goes on hitting with the carrier's leakage and
 so keeps predicting itself, while the beacon is reported on the neighbour's
 carrier.
 
-A hit takes the frame's best when it is better than the best as above, or
-when all of these hold:
+A tie keeps the first hit found, except between a carrier and its two
+neighbours. A hit ties the best when it has the same score, both or neither
+are at the beacon's place, and it is on the best's channel. A tying hit one
+or two carriers above or below the best that does not take it is remembered
+by its step (+1, -1, +2 or -2) until the next ``win_done`` (a window's hits
+all come in one slot between two) or until the best changes. Then:
 
-- it ties the best: same score, and both or neither at the beacon's place;
-- it is on the best's channel, an odd number of carriers from the best's
-  (``(c_hit - c_best) mod 4`` is 1 or 3);
-- the window is marked: earlier in the same window, a hit on the best's
-  channel ``2 (mod 4)`` carriers from the best's did not beat it.
+- a tying hit one carrier from the best, on the side where one two carriers
+  off was remembered, takes the best;
+- a tying hit two carriers from the best, on the side where one a carrier
+  off was remembered, makes the carrier between them the best (the hit's
+  carrier less or plus one, the hit's protocol).
 
-The mark is cleared at every ``win_done`` (a window's hits all come in one
-slot between two) and whenever the best changes. Of a carrier and both its
-neighbours at one score, the middle one takes the frame's word in either
-order of the list: with the carrier first, neither neighbour is two carriers
-from it; with the neighbours first, the second marks the window and the
-carrier takes the word. Every other tie keeps the first hit found. The rule
-needs no score order beyond the existing compare, two carrier bits, the
-channel bit and one register, which fit the spare cells beside the hop
-predictor (Spare cells, below). A carrier and a single neighbour, in a frame
-where the other neighbour is not listed, still give the word to the first
-found.
+Take carriers 19, 20 and 21 of one channel at score 12. Listed 20 first, the
+neighbours only step +1 and -1 and 20 keeps the word. Listed 19, 21, 20, the
+step +2 is remembered and 20 takes the best. Listed 19, 20, 21, the passed
+step +1 is remembered and 21, two off on that side, makes 20 the best. So the
+middle carrier records the word in every order of the list. Steps count on
+the whole carrier number, so a second panel two or more carriers away only
+ties; but a carrier that is a tying neighbour of both panels (20 and 22 with
+21) takes the word. The rule assumes the carriers one bin apart
+(``CARRIER_STEP`` 0x020000, the reset value), where the neighbours carry the
+leakage. Carriers 0 and 63 have one neighbour, and a carrier whose other
+neighbour is not listed has one too; those keep the first hit found, which
+can be the neighbour. Release 1.3 lays the rule out with four registers
+(``passed_up``, ``passed_down``, ``two_up``, ``two_down``) beside the
+compare. It was first meant as a metal-only patch from the spare cells
+beside the hop predictor, which carry only a one-register form that misses
+two of the six orders (runs/eco_02).
 
 Mask: while locked and a prediction exists for the frame of the window being
 processed, only the predicted carrier (both channels) is unmasked. Mask, lane
@@ -941,6 +950,10 @@ registers):
      - 4
      - 11
 
+The clocks row counts the SRAM gate, whose loads are the macros' clock pins
+and no register, beside one inferred gate over the four bits of
+``hold_count``, so both keep to the rule.
+
 The gates are inferred rather than written into the RTL because the RTL, its
 bench and its cases stay exactly as in release 1.1: each gate carries the
 enable that the RTL gives its bank, and the equivalence proofs take a gate as
@@ -1098,6 +1111,20 @@ Every spare instance and net is named ``spare_*``, which is how the flow and
 sign-off find them. The flow places the reserve in a stage of its own after
 scan and before the clock tree, and ``make check-spares`` finds every cell of
 it, placed and tied, in the routed layout and the final netlist.
+
+The first use of the reserve was the one-register form of the hop word's tie
+rule, patched into release 1.2's final layout (eco/tie_rule.tcl). It took 22
+cells from the four clusters nearest the best-hit compare: 12 from
+``spare_c22`` (79 um away: the buf_8, a multiplexer, the XOR, a flip-flop for
+the window mark, two NAND2, two NOR2, the AND-OR, both inverters and the
+OR-AND), 7 from ``spare_c23`` (67 um: multiplexer, XOR, two NOR2, a NAND2,
+an inverter, the AND-OR), 2 from ``spare_c14`` (154 um: multiplexer, XOR)
+and 1 from ``spare_c13`` (125 um: multiplexer). Its 22 new nets have 2,227
+um of wire, the longest 404 um, and 19 design nets that gained a load were
+routed again. The full rule needs about 12 multiplexers and 12 XORs, where
+the eight clusters within 320 um hold 8 of each, so release 1.3 is laid out
+from synthesis and the reserve stays whole (runs/eco_02). The multiplexers
+and XORs, one a cluster, are what a fix of a compare runs out of first.
 
 Pad ring
 --------

@@ -87,3 +87,28 @@ The start's cells keep their masters and places in every stage: they are
 locked around each legalization and dont_touch during repair, which sizes and
 buffers only the patch. ``flow/frozen_except.py`` lists what the ECO adds and
 removes, for the ``[frozen]`` table of the sign-off configuration.
+
+Metal-only patch of release 1.2
+===============================
+
+``make tie_patch`` carries the first, one-register form of the hop word's
+tie rule into release 1.2's final layout with spare cells and metal alone
+(eco/tie_rule.tcl). ``make release-views-1.2`` rebuilds that layout from
+524bec5 with its netlists' SHA-256 checked, runs its final stage and writes
+its views. The script finds the best-hit compare's lowest stage, the parity
+select, the best-hit banks' clock-gate enables and the registers by query,
+takes 22 cells from the four clusters nearest the compare, cuts their ties,
+wires them and routes only the 53 touched nets again. It adds, moves and
+resizes no cell, and the final stage places no filler.
+
+The window mark is a spare scan flip-flop on its region's group clock. Its
+scan input stays on a tie-low cell and its scan enable on ``scan_en``, so it
+is off the chains and loads 0 in every shift; scan can observe its state
+only through a second capture, and the chains and the tester's files are
+release 1.2's.
+
+The patch is not release 1.3. The design review found that its form leaves
+the word with a neighbour in two of the six list orders, and the full rule
+needs more multiplexers and XORs than the clusters near the hop predictor
+hold (runs/eco_02). ``FLOW_FINAL_FROM=tie_patch FLOW_SCAN_STAGE=tie_patch``
+still builds it, with the RTL of commit 7ef72a7 as its reference.
