@@ -155,3 +155,55 @@ from synthesis and the layout flow alone:
 
 The bench, its cases and the reference model are those of release 1.1, so
 coverage and the mutant draws of the RTL are unchanged.
+
+Release 1.3
+===========
+
+Release 1.3 changes one file of rtl/, the hop predictor (``git diff
+524bec5 -- rtl`` touches only rtl/hop_predictor.v), for the weakness that
+release 1.2 listed as ``bench_neighbour_takes_hop_word``: in a frame without
+a prediction a neighbour's hit that ties the carrier's on score took the
+frame's hop word, and the mask then followed the neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason
+   * - four registers keep the tying hits one and two carriers above and
+       below the best until the next ``win_done`` or a new best; a tying
+       hit one off on the side of a remembered two-off hit takes the best,
+       and one two off on the side of a passed neighbour makes the carrier
+       between them the best
+     - ``tie_takes``, ``tie_middle``, ``best_carrier_next``, the marks'
+       always block, and the two added terms of ``better``
+     - the middle carrier of three records the word in every list order
+       (doc/plan.rst, Hop predictor and frame lock)
+
+The case ``tie_neighbour`` (drift_fast's stimulus at seed 15616, which the
+generator rejected) and the case ``tie_middle`` (the carrier listed between
+its neighbours) fail on release 1.2's RTL, played with this bench in a
+worktree at 524bec5:
+
+.. code-block:: text
+
+   uplink_tb: case tie_neighbour
+   ERROR ... script line 117 (period 42313): read of 0x0304 gave 0xc013000c, expected 0xc012000c
+   ERROR ... script line 130 (period 57935): word 0 of the burst from 0x0444 gave 0x8263288f, expected 0x8243288f
+   ERROR ... script line 138 (period 58697): read of 0x0306 gave 0x00000000, expected 0xc012000c
+   uplink_tb: case tie_middle
+   ERROR ... script line 8 (period 8521): read of 0x0300 gave 0x8004000c, expected 0x8005000c
+
+On release 1.2 the frame after the lock records carrier 19, a neighbour of
+the beacon's 18. The model with ``--legacy tie`` gives the other neighbour,
+17, so the RTL found 19 first where the model finds 17 first; the reason was
+not traced, and with the rule both give 18. The word then predicts frame 6, whose report
+names carrier 19 and whose own word is empty. Both cases pass on the
+changed RTL (``make bench-run RUN=drift``), and every other case keeps its
+expected reads (``make check-cases`` is clean). The first form of the rule,
+with one window mark (commit 7ef72a7), passed ``tie_neighbour`` too but left
+the word with a neighbour when the carrier is listed second; the design
+review's sixth table (T1) gives that case, and ``model/tie_orders.py`` now
+checks all six orders. Coverage and the mutant draws of release 1.3 are in
+signoff_12.
