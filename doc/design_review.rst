@@ -640,3 +640,9 @@ move, at either sign of the clock offset.
        form: its start, the cells taken, the mark's register off the chains
        and its scan behaviour, and why it is not the release
      - none (documentation)
+
+After the review the rule took its full form (T1, T2) in the RTL, the model
+and both documents. The one-register patch was routed and timed in the flow
+but is not released, since the full form does not fit the spare cells near
+the hop predictor; release 1.3 is laid out again from synthesis, and its
+equivalence, rtl and gate-level checks are those of signoff_12.
