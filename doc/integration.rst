@@ -12,6 +12,44 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.3
+===========
+
+Release 1.3 (commit 2d226de, run signoff_12) changes the hop predictor's
+tie rule: of a carrier and both its neighbours hitting in one window at
+one score, the middle carrier now records the frame's hop word, so the
+mask of a later frame follows the beacon's carrier and not a neighbour
+(doc/interface.rst, Memory windows). The host sees it in ``u_hop`` words
+and in the carrier of the reports of masked frames; no register, address
+or pin changes. It is not signed off (README, Status). The core was laid
+out again from synthesis inside release 1.2's die, pad ring and pins,
+which sign-off's frozen check holds, so for integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.2's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new, with the reserve of 612 spare
+  cells placed again and all of them unused.
+- The timing models keep release 1.2's pins, arcs and tables; values moved
+  by up to 1.64 ns at the slow corner, most on MISO after ``rst_n``. Every
+  budget of "Timing at the pads" below is still met in every mode at every
+  corner.
+- The scan chains are the new layout's, so the tester takes the scan
+  definitions of release 1.3's views; their groups and periods are as
+  before, and the groups' separation at the fast corner is 1.963 ns, under
+  the plan's 2.0 ns (listed).
+
+``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_12):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1644.3 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+   PASS compare_views: abstract, pad list and port arcs equal
+
 Release 1.2
 ===========
 

@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_11 (release 1.2), written there with ``--record``.
-Before it they came from signoff_10 (release 1.1), and before that from signoff_04 (release 1.0), and signoff_05,
+layout of signoff_12 (release 1.3), written there with ``--record``.
+Before it they came from signoff_11 (release 1.2), from signoff_10 (release 1.1), and before that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
 to them in all 17 items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
@@ -213,6 +213,20 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 873,282
      - 54.79%
+   * - :doc:`signoff_12 <signoff_12>`
+     - 2d226de
+     - release run of release 1.3: clean clone, the tie rule laid out again
+       from synthesis in release 1.2's die, whole sign-off (``SIGNOFF
+       FAIL`` on the rtl check's unpaired registers, a listed tool row,
+       beside MISO's row), own checks (stagger fails at 1.963 ns), views
+       compared with release 1.2's
+     - +0.250 (func, slow, sign-off); +2.398 (shift, slow)
+     - 0.000
+     - +0.109 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 876,773
+     - 54.92%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
@@ -234,6 +248,9 @@ new survivors.
 :doc:`weakness_01 <weakness_01>` adds the cases of a window move while
 locked without a prediction and of the longest correlator slot, which the
 slot probe times (``make slots``).
+:doc:`eco_02 <eco_02>` records the metal-only patch of the tie rule's
+first form on release 1.2's layout and the two fuller forms counted against
+the spare reserve.
 :doc:`power_01 <power_01>` gives release 1.1's standard-cell area by unit
 and kind on the layout of signoff_10 (``make area-by-unit``) and its
 workload power, beside release 1.2's from signoff_11.
