@@ -137,7 +137,19 @@ Against release 1.2
        1.64 ns at slow (MISO after ``rst_n``), every port budget met
      - ``make views-compare``
 
-Not run in this release run: the own ``scan-shift`` and ``ir-shift``
-checks inside ``make checks``, which stopped at ``stagger``; they ran after
-it in the same clone (``make scan-shift ir-shift``), with the results
-below.
+Not run in the release run itself: the own ``scan-shift`` and ``ir-shift``
+checks inside ``make checks``, which stopped at ``stagger``. They ran after
+it in the same clone (``make scan-shift ir-shift``, 462 s), beside the
+rebuilds of releases 1.0 and 1.1 (699 s):
+
+.. code-block:: text
+
+   PASS scan_shift: 8 chains (lengths 739 740 739 740 739 740 732 732) shift, capture and shift again
+   PASS ir_shift: VDD 8.25 mV, VSS 4.53 mV at 1.25 times the shift power, limit 24 mV (extracted)
+   release 1.0: synthesis netlist SHA-256 6e02eb94...29fa, as released
+   release 1.0: routed netlist SHA-256 ad06beca...371f, as released
+   release 1.1: synthesis netlist SHA-256 280a3689...5932, as released
+   release 1.1: routed netlist SHA-256 dea528cd...dfec, as released
+
+The chains differ by 8 flops (1.1%), within 5%, and the groups hold 25%
+each. The shift case's IR drop is 8.25 mV (7.94 in release 1.2).
