@@ -24,14 +24,16 @@ def best_of(order, legacy, extra=()):
 
 
 def main():
+    # --legacy judges release 1.2's rule instead, which must fail
+    judged = "--legacy" in sys.argv[1:]
     failures = 0
     for order in itertools.permutations((19, 20, 21)):
-        fixed, legacy = best_of(order, False), best_of(order, True)
+        fixed, legacy = best_of(order, judged), best_of(order, True)
         status = "ok" if fixed == 20 else "FAIL"
         failures += fixed != 20
         print("%-14s middle rule %d, release 1.2 %d  %s" % (order, fixed, legacy, status))
     # a second panel two carriers off takes nothing from the first
-    two = best_of((20, 22, 19), False)
+    two = best_of((20, 22, 19), judged)
     print("(20, 22, 19)   middle rule %d  %s" % (two, "ok" if two == 20 else "FAIL"))
     failures += two != 20
     print("tie_orders: %s" % ("PASS" if failures == 0 else "FAIL, %d orders" % failures))

@@ -205,5 +205,7 @@ expected reads (``make check-cases`` is clean). The first form of the rule,
 with one window mark (commit 7ef72a7), passed ``tie_neighbour`` too but left
 the word with a neighbour when the carrier is listed second; the design
 review's sixth table (T1) gives that case, and ``model/tie_orders.py`` now
-checks all six orders. Coverage and the mutant draws of release 1.3 are in
+checks all six orders (``tie_orders: PASS``). With ``--legacy`` it judges
+release 1.2's rule and fails as it must (``tie_orders: FAIL, 4 orders``,
+exit 1). Coverage and the mutant draws of release 1.3 are in
 signoff_12.
