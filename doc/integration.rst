@@ -243,6 +243,9 @@ eight ``clk_core`` cycles.
 After ``rst_n`` rises, the core leaves reset through a two-flop synchronizer
 on ``clk_core``. It then starts ``adc_clk`` and spends 256 cycles writing
 the initial contents of its memories (STATUS[2] is set when that is done).
+Until then a memory read over SPI returns zero with the status byte ready,
+so a host waits for STATUS[2] before it reads the memories, and from then on
+a memory access is answered within 32 core cycles.
 The first window's samples are captured over the next 4,096 cycles, and the
 first results follow a window later. The SPI domain has no clock of its
 own. It leaves reset at the first transfer, and a read's status byte shows
@@ -378,7 +381,9 @@ TDO ``spi_miso``, up to 20 MHz). A tester runs it as follows, with
 #. Shift instruction 1000 (BIST_CTRL) and the data bit 1. The run starts at
    Update-DR.
 #. Shift instruction 1001 (BIST_STATUS). The SRAM clock keeps running under
-   this instruction.
+   this instruction. While a run lasts, select only BIST_CTRL or BIST_STATUS,
+   since under another instruction (IDCODE, BYPASS) the SRAM clock stops and
+   the run ends with fail flags set.
 #. Capture and shift the 12 status bits until bit 0 (done) is 1. Done stays
    set, so with TCK at 20 MHz a single capture 2,700 or more core cycles
    after the start also reads the final status.

@@ -97,7 +97,8 @@ SPI protocol
 The SPI target works in mode 0 (sample on the rising edge of ``spi_sclk``,
 shift out on the falling edge) at up to 20 MHz, most significant bit first. A
 transfer starts with ``spi_cs_n`` falling and ends with it rising; rising
-``spi_cs_n`` restarts the shifter at any point.
+``spi_cs_n`` restarts the shifter at any point. ``spi_cs_n`` stays high for
+at least 50 ns between transfers.
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +109,11 @@ transfer starts with ``spi_cs_n`` falling and ends with it rising; rising
    * - Write
      - 0x02
      - 16-bit word address, then 32-bit words; the address increments after
-       each word
+       each word, from 0xFFFF to 0x0000
    * - Read
      - 0x03
      - 16-bit word address, one dummy byte, then 32-bit words on MISO; the
-       address increments after each word
+       address increments after each word, from 0xFFFF to 0x0000
 
 Any other command byte is ignored until ``spi_cs_n`` rises. MISO is driven
 while ``spi_cs_n`` is low, but its value is defined only from the status byte
@@ -122,15 +123,17 @@ ready (out of reset) at the start of the byte, the other bits are 0.
 
 A write word takes effect in the core after its last bit; a transfer may end
 right after it. A read word is fetched during the dummy byte (the first word)
-or during the previous word (the next ones). When the core is in reset, or the
-fetch has not finished, the word is returned as zero and the status byte shows
-not ready. Writes made while the core is in reset are discarded.
+or during the previous word (the next ones). When the core is in reset,
+the word is returned as zero and the status byte shows not ready. Until
+STATUS[2] is set after a reset, a memory read returns zero with the status
+byte ready, so a host waits for STATUS[2] before reading the memories. Writes
+made while the core is in reset are discarded.
 
 Registers
 =========
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore
-writes. Reset values hold after every ``clk_core`` reset, except that
+writes. Bits outside the fields read as 0 and ignore writes. Reset values hold after every ``clk_core`` reset, except that
 FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
 
 .. list-table::
@@ -163,7 +166,9 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
      - FRAME_LEN
      - rw
      - 128
-     - [7:0] windows per frame, 8 to 255
+     - [7:0] windows per frame, 8 to 255. A value at or below the frame
+       position restarts the position at 0 at the next ``win_done``, in the
+       same frame number
    * - 0x0004
      - HOP_PERIOD
      - rw
@@ -236,7 +241,11 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
      - 0
      - [6:0] sync length (0 disables the protocol, at most 64), [14:8]
        threshold, [22:16] payload length (at most 61, and sync plus payload
-       at most ``FRAME_LEN`` - 3)
+       at most ``FRAME_LEN`` - 3). The threshold must exceed the score that
+       the sync reaches against itself shifted by one to three windows, with
+       the chips before the sync counted as matching. Otherwise an earlier
+       window hits first, takes the pending entry, and the beacon's own hit
+       is dropped
 
 Memory windows
 --------------
@@ -265,7 +274,7 @@ Memory windows
      - read
      - frame ``f mod 256``: [31] hit, [30] recorded while locked, [26:24]
        protocol, [23] channel, [21:16] carrier, [6:0] score of the frame's
-       best hit (see below)
+       best hit (see below); a frame without a hit writes 0
    * - 0x0400 to 0x04FF
      - ``u_report``
      - read
@@ -295,8 +304,8 @@ release 1.2 such a frame could record a neighbour, which was then
 predicted, masked to and reported in place of the beacon's carrier from
 that frame on.
 
-A host access to a memory waits for a free cycle of its macro, at most 32
-core cycles. The first word of a read is returned when the core answers
+From STATUS[2] on, a host access to a memory waits for a free cycle of its
+macro, at most 32 core cycles. The first word of a read is returned when the core answers
 within 35 core cycles of the end of the address, which these 32 cycles and
 the synchronizers fit at 20 MHz; later words of a burst have about 25 SPI
 clocks to spare.
@@ -361,7 +370,8 @@ the next window, 3,904 cycles. Lock is lost only at a frame's conclusion, so
 a loss never cuts a pulse short, and ``frame_sync`` is never high while
 ``frame_lock`` is low. A window moved by symbol timing (TIMING) starts 2,048
 cycles later than it would, so the ``frame_sync`` period then grows by that
-much.
+much. A lock that renumbers the frames can give one pulse in the window
+processed at the lock, which the new numbering puts at ``L`` + 2.
 
 ADC contract
 ============
@@ -394,7 +404,11 @@ Conflicts and their outcome
    * - Host write of a configuration register while the core uses it
      - takes effect at the next cycle; a register read by a window in
        progress (carrier, sync, frame length) may give that window either
+       value. A HOP_PERIOD write reaches every prediction from the second
+       frame after it, and until then a window's prediction may use either
        value
+   * - Write of 1 to CONTROL[4] and a report dropped in the same cycle
+     - STATUS[1] stays set
    * - SPI access during a ``clk_core`` reset
      - writes are discarded, reads return zero with the status not ready
    * - SPI transfer cut by ``spi_cs_n`` rising
@@ -449,7 +463,9 @@ instruction register is 4 bits and captures 0001.
      - 1000
      - 1 bit, a level; Update-DR with 1 starts a BIST run (when it was 0),
        with 0 stops it and keeps done and the flags. The SRAM clock runs
-       while this instruction or BIST_STATUS is selected
+       while this instruction or BIST_STATUS is selected. While a run lasts,
+       select only BIST_CTRL or BIST_STATUS, since under another instruction
+       the SRAM clock stops and the run ends with fail flags set
    * - BIST_STATUS
      - 1001
      - 12 bits captured in Capture-DR, all zero until the run is done: [0]

@@ -277,6 +277,14 @@ codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
 windows to reach the noise. A host that wants the full sensitivity sooner
 writes a lower ``FLOOR_INIT`` before a core reset.
 
+In these runs the beacon is one frame of one panel, on a random carrier (2
+to 61) and channel, with a sync of 12 chips at threshold 12 and a payload of
+8 bits. Its chips lie on the window edges, and the run ends 8 windows after
+the payload. A beacon counts as decoded when a report carries its carrier,
+channel, sync-end window and payload, with no lock needed, and an amplitude
+counts when every seed decodes at it and at every step of 0.25 codes above
+it up to 12 codes.
+
 While a mask is active, no floor is updated, the predicted carrier's included.
 Its beacon passes in about ``L+N`` windows of each of its frames and is absent
 in the rest, so an updated floor would climb towards the beacon's own energy
@@ -354,7 +362,14 @@ is ``w``.
 A hit with ``N = 0`` is reported at once. A hit with ``N > 0`` enters a
 pending table of four entries (channel, carrier, protocol, score, sync-end
 window ``v``, due window ``v + N``); a hit that finds the same channel,
-carrier and protocol already pending, or the table full, is dropped. In the
+carrier and protocol already pending, or the table full, is dropped. The
+threshold must therefore exceed the score that the sync reaches against
+itself shifted by one to three windows, with the chips before the sync
+counted as matching. Otherwise an earlier window hits first, takes the
+pending entry, and the beacon's own hit is dropped. For example, sync
+10101010 at threshold 7 with payload 4 already scores 7 two windows before
+its end (the chip before the sync and six sync chips), and the report then
+carries the payload of the wrong windows. In the
 slot of window ``v + N`` the entry's history is read whether or not the
 carrier is listed, and the payload bits are ``R[N-1-j]`` for ``j = 0..N-1``
 (payload bit 0 is the first symbol after the sync). The report is then written
@@ -493,8 +508,8 @@ unlocked chip whose track is never dropped follows drift only once it locks.
 
 A requested move waits until ``win_done``. It is made at the first
 ``win_done`` at which either the chip is locked and the window that capture
-begins is at frame position 0 (the position that the frame timer takes as it
-advances at that ``win_done``), or the chip is not locked and the
+begins is at frame position 0 (one after the timer's position at that
+``win_done``), or the chip is not locked and the
 correlator's pending table is empty. A locked chip so never moves a window
 that carries a beacon, and an unlocked one never cuts a payload that is
 being received. Capture then lets the next 128 ADC samples (64 of
@@ -520,7 +535,8 @@ Hop predictor and frame lock
 ----------------------------
 
 The frame timer counts windows in frames of ``FRAME_LEN`` windows (frame
-position 0 to ``FRAME_LEN``-1), from reset. A beacon's first symbol is at frame
+position 0 to ``FRAME_LEN``-1), from reset. At a ``win_done`` the timer gives
+the position of the window whose processing starts. A beacon's first symbol is at frame
 position 2 (position 0 straddles the hop and position 1 is the reference), so a
 sync of length ``L`` ends at position ``L+1``, and the beacon plus three
 windows must fit in the frame.
@@ -531,7 +547,8 @@ window is at position ``L+1``. After lock, every hit on the predicted carrier
 whose sync end lies one window early or late moves the timer by that window, so
 drift between the panel's and the pen's clocks is followed (a hit at position
 ``L`` or ``L+2``). Lock is lost after four frames in a row without a hit on the
-predicted carrier, or without any hit for a frame that has no prediction; the
+predicted carrier, or without any hit for a frame that has no prediction (the lock's own
+frame, whose hits are the search's, counts as a frame with a hit); the
 mask is then cleared and the search starts again. ``frame_lock`` follows the
 lock state at once. Lock is gained at a hit and lost only when a frame is
 concluded (below). ``frame_sync`` rises at each conclusion after which the
@@ -613,14 +630,16 @@ window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 with the tie rule below) is written into ``u_hop`` at the frame number mod 256,
-as given in the interface specification, or an empty word if the frame had
-none. A frame is concluded, and its word written with bit 30 set from the lock
-state at that time, 192 cycles after the ``win_done`` of the next frame's first
-window, once every hit of its windows has arrived. The prediction for frame
+as given in the interface specification, or 0 if the frame had none. A
+frame is concluded, and a word with a hit written with bit 30 set from the
+lock state at that time, 192 cycles after the ``win_done`` of the next frame's first
+window, once every hit of its windows has arrived. A frame is concluded once, when
+the frame number of the window whose processing starts changes, so a drift
+step back that repeats position 0 concludes nothing again. The prediction for frame
 ``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
 and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
-of the lock. The count is of ``win_done`` events at which the timer enters a
-new frame number while locked, saturating, and cleared at lock; a frame that
+of the lock. The count is of ``win_done`` events at which, while locked, the window whose
+processing starts is at position 0 of a new frame, saturating, and cleared at lock; a frame that
 begins at a ``win_done`` already counts for that window's prediction. A
 frame that a drift step leaves backwards counts again when the timer enters
 it anew at the next ``win_done``, and a frame entered by a forward drift step
