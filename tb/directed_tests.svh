@@ -240,6 +240,80 @@ task automatic run_registers();
   expect_initial_floors(24'h02_0000, 8'h40, "after rst_n");
 endtask
 
+// A divider phase is counted in core cycles from the adc_clk rise at the pad,
+// which follows the edge on which div becomes 0.
+task automatic wait_divider_phase(input int phase);
+  @(posedge adc_clk);
+  repeat (phase) @(posedge clk_core);
+  #(period_ns * 0.3);
+endtask
+
+typedef struct {
+  int phase;
+  real width_ns;
+} reset_pulse;
+
+reset_pulse short_pulses[$] = '{'{2, 15.0}, '{1, 0.5}, '{3, 7.0}, '{4, 31.0}, '{2, 3.0}, '{4, 22.0}, '{1, 29.0}};
+
+task automatic pulse_reset(input int phase, input real width_ns);
+  wait_divider_phase(phase);
+  rst_n = 1'b0;
+  forget_frames();
+  forget_host();
+  #(width_ns);
+  rst_n = 1'b1;
+endtask
+
+// adc_clk high phases on the pad
+// While the watch is on, every high phase must last 8 core cycles, also
+// the one in which a core reset through CONTROL[31] begins. Only rst_n
+// may cut one short.
+bit high_watch = 1'b0;
+int high_phases = 0;
+int reset_offset = -1;
+real high_start = -1.0;
+real previous_rise = -1.0;
+real longest_gap = 0.0;
+
+always @(posedge adc_clk) begin
+  if (high_watch && previous_rise >= 0.0 && $realtime - previous_rise > longest_gap)
+    longest_gap = $realtime - previous_rise;
+  previous_rise = $realtime;
+  high_start = $realtime;
+end
+
+always @(negedge adc_clk) begin
+  if (high_watch && rst_n && !test_mode && high_start >= 0.0) begin
+    high_phases++;
+    if ($realtime - high_start < 8.0 * period_ns - 0.01 || $realtime - high_start > 8.0 * period_ns + 0.01)
+      fail($sformatf("adc_clk high for %0.3f ns (%0.1f core cycles) with CONTROL[31] written at offset %0d, expected 8",
+                     $realtime - high_start, ($realtime - high_start) / period_ns, reset_offset));
+  end
+  high_start = -1.0;
+end
+
+// The transfer takes a fixed time, so its starts at 16 successive core
+// cycles of the adc_clk period bring the request into the core at every
+// divider phase. The gap between the last rise before the reset and the
+// first after it shows where each reset began.
+task automatic run_reset_phases();
+  high_phases = 0;
+  wait_divider_phase(0);
+  high_watch = 1'b1;
+  for (int offset = 0; offset < 16; offset++) begin
+    reset_offset = offset;
+    longest_gap = 0.0;
+    wait_divider_phase(offset);
+    core_reset(0, 1'b0);
+    wait_divider_phase(0);
+    $display("core reset at offset %0d: adc_clk rises %0.1f core cycles apart across it", offset, longest_gap / period_ns);
+  end
+  high_watch = 1'b0;
+  reset_offset = -1;
+  if (high_phases < 16 * 20)
+    fail($sformatf("only %0d adc_clk high phases measured around the core resets", high_phases));
+endtask
+
 // Reset tests in mid-traffic, then the reset_data case with an access right
 // behind its core reset.
 task automatic run_resets();
@@ -279,6 +353,18 @@ task automatic run_resets();
     core_reset(0, 1'b1, gap);
     spi_expect(16'h0003, 32'd128, 32'h0000_00FF, "FRAME_LEN after the core reset");
   end
+
+  // short rst_n pulses early in the adc_clk high phase
+  foreach (short_pulses[i]) begin
+    spi_write(16'h0003, 32'h50 + i);
+    pulse_reset(short_pulses[i].phase, short_pulses[i].width_ns);
+    spi_expect(16'h0000, CHIP_ID, 32'hFFFF_FFFF, $sformatf("ID after a %0.1f ns rst_n pulse", short_pulses[i].width_ns));
+    spi_expect(16'h0003, 32'd128, 32'h0000_00FF, $sformatf("FRAME_LEN after a %0.1f ns rst_n pulse", short_pulses[i].width_ns));
+  end
+
+  // CONTROL[31] at every divider phase
+  run_reset_phases();
+  spi_expect(16'h0000, CHIP_ID, 32'hFFFF_FFFF, "ID after the core resets at every divider phase");
 
   // write cut by rst_n
   spi_select();
