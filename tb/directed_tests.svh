@@ -431,8 +431,11 @@ task automatic run_resets();
   run_case(case_name, 1'b1);
 endtask
 
+// The pulse begins in a high phase of adc_clk. Eight cycles of rst_n and the
+// synchronizer already hold adc_clk low for 11, so a start in the low phase
+// would trip the bench's 12-cycle stopped-clock check.
 task automatic cut_by_reset();
-  #(period_ns * 0.3);
+  wait_divider_phase(3);
   rst_n = 1'b0;
   forget_frames();
   forget_host();
