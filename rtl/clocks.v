@@ -1,10 +1,10 @@
 // Clocks and resets of the core.
 // The core clock comes straight from its pad. The ADC clock is a divide by 16
 // register, and the core reset is released through a two-flop synchronizer,
-// stretched over 16 cycles when the host asks for a core reset. The chip
-// reset has a synchronizer of its own, which that request leaves alone. In
-// shift the four group clocks take 0 to 3 stagger steps of delay cells, and in
-// every other mode they equal the core clock.
+// held for 16 cycles from the next low half of adc_clk when the host asks for
+// a core reset. The chip reset has a synchronizer of its own, which that
+// request leaves alone. In shift the four group clocks take 0 to 3 stagger
+// steps of delay cells, and in every other mode they equal the core clock.
 module clocks #(
     // Twelve sg13g2_dlygate4sd3_1 cells in a chain give 2.93 ns at the fast
     // corner (0.244 ns a cell), where eleven would fall short of the 2.75 ns
@@ -31,16 +31,28 @@ module clocks #(
     assign clk = clk_pad;
 
     // Core reset request
+    // The hold starts only on an edge that leaves adc_clk low (div 7 to 14
+    // before it), and a request during the high phase waits in hold_pending.
+    // The reset then finds adc_clk low, so it never cuts a high phase short.
+    reg [3:0] div;
+    reg       hold_pending;
     reg       hold_active;
     reg [3:0] hold_count;
 
+    wire adc_clk_next = (div == 4'd15) | (div < 4'd7);
+    wire hold_start = (core_reset_request | hold_pending) & ~adc_clk_next;
+
     always @(posedge clk or negedge rst_n_pad) begin
         if (!rst_n_pad) begin
+            hold_pending <= 1'b0;
             hold_active <= 1'b0;
             hold_count <= 4'd0;
-        end else if (core_reset_request) begin
+        end else if (hold_start) begin
+            hold_pending <= 1'b0;
             hold_active <= 1'b1;
             hold_count <= 4'd15;
+        end else if (core_reset_request) begin
+            hold_pending <= 1'b1;
         end else if (hold_active) begin
             if (hold_count == 4'd0) begin
                 hold_active <= 1'b0;
@@ -98,8 +110,6 @@ module clocks #(
     // ADC divider
     // The count leaves reset at 15, so the first edge after reset takes it
     // to 0 and raises adc_clk.
-    reg [3:0] div;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             div <= 4'd15;
@@ -107,17 +117,19 @@ module clocks #(
             adc_capture <= 1'b0;
         end else begin
             div <= div + 4'd1;
-            adc_clk <= (div == 4'd15) | (div < 4'd7);
+            adc_clk <= adc_clk_next;
             adc_capture <= (div == 4'd6);
         end
     end
 
     // The ADC data path is a multicycle from adc_clk: the capture enable is high
     // only in the eighth core cycle after adc_clk rises, so the capture register
-    // loads the sample 60 ns after the edge that presented it.
+    // loads the sample 60 ns after the edge that presented it. The property is
+    // stated on the count, which a reset clears together with both outputs,
+    // because a history of adc_clk would reach back across a short reset.
     capture_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        adc_capture === ($past(adc_clk, 7) && !$past(adc_clk, 8)))
-        else $error("ADC capture enable outside divider phase 7");
+        adc_capture === (div == 4'd7) && adc_clk === (div < 4'd8))
+        else $error("ADC capture enable or clock outside its divider phase");
 
     // SRAM clock gate
     // bist_active comes from the TAP instruction register on spi_sclk and
