@@ -367,7 +367,10 @@ ADC contract
 ============
 
 ``adc_clk`` is ``clk_core``/16, high for 8 core cycles and low for 8, from the
-core clock edge after the ``clk_core`` reset ends. The ADC presents sample
+core clock edge after the ``clk_core`` reset ends. A high phase that has begun
+always lasts 8 cycles, unless ``rst_n`` falls. A core reset through
+CONTROL[31] begins only while ``adc_clk`` is low, up to 8 cycles after the
+write takes effect, and leaves it low until the restart. The ADC presents sample
 ``k`` on ``adc_data`` from at most 12 ns after the ``k``-th rising edge of
 ``adc_clk`` at its pad until at least 2 ns after the next one. Sample ``k``
 (``k = 0`` for the first rising edge after reset) is tip when ``k`` is even
@@ -408,7 +411,8 @@ Conflicts and their outcome
    * - CONTROL[31] core reset
      - resets every ``clk_core`` register (configuration included, but not
        FLOOR_INIT and SCALE_INIT) for 16
-       cycles plus the synchronizer; the SPI domain is not reset, and the
+       cycles plus the synchronizer, from a low phase of ``adc_clk`` (ADC
+       contract); the SPI domain is not reset, and the
        transfer that wrote it completes. A request still open when the core
        leaves reset is acknowledged without being done, so the write of
        CONTROL[31] itself is not repeated

@@ -108,7 +108,9 @@ core edge on which ``div`` becomes 0. The capture register loads ``adc_data``
 on the core edge on which ``div`` goes from 7 to 8, eight core cycles (60 ns)
 after the ``adc_clk`` edge, in the middle of the ADC's valid window (12 ns
 after the rising edge to 2 ns after the next). The capture enable is asserted
-in the cycle with ``div == 7`` and in no other.
+in the cycle with ``div == 7`` and in no other. A reset of any length clears
+``div`` to 15 and both ``adc_clk`` and the enable to 0 together, so this holds
+from the first edge after it, however short the ``rst_n`` pulse was.
 
 The captured code is offset binary and becomes a signed sample ``x`` by
 inverting its most significant bit (12 bits, -2048 to 2047).
@@ -841,6 +843,18 @@ the next transfer; the SPI shifter also restarts whenever ``spi_cs_n`` rises,
 and the TAP resets through TMS and while ``test_mode`` is 0. A core reset
 requested over SPI resets the ``clk_core`` domain alone (interface
 specification).
+
+The requested reset must not cut a high phase of ``adc_clk`` short, because
+the ADC takes its sample clock from the pad. Its 16-cycle hold therefore
+starts only on an edge that leaves ``adc_clk`` low (``div`` 7 to 14 before
+the edge). A request that arrives while ``adc_clk`` is high waits in
+``hold_pending`` for the edge on which ``div`` becomes 8, at most 8 cycles.
+For example, a request present in the cycle with ``div == 3`` raises
+``hold_active`` in the cycle with ``div == 8`` rather than ``div == 4``,
+together with the normal fall of ``adc_clk``. The reset then finds
+``adc_clk`` low and only lengthens a low phase. ``rst_n`` stays asynchronous
+and immediate. In test mode the synchronizer ignores the request, so
+``hold_pending`` is an ordinary scan flop.
 
 Crossings between ``spi_sclk`` and ``clk_core`` use a request level and an
 acknowledge level, each through a two-flop synchronizer (four-phase), with the
