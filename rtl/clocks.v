@@ -40,24 +40,30 @@ module clocks #(
     reg [3:0] hold_count;
 
     wire adc_clk_next = (div == 4'd15) | (div < 4'd7);
-    wire hold_start = (core_reset_request | hold_pending) & ~adc_clk_next;
+    wire hold_request = core_reset_request | hold_pending;
+    wire hold_start = hold_request & ~adc_clk_next;
 
+    // hold_count reloads all the while a request waits, so that its enable
+    // leaves out div. Synthesis keeps a multiplexer for an enable that reads
+    // div, whose clear comes from the hold itself.
     always @(posedge clk or negedge rst_n_pad) begin
         if (!rst_n_pad) begin
             hold_pending <= 1'b0;
             hold_active <= 1'b0;
             hold_count <= 4'd0;
-        end else if (hold_start) begin
-            hold_pending <= 1'b0;
-            hold_active <= 1'b1;
-            hold_count <= 4'd15;
-        end else if (core_reset_request) begin
-            hold_pending <= 1'b1;
-        end else if (hold_active) begin
-            if (hold_count == 4'd0) begin
-                hold_active <= 1'b0;
-            end else begin
+        end else begin
+            hold_pending <= hold_request & adc_clk_next;
+
+            if (hold_request) begin
+                hold_count <= 4'd15;
+            end else if (hold_active && hold_count != 4'd0) begin
                 hold_count <= hold_count - 4'd1;
+            end
+
+            if (hold_start) begin
+                hold_active <= 1'b1;
+            end else if (hold_count == 4'd0) begin
+                hold_active <= 1'b0;
             end
         end
     end
