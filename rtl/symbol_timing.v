@@ -14,6 +14,7 @@ module symbol_timing (
     input  wire        win_done,
     input  wire        move_allowed,
     input  wire        frame_lock,
+    input  wire        frame_first,
 
     input  wire        half_valid,
     input  wire [12:0] half_re,
@@ -46,7 +47,9 @@ module symbol_timing (
 );
 
     // Track in the list, or one of its neighbours on the same channel. A new
-    // track is taken only where the list's first entry is a clear peak.
+    // track is taken only where the list's first entry is a clear peak. An
+    // unlocked chip drops a track at its first miss, so a noise bin that
+    // heads one list by chance never lives to its first decision.
     reg [1:0] track_misses;
     reg [7:0] listed;
     integer   entry;
@@ -61,7 +64,7 @@ module symbol_timing (
     end
 
     wire track_listed = track_valid & (|listed);
-    wire track_dropped = track_valid & ~track_listed & (track_misses == 2'd2);
+    wire track_dropped = track_valid & ~track_listed & (~frame_lock | (track_misses == 2'd2));
     wire track_taken = (~track_valid | track_dropped) & (list_count != 4'd0) & list_clear_peak;
     wire track_change = track_dropped | track_taken;
 
@@ -101,6 +104,7 @@ module symbol_timing (
     reg [1:0] move_age;
     reg       half_match;
     reg       half_settled;
+    reg       half_first;
     reg       previous_match;
 
     always @(posedge clk or negedge rst_n) begin
@@ -109,6 +113,7 @@ module symbol_timing (
             move_age <= 2'd3;
             half_match <= 1'b0;
             half_settled <= 1'b0;
+            half_first <= 1'b0;
             previous_match <= 1'b0;
         end else begin
             if (list_valid & track_change)
@@ -124,6 +129,7 @@ module symbol_timing (
             if (half_valid) begin
                 half_match <= ~track_changed;
                 half_settled <= (move_age == 2'd3);
+                half_first <= frame_first;
             end else if (list_valid) begin
                 half_match <= 1'b0;
                 half_settled <= 1'b0;
@@ -132,7 +138,7 @@ module symbol_timing (
             end
 
             if (list_valid)
-                previous_match <= half_match & ~track_change;
+                previous_match <= half_match & track_listed & ~track_change;
         end
     end
 
@@ -171,7 +177,9 @@ module symbol_timing (
     reg               decided;
     reg               request_open;
 
-    wire evidence = half_match & previous_match & half_settled & ~move_pending;
+    // Both windows must list the track, and a locked chip takes nothing from
+    // frame position 0, because the tracked carrier may have hopped away.
+    wire evidence = half_match & previous_match & track_listed & half_settled & ~(frame_lock & half_first) & ~move_pending;
     wire products_start = list_valid & evidence;
 
     // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 4
@@ -335,15 +343,26 @@ module symbol_timing (
         else $error("symbol timing operands changed during the products");
 
     // Move request and count
+    // A request waits for the next list and stands only if that list still
+    // holds the track, because the window in which a carrier hops away lists
+    // a neighbour on its leakage and looks like a window to move.
+    reg move_waiting;
+
     assign move_window = win_done & move_pending & move_allowed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            move_waiting <= 1'b0;
             move_pending <= 1'b0;
             move_count <= 16'd0;
         end else begin
             if (decide)
-                move_pending <= request;
+                move_waiting <= request;
+            else if (list_valid)
+                move_waiting <= 1'b0;
+
+            if (list_valid & move_waiting)
+                move_pending <= track_listed;
             else if (move_window)
                 move_pending <= 1'b0;
             if (move_window)

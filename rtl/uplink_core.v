@@ -284,6 +284,7 @@ module uplink_core #(
         .win_done         (win_done),
         .move_allowed     (move_allowed),
         .frame_lock       (frame_lock),
+        .frame_first      (frame_first),
         .half_valid       (half_valid),
         .half_re          (half_re),
         .half_im          (half_im),
