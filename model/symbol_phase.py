@@ -39,6 +39,8 @@ LEGACY_SWITCHES = {
     "redecide": "legacy_redecide",
     "batch": "legacy_batch",
     "take": "legacy_take",
+    "drop": "legacy_drop",
+    "unlisted": "legacy_unlisted",
 }
 
 

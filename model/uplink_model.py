@@ -140,8 +140,12 @@ class Chip:
     the same way: legacy_standin=True drops a track that only a neighbour
     stands in for, legacy_redecide=True lets every decision of an unlocked
     chip request a move, legacy_batch=True decides on any eight windows,
-    and legacy_take=True takes the list's first entry as the track even
-    where a neighbour is nearly as strong. Release 1.0's frame lock and
+    legacy_take=True takes the list's first entry as the track even
+    where a neighbour is nearly as strong, legacy_drop=True keeps an
+    unlocked chip's track through two lists without it, and
+    legacy_unlisted=True takes evidence from windows whose lists miss the
+    track and from frame position 0 and requests a move without waiting
+    for the next list. Release 1.0's frame lock and
     energy come back with legacy_lock=True (one lock candidate that any
     other hit restarts, and every hit counted while locked) and
     legacy_energy=True (e = E >> 7 of truncated components, a floor update
@@ -152,6 +156,7 @@ class Chip:
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  legacy_lock=False, legacy_energy=False, legacy_tie=False,
+                 legacy_drop=False, legacy_unlisted=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -169,6 +174,8 @@ class Chip:
         self.legacy_lock = legacy_lock
         self.legacy_tie = legacy_tie
         self.legacy_energy = legacy_energy
+        self.legacy_drop = legacy_drop
+        self.legacy_unlisted = legacy_unlisted
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -239,11 +246,13 @@ class Chip:
         # symbol timing
         self.track = None
         self.track_misses = 0
+        self.track_listed = False
         self.window_track = {}
         self.halves = {}
         self.moved = set()
         self.last_moved = -1
         self.move_pending = False
+        self.move_waiting = False
         self.moves = 0
         # sum_in, sum_x, windows whose terms differ in sign, windows whose terms agree
         self.evidence = [0, 0, 0, 0]
@@ -631,8 +640,26 @@ class Chip:
             settled = w not in self.moved
         else:
             settled = w - 1 > self.last_moved
+        listed = track is not None and self.listed(track, entries)
+        if self.legacy_unlisted:
+            carried = True
+        else:
+            # the window before must list the track too, and a locked chip's
+            # position 0 straddles the hop
+            carried = listed and self.track_listed and not (self.locked and self.window_pos.get(w) == 0)
+        pending = self.move_pending
+
+        # A request stands only if the next list still holds the track,
+        # because the window in which a carrier hops away lists a neighbour
+        # on its leakage.
+        if self.move_waiting:
+            self.move_waiting = False
+            if listed:
+                self.move_pending = True
+                self.events.append((time, "request", dict(window=w, **self.waiting_sums)))
+
         if (track is not None and self.window_track.get(w) == track and self.window_track.get(w - 1) == track
-                and settled and not self.move_pending):
+                and settled and not pending and carried):
             a_re, a_im, b_re, b_im = self.halves[w]
             bp_re, bp_im = self.halves[w - 1][2:]
             inside = a_re * b_re + a_im * b_im
@@ -642,16 +669,19 @@ class Chip:
             self.add_evidence(time, w, inside, across)
 
         if track is not None:
-            if self.listed(track, entries):
+            if listed:
                 self.track_misses = 0
             else:
                 self.track_misses += 1
-                if self.track_misses == TRACK_MISSES:
+                limit = TRACK_MISSES if self.locked or self.legacy_drop else 1
+                if self.track_misses >= limit:
                     self.track = None
                     self.evidence = [0, 0, 0, 0]
+        self.track_listed = listed and self.track == track
         if self.track is None and entries and self.clear_peak(entries):
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
+            self.track_listed = False
             self.evidence = [0, 0, 0, 0]
             self.decided = False
 
@@ -700,7 +730,10 @@ class Chip:
         if self.decided and not self.locked and not self.legacy_redecide:
             move = False
         self.decided = True
-        if move:
+        if move and not self.legacy_unlisted:
+            self.move_waiting = True
+            self.waiting_sums = dict(inside=sums[0], across=sums[1])
+        elif move:
             self.move_pending = True
             self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
         self.evidence = [0, 0, 0, 0]
