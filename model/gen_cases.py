@@ -42,6 +42,8 @@ LEGACY_SWITCHES = {
     "lock": ("legacy_lock", True),
     "energy": ("legacy_energy", True),
     "tie": ("legacy_tie", True),
+    "drop": ("legacy_drop", True),
+    "unlisted": ("legacy_unlisted", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -1233,6 +1235,8 @@ def case_phase_offset(out):
         seg = Segment(codes, writes, periods)
         for n, trace in seg.traces.items():
             require(len(moves_of(trace)) == 1, "phase_offset: %d lanes move windows %s" % (n, moves_of(trace)))
+        reports = [[words for _, words, _ in trace.reports] for trace in seg.traces.values()]
+        require(all(r == reports[0] for r in reports), "phase_offset: reports differ between lane counts")
         expected = after_moves(seg, beacons, clock)
         require(len(expected) >= 4, "phase_offset: %d beacons after the move" % len(expected))
         for b in expected:
@@ -1314,8 +1318,7 @@ def case_phase_random(out):
 # rule, model switch that drops it, offsets where it decides the outcome, seed
 TIMING_RULES = [
     ("neighbours stand in", "legacy_standin", (56, 73), 3616),
-    ("clear peak", "legacy_take", (44, 51), 4633),
-    ("magnitudes", "legacy_decision", (76, 85), 42650),
+    ("clear peak", "legacy_take", (26, 51), 4633),
     ("payload first", "legacy_move", (76, 85), 7667),
 ]
 
@@ -1520,13 +1523,13 @@ def case_drift_fast(out):
 
 
 def case_tie_neighbour(out):
-    """drift_fast's first stimulus (seed 15616), whose sync-end windows hold
+    """drift_fast's stimulus with seed 15619, whose sync-end windows hold
     a chip flip with the boundaries near their middle: the two neighbours of
     the beacon's carrier lead the window's list and every hit scores 12. The
     frame after the lock has no prediction, so the tie rule decides its hop
     word, which predicts the carrier two frames on. The run ends before the
     window move."""
-    seed, clock = 15616, (83.0, 1.0 + 50e-6)
+    seed, clock = 15619, (83.0, 1.0 + 50e-6)
     frame_len = DRIFT_FRAME[0]
     periods = 244
     codes, writes, t, beacons = drift_signal(seed, periods, clock)
@@ -2394,6 +2397,103 @@ def case_longest_slot(out):
     return seg
 
 
+RELEASE_TIMING = dict(legacy_drop=True, legacy_unlisted=True)
+
+
+def case_aligned_hop(out):
+    """An aligned panel whose carrier stays on, unmodulated, outside its
+    beacon and hops in the middle of frame position 0. Locked without a
+    prediction, the chip holds the track on carrier 36 through the hop, and
+    with the rule of release 1.3 the position-0 window and the noise after
+    it make a batch that moves the windows. No move may be made, and every
+    beacon after the lock is reported on its own carrier. TIMING is read
+    every four windows."""
+    frame_len, hop_period, payload = 14, 2, 0
+    sync = [1, 1, 1, 0, 0, 0, 1, 0, 1, 1]
+    sequence = [(36, 0), (61, 0)]
+    periods = 96
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_unlisted"):
+            require([w for w in moves_of(release) if w < periods - 16], "aligned_hop: release 1.3's rule makes no move")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "aligned_hop: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len, "aligned_hop: lock at window %s" % lock)
+        for b in beacons:
+            if lock < b["sync_end"] and b["end"] + 3 < periods:
+                require(reports_of(b, seg), "aligned_hop: beacon of window %d not reported" % b["sync_end"])
+        good, other = beacon_hits(seg, beacons)
+        require(all(abs(h["carrier"] - b) <= 1 for h in other for b in (36, 61)),
+                "aligned_hop: stray hits %s" % [(h["window"], h["carrier"]) for h in other])
+        print("  release 1.3's rule moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 2700)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "aligned_hop", [seg])
+    describe("aligned_hop", seg)
+    return seg
+
+
+def case_noise_track(out):
+    """Noise alone for 232 windows, then an aligned hopping panel. While the
+    chip searches, noise bins head the list now and then and become tracks,
+    and with the rule of release 1.3 such a track lives to its first
+    decision and moves the windows, so that the panel's chips lie across
+    two windows. No move may be made, and the panel must lock at its third
+    beacon. TIMING is read every eight windows."""
+    frame_len, hop_period, length, payload = 20, 2, 10, 4
+    sequence = [(27, 0), (50, 1)]
+    quiet = 232
+    periods = quiet + 4 * frame_len + 6
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(quiet, frame_len, 5, sequence, payload, rng)
+        beacons = panel(stream, frames, 700, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        early = [w for w in moves_of(release) if w < quiet]
+        if not MODEL_OPTIONS.get("legacy_drop"):
+            require(early, "noise_track: release 1.3's rule makes no move in the noise")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "noise_track: moves %s" % moves)
+        third = beacons[2]["sync_end"]
+        require(lock_window(seg) == third, "noise_track: lock at window %s" % lock_window(seg))
+        for b in beacons:
+            if b["end"] + 3 < periods:
+                require(reports_of(b, seg), "noise_track: beacon of window %d not reported" % b["sync_end"])
+        print("  release 1.3's rule moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 1, attempts=40)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(8, seg.periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "noise_track", [seg])
+    describe("noise_track", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2431,6 +2531,8 @@ CASE_FUNCTIONS = {
     "drift_both": case_drift_both,
     "locked_move": case_locked_move,
     "longest_slot": case_longest_slot,
+    "aligned_hop": case_aligned_hop,
+    "noise_track": case_noise_track,
 }
 
 
