@@ -396,8 +396,11 @@ every 10,000 windows at 50 ppm.
 The tracked carrier is updated at the arrival of each window's list. A tracked
 carrier counts as listed when the list holds it or one of its neighbours on
 the same channel (carrier ``c-1`` or ``c+1``). It then keeps its track with a
-miss count of 0. Otherwise it adds 1 to the miss count and is dropped at 3.
-With no track held after that, the list's first entry becomes the track,
+miss count of 0. Otherwise it adds 1 to the miss count. A locked chip drops
+the track at a count of 3, and an unlocked one at the first miss. A carrier
+that carries chips is listed in every window of its beacon, while a noise
+bin passes the floor only by chance, so in the search a noise track is
+dropped long before its first decision. With no track held after that, the list's first entry becomes the track,
 provided that no other entry on the same channel within two carriers of it has
 more than half its energy (``2 * e_other <= e_first``). Otherwise no track is
 taken from that list. A track that is dropped or replaced clears the evidence
@@ -423,9 +426,11 @@ which gives the half-window sum ``A`` (each part ``acc >>> 19``, 16 bits
 signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
-are both held and equal to the track in force at its list's arrival, no
-move is pending, and both windows were captured
-after the last moved window. Its evidence, taken at the arrival of its list
+are both held and equal to the track in force at its list's arrival, the
+lists of both windows count the track as listed, no move is pending, and both
+windows were captured after the last moved window. While the chip is locked,
+a window at frame position 0 gives none, because it straddles the hop and
+its second half no longer holds the tracked carrier. Its evidence, taken at the arrival of its list
 before the track is updated, is
 
 .. code-block:: text
@@ -442,7 +447,12 @@ and the other is not), and of the second kind otherwise. A window whose kind
 already has three windows in the batch is left out of the sums. When the batch
 is complete, a move is requested if ``4 * |sum_in| < 3 * |sum_x|`` (compared
 at full width, 42 bits), and the sums and both counts are cleared in either
-case. With the boundaries at the window edges the two halves of a window hold
+case. A request waits for the next list and stands only if that list counts
+the track as listed. The window in which a carrier hops away holds it in
+its first half alone, so ``P_in`` is near 0 while ``P_x`` is large, and
+its leakage still lists a neighbour. Such a window can complete a batch,
+and the empty list after it withdraws the request. With the boundaries at
+the window edges the two halves of a window hold
 one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
 average out. With the boundaries in the middle it is the other way round. The
 magnitudes matter because the window's leakage lists the neighbouring carriers
