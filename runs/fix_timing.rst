@@ -94,7 +94,11 @@ to 50 samples. The magnitudes segment of timing_rules was taken out: in 40
 seeds over offsets 64 to 89 the signed decision of the first version gave
 the same moves and reports as the magnitudes, because the windows that
 made them differ are no longer taken as evidence. ``make symbol-phase``
-reports every beacon at every offset with the mended model.
+reports every beacon at every offset with the mended model
+(``FIGURE symbol_phase_offsets_missed 0``), and all twelve bench runs give
+BENCH PASS on the mended RTL (the runs of ``make bench``, played four at a
+time). ``make check-cases`` was not run as a whole; every case was written
+into tests/cases by the committed generator after its last change.
 
 What is left open
 =================
