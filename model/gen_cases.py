@@ -44,6 +44,7 @@ LEGACY_SWITCHES = {
     "tie": ("legacy_tie", True),
     "drop": ("legacy_drop", True),
     "unlisted": ("legacy_unlisted", True),
+    "margin": ("legacy_margin", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

@@ -41,6 +41,7 @@ LEGACY_SWITCHES = {
     "take": "legacy_take",
     "drop": "legacy_drop",
     "unlisted": "legacy_unlisted",
+    "margin": "legacy_margin",
 }
 
 

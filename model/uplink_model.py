@@ -145,7 +145,9 @@ class Chip:
     unlocked chip's track through two lists without it, and
     legacy_unlisted=True takes evidence from windows whose lists miss the
     track and from frame position 0 and requests a move without waiting
-    for the next list. Release 1.0's frame lock and
+    for the next list, and legacy_margin=True moves when
+    4 * |sum_in| < 3 * |sum_x| instead of 2 * |sum_in| < 5 * |sum_x|.
+    Release 1.0's frame lock and
     energy come back with legacy_lock=True (one lock candidate that any
     other hit restarts, and every hit counted while locked) and
     legacy_energy=True (e = E >> 7 of truncated components, a floor update
@@ -156,7 +158,7 @@ class Chip:
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  legacy_lock=False, legacy_energy=False, legacy_tie=False,
-                 legacy_drop=False, legacy_unlisted=False,
+                 legacy_drop=False, legacy_unlisted=False, legacy_margin=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -176,6 +178,7 @@ class Chip:
         self.legacy_energy = legacy_energy
         self.legacy_drop = legacy_drop
         self.legacy_unlisted = legacy_unlisted
+        self.legacy_margin = legacy_margin
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -723,8 +726,10 @@ class Chip:
 
         if self.legacy_decision:
             move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
-        else:
+        elif self.legacy_margin:
             move = 4 * abs(sums[0]) < 3 * abs(sums[1])
+        else:
+            move = 2 * abs(sums[0]) < 5 * abs(sums[1])
         # An unlocked chip can't tell where a sync lies, so only the first
         # decision of a track may move its windows.
         if self.decided and not self.locked and not self.legacy_redecide:

@@ -160,7 +160,7 @@ module symbol_timing (
     // after: P_in = A.B in steps 2 and 3, the rotated P_x = A.Bp in steps 4
     // and 5. Step 6 takes the window into the batch if there is room for its
     // kind, and when both kinds are full steps 8 to 10 turn sum_within into
-    // 3 * |sum_across| - 4 * |sum_within|, whose sign decides in step 11.
+    // 5 * |sum_across| - 2 * |sum_within|, whose sign decides in step 11.
     // While unlocked, only the first decision of a track may request a move.
     localparam [3:0] STEP_IDLE = 4'd0;
     localparam [3:0] STEP_TAKE = 4'd6;
@@ -245,7 +245,7 @@ module symbol_timing (
             end
             4'd8: begin
                 target = 32'sd0;
-                operand = sum_within <<< 2;
+                operand = sum_within <<< 1;
                 negate = ~within_negative;
             end
             4'd9: begin
@@ -253,7 +253,7 @@ module symbol_timing (
                 negate = across_negative;
             end
             4'd10: begin
-                operand = across_wide <<< 1;
+                operand = across_wide <<< 2;
                 negate = across_negative;
             end
             default: begin
