@@ -1391,7 +1391,7 @@ def case_steady_carrier(out):
     model would move a window in the thirties. TIMING is read every four
     windows."""
     periods = 64
-    carrier, channel, offset = 20, 0, 81
+    carrier, channel, offset = 20, 0, 90
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1520,7 +1520,7 @@ def drift_case(out, name, rate, origin, seed):
 def case_drift_fast(out):
     """The panel's clock 50 ppm fast: the move skips the chip of frame
     position 0 and the next sync ends a window early."""
-    return drift_case(out, "drift_fast", 1.0 + 50e-6, 83.0, 15616)
+    return drift_case(out, "drift_fast", 1.0 + 50e-6, 94.0, 15616)
 
 
 def case_tie_neighbour(out):
@@ -1607,7 +1607,7 @@ def case_tie_middle(out):
 
 def case_drift_slow(out):
     """The panel's clock 50 ppm slow: the move keeps every chip."""
-    return drift_case(out, "drift_slow", 1.0 - 50e-6, 48.0, 5717)
+    return drift_case(out, "drift_slow", 1.0 - 50e-6, 36.0, 5717)
 
 
 def case_stale_history(out):
@@ -2495,6 +2495,55 @@ def case_noise_track(out):
     return seg
 
 
+def case_slow_flips(out):
+    """A panel 50 ppm slow whose chip boundaries start 45 samples into the
+    pen's windows, carriers 18 and 15 on tip. With the move point of
+    release 1.3 the windows stay put until window 126, and meanwhile the
+    predicted carrier misses the list in the windows that hold a chip
+    flip, so beacons are lost. The first decision now moves the windows
+    before the lock, and every beacon is reported on its own carrier."""
+    frame_len, hop_period, payload = 18, 2, 4
+    sync = [(0x3E6 >> i) & 1 for i in range(10)]
+    sequence = [(18, 0), (15, 0)]
+    clock = (45.0, 1.0 - 50e-6)
+    periods = 190
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 900, sync, rng, clock=clock)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
+        due = [b for b in beacons if (clock[0] + (128 * b["end"] + 64) / clock[1]) / 128 + 3 < periods]
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_margin=True)).run(codes, writes, periods)
+        lost = [b for b in due if not [r for r in release.reports if ((r[1][0] >> 21) & 63) == b["carrier"]
+                                       and r[1][3] == chip_window(release, clock, b["sync_end"])]]
+        if not MODEL_OPTIONS.get("legacy_margin"):
+            require(len(lost) >= 2, "slow_flips: release 1.3's move point loses %d beacons" % len(lost))
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(len(m) == 1 and m[0] < 2 * frame_len for m in moves), "slow_flips: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len, "slow_flips: lock at window %s" % lock)
+        for b in due:
+            if chip_window(seg.model, clock, b["sync_end"]) > lock:
+                require(reports_of(b, seg, clock), "slow_flips: beacon of chip %d not reported" % b["sync_end"])
+        print("  release 1.3's move point loses the beacons of windows %s" %
+              [chip_window(release, clock, b["sync_end"]) for b in lost])
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "slow_flips", [seg])
+    describe("slow_flips", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2534,6 +2583,7 @@ CASE_FUNCTIONS = {
     "longest_slot": case_longest_slot,
     "aligned_hop": case_aligned_hop,
     "noise_track": case_noise_track,
+    "slow_flips": case_slow_flips,
 }
 
 

@@ -789,7 +789,7 @@ module uplink_tb;
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "tie_middle", "locked_move"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter", "noise_track"};
-      "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
+      "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier", "slow_flips"};
       default: return '{};
     endcase
   endfunction
