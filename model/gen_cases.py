@@ -1454,6 +1454,25 @@ def drift_signal(seed, periods, clock, sequence=DRIFT_SEQUENCE):
     return stream.codes(4.0, seed + 1), writes, t, beacons
 
 
+def triple_signal(seed, periods, amplitudes, sequence=DRIFT_SEQUENCE, clock=(0.0, 1.0)):
+    """drift_signal's panel sending the same chips on carriers c-1, c and
+    c+1 at the given amplitudes, each tone with its own phase."""
+    frame_len, hop_period, length, payload = DRIFT_FRAME
+    rng = np.random.default_rng(seed)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    frames = hopping_frames(3, frame_len, int(periods * clock[1] / frame_len) + 2, sequence, payload, rng)
+    for shift, amplitude in zip((-1, 0, 1), amplitudes):
+        shifted = [dict(f, carrier=f["carrier"] + shift) for f in frames]
+        beacons = panel(stream, shifted, amplitude, sync, np.random.default_rng(seed + 3 + shift), clock=clock)
+        if shift == 0:
+            kept = beacons
+    for b in kept:
+        b["sync"] = sync
+    writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
+    return stream.codes(4.0, seed + 1), writes, t, kept
+
+
 def drift_case(out, name, rate, origin, seed):
     """A locked panel whose clock is 50 ppm off the pen's, from a symbol
     offset near the move threshold. The run ends four frames after the
@@ -1524,33 +1543,42 @@ def case_drift_fast(out):
 
 
 def case_tie_neighbour(out):
-    """drift_fast's stimulus with seed 15619, whose sync-end windows hold
-    a chip flip with the boundaries near their middle: the two neighbours of
-    the beacon's carrier lead the window's list and every hit scores 12. The
-    frame after the lock has no prediction, so the tie rule decides its hop
-    word, which predicts the carrier two frames on. The run ends before the
-    window move."""
-    seed, clock = 15619, (83.0, 1.0 + 50e-6)
-    frame_len = DRIFT_FRAME[0]
+    """drift_signal's panel, aligned, sending the same chips on both
+    neighbours of its carrier at more than its own amplitude, each tone
+    with its own phase. In the sync-end windows the two neighbours lead
+    the list. The frame after the lock has no
+    prediction, so the tie rule decides its hop word, which predicts the
+    carrier two frames on. A single panel gives such lists only with the
+    boundaries near the middle of the windows, where the move comes first."""
+    clock = (0.0, 1.0)
     periods = 244
-    codes, writes, t, beacons = drift_signal(seed, periods, clock)
-    seg = Segment(codes, writes, periods)
-    model = seg.model
-    events = [(kind, info.get("window")) for _, kind, info in model.events if kind in ("lock", "loss", "drift", "move")]
-    require([kind for kind, _ in events] == ["lock"], "tie_neighbour: events %s" % events)
 
-    # The first frame without a prediction after the lock, and the frame
-    # that its word predicts
-    lock_window = events[0][1]
-    unpredicted = model.window_frame[lock_window] + 2
-    predicted = unpredicted + DRIFT_FRAME[1]
-    legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
-    legacy.run(codes, writes, periods)
-    fixed_word, legacy_word = model.hop[unpredicted % 256], legacy.hop[unpredicted % 256]
-    require((fixed_word >> 16) & 63 == DRIFT_SEQUENCE[unpredicted % 2][0] and fixed_word != legacy_word,
-            "tie_neighbour: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
-    require({pred for w, pred in model.window_pred.items() if model.window_frame[w] == predicted} ==
-            {DRIFT_SEQUENCE[predicted % 2][0]}, "tie_neighbour: frame %d not predicted" % predicted)
+    def build(seed):
+        codes, writes, t, beacons = triple_signal(seed, periods, (700, 420, 640))
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        events = [(kind, info.get("window")) for _, kind, info in model.events if kind in ("lock", "loss", "drift", "move")]
+        require([kind for kind, _ in events] == ["lock"], "tie_neighbour: events %s" % events)
+
+        # The first frame without a prediction after the lock, and the frame
+        # that its word predicts
+        lock_window = events[0][1]
+        unpredicted = model.window_frame[lock_window] + 2
+        predicted = unpredicted + DRIFT_FRAME[1]
+        first = min(w for w, f in model.window_frame.items() if f == unpredicted)
+        leaders = [h["carrier"] for h in model.hits if h["window"] >= first and model.window_frame.get(h["window"]) == unpredicted][:2]
+        require(sorted(leaders) == [17, 19], "tie_neighbour: frame %d lists %s first" % (unpredicted, leaders))
+        legacy = um.Chip(seg.lanes[0], observe=False, **dict(seg.options, legacy_tie=True))
+        legacy.run(codes, writes, periods)
+        fixed_word, legacy_word = model.hop[unpredicted % 256], legacy.hop[unpredicted % 256]
+        require((fixed_word >> 16) & 63 == DRIFT_SEQUENCE[unpredicted % 2][0] and fixed_word != legacy_word,
+                "tie_neighbour: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
+        require({pred for w, pred in model.window_pred.items() if model.window_frame[w] == predicted} ==
+                {DRIFT_SEQUENCE[predicted % 2][0]}, "tie_neighbour: frame %d not predicted" % predicted)
+        return seg, beacons, lock_window, unpredicted, predicted
+
+    seg, beacons, lock_window, unpredicted, predicted = with_retries(build, 15619, attempts=30)
+    model = seg.model
 
     # Every beacon of a predicted frame is reported on its own carrier
     for b in beacons:
@@ -1573,19 +1601,28 @@ def case_tie_neighbour(out):
 
 
 def case_tie_middle(out):
-    """A panel on carriers 5 and 28 whose chips start 212 samples into the
-    pen's windows: in its first sync-end window the carrier is listed
-    between its two neighbours, all three at score 12, so the neighbour
-    found first is passed over by the carrier and the other neighbour then
-    hands the frame's word to the carrier between them."""
-    seed, clock, sequence = 15616, (212.0, 1.0 + 50e-6), [(5, 0), (28, 1)]
+    """An aligned panel on carriers 5 and 28 that sends the same chips on
+    both neighbours of its carrier as well, each tone with its own phase,
+    at 780, 670 and 500 codes from the carrier below to the one above. In its first sync-end window the carrier
+    is listed between its two neighbours, all three at score 12, so the
+    neighbour found first is passed over by the carrier and the other
+    neighbour then hands the frame's word to the carrier between them. With
+    the move point inside the clean-symbol zone a single panel no longer
+    gives that order before the windows move, hence the three tones."""
+    sequence = [(5, 0), (28, 1)]
     periods = 120
-    codes, writes, t, beacons = drift_signal(seed, periods, clock, sequence)
-    seg = Segment(codes, writes, periods)
+
+    def build(seed):
+        codes, writes, t, beacons = triple_signal(seed, periods, (780, 670, 500), sequence)
+        seg = Segment(codes, writes, periods)
+        hits = seg.model.hits
+        first = min(h["window"] for h in hits)
+        order = [h["carrier"] for h in hits if h["window"] == first and h["channel"] == 0]
+        require(order[:3] == [4, 5, 6], "tie_middle: first window lists %s" % order)
+        return seg, codes, writes, first
+
+    seg, codes, writes, first = with_retries(build, 15616, attempts=40)
     model = seg.model
-    first = min(h["window"] for h in model.hits)
-    order = [h["carrier"] for h in model.hits if h["window"] == first and h["channel"] == 0]
-    require(order[:3] == [4, 5, 6], "tie_middle: first window lists %s" % order)
     frame = model.window_frame[first]
     legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
     legacy.run(codes, writes, periods)
@@ -2269,9 +2306,10 @@ def case_drift_both(out):
 
 def case_locked_move(out):
     """An aligned panel, its chips 32 samples into the pen's windows, locks
-    with no window move. A steady tone of 1,200 codes then appears two
-    carriers below the panel's tip carrier and turns a batch of the track's
-    evidence into a move request. The chip is locked, so the move waits for
+    with no window move. A steady tone of 1,200 codes then appears for 64
+    windows two carriers below the panel's tip carrier and turns a batch of
+    the track's evidence into a move request. The tone stops at window 128
+    because its later batches would request more moves. The chip is locked, so the move waits for
     frame position 0, which falls in the last frame without a prediction
     (HOP_PERIOD 4). The run goes on for four frames after the move and
     records what the panel's beacons, the lock and the registers show, with
@@ -2291,7 +2329,7 @@ def case_locked_move(out):
         for b in beacons:
             b["sync"] = sync
         if tone:
-            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * periods)
+            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * (tone_start + 64))
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
         return stream.codes(4.0, seed + 1), writes, t, beacons
 
