@@ -389,7 +389,7 @@ near the middle of a window gives none, since each window then holds half of
 two chips. The symbol timing unit ``u_timing`` watches one strong carrier,
 measures whether its chip boundaries fall near the window edges or near the
 middle, and in the second case delays the next window by 64 samples. The
-boundaries then fall within about 20 samples of the window edges, and drift
+boundaries then fall within about 30 samples of the window edges, and drift
 moves them back towards the middle only slowly, so a move is made about once
 every 10,000 windows at 50 ppm.
 
@@ -445,7 +445,7 @@ The evidence is taken in batches of six windows, three of each kind: a window
 is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative
 and the other is not), and of the second kind otherwise. A window whose kind
 already has three windows in the batch is left out of the sums. When the batch
-is complete, a move is requested if ``4 * |sum_in| < 3 * |sum_x|`` (compared
+is complete, a move is requested if ``2 * |sum_in| < 5 * |sum_x|`` (compared
 at full width, 42 bits), and the sums and both counts are cleared in either
 case. A request waits for the next list and stands only if that list counts
 the track as listed. The window in which a carrier hops away holds it in
@@ -473,13 +473,19 @@ kind fix that mix, so the move point does not depend on the chips while the
 boundaries lie in the first half of the window. A steady tone, whose terms
 agree in sign, completes no batch unless noise turns one of them.
 
-The 3/4 margin puts the move point at 50 samples from the window start when
-the boundaries lie in the first half of the window. When they lie in the
-second half, ``P_x`` also depends on the flip in the window before, and the
-move point spreads with the chip data from about 76 to 85 samples. When the
-panel's clock is slower than the pen's the boundaries drift later and stay
-between about -14 and +50 samples of the window start. When it is faster they
-drift earlier and stay between about -52 and +21 samples.
+The move point must lie inside the 40 or so samples in which a chip still
+gives a clean symbol. Beyond that the predicted carrier, unmasked alone,
+misses the list in the windows that hold a chip flip, and its beacon is
+lost before the move. The 5/2 margin puts the move point at 38 to 39
+samples from the window start when the boundaries lie in the first half of
+the window. When they lie in the second half, ``P_x`` also depends on the
+flip in the window before, and the move point spreads with the chip data
+from about 86 to 93 samples. Every move therefore lands at least 9 samples
+outside the zone in which a move is requested (a move from 38 lands at 102,
+one from 86 to 93 at 22 to 29). When the panel's clock is slower than the
+pen's the boundaries drift later and stay between about -26 and +39 samples
+of the window start. When it is faster they drift earlier and stay between
+about -42 and +29 samples.
 
 A steady tone two carriers from the tracked carrier on the same channel adds
 to both half sums but not to the bin, where the window has a null, and so
