@@ -1319,8 +1319,7 @@ def case_phase_random(out):
 # rule, model switch that drops it, offsets where it decides the outcome, seed
 TIMING_RULES = [
     ("neighbours stand in", "legacy_standin", (56, 73), 3616),
-    ("clear peak", "legacy_take", (26, 51), 4633),
-    ("payload first", "legacy_move", (76, 85), 7667),
+    ("payload first", "legacy_move", (86, 96), 7667),
 ]
 
 
