@@ -135,7 +135,8 @@ the beacons of windows 119 and 155. The mended model moves at window 19,
 before the lock at window 47, and reports every beacon on its own carrier.
 
 Eight random runs of the report's panel in each direction (900 windows,
-random start and seed, LANES 4, beacons after window 40):
+random start and seed, beacons after window 40) gave the same losses at
+LANES 4 and 6:
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +199,9 @@ clear peak has no case now.
 After every case was generated again, all twelve bench runs gave BENCH
 PASS on the mended RTL (played two or three at a time), and ``make symbol-phase``
 reported every beacon at every offset (``FIGURE
-symbol_phase_offsets_missed 0``). ``make check-cases`` was not run as a
-whole, and the random runs above were made at LANES 4 alone. The plan's
+symbol_phase_offsets_missed 0``). The eight cases changed here were
+generated once more and matched the committed files, but ``make
+check-cases`` was not run as a whole. The plan's
 figure of about 25 samples for the point at which a neighbour track
 requests a move was not measured again with the new margin.
 
