@@ -1545,9 +1545,8 @@ def case_tie_neighbour(out):
     """drift_signal's panel, aligned, sending the same chips on both
     neighbours of its carrier at more than its own amplitude, each tone
     with its own phase. In the sync-end windows the two neighbours lead
-    the list. The frame after the lock has no
-    prediction, so the tie rule decides its hop word, which predicts the
-    carrier two frames on. A single panel gives such lists only with the
+    the list. The frame after the lock has no prediction, so the tie rule
+    decides its hop word, which predicts the carrier two frames on. A single panel gives such lists only with the
     boundaries near the middle of the windows, where the move comes first."""
     clock = (0.0, 1.0)
     periods = 244
@@ -1602,12 +1601,13 @@ def case_tie_neighbour(out):
 def case_tie_middle(out):
     """An aligned panel on carriers 5 and 28 that sends the same chips on
     both neighbours of its carrier as well, each tone with its own phase,
-    at 780, 670 and 500 codes from the carrier below to the one above. In its first sync-end window the carrier
-    is listed between its two neighbours, all three at score 12, so the
-    neighbour found first is passed over by the carrier and the other
-    neighbour then hands the frame's word to the carrier between them. With
-    the move point inside the clean-symbol zone a single panel no longer
-    gives that order before the windows move, hence the three tones."""
+    at 780, 670 and 500 codes from the carrier below to the one above. In
+    its first sync-end window the carrier is listed between its two
+    neighbours, all three at score 12, so the neighbour found first is
+    passed over by the carrier and the other neighbour then hands the
+    frame's word to the carrier between them. A single panel gives that
+    order only with the boundaries near the middle of the windows, where the
+    first decision now moves them."""
     sequence = [(5, 0), (28, 1)]
     periods = 120
 
@@ -2308,9 +2308,9 @@ def case_locked_move(out):
     with no window move. A steady tone of 1,200 codes then appears for 64
     windows two carriers below the panel's tip carrier and turns a batch of
     the track's evidence into a move request. The tone stops at window 128
-    because its later batches would request more moves. The chip is locked, so the move waits for
-    frame position 0, which falls in the last frame without a prediction
-    (HOP_PERIOD 4). The run goes on for four frames after the move and
+    because its later batches would request more moves. The chip is locked,
+    so the move waits for frame position 0, which falls in the last frame
+    without a prediction (HOP_PERIOD 4). The run goes on for four frames after the move and
     records what the panel's beacons, the lock and the registers show, with
     no expectation of its own."""
     frame_len, hop_period, length, payload = 24, 4, 10, 8
@@ -2535,7 +2535,7 @@ def case_noise_track(out):
 def case_slow_flips(out):
     """A panel 50 ppm slow whose chip boundaries start 45 samples into the
     pen's windows, carriers 18 and 15 on tip. With the move point of
-    release 1.3 the windows stay put until window 126, and meanwhile the
+    release 1.3 the windows stay put well past the lock, and meanwhile the
     predicted carrier misses the list in the windows that hold a chip
     flip, so beacons are lost. The first decision now moves the windows
     before the lock, and every beacon is reported on its own carrier."""
