@@ -1384,7 +1384,7 @@ def case_timing_rules(out):
 
 def case_steady_carrier(out):
     """One carrier that never hops, with a random chip in every panel window
-    and no protocol, 81 samples off the pen's windows. The chip stays
+    and no protocol, 90 samples off the pen's windows. The chip stays
     unlocked, so only the first decision of its track may request a move,
     and with these chips none does. Were every unlocked decision open, the
     model would move a window in the thirties. TIMING is read every four
