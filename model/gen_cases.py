@@ -42,6 +42,9 @@ LEGACY_SWITCHES = {
     "lock": ("legacy_lock", True),
     "energy": ("legacy_energy", True),
     "tie": ("legacy_tie", True),
+    "drop": ("legacy_drop", True),
+    "unlisted": ("legacy_unlisted", True),
+    "margin": ("legacy_margin", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -1233,6 +1236,8 @@ def case_phase_offset(out):
         seg = Segment(codes, writes, periods)
         for n, trace in seg.traces.items():
             require(len(moves_of(trace)) == 1, "phase_offset: %d lanes move windows %s" % (n, moves_of(trace)))
+        reports = [[words for _, words, _ in trace.reports] for trace in seg.traces.values()]
+        require(all(r == reports[0] for r in reports), "phase_offset: reports differ between lane counts")
         expected = after_moves(seg, beacons, clock)
         require(len(expected) >= 4, "phase_offset: %d beacons after the move" % len(expected))
         for b in expected:
@@ -1314,9 +1319,7 @@ def case_phase_random(out):
 # rule, model switch that drops it, offsets where it decides the outcome, seed
 TIMING_RULES = [
     ("neighbours stand in", "legacy_standin", (56, 73), 3616),
-    ("clear peak", "legacy_take", (44, 51), 4633),
-    ("magnitudes", "legacy_decision", (76, 85), 42650),
-    ("payload first", "legacy_move", (76, 85), 7667),
+    ("payload first", "legacy_move", (86, 96), 7667),
 ]
 
 
@@ -1381,13 +1384,13 @@ def case_timing_rules(out):
 
 def case_steady_carrier(out):
     """One carrier that never hops, with a random chip in every panel window
-    and no protocol, 81 samples off the pen's windows. The chip stays
+    and no protocol, 90 samples off the pen's windows. The chip stays
     unlocked, so only the first decision of its track may request a move,
     and with these chips none does. Were every unlocked decision open, the
     model would move a window in the thirties. TIMING is read every four
     windows."""
     periods = 64
-    carrier, channel, offset = 20, 0, 81
+    carrier, channel, offset = 20, 0, 90
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1448,6 +1451,25 @@ def drift_signal(seed, periods, clock, sequence=DRIFT_SEQUENCE):
         writes.append((t, 0x0100 + 64 * channel + carrier, 0x20 << 24))
         t += SLOT
     return stream.codes(4.0, seed + 1), writes, t, beacons
+
+
+def triple_signal(seed, periods, amplitudes, sequence=DRIFT_SEQUENCE, clock=(0.0, 1.0)):
+    """drift_signal's panel sending the same chips on carriers c-1, c and
+    c+1 at the given amplitudes, each tone with its own phase."""
+    frame_len, hop_period, length, payload = DRIFT_FRAME
+    rng = np.random.default_rng(seed)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    frames = hopping_frames(3, frame_len, int(periods * clock[1] / frame_len) + 2, sequence, payload, rng)
+    for shift, amplitude in zip((-1, 0, 1), amplitudes):
+        shifted = [dict(f, carrier=f["carrier"] + shift) for f in frames]
+        beacons = panel(stream, shifted, amplitude, sync, np.random.default_rng(seed + 3 + shift), clock=clock)
+        if shift == 0:
+            kept = beacons
+    for b in kept:
+        b["sync"] = sync
+    writes, t = setup_writes(frame_len, hop_period, {0: (length, length - 1, payload, bits_to_int(sync))})
+    return stream.codes(4.0, seed + 1), writes, t, kept
 
 
 def drift_case(out, name, rate, origin, seed):
@@ -1516,37 +1538,45 @@ def drift_case(out, name, rate, origin, seed):
 def case_drift_fast(out):
     """The panel's clock 50 ppm fast: the move skips the chip of frame
     position 0 and the next sync ends a window early."""
-    return drift_case(out, "drift_fast", 1.0 + 50e-6, 83.0, 15616)
+    return drift_case(out, "drift_fast", 1.0 + 50e-6, 94.0, 15616)
 
 
 def case_tie_neighbour(out):
-    """drift_fast's first stimulus (seed 15616), whose sync-end windows hold
-    a chip flip with the boundaries near their middle: the two neighbours of
-    the beacon's carrier lead the window's list and every hit scores 12. The
-    frame after the lock has no prediction, so the tie rule decides its hop
-    word, which predicts the carrier two frames on. The run ends before the
-    window move."""
-    seed, clock = 15616, (83.0, 1.0 + 50e-6)
-    frame_len = DRIFT_FRAME[0]
+    """drift_signal's panel, aligned, sending the same chips on both
+    neighbours of its carrier at more than its own amplitude, each tone
+    with its own phase. In the sync-end windows the two neighbours lead
+    the list. The frame after the lock has no prediction, so the tie rule
+    decides its hop word, which predicts the carrier two frames on. A single panel gives such lists only with the
+    boundaries near the middle of the windows, where the move comes first."""
+    clock = (0.0, 1.0)
     periods = 244
-    codes, writes, t, beacons = drift_signal(seed, periods, clock)
-    seg = Segment(codes, writes, periods)
-    model = seg.model
-    events = [(kind, info.get("window")) for _, kind, info in model.events if kind in ("lock", "loss", "drift", "move")]
-    require([kind for kind, _ in events] == ["lock"], "tie_neighbour: events %s" % events)
 
-    # The first frame without a prediction after the lock, and the frame
-    # that its word predicts
-    lock_window = events[0][1]
-    unpredicted = model.window_frame[lock_window] + 2
-    predicted = unpredicted + DRIFT_FRAME[1]
-    legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
-    legacy.run(codes, writes, periods)
-    fixed_word, legacy_word = model.hop[unpredicted % 256], legacy.hop[unpredicted % 256]
-    require((fixed_word >> 16) & 63 == DRIFT_SEQUENCE[unpredicted % 2][0] and fixed_word != legacy_word,
-            "tie_neighbour: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
-    require({pred for w, pred in model.window_pred.items() if model.window_frame[w] == predicted} ==
-            {DRIFT_SEQUENCE[predicted % 2][0]}, "tie_neighbour: frame %d not predicted" % predicted)
+    def build(seed):
+        codes, writes, t, beacons = triple_signal(seed, periods, (700, 420, 640))
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        events = [(kind, info.get("window")) for _, kind, info in model.events if kind in ("lock", "loss", "drift", "move")]
+        require([kind for kind, _ in events] == ["lock"], "tie_neighbour: events %s" % events)
+
+        # The first frame without a prediction after the lock, and the frame
+        # that its word predicts
+        lock_window = events[0][1]
+        unpredicted = model.window_frame[lock_window] + 2
+        predicted = unpredicted + DRIFT_FRAME[1]
+        first = min(w for w, f in model.window_frame.items() if f == unpredicted)
+        leaders = [h["carrier"] for h in model.hits if h["window"] >= first and model.window_frame.get(h["window"]) == unpredicted][:2]
+        require(sorted(leaders) == [17, 19], "tie_neighbour: frame %d lists %s first" % (unpredicted, leaders))
+        legacy = um.Chip(seg.lanes[0], observe=False, **dict(seg.options, legacy_tie=True))
+        legacy.run(codes, writes, periods)
+        fixed_word, legacy_word = model.hop[unpredicted % 256], legacy.hop[unpredicted % 256]
+        require((fixed_word >> 16) & 63 == DRIFT_SEQUENCE[unpredicted % 2][0] and fixed_word != legacy_word,
+                "tie_neighbour: hop word %08x, %08x without the tie rule" % (fixed_word, legacy_word))
+        require({pred for w, pred in model.window_pred.items() if model.window_frame[w] == predicted} ==
+                {DRIFT_SEQUENCE[predicted % 2][0]}, "tie_neighbour: frame %d not predicted" % predicted)
+        return seg, beacons, lock_window, unpredicted, predicted
+
+    seg, beacons, lock_window, unpredicted, predicted = with_retries(build, 15619, attempts=30)
+    model = seg.model
 
     # Every beacon of a predicted frame is reported on its own carrier
     for b in beacons:
@@ -1569,19 +1599,29 @@ def case_tie_neighbour(out):
 
 
 def case_tie_middle(out):
-    """A panel on carriers 5 and 28 whose chips start 212 samples into the
-    pen's windows: in its first sync-end window the carrier is listed
-    between its two neighbours, all three at score 12, so the neighbour
-    found first is passed over by the carrier and the other neighbour then
-    hands the frame's word to the carrier between them."""
-    seed, clock, sequence = 15616, (212.0, 1.0 + 50e-6), [(5, 0), (28, 1)]
+    """An aligned panel on carriers 5 and 28 that sends the same chips on
+    both neighbours of its carrier as well, each tone with its own phase,
+    at 780, 670 and 500 codes from the carrier below to the one above. In
+    its first sync-end window the carrier is listed between its two
+    neighbours, all three at score 12, so the neighbour found first is
+    passed over by the carrier and the other neighbour then hands the
+    frame's word to the carrier between them. A single panel gives that
+    order only with the boundaries near the middle of the windows, where the
+    first decision now moves them."""
+    sequence = [(5, 0), (28, 1)]
     periods = 120
-    codes, writes, t, beacons = drift_signal(seed, periods, clock, sequence)
-    seg = Segment(codes, writes, periods)
+
+    def build(seed):
+        codes, writes, t, beacons = triple_signal(seed, periods, (780, 670, 500), sequence)
+        seg = Segment(codes, writes, periods)
+        hits = seg.model.hits
+        first = min(h["window"] for h in hits)
+        order = [h["carrier"] for h in hits if h["window"] == first and h["channel"] == 0]
+        require(order[:3] == [4, 5, 6], "tie_middle: first window lists %s" % order)
+        return seg, codes, writes, first
+
+    seg, codes, writes, first = with_retries(build, 15616, attempts=40)
     model = seg.model
-    first = min(h["window"] for h in model.hits)
-    order = [h["carrier"] for h in model.hits if h["window"] == first and h["channel"] == 0]
-    require(order[:3] == [4, 5, 6], "tie_middle: first window lists %s" % order)
     frame = model.window_frame[first]
     legacy = um.Chip(seg.lanes[0], observe=False, legacy_tie=True, **seg.options)
     legacy.run(codes, writes, periods)
@@ -1603,7 +1643,7 @@ def case_tie_middle(out):
 
 def case_drift_slow(out):
     """The panel's clock 50 ppm slow: the move keeps every chip."""
-    return drift_case(out, "drift_slow", 1.0 - 50e-6, 48.0, 5717)
+    return drift_case(out, "drift_slow", 1.0 - 50e-6, 36.0, 5717)
 
 
 def case_stale_history(out):
@@ -2265,11 +2305,12 @@ def case_drift_both(out):
 
 def case_locked_move(out):
     """An aligned panel, its chips 32 samples into the pen's windows, locks
-    with no window move. A steady tone of 1,200 codes then appears two
-    carriers below the panel's tip carrier and turns a batch of the track's
-    evidence into a move request. The chip is locked, so the move waits for
-    frame position 0, which falls in the last frame without a prediction
-    (HOP_PERIOD 4). The run goes on for four frames after the move and
+    with no window move. A steady tone of 1,200 codes then appears for 64
+    windows two carriers below the panel's tip carrier and turns a batch of
+    the track's evidence into a move request. The tone stops at window 128
+    because its later batches would request more moves. The chip is locked,
+    so the move waits for frame position 0, which falls in the last frame
+    without a prediction (HOP_PERIOD 4). The run goes on for four frames after the move and
     records what the panel's beacons, the lock and the registers show, with
     no expectation of its own."""
     frame_len, hop_period, length, payload = 24, 4, 10, 8
@@ -2287,7 +2328,7 @@ def case_locked_move(out):
         for b in beacons:
             b["sync"] = sync
         if tone:
-            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * periods)
+            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * (tone_start + 64))
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
         return stream.codes(4.0, seed + 1), writes, t, beacons
 
@@ -2394,6 +2435,152 @@ def case_longest_slot(out):
     return seg
 
 
+RELEASE_TIMING = dict(legacy_drop=True, legacy_unlisted=True)
+
+
+def case_aligned_hop(out):
+    """An aligned panel whose carrier stays on, unmodulated, outside its
+    beacon and hops in the middle of frame position 0. Locked without a
+    prediction, the chip holds the track on carrier 36 through the hop, and
+    with the rule of release 1.3 the position-0 window and the noise after
+    it make a batch that moves the windows. No move may be made, and every
+    beacon after the lock is reported on its own carrier. TIMING is read
+    every four windows."""
+    frame_len, hop_period, payload = 14, 2, 0
+    sync = [1, 1, 1, 0, 0, 0, 1, 0, 1, 1]
+    sequence = [(36, 0), (61, 0)]
+    periods = 96
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_unlisted"):
+            require([w for w in moves_of(release) if w < periods - 16], "aligned_hop: release 1.3's rule makes no move")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "aligned_hop: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len, "aligned_hop: lock at window %s" % lock)
+        for b in beacons:
+            if lock < b["sync_end"] and b["end"] + 3 < periods:
+                require(reports_of(b, seg), "aligned_hop: beacon of window %d not reported" % b["sync_end"])
+        good, other = beacon_hits(seg, beacons)
+        require(all(abs(h["carrier"] - b) <= 1 for h in other for b in (36, 61)),
+                "aligned_hop: stray hits %s" % [(h["window"], h["carrier"]) for h in other])
+        print("  release 1.3's rule moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 2700)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "aligned_hop", [seg])
+    describe("aligned_hop", seg)
+    return seg
+
+
+def case_noise_track(out):
+    """Noise alone for 232 windows, then an aligned hopping panel. While the
+    chip searches, noise bins head the list now and then and become tracks,
+    and with the rule of release 1.3 such a track lives to its first
+    decision and moves the windows, so that the panel's chips lie across
+    two windows. No move may be made, and the panel must lock at its third
+    beacon. TIMING is read every eight windows."""
+    frame_len, hop_period, length, payload = 20, 2, 10, 4
+    sequence = [(27, 0), (50, 1)]
+    quiet = 232
+    periods = quiet + 4 * frame_len + 6
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(quiet, frame_len, 5, sequence, payload, rng)
+        beacons = panel(stream, frames, 700, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        early = [w for w in moves_of(release) if w < quiet]
+        if not MODEL_OPTIONS.get("legacy_drop"):
+            require(early, "noise_track: release 1.3's rule makes no move in the noise")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "noise_track: moves %s" % moves)
+        third = beacons[2]["sync_end"]
+        require(lock_window(seg) == third, "noise_track: lock at window %s" % lock_window(seg))
+        for b in beacons:
+            if b["end"] + 3 < periods:
+                require(reports_of(b, seg), "noise_track: beacon of window %d not reported" % b["sync_end"])
+        print("  release 1.3's rule moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 1, attempts=40)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(8, seg.periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "noise_track", [seg])
+    describe("noise_track", seg)
+    return seg
+
+
+def case_slow_flips(out):
+    """A panel 50 ppm slow whose chip boundaries start 45 samples into the
+    pen's windows, carriers 18 and 15 on tip. With the move point of
+    release 1.3 the windows stay put well past the lock, and meanwhile the
+    predicted carrier misses the list in the windows that hold a chip
+    flip, so beacons are lost. The first decision now moves the windows
+    before the lock, and every beacon is reported on its own carrier."""
+    frame_len, hop_period, payload = 18, 2, 4
+    sync = [(0x3E6 >> i) & 1 for i in range(10)]
+    sequence = [(18, 0), (15, 0)]
+    clock = (45.0, 1.0 - 50e-6)
+    periods = 190
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 900, sync, rng, clock=clock)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
+        due = [b for b in beacons if (clock[0] + (128 * b["end"] + 64) / clock[1]) / 128 + 3 < periods]
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_margin=True)).run(codes, writes, periods)
+        lost = [b for b in due if not [r for r in release.reports if ((r[1][0] >> 21) & 63) == b["carrier"]
+                                       and r[1][3] == chip_window(release, clock, b["sync_end"])]]
+        if not MODEL_OPTIONS.get("legacy_margin"):
+            require(len(lost) >= 2, "slow_flips: release 1.3's move point loses %d beacons" % len(lost))
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(len(m) == 1 and m[0] < 2 * frame_len for m in moves), "slow_flips: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len, "slow_flips: lock at window %s" % lock)
+        for b in due:
+            if chip_window(seg.model, clock, b["sync_end"]) > lock:
+                require(reports_of(b, seg, clock), "slow_flips: beacon of chip %d not reported" % b["sync_end"])
+        print("  release 1.3's move point loses the beacons of windows %s" %
+              [chip_window(release, clock, b["sync_end"]) for b in lost])
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "slow_flips", [seg])
+    describe("slow_flips", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2431,6 +2618,9 @@ CASE_FUNCTIONS = {
     "drift_both": case_drift_both,
     "locked_move": case_locked_move,
     "longest_slot": case_longest_slot,
+    "aligned_hop": case_aligned_hop,
+    "noise_track": case_noise_track,
+    "slow_flips": case_slow_flips,
 }
 
 

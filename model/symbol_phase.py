@@ -39,6 +39,9 @@ LEGACY_SWITCHES = {
     "redecide": "legacy_redecide",
     "batch": "legacy_batch",
     "take": "legacy_take",
+    "drop": "legacy_drop",
+    "unlisted": "legacy_unlisted",
+    "margin": "legacy_margin",
 }
 
 
