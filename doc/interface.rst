@@ -282,18 +282,19 @@ Memory windows
 
 The frame's best hit is the one with the highest score; while locked, a hit
 at the beacon's place beats one a window either side of it. On a tie the
-first hit found keeps the word, except that, from release 1.3, of a carrier
-and both its neighbours on one channel hitting in one window at one score,
-the middle carrier takes it whatever order they were listed in (the plan's
-Hop predictor and frame lock section gives the rule in full). So a frame
-without a prediction records the beacon's own carrier, and the mask of the
-frame that its word predicts (``HOP_PERIOD`` frames later) unmasks that
-carrier and not a neighbour. Carriers 0 and 63, and a carrier listed with
-one neighbour only, keep the first hit found. Reports are unchanged: every
-hit of an unmasked frame is still reported, the neighbours' too. With
-release 1.2 such a frame could record a neighbour, which was then
-predicted, masked to and reported in place of the beacon's carrier from
-that frame on.
+first hit found keeps the word, except that in a frame without a prediction,
+of a carrier and both its neighbours on one channel hitting in one window at
+one score, the middle carrier takes it whatever order they were listed in
+(the plan's Hop predictor and frame lock section gives the rule in full). So
+a frame without a prediction records the beacon's own carrier, and the mask
+of the frame that its word predicts (``HOP_PERIOD`` frames later) unmasks
+that carrier and both its neighbours. Carriers 0 and 63, and a carrier
+listed with one neighbour only, keep the first hit found. A word that names
+a neighbour still leaves the beacon's carrier unmasked, and since a frame
+with a prediction keeps the first hit found, the strongest carrier of its
+sync-end window takes the word back. Every hit of an unmasked carrier is
+reported, so a beacon in a masked frame is reported on its carrier and on
+each neighbour that hits.
 
 A host access to a memory waits for a free cycle of its macro, at most 32
 core cycles. The first word of a read is returned when the core answers

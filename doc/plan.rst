@@ -639,47 +639,65 @@ carrier's leakage with the same chip phases. In a window without a chip flip
 the carrier leads the list; in one whose chip boundaries lie near the middle
 and that holds a flip, the two neighbours lead it with about equal energy
 (Symbol timing above), and the carrier comes last. "First found on a tie"
-then gives the frame's hop word to a neighbour. In a frame with a prediction
-the mask lists the predicted carrier alone, so the neighbours are not there
-to tie; in a frame without one, which is every frame of the search and the
-first ``HOP_PERIOD + 1`` frames of a lock, the neighbour's word is written
-locked, predicts the frame ``HOP_PERIOD`` frames on, and the mask then
-follows the neighbour, which goes on hitting with the carrier's leakage and
-so keeps predicting itself, while the beacon is reported on the neighbour's
-carrier.
+would then give the frame's hop word to a neighbour. In a frame without a
+prediction, which is every frame of the search and the first
+``HOP_PERIOD + 1`` frames of a lock, that word is written locked and
+predicts the frame ``HOP_PERIOD`` frames on.
 
-A tie keeps the first hit found, except between a carrier and its two
-neighbours. A hit ties the best when it has the same score, both or neither
-are at the beacon's place, and it is on the best's channel. A tying hit one
-or two carriers above or below the best that does not take it is remembered
-by its step (+1, -1, +2 or -2) until the next ``win_done`` (a window's hits
-all come in one slot between two) or until the best changes. Then:
+In a frame without a prediction, a tie keeps the first hit found, except
+between a carrier and its two neighbours. A hit ties the best when it has
+the same score, both or neither are at the beacon's place, and it is on the
+best's channel. A tying hit one or two carriers above or below the best that
+does not take it is remembered by its step (+1, -1, +2 or -2) until the next
+``win_done`` (a window's hits all come in one slot between two) or until the
+best changes. Then:
 
 - a tying hit one carrier from the best, on the side where one two carriers
   off was remembered, takes the best;
 - a tying hit two carriers from the best, on the side where one a carrier
   off was remembered, makes the carrier between them the best (the hit's
-  carrier less or plus one, the hit's protocol).
+  carrier less or plus one, the hit's protocol), unless a step of one
+  carrier was remembered on the other side too. The best is then already
+  the middle of three, and it keeps the word.
 
 Take carriers 19, 20 and 21 of one channel at score 12. Listed 20 first, the
 neighbours only step +1 and -1 and 20 keeps the word. Listed 19, 21, 20, the
 step +2 is remembered and 20 takes the best. Listed 19, 20, 21, the passed
 step +1 is remembered and 21, two off on that side, makes 20 the best. So the
-middle carrier records the word in every order of the list. Steps count on
+middle carrier records the word in every order of the list. A strong beacon
+near the band edge can tie on a fourth carrier: listed 2, 3, 1, 0, the steps
++1 and -1 are both remembered when 0 comes, so 2 keeps the word, as it does
+when 30, 31, 29 and 32 are listed in that order. Steps count on
 the whole carrier number, so a second panel two or more carriers away only
 ties; but a carrier that is a tying neighbour of both panels (20 and 22 with
 21) takes the word. The rule assumes the carriers one bin apart
 (``CARRIER_STEP`` 0x020000, the reset value), where the neighbours carry the
 leakage. Carriers 0 and 63 have one neighbour, and a carrier whose other
 neighbour is not listed has one too; those keep the first hit found, which
-can be the neighbour. Release 1.3 lays the rule out with four registers
-(``passed_up``, ``passed_down``, ``two_up``, ``two_down``) beside the
-compare. It was first meant as a metal-only patch from the spare cells
-beside the hop predictor, which carry only a one-register form that misses
-two of the six orders (runs/eco_02).
+can be the neighbour.
+
+In a frame with a prediction, every tie keeps the first hit found. The mask
+is centred on the predicted carrier, so a middle rule there would favour the
+prediction even where it names a neighbour (masked to 0, 1 and 2 with 1
+predicted, the list 2, 1, 0 would give 1). Rows are scored in list order, and
+the strongest carrier of the sync-end window takes the word. A word that
+named a neighbour therefore returns to the beacon's carrier in the next
+frame of that hop whose sync-end window holds no chip flip near its middle.
+Where such a flip makes a neighbour lead in a masked frame, the word names
+that neighbour, and the mask still holds the beacon's carrier, which is
+reported with its neighbours.
+
+The rule is laid out with four registers (``passed_up``, ``passed_down``,
+``two_up``, ``two_down``) beside the compare. The spare cells beside the hop
+predictor carry only a one-register form, which misses two of the six orders
+(runs/eco_02).
 
 Mask: while locked and a prediction exists for the frame of the window being
-processed, only the predicted carrier (both channels) is unmasked. Mask, lane
+processed, the predicted carrier and its two neighbours (both channels) are
+unmasked and every other carrier is masked. Carriers 0 and 63 have one
+neighbour, so two carriers are unmasked there. A hit on the predicted carrier
+(the loss rule and the drift step above) is a hit on that carrier alone.
+Mask, lane
 gating and the symbol history's bank follow the frame of the window being
 processed, one window behind the frame timer, and are fixed when the window's
 processing starts. The bank changes at every frame position 0 processed while

@@ -42,6 +42,8 @@ LEGACY_SWITCHES = {
     "lock": ("legacy_lock", True),
     "energy": ("legacy_energy", True),
     "tie": ("legacy_tie", True),
+    "middle": ("legacy_middle", True),
+    "mask": ("legacy_mask", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -674,8 +676,8 @@ def case_frame_bound(out):
     check_reports(seg)
     for b in beacons:
         if b["sync_end"] >= masked[0] and b["end"] + 3 < periods:
-            seg.pin("irq", 256 * (b["end"] + 2) + 64, 256 * (b["end"] + 2) + 250)
-            seg.pin("lock", 256 * (b["end"] + 2) + 64, 256 * (b["end"] + 2) + 250)
+            seg.pin("irq", 256 * (b["end"] + 2) + 64, 256 * (b["end"] + 2) + 500)
+            seg.pin("lock", 256 * (b["end"] + 2) + 64, 256 * (b["end"] + 2) + 500)
     write_case(out, "frame_bound", [seg])
     describe("frame_bound", seg)
     return seg

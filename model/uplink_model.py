@@ -145,13 +145,18 @@ class Chip:
     energy come back with legacy_lock=True (one lock candidate that any
     other hit restarts, and every hit counted while locked) and
     legacy_energy=True (e = E >> 7 of truncated components, a floor update
-    that truncates, a floor of at least 0 and FLOOR_INIT reset to 0x000400)."""
+    that truncates, a floor of at least 0 and FLOOR_INIT reset to 0x000400).
+    Release 1.3's hop word comes back with legacy_middle=True (a tying hit
+    two carriers off makes the carrier between the best even where the best
+    is already the middle of three) and legacy_mask=True (the mask unmasks
+    the predicted carrier alone, and the tie rule holds in masked frames)."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  legacy_lock=False, legacy_energy=False, legacy_tie=False,
+                 legacy_middle=False, legacy_mask=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -168,6 +173,8 @@ class Chip:
         self.legacy_take = legacy_take
         self.legacy_lock = legacy_lock
         self.legacy_tie = legacy_tie
+        self.legacy_middle = legacy_middle
+        self.legacy_mask = legacy_mask
         self.legacy_energy = legacy_energy
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
@@ -453,7 +460,7 @@ class Chip:
 
         # a masked carrier gives a stale bin, so it is no track for its window
         track = self.track
-        if track is not None and pred is not None and track[1] != pred:
+        if track is not None and self.masked(track[1], pred):
             track = None
         self.window_track[w] = track
 
@@ -478,6 +485,14 @@ class Chip:
 
         if w >= 1 and self.window_frame[w] != self.window_frame[w - 1]:
             self.schedule(time + CONCLUDE, CONCLUSION, "conclusion", w)
+
+    def masked(self, carrier, pred):
+        """A prediction unmasks its carrier and both neighbours."""
+        if pred is None:
+            return False
+        if self.legacy_mask:
+            return carrier != pred
+        return abs(carrier - pred) > 1
 
     def move_allowed(self):
         """A locked chip moves only into frame position 0, where no beacon
@@ -527,7 +542,12 @@ class Chip:
         bin_re = bins_re[channel, carrier]
         bin_im = bins_im[channel, carrier]
         pred = self.window_pred[w]
-        masked = carrier != pred if pred is not None else np.zeros(len(index), dtype=bool)
+        if pred is None:
+            masked = np.zeros(len(index), dtype=bool)
+        elif self.legacy_mask:
+            masked = carrier != pred
+        else:
+            masked = np.abs(carrier - pred) > 1
         parity = self.window_frame[w] & 1
         eword = parity * 128 + word
 
@@ -811,18 +831,22 @@ class Chip:
         if counts:
             best = self.frame_best.get(frame)
             # Of a carrier and both its neighbours on one channel tying in
-            # one window, the middle one takes the best in any list order.
-            # A tying hit one or two carriers from the best that does not
-            # take it is remembered by side for the rest of the window, until
-            # the best changes.
-            tie = best is not None and not self.legacy_tie and place == best["place"] and \
+            # one window of a frame without a prediction, the middle one
+            # takes the best in any list order. A tying hit one or two
+            # carriers from the best that does not take it is remembered by
+            # side for the rest of the window, until the best changes. A
+            # masked frame keeps the first hit found, so a word that named a
+            # neighbour returns to the strongest carrier.
+            unpredicted = self.legacy_mask or self.window_pred.get(v) is None
+            tie = best is not None and not self.legacy_tie and unpredicted and place == best["place"] and \
                 hit["score"] == best["score"] and hit["channel"] == best["channel"]
             step = hit["carrier"] - best["carrier"] if tie else 0
             marks = best["marks"] if tie and best["marks"][0] == v else (v, set())
             carrier = hit["carrier"]
             if tie and step in (1, -1) and 2 * step in marks[1]:
                 taken = True
-            elif tie and step in (2, -2) and step // 2 in marks[1]:
+            elif tie and step in (2, -2) and step // 2 in marks[1] and \
+                    (self.legacy_middle or -(step // 2) not in marks[1]):
                 taken = True
                 carrier = hit["carrier"] - step // 2
             else:

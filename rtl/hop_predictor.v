@@ -5,7 +5,7 @@
 // one frame apart, and the third hit of one gives lock and aligns the timer
 // to the beacon. While locked only hits next to the beacon's place count, the
 // best hit of every frame goes to u_hop, and the word recorded HOP_PERIOD
-// frames earlier predicts the one carrier that the scan is masked to.
+// frames earlier predicts the carrier whose neighbourhood the scan is masked to.
 module hop_predictor (
     input  wire        clk,
     input  wire        rst_n,
@@ -334,7 +334,10 @@ module hop_predictor (
     // does not take it is remembered by side until the next win_done or a
     // new best. A later tying hit one carrier away, on the side where one
     // two away was seen, takes the best; one two away, on the side where
-    // one a carrier away was passed over, makes that carrier the best.
+    // one a carrier away was passed over, makes that carrier the best unless
+    // a neighbour on the other side was passed too. A masked window keeps
+    // the first hit found, because its mask is centred on the prediction and
+    // would make a predicted neighbour the middle.
     reg        passed_up;
     reg        passed_down;
     reg        two_up;
@@ -346,8 +349,9 @@ module hop_predictor (
     wire       carrier_two_down = (carrier_step == 7'h7E);
     wire       hit_ties = (hit_in_place == best_in_place[hit_parity]) & (hit_score == best_score[hit_parity]) &
                           (hit_channel == best_channel[hit_parity]);
-    wire       tie_takes = hit_ties & ((carrier_up & two_up) | (carrier_down & two_down));
-    wire       tie_middle = hit_ties & ((carrier_two_up & passed_up) | (carrier_two_down & passed_down));
+    wire       tie_open = hit_ties & ~record_predicted[slot];
+    wire       tie_takes = tie_open & ((carrier_up & two_up) | (carrier_down & two_down));
+    wire       tie_middle = tie_open & ((carrier_two_up & passed_up & ~passed_down) | (carrier_two_down & passed_down & ~passed_up));
     wire [5:0] middle_carrier = carrier_two_up ? hit_carrier - 6'd1 : hit_carrier + 6'd1;
     wire [5:0] best_carrier_next = tie_middle ? middle_carrier : hit_carrier;
 
@@ -623,6 +627,9 @@ module hop_predictor (
     // outputs for the window at win_done
     wire start_of_frame = (new_pos == 8'd0);
 
+    // predicted carrier and its neighbours, one of them at carriers 0 and 63
+    wire [65:0] neighbourhood = 66'd7 << lookup_carrier;
+
     // The bins of masked carriers are stale while locked, so the first window
     // processed after a loss restarts the history, as a bank change does.
     reg history_stale;
@@ -643,7 +650,7 @@ module hop_predictor (
         end else begin
             frame_lock <= locked;
             if (win_done) begin
-                carrier_mask <= window_predicted ? (64'd1 << lookup_carrier) : {64{1'b1}};
+                carrier_mask <= window_predicted ? neighbourhood[64:1] : {64{1'b1}};
                 mask_active <= window_predicted;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
