@@ -1603,6 +1603,136 @@ def case_tie_middle(out):
     return seg
 
 
+EDGE_FRAME = (22, 3, 13, 4)         # FRAME_LEN, HOP_PERIOD, sync length, payload
+EDGE_PROTOCOL = 4
+
+
+def edge_signal(seed, periods, carriers):
+    """A tip panel whose chip edges lie 110 samples into the pen's windows,
+    hopping over carriers[k] in frame k (the last carrier repeats)."""
+    frame_len, hop_period, length, payload = EDGE_FRAME
+    rng = np.random.default_rng(seed)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    frames = hopping_frames(0, frame_len, periods // frame_len + 2, [(0, 0)], payload, rng)
+    for k, frame in enumerate(frames):
+        frame["carrier"] = carriers[min(k, len(carriers) - 1)]
+    beacons = panel(stream, frames, 700, sync, rng, clock=(110.0, 1.0))
+    writes, t = setup_writes(frame_len, hop_period, {EDGE_PROTOCOL: (length, length, payload, bits_to_int(sync))})
+    return stream.codes(6.0, seed + 1), writes, beacons
+
+
+def read_hop_words(seg, frames):
+    """Reads the hop word of each frame once it is concluded."""
+    model = seg.model
+    for frame in frames:
+        first = min(w for w, f in model.window_frame.items() if f == frame + 1 and model.window_pos[w] == 0)
+        seg.read(("hop", frame % 256), model.window_done[first] + 2 * 16 + 40)
+
+
+def carrier_of(word):
+    return (word >> 16) & 63 if (word >> 30) == 3 else None
+
+
+def case_tie_both_sides(out):
+    """A beacon on carrier 2 lists carriers 2, 3, 1 and 0 at one score in the
+    sync-end window of frame 4, the first of its frames after the lock with
+    no prediction. Both neighbours are passed over before 0 comes, so 2
+    keeps the word, and frame 7 is predicted and reported on carrier 2."""
+    carriers = [24, 2, 40] * 4
+    periods = 200
+    codes, writes, beacons = edge_signal(2, periods, carriers)
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+    events = [kind for _, kind, _ in model.events if kind in ("lock", "loss", "move")]
+    require(events == ["lock"], "tie_both_sides: events %s" % events)
+    window = min(w for w, f in model.window_frame.items() if f == 4 and model.window_pos[w] == EDGE_FRAME[2] + 1)
+    listed = [(h["carrier"], h["score"]) for h in model.hits if h["window"] == window]
+    require(listed == [(2, 13), (3, 13), (1, 13), (0, 13)], "tie_both_sides: window %d lists %s" % (window, listed))
+    legacy = um.Chip(seg.lanes[0], observe=False, legacy_middle=True, **seg.options).run(codes, writes, periods)
+    require(carrier_of(model.hop[4]) == 2 and carrier_of(legacy.hop[4]) == 1,
+            "tie_both_sides: hop word %08x, %08x with release 1.3's rule" % (model.hop[4], legacy.hop[4]))
+    require(model.frame_pred.get(7) == 2, "tie_both_sides: frame 7 predicted %s" % model.frame_pred.get(7))
+    read_hop_words(seg, range(2, 8))
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "tie_both_sides", [seg])
+    describe("tie_both_sides", seg)
+    return seg
+
+
+def case_neighbour_return(out):
+    """The panel of tie_both_sides hops to carrier 13 in frame 4 and back to
+    12 from frame 7 on. Frame 4 has no prediction and records 13, which
+    predicts frame 7. Its mask keeps 12 unmasked, 12 leads the list at the
+    sync end and takes the word back, and frame 10 is predicted on 12."""
+    carriers = [24, 12, 40, 24, 13, 40] + [24, 12, 40] * 4
+    periods = 250
+    codes, writes, beacons = edge_signal(2, periods, carriers)
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+    events = [kind for _, kind, _ in model.events if kind in ("lock", "loss", "move")]
+    require(events == ["lock"], "neighbour_return: events %s" % events)
+    words = [carrier_of(model.hop[f]) for f in (4, 7, 10)]
+    require(words == [13, 12, 12], "neighbour_return: frames 4, 7 and 10 record %s" % words)
+    legacy = um.Chip(seg.lanes[0], observe=False, legacy_mask=True, **seg.options).run(codes, writes, periods)
+    require(carrier_of(legacy.hop[7]) == 13, "neighbour_return: frame 7 records %s with release 1.3's mask" %
+            carrier_of(legacy.hop[7]))
+    clock = (110.0, 1.0)
+    for b in beacons:
+        if model.window_frame.get(chip_window(model, clock, b["sync_end"])) in (7, 10):
+            require(reports_of(b, seg, clock), "neighbour_return: beacon of chip %d not reported" % b["sync_end"])
+    read_hop_words(seg, range(3, 11))
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "neighbour_return", [seg])
+    describe("neighbour_return", seg)
+    return seg
+
+
+def case_step_back(out):
+    """FRAME_LEN 17 with a sync of FRAME_LEN - 3 puts a late sync end on the
+    last position of a frame. From the panel's frame 9 on, its frames come
+    one window late, so that hit steps the timer back across the frame bound
+    after the next frame's first win_done, and that frame's next window
+    starts it again without a frame change. The frame after it is predicted
+    from its first window on, so a carrier outside its mask keeps the energy
+    of the last unmasked frame of that parity."""
+    frame_len, hop_period, length = 17, 4, 14
+    sequence = [(47, 0), (20, 1), (33, 0), (9, 1)]
+    periods = 240
+
+    def build(seed):
+        seg, beacons, t = locked_run("step_back", seed, frame_len, hop_period, length, 0, sequence, 0, periods,
+                                     periods // frame_len + 2, amplitude=700, slips={9: 1})
+        model = seg.model
+        steps = [(info["window"], info["step"]) for _, kind, info in model.events if kind == "drift"]
+        require(len(steps) == 1 and steps[0][1] == -1 and model.window_pos[steps[0][0]] == frame_len - 1,
+                "step_back: drift steps %s" % steps)
+        require([kind for _, kind, _ in model.events if kind == "loss"] == [], "step_back: lock lost")
+        return seg, steps[0][0]
+
+    seg, late = with_retries(build, 2727)
+    model = seg.model
+    frame = model.window_frame[late] + 2
+    first = min(w for w, f in model.window_frame.items() if f == frame)
+    predicted = model.window_pred[first]
+    require(model.window_pos[first] == 0 and predicted is not None,
+            "step_back: window %d of frame %d has prediction %s" % (first, frame, predicted))
+
+    # a tip carrier far from the prediction, in the frame's parity
+    word = (frame & 1) * 128 + 52
+    seg.read(("energy", word), model.window_done[first + 1] + 40, expect=None)
+    seg.read(("energy", (frame & 1) * 128 + predicted), model.window_done[first + 1] + 40)
+    read_hop_words(seg, range(frame - 3, frame))
+    check_reports(seg)
+    check_lock_pins(seg)
+    print("  step back in window %d, frame %d from window %d predicted %d" % (late, frame, first, predicted))
+    write_case(out, "step_back", [seg])
+    describe("step_back", seg)
+    return seg
+
+
 def case_drift_slow(out):
     """The panel's clock 50 ppm slow: the move keeps every chip."""
     return drift_case(out, "drift_slow", 1.0 - 50e-6, 48.0, 5717)
@@ -2433,6 +2563,9 @@ CASE_FUNCTIONS = {
     "drift_both": case_drift_both,
     "locked_move": case_locked_move,
     "longest_slot": case_longest_slot,
+    "tie_both_sides": case_tie_both_sides,
+    "neighbour_return": case_neighbour_return,
+    "step_back": case_step_back,
 }
 
 

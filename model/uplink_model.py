@@ -583,12 +583,11 @@ class Chip:
                                                       knowns.sum(axis=1).tolist()):
                     lines[("sym", bank, key)].set(t + 0.5, (value, known_value))
 
-        # Masked bins leave floor and energy alone in this model, but the
-        # words are shown as unknown because the hardware may update them
-        # from the unspecified bin.
+        # Masked bins leave floor and energy alone. A masked energy word keeps
+        # its sum, which the host may read, while masked floor words are shown
+        # as unknown and so stay unchecked.
         live = ~masked
         self.floor_known[word[masked]] = False
-        self.energy_known[eword[masked]] = False
 
         if self.legacy_energy:
             a, b = bin_re >> 16, bin_im >> 16

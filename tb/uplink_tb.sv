@@ -784,11 +784,11 @@ module uplink_tb;
     case (name)
       "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step"};
       "lanes": return '{"crowded", "panel_change"};
-      "frame_bound": return '{"weak_track", "weak_beacon"};
+      "frame_bound": return '{"weak_track", "weak_beacon", "step_back"};
       "phases": return '{"protocols", "longest_slot"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "tie_middle", "locked_move"};
-      "payload_unlisted": return '{"report_overflow", "moved_quarter"};
+      "payload_unlisted": return '{"report_overflow", "moved_quarter", "tie_both_sides", "neighbour_return"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier"};
       default: return '{};
     endcase
