@@ -224,12 +224,6 @@ module hop_predictor (
     wire lose_lock = conclude & locked & ~frame_kept & (misses == 2'd3);
     wire timer_moved = lock_now | drift_early | drift_late;
     wire [7:0] moved_frame = lock_now ? aligned_frame : (drift_early ? (up_wraps ? base_frame + 8'd1 : base_frame) : (down_wraps ? base_frame - 8'd1 : base_frame));
-    wire [7:0] moved_pos = lock_now ? aligned_pos[7:0] : (drift_early ? (up_wraps ? 8'd0 : step_up) : (down_wraps ? frame_len - 8'd1 : base_pos - 8'd1));
-
-    // Frame that the next win_done enters. A timer moved onto the last
-    // position of a frame enters the next frame there without a conclusion,
-    // so the cache must already hold that frame and the one after it.
-    wire [7:0] moved_entered = (moved_pos + 8'd1 == frame_len) ? moved_frame + 8'd1 : moved_frame;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -272,8 +266,14 @@ module hop_predictor (
             end
 
             // timer
-            if (timer_moved) begin
-                timer_pos <= moved_pos;
+            if (lock_now) begin
+                timer_pos <= aligned_pos[7:0];
+                timer_frame <= moved_frame;
+            end else if (drift_early) begin
+                timer_pos <= up_wraps ? 8'd0 : step_up;
+                timer_frame <= moved_frame;
+            end else if (drift_late) begin
+                timer_pos <= down_wraps ? frame_len - 8'd1 : base_pos - 8'd1;
                 timer_frame <= moved_frame;
             end else if (win_done) begin
                 timer_pos <= new_pos;
@@ -533,10 +533,12 @@ module hop_predictor (
     wire current_returns = tag2_valid & ~tag2_host & ~tag2_next & (tag2_frame == current_tag);
 
     // prediction cache
-    // The entries follow the frame that the next win_done enters and the one
-    // after it. A moved timer can renumber the frames, so both entries are
-    // read again for the new numbering. A frame that still misses the cache
-    // at win_done goes without a prediction until its word is back.
+    // A moved timer can renumber the frames, so both entries are read again
+    // for the new numbering. A frame that still misses the cache at win_done
+    // goes without a prediction until its word is back. Whenever the next
+    // entry becomes the current one, the frame after it is read at once,
+    // because a timer moved back onto the last position of a frame enters the
+    // next frame without a frame change, and no conclusion then follows.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_loaded <= 1'b0;
@@ -573,6 +575,8 @@ module hop_predictor (
                     current_valid <= next_valid;
                     current_carrier <= next_carrier;
                     next_loaded <= 1'b0;
+                    next_tag <= next_tag + 8'd1;
+                    read_next_pending <= 1'b1;
                 end else if (!use_current) begin
                     current_loaded <= 1'b0;
                     current_tag <= new_frame;
@@ -581,14 +585,14 @@ module hop_predictor (
             end
             if (conclude) begin
                 next_loaded <= 1'b0;
-                next_tag <= new_frame + 8'd1;
+                next_tag <= timer_frame + 8'd1;
                 read_next_pending <= 1'b1;
             end
             if (timer_moved) begin
                 current_loaded <= 1'b0;
-                current_tag <= moved_entered;
+                current_tag <= moved_frame;
                 next_loaded <= 1'b0;
-                next_tag <= moved_entered + 8'd1;
+                next_tag <= moved_frame + 8'd1;
                 read_current_pending <= 1'b1;
                 read_next_pending <= 1'b1;
             end
