@@ -697,10 +697,9 @@ processed, the predicted carrier and its two neighbours (both channels) are
 unmasked and every other carrier is masked. Carriers 0 and 63 have one
 neighbour, so two carriers are unmasked there. A hit on the predicted carrier
 (the loss rule and the drift step above) is a hit on that carrier alone.
-Mask, lane
-gating and the symbol history's bank follow the frame of the window being
-processed, one window behind the frame timer, and are fixed when the window's
-processing starts. The bank changes at every frame position 0 processed while
+Mask, lane gating and the symbol history's bank follow the frame of the
+window being processed, one window behind the frame timer, and are fixed when
+the window's processing starts. The bank changes at every frame position 0 processed while
 locked, ``u_sym1`` first, and stays where it is when lock is lost. While
 locked, the bits of masked carriers come from stale bins. The first window
 processed after a loss therefore restarts the history in the same bank (the
