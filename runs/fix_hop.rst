@@ -175,6 +175,9 @@ Runs
    * - twelve bench runs, cases generated again
      - not run
      - 12 pass
+   * - ``make check-cases`` (39 cases)
+     -
+     - every case generated again is identical
    * - ``model/tie_orders.py``
      - FAIL with ``--legacy middle`` (2 orders)
      - PASS
