@@ -42,6 +42,8 @@ LEGACY_SWITCHES = {
     "lock": ("legacy_lock", True),
     "energy": ("legacy_energy", True),
     "tie": ("legacy_tie", True),
+    "climb": ("legacy_climb", True),
+    "carrier": ("legacy_carrier", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004

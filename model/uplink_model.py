@@ -10,6 +10,7 @@ WINDOW = 256                # ADC periods per window
 CARRIERS = 64
 SKIP = 128                  # ADC periods that a window move lets pass
 CONCLUDE = 12.0             # a frame is concluded 192 cycles after win_done
+CARRIER_MARGIN = 5.0        # periods around win_done where a carrier write is ambiguous
 EVIDENCE_WINDOWS = 8        # batch of the first version
 EVIDENCE_EACH = 3           # windows of each kind in a batch
 TRACK_MISSES = 3
@@ -145,14 +146,18 @@ class Chip:
     energy come back with legacy_lock=True (one lock candidate that any
     other hit restarts, and every hit counted while locked) and
     legacy_energy=True (e = E >> 7 of truncated components, a floor update
-    that truncates, a floor of at least 0 and FLOOR_INIT reset to 0x000400)."""
+    that truncates, a floor of at least 0 and FLOOR_INIT reset to 0x000400).
+    Release 1.3 comes back with legacy_climb=True, where a bin that passes
+    while locked still raises its floor, and legacy_carrier=True, where the
+    symbol former takes CARRIER_BASE and CARRIER_STEP as they stand when
+    each bin arrives."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
                  legacy_evidence=False, legacy_move=False, legacy_standin=False,
                  legacy_redecide=False, legacy_batch=False, legacy_take=False,
                  legacy_lock=False, legacy_energy=False, legacy_tie=False,
-                 floor_init=None, scale_init=0x40, observe=True):
+                 legacy_climb=False, legacy_carrier=False, floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
         self.legacy_history = legacy_history
@@ -169,6 +174,8 @@ class Chip:
         self.legacy_lock = legacy_lock
         self.legacy_tie = legacy_tie
         self.legacy_energy = legacy_energy
+        self.legacy_climb = legacy_climb
+        self.legacy_carrier = legacy_carrier
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -209,6 +216,8 @@ class Chip:
         self.window_pos = {}
         self.window_frame = {}
         self.window_pred = {}
+        self.window_locked = {}
+        self.window_quarters = {}
         self.window_bank = {}
         self.window_count = {}
         self.frame_best = {}
@@ -436,6 +445,7 @@ class Chip:
             if (word >> 31) & 1 and (word >> 30) & 1:
                 pred = (word >> 16) & 0x3F
         self.window_pred[w] = pred
+        self.window_locked[w] = self.locked
         self.frame_pred[frame] = pred
 
         if self.locked and pos == 0:
@@ -514,7 +524,7 @@ class Chip:
         base = self.window_done[w]
         offsets = self.bin_offsets
         end = len(offsets)
-        later = [t for t in self.floor_write_times if t > time]
+        later = [t for t in self.split_times if t > time]
         if later:
             end = min(end, bisect.bisect_left(offsets, (later[0] - base) * 16.0, first))
             end = max(end, first + 1)
@@ -545,7 +555,11 @@ class Chip:
             i_r, q_r = ref[:, 0] >> 16, ref[:, 1] >> 16
             re = i_w * i_r + q_w * q_r
             im = q_w * i_r - i_w * q_r
-            quarter = (self.quarter_moved if w in self.moved else self.quarter)[carrier]
+            if self.legacy_carrier:
+                quarters = self.carrier_tables(self.regs[0x0005], self.regs[0x0006])[1]
+            else:
+                quarters = self.window_quarters[w]
+            quarter = quarters[1 if w in self.moved else 0][carrier]
             v = np.select([quarter == 0, quarter == 1, quarter == 2], [re, im, -re], -im)
             bit = ((v < 0) & (known == 1)).astype(np.uint8)
             bank = self.window_bank[w]
@@ -592,8 +606,14 @@ class Chip:
             step = np.where(passed, delta >> 8, delta >> 4)
             step = np.where((delta > 0) & (step == 0), 1, step)
             updated = np.clip(floor + step, 1, ENERGY_MAX)
+        # While locked a passing bin keeps its floor, so that a beacon never
+        # raises its own floor and the floors that the search raised fall back
+        # in the frames of the other hops.
+        follows = live
+        if self.window_locked[w] and not self.legacy_climb:
+            follows = live & ~passed
         if pred is None or self.legacy_floor:
-            self.floor_level[word[live]] = updated[live]
+            self.floor_level[word[follows]] = updated[follows]
 
         if self.window_pos[w] == 0:
             self.energy[eword[live]] = e[live]
@@ -638,7 +658,7 @@ class Chip:
             inside = a_re * b_re + a_im * b_im
             re = a_re * bp_re + a_im * bp_im
             im = a_im * bp_re - a_re * bp_im
-            across = (re, im, -re, -im)[self.quarter[track[1]]]
+            across = (re, im, -re, -im)[self.window_quarters[w][0][track[1]]]
             self.add_evidence(time, w, inside, across)
 
         if track is not None:
@@ -931,6 +951,22 @@ class Chip:
 
     # the run
 
+    def carrier_tables(self, base, step):
+        """NCO tables and quarter turns (plain and moved) of one carrier plan."""
+        if (base, step) not in self.carrier_cache:
+            inc = np.array(carrier_increments(base, step), dtype=np.int64)
+            self.carrier_cache[(base, step)] = (nco_tables(base, step),
+                                                (quarter_turn(inc), quarter_turn(inc, 192)))
+        return self.carrier_cache[(base, step)]
+
+    def sample_carriers(self, time, w):
+        """CARRIER_BASE and CARRIER_STEP as the filter takes them at the
+        win_done of window w, for its filter and its symbols. A write that
+        lands within a few periods of the win_done may fall on either side."""
+        self.nco, self.window_quarters[w] = self.carrier_tables(self.regs[0x0005], self.regs[0x0006])
+        if any(abs(t - time) < CARRIER_MARGIN for t in self.carrier_write_times):
+            self.notes.append("carrier registers written at the win_done of window %d" % w)
+
     def schedule(self, time, order, kind, arg):
         self.sequence += 1
         heapq.heappush(self.queue, (time, order, self.sequence, kind, arg))
@@ -943,7 +979,7 @@ class Chip:
         self.capture_window_now = 0
         self.queue = []
         self.sequence = 0
-        self.nco = None
+        self.carrier_cache = {}
         self.bins = {}
 
         order = self.bin_order()
@@ -956,6 +992,8 @@ class Chip:
         landed = sorted((start + WRITE_LANDS, addr, data) for start, addr, data in writes)
         self.swap_times = [(t, data) for t, addr, data in landed if addr == 0x0002]
         self.floor_write_times = [t for t, addr, _ in landed if 0x0100 <= addr < 0x0200]
+        self.carrier_write_times = [t for t, addr, _ in landed if addr in (0x0005, 0x0006)]
+        self.split_times = sorted(self.floor_write_times + (self.carrier_write_times if self.legacy_carrier else []))
         for start, addr, data in writes:
             self.schedule(start + WRITE_LANDS, WRITE, "write", (addr, data))
         self.schedule(WINDOW + 1.0, WIN_DONE, "win_done", 0)
@@ -967,17 +1005,10 @@ class Chip:
                 break
             if kind == "write":
                 addr, data = arg
-                if addr in (0x0005, 0x0006) and time > WINDOW:
-                    self.notes.append("carrier registers written after the first window")
                 self.host_write(time, addr, data)
             elif kind == "win_done":
                 w = arg
-                if self.nco is None:
-                    self.inc = carrier_increments(self.regs[0x0005], self.regs[0x0006])
-                    self.nco = nco_tables(self.regs[0x0005], self.regs[0x0006])
-                    inc = np.array(self.inc, dtype=np.int64)
-                    self.quarter = quarter_turn(inc)
-                    self.quarter_moved = quarter_turn(inc, 192)
+                self.sample_carriers(time, w)
                 stored = self.capture_window(w)
                 self.bins[w] = self.filter_window(stored)
                 self.capture_window_now = w + 1
@@ -986,6 +1017,7 @@ class Chip:
                 if self.timing and track is not None:
                     self.halves[w] = self.half_sums(stored, self.bins[w], *track)
                 self.halves.pop(w - 3, None)
+                self.window_quarters.pop(w - 3, None)
                 self.schedule(time + self.bin_offsets[0] / 16.0, BINS, "bins", (w, 0))
                 self.schedule(time + list_delay, LIST, "list", w)
                 self.schedule(time + slot_delay, SLOT, "slot", w)
