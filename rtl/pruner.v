@@ -17,6 +17,8 @@ module pruner (
     input      [31:0] bin_re,
     input      [31:0] bin_im,
 
+    input             win_done,
+    input             frame_lock,
     input      [63:0] carrier_mask,
     input             mask_active,
     input             frame_first,
@@ -77,9 +79,21 @@ module pruner (
     input      [31:0] floor_dout
 );
 
+    // Lock state at win_done, fixed for the window as the mask is
+    reg done_locked;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_locked <= 1'b0;
+        end else if (win_done) begin
+            done_locked <= frame_lock;
+        end
+    end
+
     // Window state, latched with the first bin
     reg [63:0] window_mask;
     reg        window_mask_active;
+    reg        window_locked;
     reg        window_frame_first;
     reg        window_parity;
 
@@ -87,11 +101,13 @@ module pruner (
         if (!rst_n) begin
             window_mask        <= 64'd0;
             window_mask_active <= 1'b0;
+            window_locked      <= 1'b0;
             window_frame_first <= 1'b0;
             window_parity      <= 1'b0;
         end else if (bin_valid & bin_first) begin
             window_mask        <= carrier_mask;
             window_mask_active <= mask_active;
+            window_locked      <= done_locked;
             window_frame_first <= frame_first;
             window_parity      <= frame_parity;
         end
@@ -377,10 +393,11 @@ module pruner (
     // A masked bin carries no defined value, so it leaves floor and energy alone
     wire s3_write   = s3_valid & ~s3_masked;
 
-    // While a mask is active no floor is written, the predicted carrier's
-    // included. Its beacon passes in most windows of its own frames, and an
-    // updated floor would climb towards the beacon's energy and lose the lock.
-    wire s3_floor_write = s3_write & ~window_mask_active;
+    // While locked a passing bin keeps its floor, and while a mask is active
+    // no floor is written at all. A beacon passes in most windows of its own
+    // frames, and a floor that followed it would climb until the beacon no
+    // longer passes.
+    wire s3_floor_write = s3_write & ~window_mask_active & ~(window_locked & s3_pass);
 
     // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;

@@ -321,6 +321,8 @@ module uplink_core #(
         .bin_carrier    (bin_carrier),
         .bin_re         (bin_re),
         .bin_im         (bin_im),
+        .win_done       (win_done),
+        .frame_lock     (frame_lock),
         .carrier_mask   (carrier_mask),
         .mask_active    (mask_active),
         .frame_first    (frame_first),
