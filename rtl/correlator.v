@@ -17,6 +17,7 @@ module correlator (
     input  wire [5:0]   bin_carrier,
     input  wire [31:0]  bin_re,
     input  wire [31:0]  bin_im,
+    input  wire         win_done,
 
     input  wire [23:0]  cfg_carrier_base,
     input  wire [23:0]  cfg_carrier_step,
@@ -106,6 +107,7 @@ module correlator (
         .bin_carrier      (bin_carrier),
         .bin_re           (bin_re),
         .bin_im           (bin_im),
+        .win_done         (win_done),
         .cfg_carrier_base (cfg_carrier_base),
         .cfg_carrier_step (cfg_carrier_step),
         .sym_bank         (sym_bank),

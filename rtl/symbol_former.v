@@ -17,6 +17,7 @@ module symbol_former (
     input  wire [5:0]  bin_carrier,
     input  wire [31:0] bin_re,
     input  wire [31:0] bin_im,
+    input  wire        win_done,
     input  wire [23:0] cfg_carrier_base,
     input  wire [23:0] cfg_carrier_step,
     input  wire        sym_bank,
@@ -41,6 +42,34 @@ module symbol_former (
     output reg  [7:0]  history_windows,
     output wire        busy
 );
+
+    // Carrier plan at win_done, as the filter takes it. A window's last bins
+    // come after the next win_done at 4 lanes, so a second stage holds the
+    // plan from the window's first bin to its last.
+    reg [17:0] done_base;
+    reg [17:0] done_step;
+    reg [17:0] window_base;
+    reg [17:0] window_step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_base <= 18'd0;
+            done_step <= 18'd0;
+        end else if (win_done) begin
+            done_base <= cfg_carrier_base[17:0];
+            done_step <= cfg_carrier_step[17:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_base <= 18'd0;
+            window_step <= 18'd0;
+        end else if (bin_valid & bin_first) begin
+            window_base <= done_base;
+            window_step <= done_step;
+        end
+    end
 
     // history state per window
     reg have_reference;
@@ -112,8 +141,8 @@ module symbol_former (
     // Only bits 16:14 of the increment reach the rounded quarter turn of
     // inc * 128, and only bits 17:15 of 3 * inc that of inc * 192, so the
     // product is kept to 18 bits.
-    wire [17:0] carrier_offset = s1_carrier * cfg_carrier_step[17:0];
-    wire [17:0] increment_low = cfg_carrier_base[17:0] + carrier_offset;
+    wire [17:0] carrier_offset = s1_carrier * window_step;
+    wire [17:0] increment_low = window_base + carrier_offset;
     wire [17:0] increment_triple = increment_low + {increment_low[16:0], 1'b0};
     wire [1:0]  quarter_window = increment_low[16:15] + {1'b0, increment_low[14]};
     wire [1:0]  quarter_moved = increment_triple[17:16] + {1'b0, increment_triple[15]};

@@ -387,6 +387,7 @@ module uplink_core #(
         .bin_carrier      (bin_carrier),
         .bin_re           (bin_re),
         .bin_im           (bin_im),
+        .win_done         (win_done),
         .cfg_carrier_base (cfg_carrier_base),
         .cfg_carrier_step (cfg_carrier_step),
         .cfg_sync         (cfg_sync),
