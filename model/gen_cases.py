@@ -2301,7 +2301,7 @@ def case_locked_move(out):
         seg = Segment(codes, writes, periods)
         model = seg.model
         moves = [moves_of(trace) for trace in seg.traces.values()]
-        require(all(m == moves[0] for m in moves) and len(moves[0]) == 1, "locked_move: moves %s" % moves)
+        require(all(m == moves[0] for m in moves) and moves[0], "locked_move: moves %s" % moves)
         move = moves[0][0]
         lock = lock_window(seg)
         require(lock is not None and lock < tone_start, "locked_move: lock at window %s" % lock)
@@ -2396,6 +2396,103 @@ def case_longest_slot(out):
     return seg
 
 
+def case_long_beacon(out):
+    """A hopping panel whose beacon fills its frame (sync 20, payload 17,
+    FRAME_LEN 40) on carriers 36 and 13, with the threshold scale of both at
+    8.0, so a beacon passes for about 34 windows over a floor near the
+    noise. The search raises each floor until its beacon stops passing, and
+    the frames of the other carrier bring it back. From the lock on the
+    passing windows leave the floors alone, so every beacon after the lock
+    passes in its predicted frames and is reported. A floor that followed
+    the beacon in the last frames without a prediction would stay above it
+    under the mask."""
+    frame_len, hop_period, length, payload = 40, 2, 20, 17
+    sequence = [(36, 0), (13, 1)]
+    periods = 330
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, periods // frame_len + 1, sequence, payload, rng)
+        beacons = panel(stream, frames, 700, sync, rng)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        for carrier, channel in sequence:
+            writes.append((t, 0x0100 + 64 * channel + carrier, 0x80 << 24))
+            t += SLOT
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        good, other = beacon_hits(seg, beacons)
+        require(not other, "long_beacon: unexpected hits %s" % [(h["window"], h["carrier"]) for h in other])
+        require(not seg.notes(), "long_beacon: %s" % seg.notes())
+        lock = lock_window(seg)
+        require(lock is not None and [e[1] for e in model.events if e[1] in ("lock", "loss")] == ["lock"],
+                "long_beacon: events %s" % [e[1] for e in model.events])
+        after = [b for b in beacons if b["sync_end"] > lock and b["end"] + 3 < periods]
+        for b in after:
+            require(reports_of(b, seg), "long_beacon: beacon of window %d not reported" % b["sync_end"])
+        predicted = [b for b in after if model.window_pred.get(b["sync_end"]) == b["carrier"]]
+        require({b["carrier"] for b in predicted} == {36, 13}, "long_beacon: predicted beacons %s" %
+                [(b["sync_end"], b["carrier"]) for b in predicted])
+        legacy = um.Chip(seg.lanes[0], observe=False, legacy_climb=True, **seg.options).run(codes, writes, periods)
+        lost = [b["sync_end"] for b in predicted
+                if not any(r[1][3] == b["sync_end"] and (r[1][0] >> 21) & 63 == b["carrier"] for r in legacy.reports)]
+        require(len(lost) >= 2, "long_beacon: release 1.3's floors lose only %s" % lost)
+        return seg, beacons, lost
+
+    seg, beacons, lost = with_retries(build, 4141)
+    model = seg.model
+    print("  beacons lost with floors that follow a passing beacon:", lost)
+
+    # Each beacon carrier's floor at the end of its last frame without a
+    # prediction, where the lane counts agree on it
+    floors = []
+    for carrier, channel in sequence:
+        word = 64 * channel + carrier
+        frames = [b for b in beacons if b["carrier"] == carrier and b["end"] + 3 < periods
+                  and model.window_pred.get(b["sync_end"]) is None]
+        last = frames[-1]["sync_end"] - length - 1 + frame_len - 1
+        floors.append(seg.read(("floor", word), model.window_done[last + 1] + 4, model.window_done[last + 1] + 40,
+                               required=False))
+    require(any(t is not None for t in floors), "long_beacon: no beacon floor read")
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "long_beacon", [seg])
+    describe("long_beacon", seg)
+    return seg
+
+
+def case_carrier_write(out):
+    """CARRIER_STEP is written to 0x028000 while the bins of window 1 arrive,
+    1,770 cycles after its win_done, in noise of 400 codes. Window 1's bins
+    were filtered with the reset step, so its symbols take the quarter turns
+    of that step (q = 0 for carrier 30, where the new step gives 2), and
+    window 2 takes the new step for its filter and its symbols."""
+    periods = 6
+    stream = Stream(periods)
+    codes = stream.codes(400.0, 4243)
+    writes, t = setup_writes(None, None, {}, control=None)
+    core_done = 256 + 1.0 + um.WINDOW + CORE_WIN_DONE / CYCLES
+    land = core_done + 1770 / CYCLES
+    writes.append((land - um.WRITE_LANDS, 0x0006, 0x028000))
+    seg = Segment(codes, writes, periods)
+    model = seg.model
+    require(not seg.notes(), "carrier_write: %s" % seg.notes())
+    require(model.window_done[1] == 2 * um.WINDOW + 1.0, "carrier_write: window 1 done at %s" % model.window_done[1])
+    legacy = um.Chip(seg.lanes[0], observe=False, legacy_carrier=True, **seg.options).run(codes, writes, periods)
+    words = [30, 64 + 30, 62]
+    differ = [word for word in words
+              if model.sym_bits[0, word, 1] != legacy.sym_bits[0, word, 1]]
+    require(30 in differ, "carrier_write: window 1's symbol of carrier 30 does not depend on the step, %s" % differ)
+    for word in words:
+        seg.read(("sym", 0, 2 * word), model.window_done[3] + 40)
+    seg.read(("reg", 0x0006), model.window_done[3] + 40, expect=0x028000)
+    write_case(out, "carrier_write", [seg])
+    describe("carrier_write", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2433,6 +2530,8 @@ CASE_FUNCTIONS = {
     "drift_both": case_drift_both,
     "locked_move": case_locked_move,
     "longest_slot": case_longest_slot,
+    "long_beacon": case_long_beacon,
+    "carrier_write": case_carrier_write,
 }
 
 

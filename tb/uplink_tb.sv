@@ -201,8 +201,12 @@ module uplink_tb;
     end
   end
 
+  // The period count restarts with adc_clk. Clearing it here keeps a
+  // case's first commands from going out before the restart, while the
+  // count still holds the previous case's periods.
   always @(negedge rst_n) begin
     adc_restart = 1'b1;
+    adc_period = -1;
     rise_seen = 1'b0;
   end
 
@@ -782,9 +786,9 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step"};
+      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step", "carrier_write"};
       "lanes": return '{"crowded", "panel_change"};
-      "frame_bound": return '{"weak_track", "weak_beacon"};
+      "frame_bound": return '{"weak_track", "weak_beacon", "long_beacon"};
       "phases": return '{"protocols", "longest_slot"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits"};
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "tie_middle", "locked_move"};
