@@ -392,9 +392,11 @@ Conflicts and their outcome
    * - Host write of REPORT_RD and a report write
      - both take effect; the full test uses the value of the same cycle
    * - Host write of a configuration register while the core uses it
-     - takes effect at the next cycle; a register read by a window in
-       progress (carrier, sync, frame length) may give that window either
-       value
+     - takes effect at the next cycle. CARRIER_BASE and CARRIER_STEP are
+       taken at each ``win_done`` for the whole of that window, its bins
+       and its symbols alike, so a write applies from the next window whose
+       ``win_done`` follows it. A sync, payload or frame length register
+       read by a window in progress may give that window either value
    * - SPI access during a ``clk_core`` reset
      - writes are discarded, reads return zero with the status not ready
    * - SPI transfer cut by ``spi_cs_n`` rising

@@ -251,10 +251,10 @@ non-zero energy, and ``e`` saturates at 2**24 - 1 from a magnitude of 4,096
 saturates). The update moves the floor at least one unit towards ``e``
 whenever they differ (a shift alone rounds towards minus infinity, so a rise
 under 16 or 256 units would be lost), so the floor follows noise alone to
-about its median energy and a steady tone's floor always climbs until the
-tone stops passing. The floor never falls below 1, so that with the reset
-scale of 4.0 a bin needs ``e >= 5`` to pass over a floor that noise has
-driven down. A floor of 0 written by the host or the initialization sweep
+about its median energy and, while the chip is not locked, a steady tone's
+floor always climbs until the tone stops passing. The floor never falls
+below 1, so that with the reset scale of 4.0 a bin needs ``e >= 5`` to pass
+over a floor that noise has driven down. A floor of 0 written by the host or the initialization sweep
 holds until the word's first update. The floor and the frame energy are in the same units as
 ``e``: for a bin of magnitude 12 to 4,095 they read about 128 times what
 release 1.0 gave (``e = E >> 7`` there, which is 0 under a magnitude of about
@@ -277,10 +277,25 @@ codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
 windows to reach the noise. A host that wants the full sensitivity sooner
 writes a lower ``FLOOR_INIT`` before a core reset.
 
-While a mask is active, no floor is updated, the predicted carrier's included.
-Its beacon passes in about ``L+N`` windows of each of its frames and is absent
-in the rest, so an updated floor would climb towards the beacon's own energy
-and lose the lock.
+While the chip is locked, a bin that passes the threshold leaves its floor
+as it is, and only a bin that does not pass updates it. While a mask is
+active, no floor is updated at all, the predicted carrier's included. The
+lock state is taken at the window's ``win_done``, as the mask is. A beacon
+passes in about ``L+N`` windows of each of its own frames and is absent in
+the rest, so a floor that followed it would climb towards the beacon's
+energy until the beacon no longer passed.
+
+In the search the floors do follow the beacons. Take a beacon of 125
+windows (sync 64, payload 61, ``FRAME_LEN`` 128) at the reset scale of 4.0.
+Over a floor near the noise it passes for about 73 windows, until the floor
+reaches a quarter of its energy, and in the rest of its frame the floor
+climbs faster. That floor falls back in the next frame of another hop,
+which the chip still updates while it is locked and has no prediction, and
+from the lock on the beacon's own windows leave it alone. So the floor is
+near the noise when the masks begin, and the beacon passes in every
+predicted frame. Note that a steady tone which appears while the chip is
+locked passes from the start and keeps its floor, so it stays listed in
+every window without a mask.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -321,6 +336,13 @@ Q_{w-1})`` each taken as ``>>> 16`` (16 bits signed):
    q   = ((adv + 2**21) >> 22) & 3              (nearest quarter turn)
    v   = re, im, -re, -im  for q = 0, 1, 2, 3
    bit = 1 if v < 0 else 0
+
+Here ``inc[c]`` comes from the ``CARRIER_BASE`` and ``CARRIER_STEP`` that
+the filter bank sampled at the window's ``win_done``, so a host write of
+either register takes effect in the symbols of the same window as in its
+bins. At ``LANES`` = 4 a window's last bins come after the next
+``win_done``, so the symbol former keeps the sampled values in a second
+register from the window's first bin to its last.
 
 The bit is written into the symbol history of (``ch``, ``c``): word
 ``(w >> 6) & 1`` at address ``word*128 + ch*64 + c`` of the current symbol
@@ -752,8 +774,9 @@ asynchronous assertion). Buses are flat vectors; ``[p]`` of an array field
      - To
      - Signals
    * - u_capture
-     - u_filter, u_hop_predictor
-     - ``win_done``, ``win_index[15:0]``
+     - u_filter, u_hop_predictor, u_pruner, u_correlator
+     - ``win_done``, ``win_index[15:0]`` (``win_done`` alone to u_pruner
+       and u_correlator)
    * - u_filter
      - u_pruner, u_correlator
      - ``bin_valid``, ``bin_first``, ``bin_last``, ``bin_window[15:0]``,
@@ -765,7 +788,8 @@ asynchronous assertion). Buses are flat vectors; ``[p]`` of an array field
        cycle after ``win_done`` for window ``win_index``
    * - u_hop_predictor
      - u_pruner
-     - ``frame_first``, ``frame_parity`` for the same window
+     - ``frame_first``, ``frame_parity`` for the same window, and
+       ``frame_lock``, which the pruner samples at ``win_done``
    * - u_hop_predictor
      - u_correlator
      - ``sym_bank``, ``hist_restart`` for the same window
