@@ -254,3 +254,6 @@ the spare reserve.
 :doc:`power_01 <power_01>` gives release 1.1's standard-cell area by unit
 and kind on the layout of signoff_10 (``make area-by-unit``) and its
 workload power, beside release 1.2's from signoff_11.
+:doc:`fix_floor <fix_floor>` plays the cases of the locked floor rule and
+of the symbol former's carrier plan on release 1.3's RTL, where they fail,
+and on the mended RTL, where every run passes.
