@@ -2570,6 +2570,9 @@ def case_longest_slot(out):
 
 
 RELEASE_TIMING = dict(legacy_drop=True, legacy_unlisted=True)
+# Every rule that release 1.3 had and this release mends
+RELEASE_1_3 = dict(RELEASE_TIMING, legacy_margin=True, legacy_middle=True, legacy_mask=True,
+                   legacy_climb=True, legacy_carrier=True)
 
 
 def case_aligned_hop(out):
@@ -2687,7 +2690,7 @@ def case_slow_flips(out):
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
         due = [b for b in beacons if (clock[0] + (128 * b["end"] + 64) / clock[1]) / 128 + 3 < periods]
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_margin=True)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_3)).run(codes, writes, periods)
         lost = [b for b in due if not [r for r in release.reports if ((r[1][0] >> 21) & 63) == b["carrier"]
                                        and r[1][3] == chip_window(release, clock, b["sync_end"])]]
         if not MODEL_OPTIONS.get("legacy_margin"):
@@ -2754,7 +2757,7 @@ def case_long_beacon(out):
         predicted = [b for b in after if model.window_pred.get(b["sync_end"]) == b["carrier"]]
         require({b["carrier"] for b in predicted} == {36, 13}, "long_beacon: predicted beacons %s" %
                 [(b["sync_end"], b["carrier"]) for b in predicted])
-        legacy = um.Chip(seg.lanes[0], observe=False, legacy_climb=True, **seg.options).run(codes, writes, periods)
+        legacy = um.Chip(seg.lanes[0], observe=False, **dict(seg.options, **RELEASE_1_3)).run(codes, writes, periods)
         lost = [b["sync_end"] for b in predicted
                 if not any(r[1][3] == b["sync_end"] and (r[1][0] >> 21) & 63 == b["carrier"] for r in legacy.reports)]
         require(len(lost) >= 2, "long_beacon: release 1.3's floors lose only %s" % lost)
