@@ -207,9 +207,9 @@ module hop_predictor (
     // that is concluded twice then keeps the hits of both passes.
     reg [7:0]  tally_frame [0:1];
     reg        best_valid [0:1];
-    reg [2:0]  best_protocol [0:1];
+    reg [2:0]  best_protocol_even, best_protocol_odd;
     reg        best_channel [0:1];
-    reg [5:0]  best_carrier [0:1];
+    reg [5:0]  best_carrier_even, best_carrier_odd;
     reg [6:0]  best_score [0:1];
     reg        best_in_place [0:1];
     reg        any_hit [0:1];
@@ -342,7 +342,7 @@ module hop_predictor (
     reg        passed_down;
     reg        two_up;
     reg        two_down;
-    wire [6:0] carrier_step = {1'b0, hit_carrier} - {1'b0, best_carrier[hit_parity]};
+    wire [6:0] carrier_step = {1'b0, hit_carrier} - {1'b0, hit_parity ? best_carrier_odd : best_carrier_even};
     wire       carrier_up = (carrier_step == 7'd1);
     wire       carrier_down = (carrier_step == 7'h7F);
     wire       carrier_two_up = (carrier_step == 7'd2);
@@ -384,12 +384,14 @@ module hop_predictor (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            best_protocol_even <= 3'd0;
+            best_protocol_odd <= 3'd0;
+            best_carrier_even <= 6'd0;
+            best_carrier_odd <= 6'd0;
             for (parity = 0; parity < 2; parity = parity + 1) begin
                 tally_frame[parity] <= 8'd0;
                 best_valid[parity] <= 1'b0;
-                best_protocol[parity] <= 3'd0;
                 best_channel[parity] <= 1'b0;
-                best_carrier[parity] <= 6'd0;
                 best_score[parity] <= 7'd0;
                 best_in_place[parity] <= 1'b0;
                 any_hit[parity] <= 1'b0;
@@ -400,9 +402,14 @@ module hop_predictor (
             any_hit[hit_parity] <= 1'b1;
             if (better) begin
                 best_valid[hit_parity] <= 1'b1;
-                best_protocol[hit_parity] <= hit_protocol;
                 best_channel[hit_parity] <= hit_channel;
-                best_carrier[hit_parity] <= best_carrier_next;
+                if (hit_parity) begin
+                    best_protocol_odd <= hit_protocol;
+                    best_carrier_odd <= best_carrier_next;
+                end else begin
+                    best_protocol_even <= hit_protocol;
+                    best_carrier_even <= best_carrier_next;
+                end
                 best_score[hit_parity] <= hit_score;
                 best_in_place[hit_parity] <= hit_in_place;
             end
@@ -424,7 +431,7 @@ module hop_predictor (
     reg        read_current_pending;
     reg        host_busy;
 
-    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, best_protocol[conclude_parity], best_channel[conclude_parity], 1'b0, best_carrier[conclude_parity], 9'd0, best_score[conclude_parity]} : 32'd0;
+    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} : 32'd0;
 
     // The next frame's word is read after the concluded word is written, so
     // a HOP_PERIOD of 2 sees the frame that has just been recorded.
