@@ -77,7 +77,7 @@ model = ["flow/views/bondpad_70x70.v"]
 [frozen]
 start = "build/release_1.2/tree/build/final/uplink_chip.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; the tie rule's full form did not fit the spare reserve, so the core is laid out again from synthesis (runs/eco_02)"
+reason = "release 1.4 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; its RTL changes reach five units and the clocks, so the core is laid out again from synthesis, as release 1.3's was (runs/eco_02)"
 
 # Modes
 
