@@ -209,3 +209,95 @@ checks all six orders (``tie_orders: PASS``). With ``--legacy`` it judges
 release 1.2's rule and fails as it must (``tie_orders: FAIL, 4 orders``,
 exit 1). Coverage and the mutant draws of release 1.3 are in
 signoff_12.
+
+Release 1.4
+===========
+
+Release 1.4 changes seven files of rtl/ for ten faults of release 1.3's RTL
+(674823d) found by driving it from its pins: six rules that lost beacons
+or left the lock on a neighbour's carrier, and four smaller faults. Each
+fault has a case or a directed test that fails on release 1.3's RTL and
+passes on release 1.4's. The run records fix_hop, fix_timing, fix_floor
+and fix_clocks give the cause, the failing reads and the passing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and test
+   * - a tying hit two carriers from the best makes the carrier between
+       them the best only when no tying neighbour was passed on the other
+       side
+     - rtl/hop_predictor.v, ``tie_middle``
+     - with 2, 3, 1, 0 listed at one score, carrier 1 took the word from
+       the middle carrier 2 (case ``tie_both_sides``)
+   * - the mask unmasks the predicted carrier and both its neighbours, and
+       in a frame with a prediction a tie keeps the first hit found
+     - rtl/hop_predictor.v, ``carrier_mask``
+     - a word that named a neighbour predicted that neighbour alone for as
+       long as the lock lasted (case ``neighbour_return``)
+   * - the frame after the current prediction entry is loaded as soon as
+       that entry is taken at a ``win_done``
+     - rtl/hop_predictor.v, prediction cache
+     - after a drift step back onto position 0 the next frame's first
+       window had no prediction and was processed unmasked (case
+       ``step_back``)
+   * - best carrier and protocol kept in one register per frame parity
+     - rtl/hop_predictor.v
+     - the rtl check paired the two-entry arrays wrongly in release 1.3's
+       run; no change of function
+   * - an unlocked track is dropped at its first list without it or a
+       neighbour
+     - rtl/symbol_timing.v
+     - noise tracks lived to their first decision and moved windows in the
+       search (case ``noise_track``)
+   * - a window gives evidence only when it and the window before it list
+       the track, never at frame position 0 while locked, and a request
+       stands only if the next list still holds the track
+     - rtl/symbol_timing.v, rtl/uplink_core.v (``frame_first``)
+     - the position-0 window and the noise after a hop moved an aligned
+       panel's windows (case ``aligned_hop``)
+   * - a move is requested when ``2 * |sum_in| < 5 * |sum_x|``
+     - rtl/symbol_timing.v
+     - the move point of 50 samples lay beyond the 40 samples of a clean
+       symbol, so a panel 50 ppm slow lost beacons before the move (case
+       ``slow_flips``)
+   * - while locked, a bin that passes leaves its floor alone
+     - rtl/pruner.v, floor write enable
+     - a long beacon's floor, raised in the last frame without a
+       prediction, kept it from passing under every later mask (case
+       ``long_beacon``)
+   * - the symbol former takes CARRIER_BASE and CARRIER_STEP as sampled at
+       the window's ``win_done``, held to its last bin
+     - rtl/symbol_former.v, rtl/correlator.v, rtl/uplink_core.v
+     - a CARRIER_STEP write while a window's bins arrived formed its
+       symbols with the new quarter turn (case ``carrier_write``)
+   * - a CONTROL[31] request starts the core reset only in the low half of
+       ``adc_clk``; the capture assertion is stated on the divider count
+     - rtl/clocks.v, ``hold_pending``, ``capture_phase``
+     - the reset cut a high phase of ``adc_clk`` short, and a short
+       ``rst_n`` pulse stopped the simulator at the assertion (resets run)
+
+The eight cases, generated with every rule of release 1.4 together, were
+played one at a time on release 1.3's RTL (a worktree of this commit with
+rtl/ taken from 674823d, ``Vuplink_tb +case=NAME``). Each fails; the first
+error of each:
+
+.. code-block:: text
+
+   tie_both_sides    read of 0x0304 gave 0xc401000d, expected 0xc402000d
+   neighbour_return  read of 0x0009 gave 0x00000044, expected 0x0000004c
+   step_back         word 0 of the burst from 0x0434 gave 0x8a83b180, expected 0x8a83b200
+   noise_track       read of 0x000d gave 0x00010000, expected 0x00000000
+   aligned_hop       read of 0x000d gave 0x00030000, expected 0x00010000
+   slow_flips        read of 0x000d gave 0x00010000, expected 0x00010001
+   long_beacon       read of 0x0009 gave 0x00000028, expected 0x0000002c
+   carrier_write     read of 0x083c gave 0x00000000, expected 0x00000002
+
+The resets run stops there at the capture assertion. On release 1.4's RTL
+the twelve bench runs pass with every case regenerated (``make bench``).
+With the rules together the first error is not always the fault's own
+read (neighbour_return and step_back first meet release 1.3's one-carrier
+mask); each fault's own read on release 1.3's RTL, with only the other
+mends in place where needed, is in its run record.
