@@ -257,3 +257,9 @@ workload power, beside release 1.2's from signoff_11.
 :doc:`fix_floor <fix_floor>` plays the cases of the locked floor rule and
 of the symbol former's carrier plan on release 1.3's RTL, where they fail,
 and on the mended RTL, where every run passes.
+:doc:`fix_hop <fix_hop>` does the same for the hop predictor's tie rule,
+its three-carrier mask and its prediction cache, :doc:`fix_timing
+<fix_timing>` for symbol timing's noise tracks, hopped tracks and move
+point, and :doc:`fix_clocks <fix_clocks>` for the core reset requested over
+SPI and the capture assertion. runs/rtl_freeze.rst plays the eight new cases
+of release 1.4 together on release 1.3's RTL.
