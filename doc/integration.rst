@@ -12,6 +12,31 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.4
+===========
+
+Release 1.4 mends ten faults of release 1.3's RTL (runs/rtl_freeze.rst).
+No register, address or pin changes, but a host sees these:
+
+- While locked with a prediction, the predicted carrier and both its
+  neighbours are unmasked, so the reports of a masked frame now also
+  carry the neighbours' hits, as those of an unmasked frame always did,
+  and a hop word that named a neighbour returns to the beacon's carrier
+  in the next frame of that hop (doc/interface.rst, Memory windows).
+- While locked, a bin that passes keeps its floor, so ``u_floor`` words of
+  the beacons' carriers stay near the noise.
+- Symbol timing moves a window once the chip boundaries lie about 38
+  samples from the window edges (TIMING counts the moves).
+- A CARRIER_BASE or CARRIER_STEP write takes effect at the next
+  ``win_done`` for a window's bins and symbols alike.
+- A core reset written to CONTROL[31] begins in the next low half of
+  ``adc_clk``, up to 8 core cycles later than before, so every high phase
+  of ``adc_clk`` lasts 8 core cycles.
+
+The core is laid out again from synthesis inside release 1.2's die, pad
+ring and pins, which sign-off's frozen check holds, so the package, the
+bond plan and the board stay as they are.
+
 Release 1.3
 ===========
 
