@@ -268,8 +268,9 @@ eight ``clk_core`` cycles.
 After ``rst_n`` rises, the core leaves reset through a two-flop synchronizer
 on ``clk_core``. It then starts ``adc_clk`` and spends 256 cycles writing
 the initial contents of its memories (STATUS[2] is set when that is done).
-Until then a memory read over SPI returns zero with the status byte ready,
-so a host waits for STATUS[2] before it reads the memories, and from then on
+Until STATUS[2] is set after a reset, a read of any memory but u_report
+returns zero with the status byte ready; u_report keeps its words. A host
+so waits for STATUS[2] before it reads the memories, and from then on
 a memory access is answered within 32 core cycles.
 The first window's samples are captured over the next 4,096 cycles, and the
 first results follow a window later. The SPI domain has no clock of its

@@ -125,9 +125,10 @@ A write word takes effect in the core after its last bit; a transfer may end
 right after it. A read word is fetched during the dummy byte (the first word)
 or during the previous word (the next ones). When the core is in reset,
 the word is returned as zero and the status byte shows not ready. Until
-STATUS[2] is set after a reset, a memory read returns zero with the status
-byte ready, so a host waits for STATUS[2] before reading the memories. Writes
-made while the core is in reset are discarded.
+STATUS[2] is set after a reset, a read of any memory but u_report returns
+zero with the status byte ready; u_report keeps its words. A host so waits
+for STATUS[2] before reading the memories. Writes made while the core is in
+reset are discarded.
 
 Registers
 =========

@@ -273,7 +273,9 @@ The weakest beacon that the reference model decodes at every one of six
 seeds, in noise of 6 codes rms with the reset floors and scale, is 7.0
 codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
 2.5 dB better, once the floors have settled over 240 windows of noise
-(``model/weak_beacon.py --quiet 240``, run record lock_energy_01). After only
+(``model/weak_beacon.py --quiet 240``, run record lock_energy_01). These
+are the figures of those six seeds; with other noise a beacon within about
+half a code of them is lost now and then. After only
 120 windows (``make weak-beacon``) the figures are 10.0 and 11.5 codes, because the floors fall from
 ``FLOOR_INIT`` by a sixteenth of the gap a window and need about 150
 windows to reach the noise. A host that wants the full sensitivity sooner
