@@ -49,6 +49,9 @@ LEGACY_SWITCHES = {
     "mask": ("legacy_mask", True),
     "climb": ("legacy_climb", True),
     "carrier": ("legacy_carrier", True),
+    "confirm": ("legacy_confirm", True),
+    "carry": ("legacy_carry", True),
+    "kinds": ("legacy_kinds", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -1388,13 +1391,13 @@ def case_timing_rules(out):
 
 def case_steady_carrier(out):
     """One carrier that never hops, with a random chip in every panel window
-    and no protocol, 90 samples off the pen's windows. The chip stays
+    and no protocol, 86 samples off the pen's windows. The chip stays
     unlocked, so only the first decision of its track may request a move,
     and with these chips none does. Were every unlocked decision open, the
-    model would move a window in the thirties. TIMING is read every four
+    model would move a window in the twenties. TIMING is read every four
     windows."""
     periods = 64
-    carrier, channel, offset = 20, 0, 90
+    carrier, channel, offset = 20, 0, 86
 
     def build(seed):
         rng = np.random.default_rng(seed)
@@ -1417,7 +1420,7 @@ def case_steady_carrier(out):
         print("  moves %s, with every unlocked decision open %s" % (moves[4], redecide))
         return seg, t
 
-    seg, t = with_retries(build, 7)
+    seg, t = with_retries(build, 8007)
     seg.read(("reg", ADDR_TIMING), t)
     for w in range(4, periods - 3, 4):
         read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
@@ -1542,7 +1545,7 @@ def drift_case(out, name, rate, origin, seed):
 def case_drift_fast(out):
     """The panel's clock 50 ppm fast: the move skips the chip of frame
     position 0 and the next sync ends a window early."""
-    return drift_case(out, "drift_fast", 1.0 + 50e-6, 94.0, 15616)
+    return drift_case(out, "drift_fast", 1.0 + 50e-6, 87.0, 15616)
 
 
 def case_tie_neighbour(out):
@@ -2439,37 +2442,42 @@ def case_drift_both(out):
 
 def case_locked_move(out):
     """An aligned panel, its chips 32 samples into the pen's windows, locks
-    with no window move. A steady tone of 1,200 codes then appears for 64
-    windows two carriers below the panel's tip carrier and turns a batch of
-    the track's evidence into a move request. The tone stops at window 128
-    because its later batches would request more moves. The chip is locked,
-    so the move waits for frame position 0, which falls in the last frame
-    without a prediction (HOP_PERIOD 4). The run goes on for four frames after the move and
-    records what the panel's beacons, the lock and the registers show, with
-    no expectation of its own."""
+    with no window move. From its first frame that starts at window 64 or
+    later, the panel sends its chips 14 samples later, 46 samples into the
+    windows, past the move point, and the track's next batch requests a
+    move. The chip is locked, so the move waits for frame position 0, which
+    falls in the last frame without a prediction (HOP_PERIOD 4). The run
+    goes on for four frames after the move and records what the panel's
+    beacons, the lock and the registers show, with no expectation of its
+    own."""
     frame_len, hop_period, length, payload = 24, 4, 10, 8
     sequence = [(23, 0), (41, 1)]
-    offset, tone_carrier, tone_amplitude, tone_start = 32, 21, 1200, 64
+    offset, step_offset, step_window = 32, 46, 64
     periods = 220
     clock = (offset, 1.0)
 
-    def signal(seed, tone):
+    def signal(seed, step):
         rng = np.random.default_rng(seed)
         sync = make_sync(length, rng)
         stream = Stream(periods)
         frames = hopping_frames(3, frame_len, periods // frame_len + 2, sequence, payload, rng)
-        beacons = panel(stream, frames, 800, sync, rng, clock=clock)
+        k = min(i for i, f in enumerate(frames) if f["start"] >= step_window) if step else len(frames)
+        beacons = panel(stream, frames[:k], 800, sync, rng, clock=clock)
+        if step:
+            late = (step_offset, 1.0)
+            later = panel(stream, frames[k:], 800, sync, rng, clock=late)
+            for b in later:
+                b["clock"] = late
+            beacons += later
         for b in beacons:
             b["sync"] = sync
-        if tone:
-            stream.tone(0, tone_carrier, tone_amplitude, 0.3, 128 * tone_start, 128 * (tone_start + 64))
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
         return stream.codes(4.0, seed + 1), writes, t, beacons
 
     def build(seed):
         quiet = signal(seed, False)
         require(not moves_of(um.Chip(4, observe=False, **MODEL_OPTIONS).run(quiet[0], quiet[1], periods)),
-                "locked_move: the panel moves without the tone")
+                "locked_move: the panel moves without the step")
         codes, writes, t, beacons = signal(seed, True)
         seg = Segment(codes, writes, periods)
         model = seg.model
@@ -2477,7 +2485,7 @@ def case_locked_move(out):
         require(all(m == moves[0] for m in moves) and len(moves[0]) == 1, "locked_move: moves %s" % moves)
         move = moves[0][0]
         lock = lock_window(seg)
-        require(lock is not None and lock < tone_start, "locked_move: lock at window %s" % lock)
+        require(lock is not None and lock < step_window, "locked_move: lock at window %s" % lock)
         require(model.window_pos[move] == 0 and model.window_pred[move] is None,
                 "locked_move: move into position %s with prediction %s" % (model.window_pos[move],
                                                                           model.window_pred[move]))
@@ -2494,11 +2502,11 @@ def case_locked_move(out):
     print("  move into window %d (frame %d, position 0, no prediction), events %s" %
           (move, model.window_frame[move], events))
     for b in beacons:
-        due = chip_window(model, clock, b["end"])
+        due = chip_window(model, b.get("clock", clock), b["end"])
         if due is None or due + 3 >= periods:
             continue
-        window = chip_window(model, clock, b["sync_end"])
-        found = reports_of(b, seg, clock)
+        window = chip_window(model, b.get("clock", clock), b["sync_end"])
+        found = reports_of(b, seg, b.get("clock", clock))
         print("  beacon of chip %d (window %d, position %s, carrier %d): %s" %
               (b["sync_end"], window, model.window_pos.get(window), b["carrier"],
                "reported" if found else "missed"))
@@ -2573,6 +2581,8 @@ RELEASE_TIMING = dict(legacy_drop=True, legacy_unlisted=True)
 # Every rule that release 1.3 had and this release mends
 RELEASE_1_3 = dict(RELEASE_TIMING, legacy_margin=True, legacy_middle=True, legacy_mask=True,
                    legacy_climb=True, legacy_carrier=True)
+# Every rule that release 1.4 had and this release mends
+RELEASE_1_4 = dict(legacy_confirm=True, legacy_carry=True, legacy_kinds=True)
 
 
 def case_aligned_hop(out):
@@ -2815,6 +2825,178 @@ def case_carrier_write(out):
     return seg
 
 
+def beacon_losses(model, beacons, clock=None, after=None):
+    """Sync-end windows of beacons with no hit on their own carrier."""
+    lost = []
+    for b in beacons:
+        window = b["sync_end"] if clock is None else chip_window(model, clock, b["sync_end"])
+        if window is None or window + 3 >= len(model.window_done) or (after is not None and window <= after):
+            continue
+        if not [h for h in model.hits if h["carrier"] == b["carrier"] and h["channel"] == b["channel"]
+                and h["window"] == window]:
+            lost.append(window)
+    return lost
+
+
+def case_noise_neighbour(out):
+    """A hopping panel, carriers 46 and 15 on tip, whose chips start 26
+    samples into the pen's windows and end well before each frame's end,
+    so that the locked chip has dropped its track when a frame begins. One
+    window of interference on carrier 14 at frame position 0 of frame 7,
+    where carrier 15 is predicted, heads the list before carrier 15's chips
+    begin. With release 1.4's rule it becomes the track, carrier 15's
+    beacon keeps it listed, and its decisions move the windows. No move
+    may be made, and every beacon after the lock is reported. TIMING is
+    read every four windows."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    sequence = [(46, 0), (15, 0)]
+    clock = (26.0, 1.0)
+    burst_frame = 7
+    periods = 10 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 150, sync, rng, tail=False, clock=clock)
+        w = burst_frame * frame_len
+        stream.tone(0, 14, 500, float(rng.uniform(0, 2 * np.pi)), 128 * w, 128 * (w + 1))
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        # the panel's carriers pass over FLOOR_INIT from the first frame
+        for i, (c, ch) in enumerate(sequence):
+            writes.append((t + SLOT * i, 0x0100 + 64 * ch + c, 0x08 << 24))
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_4)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_confirm=True)).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_confirm"):
+            require(moves_of(release) and moves_of(alone), "noise_neighbour: release 1.4's rule makes no move")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "noise_neighbour: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < burst_frame * frame_len, "noise_neighbour: lock at window %s" % lock)
+        lost = beacon_losses(seg.model, beacons, clock, after=lock)
+        require(not lost, "noise_neighbour: beacons of windows %s not reported" % lost)
+        print("  release 1.4's rule moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(4, periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "noise_neighbour", [seg])
+    describe("noise_neighbour", seg)
+    return seg
+
+
+def case_locked_tones(out):
+    """A hopping panel, carriers 51 and 9 on tip at 150 codes, aligned. From
+    frame 8, while locked, three steady tones of 400 to 440 codes sound on
+    tip at carriers 35, 45 and 22, hidden by the masks. The panel is silent
+    in frame 11, a frame of carrier 9. With release 1.4's rules frame 13
+    then has no prediction, the tones and their neighbours fill its list,
+    and every later beacon on carrier 9 is lost. The word of frame 11 now
+    carries its prediction, frame 13 is masked to carrier 9, and every
+    beacon after the lock is reported. The hop words of frames 10 to 14 are
+    read."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    sequence = [(51, 0), (9, 0)]
+    silent, tone_frame = 11, 8
+    periods = 20 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        frames[silent]["silent"] = True
+        beacons = panel(stream, frames, 150, sync, rng)
+        for c, amplitude in ((35, 420), (45, 400), (22, 440)):
+            stream.tone(0, c, amplitude, float(rng.uniform(0, 2 * np.pi)), 128 * tone_frame * frame_len,
+                        128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        for i, (c, ch) in enumerate(sequence):
+            writes.append((t + SLOT * i, 0x0100 + 64 * ch + c, 0x08 << 24))
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_4)).run(codes, writes, periods)
+        release_lost = beacon_losses(release, beacons, after=(silent + 1) * frame_len)
+        if not MODEL_OPTIONS.get("legacy_carry"):
+            require(len(release_lost) >= 3, "locked_tones: release 1.4 loses only %s" % release_lost)
+        seg = Segment(codes, writes, periods)
+        lock = lock_window(seg)
+        require(lock is not None and lock < tone_frame * frame_len, "locked_tones: lock at window %s" % lock)
+        require(not [e for e in seg.model.events if e[1] == "loss"], "locked_tones: lock lost")
+        lost = beacon_losses(seg.model, beacons, after=lock)
+        require(not lost, "locked_tones: beacons of windows %s not reported" % lost)
+        require(seg.model.frame_pred.get(silent + 2) == 9, "locked_tones: frame %d predicts %s" %
+                (silent + 2, seg.model.frame_pred.get(silent + 2)))
+        print("  release 1.4 loses the beacons of windows %s" % release_lost)
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    model = seg.model
+    firsts = {}
+    for w in sorted(model.window_frame):
+        firsts.setdefault(model.window_frame[w], w)
+    for frame in range(silent - 1, silent + 4):
+        seg.read(("hop", frame), model.window_done[firsts[frame + 1]] + 40)
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "locked_tones", [seg])
+    describe("locked_tones", seg)
+    return seg
+
+
+def case_tone_margin(out):
+    """A hopping panel, carriers 35 and 27 on tip at 150 codes, its chips on
+    the window edges, with a steady tone of 436 codes on carrier 31, four
+    carriers from both, from the start. The tone adds to the track's half
+    sums but not to its bin, and with release 1.4's margin the batches ask
+    for moves. No move may be made, and every beacon after the lock is
+    reported. TIMING is read every eight windows."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    sequence = [(35, 0), (27, 0)]
+    periods = 16 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 150, sync, rng)
+        stream.tone(0, 31, 436, float(rng.uniform(0, 2 * np.pi)), 0, 128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        for i, (c, ch) in enumerate(sequence):
+            writes.append((t + SLOT * i, 0x0100 + 64 * ch + c, 0x08 << 24))
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_4)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_kinds=True)).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_kinds"):
+            require(moves_of(release) and moves_of(alone), "tone_margin: release 1.4's margin makes no move")
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "tone_margin: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len, "tone_margin: lock at window %s" % lock)
+        lost = beacon_losses(seg.model, beacons, after=lock)
+        require(not lost, "tone_margin: beacons of windows %s not reported" % lost)
+        print("  release 1.4's margin moves windows %s" % moves_of(release))
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(8, periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "tone_margin", [seg])
+    describe("tone_margin", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -2860,6 +3042,9 @@ CASE_FUNCTIONS = {
     "step_back": case_step_back,
     "long_beacon": case_long_beacon,
     "carrier_write": case_carrier_write,
+    "noise_neighbour": case_noise_neighbour,
+    "locked_tones": case_locked_tones,
+    "tone_margin": case_tone_margin,
 }
 
 

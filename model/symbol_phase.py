@@ -42,6 +42,8 @@ LEGACY_SWITCHES = {
     "drop": "legacy_drop",
     "unlisted": "legacy_unlisted",
     "margin": "legacy_margin",
+    "kinds": "legacy_kinds",
+    "confirm": "legacy_confirm",
 }
 
 

@@ -161,7 +161,15 @@ class Chip:
     Release 1.3's floors and carrier values come back with legacy_climb=True, where a bin that passes
     while locked still raises its floor, and legacy_carrier=True, where the
     symbol former takes CARRIER_BASE and CARRIER_STEP as they stand when
-    each bin arrives."""
+    each bin arrives.
+
+    Release 1.4's rules come back with legacy_confirm=True, where a locked
+    chip takes any clear first entry as its track without the window
+    before's list having the same first entry, legacy_carry=True, where a
+    predicted frame without a hit writes an empty hop word instead of one
+    that carries its prediction to the next frame of its hop, and legacy_kinds=True, where
+    a batch moves on 2 * |sum_in| < 5 * |sum_x| alone, without the same
+    compare of P_x and P_in summed with the sign of the window's kind."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
@@ -171,6 +179,7 @@ class Chip:
                  legacy_drop=False, legacy_unlisted=False, legacy_margin=False,
                  legacy_middle=False, legacy_mask=False,
                  legacy_climb=False, legacy_carrier=False,
+                 legacy_confirm=False, legacy_carry=False, legacy_kinds=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -195,6 +204,9 @@ class Chip:
         self.legacy_margin = legacy_margin
         self.legacy_climb = legacy_climb
         self.legacy_carrier = legacy_carrier
+        self.legacy_confirm = legacy_confirm
+        self.legacy_carry = legacy_carry
+        self.legacy_kinds = legacy_kinds
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -243,6 +255,7 @@ class Chip:
         self.frame_pred_hit = {}
         self.frame_any_hit = {}
         self.frame_pred = {}
+        self.frame_pred_from_hit = {}
 
         self.locked = False
         self.misses = 0
@@ -268,6 +281,7 @@ class Chip:
         self.track = None
         self.track_misses = 0
         self.track_listed = False
+        self.last_head = None
         self.window_track = {}
         self.halves = {}
         self.moved = set()
@@ -276,7 +290,7 @@ class Chip:
         self.move_waiting = False
         self.moves = 0
         # sum_in, sum_x, windows whose terms differ in sign, windows whose terms agree
-        self.evidence = [0, 0, 0, 0]
+        self.evidence = [0, 0, 0, 0, 0, 0]
         self.decided = False
 
     # observables
@@ -461,11 +475,14 @@ class Chip:
         if self.locked and pos == 0 and not self.timer_restarted:
             self.frames_begun = min(256, self.frames_begun + 1)
         pred = None
+        from_hit = False
         if self.locked and (self.legacy_lock or self.frames_begun > self.regs[0x0004]):
             word = self.hop[(frame - self.regs[0x0004]) % 256]
-            if (word >> 31) & 1 and (word >> 30) & 1:
+            if (word >> 30) & 1 and ((word >> 31) & 1 or (word >> 29) & 1):
                 pred = (word >> 16) & 0x3F
+                from_hit = bool((word >> 31) & 1)
         self.window_pred[w] = pred
+        self.frame_pred_from_hit[frame] = from_hit
         self.window_locked[w] = self.locked
         self.frame_pred[frame] = pred
 
@@ -720,13 +737,19 @@ class Chip:
                 limit = TRACK_MISSES if self.locked or self.legacy_drop else 1
                 if self.track_misses >= limit:
                     self.track = None
-                    self.evidence = [0, 0, 0, 0]
+                    self.evidence = [0, 0, 0, 0, 0, 0]
         self.track_listed = listed and self.track == track
-        if self.track is None and entries and self.clear_peak(entries):
+        # A locked chip takes a first entry as its track only if it also
+        # headed the list of the window before, since a noise bin that
+        # heads one list next to the new carrier would stay listed on it.
+        head = (entries[0][0], entries[0][1]) if entries and self.clear_peak(entries) else None
+        confirmed = not self.locked or self.legacy_confirm or head == self.last_head
+        self.last_head = head
+        if self.track is None and head is not None and confirmed:
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
             self.track_listed = False
-            self.evidence = [0, 0, 0, 0]
+            self.evidence = [0, 0, 0, 0, 0, 0]
             self.decided = False
 
         # the register follows within a few cycles of the list
@@ -758,6 +781,11 @@ class Chip:
             return
         sums[0] = signed(sums[0] + inside, 40)
         sums[1] = signed(sums[1] + across, 40)
+        # P_x and P_in signed by the kind: a term that every window shares,
+        # as a steady tone's, cancels over the three windows of each kind.
+        sign = -1 if kind == 2 else 1
+        sums[4] = signed(sums[4] + sign * across, 40)
+        sums[5] = signed(sums[5] + sign * inside, 40)
         sums[kind] += 1
         if self.legacy_batch:
             if sums[2] < EVIDENCE_WINDOWS:
@@ -771,6 +799,11 @@ class Chip:
             move = 4 * abs(sums[0]) < 3 * abs(sums[1])
         else:
             move = 2 * abs(sums[0]) < 5 * abs(sums[1])
+            if not self.legacy_kinds and not self.legacy_batch:
+                # Both compares must ask for the move: the plain sums keep
+                # a weak beacon's decisions as they were, and the signed sums
+                # are free of any term that every window shares.
+                move = move and 2 * abs(sums[4]) < 5 * abs(sums[5])
         # An unlocked chip can't tell where a sync lies, so only the first
         # decision of a track may move its windows.
         if self.decided and not self.locked and not self.legacy_redecide:
@@ -782,7 +815,7 @@ class Chip:
         elif move:
             self.move_pending = True
             self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
-        self.evidence = [0, 0, 0, 0]
+        self.evidence = [0, 0, 0, 0, 0, 0]
 
     # correlator bank, hop predictor and reports
 
@@ -992,6 +1025,11 @@ class Chip:
         if best is not None:
             word = ((1 << 31) | ((1 if self.locked else 0) << 30) | (best["protocol"] << 24) |
                     (best["channel"] << 23) | (best["carrier"] << 16) | best["score"])
+        elif (self.locked and not self.legacy_carry and self.frame_pred.get(frame) is not None
+              and self.frame_pred_from_hit.get(frame)):
+            # A predicted frame without a hit carries a prediction made from
+            # a hit on to the next frame of its hop, once.
+            word = (1 << 30) | (1 << 29) | (self.frame_pred[frame] << 16)
         self.hop[frame % 256] = word
         self.observe(("hop", frame % 256), time, word)
         if self.locked:

@@ -84,16 +84,19 @@ module hop_predictor (
     reg       current_loaded;
     reg [7:0] current_tag;
     reg       current_valid;
+    reg       current_from_hit;
     reg [5:0] current_carrier;
     reg       next_loaded;
     reg [7:0] next_tag;
     reg       next_valid;
+    reg       next_from_hit;
     reg [5:0] next_carrier;
 
     wire use_current = current_loaded & (current_tag == new_frame);
     wire use_next = ~use_current & next_loaded & (next_tag == new_frame);
     wire lookup_valid = use_current ? current_valid : (use_next ? next_valid : 1'b0);
     wire [5:0] lookup_carrier = use_current ? current_carrier : next_carrier;
+    wire       lookup_from_hit = use_current ? current_from_hit : next_from_hit;
     wire window_predicted = locked & lookup_valid & prediction_due;
 
     // records of the last four windows
@@ -199,6 +202,11 @@ module hop_predictor (
     reg [7:0]  conclude_count;
     reg [7:0]  conclude_frame;
     reg        conclude_predicted;
+    // predicted carrier of the window at win_done, and whether its word had a hit
+    reg [5:0]  mask_carrier;
+    reg        mask_from_hit;
+    reg        conclude_carry;
+    reg [5:0]  conclude_carrier;
     wire       conclude = conclude_wait & (conclude_count == 8'd0);
     wire       conclude_parity = conclude_frame[0];
 
@@ -238,6 +246,8 @@ module hop_predictor (
             conclude_count <= 8'd0;
             conclude_frame <= 8'd0;
             conclude_predicted <= 1'b0;
+            conclude_carry <= 1'b0;
+            conclude_carrier <= 6'd0;
             for (record_slot = 0; record_slot < 4; record_slot = record_slot + 1) begin
                 record_pos[record_slot] <= 8'd0;
                 record_frame[record_slot] <= 8'd0;
@@ -286,6 +296,8 @@ module hop_predictor (
                 conclude_count <= CONCLUDE_DELAY - 8'd1;
                 conclude_frame <= frame_number;
                 conclude_predicted <= mask_active;
+                conclude_carry <= mask_active & mask_from_hit;
+                conclude_carrier <= mask_carrier;
             end else if (conclude) begin
                 conclude_wait <= 1'b0;
             end else if (conclude_wait) begin
@@ -431,7 +443,12 @@ module hop_predictor (
     reg        read_current_pending;
     reg        host_busy;
 
-    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} : 32'd0;
+    // A predicted frame without a hit, whose prediction came from a word
+    // with a hit, writes a word that carries the prediction (bits 30 and 29
+    // and the carrier) to the next frame of its hop, once.
+    wire [31:0] carried_word = {3'b011, 7'd0, conclude_carrier, 16'd0};
+    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} :
+                                 ((conclude_carry & locked) ? carried_word : 32'd0);
 
     // The next frame's word is read after the concluded word is written, so
     // a HOP_PERIOD of 2 sees the frame that has just been recorded.
@@ -535,7 +552,7 @@ module hop_predictor (
         end
     end
 
-    wire data_predicts = hop_data[31] & hop_data[30];
+    wire data_predicts = hop_data[30] & (hop_data[31] | hop_data[29]);
     wire next_returns = tag2_valid & ~tag2_host & tag2_next & (tag2_frame == next_tag);
     wire current_returns = tag2_valid & ~tag2_host & ~tag2_next & (tag2_frame == current_tag);
 
@@ -551,10 +568,12 @@ module hop_predictor (
             current_loaded <= 1'b0;
             current_tag <= 8'd0;
             current_valid <= 1'b0;
+            current_from_hit <= 1'b0;
             current_carrier <= 6'd0;
             next_loaded <= 1'b0;
             next_tag <= 8'd0;
             next_valid <= 1'b0;
+            next_from_hit <= 1'b0;
             next_carrier <= 6'd0;
             read_next_pending <= 1'b0;
             read_current_pending <= 1'b0;
@@ -568,11 +587,13 @@ module hop_predictor (
             if (next_returns) begin
                 next_loaded <= 1'b1;
                 next_valid <= data_predicts;
+                next_from_hit <= hop_data[31];
                 next_carrier <= hop_data[21:16];
             end
             if (current_returns) begin
                 current_loaded <= 1'b1;
                 current_valid <= data_predicts;
+                current_from_hit <= hop_data[31];
                 current_carrier <= hop_data[21:16];
             end
             if (win_done) begin
@@ -580,6 +601,7 @@ module hop_predictor (
                     current_loaded <= 1'b1;
                     current_tag <= next_tag;
                     current_valid <= next_valid;
+                    current_from_hit <= next_from_hit;
                     current_carrier <= next_carrier;
                     next_loaded <= 1'b0;
                     next_tag <= next_tag + 8'd1;
@@ -650,6 +672,8 @@ module hop_predictor (
         if (!rst_n) begin
             carrier_mask <= {64{1'b1}};
             mask_active <= 1'b0;
+            mask_carrier <= 6'd0;
+            mask_from_hit <= 1'b0;
             frame_first <= 1'b0;
             frame_parity <= 1'b0;
             sym_bank <= 1'b0;
@@ -664,6 +688,8 @@ module hop_predictor (
             if (win_done) begin
                 carrier_mask <= window_predicted ? neighbourhood[64:1] : {64{1'b1}};
                 mask_active <= window_predicted;
+                mask_carrier <= lookup_carrier;
+                mask_from_hit <= lookup_from_hit;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
                 frame_pos <= new_pos;

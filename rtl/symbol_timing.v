@@ -63,10 +63,32 @@ module symbol_timing (
         end
     end
 
+    // A locked chip takes a first entry only if it also headed the list of
+    // the window before as a clear peak, because a noise bin that heads one
+    // list next to the carrier of a new hop would stay listed on that
+    // carrier's leakage.
+    reg       head_valid;
+    reg       head_channel;
+    reg [5:0] head_carrier;
+
+    wire list_head = (list_count != 4'd0) & list_clear_peak;
+    wire head_repeated = head_valid & (head_channel == list_channel[0]) & (head_carrier == list_carrier[5:0]);
     wire track_listed = track_valid & (|listed);
     wire track_dropped = track_valid & ~track_listed & (~frame_lock | (track_misses == 2'd2));
-    wire track_taken = (~track_valid | track_dropped) & (list_count != 4'd0) & list_clear_peak;
+    wire track_taken = (~track_valid | track_dropped) & list_head & (~frame_lock | head_repeated);
     wire track_change = track_dropped | track_taken;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            head_channel <= 1'b0;
+            head_carrier <= 6'd0;
+        end else if (list_valid) begin
+            head_valid <= list_head;
+            head_channel <= list_channel[0];
+            head_carrier <= list_carrier[5:0];
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -159,19 +181,31 @@ module symbol_timing (
     // The symbol former registers each product, and we add it in the step
     // after: P_in = A.B in steps 2 and 3, the rotated P_x = A.Bp in steps 4
     // and 5. Step 6 takes the window into the batch if there is room for its
-    // kind, and when both kinds are full steps 8 to 10 turn sum_within into
-    // 5 * |sum_across| - 2 * |sum_within|, whose sign decides in step 11.
-    // While unlocked, only the first decision of a track may request a move.
-    localparam [3:0] STEP_IDLE = 4'd0;
-    localparam [3:0] STEP_TAKE = 4'd6;
-    localparam [3:0] STEP_ACROSS = 4'd7;
-    localparam [3:0] STEP_DECIDE = 4'd11;
+    // kind, adding P_in to sum_within, step 7 adds P_x to sum_across, and
+    // steps 8 and 9 add P_x and P_in, negated in a window of the first kind,
+    // to sum_kind_in and sum_kind_x. A term that every window shares, as a
+    // steady tone's, cancels in these over the three windows of each kind.
+    // When both kinds are full, steps 10 to 12 turn sum_within into
+    // 5 * |sum_across| - 2 * |sum_within|, step 13 keeps its sign and steps
+    // 13 to 15 form 5 * |sum_kind_x| - 2 * |sum_kind_in| in its place, and
+    // step 16 requests a move if both are positive. While unlocked, only the
+    // first decision of a track may request a move.
+    localparam [4:0] STEP_IDLE = 5'd0;
+    localparam [4:0] STEP_TAKE = 5'd6;
+    localparam [4:0] STEP_ACROSS = 5'd7;
+    localparam [4:0] STEP_KIND_IN = 5'd8;
+    localparam [4:0] STEP_KIND_X = 5'd9;
+    localparam [4:0] STEP_PLAIN = 5'd13;
+    localparam [4:0] STEP_DECIDE = 5'd16;
 
-    reg        [3:0]  step;
+    reg        [4:0]  step;
     reg        [1:0]  count_differ;
     reg        [1:0]  count_agree;
     reg signed [31:0] sum_within;
     reg signed [28:0] sum_across;
+    reg signed [28:0] sum_kind_in;
+    reg signed [28:0] sum_kind_x;
+    reg               plain_request;
     reg        [25:0] within_term;
     reg               change_pending;
     reg               decided;
@@ -184,16 +218,16 @@ module symbol_timing (
 
     // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 4
     wire odd_quarter = half_quarter[0];
-    wire left_im = (step == 4'd2) | ((step == 4'd3) & odd_quarter) | ((step == 4'd4) & ~odd_quarter);
+    wire left_im = (step == 5'd2) | ((step == 5'd3) & odd_quarter) | ((step == 5'd4) & ~odd_quarter);
 
-    assign multiply_valid = (step != STEP_IDLE) & (step < 4'd5);
+    assign multiply_valid = (step != STEP_IDLE) & (step < 5'd5);
     assign multiply_left = left_im ? half_im : half_re;
 
     always @* begin
         case (step)
-            4'd1:    multiply_right = second_re;
-            4'd2:    multiply_right = second_im;
-            4'd3:    multiply_right = previous_re;
+            5'd1:    multiply_right = second_re;
+            5'd2:    multiply_right = second_im;
+            5'd3:    multiply_right = previous_re;
             default: multiply_right = previous_im;
         endcase
     end
@@ -202,7 +236,7 @@ module symbol_timing (
     wire kind_differ = within_term[25] ^ across_term[25];
     wire kind_room = kind_differ ? (count_differ != 2'd3) : (count_agree != 2'd3);
     wire batch_full = (count_differ == 2'd3) & (count_agree == 2'd3);
-    wire continue_step = (step < STEP_TAKE) | ((step == STEP_TAKE) & kind_room) | ((step == STEP_ACROSS) & batch_full) | (step > STEP_ACROSS);
+    wire continue_step = (step < STEP_TAKE) | ((step == STEP_TAKE) & kind_room) | (step == STEP_ACROSS) | (step == STEP_KIND_IN) | ((step == STEP_KIND_X) & batch_full) | (step > STEP_KIND_X);
 
     // A track change at the list clears the batch once the window's own
     // evidence is in, so a batch that this window completes still decides.
@@ -211,7 +245,11 @@ module symbol_timing (
     // additions
     wire               within_negative = sum_within[31];
     wire               across_negative = sum_across[28];
+    wire               kind_in_negative = sum_kind_in[28];
+    wire               kind_x_negative = sum_kind_x[28];
     wire signed [31:0] across_wide = {{3{sum_across[28]}}, sum_across};
+    wire signed [31:0] kind_in_wide = {{3{sum_kind_in[28]}}, sum_kind_in};
+    wire signed [31:0] kind_x_wide = {{3{sum_kind_x[28]}}, sum_kind_x};
     wire signed [31:0] product_wide = {{6{multiply_product[25]}}, multiply_product};
     reg  signed [31:0] target;
     reg  signed [31:0] operand;
@@ -222,39 +260,62 @@ module symbol_timing (
         operand = product_wide;
         negate = 1'b0;
         case (step)
-            4'd2: begin
+            5'd2: begin
                 target = 32'sd0;
             end
-            4'd3: begin
+            5'd3: begin
                 target = {{6{within_term[25]}}, within_term};
             end
-            4'd4: begin
+            5'd4: begin
                 target = 32'sd0;
                 negate = half_quarter[1];
             end
-            4'd5: begin
+            5'd5: begin
                 target = {{6{across_term[25]}}, across_term};
                 negate = half_quarter[1] ^ half_quarter[0];
             end
-            4'd6: begin
+            5'd6: begin
                 operand = {{6{within_term[25]}}, within_term};
             end
-            4'd7: begin
+            5'd7: begin
                 target = across_wide;
                 operand = {{6{across_term[25]}}, across_term};
             end
-            4'd8: begin
+            5'd8: begin
+                target = kind_in_wide;
+                operand = {{6{across_term[25]}}, across_term};
+                negate = kind_differ;
+            end
+            5'd9: begin
+                target = kind_x_wide;
+                operand = {{6{within_term[25]}}, within_term};
+                negate = kind_differ;
+            end
+            5'd10: begin
                 target = 32'sd0;
                 operand = sum_within <<< 1;
                 negate = ~within_negative;
             end
-            4'd9: begin
+            5'd11: begin
                 operand = across_wide;
                 negate = across_negative;
             end
-            4'd10: begin
+            5'd12: begin
                 operand = across_wide <<< 2;
                 negate = across_negative;
+            end
+            5'd13: begin
+                target = 32'sd0;
+                operand = kind_in_wide <<< 1;
+                negate = ~kind_in_negative;
+            end
+            5'd14: begin
+                operand = kind_x_wide;
+                negate = kind_x_negative;
+            end
+            5'd15: begin
+                operand = kind_x_wide <<< 2;
+                negate = kind_x_negative;
             end
             default: begin
             end
@@ -263,7 +324,7 @@ module symbol_timing (
 
     wire signed [31:0] total = target + (operand ^ {32{negate}}) + {31'd0, negate};
     wire               decide = (step == STEP_DECIDE);
-    wire               request = ~within_negative & (|sum_within) & request_open;
+    wire               request = plain_request & ~within_negative & (|sum_within) & request_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -279,9 +340,9 @@ module symbol_timing (
                 previous_re <= second_re;
                 previous_im <= second_im;
             end
-            if ((step == 4'd2) | (step == 4'd3))
+            if ((step == 5'd2) | (step == 5'd3))
                 within_term <= total[25:0];
-            if ((step == 4'd4) | (step == 4'd5))
+            if ((step == 5'd4) | (step == 5'd5))
                 {previous_re, previous_im} <= total[25:0];
         end
     end
@@ -293,14 +354,17 @@ module symbol_timing (
             count_agree <= 2'd0;
             sum_within <= 32'sd0;
             sum_across <= 29'sd0;
+            sum_kind_in <= 29'sd0;
+            sum_kind_x <= 29'sd0;
+            plain_request <= 1'b0;
             change_pending <= 1'b0;
             decided <= 1'b0;
             request_open <= 1'b0;
         end else begin
             if (products_start)
-                step <= 4'd1;
+                step <= 5'd1;
             else if ((step != STEP_IDLE) & continue_step & ~decide)
-                step <= step + 4'd1;
+                step <= step + 5'd1;
             else
                 step <= STEP_IDLE;
 
@@ -318,7 +382,13 @@ module symbol_timing (
             end
             if (step == STEP_ACROSS)
                 sum_across <= total[28:0];
-            if ((step > STEP_ACROSS) & ~decide)
+            if (step == STEP_KIND_IN)
+                sum_kind_in <= total[28:0];
+            if (step == STEP_KIND_X)
+                sum_kind_x <= total[28:0];
+            if (step == STEP_PLAIN)
+                plain_request <= ~within_negative & (|sum_within);
+            if ((step > STEP_KIND_X) & ~decide)
                 sum_within <= total;
 
             if (evidence_clear | decide) begin
@@ -326,6 +396,8 @@ module symbol_timing (
                 count_agree <= 2'd0;
                 sum_within <= 32'sd0;
                 sum_across <= 29'sd0;
+                sum_kind_in <= 29'sd0;
+                sum_kind_x <= 29'sd0;
             end
 
             // A track taken at the list of the deciding window starts undecided.
