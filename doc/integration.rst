@@ -12,6 +12,32 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.5
+===========
+
+Release 1.5 mends three faults of release 1.4's RTL (runs/rtl_freeze.rst,
+Release 1.5). No register, address or pin changes, but a host sees these:
+
+- While locked, a predicted frame without a hit writes the carried word
+  into ``u_hop`` (bits 30 and 29 set and the predicted carrier, every other
+  bit 0) in place of 0, when its prediction came from a word with a hit.
+  The next frame of that hop keeps its mask, so a beacon missed once no
+  longer leaves every later frame of its hop unmasked (doc/interface.rst,
+  Memory windows).
+- While locked, symbol timing takes a new track only from a carrier that
+  heads the list of two windows in a row, so a noise bin next to a new
+  hop's carrier no longer moves the windows.
+- A move needs the batch's compare on the sums signed by each window's kind
+  as well, so a steady tone near a hop carrier no longer moves the windows
+  of a panel whose chips lie on the window edges. With the chip boundaries
+  in the second half of the windows, the windows now move from about 81 to
+  86 samples, where release 1.4 moved them from about 86 to 93 (TIMING
+  counts the moves).
+
+The core is laid out again from synthesis inside release 1.2's die, pad
+ring and pins, which sign-off's frozen check holds, so the package, the
+bond plan and the board stay as they are.
+
 Release 1.4
 ===========
 

@@ -307,7 +307,11 @@ from the lock on the beacon's own windows leave it alone. So the floor is
 near the noise when the masks begin, and the beacon passes in every
 predicted frame. Note that a steady tone which appears while the chip is
 locked passes from the start and keeps its floor, so it stays listed in
-every window without a mask.
+every window without a mask. After the lock's first ``HOP_PERIOD + 1``
+frames, a frame goes without a mask only after two frames of its hop in a row
+without a hit, since a predicted frame without a hit carries its prediction
+once (Hop predictor and frame lock, hop history); in such a frame tones with
+their neighbours can still fill the list ahead of the beacon.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -444,7 +448,13 @@ bin passes the floor only by chance, so in the search a noise track is
 dropped long before its first decision. With no track held after that, the list's first entry becomes the track,
 provided that no other entry on the same channel within two carriers of it has
 more than half its energy (``2 * e_other <= e_first``). Otherwise no track is
-taken from that list. A track that is dropped or replaced clears the evidence
+taken from that list. While the chip is locked, the first entry must also
+have headed the list of the window before as such a clear peak, on the same
+channel and carrier. A noise bin can head the list of a frame position 0
+next to the carrier of a new hop, before that carrier's chips begin; taken as
+the track, it would stay listed on the beacon beside it. A noise bin seldom
+heads two lists in a row on one carrier, while the beacon's carrier heads
+every list of its beacon. A track that is dropped or replaced clears the evidence
 below. The track in force at a window's ``win_done`` is that window's track,
 unless the mask fixed at that ``win_done`` masks its carrier. The window then
 has no track, because its lane is gated and its bin is stale.
@@ -481,14 +491,16 @@ before the track is updated, is
    im   = A_im*Bp_re - A_re*Bp_im
    P_x  = re, im, -re, -im  for q = 0, 1, 2, 3     (q of carrier c, as in the symbol former)
    sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
+   k       = -1 in a window of the first kind (below), +1 otherwise
+   sum_ki += k*P_x, sum_kx += k*P_in
 
 The evidence is taken in batches of six windows, three of each kind: a window
 is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative
 and the other is not), and of the second kind otherwise. A window whose kind
 already has three windows in the batch is left out of the sums. When the batch
-is complete, a move is requested if ``2 * |sum_in| < 5 * |sum_x|`` (compared
-at full width, 42 bits), and the sums and both counts are cleared in either
-case. A request waits for the next list and stands only if that list counts
+is complete, a move is requested if ``2 * |sum_in| < 5 * |sum_x|`` and
+``2 * |sum_ki| < 5 * |sum_kx|`` (each compared at full width, 42 bits), and
+the sums and both counts are cleared in either case. A request waits for the next list and stands only if that list counts
 the track as listed. The window in which a carrier hops away holds it in
 its first half alone, so ``P_in`` is near 0 while ``P_x`` is large, and
 its leakage still lists a neighbour. Such a window can complete a batch,
@@ -498,11 +510,15 @@ one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
 average out. With the boundaries in the middle it is the other way round. The
 magnitudes matter because the window's leakage lists the neighbouring carriers
 too, and a track one carrier off sees a half-turn between the two halves,
-which flips the sign of both sums. Their sizes do change, though: a neighbour
-requests a move once the boundaries lie more than about 25 samples from the
-window edges, so a neighbour track moves windows that need no move, which the
-rule for taking a track avoids. Since a move is always 64 samples, the unit
-only has to decide whether to move, not which way.
+which flips the sign of both sums. Their sizes do change, though, and a
+neighbour track requests moves that the carrier's own track does not: in the
+model, a locked track on a neighbour of a 150-code beacon moved the windows
+with the boundaries 22 to 34 samples from the window start, and not at 6 to
+18 samples, where the carrier's own track moved nothing (run record
+fix_lock_rules). The rules
+for taking a track keep a neighbour from becoming the track. Since a move is
+always 64 samples, the unit only has to decide whether to move, not which
+way.
 
 Only a window that holds a chip flip tells where the boundaries lie, since
 a window without one adds the same amount to both sums. With the boundaries
@@ -514,29 +530,45 @@ kind fix that mix, so the move point does not depend on the chips while the
 boundaries lie in the first half of the window. A steady tone, whose terms
 agree in sign, completes no batch unless noise turns one of them.
 
+The signed sums hold the same information with the boundaries in the first
+half of the window. There a window without a flip gives ``P_in = P_x``, one
+with a flip ``P_in = -P_x``, so ``sum_ki`` equals ``sum_in`` and ``sum_kx``
+equals ``sum_x``, and the second compare agrees with the first. A term that
+every window shares, such as a steady tone's leakage into the half sums,
+adds to ``sum_in`` and ``sum_x`` but cancels in ``sum_ki`` and ``sum_kx``,
+since the batch holds three windows of each kind. A move therefore needs both
+compares: the signed sums keep a tone from moving the windows, and the plain
+sums keep the decisions of a weak beacon, whose windows' kinds noise decides,
+as they were.
+
 The move point must lie inside the 40 or so samples in which a chip still
 gives a clean symbol. Beyond that the predicted carrier, unmasked alone,
 misses the list in the windows that hold a chip flip, and its beacon is
-lost before the move. The 5/2 margin puts the move point at 38 to 39
-samples from the window start when the boundaries lie in the first half of
-the window. When they lie in the second half, ``P_x`` also depends on the
-flip in the window before, and the move point spreads with the chip data
-from about 86 to 93 samples. Every move therefore lands at least 9 samples
-outside the zone in which a move is requested (a move from 38 lands at 102,
-one from 86 to 93 at 22 to 29). When the panel's clock is slower than the
-pen's the boundaries drift later and stay between about -26 and +39 samples
-of the window start. When it is faster they drift earlier and stay between
-about -42 and +29 samples.
+lost before the move. The 5/2 margin puts the move point at 38 samples from
+the window start when the boundaries lie in the first half of the window.
+When they lie in the second half, ``P_x`` also depends on the flip in the
+window before, the signed sums no longer equal the plain ones, and the move
+point spreads with the chip data from about 81 to 86 samples (``make
+symbol-phase``: offsets 38 to 80 move at every seed, 81 to 86 at some).
+Every move therefore lands at least 16 samples outside the zone in which a
+move is requested (a move from 38 lands at 102, one from 81 to 86 at 17 to
+22). When the panel's clock is slower than the pen's the boundaries drift
+later and stay between about -26 and +38 samples of the window start. When
+it is faster they drift earlier and stay between about -47 and +22 samples;
+a chip 47 samples early still gave every beacon in the model at those
+offsets, and in the random runs at 50 ppm (run record fix_lock_rules).
 
-A steady tone two carriers from the tracked carrier on the same channel adds
-to both half sums but not to the bin, where the window has a null, and so
-gives both terms of every window the same negative part. At about the
-beacon's own level it can make a batch request a move with the boundaries at
-the window edges, while a much stronger tone makes both terms negative in
-every window, so that no batch completes. This matters once the chip is
-locked and tracks the predicted carrier with the tone masked. Before that, a
-tone near the beacon's level leaves neither carrier a clear peak, so neither
-becomes the track.
+A steady tone a few carriers from the tracked carrier on the same channel
+adds to both half sums but not to the bin, where the window has a null, and
+so gives both terms of every window the same part. In the plain sums it can
+bring ``|sum_x|`` near ``0.4 * |sum_in|`` with the boundaries at the window
+edges (a tone of 436 codes four carriers from a beacon of 150, case
+``tone_margin``), where noise would decide the first compare; the signed sums
+carry none of it, so the second compare asks for no move. A much stronger
+tone turns both terms of every window, so that no batch completes. This
+matters once the chip is locked and tracks the predicted carrier with the
+tone masked. Before that, a tone near the beacon's level leaves neither
+carrier a clear peak, so neither becomes the track.
 
 While the chip is not locked, only the first decision after a track is taken
 can request a move, and later decisions of that track clear the sums without a
@@ -672,15 +704,22 @@ window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 with the tie rule below) is written into ``u_hop`` at the frame number mod 256,
-as given in the interface specification, or 0 if the frame had none. A
+as given in the interface specification. A frame without a hit writes the
+carried word (bits 30 and 29 set, the carrier in bits 21:16, every other bit
+0) when the chip is locked at its conclusion and the frame had a prediction
+that came from a word with a hit, and 0 otherwise. A hop whose beacon is
+missed once so keeps its prediction for its next frame, and the mask keeps
+steady tones that began while locked off that frame's list. A carried word
+is carried no further: after two frames of one hop in a row without a hit,
+the next has no prediction. A
 frame is concluded, and a word with a hit written with bit 30 set from the
 lock state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. A frame is concluded once, when
 the frame number of the window whose processing starts changes, so a drift
 step back that repeats position 0 concludes nothing again. The prediction for frame
-``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
-and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
-of the lock. The count is of ``win_done`` events at which, while locked, the window whose
+``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bit 30
+and bit 31 or 29 set and at least ``HOP_PERIOD + 1`` frames have begun since
+the frame of the lock. The count is of ``win_done`` events at which, while locked, the window whose
 processing starts is at position 0 of a new frame, saturating, and cleared at lock; a frame that
 begins at a ``win_done`` already counts for that window's prediction. A
 frame that a drift step leaves backwards counts again when the timer enters
@@ -993,10 +1032,10 @@ are gated: the SPI target and the TAP, which run on both edges of
 ``spi_sclk``, keep their multiplexers, since the gate's latch is built for a
 rising edge.
 
-Synthesis gives 600 gates over 4,469 registers, four to eight behind each.
-By unit, in the routed layout (``make area-by-unit``, gates and registers
-behind them; the filter's figures include its four lane gates and their 724
-registers):
+Synthesis gives 620 gates over 4,642 registers, four to eight behind each.
+By unit, in the routed layout of release 1.5 (``make area-by-unit``, gates
+and registers behind them; the filter's figures include its four lane gates
+and their 724 registers):
 
 .. list-table::
    :header-rows: 1
@@ -1005,42 +1044,57 @@ registers):
      - Gates
      - Registers behind a gate
      - Other registers
+     - Cell area (um2)
    * - correlator bank
-     - 167
-     - 1,287
+     - 179
+     - 1,359
      - 66
+     - 243,637
    * - filter bank
      - 53
      - 1,076
      - 320
+     - 207,643
    * - host interface
      - 121
      - 924
      - 249
+     - 96,331
    * - pruner
-     - 107
-     - 771
-     - 77
+     - 105
+     - 765
+     - 85
+     - 101,076
    * - hop predictor
-     - 71
-     - 493
+     - 73
+     - 513
      - 56
+     - 66,007
    * - test (TAP, BIST)
      - 45
      - 360
      - 78
+     - 36,026
    * - symbol timing
-     - 23
-     - 165
-     - 18
+     - 31
+     - 232
+     - 21
+     - 35,999
    * - capture
      - 16
      - 113
      - 26
+     - 18,087
    * - clocks
      - 2
      - 4
-     - 11
+     - 12
+     - 2,549
+   * - added by the flow (scan, repair, spares)
+     - 0
+     - 0
+     - 0
+     - 78,305
 
 The clocks row counts the SRAM gate, whose loads are the macros' clock pins
 and no register, beside one inferred gate over the four bits of

@@ -301,3 +301,52 @@ With the rules together the first error is not always the fault's own
 read (neighbour_return and step_back first meet release 1.3's one-carrier
 mask); each fault's own read on release 1.3's RTL, with only the other
 mends in place where needed, is in its run record.
+
+Release 1.5
+===========
+
+Release 1.5 changes two files of rtl/ for three faults of release 1.4's RTL
+(7a00eac, unchanged at b4025c7), each a rule that lost beacons while
+locked. Each has a case that fails on release 1.4's RTL and passes on
+release 1.5's (673c9be). The run record fix_lock_rules gives the causes,
+the model runs and the failing reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and test
+   * - a locked chip takes a clear first entry as its track only if it
+       also headed the list of the window before
+     - rtl/symbol_timing.v, ``head_repeated``
+     - a noise bin next to a new hop's carrier at frame position 0 became
+       the track, stayed listed on the beacon, and its decisions moved the
+       windows (case ``noise_neighbour``)
+   * - a predicted frame without a hit, predicted from a word with a hit,
+       writes a carried word that predicts the next frame of its hop once
+     - rtl/hop_predictor.v, ``carried_word``, ``data_predicts``
+     - a missed beacon left its hop unpredicted for as long as the lock
+       lasted, and tones that began while locked filled its lists (case
+       ``locked_tones``)
+   * - a move also needs ``2 * |sum_ki| < 5 * |sum_kx|``, on the sums of
+       ``P_x`` and ``P_in`` signed by each window's kind
+     - rtl/symbol_timing.v, steps 8, 9 and 13 to 16
+     - a steady tone four carriers from the hop carriers moved the windows
+       of a panel whose chips lie on the window edges (case
+       ``tone_margin``)
+
+The three cases, generated with every rule of release 1.5 together, were
+played one at a time on release 1.4's RTL (a worktree of b4025c7 with this
+commit's bench and cases, ``Vuplink_tb +test=phases +case=NAME``). Each
+fails; the first error of each:
+
+.. code-block:: text
+
+   noise_neighbour  read of 0x000d gave 0x00030000, expected 0x00010000
+   locked_tones     read of 0x030b gave 0x00000000, expected 0x60090000
+   tone_margin      read of 0x000d gave 0x00010001, expected 0x00010000
+
+On release 1.5's RTL the twelve bench runs pass with every case
+regenerated. On release 1.4's RTL the runs that carry regenerated cases
+fail as well (lanes, phases, relock, phase_offset and drift).
