@@ -16,14 +16,16 @@ set_dont_touch [get_cells scan_head_delay_*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/clock_report.tcl
 
-# Core pins over their slew or load limit in any mode. The output pads' pins carry the
-# board's load, which no repair can change, so pads and ports are left out.
+# Core pins over their slew, load or fanout limit in any mode. The output pads' pins carry
+# the board's load, which no repair can change, so pads and ports are left out. Timing repair
+# can leave a buffer over the fanout limit (signoff_14's first run: rebuffer12092 on scan_en
+# with 10 loads against 8).
 proc limit_misses {} {
   global block
   set pins [dict create]
   foreach mode {func shift capture bist} {
     set_mode $mode
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
     foreach line [split $text "\n"] {
       if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
       set pin [string map {\\ {}} $pin]
