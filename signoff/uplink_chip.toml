@@ -77,7 +77,7 @@ model = ["flow/views/bondpad_70x70.v"]
 [frozen]
 start = "build/release_1.2/tree/build/final/uplink_chip.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; its RTL changes reach five units and the clocks, so the core is laid out again from synthesis, as release 1.3's was (runs/eco_02)"
+reason = "release 1.5 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; its RTL changes add 84 flip-flops and two 29-bit sums, more than the spare reserve can place beside symbol timing and the hop predictor, so the core is laid out again from synthesis, as releases 1.3 and 1.4 were (runs/eco_02, runs/fix_lock_rules)"
 
 # Modes
 
@@ -103,6 +103,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# Synthesis forms the hop predictor's best-hit channel bits in a way that the register-by-register
+# check cannot follow (run record signoff_14)
+[[retimed]]
+registers = ["u_core.u_hop_predictor.best_channel*"]
+reason = "synthesis forms the hop predictor's best-hit channel bits so that their next state differs from the RTL's with every register free: in signoff_14's first run the check found best_channel[0] and [1] and 23 registers that read them (the best carriers and protocols, the tie marks and bit 23 of the hop word) differing, and with the two listed here all 25 pass on its random runs; the placed netlist is proved equal to the RTL as a whole, registers free, by the equivalence proof (make equivalence), and the bench passes on the synthesized and final netlists (gatesim)"
 
 # Ports
 
