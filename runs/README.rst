@@ -6,8 +6,10 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_12 (release 1.3), written there with ``--record``.
-Before it they came from signoff_11 (release 1.2), from signoff_10 (release 1.1), and before that from signoff_04 (release 1.0), and signoff_05,
+layout of signoff_14 (release 1.5), written there with ``--record``.
+Before it they came from signoff_13 (release 1.4), signoff_12 (release
+1.3), signoff_11 (release 1.2), from signoff_10 (release 1.1), and before
+that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
 to them in all 17 items. Slacks are the func
 mode at the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
@@ -227,6 +229,34 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 876,773
      - 54.92%
+   * - :doc:`signoff_13 <signoff_13>`
+     - 7a00eac
+     - release run of release 1.4: clean clone, ten RTL faults mended and
+       laid out again from synthesis in release 1.2's die, whole sign-off
+       (``SIGNOFF OPEN`` on MISO's listed row), own checks (stagger fails
+       at 1.967 ns), views compared with release 1.2's
+     - +0.508 (func, slow, sign-off); +2.351 (shift, slow)
+     - 0.000
+     - +0.115 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 877,259
+     - 54.94%
+   * - :doc:`signoff_14 <signoff_14>`
+     - 8055386, 552f50c
+     - release run of release 1.5: clean clone, three RTL faults mended and
+       laid out again from synthesis in release 1.2's die, whole sign-off
+       (first ``SIGNOFF FAIL`` on the rtl check's hop predictor registers;
+       with the best-hit channel bits under ``[[retimed]]``, ``SIGNOFF
+       OPEN`` on MISO's listed row), own checks (stagger fails at 1.969
+       ns), views compared with release 1.2's
+     - +0.494 (func, slow, sign-off); +2.284 (shift, slow)
+     - 0.000
+     - +0.109 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 888,729
+     - 55.36%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
@@ -263,3 +293,8 @@ its three-carrier mask and its prediction cache, :doc:`fix_timing
 point, and :doc:`fix_clocks <fix_clocks>` for the core reset requested over
 SPI and the capture assertion. runs/rtl_freeze.rst plays the eight new cases
 of release 1.4 together on release 1.3's RTL.
+:doc:`fix_lock_rules <fix_lock_rules>` plays release 1.5's three cases
+(the track taken while locked, the carried hop word and the signed move
+compare) on release 1.4's RTL, where they fail, and on the mended RTL, with
+the random model runs of each rule (``model/lock_rules_runs.py``,
+``model/drift_runs.py``).
