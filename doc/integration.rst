@@ -35,8 +35,33 @@ Release 1.5). No register, address or pin changes, but a host sees these:
   counts the moves).
 
 The core is laid out again from synthesis inside release 1.2's die, pad
-ring and pins, which sign-off's frozen check holds, so the package, the
-bond plan and the board stay as they are.
+ring and pins, which sign-off's frozen check holds (release run
+runs/signoff_14), so for integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.2's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new, with the reserve of 612 spare
+  cells placed again and all of them unused.
+- The timing models keep release 1.2's pins, arcs and tables; values moved by up to 1.52 ns at the slow corner, 0.98 ns at the typical one and 0.67 ns at the fast one.
+  Every budget of "Timing at the pads" below is still met in every mode at
+  every corner.
+- The scan chains are the new layout's, so the tester takes the scan
+  definitions of release 1.5's views; their groups and periods are as
+  before, and the groups' separation at the fast corner is 1.969 ns, under the plan's 2.0 ns (listed).
+
+``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_14):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1518.9 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at typ: 151 tables, largest move 980.2 ps at the tables' first or last point
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at fast: 151 tables, largest move 665.0 ps at the tables' first or last point
+   PASS compare_views: abstract, pad list and port arcs equal
 
 Release 1.4
 ===========
@@ -268,21 +293,21 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - Limit
      - Run
    * - Sustained-window workload
-     - 54.1 mW, taken as it is
-     - 5.22 mV (0.435%)
-     - 3.45 mV (0.288%)
+     - 29.84 mW, taken as it is
+     - 3.35 mV (0.28%)
+     - 2.41 mV (0.20%)
      - 1.6% (2% at 1.25 times)
-     - sign-off ``ir``, signoff_10
+     - sign-off ``ir``, signoff_14
    * - Scan shift at 40 MHz
-     - 49.1 mW, taken at 1.25 times (61.4 mW)
-     - 6.61 mV
-     - 4.64 mV
+     - 49.90 mW, taken at 1.25 times (62.4 mW)
+     - 9.48 mV
+     - 4.54 mV
      - 24 mV (2%)
-     - own check ``ir-shift``, signoff_10
+     - own check ``ir-shift``, signoff_14
 
-These figures are from the release run of release 1.1 (runs/signoff_10).
-Release 1.0.1's were 51.7 mW, 7.17 and 3.15 mV, and 48.6 mW, 6.90 and
-4.62 mV (signoff_07).
+These figures are from the release run of release 1.5 (runs/signoff_14).
+Release 1.1's, before register clock gating, were 54.1 mW, 5.22 and
+3.45 mV, and 49.1 mW, 6.61 and 4.64 mV (signoff_10).
 
 Start-up
 ========
@@ -323,8 +348,8 @@ Timing at the pads
 ==================
 
 Every figure is at the pad and was met by sign-off in every mode at the
-slow, typical and fast corners (signoff_10, and signoff_07 for release
-1.0.1). Inputs were timed with a
+slow, typical and fast corners (signoff_14 for release 1.5, and each
+release's own run before it). Inputs were timed with a
 driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
 
 .. list-table::
@@ -411,8 +436,8 @@ the same file, so a file that no longer matches the netlist fails that
 check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
-after group 0, each 2.95 to 3.00 ns at the fast corner and 6.79 to 6.89 ns
-at the slow one (own check ``stagger``, signoff_10). The tester does not
+after group 0, each 2.92 to 3.04 ns at the fast corner and 6.73 to 6.93 ns
+at the slow one (own check ``stagger``, signoff_14). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
@@ -472,10 +497,10 @@ Open items
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
    * - The chip is not signed off for MISO's load alone: the release runs
-       of release 1.1 (runs/signoff_10) and release 1.2 (runs/signoff_11),
-       each from a clean checkout, end SIGNOFF OPEN
-       on that row, with every other check passing, as release 1.0.1's
-       did (signoff_07)
+       of releases 1.1, 1.2, 1.4 and 1.5 (runs/signoff_10, signoff_11,
+       signoff_13 and signoff_14), each from a clean checkout, end SIGNOFF
+       OPEN on that row, with every other check passing, as release
+       1.0.1's did (signoff_07)
      - the MISO board load above
    * - Release 1.0.1 keeps one lock candidate, so two panels whose frames
        are offset may not lock (design review T3), and its pruner's energy

@@ -9,11 +9,12 @@ around the core ``uplink_core``, which holds ten SRAM macros and the standard
 cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
 the slow corner (1.08 V, 125 C).
 
-Release 1.2, at ``LANES`` = 4, synthesizes to 48,044 cells by sign-off's
-count (``synth_cells``, signoff_11), at the default effort with register
-clock gating; its routed core holds 56,731 standard cells, 612 of them
-spares. Release 1.1 synthesized to 54,781 (signoff_10), at the synthesis
-tool's highest effort.
+Release 1.5, at ``LANES`` = 4, synthesizes to 48,308 cells by sign-off's
+count (``synth_cells``, signoff_14), at the default effort with register
+clock gating; its routed core holds 56,666 standard cells, 612 of them
+spares (release 1.2: 48,044 and 56,731, signoff_11). Release 1.1
+synthesized to 54,781 (signoff_10), at the synthesis tool's highest
+effort.
 Release 1.1's synthesis report gives 54,749, because it counts
 standard cells alone and leaves out the 32 signal pads (19 input, 12 output
 and one tri-state). Release 1.0.1 gave 55,186 and 55,154 (signoff_07). Neither figure
@@ -1033,9 +1034,9 @@ are gated: the SPI target and the TAP, which run on both edges of
 rising edge.
 
 Synthesis gives 620 gates over 4,642 registers, four to eight behind each.
-By unit, in the routed layout of release 1.5 (``make area-by-unit``, gates
-and registers behind them; the filter's figures include its four lane gates
-and their 724 registers):
+By unit, in the routed layout of release 1.5 (signoff_14, ``make
+area-by-unit``, gates and registers behind them; the filter's figures
+include its four lane gates and their 724 registers):
 
 .. list-table::
    :header-rows: 1
@@ -1049,42 +1050,42 @@ and their 724 registers):
      - 179
      - 1,359
      - 66
-     - 243,637
+     - 243,638
    * - filter bank
      - 53
      - 1,076
      - 320
-     - 207,643
+     - 207,644
    * - host interface
      - 121
      - 924
      - 249
-     - 96,331
+     - 96,332
    * - pruner
      - 105
      - 765
      - 85
-     - 101,076
+     - 101,077
    * - hop predictor
      - 73
      - 513
      - 56
-     - 66,007
+     - 66,008
    * - test (TAP, BIST)
      - 45
      - 360
      - 78
-     - 36,026
+     - 36,027
    * - symbol timing
      - 31
      - 232
      - 21
-     - 35,999
+     - 36,000
    * - capture
      - 16
      - 113
      - 26
-     - 18,087
+     - 18,088
    * - clocks
      - 2
      - 4
@@ -1094,7 +1095,7 @@ and their 724 registers):
      - 0
      - 0
      - 0
-     - 78,305
+     - 78,329
 
 The clocks row counts the SRAM gate, whose loads are the macros' clock pins
 and no register, beside one inferred gate over the four bits of
@@ -1146,9 +1147,10 @@ delay.
 
 A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
-slow corner. On the routed chip the three steps measure 2.93 to 3.02 ns at
-the fast corner and 6.75 to 6.91 ns at the slow one, and group 3 fires
-20.5 ns after group 0 there (own check ``stagger``, signoff_07). The dead
+slow corner. On the routed chip of release 1.5 the three steps measure 2.92
+to 3.04 ns at the fast corner and 6.73 to 6.93 ns at the slow one, and
+group 3 fires 20.5 ns after group 0 there (own check ``stagger``,
+signoff_14). The dead
 period holds ``clk_core`` low for 35 ns from its last falling edge at the pad
 before ``scan_en`` changes. Group 3's copy of that edge comes 20.5 ns later,
 so the stagger muxes switch 14.5 ns after every group's clock has fallen.
@@ -1171,8 +1173,8 @@ Floorplan
 The core is square, its side set from 56% utilization (cells and macros over
 core area). The floorplan rounds the side up to whole sites (0.48 um) across
 and whole rows (3.78 um) up, so the released core is 1,637.28 um wide and
-1,640.52 um high (2,685,991 um2), and cells and macros fill 55.38% of it
-after routing (signoff_07). Macros keep their pins facing the logic that uses
+1,640.52 um high (2,685,991 um2), and cells and macros of release 1.5 fill
+55.36% of it after routing (signoff_14). Macros keep their pins facing the logic that uses
 them and are never turned through 90 degrees; every macro has a 40 um halo.
 
 .. list-table::
@@ -1244,7 +1246,7 @@ that a small fix most often needs, all inputs tied:
      - the ties of the cluster's inputs, at most eight on each
 
 A fix cuts a tie and draws the new wires. There are 36 clusters, 612 cells
-of 10,582 um2 (1.1% of the standard cells and 0.39% of the core): 22 on a
+of 10,582 um2 (1.2% of release 1.5's standard cells and 0.39% of the core): 22 on a
 215 um grid over every standard-cell region, outside the macros' halos and
 the channels between facing macros, and 14 more where the control logic
 lies, where fixes are likeliest (hop predictor 3, correlator bank 4, pruner

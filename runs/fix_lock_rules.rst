@@ -231,12 +231,22 @@ move point. ``timing_rules`` took a new seed for its payload-first segment
 and ``drift_slow`` a TIMING word whose pending bit moved with the
 decision's cycle count. All twelve bench runs pass on this RTL.
 
-Area
-====
+Layout
+======
 
-The three rules add 84 flip-flops (one of them the step counter's fifth bit) and the steps' adder inputs. In the
-routed layout of this RTL (``make final``, identical in the release run)
-standard cells take 888,706 um2 against release 1.4's 877,259, and
-utilization is 55.36% against 54.94%: under the requirements' 56%, over
-the 55.0% that releases 1.2 to 1.4 were held to. Symbol timing's unit
-holds 35,999 um2 of cells (``make area-by-unit``).
+The three rules add 84 flip-flops (one of them the step counter's fifth
+bit), a 29-bit sum of each kind with its adder inputs on symbol timing's
+shared adder, and the carried word's selects in the hop predictor. The
+spare reserve holds 72 flip-flops, two a cluster over the whole core, and
+one multiplexer and one XOR a cluster, which release 1.3's tie rule had
+already found too few near one unit (run record eco_02). A metal-only
+patch of release 1.4's layout could not place a register bank of this size
+beside the units that use it, so release 1.5 is laid out again from
+synthesis inside release 1.2's die, pad ring and pins, which sign-off's
+frozen check holds.
+
+In the routed layout of release 1.5's release run (signoff_14) standard
+cells take 888,729 um2 against release 1.4's 877,259, and utilization
+is 55.36% against 54.94%: under the requirements' 56%, over the 55.0% that
+releases 1.2 to 1.4 were held to (listed in signoff/pending). Symbol
+timing's unit holds 36,000 um2 of cells (``make area-by-unit``).
