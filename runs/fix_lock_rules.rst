@@ -30,7 +30,7 @@ eight flip-flops and a compare). A noise bin seldom heads two lists in a
 row on one carrier; the beacon's carrier heads every list of its beacon. The
 unlocked rule is unchanged: there a track is dropped at its first miss.
 
-The fault's report used a beacon of 7 codes in 6 codes rms of noise, where
+The fault was first seen with a beacon of 7 codes in 6 codes rms of noise, where
 the neighbour's decisions rest on leakage sums of a few tens. Over 60
 random runs of that kind (``lock_rules_runs.py weak --seeds 100:160``) the
 fault itself did not show; what did show is listed below under weak
@@ -79,7 +79,7 @@ this RTL it passes.
 A missed beacon and the prediction
 ==================================
 
-The fault's report names the floor rule as the cause: while locked, a bin
+The floor rule looked like the cause at first: while locked, a bin
 that passes keeps its floor, so a steady tone that begins during the lock
 never leaves the list of a frame without a mask. A predicted frame without
 a hit wrote 0, so the next frame of that hop had no prediction, the tones
@@ -90,13 +90,14 @@ the lock lasted.
 The floor rule was kept, since in a frame without a mask a floor cannot
 tell the tone from the frame's own carrier. The bench's panel keeps its
 carrier on from the middle of frame position 0 to the next hop, as a
-steady tone within its frame, and issue 27's long beacon needs that
+steady tone within its frame, and the case ``long_beacon`` (run record
+fix_floor) needs that
 carrier's floor left alone. One form was tried in the model: a bin that
 passes at frame position 0 while locked takes its energy as its floor
 (no beacon chip lies there). The new carrier's half chip in that window
 then set its floor to about a quarter of the beacon's energy, and every
 beacon on carrier 46 after the lock was lost in the first runs of the
-noise track's panel as the report gives it; the form was dropped.
+noise track's panel as first seen; the form was dropped.
 
 What breaks the lock's hold on a hop is the empty word. A predicted frame
 without a hit, whose prediction came from a word with a hit, now writes
@@ -133,7 +134,7 @@ The move compare beside a steady tone
 
 A steady tone a few carriers from the track adds to the half sums but not
 to the bin, so it gives every window's ``P_in`` and ``P_x`` the same part.
-With the chips on the window edges, the report's tone of 436 codes four
+With the chips on the window edges, the first-seen tone of 436 codes four
 carriers from a beacon of 150 brought ``|sum_x|`` to about 0.4 of
 ``|sum_in|``, where the 5/2 margin lets noise decide.
 
@@ -151,14 +152,14 @@ steps that form the second compare after the first, whose sign is kept
 
 The signed compare alone was tried first in the model. It kept the tone
 from moving the windows and gave the same move points, but on the weak
-beacons of the fault's first report, whose windows' kinds noise decides,
+beacons of the noise track's first-seen runs, whose windows' kinds noise decides,
 it moved windows in 10 of 60 runs against release 1.4's 10 and the joint
 compare's 6. A third form, the plain ``sum_in`` against ``sum_kx``, moved
 in 10 as well. These two trials ran in a scratch copy of the runs' script
 that is not kept; the joint compare was kept.
 
-Random runs of the report's kind (``lock_rules_runs.py margin --seeds
-0:16``, seed 0 the report's own carriers 35 and 27 and tone of 436 codes at
+Random runs of this kind (``lock_rules_runs.py margin --seeds
+0:16``, seed 0 the first-seen carriers 35 and 27 and tone of 436 codes at
 31, the rest two carriers eight apart with a tone of 400 to 450 codes
 midway, 384 windows):
 
@@ -175,7 +176,7 @@ midway, 384 windows):
      - 0 of 16
      - 1 (seed 7, window 91, lost under both)
 
-The case ``tone_margin`` (phases run) plays the report's stimulus at seed
+The case ``tone_margin`` (phases run) plays the first-seen stimulus at seed
 1, 256 windows, TIMING read every eight windows. Release 1.4's margin
 moves at window 128. On release 1.4's RTL:
 
