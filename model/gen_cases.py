@@ -25,6 +25,10 @@ CORE_WIN_DONE = -21         # core cycles from the model's window_done to the co
 CONCLUDE_CYCLES = 192
 
 LANE_SET = (4, 5, 6)
+# seeds and length of the weak panels' cases, found with model/lock_rules_runs.py
+SEARCH_TRACK_SEED = 74
+WEAK_EDGES_SEED = 166
+WEAK_EDGES_FRAMES = 16
 MODEL_OPTIONS = {}
 LEGACY_SWITCHES = {
     "timing": ("timing", False),
@@ -52,6 +56,9 @@ LEGACY_SWITCHES = {
     "confirm": ("legacy_confirm", True),
     "carry": ("legacy_carry", True),
     "kinds": ("legacy_kinds", True),
+    "follow": ("legacy_follow", True),
+    "level": ("legacy_level", True),
+    "hold": ("legacy_hold", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -2581,8 +2588,18 @@ RELEASE_TIMING = dict(legacy_drop=True, legacy_unlisted=True)
 # Every rule that release 1.3 had and this release mends
 RELEASE_1_3 = dict(RELEASE_TIMING, legacy_margin=True, legacy_middle=True, legacy_mask=True,
                    legacy_climb=True, legacy_carrier=True)
-# Every rule that release 1.4 had and this release mends
-RELEASE_1_4 = dict(legacy_confirm=True, legacy_carry=True, legacy_kinds=True)
+# Every rule that release 1.5 had and this release mends
+RELEASE_1_5 = dict(legacy_follow=True, legacy_level=True, legacy_hold=True)
+
+
+def earlier(rules):
+    """Model options with an earlier release's rules put back into release
+    1.5's. This release's track and evidence rules keep the timing faults of
+    releases 1.2 and 1.4 from moving the windows on their own, so the cases
+    that show those faults show them against release 1.5's rules."""
+    return dict(MODEL_OPTIONS, **dict(RELEASE_1_5, **rules))
+# Every rule that release 1.4 had and releases 1.5 and 1.6 mend
+RELEASE_1_4 = dict(RELEASE_1_5, legacy_confirm=True, legacy_carry=True, legacy_kinds=True)
 
 
 def case_aligned_hop(out):
@@ -2605,7 +2622,7 @@ def case_aligned_hop(out):
         beacons = panel(stream, frames, 800, sync, rng)
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **earlier(RELEASE_TIMING)).run(codes, writes, periods)
         if not MODEL_OPTIONS.get("legacy_unlisted"):
             require([w for w in moves_of(release) if w < periods - 16], "aligned_hop: release 1.3's rule makes no move")
         seg = Segment(codes, writes, periods)
@@ -2653,7 +2670,7 @@ def case_noise_track(out):
         beacons = panel(stream, frames, 700, sync, rng)
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_TIMING)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **earlier(RELEASE_TIMING)).run(codes, writes, periods)
         early = [w for w in moves_of(release) if w < quiet]
         if not MODEL_OPTIONS.get("legacy_drop"):
             require(early, "noise_track: release 1.3's rule makes no move in the noise")
@@ -2868,7 +2885,7 @@ def case_noise_neighbour(out):
         for i, (c, ch) in enumerate(sequence):
             writes.append((t + SLOT * i, 0x0100 + 64 * ch + c, 0x08 << 24))
         release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_4)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_confirm=True)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **earlier(dict(legacy_confirm=True))).run(codes, writes, periods)
         if not MODEL_OPTIONS.get("legacy_confirm"):
             require(moves_of(release) and moves_of(alone), "noise_neighbour: release 1.4's rule makes no move")
         seg = Segment(codes, writes, periods)
@@ -2931,8 +2948,8 @@ def case_locked_tones(out):
         require(not [e for e in seg.model.events if e[1] == "loss"], "locked_tones: lock lost")
         lost = beacon_losses(seg.model, beacons, after=lock)
         require(not lost, "locked_tones: beacons of windows %s not reported" % lost)
-        require(seg.model.frame_pred.get(silent + 2) == 9, "locked_tones: frame %d predicts %s" %
-                (silent + 2, seg.model.frame_pred.get(silent + 2)))
+        require(seg.model.frame_first_pred.get(silent + 2) == 9, "locked_tones: frame %d carries %s" %
+                (silent + 2, seg.model.frame_first_pred.get(silent + 2)))
         print("  release 1.4 loses the beacons of windows %s" % release_lost)
         return seg, t
 
@@ -2997,6 +3014,212 @@ def case_tone_margin(out):
     return seg
 
 
+def weak_panel(seed, sequence, frames_after, tail, amplitude=7.0):
+    """A hopping panel of 7 codes (amplitude) on tip in noise of 6 codes rms on both
+    channels, from window 240, when the reset floors have settled on the
+    noise; chips on the window edges, FRAME_LEN 16, HOP_PERIOD 2, a sync of
+    10 chips at threshold 10 and no payload. The floors and the scale keep
+    their reset values."""
+    frame_len, hop_period, length, first = 16, 2, 10, 240
+    periods = first + frames_after * frame_len
+    rng = np.random.default_rng(seed)
+    sync = make_sync(length, rng)
+    stream = Stream(periods)
+    frames = hopping_frames(first, frame_len, frames_after + 2, sequence, 0, rng)
+    beacons = panel(stream, frames, amplitude, sync, rng, tail=tail)
+    codes = stream.codes(6.0, seed + 1)
+    writes, t = setup_writes(frame_len, hop_period, {0: (length, length, 0, bits_to_int(sync))})
+    return codes, writes, t, periods, beacons
+
+
+def case_search_track(out):
+    """A weak panel, carriers 16 and 11, whose chips lie on the window edges
+    (weak_panel). In the search a noise bin next to carrier 11 can head the
+    list of the window before carrier 11's chips begin; with release 1.5's
+    rule it stays the track on the beacon beside it, and its first decision
+    moves the windows onto the middle of the chips, so that beacons are lost.
+    A clear first entry on the track's neighbour now takes the track over. No
+    move may be made, and every beacon is reported. TIMING is read every
+    four windows from window 240."""
+    sequence = [(16, 0), (11, 0)]
+
+    def build(seed):
+        codes, writes, t, periods, beacons = weak_panel(seed, sequence, 10, True)
+        release = um.Chip(4, observe=False, **earlier({})).run(codes, writes, periods)
+        release_lost = beacon_losses(release, beacons)
+        if not MODEL_OPTIONS.get("legacy_follow"):
+            # the first move comes in the search
+            require(release_lost and moves_of(release) and
+                    moves_of(release)[0] < lock_window_of(release, periods),
+                    "search_track: release 1.5 moves %s, loses %s" % (moves_of(release), release_lost))
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "search_track: moves %s" % moves)
+        lost = beacon_losses(seg.model, beacons)
+        require(not lost, "search_track: beacons of windows %s not reported" % lost)
+        try:
+            seg.report_list()
+        except ValueError as error:
+            raise AssertionError("search_track: %s" % error)
+        print("  release 1.5 moves windows %s and loses the beacons of windows %s" % (moves_of(release), release_lost))
+        return seg, t
+
+    seg, t = with_retries(build, SEARCH_TRACK_SEED)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(240, seg.periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    write_case(out, "search_track", [seg])
+    describe("search_track", seg)
+    return seg
+
+
+def lock_window_of(model, default):
+    locks = [info["window"] for _, kind, info in model.events if kind == "lock"]
+    return locks[0] if locks else default
+
+
+def case_weak_edges(out):
+    """A weak panel, carriers 11 and 2, without a carrier after its beacon
+    (weak_panel, no tail). While locked, the windows after each beacon hold
+    noise, and the masked carriers pass over their low floors and keep the
+    track listed; with release 1.5's rule those windows fill its batches,
+    which then move the windows onto the middle of the chips and lose
+    beacons. A window now gives evidence only when it and the window before
+    hold a chip of the track. No move may be made, and every beacon after
+    the lock is reported. TIMING is read every eight windows from the lock."""
+    sequence = [(11, 0), (2, 0)]
+
+    def build(seed):
+        codes, writes, t, periods, beacons = weak_panel(seed, sequence, WEAK_EDGES_FRAMES, False)
+        release = um.Chip(4, observe=False, **earlier({})).run(codes, writes, periods)
+        lock = lock_window_of(release, None)
+        release_moves = [w for w in moves_of(release) if lock is not None and w > lock]
+        release_lost = beacon_losses(release, beacons, after=lock)
+        if not MODEL_OPTIONS.get("legacy_level"):
+            require(release_moves and release_lost, "weak_edges: release 1.5 moves %s while locked, loses %s" %
+                    (release_moves, release_lost))
+        seg = Segment(codes, writes, periods)
+        moves = [moves_of(trace) for trace in seg.traces.values()]
+        require(all(not m for m in moves), "weak_edges: moves %s" % moves)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 320, "weak_edges: lock at window %s" % lock)
+        lost = beacon_losses(seg.model, beacons, after=lock)
+        require(not lost, "weak_edges: beacons of windows %s not reported" % lost)
+        print("  release 1.5 moves windows %s and loses the beacons of windows %s" % (release_moves, release_lost))
+        return seg, t
+
+    seg, t = with_retries(build, WEAK_EDGES_SEED)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(lock_window(seg), seg.periods - 3, 8):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    check_reports(seg)
+    write_case(out, "weak_edges", [seg])
+    describe("weak_edges", seg)
+    return seg
+
+
+def case_tone_misses(out):
+    """A hopping panel, carriers 20 (even frames) and 31 on tip at 150 codes,
+    aligned and without a carrier after its beacons, with the reset floors. From frame 8, while locked, three steady
+    tones of 400 to 440 codes sound on tip at carriers 9, 3 and 40, hidden by
+    the masks, and the panel is silent in frames 11 and 13. With release
+    1.5's rules frame 15 has no prediction, the tones and their neighbours
+    fill its list, and every later beacon on carrier 31 is lost. Frames 13
+    and 15 now carry carrier 31, which goes first in their lists, while
+    the tones' floors climb there. Every beacon after the lock but the two
+    silent ones is reported, and the lock holds. The hop words of frames 10
+    to 17 are read."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    sequence = [(20, 0), (31, 0)]
+    silent, tone_frame = (11, 13), 8
+    periods = 24 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        for f in silent:
+            frames[f]["silent"] = True
+        beacons = panel(stream, frames, 150, sync, rng, tail=False)
+        for c in (9, 3, 40):
+            stream.tone(0, c, float(rng.uniform(400, 440)), float(rng.uniform(0, 2 * np.pi)),
+                        128 * tone_frame * frame_len, 128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **earlier({})).run(codes, writes, periods)
+        release_lost = beacon_losses(release, beacons, after=(silent[-1] + 1) * frame_len)
+        if not MODEL_OPTIONS.get("legacy_hold"):
+            require(len(release_lost) >= 3, "tone_misses: release 1.5 loses only %s" % release_lost)
+        seg = Segment(codes, writes, periods)
+        lock = lock_window(seg)
+        require(lock is not None and lock < tone_frame * frame_len, "tone_misses: lock at window %s" % lock)
+        require(not [e for e in seg.model.events if e[1] == "loss"], "tone_misses: lock lost")
+        lost = beacon_losses(seg.model, beacons, after=lock)
+        require(not lost, "tone_misses: beacons of windows %s not reported" % lost)
+        for f in (silent[0] + 2, silent[1] + 2):
+            require(seg.model.frame_first_pred.get(f) == 31, "tone_misses: frame %d carries %s" %
+                    (f, seg.model.frame_first_pred.get(f)))
+        print("  release 1.5 loses the beacons of windows %s" % release_lost)
+        return seg, t
+
+    seg, t = with_retries(build, 4141)
+    read_hop_words(seg, range(silent[0] - 1, silent[1] + 5))
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "tone_misses", [seg])
+    describe("tone_misses", seg)
+    return seg
+
+
+def case_hop_change(out):
+    """A hopping panel at 150 codes on tip, aligned and without a carrier
+    after its beacons, with the reset floors,
+    that changes both its carriers at frame 12 while locked, from 44 and 17
+    to 29 and 56. Frames 12 and 13 are masked to the old carriers and lose
+    their beacons. With release 1.5's rules frames 14 and 15 are masked to
+    the old carriers once more, and the lock is lost after four frames
+    without a hit on the predicted carrier. Frames 14 and 15 now carry the
+    old carriers without a mask, the new ones are found, and the lock holds.
+    Every beacon after the lock but those of frames 12 and 13 is reported.
+    The hop words of frames 11 to 17 are read."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    change = 12
+    periods = 20 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, [(44, 0), (17, 0)], payload, rng)
+        for k in range(change, len(frames)):
+            frames[k]["carrier"] = (29, 56)[k % 2]
+        beacons = panel(stream, frames, 150, sync, rng, tail=False)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **earlier({})).run(codes, writes, periods)
+        if not MODEL_OPTIONS.get("legacy_hold"):
+            require([e for e in release.events if e[1] == "loss"], "hop_change: release 1.5 keeps the lock")
+        seg = Segment(codes, writes, periods)
+        lock = lock_window(seg)
+        require(lock is not None and lock < 8 * frame_len, "hop_change: lock at window %s" % lock)
+        require(not [e for e in seg.model.events if e[1] == "loss"], "hop_change: lock lost")
+        lost = beacon_losses(seg.model, beacons, after=lock)
+        require(lost == [b["sync_end"] for b in beacons[change:change + 2]],
+                "hop_change: beacons of windows %s not reported" % lost)
+        print("  release 1.5 loses the lock: %s" % [e for e in release.events if e[1] in ("loss", "lock")])
+        return seg, t
+
+    seg, t = with_retries(build, 4242)
+    read_hop_words(seg, range(change - 1, change + 6))
+    check_reports(seg)
+    check_lock_pins(seg)
+    write_case(out, "hop_change", [seg])
+    describe("hop_change", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -3045,6 +3268,10 @@ CASE_FUNCTIONS = {
     "noise_neighbour": case_noise_neighbour,
     "locked_tones": case_locked_tones,
     "tone_margin": case_tone_margin,
+    "search_track": case_search_track,
+    "weak_edges": case_weak_edges,
+    "tone_misses": case_tone_misses,
+    "hop_change": case_hop_change,
 }
 
 

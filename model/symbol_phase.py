@@ -21,7 +21,7 @@ SEQUENCE = [(21, 0), (44, 1), (9, 0)]
 AMPLITUDE = 1000.0
 NOISE = 20.0
 SEEDS = (1, 2, 3, 4)
-WORKERS = 4
+WORKERS = int(os.environ.get("MODEL_WORKERS", "4"))
 
 # 52 of 64 chips: a random row reaches 52 with probability 2.3e-7, which at
 # 8 rows a window (260,000 rows a second) is a false hit every 17 s that
@@ -44,6 +44,8 @@ LEGACY_SWITCHES = {
     "margin": "legacy_margin",
     "kinds": "legacy_kinds",
     "confirm": "legacy_confirm",
+    "follow": "legacy_follow",
+    "level": "legacy_level",
 }
 
 

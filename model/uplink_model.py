@@ -169,7 +169,15 @@ class Chip:
     predicted frame without a hit writes an empty hop word instead of one
     that carries its prediction to the next frame of its hop, and legacy_kinds=True, where
     a batch moves on 2 * |sum_in| < 5 * |sum_x| alone, without the same
-    compare of P_x and P_in summed with the sign of the window's kind."""
+    compare of P_x and P_in summed with the sign of the window's kind.
+
+    Release 1.5's rules come back with legacy_follow=True, where a clear
+    first entry on a neighbour of the track does not take the track over,
+    legacy_level=True, where a window gives evidence whether or not it and
+    the window before hold a chip of the track, and legacy_hold=True, where
+    a predicted frame without a hit writes a word that predicts the next
+    frame of its hop, masked, once, and a bin that passes while locked keeps
+    its floor in every frame."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
@@ -180,6 +188,7 @@ class Chip:
                  legacy_middle=False, legacy_mask=False,
                  legacy_climb=False, legacy_carrier=False,
                  legacy_confirm=False, legacy_carry=False, legacy_kinds=False,
+                 legacy_follow=False, legacy_level=False, legacy_hold=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -207,6 +216,9 @@ class Chip:
         self.legacy_confirm = legacy_confirm
         self.legacy_carry = legacy_carry
         self.legacy_kinds = legacy_kinds
+        self.legacy_follow = legacy_follow
+        self.legacy_level = legacy_level
+        self.legacy_hold = legacy_hold
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -256,6 +268,8 @@ class Chip:
         self.frame_any_hit = {}
         self.frame_pred = {}
         self.frame_pred_from_hit = {}
+        self.window_first = {}
+        self.frame_first_pred = {}
 
         self.locked = False
         self.misses = 0
@@ -282,6 +296,8 @@ class Chip:
         self.track_misses = 0
         self.track_listed = False
         self.last_head = None
+        self.level = 0
+        self.level_previous = False
         self.window_track = {}
         self.halves = {}
         self.moved = set()
@@ -476,13 +492,26 @@ class Chip:
             self.frames_begun = min(256, self.frames_begun + 1)
         pred = None
         from_hit = False
-        if self.locked and (self.legacy_lock or self.frames_begun > self.regs[0x0004]):
-            word = self.hop[(frame - self.regs[0x0004]) % 256]
-            if (word >> 30) & 1 and ((word >> 31) & 1 or (word >> 29) & 1):
+        first = None
+        word = self.hop[(frame - self.regs[0x0004]) % 256]
+        due = self.locked and (self.legacy_lock or self.frames_begun > self.regs[0x0004])
+        if self.legacy_hold:
+            if due and (word >> 30) & 1 and ((word >> 31) & 1 or (word >> 29) & 1):
                 pred = (word >> 16) & 0x3F
                 from_hit = bool((word >> 31) & 1)
+        else:
+            # A locked word with a hit predicts; a carried word, the carrier of
+            # a hop whose last beacon was missed, puts that carrier and its
+            # neighbours first in the list of a frame without a mask.
+            if due and (word >> 30) & 1 and (word >> 31) & 1:
+                pred = (word >> 16) & 0x3F
+                from_hit = True
+            elif due and (word >> 30) & 1 and (word >> 29) & 1:
+                first = (word >> 16) & 0x3F
         self.window_pred[w] = pred
+        self.window_first[w] = first
         self.frame_pred_from_hit[frame] = from_hit
+        self.frame_first_pred[frame] = first
         self.window_locked[w] = self.locked
         self.frame_pred[frame] = pred
 
@@ -661,7 +690,14 @@ class Chip:
         # in the frames of the other hops.
         follows = live
         if self.window_locked[w] and not self.legacy_climb:
-            follows = live & ~passed
+            # In a frame with a carried carrier, the bins that pass elsewhere
+            # follow their floors as in the search, so that a steady tone
+            # which began while locked is driven off the list.
+            first = self.window_first[w]
+            if self.legacy_hold or first is None:
+                follows = live & ~passed
+            else:
+                follows = live & ~(passed & (np.abs(carrier - first) <= 1))
         if pred is None or self.legacy_floor:
             self.floor_level[word[follows]] = updated[follows]
 
@@ -682,8 +718,10 @@ class Chip:
                 lines[("energy", ew)].set(t + 0.3, energies[i] if energy_known[i] else None)
 
         entries = self.candidates.setdefault(w, [])
+        first = self.window_first[w]
         for i in np.nonzero(passed)[0]:
-            entries.append((int(channel[i]), int(carrier[i]), int(e[i])))
+            ahead = first is not None and abs(int(carrier[i]) - first) <= 1
+            entries.append((int(channel[i]), int(carrier[i]), int(e[i]), ahead))
 
         if end < len(offsets):
             self.schedule(base + offsets[end] / 16.0, BINS, "bins", (w, end))
@@ -691,7 +729,8 @@ class Chip:
     # symbol timing at the arrival of the list of window w
 
     def list_arrives(self, time, w):
-        entries = sorted(self.candidates.pop(w, []), key=lambda entry: -entry[2])[:8]
+        entries = [entry[:3] for entry in sorted(self.candidates.pop(w, []),
+                                                 key=lambda entry: (not entry[3], -entry[2]))[:8]]
         self.lists[w] = entries
         if not self.timing:
             return
@@ -719,8 +758,23 @@ class Chip:
                 self.move_pending = True
                 self.events.append((time, "request", dict(window=w, **self.waiting_sums)))
 
+        # A window holds a chip of the track when one of its halves reaches
+        # 5/8 of the level, the largest half (|re| + |im|) of the tracked
+        # windows, kept with four fraction bits and lowered by a sixteenth at
+        # each list. A window without a chip gives no evidence, nor does the
+        # window after it.
+        strong = False
+        level = self.level - (self.level >> 4)
+        if track is not None and self.window_track.get(w) == track:
+            a_re, a_im, b_re, b_im = self.halves[w]
+            half = max(abs(a_re) + abs(a_im), abs(b_re) + abs(b_im))
+            strong = 128 * half >= 5 * self.level
+            level = max(16 * half, level)
+        self.level = level
+        chips = self.legacy_level or (strong and self.level_previous)
+        self.level_previous = strong
         if (track is not None and self.window_track.get(w) == track and self.window_track.get(w - 1) == track
-                and settled and not pending and carried):
+                and settled and not pending and carried and chips):
             a_re, a_im, b_re, b_im = self.halves[w]
             bp_re, bp_im = self.halves[w - 1][2:]
             inside = a_re * b_re + a_im * b_im
@@ -745,7 +799,11 @@ class Chip:
         head = (entries[0][0], entries[0][1]) if entries and self.clear_peak(entries) else None
         confirmed = not self.locked or self.legacy_confirm or head == self.last_head
         self.last_head = head
-        if self.track is None and head is not None and confirmed:
+        # A clear first entry on a neighbour of the track replaces it, since
+        # a noise bin taken as the track stays listed on the beacon beside it.
+        follow = (self.track is not None and head is not None and not self.legacy_follow
+                  and head[0] == self.track[0] and abs(head[1] - self.track[1]) == 1)
+        if (self.track is None or follow) and head is not None and confirmed:
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
             self.track_listed = False
@@ -770,7 +828,10 @@ class Chip:
         if self.legacy_take:
             return True
         channel, c, e = entries[0]
-        return all(2 * other <= e for ch, carrier, other in entries[1:] if ch == channel and abs(carrier - c) <= 2)
+        # the first entry near it in list order, which is the strongest unless
+        # a carried carrier goes first
+        near = [other for ch, carrier, other in entries[1:] if ch == channel and abs(carrier - c) <= 2]
+        return not near or 2 * near[0] <= e
 
     def add_evidence(self, time, w, inside, across):
         sums = self.evidence
@@ -1025,11 +1086,19 @@ class Chip:
         if best is not None:
             word = ((1 << 31) | ((1 if self.locked else 0) << 30) | (best["protocol"] << 24) |
                     (best["channel"] << 23) | (best["carrier"] << 16) | best["score"])
-        elif (self.locked and not self.legacy_carry and self.frame_pred.get(frame) is not None
+        elif (self.locked and not self.legacy_carry and self.legacy_hold and self.frame_pred.get(frame) is not None
               and self.frame_pred_from_hit.get(frame)):
-            # A predicted frame without a hit carries a prediction made from
-            # a hit on to the next frame of its hop, once.
+            # release 1.5: a predicted frame without a hit carries a prediction
+            # made from a hit on to the next frame of its hop, once
             word = (1 << 30) | (1 << 29) | (self.frame_pred[frame] << 16)
+        elif self.locked and not self.legacy_carry and not self.legacy_hold:
+            # A frame without a hit whose hop had a prediction or a carried
+            # carrier carries that carrier on to the next frame of its hop.
+            carried = self.frame_pred.get(frame)
+            if carried is None:
+                carried = self.frame_first_pred.get(frame)
+            if carried is not None:
+                word = (1 << 30) | (1 << 29) | (carried << 16)
         self.hop[frame % 256] = word
         self.observe(("hop", frame % 256), time, word)
         if self.locked:

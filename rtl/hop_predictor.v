@@ -6,6 +6,8 @@
 // to the beacon. While locked only hits next to the beacon's place count, the
 // best hit of every frame goes to u_hop, and the word recorded HOP_PERIOD
 // frames earlier predicts the carrier whose neighbourhood the scan is masked to.
+// A frame whose hop missed its beacon carries that carrier instead, which the
+// pruner lists first in a frame without a mask.
 module hop_predictor (
     input  wire        clk,
     input  wire        rst_n,
@@ -34,6 +36,8 @@ module hop_predictor (
 
     output reg  [63:0] carrier_mask,
     output reg         mask_active,
+    output reg         carried_active,
+    output wire [5:0]  carried_carrier,
     output reg         frame_first,
     output reg         frame_parity,
     output reg         sym_bank,
@@ -84,20 +88,21 @@ module hop_predictor (
     reg       current_loaded;
     reg [7:0] current_tag;
     reg       current_valid;
-    reg       current_from_hit;
+    reg       current_carried;
     reg [5:0] current_carrier;
     reg       next_loaded;
     reg [7:0] next_tag;
     reg       next_valid;
-    reg       next_from_hit;
+    reg       next_carried;
     reg [5:0] next_carrier;
 
     wire use_current = current_loaded & (current_tag == new_frame);
     wire use_next = ~use_current & next_loaded & (next_tag == new_frame);
     wire lookup_valid = use_current ? current_valid : (use_next ? next_valid : 1'b0);
     wire [5:0] lookup_carrier = use_current ? current_carrier : next_carrier;
-    wire       lookup_from_hit = use_current ? current_from_hit : next_from_hit;
+    wire       lookup_carried = use_current ? current_carried : (use_next ? next_carried : 1'b0);
     wire window_predicted = locked & lookup_valid & prediction_due;
+    wire window_carried = locked & lookup_carried & prediction_due;
 
     // records of the last four windows
     reg [7:0] record_pos [0:3];
@@ -202,9 +207,9 @@ module hop_predictor (
     reg [7:0]  conclude_count;
     reg [7:0]  conclude_frame;
     reg        conclude_predicted;
-    // predicted carrier of the window at win_done, and whether its word had a hit
+    // predicted or carried carrier of the window at win_done
     reg [5:0]  mask_carrier;
-    reg        mask_from_hit;
+    assign carried_carrier = mask_carrier;
     reg        conclude_carry;
     reg [5:0]  conclude_carrier;
     wire       conclude = conclude_wait & (conclude_count == 8'd0);
@@ -296,7 +301,7 @@ module hop_predictor (
                 conclude_count <= CONCLUDE_DELAY - 8'd1;
                 conclude_frame <= frame_number;
                 conclude_predicted <= mask_active;
-                conclude_carry <= mask_active & mask_from_hit;
+                conclude_carry <= mask_active | carried_active;
                 conclude_carrier <= mask_carrier;
             end else if (conclude) begin
                 conclude_wait <= 1'b0;
@@ -443,9 +448,9 @@ module hop_predictor (
     reg        read_current_pending;
     reg        host_busy;
 
-    // A predicted frame without a hit, whose prediction came from a word
-    // with a hit, writes a word that carries the prediction (bits 30 and 29
-    // and the carrier) to the next frame of its hop, once.
+    // A frame without a hit that was predicted or carried writes a word that
+    // carries its carrier (bits 30 and 29 and the carrier) to the next frame
+    // of its hop, for as long as the lock lasts.
     wire [31:0] carried_word = {3'b011, 7'd0, conclude_carrier, 16'd0};
     wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} :
                                  ((conclude_carry & locked) ? carried_word : 32'd0);
@@ -552,7 +557,9 @@ module hop_predictor (
         end
     end
 
-    wire data_predicts = hop_data[30] & (hop_data[31] | hop_data[29]);
+    // A locked word with a hit predicts, and a locked carried word carries.
+    wire data_predicts = hop_data[30] & hop_data[31];
+    wire data_carries = hop_data[30] & hop_data[29];
     wire next_returns = tag2_valid & ~tag2_host & tag2_next & (tag2_frame == next_tag);
     wire current_returns = tag2_valid & ~tag2_host & ~tag2_next & (tag2_frame == current_tag);
 
@@ -568,12 +575,12 @@ module hop_predictor (
             current_loaded <= 1'b0;
             current_tag <= 8'd0;
             current_valid <= 1'b0;
-            current_from_hit <= 1'b0;
+            current_carried <= 1'b0;
             current_carrier <= 6'd0;
             next_loaded <= 1'b0;
             next_tag <= 8'd0;
             next_valid <= 1'b0;
-            next_from_hit <= 1'b0;
+            next_carried <= 1'b0;
             next_carrier <= 6'd0;
             read_next_pending <= 1'b0;
             read_current_pending <= 1'b0;
@@ -587,13 +594,13 @@ module hop_predictor (
             if (next_returns) begin
                 next_loaded <= 1'b1;
                 next_valid <= data_predicts;
-                next_from_hit <= hop_data[31];
+                next_carried <= data_carries;
                 next_carrier <= hop_data[21:16];
             end
             if (current_returns) begin
                 current_loaded <= 1'b1;
                 current_valid <= data_predicts;
-                current_from_hit <= hop_data[31];
+                current_carried <= data_carries;
                 current_carrier <= hop_data[21:16];
             end
             if (win_done) begin
@@ -601,7 +608,7 @@ module hop_predictor (
                     current_loaded <= 1'b1;
                     current_tag <= next_tag;
                     current_valid <= next_valid;
-                    current_from_hit <= next_from_hit;
+                    current_carried <= next_carried;
                     current_carrier <= next_carrier;
                     next_loaded <= 1'b0;
                     next_tag <= next_tag + 8'd1;
@@ -673,7 +680,7 @@ module hop_predictor (
             carrier_mask <= {64{1'b1}};
             mask_active <= 1'b0;
             mask_carrier <= 6'd0;
-            mask_from_hit <= 1'b0;
+            carried_active <= 1'b0;
             frame_first <= 1'b0;
             frame_parity <= 1'b0;
             sym_bank <= 1'b0;
@@ -689,7 +696,7 @@ module hop_predictor (
                 carrier_mask <= window_predicted ? neighbourhood[64:1] : {64{1'b1}};
                 mask_active <= window_predicted;
                 mask_carrier <= lookup_carrier;
-                mask_from_hit <= lookup_from_hit;
+                carried_active <= window_carried;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
                 frame_pos <= new_pos;

@@ -1,9 +1,11 @@
-// Eight strongest hypotheses of a window, sorted by energy
+// Eight strongest hypotheses of a window, sorted by energy, with the entries
+// of a carried carrier ahead of the rest
 module hypothesis_list (
     input             clk,
     input             rst_n,
     input             insert_valid,
     input             insert_keep,
+    input             insert_ahead,
     input             insert_first,
     input             insert_last,
     input      [15:0] insert_window,
@@ -19,12 +21,14 @@ module hypothesis_list (
 );
 
     reg [7:0]   entry_valid;
+    reg [7:0]   entry_ahead;
     reg [7:0]   entry_channel;
     reg [47:0]  entry_carrier;
     reg [199:0] entry_energy;
 
     // Start from an empty list at the first bin
     wire [7:0]   base_valid   = insert_first ? 8'd0 : entry_valid;
+    wire [7:0]   base_ahead   = insert_first ? 8'd0 : entry_ahead;
     wire [7:0]   base_channel = insert_first ? 8'd0 : entry_channel;
     wire [47:0]  base_carrier = insert_first ? 48'd0 : entry_carrier;
     wire [199:0] base_energy  = insert_first ? 200'd0 : entry_energy;
@@ -33,6 +37,7 @@ module hypothesis_list (
     // Compare with every entry, pick the slot and shift the lower entries
     wire [7:0]   stays;
     wire [7:0]   next_valid;
+    wire [7:0]   next_ahead;
     wire [7:0]   next_channel;
     wire [47:0]  next_carrier;
     wire [199:0] next_energy;
@@ -45,21 +50,24 @@ module hypothesis_list (
             wire        takes_new;
             wire        shifts;
             wire        above_valid;
+            wire        above_ahead;
             wire        above_channel;
             wire [5:0]  above_carrier;
             wire [24:0] above_energy;
 
-            assign stays[slot] = base_valid[slot] & (base_energy[25*slot +: 25] >= insert_energy);
+            assign stays[slot] = base_valid[slot] & ({base_ahead[slot], base_energy[25*slot +: 25]} >= {insert_ahead, insert_energy});
 
             if (slot == 0) begin : g_top
                 assign above_stays   = 1'b1;
                 assign above_valid   = 1'b0;
+                assign above_ahead   = 1'b0;
                 assign above_channel = 1'b0;
                 assign above_carrier = 6'd0;
                 assign above_energy  = 25'd0;
             end else begin : g_lower
                 assign above_stays   = stays[slot-1];
                 assign above_valid   = base_valid[slot-1];
+                assign above_ahead   = base_ahead[slot-1];
                 assign above_channel = base_channel[slot-1];
                 assign above_carrier = base_carrier[6*(slot-1) +: 6];
                 assign above_energy  = base_energy[25*(slot-1) +: 25];
@@ -69,6 +77,7 @@ module hypothesis_list (
             assign shifts    = insert_keep & ~above_stays;
 
             assign next_valid[slot]           = takes_new ? 1'b1           : shifts ? above_valid   : base_valid[slot];
+            assign next_ahead[slot]           = takes_new ? insert_ahead   : shifts ? above_ahead   : base_ahead[slot];
             assign next_channel[slot]         = takes_new ? insert_channel : shifts ? above_channel : base_channel[slot];
             assign next_carrier[6*slot +: 6]  = takes_new ? insert_carrier : shifts ? above_carrier : base_carrier[6*slot +: 6];
             assign next_energy[25*slot +: 25] = takes_new ? insert_energy  : shifts ? above_energy  : base_energy[25*slot +: 25];
@@ -82,12 +91,14 @@ module hypothesis_list (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid   <= 8'd0;
+            entry_ahead   <= 8'd0;
             entry_channel <= 8'd0;
             entry_carrier <= 48'd0;
             entry_energy  <= 200'd0;
             list_count    <= 4'd0;
         end else if (insert_valid) begin
             entry_valid   <= next_valid;
+            entry_ahead   <= next_ahead;
             entry_channel <= next_channel;
             entry_carrier <= next_carrier;
             entry_energy  <= next_energy;
@@ -112,9 +123,10 @@ module hypothesis_list (
     assign list_channel = entry_channel;
     assign list_carrier = entry_carrier;
 
-    // Clear peak for symbol timing: no other entry on the first entry's
-    // channel within two carriers has more than half its energy. The entries
-    // are sorted, so only the first such entry needs the comparison.
+    // Clear peak for symbol timing: the first entry after the first on its
+    // channel within two carriers has at most half its energy. The entries
+    // are sorted, so that entry is the strongest of them unless a carried
+    // carrier goes ahead.
     reg [7:0]  near;
     reg [6:0]  near_gap;
     reg [24:0] near_energy;

@@ -21,6 +21,8 @@ module pruner (
     input             frame_lock,
     input      [63:0] carrier_mask,
     input             mask_active,
+    input             carried_active,
+    input      [5:0]  carried_carrier,
     input             frame_first,
     input             frame_parity,
     input      [23:0] cfg_floor_init,
@@ -93,6 +95,8 @@ module pruner (
     // Window state, latched with the first bin
     reg [63:0] window_mask;
     reg        window_mask_active;
+    reg        window_carried;
+    reg [5:0]  window_carried_carrier;
     reg        window_locked;
     reg        window_frame_first;
     reg        window_parity;
@@ -101,12 +105,16 @@ module pruner (
         if (!rst_n) begin
             window_mask        <= 64'd0;
             window_mask_active <= 1'b0;
+            window_carried     <= 1'b0;
+            window_carried_carrier <= 6'd0;
             window_locked      <= 1'b0;
             window_frame_first <= 1'b0;
             window_parity      <= 1'b0;
         end else if (bin_valid & bin_first) begin
             window_mask        <= carrier_mask;
             window_mask_active <= mask_active;
+            window_carried     <= carried_active;
+            window_carried_carrier <= carried_carrier;
             window_locked      <= done_locked;
             window_frame_first <= frame_first;
             window_parity      <= frame_parity;
@@ -159,6 +167,11 @@ module pruner (
     wire signed [15:0] s1_part_im = s1_bin_im[31:16];
     wire               s1_masked  = window_mask_active & ~window_mask[s1_carrier];
 
+    // In a frame that carries a carrier, that carrier and its neighbours (both
+    // channels) go ahead of every other entry in the list.
+    wire [6:0]         s1_carried_gap = {1'b0, s1_carrier} - {1'b0, window_carried_carrier};
+    wire               s1_ahead = window_carried & ((s1_carried_gap == 7'd0) | (s1_carried_gap == 7'd1) | (s1_carried_gap == 7'h7F));
+
     // Components rounded to nearest. Bins stay under 2**30 in magnitude, so
     // the increment never overflows.
     wire signed [15:0] s1_rounded_re = s1_part_re + {15'd0, s1_round_re};
@@ -187,6 +200,7 @@ module pruner (
     reg [5:0]  s2_carrier;
     reg        s2_parity;
     reg        s2_masked;
+    reg        s2_ahead;
     reg        s2_frame_first;
     reg [31:0] s2_square_re;
     reg [31:0] s2_square_im;
@@ -201,6 +215,7 @@ module pruner (
             s2_carrier     <= 6'd0;
             s2_parity      <= 1'b0;
             s2_masked      <= 1'b0;
+            s2_ahead       <= 1'b0;
             s2_frame_first <= 1'b0;
             s2_square_re   <= 32'd0;
             s2_square_im   <= 32'd0;
@@ -214,6 +229,7 @@ module pruner (
                 s2_carrier     <= s1_carrier;
                 s2_parity      <= s1_parity;
                 s2_masked      <= s1_masked;
+                s2_ahead       <= s1_ahead;
                 s2_frame_first <= window_frame_first;
                 s2_square_re   <= s1_rounded_re * s1_rounded_re;
                 s2_square_im   <= s1_rounded_im * s1_rounded_im;
@@ -245,6 +261,7 @@ module pruner (
     reg [5:0]  s3_carrier;
     reg        s3_parity;
     reg        s3_masked;
+    reg        s3_ahead;
     reg        s3_frame_first;
     reg [23:0] s3_energy;
     reg [25:0] s3_delta;
@@ -262,6 +279,7 @@ module pruner (
             s3_carrier      <= 6'd0;
             s3_parity       <= 1'b0;
             s3_masked       <= 1'b0;
+            s3_ahead        <= 1'b0;
             s3_frame_first  <= 1'b0;
             s3_energy       <= 24'd0;
             s3_delta        <= 26'd0;
@@ -278,6 +296,7 @@ module pruner (
                 s3_carrier      <= s2_carrier;
                 s3_parity       <= s2_parity;
                 s3_masked       <= s2_masked;
+                s3_ahead        <= s2_ahead;
                 s3_frame_first  <= s2_frame_first;
                 s3_energy       <= s2_energy;
                 s3_delta        <= s2_difference;
@@ -322,6 +341,7 @@ module pruner (
     // Stage 4: hypothesis list
     reg        s4_valid;
     reg        s4_keep;
+    reg        s4_ahead;
     reg        s4_first;
     reg        s4_last;
     reg [15:0] s4_window;
@@ -333,6 +353,7 @@ module pruner (
         if (!rst_n) begin
             s4_valid   <= 1'b0;
             s4_keep    <= 1'b0;
+            s4_ahead   <= 1'b0;
             s4_first   <= 1'b0;
             s4_last    <= 1'b0;
             s4_window  <= 16'd0;
@@ -343,6 +364,7 @@ module pruner (
             s4_valid <= s3_valid;
             if (s3_valid) begin
                 s4_keep    <= s3_pass & ~s3_masked;
+                s4_ahead   <= s3_ahead;
                 s4_first   <= s3_first;
                 s4_last    <= s3_last;
                 s4_window  <= s3_window;
@@ -358,6 +380,7 @@ module pruner (
         .rst_n          (rst_n),
         .insert_valid   (s4_valid),
         .insert_keep    (s4_keep),
+        .insert_ahead   (s4_ahead),
         .insert_first   (s4_first),
         .insert_last    (s4_last),
         .insert_window  (s4_window),
@@ -396,8 +419,10 @@ module pruner (
     // While locked a passing bin keeps its floor, and while a mask is active
     // no floor is written at all. A beacon passes in most windows of its own
     // frames, and a floor that followed it would climb until the beacon no
-    // longer passes.
-    wire s3_floor_write = s3_write & ~window_mask_active & ~(window_locked & s3_pass);
+    // longer passes. In a frame that carries a carrier only that carrier and
+    // its neighbours keep their floors, so that a steady tone which began
+    // while locked climbs off the list there, as it does in the search.
+    wire s3_floor_write = s3_write & ~window_mask_active & ~(window_locked & s3_pass & (~window_carried | s3_ahead));
 
     // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;

@@ -1,10 +1,11 @@
 // Symbol timing recovery.
 // We track one listed carrier and compare the halves of its windows: the
 // first half, from the filter bank's snapshot after sample 63, against the
-// second half of the same window and of the window before. After a batch of
-// three windows whose two terms differ in sign and three whose terms agree,
-// a 64-sample move of the next window is requested when the halves agree
-// better in size across windows than within them, and capture makes the move
+// second half of the same window and of the window before. Only a window
+// that holds a chip of the track, after one that does, gives evidence. After
+// a batch of three windows whose two terms differ in sign and three whose
+// terms agree, a 64-sample move of the next window is requested when the
+// halves agree better in size across windows than within them, and capture makes the move
 // at the first win_done that the hop predictor allows. The products are
 // formed on the symbol former's multiplier while it is idle.
 module symbol_timing (
@@ -49,7 +50,9 @@ module symbol_timing (
     // Track in the list, or one of its neighbours on the same channel. A new
     // track is taken only where the list's first entry is a clear peak. An
     // unlocked chip drops a track at its first miss, so a noise bin that
-    // heads one list by chance never lives to its first decision.
+    // heads one list by chance never lives to its first decision, unless a
+    // beacon beside it keeps it listed: a clear first entry on a neighbour of
+    // the track therefore takes the track over.
     reg [1:0] track_misses;
     reg [7:0] listed;
     integer   entry;
@@ -75,7 +78,8 @@ module symbol_timing (
     wire head_repeated = head_valid & (head_channel == list_channel[0]) & (head_carrier == list_carrier[5:0]);
     wire track_listed = track_valid & (|listed);
     wire track_dropped = track_valid & ~track_listed & (~frame_lock | (track_misses == 2'd2));
-    wire track_taken = (~track_valid | track_dropped) & list_head & (~frame_lock | head_repeated);
+    wire head_beside = track_valid & (list_channel[0] == track_channel) & (({1'b0, list_carrier[5:0]} == track_below) | ({1'b0, list_carrier[5:0]} == track_above));
+    wire track_taken = (~track_valid | track_dropped | head_beside) & list_head & (~frame_lock | head_repeated);
     wire track_change = track_dropped | track_taken;
 
     always @(posedge clk or negedge rst_n) begin
@@ -211,9 +215,39 @@ module symbol_timing (
     reg               decided;
     reg               request_open;
 
-    // Both windows must list the track, and a locked chip takes nothing from
-    // frame position 0, because the tracked carrier may have hopped away.
-    wire evidence = half_match & previous_match & track_listed & half_settled & ~(frame_lock & half_first) & ~move_pending;
+    // Chip level. A window holds a chip of the track when one of its halves
+    // (|re| + |im|) reaches 5/8 of the level, the largest half of the windows
+    // with the track's snapshot, kept with four fraction bits and lowered by
+    // a sixteenth at each list. Noise beside a weak track keeps it listed in
+    // windows without a chip, whose terms would fill the batch.
+    reg  [17:0] chip_level;
+    reg         chip_previous;
+
+    wire [12:0] first_re_size = half_re[12] ? -half_re : half_re;
+    wire [12:0] first_im_size = half_im[12] ? -half_im : half_im;
+    wire [12:0] second_re_size = second_re[12] ? -second_re : second_re;
+    wire [12:0] second_im_size = second_im[12] ? -second_im : second_im;
+    wire [13:0] first_size = {1'b0, first_re_size} + {1'b0, first_im_size};
+    wire [13:0] second_size = {1'b0, second_re_size} + {1'b0, second_im_size};
+    wire [13:0] half_size = (first_size > second_size) ? first_size : second_size;
+    wire [17:0] level_lowered = chip_level - {4'd0, chip_level[17:4]};
+    wire [17:0] level_half = {half_size, 4'd0};
+    wire        chip_held = half_match & ({half_size, 7'd0} >= ({3'd0, chip_level} + {1'b0, chip_level, 2'd0}));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_level <= 18'd0;
+            chip_previous <= 1'b0;
+        end else if (list_valid) begin
+            chip_level <= (half_match & (level_half > level_lowered)) ? level_half : level_lowered;
+            chip_previous <= chip_held;
+        end
+    end
+
+    // Both windows must list the track and hold a chip of it, and a locked
+    // chip takes nothing from frame position 0, because the tracked carrier
+    // may have hopped away.
+    wire evidence = half_match & previous_match & track_listed & half_settled & ~(frame_lock & half_first) & ~move_pending & chip_held & chip_previous;
     wire products_start = list_valid & evidence;
 
     // operands: A.B in steps 1 and 2, the rotated A.Bp in steps 3 and 4

@@ -61,6 +61,8 @@ module uplink_core #(
     // Frame state
     wire [63:0] carrier_mask;
     wire        mask_active;
+    wire        carried_active;
+    wire [5:0]  carried_carrier;
     wire        frame_first;
     wire        frame_parity;
     wire        sym_bank;
@@ -326,6 +328,8 @@ module uplink_core #(
         .frame_lock     (frame_lock),
         .carrier_mask   (carrier_mask),
         .mask_active    (mask_active),
+        .carried_active (carried_active),
+        .carried_carrier (carried_carrier),
         .frame_first    (frame_first),
         .frame_parity   (frame_parity),
         .cfg_floor_init (cfg_floor_init),
@@ -466,6 +470,8 @@ module uplink_core #(
         .hm_rdata       (hm_rdata_hop),
         .carrier_mask   (carrier_mask),
         .mask_active    (mask_active),
+        .carried_active (carried_active),
+        .carried_carrier (carried_carrier),
         .frame_first    (frame_first),
         .frame_parity   (frame_parity),
         .sym_bank       (sym_bank),
