@@ -12,11 +12,38 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.6
+===========
+
+Release 1.6 mends three faults of release 1.5's RTL (runs/rtl_freeze.rst,
+Release 1.6). No register, address or pin changes, but a host sees these:
+
+- While locked, a frame without a hit that had a prediction or carried a
+  carrier writes the carried word into ``u_hop`` (bits 30 and 29 set and
+  that carrier, every other bit 0), so a hop keeps its carrier for as long
+  as the lock lasts. A carried word no longer masks the next frame of its
+  hop: that frame runs every lane, lists the carried carrier and its
+  neighbours first, and finds a panel on new carriers as the search does;
+  only a word with bits 31 and 30 set predicts (doc/interface.rst, Memory
+  windows).
+- In such a frame a bin that passes keeps its floor only on the carried
+  carrier and its neighbours, so ``u_floor`` words of steady tones that
+  began while locked climb there until the tones no longer pass.
+- Symbol timing hands its track to a clear first entry on a neighbour of
+  the track, in the search as while locked, so a noise bin next to a new
+  hop's carrier no longer moves the windows, and it takes evidence only
+  from windows that hold a chip of the track, so the windows of a weak
+  beacon no longer move on the noise after its beacons. TIMING keeps its
+  bits and their meaning.
+
+RELEASE_1_6_LAYOUT
+
 Release 1.5
 ===========
 
 Release 1.5 mends three faults of release 1.4's RTL (runs/rtl_freeze.rst,
-Release 1.5). No register, address or pin changes, but a host sees these:
+Release 1.5). No register, address or pin changes, but a host sees these
+(the first two are replaced in release 1.6, above):
 
 - While locked, a predicted frame without a hit writes the carried word
   into ``u_hop`` (bits 30 and 29 set and the predicted carrier, every other

@@ -277,7 +277,7 @@ codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
 (``model/weak_beacon.py --quiet 240``, run record lock_energy_01). These
 are the figures of those six seeds; with other noise a beacon within about
 half a code of them is lost now and then. After only
-120 windows (``make weak-beacon``) the figures are 10.0 and 11.5 codes, because the floors fall from
+120 windows (``make weak-beacon``) the figures are 8.25 and 11.5 codes, because the floors fall from
 ``FLOOR_INIT`` by a sixteenth of the gap a window and need about 150
 windows to reach the noise. A host that wants the full sensitivity sooner
 writes a lower ``FLOOR_INIT`` before a core reset.
@@ -291,12 +291,16 @@ counts when every seed decodes at it and at every step of 0.25 codes above
 it up to 12 codes.
 
 While the chip is locked, a bin that passes the threshold leaves its floor
-as it is, and only a bin that does not pass updates it. While a mask is
-active, no floor is updated at all, the predicted carrier's included. The
-lock state is taken at the window's ``win_done``, as the mask is. A beacon
-passes in about ``L+N`` windows of each of its own frames and is absent in
-the rest, so a floor that followed it would climb towards the beacon's
-energy until the beacon no longer passed.
+as it is, and only a bin that does not pass updates it, except in a frame
+that carries a carrier (Hop predictor and frame lock, hop history): there
+only the carried carrier and its two neighbours, on both channels, keep
+their floors when they pass, and every other bin updates its floor as in
+the search. While a mask is active, no floor is updated at all, the
+predicted carrier's included. The lock state and the carried carrier are
+taken at the window's ``win_done``, as the mask is. A beacon passes in
+about ``L+N`` windows of each of its own frames and is absent in the rest,
+so a floor that followed it would climb towards the beacon's energy until
+the beacon no longer passed.
 
 In the search the floors do follow the beacons. Take a beacon of 125
 windows (sync 64, payload 61, ``FRAME_LEN`` 128) at the reset scale of 4.0.
@@ -306,13 +310,17 @@ climbs faster. That floor falls back in the next frame of another hop,
 which the chip still updates while it is locked and has no prediction, and
 from the lock on the beacon's own windows leave it alone. So the floor is
 near the noise when the masks begin, and the beacon passes in every
-predicted frame. Note that a steady tone which appears while the chip is
-locked passes from the start and keeps its floor, so it stays listed in
-every window without a mask. After the lock's first ``HOP_PERIOD + 1``
-frames, a frame goes without a mask only after two frames of its hop in a row
-without a hit, since a predicted frame without a hit carries its prediction
-once (Hop predictor and frame lock, hop history); in such a frame tones with
-their neighbours can still fill the list ahead of the beacon.
+predicted frame. A steady tone which appears while the chip is locked is
+hidden by the masks, since its lane is gated, and passes from its first
+unmasked window. After the lock's first ``HOP_PERIOD + 1`` frames, a frame
+goes without a mask only when its hop's last beacon was missed, and such a
+frame carries that hop's carrier: the carrier and its neighbours go first
+in the list, so tones and their neighbours cannot hold the beacon off it,
+and a passing tone's floor climbs as in the search, by ``delta >>> 8`` a
+window, until the tone no longer passes (about 74 windows from a floor
+near the noise). A new carrier of the panel passes over a floor near the
+noise for as long in a carried frame, so it is found there, as a carrier
+is in the search.
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -330,8 +338,10 @@ The bin itself is written into the bin macro of its window's parity
 
 A bin enters the hypothesis list when it passes the threshold and its carrier
 is not masked. The list holds up to eight entries (channel, carrier, ``e``),
-sorted by ``e`` from the largest; a new entry goes below every entry with an
-equal or larger ``e``, and the ninth entry falls off. The insert takes one
+sorted by ``e`` from the largest, except that in a frame that carries a
+carrier the entries of that carrier and its two neighbours (both channels)
+go ahead of every other entry; a new entry goes below every entry of its
+kind with an equal or larger ``e``, and the ninth entry falls off. The insert takes one
 cycle: the new entry is compared with every entry, the slot is picked and the
 lower entries shift. A bin reaches the list within 8 cycles of its arrival.
 The list is cleared at the first bin of each window and handed to the
@@ -446,17 +456,29 @@ miss count of 0. Otherwise it adds 1 to the miss count. A locked chip drops
 the track at a count of 3, and an unlocked one at the first miss. A carrier
 that carries chips is listed in every window of its beacon, while a noise
 bin passes the floor only by chance, so in the search a noise track is
-dropped long before its first decision. With no track held after that, the list's first entry becomes the track,
-provided that no other entry on the same channel within two carriers of it has
-more than half its energy (``2 * e_other <= e_first``). Otherwise no track is
-taken from that list. While the chip is locked, the first entry must also
-have headed the list of the window before as such a clear peak, on the same
-channel and carrier. A noise bin can head the list of a frame position 0
-next to the carrier of a new hop, before that carrier's chips begin; taken as
-the track, it would stay listed on the beacon beside it. A noise bin seldom
-heads two lists in a row on one carrier, while the beacon's carrier heads
-every list of its beacon. A track that is dropped or replaced clears the evidence
-below. The track in force at a window's ``win_done`` is that window's track,
+dropped long before its first decision, unless a beacon beside it keeps it
+listed. With no track held after that, the list's first entry becomes the
+track, provided that it is a clear peak: the first entry after it on the
+same channel within two carriers of it (in list order) has at most half its
+energy (``2 * e_other <= e_first``). Otherwise no track is taken from that
+list. A clear first entry on a neighbour of the held track (carrier ``c-1``
+or ``c+1``, same channel) takes the track over as well. While the chip is
+locked, the first entry must also have headed the list of the window before
+as such a clear peak, on the same channel and carrier, both to be taken and
+to take a track over. A noise bin can head a list next to the carrier of a
+new hop, just before that carrier's chips begin (at a frame position 0, or
+in the search at any window); taken as the track, it would stay listed on
+the beacon beside it, and its decisions, on half sums that a half-turn
+separates, move windows that the carrier's own track does not move. The
+beacon's carrier heads the lists of its beacon as a clear peak, so it takes
+such a track over at its first clear window, before the noise track's first
+decision. A noise bin seldom heads two lists in a row on one carrier. In
+the search the take needs no repeat, since there every window counts for
+the first decision; a beacon whose chips lie across the middle of the
+windows heads two lists in a row only where two windows without a flip
+follow each other, and waiting for that delayed the first move past the
+sync's slack at offsets 65 to 81 of ``make symbol-phase`` in the model. A
+track that is dropped, replaced or taken over clears the evidence below. The track in force at a window's ``win_done`` is that window's track,
 unless the mask fixed at that ``win_done`` masks its carrier. The window then
 has no track, because its lane is gated and its bin is stale.
 
@@ -479,8 +501,9 @@ signed). The bin of the same carrier and channel gives the whole-window sum
 ``S`` (``bin >>> 16``) and the second half ``B = S - A`` (17 bits signed).
 A window gives evidence when its track and the track of the window before it
 are both held and equal to the track in force at its list's arrival, the
-lists of both windows count the track as listed, no move is pending, and both
-windows were captured after the last moved window. While the chip is locked,
+lists of both windows count the track as listed, no move is pending, both
+windows were captured after the last moved window, and both hold a chip of
+the track (below). While the chip is locked,
 a window at frame position 0 gives none, because it straddles the hop and
 its second half no longer holds the tracked carrier. Its evidence, taken at the arrival of its list
 before the track is updated, is
@@ -494,6 +517,28 @@ before the track is updated, is
    sum_in += P_in, sum_x += P_x                    (sums 40 bits signed)
    k       = -1 in a window of the first kind (below), +1 otherwise
    sum_ki += k*P_x, sum_kx += k*P_in
+
+A window holds a chip of the track when the larger of ``|A_re| + |A_im|``
+and ``|B_re| + |B_im|`` reaches 5/8 of the chip level. The level is the
+largest such half of the windows with the track's snapshot, kept with four
+fraction bits (``level = max(16 * half, level - (level >> 4))`` at each list,
+``level - (level >> 4)`` at a list whose window has no snapshot, 0 at reset),
+and the test is ``128 * half >= 5 * level`` against the level before the
+window's own update. A chip boundary cancels at most one of the two halves,
+so a window holding a chip passes at any symbol phase, while a window
+without a chip holds noise in both. The level is kept across a change of
+track and falls to half in about 11 lists. Noise beside a weak track keeps
+it listed in windows without a chip: after a beacon without a carrier after
+it, the masked carriers pass over their low floors, and in the search a
+noise bin beside the beacon passes now and then. Those windows' terms are
+noise and their kinds are random, so a batch that they fill can request a
+move. The window after such a window is left out too, since its ``Bp`` is
+noise. In the model, panels of 7 codes in 6 codes rms of noise with their
+chips on the window edges and no carrier after their beacons moved the
+windows in 19 of 300 runs of 40 frames at LANES 4 (18 at LANES 6) with
+release 1.5's rules, in the search and while locked, and in none with this
+release's; the move points of ``make symbol-phase`` are unchanged (run
+record fix_noise_rules).
 
 The evidence is taken in batches of six windows, three of each kind: a window
 is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative
@@ -708,19 +753,26 @@ with the tie rule below) is written into ``u_hop`` at the frame number mod 256,
 as given in the interface specification. A frame without a hit writes the
 carried word (bits 30 and 29 set, the carrier in bits 21:16, every other bit
 0) when the chip is locked at its conclusion and the frame had a prediction
-that came from a word with a hit, and 0 otherwise. A hop whose beacon is
-missed once so keeps its prediction for its next frame, and the mask keeps
-steady tones that began while locked off that frame's list. A carried word
-is carried no further: after two frames of one hop in a row without a hit,
-the next has no prediction. A
+or carried a carrier, and 0 otherwise. A carried word carries its carrier
+to the next frame of its hop, and so on for as long as the lock lasts and
+the hop has no hit. A frame that carries a carrier has no mask and no
+prediction: its lanes all run, every carrier may enter its list, and it
+counts as a frame without a prediction for the loss of lock, the drift step
+and the tie rule. The carried carrier and its neighbours go first in its
+list, and only they keep their floors while passing (Pruner), so steady
+tones that began while locked, and their neighbours, cannot hold the
+beacon off the list, and climb off it themselves. A panel whose carriers
+changed is found in such a frame on its new carriers, whose hits then
+write words that predict. A
 frame is concluded, and a word with a hit written with bit 30 set from the
 lock state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. A frame is concluded once, when
 the frame number of the window whose processing starts changes, so a drift
 step back that repeats position 0 concludes nothing again. The prediction for frame
-``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bit 30
-and bit 31 or 29 set and at least ``HOP_PERIOD + 1`` frames have begun since
-the frame of the lock. The count is of ``win_done`` events at which, while locked, the window whose
+``f`` is the carrier of frame ``f - HOP_PERIOD``, when that word has bits 31
+and 30 set and at least ``HOP_PERIOD + 1`` frames have begun since the frame
+of the lock; on the same count, a word with bits 30 and 29 set makes frame
+``f`` carry its carrier. The count is of ``win_done`` events at which, while locked, the window whose
 processing starts is at position 0 of a new frame, saturating, and cleared at lock; a frame that
 begins at a ``win_done`` already counts for that window's prediction. A
 frame that a drift step leaves backwards counts again when the timer enters
@@ -798,7 +850,7 @@ processed, the predicted carrier and its two neighbours (both channels) are
 unmasked and every other carrier is masked. Carriers 0 and 63 have one
 neighbour, so two carriers are unmasked there. A hit on the predicted carrier
 (the loss rule and the drift step above) is a hit on that carrier alone.
-Mask, lane gating and the symbol history's bank follow the frame of the
+Mask, carried carrier, lane gating and the symbol history's bank follow the frame of the
 window being processed, one window behind the frame timer, and are fixed when
 the window's processing starts. The bank changes at every frame position 0 processed while
 locked, ``u_sym1`` first, and stays where it is when lock is lost. While

@@ -298,3 +298,9 @@ of release 1.4 together on release 1.3's RTL.
 compare) on release 1.4's RTL, where they fail, and on the mended RTL, with
 the random model runs of each rule (``model/lock_rules_runs.py``,
 ``model/drift_runs.py``).
+:doc:`fix_noise_rules <fix_noise_rules>` plays release 1.6's four cases
+(the track handed to a neighbouring clear peak, the chip test of the
+evidence, and the carried carrier with its floors, with the carrier change)
+on release 1.5's RTL, where they fail, and on the mended RTL, with the
+random model runs of each rule and the forms tried
+(``model/lock_rules_runs.py``).

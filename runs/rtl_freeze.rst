@@ -350,3 +350,65 @@ fails; the first error of each:
 On release 1.5's RTL the twelve bench runs pass with every case
 regenerated. On release 1.4's RTL the runs that carry regenerated cases
 fail as well (lanes, phases, relock, phase_offset and drift).
+
+Release 1.6
+===========
+
+Release 1.6 changes five files of rtl/ for three faults of release 1.5's RTL
+(0405f23, the same RTL as its release run's 8055386), each a rule that lost
+beacons. Each has a case that fails on release 1.5's RTL and passes on
+release 1.6's (6ea26d4); a fourth case keeps the lock of a panel whose
+carriers change, which the first form of the third rule had cost. The run
+record fix_noise_rules gives the causes, the model runs and the failing
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and test
+   * - a clear first entry on a neighbour of the track takes the track
+       over, in the search as while locked
+     - rtl/symbol_timing.v, ``head_beside``
+     - in the search a noise bin next to a new hop's carrier became the
+       track before that carrier's chips began, stayed listed on the
+       beacon, and its first decision moved the windows (case
+       ``search_track``)
+   * - a window gives evidence only when it and the window before hold a
+       chip of the track: a half of at least 5/8 of the chip level
+     - rtl/symbol_timing.v, ``chip_level``, ``chip_held``,
+       ``chip_previous``
+     - with a weak beacon, windows after the beacon entered the batches
+       through noise beside the track and moved the windows (case
+       ``weak_edges``)
+   * - a predicted or carried frame without a hit writes the carried word
+       for as long as the lock lasts; a carried word makes its frame list
+       the carrier and its neighbours first, without a mask, and only
+       those keep their floors there while passing; a word predicts only
+       with bits 31 and 30
+     - rtl/hop_predictor.v (``carried_active``, ``data_predicts``,
+       ``data_carries``), rtl/pruner.v (``s1_ahead``,
+       ``s3_floor_write``), rtl/hypothesis_list.v (``entry_ahead``),
+       rtl/uplink_core.v
+     - after two missed beacons of one hop, steady tones that began while
+       locked filled that hop's lists for as long as the lock lasted (case
+       ``tone_misses``), and a panel that changed both carriers while
+       locked lost the lock (case ``hop_change``)
+
+The four cases, generated with every rule of release 1.6 together, were
+played one at a time on release 1.5's RTL (a worktree of 0405f23 with this
+commit's bench and cases, ``Vuplink_tb +test=NAME``). Each fails; the first
+error of each:
+
+.. code-block:: text
+
+   search_track  read of 0x000d gave 0x00030000, expected 0x00010000
+   weak_edges    read of 0x000d gave 0x00030000, expected 0x00010000
+   tone_misses   read of 0x030d gave 0x00000000, expected 0x601f0000
+   hop_change    read of 0x0009 gave 0x00000054, expected 0x00000060
+
+On release 1.6's RTL the twelve bench runs pass with every case
+regenerated. On release 1.5's RTL the runs that carry the new cases fail
+(lanes, phases and frame_bound); phase_offset, whose phase_random took a
+new seed for one segment, passes there.
