@@ -36,7 +36,34 @@ Release 1.6). No register, address or pin changes, but a host sees these:
   beacon no longer move on the noise after its beacons. TIMING keeps its
   bits and their meaning.
 
-RELEASE_1_6_LAYOUT
+The core is laid out again from synthesis inside release 1.2's die, pad
+ring and pins, which sign-off's frozen check holds (release run
+runs/signoff_15), so for integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.2's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new, with the reserve of 612 spare
+  cells placed again and all of them unused.
+- The timing models keep release 1.2's pins, arcs and tables; values moved by up to 1.38 ns at the slow corner, 0.87 ns at the typical one and 0.55 ns at the fast one.
+  Every budget of "Timing at the pads" below is still met in every mode at
+  every corner.
+- The scan chains are the new layout's, so the tester takes the scan
+  definitions of release 1.6's views; their groups and periods are as
+  before, and the groups' separation at the fast corner is 1.962 ns, under the plan's 2.0 ns (listed).
+
+``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_15):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1378.5 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at typ: 151 tables, largest move 871.4 ps at the tables' first or last point
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at fast: 151 tables, largest move 553.5 ps at the tables' first or last point
+   PASS compare_views: abstract, pad list and port arcs equal
 
 Release 1.5
 ===========
@@ -61,34 +88,8 @@ Release 1.5). No register, address or pin changes, but a host sees these
   86 samples, where release 1.4 moved them from about 86 to 93 (TIMING
   counts the moves).
 
-The core is laid out again from synthesis inside release 1.2's die, pad
-ring and pins, which sign-off's frozen check holds (release run
-runs/signoff_14), so for integration:
-
-- The abstract (LEF) and the pad list are equal to release 1.2's, so the
-  package, the bond plan and the board stay as they are.
-- The netlist, parasitics and GDS are new, with the reserve of 612 spare
-  cells placed again and all of them unused.
-- The timing models keep release 1.2's pins, arcs and tables; values moved by up to 1.52 ns at the slow corner, 0.98 ns at the typical one and 0.67 ns at the fast one.
-  Every budget of "Timing at the pads" below is still met in every mode at
-  every corner.
-- The scan chains are the new layout's, so the tester takes the scan
-  definitions of release 1.5's views; their groups and periods are as
-  before, and the groups' separation at the fast corner is 1.969 ns, under the plan's 2.0 ns (listed).
-
-``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_14):
-
-.. code-block:: text
-
-   equal     abstract: uplink_chip.lef, 29290 bytes
-   equal     pad list: pads.rst, 497 lines after the header comment
-   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
-             values at slow: 151 tables, largest move 1518.9 ps at the tables' first or last point
-   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
-             values at typ: 151 tables, largest move 980.2 ps at the tables' first or last point
-   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
-             values at fast: 151 tables, largest move 665.0 ps at the tables' first or last point
-   PASS compare_views: abstract, pad list and port arcs equal
+Release 1.5 was laid out again from synthesis inside release 1.2's die,
+pad ring and pins (release run runs/signoff_14).
 
 Release 1.4
 ===========
@@ -320,19 +321,19 @@ through every chain at 40 MHz. Both limits come from the specification's 2%
      - Limit
      - Run
    * - Sustained-window workload
-     - 29.84 mW, taken as it is
-     - 3.35 mV (0.28%)
-     - 2.41 mV (0.20%)
+     - 29.81 mW, taken as it is
+     - 4.82 mV (0.40%)
+     - 2.51 mV (0.21%)
      - 1.6% (2% at 1.25 times)
-     - sign-off ``ir``, signoff_14
+     - sign-off ``ir``, signoff_15
    * - Scan shift at 40 MHz
-     - 49.90 mW, taken at 1.25 times (62.4 mW)
-     - 9.48 mV
-     - 4.54 mV
+     - 51.00 mW, taken at 1.25 times (63.8 mW)
+     - 8.32 mV
+     - 4.58 mV
      - 24 mV (2%)
-     - own check ``ir-shift``, signoff_14
+     - own check ``ir-shift``, signoff_15
 
-These figures are from the release run of release 1.5 (runs/signoff_14).
+These figures are from the release run of release 1.6 (runs/signoff_15).
 Release 1.1's, before register clock gating, were 54.1 mW, 5.22 and
 3.45 mV, and 49.1 mW, 6.61 and 4.64 mV (signoff_10).
 
@@ -375,7 +376,7 @@ Timing at the pads
 ==================
 
 Every figure is at the pad and was met by sign-off in every mode at the
-slow, typical and fast corners (signoff_14 for release 1.5, and each
+slow, typical and fast corners (signoff_15 for release 1.6, and each
 release's own run before it). Inputs were timed with a
 driver as strong as the kit's ``sg13g2_buf_4``, and outputs into 10 pF.
 
@@ -463,8 +464,8 @@ the same file, so a file that no longer matches the netlist fails that
 check.
 
 Inside the chip, group ``k`` takes its shift clock ``k`` stagger steps
-after group 0, each 2.92 to 3.04 ns at the fast corner and 6.73 to 6.93 ns
-at the slow one (own check ``stagger``, signoff_14). The tester does not
+after group 0, each 2.90 to 3.03 ns at the fast corner and 6.71 to 6.91 ns
+at the slow one (own check ``stagger``, signoff_15). The tester does not
 see this, since every chain begins and ends on a group-0 flop. It does see
 the dead period: ``clk_core`` must stay low for at least 35 ns before and
 after every change of ``scan_en`` and before the capture pulse, so that the
@@ -524,8 +525,8 @@ Open items
        kit's tri-state pad tables (signoff/pending)
      - the board load on MISO must stay at or below 9.75 pF
    * - The chip is not signed off for MISO's load alone: the release runs
-       of releases 1.1, 1.2, 1.4 and 1.5 (runs/signoff_10, signoff_11,
-       signoff_13 and signoff_14), each from a clean checkout, end SIGNOFF
+       of releases 1.1, 1.2, 1.4, 1.5 and 1.6 (runs/signoff_10, signoff_11,
+       signoff_13, signoff_14 and signoff_15), each from a clean checkout, end SIGNOFF
        OPEN on that row, with every other check passing, as release
        1.0.1's did (signoff_07)
      - the MISO board load above

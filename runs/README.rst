@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_14 (release 1.5), written there with ``--record``.
-Before it they came from signoff_13 (release 1.4), signoff_12 (release
+layout of signoff_15 (release 1.6), written there with ``--record``.
+Before it they came from signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
 1.3), signoff_11 (release 1.2), from signoff_10 (release 1.1), and before
 that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
@@ -257,6 +257,21 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 888,729
      - 55.36%
+   * - :doc:`signoff_15 <signoff_15>`
+     - 6ea26d4
+     - release run of release 1.6: clean clone, three RTL faults mended and
+       laid out again from synthesis in release 1.2's die, whole sign-off
+       (``SIGNOFF OPEN`` on MISO's listed row), own checks (stagger fails at
+       1.962 ns), views compared with release 1.2's; then the rebuilds of
+       releases 1.0 and 1.1 (as released) and the second mutant draw (25 of
+       30, under 85%)
+     - +0.676 (func, slow, sign-off); +2.566 (shift, slow)
+     - 0.000
+     - +0.107 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 896,847
+     - 55.67%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
