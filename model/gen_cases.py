@@ -59,6 +59,9 @@ LEGACY_SWITCHES = {
     "follow": ("legacy_follow", True),
     "level": ("legacy_level", True),
     "hold": ("legacy_hold", True),
+    "beside": ("legacy_beside", True),
+    "withdraw": ("legacy_withdraw", True),
+    "missed": ("legacy_missed", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -2590,6 +2593,8 @@ RELEASE_1_3 = dict(RELEASE_TIMING, legacy_margin=True, legacy_middle=True, legac
                    legacy_climb=True, legacy_carrier=True)
 # Every rule that release 1.5 had and this release mends
 RELEASE_1_5 = dict(legacy_follow=True, legacy_level=True, legacy_hold=True)
+# Every rule that release 1.6 had and this release mends
+RELEASE_1_6 = dict(legacy_beside=True, legacy_withdraw=True, legacy_missed=True)
 
 
 def earlier(rules):
@@ -3220,6 +3225,369 @@ def case_hop_change(out):
     return seg
 
 
+def slipped_panel(stream, frames, amplitude, sync, rng, slip, offset, tail=True):
+    """A panel whose chips lie on the window edges before frame slip and
+    start offset samples into the pen's windows from there on. Returns the
+    beacons before the slip and those after it."""
+    before = panel(stream, frames[:slip], amplitude, sync, rng, tail=tail)
+    after = panel(stream, frames[slip:], amplitude, sync, rng, tail=tail, clock=(offset, 1.0))
+    return before, after
+
+
+def chips_of(value, length):
+    return [(value >> i) & 1 for i in range(length)]
+
+
+def heard_beside(model, beacons, clock):
+    """Sync-end windows of beacons heard on a neighbour but not on their own carrier."""
+    windows = []
+    for b in beacons:
+        window = chip_window(model, clock, b["sync_end"])
+        carriers = {h["carrier"] for h in model.hits if h["window"] == window and h["channel"] == b["channel"]}
+        if b["carrier"] not in carriers and carriers & {b["carrier"] - 1, b["carrier"] + 1}:
+            windows.append(window)
+    return windows
+
+
+def case_neighbour_swap(out):
+    """A hopping panel on tip at 800 codes in 6 codes rms of noise, carriers
+    3 and 6, FRAME_LEN 20, HOP_PERIOD 2, a sync of 13 chips (SYNC_LO
+    0x1C5F) and one payload chip. Its chips lie on the window edges until
+    the lock and start 53 samples into the pen's windows from frame 4 on.
+    The carrier and a neighbour then each head runs of lists as clear peaks,
+    and with release 1.6's rule a clear neighbour takes the locked track
+    over and back, which clears the evidence each time. No batch completes,
+    the windows never move and carrier 3's beacons are heard on a neighbour
+    alone. A neighbour now takes the track over only in the search, so the
+    windows move at position 0 of frame 7 (window 140), and every beacon
+    after the move is reported on its own carrier. The beacons of frames 4
+    and 6 on carrier 3 are lost before it. TIMING is read every four
+    windows from the lock, and every hop word is read."""
+    frame_len, hop_period, length, payload = 20, 2, 13, 1
+    sync = chips_of(0x1C5F, length)
+    sequence = [(3, 0), (6, 0)]
+    slip, clock = 4, (53.0, 1.0)
+    periods = 12 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        before, after = slipped_panel(stream, frames, 800, sync, rng, slip, clock[0])
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_beside=True)).run(codes, writes, periods)
+        release_beside = heard_beside(release, after, clock)
+        if not MODEL_OPTIONS.get("legacy_beside"):
+            require(not moves_of(release) and not moves_of(alone) and len(release_beside) >= 4,
+                    "neighbour_swap: release 1.6 moves %s, hears beacons beside in %s" %
+                    (moves_of(release), release_beside))
+        # Five and six lanes move a frame earlier than four and report one
+        # more beacon, so the case is built for the chip's four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        model = seg.model
+        lock = lock_window(seg)
+        require(lock is not None and lock < slip * frame_len, "neighbour_swap: lock at window %s" % lock)
+        require(not [e for e in model.events if e[1] == "loss"], "neighbour_swap: lock lost")
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        for n, trace in seg.traces.items():
+            require(len(moves[n]) == 1 and moves[n][0] <= (slip + 3) * frame_len
+                    and trace.window_pos[moves[n][0]] == 0, "neighbour_swap: moves %s" % moves)
+        move = max(m[0] for m in moves.values())
+        lost = beacon_losses(model, before, after=lock) + beacon_losses(model, after, clock, after=move)
+        require(not lost, "neighbour_swap: beacons of windows %s not reported" % lost)
+        for b in after:
+            due = chip_window(model, clock, b["end"])
+            if chip_window(model, clock, b["sync_end"]) > move and due is not None and due + 3 < periods:
+                require(reports_of(b, seg, clock), "neighbour_swap: beacon of chip %d not reported" % b["sync_end"])
+        print("  release 1.6 makes no move and hears the beacons of windows %s beside their carriers" %
+              release_beside)
+        return seg, t
+
+    seg, t = with_retries(build, 16)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(lock_window(seg), seg.periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    lock_checks(seg)
+    write_case(out, "neighbour_swap", [seg])
+    describe("neighbour_swap", seg)
+    return seg
+
+
+def case_request_search(out):
+    """A hopping panel on tip at 800 codes in 6 codes rms of noise, carriers
+    7, 25, 38 and 42, FRAME_LEN 17, HOP_PERIOD 4, a sync of 13 chips
+    (SYNC_LO 0x1F39) and no payload, with its carrier off after each
+    beacon. Its chips start 64 samples into the pen's windows. In the
+    search, the first batch of the track on carrier 7 ends in the window
+    that holds the last sync chip in its first half, and its decision asks
+    for a move. The next list is empty, and with release 1.6's rule the
+    request is withdrawn, so the windows move only in the next frame, in
+    the middle of carrier 25's beacon, which is lost. The batch's first five
+    windows now keep the request, the windows move before that beacon, and
+    every beacon is reported. TIMING is read every other window up to
+    window 40 and every four windows after it, and every hop word is read."""
+    frame_len, hop_period, length, payload = 17, 4, 13, 0
+    sync = chips_of(0x1F39, length)
+    sequence = [(7, 0), (25, 0), (38, 0), (42, 0)]
+    clock = (64.0, 1.0)
+    periods = 10 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(-2, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, tail=False, clock=clock)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_withdraw=True)).run(codes, writes, periods)
+        release_lost = beacon_losses(release, beacons, clock)
+        # Five and six lanes move at other windows and report other beacons,
+        # so the case is built for the chip's four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        lock = lock_window(seg)
+        require(lock is not None and not [e for e in seg.model.events if e[1] == "loss"],
+                "request_search: lock at window %s, events %s" % (lock, seg.model.events))
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        require(all(len(m) == 1 and m[0] < frame_len + 2 for m in moves.values()),
+                "request_search: moves %s" % moves)
+        if not MODEL_OPTIONS.get("legacy_withdraw"):
+            require(release_lost and moves_of(release) and moves_of(release)[0] > moves[4][0]
+                    and moves_of(alone) == moves_of(release),
+                    "request_search: release 1.6 moves %s, loses %s" % (moves_of(release), release_lost))
+        lost = beacon_losses(seg.model, beacons, clock)
+        require(not lost, "request_search: beacons of windows %s not reported" % lost)
+        for b in beacons:
+            due = chip_window(seg.model, clock, b["end"])
+            if due is not None and due > moves[4][0] and due + 3 < periods:
+                require(reports_of(b, seg, clock), "request_search: beacon of chip %d not reported" % b["sync_end"])
+        print("  release 1.6 moves windows %s and loses the beacons of windows %s" % (moves_of(release), release_lost))
+        return seg, t
+
+    seg, t = with_retries(build, 0)
+    model = seg.model
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in list(range(2, 40, 2)) + list(range(40, periods - 3, 4)):
+        read_timing(seg, model.window_done[w] + 40, model.window_done[w + 1])
+    lock_checks(seg)
+    write_case(out, "request_search", [seg])
+    describe("request_search", seg)
+    return seg
+
+
+def case_request_locked(out):
+    """A hopping panel on tip at 800 codes in 6 codes rms of noise, carriers
+    60, 32 and 25, FRAME_LEN 15, HOP_PERIOD 3, a sync of 12 chips (SYNC_LO
+    0xE83) and no payload, with its carrier off after each beacon. Its
+    chips lie on the window edges until the lock and start 64 samples into
+    the pen's windows from the panel's frame 7 on. Each locked frame's
+    track then completes its batch in the last window that lists it, and
+    the next list, masked to the next hop, is empty. With release 1.6's rules
+    every such request is withdrawn, the windows never move and beacons are
+    lost (with its request rule alone, the windows move only at window 207,
+    seven frames after the slip). The batch's first five windows now keep the request, the windows
+    move at position 0 of frame 9 (window 133), and every beacon after the
+    move is reported on its own carrier. TIMING is read
+    every four windows from the lock, and every hop word is read."""
+    frame_len, hop_period, length, payload = 15, 3, 12, 0
+    sync = chips_of(0xE83, length)
+    sequence = [(60, 0), (32, 0), (25, 0)]
+    slip, clock = 7, (64.0, 1.0)
+    periods = 16 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(-3, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        before, after = slipped_panel(stream, frames, 800, sync, rng, slip, clock[0], tail=False)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_withdraw=True)).run(codes, writes, periods)
+        release_lost = beacon_losses(release, after, clock)
+        if not MODEL_OPTIONS.get("legacy_withdraw"):
+            require(not moves_of(release) and len(release_lost) >= 3 and moves_of(alone)
+                    and moves_of(alone)[0] > frames[slip]["start"] + 4 * frame_len,
+                    "request_locked: release 1.6 moves %s, loses %s, its request rule alone moves %s" %
+                    (moves_of(release), release_lost, moves_of(alone)))
+        # Five and six lanes move at other windows and report other beacons,
+        # so the case is built for the chip's four lanes alone.
+        seg = Segment(codes, writes, periods, lanes=(4,))
+        model = seg.model
+        lock = lock_window(seg)
+        slip_window = frames[slip]["start"]
+        require(lock is not None and lock < slip_window, "request_locked: lock at window %s" % lock)
+        require(not [e for e in model.events if e[1] == "loss"], "request_locked: lock lost")
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        for n, trace in seg.traces.items():
+            require(len(moves[n]) == 1 and moves[n][0] <= slip_window + 3 * frame_len
+                    and trace.window_pos[moves[n][0]] == 0, "request_locked: moves %s" % moves)
+        move = max(m[0] for m in moves.values())
+        lost = beacon_losses(model, before, after=lock) + beacon_losses(model, after, clock, after=move)
+        require(not lost, "request_locked: beacons of windows %s not reported" % lost)
+        for b in after:
+            due = chip_window(model, clock, b["end"])
+            if chip_window(model, clock, b["sync_end"]) > move and due is not None and due + 3 < periods:
+                require(reports_of(b, seg, clock), "request_locked: beacon of chip %d not reported" % b["sync_end"])
+        print("  release 1.6 makes no move and loses the beacons of windows %s, its request rule alone moves %s" %
+              (release_lost, moves_of(alone)))
+        return seg, t
+
+    seg, t = with_retries(build, 6)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(lock_window(seg), seg.periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    lock_checks(seg)
+    write_case(out, "request_locked", [seg])
+    describe("request_locked", seg)
+    return seg
+
+
+def case_lock_start_tones(out):
+    """A hopping panel, carriers 8 and 53 on tip at 150 codes in 6 codes rms
+    of noise, aligned, FRAME_LEN 16, HOP_PERIOD 2, a sync of 10 chips and
+    no payload, with the reset floors. From position 13 of the frame after
+    the lock's frame, three steady tones of 400 to 440 codes sound on tip
+    at carriers 13, 43 and 25. The lock comes at window 91 in frame 5 and
+    the tones start at window 109. With release 1.6's rules frame 7, the
+    next frame of carrier 53, has neither a prediction nor a carried
+    carrier, the tones and their neighbours fill its list, it writes an
+    empty word, and every later beacon on carrier 53 is lost. The hit word
+    of the lock's frame now makes frame 7 carry carrier 53, its beacon goes
+    first in the list, and every beacon after the lock is reported. The
+    lock holds. Every hop word is read."""
+    frame_len, hop_period, length, payload = 16, 2, 10, 0
+    sequence = [(8, 0), (53, 0)]
+    periods = 24 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        stream = Stream(periods)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 150, sync, rng, tail=False)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+
+        # the tones start after the lock, which the panel alone decides
+        quiet = um.Chip(4, observe=False, **MODEL_OPTIONS).run(stream.codes(6.0, seed + 1), writes, periods)
+        lock = lock_window_of(quiet, None)
+        require(lock is not None, "lock_start_tones: no lock")
+        frame = quiet.window_frame[lock] + 1
+        start = min(w for w, f in quiet.window_frame.items() if f == frame) + 13
+        for c in (13, 43, 25):
+            stream.tone(0, c, float(rng.uniform(400, 440)), float(rng.uniform(0, 2 * np.pi)), 128 * start,
+                        128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+
+        late = [b for b in beacons if b["carrier"] == 53 and b["sync_end"] > start]
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_missed=True)).run(codes, writes, periods)
+        release_lost = beacon_losses(release, late)
+        if not MODEL_OPTIONS.get("legacy_missed"):
+            require(len(release_lost) >= 6 and release_lost[-1] == late[-2]["sync_end"]
+                    and beacon_losses(alone, late) == release_lost,
+                    "lock_start_tones: release 1.6 loses %s" % release_lost)
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        require(lock_window(seg) == lock, "lock_start_tones: lock at window %s" % lock_window(seg))
+        require(not [e for e in model.events if e[1] == "loss"], "lock_start_tones: lock lost")
+        lost = beacon_losses(model, beacons, after=lock)
+        require(not lost, "lock_start_tones: beacons of windows %s not reported" % lost)
+        after = [b["sync_end"] for b in beacons if b["carrier"] == 53 and b["sync_end"] > lock]
+        carried = model.window_frame[after[0]]
+        require(model.frame_first_pred.get(carried) == 53, "lock_start_tones: frame %d carries %s" %
+                (carried, model.frame_first_pred.get(carried)))
+        print("  tones from window %d, lock at window %d, frame %d carries carrier 53; "
+              "release 1.6 loses the beacons of windows %s" % (start, lock, carried, release_lost))
+        return seg
+
+    seg = with_retries(build, 1)
+    lock_checks(seg)
+    write_case(out, "lock_start_tones", [seg])
+    describe("lock_start_tones", seg)
+    return seg
+
+
+def case_lock_missed_tones(out):
+    """A hopping panel, carriers 8, 53, 30 and 19 on tip at 150 codes in 6
+    codes rms of noise, aligned and without a carrier after its beacons,
+    FRAME_LEN 16, HOP_PERIOD 4, a sync of 10 chips and no payload, with the
+    reset floors. The lock comes at window 75 in frame 4, and the panel is
+    silent in frame 1 of the search, so that no word carries carrier 53
+    into frame 5. From position 0 of frame 5, three steady tones of 400 to
+    440 codes sound on tip at carriers 13, 43 and 25. Frame 5 has neither a
+    prediction nor a carried carrier, the tones and their neighbours fill
+    its list and its beacon is lost. With release 1.6's rules it writes an
+    empty word, the tones keep their floors in the later frames of carrier
+    53, and the lock is lost. Frame 5 now writes the missed word
+    (0x40000000), and the later frames of carrier 53 follow their floors.
+    They write the missed word again until the tones no longer pass, and
+    carrier 53's beacons are reported from frame 25 on. Every other beacon
+    after the lock is reported, the lock holds, and every hop word is read."""
+    frame_len, hop_period, length, payload = 16, 4, 10, 0
+    sequence = [(8, 0), (53, 0), (30, 0), (19, 0)]
+    periods = 28 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        sync = make_sync(length, rng)
+        frames = hopping_frames(0, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+
+        # the lock's frame comes from a run without the silence
+        stream = Stream(periods)
+        panel(stream, frames, 150, sync, np.random.default_rng(seed + 2), tail=False)
+        quiet = um.Chip(4, observe=False, **MODEL_OPTIONS).run(stream.codes(6.0, seed + 1), writes, periods)
+        lock = lock_window_of(quiet, None)
+        require(lock is not None and quiet.window_frame[lock] >= hop_period - 1,
+                "lock_missed_tones: lock at window %s" % lock)
+        lock_frame = quiet.window_frame[lock]
+        start = min(w for w, f in quiet.window_frame.items() if f == lock_frame + 1)
+
+        stream = Stream(periods)
+        frames[lock_frame + 1 - hop_period]["silent"] = True
+        beacons = panel(stream, frames, 150, sync, np.random.default_rng(seed + 2), tail=False)
+        for c in (13, 43, 25):
+            stream.tone(0, c, float(rng.uniform(400, 440)), float(rng.uniform(0, 2 * np.pi)), 128 * start,
+                        128 * periods)
+        codes = stream.codes(6.0, seed + 1)
+
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        release_lost = beacon_losses(release, beacons, after=lock)
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        require(lock_window(seg) == lock, "lock_missed_tones: lock at window %s" % lock_window(seg))
+        require(not [e for e in model.events if e[1] == "loss"], "lock_missed_tones: lock lost")
+
+        # The tones' floors climb only in the missing carrier's frames after
+        # the first, by delta >>> 8 a window, and need about 74 windows, so
+        # up to five of its beacons are lost before it is reported again.
+        missing = frames[lock_frame + 1]["carrier"]
+        hop = [b["sync_end"] for b in beacons if b["carrier"] == missing and b["sync_end"] > lock
+               and b["sync_end"] + 3 < periods]
+        lost = beacon_losses(model, beacons, after=lock)
+        require(lost and len(lost) <= 5 and lost == hop[:len(lost)] and len(hop) > len(lost),
+                "lock_missed_tones: beacons of windows %s not reported" % lost)
+        missed = [model.window_frame[w] for w in lost]
+        words = {f: model.hop[f % 256] for f in missed}
+        require(all(word == 1 << 30 for word in words.values()), "lock_missed_tones: hop words %s" %
+                {f: "%08x" % word for f, word in words.items()})
+        if not MODEL_OPTIONS.get("legacy_missed"):
+            require(len(release_lost) > len(lost), "lock_missed_tones: release 1.6 loses %s" % release_lost)
+        print("  lock at window %d, tones from window %d, frames %s write the missed word; release 1.6 loses "
+              "the beacons of windows %s and the lock at frames %s, this release the beacons of windows %s" %
+              (lock, start, missed, release_lost, [e[2]["frame"] for e in release.events if e[1] == "loss"], lost))
+        return seg
+
+    seg = with_retries(build, 1)
+    lock_checks(seg)
+    write_case(out, "lock_missed_tones", [seg])
+    describe("lock_missed_tones", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -3272,6 +3640,11 @@ CASE_FUNCTIONS = {
     "weak_edges": case_weak_edges,
     "tone_misses": case_tone_misses,
     "hop_change": case_hop_change,
+    "neighbour_swap": case_neighbour_swap,
+    "request_search": case_request_search,
+    "request_locked": case_request_locked,
+    "lock_start_tones": case_lock_start_tones,
+    "lock_missed_tones": case_lock_missed_tones,
 }
 
 

@@ -177,7 +177,15 @@ class Chip:
     the window before hold a chip of the track, and legacy_hold=True, where
     a predicted frame without a hit writes a word that predicts the next
     frame of its hop, masked, once, and a bin that passes while locked keeps
-    its floor in every frame."""
+    its floor in every frame.
+
+    Release 1.6's rules come back with legacy_beside=True, where a clear
+    first entry on a neighbour of the track takes the track over while
+    locked too, legacy_withdraw=True, where a request whose next list misses
+    the track is withdrawn whatever the batch's first five windows say, and
+    legacy_missed=True, where a locked frame without a hit, a prediction or
+    a carried carrier writes an empty word, and bins that pass in the later
+    frames of its hop keep their floors."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
@@ -189,6 +197,7 @@ class Chip:
                  legacy_climb=False, legacy_carrier=False,
                  legacy_confirm=False, legacy_carry=False, legacy_kinds=False,
                  legacy_follow=False, legacy_level=False, legacy_hold=False,
+                 legacy_beside=False, legacy_withdraw=False, legacy_missed=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -219,6 +228,9 @@ class Chip:
         self.legacy_follow = legacy_follow
         self.legacy_level = legacy_level
         self.legacy_hold = legacy_hold
+        self.legacy_beside = legacy_beside
+        self.legacy_withdraw = legacy_withdraw
+        self.legacy_missed = legacy_missed
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -269,6 +281,7 @@ class Chip:
         self.frame_pred = {}
         self.frame_pred_from_hit = {}
         self.window_first = {}
+        self.window_follows = {}
         self.frame_first_pred = {}
 
         self.locked = False
@@ -304,6 +317,8 @@ class Chip:
         self.last_moved = -1
         self.move_pending = False
         self.move_waiting = False
+        self.waiting_five = False
+        self.five_move = False
         self.moves = 0
         # sum_in, sum_x, windows whose terms differ in sign, windows whose terms agree
         self.evidence = [0, 0, 0, 0, 0, 0]
@@ -508,8 +523,21 @@ class Chip:
                 from_hit = True
             elif due and (word >> 30) & 1 and (word >> 29) & 1:
                 first = (word >> 16) & 0x3F
+            elif self.locked and not due and (word >> 31) & 1 and not self.legacy_missed:
+                # In the lock's first frames, whose words may come from the
+                # search, a word with a hit puts its carrier first, but the
+                # floors stay, since a stray hit would let a weak beacon's
+                # floor climb.
+                first = (word >> 16) & 0x3F
+        # A locked word without a hit, carried or not, lets the bins that
+        # pass in this frame follow their floors, the carried carrier and its
+        # neighbours apart.
+        follows = pred is None and due and bool((word >> 30) & 1) and not (word >> 31) & 1
+        if self.legacy_missed:
+            follows = first is not None
         self.window_pred[w] = pred
         self.window_first[w] = first
+        self.window_follows[w] = follows
         self.frame_pred_from_hit[frame] = from_hit
         self.frame_first_pred[frame] = first
         self.window_locked[w] = self.locked
@@ -694,8 +722,10 @@ class Chip:
             # follow their floors as in the search, so that a steady tone
             # which began while locked is driven off the list.
             first = self.window_first[w]
-            if self.legacy_hold or first is None:
+            if self.legacy_hold or not self.window_follows[w]:
                 follows = live & ~passed
+            elif first is None:
+                follows = live
             else:
                 follows = live & ~(passed & (np.abs(carrier - first) <= 1))
         if pred is None or self.legacy_floor:
@@ -754,9 +784,11 @@ class Chip:
         # on its leakage.
         if self.move_waiting:
             self.move_waiting = False
-            if listed:
+            if listed or (self.waiting_five and not self.legacy_withdraw):
                 self.move_pending = True
                 self.events.append((time, "request", dict(window=w, **self.waiting_sums)))
+            else:
+                self.events.append((time, "withdrawn", dict(window=w, **self.waiting_sums)))
 
         # A window holds a chip of the track when one of its halves reaches
         # 5/8 of the level, the largest half (|re| + |im|) of the tracked
@@ -802,6 +834,7 @@ class Chip:
         # A clear first entry on a neighbour of the track replaces it, since
         # a noise bin taken as the track stays listed on the beacon beside it.
         follow = (self.track is not None and head is not None and not self.legacy_follow
+                  and (not self.locked or self.legacy_beside)
                   and head[0] == self.track[0] and abs(head[1] - self.track[1]) == 1)
         if (self.track is None or follow) and head is not None and confirmed:
             self.track = (entries[0][0], entries[0][1])
@@ -851,32 +884,42 @@ class Chip:
         if self.legacy_batch:
             if sums[2] < EVIDENCE_WINDOWS:
                 return
+        elif sums[2] + sums[3] == 2 * EVIDENCE_EACH - 1:
+            self.five_move = self.asks_move(sums)
+            return
         elif sums[2] < EVIDENCE_EACH or sums[3] < EVIDENCE_EACH:
             return
 
-        if self.legacy_decision:
-            move = sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
-        elif self.legacy_margin:
-            move = 4 * abs(sums[0]) < 3 * abs(sums[1])
-        else:
-            move = 2 * abs(sums[0]) < 5 * abs(sums[1])
-            if not self.legacy_kinds and not self.legacy_batch:
-                # Both compares must ask for the move: the plain sums keep
-                # a weak beacon's decisions as they were, and the signed sums
-                # are free of any term that every window shares.
-                move = move and 2 * abs(sums[4]) < 5 * abs(sums[5])
+        move = self.asks_move(sums)
         # An unlocked chip can't tell where a sync lies, so only the first
         # decision of a track may move its windows.
         if self.decided and not self.locked and not self.legacy_redecide:
             move = False
         self.decided = True
         if move and not self.legacy_unlisted:
+            # The batch's first five windows decide alone if the next list
+            # misses the track, since the last may be the one in which the
+            # carrier hops away.
             self.move_waiting = True
+            self.waiting_five = self.five_move
             self.waiting_sums = dict(inside=sums[0], across=sums[1])
         elif move:
             self.move_pending = True
             self.events.append((time, "request", dict(window=w, inside=sums[0], across=sums[1])))
         self.evidence = [0, 0, 0, 0, 0, 0]
+
+    def asks_move(self, sums):
+        if self.legacy_decision:
+            return sums[1] > 0 and 4 * sums[0] < 3 * sums[1]
+        if self.legacy_margin:
+            return 4 * abs(sums[0]) < 3 * abs(sums[1])
+        move = 2 * abs(sums[0]) < 5 * abs(sums[1])
+        if not self.legacy_kinds and not self.legacy_batch:
+            # Both compares must ask for the move: the plain sums keep a weak
+            # beacon's decisions as they were, and the signed sums are free
+            # of any term that every window shares.
+            move = move and 2 * abs(sums[4]) < 5 * abs(sums[5])
+        return move
 
     # correlator bank, hop predictor and reports
 
@@ -1093,12 +1136,15 @@ class Chip:
             word = (1 << 30) | (1 << 29) | (self.frame_pred[frame] << 16)
         elif self.locked and not self.legacy_carry and not self.legacy_hold:
             # A frame without a hit whose hop had a prediction or a carried
-            # carrier carries that carrier on to the next frame of its hop.
+            # carrier carries that carrier on to the next frame of its hop,
+            # and any other frame without a hit marks its hop as missed.
             carried = self.frame_pred.get(frame)
             if carried is None:
                 carried = self.frame_first_pred.get(frame)
             if carried is not None:
                 word = (1 << 30) | (1 << 29) | (carried << 16)
+            elif not self.legacy_missed:
+                word = 1 << 30
         self.hop[frame % 256] = word
         self.observe(("hop", frame % 256), time, word)
         if self.locked:

@@ -38,6 +38,7 @@ module hop_predictor (
     output reg         mask_active,
     output reg         carried_active,
     output wire [5:0]  carried_carrier,
+    output reg         follow_active,
     output reg         frame_first,
     output reg         frame_parity,
     output reg         sym_bank,
@@ -89,11 +90,15 @@ module hop_predictor (
     reg [7:0] current_tag;
     reg       current_valid;
     reg       current_carried;
+    reg       current_follows;
+    reg       current_hit;
     reg [5:0] current_carrier;
     reg       next_loaded;
     reg [7:0] next_tag;
     reg       next_valid;
     reg       next_carried;
+    reg       next_follows;
+    reg       next_hit;
     reg [5:0] next_carrier;
 
     wire use_current = current_loaded & (current_tag == new_frame);
@@ -101,8 +106,15 @@ module hop_predictor (
     wire lookup_valid = use_current ? current_valid : (use_next ? next_valid : 1'b0);
     wire [5:0] lookup_carrier = use_current ? current_carrier : next_carrier;
     wire       lookup_carried = use_current ? current_carried : (use_next ? next_carried : 1'b0);
+    wire       lookup_follows = use_current ? current_follows : (use_next ? next_follows : 1'b0);
+    wire       lookup_hit = use_current ? current_hit : (use_next ? next_hit : 1'b0);
     wire window_predicted = locked & lookup_valid & prediction_due;
-    wire window_carried = locked & lookup_carried & prediction_due;
+
+    // In the lock's first frames, whose words may come from the search, a
+    // word with a hit carries its carrier, but the floors stay as they are,
+    // because a stray hit there would let a weak beacon's floor climb.
+    wire window_carried = locked & (prediction_due ? lookup_carried : lookup_hit);
+    wire window_follows = locked & lookup_follows & prediction_due;
 
     // records of the last four windows
     reg [7:0] record_pos [0:3];
@@ -448,12 +460,12 @@ module hop_predictor (
     reg        read_current_pending;
     reg        host_busy;
 
-    // A frame without a hit that was predicted or carried writes a word that
-    // carries its carrier (bits 30 and 29 and the carrier) to the next frame
-    // of its hop, for as long as the lock lasts.
-    wire [31:0] carried_word = {3'b011, 7'd0, conclude_carrier, 16'd0};
+    // A locked frame without a hit writes a missed word (bit 30). One that was
+    // predicted or carried also carries its carrier (bit 29 and the carrier)
+    // to the next frame of its hop, for as long as the lock lasts.
+    wire [31:0] missed_word = {2'b01, conclude_carry, 7'd0, conclude_carry ? conclude_carrier : 6'd0, 16'd0};
     wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} :
-                                 ((conclude_carry & locked) ? carried_word : 32'd0);
+                                 (locked ? missed_word : 32'd0);
 
     // The next frame's word is read after the concluded word is written, so
     // a HOP_PERIOD of 2 sees the frame that has just been recorded.
@@ -557,9 +569,11 @@ module hop_predictor (
         end
     end
 
-    // A locked word with a hit predicts, and a locked carried word carries.
+    // A locked word with a hit predicts, a locked carried word carries, and
+    // every locked word without a hit lets passing bins follow their floors.
     wire data_predicts = hop_data[30] & hop_data[31];
     wire data_carries = hop_data[30] & hop_data[29];
+    wire data_follows = hop_data[30] & ~hop_data[31];
     wire next_returns = tag2_valid & ~tag2_host & tag2_next & (tag2_frame == next_tag);
     wire current_returns = tag2_valid & ~tag2_host & ~tag2_next & (tag2_frame == current_tag);
 
@@ -576,11 +590,15 @@ module hop_predictor (
             current_tag <= 8'd0;
             current_valid <= 1'b0;
             current_carried <= 1'b0;
+            current_follows <= 1'b0;
+            current_hit <= 1'b0;
             current_carrier <= 6'd0;
             next_loaded <= 1'b0;
             next_tag <= 8'd0;
             next_valid <= 1'b0;
             next_carried <= 1'b0;
+            next_follows <= 1'b0;
+            next_hit <= 1'b0;
             next_carrier <= 6'd0;
             read_next_pending <= 1'b0;
             read_current_pending <= 1'b0;
@@ -595,12 +613,16 @@ module hop_predictor (
                 next_loaded <= 1'b1;
                 next_valid <= data_predicts;
                 next_carried <= data_carries;
+                next_follows <= data_follows;
+                next_hit <= hop_data[31];
                 next_carrier <= hop_data[21:16];
             end
             if (current_returns) begin
                 current_loaded <= 1'b1;
                 current_valid <= data_predicts;
                 current_carried <= data_carries;
+                current_follows <= data_follows;
+                current_hit <= hop_data[31];
                 current_carrier <= hop_data[21:16];
             end
             if (win_done) begin
@@ -609,6 +631,8 @@ module hop_predictor (
                     current_tag <= next_tag;
                     current_valid <= next_valid;
                     current_carried <= next_carried;
+                    current_follows <= next_follows;
+                    current_hit <= next_hit;
                     current_carrier <= next_carrier;
                     next_loaded <= 1'b0;
                     next_tag <= next_tag + 8'd1;
@@ -681,6 +705,7 @@ module hop_predictor (
             mask_active <= 1'b0;
             mask_carrier <= 6'd0;
             carried_active <= 1'b0;
+            follow_active <= 1'b0;
             frame_first <= 1'b0;
             frame_parity <= 1'b0;
             sym_bank <= 1'b0;
@@ -697,6 +722,7 @@ module hop_predictor (
                 mask_active <= window_predicted;
                 mask_carrier <= lookup_carrier;
                 carried_active <= window_carried;
+                follow_active <= window_follows;
                 frame_first <= start_of_frame;
                 frame_parity <= new_frame[0];
                 frame_pos <= new_pos;

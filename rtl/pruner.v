@@ -23,6 +23,7 @@ module pruner (
     input             mask_active,
     input             carried_active,
     input      [5:0]  carried_carrier,
+    input             follow_active,
     input             frame_first,
     input             frame_parity,
     input      [23:0] cfg_floor_init,
@@ -97,6 +98,7 @@ module pruner (
     reg        window_mask_active;
     reg        window_carried;
     reg [5:0]  window_carried_carrier;
+    reg        window_follows;
     reg        window_locked;
     reg        window_frame_first;
     reg        window_parity;
@@ -107,6 +109,7 @@ module pruner (
             window_mask_active <= 1'b0;
             window_carried     <= 1'b0;
             window_carried_carrier <= 6'd0;
+            window_follows     <= 1'b0;
             window_locked      <= 1'b0;
             window_frame_first <= 1'b0;
             window_parity      <= 1'b0;
@@ -115,6 +118,7 @@ module pruner (
             window_mask_active <= mask_active;
             window_carried     <= carried_active;
             window_carried_carrier <= carried_carrier;
+            window_follows     <= follow_active;
             window_locked      <= done_locked;
             window_frame_first <= frame_first;
             window_parity      <= frame_parity;
@@ -419,10 +423,11 @@ module pruner (
     // While locked a passing bin keeps its floor, and while a mask is active
     // no floor is written at all. A beacon passes in most windows of its own
     // frames, and a floor that followed it would climb until the beacon no
-    // longer passes. In a frame that carries a carrier only that carrier and
-    // its neighbours keep their floors, so that a steady tone which began
-    // while locked climbs off the list there, as it does in the search.
-    wire s3_floor_write = s3_write & ~window_mask_active & ~(window_locked & s3_pass & (~window_carried | s3_ahead));
+    // longer passes. In a frame whose hop missed its last locked beacon the
+    // passing bins follow their floors, the carried carrier and its
+    // neighbours apart, so that a steady tone which began while locked climbs
+    // off the list there, as it does in the search.
+    wire s3_floor_write = s3_write & ~window_mask_active & ~(window_locked & s3_pass & (~window_follows | s3_ahead));
 
     // Host access in a free cycle
     wire macro_free = ~init_active & ~bin_valid & ~s3_valid;

@@ -52,7 +52,10 @@ module symbol_timing (
     // unlocked chip drops a track at its first miss, so a noise bin that
     // heads one list by chance never lives to its first decision, unless a
     // beacon beside it keeps it listed: a clear first entry on a neighbour of
-    // the track therefore takes the track over.
+    // the track therefore takes the track over in the search. A locked track
+    // is never handed to a neighbour, because with the chip boundaries near
+    // the middle of the windows the carrier and its neighbour take turns at
+    // the head of the list, and each handover would clear the batch.
     reg [1:0] track_misses;
     reg [7:0] listed;
     integer   entry;
@@ -78,7 +81,7 @@ module symbol_timing (
     wire head_repeated = head_valid & (head_channel == list_channel[0]) & (head_carrier == list_carrier[5:0]);
     wire track_listed = track_valid & (|listed);
     wire track_dropped = track_valid & ~track_listed & (~frame_lock | (track_misses == 2'd2));
-    wire head_beside = track_valid & (list_channel[0] == track_channel) & (({1'b0, list_carrier[5:0]} == track_below) | ({1'b0, list_carrier[5:0]} == track_above));
+    wire head_beside = track_valid & ~frame_lock & (list_channel[0] == track_channel) & (({1'b0, list_carrier[5:0]} == track_below) | ({1'b0, list_carrier[5:0]} == track_above));
     wire track_taken = (~track_valid | track_dropped | head_beside) & list_head & (~frame_lock | head_repeated);
     wire track_change = track_dropped | track_taken;
 
@@ -189,11 +192,12 @@ module symbol_timing (
     // steps 8 and 9 add P_x and P_in, negated in a window of the first kind,
     // to sum_kind_in and sum_kind_x. A term that every window shares, as a
     // steady tone's, cancels in these over the three windows of each kind.
-    // When both kinds are full, steps 10 to 12 turn sum_within into
-    // 5 * |sum_across| - 2 * |sum_within|, step 13 keeps its sign and steps
-    // 13 to 15 form 5 * |sum_kind_x| - 2 * |sum_kind_in| in its place, and
-    // step 16 requests a move if both are positive. While unlocked, only the
-    // first decision of a track may request a move.
+    // When the batch holds five or six windows, steps 10 to 12 form
+    // 5 * |sum_across| - 2 * |sum_within| in decision, step 13 keeps its sign
+    // and steps 13 to 15 form 5 * |sum_kind_x| - 2 * |sum_kind_in| in its
+    // place. At five windows step 16 keeps in five_ask whether both are
+    // positive, and at six it requests a move if both are. While unlocked,
+    // only the first decision of a track may request a move.
     localparam [4:0] STEP_IDLE = 5'd0;
     localparam [4:0] STEP_TAKE = 5'd6;
     localparam [4:0] STEP_ACROSS = 5'd7;
@@ -211,6 +215,8 @@ module symbol_timing (
     reg signed [28:0] sum_kind_x;
     reg               plain_request;
     reg        [25:0] within_term;
+    reg signed [31:0] decision;
+    reg               five_ask;
     reg               change_pending;
     reg               decided;
     reg               request_open;
@@ -270,7 +276,8 @@ module symbol_timing (
     wire kind_differ = within_term[25] ^ across_term[25];
     wire kind_room = kind_differ ? (count_differ != 2'd3) : (count_agree != 2'd3);
     wire batch_full = (count_differ == 2'd3) & (count_agree == 2'd3);
-    wire continue_step = (step < STEP_TAKE) | ((step == STEP_TAKE) & kind_room) | (step == STEP_ACROSS) | (step == STEP_KIND_IN) | ((step == STEP_KIND_X) & batch_full) | (step > STEP_KIND_X);
+    wire batch_five = ((count_differ == 2'd3) & (count_agree == 2'd2)) | ((count_differ == 2'd2) & (count_agree == 2'd3));
+    wire continue_step = (step < STEP_TAKE) | ((step == STEP_TAKE) & kind_room) | (step == STEP_ACROSS) | (step == STEP_KIND_IN) | ((step == STEP_KIND_X) & (batch_full | batch_five)) | (step > STEP_KIND_X);
 
     // A track change at the list clears the batch once the window's own
     // evidence is in, so a batch that this window completes still decides.
@@ -331,10 +338,12 @@ module symbol_timing (
                 negate = ~within_negative;
             end
             5'd11: begin
+                target = decision;
                 operand = across_wide;
                 negate = across_negative;
             end
             5'd12: begin
+                target = decision;
                 operand = across_wide <<< 2;
                 negate = across_negative;
             end
@@ -344,10 +353,12 @@ module symbol_timing (
                 negate = ~kind_in_negative;
             end
             5'd14: begin
+                target = decision;
                 operand = kind_x_wide;
                 negate = kind_x_negative;
             end
             5'd15: begin
+                target = decision;
                 operand = kind_x_wide <<< 2;
                 negate = kind_x_negative;
             end
@@ -357,8 +368,10 @@ module symbol_timing (
     end
 
     wire signed [31:0] total = target + (operand ^ {32{negate}}) + {31'd0, negate};
-    wire               decide = (step == STEP_DECIDE);
-    wire               request = plain_request & ~within_negative & (|sum_within) & request_open;
+    wire               decide_step = (step == STEP_DECIDE);
+    wire               decide = decide_step & batch_full;
+    wire               asks = plain_request & ~decision[31] & (|decision);
+    wire               request = asks & request_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -391,13 +404,15 @@ module symbol_timing (
             sum_kind_in <= 29'sd0;
             sum_kind_x <= 29'sd0;
             plain_request <= 1'b0;
+            decision <= 32'sd0;
+            five_ask <= 1'b0;
             change_pending <= 1'b0;
             decided <= 1'b0;
             request_open <= 1'b0;
         end else begin
             if (products_start)
                 step <= 5'd1;
-            else if ((step != STEP_IDLE) & continue_step & ~decide)
+            else if ((step != STEP_IDLE) & continue_step & ~decide_step)
                 step <= step + 5'd1;
             else
                 step <= STEP_IDLE;
@@ -421,9 +436,11 @@ module symbol_timing (
             if (step == STEP_KIND_X)
                 sum_kind_x <= total[28:0];
             if (step == STEP_PLAIN)
-                plain_request <= ~within_negative & (|sum_within);
-            if ((step > STEP_KIND_X) & ~decide)
-                sum_within <= total;
+                plain_request <= ~decision[31] & (|decision);
+            if ((step > STEP_KIND_X) & ~decide_step)
+                decision <= total;
+            if (decide_step & ~batch_full)
+                five_ask <= asks;
 
             if (evidence_clear | decide) begin
                 count_differ <= 2'd0;
@@ -449,8 +466,9 @@ module symbol_timing (
         else $error("symbol timing operands changed during the products");
 
     // Move request and count
-    // A request waits for the next list and stands only if that list still
-    // holds the track, because the window in which a carrier hops away lists
+    // A request waits for the next list. If that list no longer holds the
+    // track, the request stands only if the batch's first five windows asked
+    // for the move too, because the window in which a carrier hops away lists
     // a neighbour on its leakage and looks like a window to move.
     reg move_waiting;
 
@@ -468,7 +486,7 @@ module symbol_timing (
                 move_waiting <= 1'b0;
 
             if (list_valid & move_waiting)
-                move_pending <= track_listed;
+                move_pending <= track_listed | five_ask;
             else if (move_window)
                 move_pending <= 1'b0;
             if (move_window)

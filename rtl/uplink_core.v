@@ -63,6 +63,7 @@ module uplink_core #(
     wire        mask_active;
     wire        carried_active;
     wire [5:0]  carried_carrier;
+    wire        follow_active;
     wire        frame_first;
     wire        frame_parity;
     wire        sym_bank;
@@ -330,6 +331,7 @@ module uplink_core #(
         .mask_active    (mask_active),
         .carried_active (carried_active),
         .carried_carrier (carried_carrier),
+        .follow_active  (follow_active),
         .frame_first    (frame_first),
         .frame_parity   (frame_parity),
         .cfg_floor_init (cfg_floor_init),
@@ -472,6 +474,7 @@ module uplink_core #(
         .mask_active    (mask_active),
         .carried_active (carried_active),
         .carried_carrier (carried_carrier),
+        .follow_active  (follow_active),
         .frame_first    (frame_first),
         .frame_parity   (frame_parity),
         .sym_bank       (sym_bank),
