@@ -19,11 +19,29 @@ floors and hop prediction, with the current rules and with earlier ones.
            24 frames
   change   a panel of 150 codes as in tones, without tones, random carriers,
            that changes both carriers at frame 12 to two others, 20 frames
+  swap     a panel of 800 codes in 6 codes rms of noise, two random carriers,
+           FRAME_LEN 20, HOP_PERIOD 2, a random sync of 13 chips, one payload
+           chip, chips on the window edges until frame 4 and 53 to 58
+           samples into the windows from there on, 12 frames
+  request_search  four random carriers at 800 codes, FRAME_LEN 17,
+           HOP_PERIOD 4, a random sync of 13 chips, no payload, no carrier
+           after the beacons, chips 62 to 64 samples into the windows, the
+           first frame starting at a random window, 10 frames
+  request_locked  three random carriers at 800 codes, FRAME_LEN 15,
+           HOP_PERIOD 3, a random sync of 12 chips, no payload, no carrier
+           after the beacons, chips on the window edges until frame 7 and 63
+           to 68 samples into the windows from there on, 16 frames
+  lock_tones  two random carriers at 150 codes, chips on the window edges,
+           FRAME_LEN 16, HOP_PERIOD 2, a sync of 10 chips, no payload, no
+           carrier after the beacons, the reset floors, three steady tones of
+           400 to 440 codes on tip at random carriers from position 13 of the
+           frame after the lock, 24 frames
 
 Each line gives, for each rule set, the windows moved, the first lock
 windows, the frames whose conclusion lost the lock, and the sync-end
-windows of beacons with no hit on their own carrier (after the first lock
-for margin, neighbour, tones and change; every beacon for weak)."""
+windows of beacons with no hit on their own carrier (every beacon for weak
+and request_search, those after the first lock for the others). The offset
+printed for swap, request_search and request_locked is the one drawn."""
 
 import argparse
 import multiprocessing
@@ -37,7 +55,9 @@ import gen_cases as cases  # noqa: E402
 import uplink_model as um  # noqa: E402
 
 RULES = {"release_1_4": cases.RELEASE_1_4, "release_1_5": cases.RELEASE_1_5,
+         "release_1_6": cases.RELEASE_1_6,
          "track_rule_1_4": dict(cases.RELEASE_1_5, legacy_confirm=True), "current": {}}
+FAULT_KINDS = ("swap", "request_search", "request_locked", "lock_tones")
 FRAME_LEN, HOP_PERIOD, LENGTH = 16, 2, 10
 
 
@@ -46,6 +66,66 @@ def pick_pair(rng, low=2, high=62, apart=4, avoid=()):
         a, b = int(rng.integers(low, high)), int(rng.integers(low, high))
         if abs(a - b) >= apart and all(min(abs(a - c), abs(b - c)) >= apart for c in avoid):
             return a, b
+
+
+def pick_carriers(rng, count, apart=4, avoid=()):
+    chosen = []
+    while len(chosen) < count:
+        c = int(rng.integers(2, 62))
+        if all(abs(c - other) >= apart for other in chosen + list(avoid)):
+            chosen.append(c)
+    return chosen
+
+
+def fault_stimulus(kind, seed, offset):
+    """Stimuli of swap, request_search, request_locked and lock_tones. Every
+    beacon holds its own panel clock, since a slip changes it mid-run."""
+    rng = np.random.default_rng(seed)
+    if kind == "swap":
+        frame_len, hop_period, length, payload, count = 20, 2, 13, 1, 2
+        amplitude, tail, first, slip, periods = 800.0, True, 0, 4, 12 * 20
+        offset = offset or int(rng.integers(53, 59))
+    elif kind == "request_search":
+        frame_len, hop_period, length, payload, count = 17, 4, 13, 0, 4
+        amplitude, tail, slip, periods = 800.0, False, 0, 10 * 17
+        first = -int(rng.integers(0, frame_len))
+        offset = offset or int(rng.integers(62, 65))
+    elif kind == "request_locked":
+        frame_len, hop_period, length, payload, count = 15, 3, 12, 0, 3
+        amplitude, tail, first, slip, periods = 800.0, False, -3, 7, 16 * 15
+        offset = offset or int(rng.integers(63, 69))
+    else:
+        frame_len, hop_period, length, payload, count = FRAME_LEN, HOP_PERIOD, LENGTH, 0, 2
+        amplitude, tail, first, slip, periods = 150.0, False, 0, None, 24 * FRAME_LEN
+        offset = 0
+    sequence = [(c, 0) for c in pick_carriers(rng, count)]
+    sync = cases.make_sync(length, rng)
+    stream = cases.Stream(periods)
+    frames = cases.hopping_frames(first, frame_len, (periods - first) // frame_len + 2, sequence, payload, rng)
+    if slip is None:
+        beacons = cases.panel(stream, frames, amplitude, sync, rng, tail=tail)
+    elif slip == 0:
+        beacons = cases.panel(stream, frames, amplitude, sync, rng, tail=tail, clock=(float(offset), 1.0))
+        for b in beacons:
+            b["clock"] = (float(offset), 1.0)
+    else:
+        before, after = cases.slipped_panel(stream, frames, amplitude, sync, rng, slip, float(offset), tail=tail)
+        for b in after:
+            b["clock"] = (float(offset), 1.0)
+        beacons = before + after
+    writes, _ = cases.setup_writes(frame_len, hop_period, {0: (length, length, payload, cases.bits_to_int(sync))})
+
+    # the tones start after the lock that the panel alone gives
+    if kind == "lock_tones":
+        quiet = um.Chip(4, observe=False).run(stream.codes(6.0, seed + 1), writes, periods)
+        locks = [info["window"] for _, k, info in quiet.events if k == "lock"]
+        if locks:
+            frame = quiet.window_frame[locks[0]] + 1
+            start = min(w for w, f in quiet.window_frame.items() if f == frame) + 13
+            for c in pick_carriers(rng, 3, avoid=[c for c, _ in sequence]):
+                stream.tone(0, c, float(rng.uniform(400, 440)), float(rng.uniform(0, 6.28)), 128 * start,
+                            128 * periods)
+    return sequence, stream.codes(6.0, seed + 1), writes, periods, beacons, offset
 
 
 def stimulus(kind, seed, offset, args):
@@ -106,7 +186,11 @@ def stimulus(kind, seed, offset, args):
 
 
 def run(kind, seed, offset, rules, args):
-    sequence, codes, writes, periods, beacons, clock = stimulus(kind, seed, offset, args)
+    if kind in FAULT_KINDS:
+        sequence, codes, writes, periods, beacons, offset = fault_stimulus(kind, seed, offset)
+        clock = None
+    else:
+        sequence, codes, writes, periods, beacons, clock = stimulus(kind, seed, offset, args)
     out = {}
     for name in rules:
         chip = um.Chip(args.lanes, observe=False, **RULES[name]).run(codes, writes, periods)
@@ -114,10 +198,11 @@ def run(kind, seed, offset, rules, args):
         losses = [info["frame"] for _, k, info in chip.events if k == "loss"]
         lost = []
         for b in beacons:
-            window = b["sync_end"] if clock is None else cases.chip_window(chip, clock, b["sync_end"])
+            beacon_clock = b.get("clock", clock)
+            window = b["sync_end"] if beacon_clock is None else cases.chip_window(chip, beacon_clock, b["sync_end"])
             if window is None or window + 3 >= periods:
                 continue
-            if kind != "weak" and not (locks and locks[0] < window):
+            if kind not in ("weak", "request_search") and not (locks and locks[0] < window):
                 continue
             if not [h for h in chip.hits if h["carrier"] == b["carrier"] and h["window"] == window]:
                 lost.append(window)
@@ -127,9 +212,10 @@ def run(kind, seed, offset, rules, args):
 
 def main():
     parser = argparse.ArgumentParser(description="Random model runs of the locked rules.")
-    parser.add_argument("kind", choices=("weak", "margin", "neighbour", "tones", "change"))
+    parser.add_argument("kind", choices=("weak", "margin", "neighbour", "tones", "change") + FAULT_KINDS)
     parser.add_argument("--seeds", default="1:17", help="first:end")
-    parser.add_argument("--offsets", default="0", help="comma separated, for neighbour")
+    parser.add_argument("--offsets", default="0",
+                        help="comma separated, for neighbour, swap and the request kinds (0 draws one)")
     parser.add_argument("--rules", default="release_1_5,current")
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--frames", type=int, default=10, help="frames after window 240, for weak")
