@@ -242,11 +242,12 @@ FLOOR_INIT and SCALE_INIT keep their values through CONTROL[31].
      - 0
      - [6:0] sync length (0 disables the protocol, at most 64), [14:8]
        threshold, [22:16] payload length (at most 61, and sync plus payload
-       at most ``FRAME_LEN`` - 3). The threshold must exceed the score that
-       the sync reaches against itself shifted by one to three windows, with
-       the chips before the sync counted as matching. Otherwise an earlier
-       window hits first, takes the pending entry, and the beacon's own hit
-       is dropped
+       at most ``FRAME_LEN`` - 3). With a payload of ``N > 0`` windows, the
+       threshold must exceed the score that the sync reaches against itself
+       shifted by one to ``N`` windows, with the chips before the sync
+       counted as matching (so the payload is shorter than the sync).
+       Otherwise an earlier window hits first, takes the pending entry, and
+       the beacon's own hit is dropped
 
 Memory windows
 --------------

@@ -275,8 +275,9 @@ seeds, in noise of 6 codes rms with the reset floors and scale, is 7.0
 codes with release 1.0's ``E >> 7`` and 5.25 codes with this scale, about
 2.5 dB better, once the floors have settled over 240 windows of noise
 (``model/weak_beacon.py --quiet 240``, run record lock_energy_01). These
-are the figures of those six seeds; with other noise a beacon within about
-half a code of them is lost now and then. After only
+are the figures of those six seeds. With other noise and this scale, a
+beacon is lost now and then up to about 8 codes, about 3 in 100 at 6 codes
+and 1 in 1,000 at 8 (run record sensitivity_01). After only
 120 windows (``make weak-beacon``) the figures are 8.25 and 11.5 codes, because the floors fall from
 ``FLOOR_INIT`` by a sixteenth of the gap a window and need about 150
 windows to reach the noise. A host that wants the full sensitivity sooner
@@ -403,11 +404,12 @@ is ``w``.
 A hit with ``N = 0`` is reported at once. A hit with ``N > 0`` enters a
 pending table of four entries (channel, carrier, protocol, score, sync-end
 window ``v``, due window ``v + N``); a hit that finds the same channel,
-carrier and protocol already pending, or the table full, is dropped. The
-threshold must therefore exceed the score that the sync reaches against
-itself shifted by one to three windows, with the chips before the sync
-counted as matching. Otherwise an earlier window hits first, takes the
-pending entry, and the beacon's own hit is dropped. For example, sync
+carrier and protocol already pending, or the table full, is dropped. With a
+payload of ``N > 0`` windows, the threshold must exceed the score that the
+sync reaches against itself shifted by one to ``N`` windows, with the chips
+before the sync counted as matching (so the payload is shorter than the
+sync). Otherwise an earlier window hits first, takes the pending entry, and
+the beacon's own hit is dropped. For example, sync
 10101010 at threshold 7 with payload 4 already scores 7 two windows before
 its end (the chip before the sync and six sync chips), and the report then
 carries the payload of the wrong windows. In the

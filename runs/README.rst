@@ -319,3 +319,6 @@ evidence, and the carried carrier with its floors, with the carrier change)
 on release 1.5's RTL, where they fail, and on the mended RTL, with the
 random model runs of each rule and the forms tried
 (``model/lock_rules_runs.py``).
+:doc:`sensitivity_01 <sensitivity_01>` counts the beacons that the model
+loses at 5.5 to 9 codes at 1,000 seeds other than the six of the weakest
+beacon (``model/weak_beacon.py --amplitudes``).
