@@ -322,3 +322,9 @@ random model runs of each rule and the forms tried
 :doc:`sensitivity_01 <sensitivity_01>` counts the beacons that the model
 loses at 5.5 to 9 codes at 1,000 seeds other than the six of the weakest
 beacon (``model/weak_beacon.py --amplitudes``).
+:doc:`fix_track_rules <fix_track_rules>` plays release 1.7's five cases
+(the locked track kept off its neighbour, the request kept by the batch's
+first five windows, and the missed word with the carried carrier in the
+lock's first frames) on release 1.6's RTL, where they fail, and on the
+mended RTL, with the random model runs of each rule and the forms tried
+(``model/lock_rules_runs.py``).

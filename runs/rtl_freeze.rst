@@ -412,3 +412,60 @@ On release 1.6's RTL the twelve bench runs pass with every case
 regenerated. On release 1.5's RTL the runs that carry the new cases fail
 (lanes, phases and frame_bound); phase_offset, whose phase_random took a
 new seed for one segment, passes there.
+
+Release 1.7
+===========
+
+Release 1.7 changes four files of rtl/ for three faults of release 1.6's RTL
+(6ea26d4, the same RTL as its release run's 4944035), each a rule that lost
+beacons or reported them on a neighbour. Each has a case that fails on
+release 1.6's RTL and passes on release 1.7's (3785138); the third rule has
+two, one for each of its two parts. The run record fix_track_rules gives
+the causes, the model runs and the failing reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and test
+   * - a clear first entry on a neighbour of the track takes the track over
+       only in the search
+     - rtl/symbol_timing.v, ``head_beside``
+     - while locked, with the chip boundaries near the middle of the
+       windows, the carrier and a neighbour took the track from each other,
+       every handover cleared the batch, and the windows never moved (case
+       ``neighbour_swap``)
+   * - a move request whose next list misses the track stands when the
+       batch's first five windows ask for the move too; the decision is
+       formed in its own register, so the five-window sums stay
+     - rtl/symbol_timing.v, ``decision``, ``five_ask``, ``batch_five``
+     - a batch that ended in the last window listing the track ended there
+       in every frame, and each of its requests was withdrawn (cases
+       ``request_search`` and ``request_locked``)
+   * - a locked frame without a hit writes bit 30 of its hop word even
+       without a prediction or a carried carrier; a later frame of its hop
+       that reads such a word lets passing bins follow their floors; in the
+       lock's first ``HOP_PERIOD + 1`` frames a word with a hit carries its
+       carrier, first in the list, while the floors stay
+     - rtl/hop_predictor.v (``missed_word``, ``data_follows``,
+       ``follow_active``, ``current_hit``, ``next_hit``), rtl/pruner.v
+       (``window_follows``, ``s3_floor_write``), rtl/uplink_core.v
+     - steady tones that began in the lock's first ``HOP_PERIOD + 1``
+       frames filled a hop's lists for as long as the lock lasted (cases
+       ``lock_start_tones`` and ``lock_missed_tones``)
+
+The five cases were played one at a time on release 1.6's RTL (a bench
+binary of 4944035's rtl/ with this commit's bench and cases, ``Vuplink_tb
++test=NAME +case=NAME``). Each fails; the first error of each:
+
+.. code-block:: text
+
+   neighbour_swap     read of 0x000d gave 0x00010000, expected 0x00030000
+   request_search     read of 0x000d gave 0x00000000, expected 0x00000001
+   request_locked     read of 0x000d gave 0x00010000, expected 0x00030000
+   lock_start_tones   read of 0x0009 gave 0x00000018, expected 0x00000024
+   lock_missed_tones  read of 0x0305 gave 0x00000000, expected 0x40000000
+
+On release 1.7's RTL the twelve bench runs pass with every case
+regenerated.
