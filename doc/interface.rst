@@ -277,11 +277,14 @@ Memory windows
      - frame ``f mod 256``: [31] hit, [30] recorded while locked, [26:24]
        protocol, [23] channel, [21:16] carrier, [6:0] score of the frame's
        best hit (see below); a frame without a hit writes 0, except a
-       frame concluded while locked that had a prediction or carried a
-       carrier, which writes the carried word: [30] and [29] set, [21:16]
-       that carrier, every other bit 0. A word with [31] and [30] set
-       predicts the frame ``HOP_PERIOD`` later, and one with [30] and [29]
-       set makes it carry the carrier, without a mask
+       frame concluded while locked, which writes [30] alone
+       (0x40000000), or the carried word if it had a prediction or carried
+       a carrier: [30] and [29] set, [21:16] that carrier, every other bit
+       0. A word with [31] and [30] set predicts the frame ``HOP_PERIOD``
+       later, one with [30] and [29] set makes it carry the carrier,
+       without a mask, and one with [30] set and [31] clear lets its
+       passing bins' floors follow. In the lock's first ``HOP_PERIOD + 1``
+       frames a word with [31] set makes the frame carry its carrier
    * - 0x0400 to 0x04FF
      - ``u_report``
      - read

@@ -293,12 +293,14 @@ it up to 12 codes.
 
 While the chip is locked, a bin that passes the threshold leaves its floor
 as it is, and only a bin that does not pass updates it, except in a frame
-that carries a carrier (Hop predictor and frame lock, hop history): there
-only the carried carrier and its two neighbours, on both channels, keep
-their floors when they pass, and every other bin updates its floor as in
-the search. While a mask is active, no floor is updated at all, the
-predicted carrier's included. The lock state and the carried carrier are
-taken at the window's ``win_done``, as the mask is. A beacon passes in
+that follows its floors. That is a frame whose hop word, due for a
+prediction, is a locked word without a hit, carried or not (Hop predictor
+and frame lock, hop history). There only a carried carrier and its two
+neighbours, on both channels, keep their floors when they pass, and every
+other bin updates its floor as in the search. While a mask is active, no
+floor is updated at all, the predicted carrier's included. The lock state,
+the carried carrier and the follow state are taken at the window's
+``win_done``, as the mask is. A beacon passes in
 about ``L+N`` windows of each of its own frames and is absent in the rest,
 so a floor that followed it would climb towards the beacon's energy until
 the beacon no longer passed.
@@ -315,13 +317,21 @@ predicted frame. A steady tone which appears while the chip is locked is
 hidden by the masks, since its lane is gated, and passes from its first
 unmasked window. After the lock's first ``HOP_PERIOD + 1`` frames, a frame
 goes without a mask only when its hop's last beacon was missed, and such a
-frame carries that hop's carrier: the carrier and its neighbours go first
-in the list, so tones and their neighbours cannot hold the beacon off it,
-and a passing tone's floor climbs as in the search, by ``delta >>> 8`` a
-window, until the tone no longer passes (about 74 windows from a floor
-near the noise). A new carrier of the panel passes over a floor near the
-noise for as long in a carried frame, so it is found there, as a carrier
-is in the search.
+frame follows its floors. It also carries that hop's carrier when the
+missed frame had one: the carrier and its neighbours go first in the list,
+so tones and their neighbours cannot hold the beacon off it. A passing
+tone's floor climbs as in the search, by ``delta >>> 8`` a window, until
+the tone no longer passes (about 74 windows from a floor near the noise).
+A new carrier of the panel passes over a floor near the noise for as long
+in such a frame, so it is found there, as a carrier is in the search. The
+lock's first frames carry the carrier of their hop's last word when it
+holds a hit, from the search or the lock's own frame, so a tone that
+begins there cannot hold that carrier off the list either, but their
+floors stay, since a stray search hit beside a weak beacon would let the
+beacon's own floor climb. A hop whose word there holds no hit, and whose
+beacon tones then hold off the list, writes the missed word, and its later
+frames follow their floors until the tones have climbed off, which takes
+about 74 of that hop's own windows (run record fix_track_rules).
 
 The frame energy word ``{parity, ch, c}`` (address ``parity*128 + ch*64 + c``)
 of ``u_energy`` accumulates ``e``, saturating at 2**32 - 1, over the windows
@@ -463,18 +473,24 @@ listed. With no track held after that, the list's first entry becomes the
 track, provided that it is a clear peak: the first entry after it on the
 same channel within two carriers of it (in list order) has at most half its
 energy (``2 * e_other <= e_first``). Otherwise no track is taken from that
-list. A clear first entry on a neighbour of the held track (carrier ``c-1``
-or ``c+1``, same channel) takes the track over as well. While the chip is
-locked, the first entry must also have headed the list of the window before
-as such a clear peak, on the same channel and carrier, both to be taken and
-to take a track over. A noise bin can head a list next to the carrier of a
-new hop, just before that carrier's chips begin (at a frame position 0, or
-in the search at any window); taken as the track, it would stay listed on
-the beacon beside it, and its decisions, on half sums that a half-turn
-separates, move windows that the carrier's own track does not move. The
-beacon's carrier heads the lists of its beacon as a clear peak, so it takes
-such a track over at its first clear window, before the noise track's first
-decision. A noise bin seldom heads two lists in a row on one carrier. In
+list. In the search, a clear first entry on a neighbour of the held track
+(carrier ``c-1`` or ``c+1``, same channel) takes the track over as well.
+While the chip is locked, the first entry must also have headed the list of
+the window before as such a clear peak, on the same channel and carrier, to
+be taken, and a neighbour never takes a held track over. A noise bin can
+head a list next to the carrier of a new hop, just before that carrier's
+chips begin (at a frame position 0, or in the search at any window); taken
+as the track, it would stay listed on the beacon beside it, and its
+decisions, on half sums that a half-turn separates, move windows that the
+carrier's own track does not move. In the search the beacon's carrier heads
+the lists of its beacon as a clear peak, so it takes such a track over at
+its first clear window, before the noise track's first decision. While
+locked, a noise bin seldom heads two lists in a row on one carrier, and a
+handover would do harm: with the chip boundaries near the middle of the
+windows, the carrier heads the lists of windows without a flip and a
+neighbour those whose flip cancels the carrier, both as clear peaks, so
+each would take the track from the other, clear the batch every few
+windows, and keep the windows from ever moving. In
 the search the take needs no repeat, since there every window counts for
 the first decision; a beacon whose chips lie across the middle of the
 windows heads two lists in a row only where two windows without a flip
@@ -548,11 +564,23 @@ and the other is not), and of the second kind otherwise. A window whose kind
 already has three windows in the batch is left out of the sums. When the batch
 is complete, a move is requested if ``2 * |sum_in| < 5 * |sum_x|`` and
 ``2 * |sum_ki| < 5 * |sum_kx|`` (each compared at full width, 42 bits), and
-the sums and both counts are cleared in either case. A request waits for the next list and stands only if that list counts
-the track as listed. The window in which a carrier hops away holds it in
-its first half alone, so ``P_in`` is near 0 while ``P_x`` is large, and
-its leakage still lists a neighbour. Such a window can complete a batch,
-and the empty list after it withdraws the request. With the boundaries at
+the sums and both counts are cleared in either case. The same compares are
+also made when a window leaves five windows in the batch, and their outcome
+is kept. A request waits for the next list. It stands if that list counts
+the track as listed, and otherwise only if the batch's first five windows
+asked for the move as well. The window in which a carrier hops away holds
+it in its first half alone, so ``P_in`` is near 0 while ``P_x`` is large,
+and its leakage still lists a neighbour. Such a window can complete a batch
+of an aligned panel whose other windows do not ask for a move, and the
+empty list after it then withdraws the request. It cannot throw away the
+rest of the batch, though: a batch that ends in the last window listing the
+track ends there in every frame, since each locked hop, and each search
+track after its first miss, starts a new batch, and with the boundaries
+near the middle its first five windows ask for the move on their own. For
+example, in the search a 13-chip sync whose windows without a flip are too
+few completes its batch only in its sync-end window, and while locked a
+batch can complete at a frame's last position, whose next list is masked
+to the next hop (run record fix_track_rules). With the boundaries at
 the window edges the two halves of a window hold
 one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
 average out. With the boundaries in the middle it is the other way round. The
@@ -752,20 +780,25 @@ window.
 
 Hop history: at the end of every frame, the frame's best hit (highest score,
 with the tie rule below) is written into ``u_hop`` at the frame number mod 256,
-as given in the interface specification. A frame without a hit writes the
-carried word (bits 30 and 29 set, the carrier in bits 21:16, every other bit
-0) when the chip is locked at its conclusion and the frame had a prediction
-or carried a carrier, and 0 otherwise. A carried word carries its carrier
-to the next frame of its hop, and so on for as long as the lock lasts and
-the hop has no hit. A frame that carries a carrier has no mask and no
-prediction: its lanes all run, every carrier may enter its list, and it
-counts as a frame without a prediction for the loss of lock, the drift step
-and the tie rule. The carried carrier and its neighbours go first in its
-list, and only they keep their floors while passing (Pruner), so steady
-tones that began while locked, and their neighbours, cannot hold the
-beacon off the list, and climb off it themselves. A panel whose carriers
-changed is found in such a frame on its new carriers, whose hits then
-write words that predict. A
+as given in the interface specification. A frame without a hit writes a
+missed word when the chip is locked at its conclusion, and 0 otherwise. The
+missed word is the carried word (bits 30 and 29 set, the carrier in bits
+21:16, every other bit 0) when the frame had a prediction or carried a
+carrier, and bit 30 alone (0x40000000) when it had neither. A carried word
+carries its carrier to the next frame of its hop, and so on for as long as
+the lock lasts and the hop has no hit. A frame that carries a carrier has
+no mask and no prediction: its lanes all run, every carrier may enter its
+list, and it counts as a frame without a prediction for the loss of lock,
+the drift step and the tie rule. The carried carrier and its neighbours go
+first in its list. A frame whose due word is a missed word, carried or not,
+follows its floors (Pruner): only the carried carrier and its neighbours
+keep their floors while passing, so steady tones that began while locked,
+and their neighbours, climb off the list, and a carried carrier's beacon is
+never held off it. A panel whose carriers changed is found in such a frame
+on its new carriers, whose hits then write words that predict. In the
+lock's first ``HOP_PERIOD + 1`` frames, where no word is due, a frame
+whose word holds a hit (bit 31, from the search or the lock's own frame)
+carries that word's carrier, first in its list, but keeps its floors. A
 frame is concluded, and a word with a hit written with bit 30 set from the
 lock state at that time, 192 cycles after the ``win_done`` of the next frame's first
 window, once every hit of its windows has arrived. A frame is concluded once, when
