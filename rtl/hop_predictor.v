@@ -230,22 +230,22 @@ module hop_predictor (
     // Accumulators are tagged with their frame number and restart with the
     // first hit of a new frame. A lock can renumber the frames, and a frame
     // that is concluded twice then keeps the hits of both passes.
-    reg [7:0]  tally_frame [0:1];
-    reg        best_valid [0:1];
+    reg [7:0]  tally_frame_even, tally_frame_odd;
+    reg        best_valid_even, best_valid_odd;
     reg [2:0]  best_protocol_even, best_protocol_odd;
-    reg        best_channel [0:1];
+    reg        best_channel_even, best_channel_odd;
     reg [5:0]  best_carrier_even, best_carrier_odd;
-    reg [6:0]  best_score [0:1];
-    reg        best_in_place [0:1];
-    reg        any_hit [0:1];
-    reg        predicted_hit [0:1];
-    integer    parity;
+    reg [6:0]  best_score_even, best_score_odd;
+    reg        best_in_place_even, best_in_place_odd;
+    reg        any_hit_even, any_hit_odd;
+    reg        predicted_hit_even, predicted_hit_odd;
 
-    wire tally_current = (tally_frame[conclude_parity] == conclude_frame);
-    wire concluded_best = tally_current & best_valid[conclude_parity];
+    wire tally_current = ((conclude_parity ? tally_frame_odd : tally_frame_even) == conclude_frame);
+    wire concluded_best = tally_current & (conclude_parity ? best_valid_odd : best_valid_even);
 
     // Without a prediction any hit in the frame keeps the lock.
-    wire frame_kept = tally_current & (conclude_predicted ? predicted_hit[conclude_parity] : any_hit[conclude_parity]);
+    wire frame_kept = tally_current & (conclude_predicted ? (conclude_parity ? predicted_hit_odd : predicted_hit_even) :
+                                                            (conclude_parity ? any_hit_odd : any_hit_even));
     wire lose_lock = conclude & locked & ~frame_kept & (misses == 2'd3);
     wire timer_moved = lock_now | drift_early | drift_late;
     wire [7:0] moved_frame = lock_now ? aligned_frame : (drift_early ? (up_wraps ? base_frame + 8'd1 : base_frame) : (down_wraps ? base_frame - 8'd1 : base_frame));
@@ -376,8 +376,10 @@ module hop_predictor (
     wire       carrier_down = (carrier_step == 7'h7F);
     wire       carrier_two_up = (carrier_step == 7'd2);
     wire       carrier_two_down = (carrier_step == 7'h7E);
-    wire       hit_ties = (hit_in_place == best_in_place[hit_parity]) & (hit_score == best_score[hit_parity]) &
-                          (hit_channel == best_channel[hit_parity]);
+    wire       hit_best_in_place = hit_parity ? best_in_place_odd : best_in_place_even;
+    wire [6:0] hit_best_score = hit_parity ? best_score_odd : best_score_even;
+    wire       hit_ties = (hit_in_place == hit_best_in_place) & (hit_score == hit_best_score) &
+                          (hit_channel == (hit_parity ? best_channel_odd : best_channel_even));
     wire       tie_open = hit_ties & ~record_predicted[slot];
     wire       tie_takes = tie_open & ((carrier_up & two_up) | (carrier_down & two_down));
     wire       tie_middle = tie_open & ((carrier_two_up & passed_up & ~passed_down) | (carrier_two_down & passed_down & ~passed_up));
@@ -385,9 +387,9 @@ module hop_predictor (
     wire [5:0] best_carrier_next = tie_middle ? middle_carrier : hit_carrier;
 
     // best hit and tracking per frame parity
-    wire tally_fresh = (tally_frame[hit_parity] != hit_frame);
-    wire better = tally_fresh | ~best_valid[hit_parity] | (hit_in_place & ~best_in_place[hit_parity]) |
-                  ((hit_in_place == best_in_place[hit_parity]) & (hit_score > best_score[hit_parity])) |
+    wire tally_fresh = ((hit_parity ? tally_frame_odd : tally_frame_even) != hit_frame);
+    wire better = tally_fresh | ~(hit_parity ? best_valid_odd : best_valid_even) | (hit_in_place & ~hit_best_in_place) |
+                  ((hit_in_place == hit_best_in_place) & (hit_score > hit_best_score)) |
                   tie_takes | tie_middle;
 
     // The marks last until the next win_done, as a window's hits come in
@@ -417,35 +419,51 @@ module hop_predictor (
             best_protocol_odd <= 3'd0;
             best_carrier_even <= 6'd0;
             best_carrier_odd <= 6'd0;
-            for (parity = 0; parity < 2; parity = parity + 1) begin
-                tally_frame[parity] <= 8'd0;
-                best_valid[parity] <= 1'b0;
-                best_channel[parity] <= 1'b0;
-                best_score[parity] <= 7'd0;
-                best_in_place[parity] <= 1'b0;
-                any_hit[parity] <= 1'b0;
-                predicted_hit[parity] <= 1'b0;
-            end
-        end else if (hit_counts) begin
-            tally_frame[hit_parity] <= hit_frame;
-            any_hit[hit_parity] <= 1'b1;
+            tally_frame_even <= 8'd0;
+            tally_frame_odd <= 8'd0;
+            best_valid_even <= 1'b0;
+            best_valid_odd <= 1'b0;
+            best_channel_even <= 1'b0;
+            best_channel_odd <= 1'b0;
+            best_score_even <= 7'd0;
+            best_score_odd <= 7'd0;
+            best_in_place_even <= 1'b0;
+            best_in_place_odd <= 1'b0;
+            any_hit_even <= 1'b0;
+            any_hit_odd <= 1'b0;
+            predicted_hit_even <= 1'b0;
+            predicted_hit_odd <= 1'b0;
+        end else if (hit_counts & hit_parity) begin
+            tally_frame_odd <= hit_frame;
+            any_hit_odd <= 1'b1;
             if (better) begin
-                best_valid[hit_parity] <= 1'b1;
-                best_channel[hit_parity] <= hit_channel;
-                if (hit_parity) begin
-                    best_protocol_odd <= hit_protocol;
-                    best_carrier_odd <= best_carrier_next;
-                end else begin
-                    best_protocol_even <= hit_protocol;
-                    best_carrier_even <= best_carrier_next;
-                end
-                best_score[hit_parity] <= hit_score;
-                best_in_place[hit_parity] <= hit_in_place;
+                best_valid_odd <= 1'b1;
+                best_channel_odd <= hit_channel;
+                best_protocol_odd <= hit_protocol;
+                best_carrier_odd <= best_carrier_next;
+                best_score_odd <= hit_score;
+                best_in_place_odd <= hit_in_place;
             end
             if (on_prediction) begin
-                predicted_hit[hit_parity] <= 1'b1;
+                predicted_hit_odd <= 1'b1;
             end else if (tally_fresh) begin
-                predicted_hit[hit_parity] <= 1'b0;
+                predicted_hit_odd <= 1'b0;
+            end
+        end else if (hit_counts) begin
+            tally_frame_even <= hit_frame;
+            any_hit_even <= 1'b1;
+            if (better) begin
+                best_valid_even <= 1'b1;
+                best_channel_even <= hit_channel;
+                best_protocol_even <= hit_protocol;
+                best_carrier_even <= best_carrier_next;
+                best_score_even <= hit_score;
+                best_in_place_even <= hit_in_place;
+            end
+            if (on_prediction) begin
+                predicted_hit_even <= 1'b1;
+            end else if (tally_fresh) begin
+                predicted_hit_even <= 1'b0;
             end
         end
     end
@@ -464,7 +482,7 @@ module hop_predictor (
     // predicted or carried also carries its carrier (bit 29 and the carrier)
     // to the next frame of its hop, for as long as the lock lasts.
     wire [31:0] missed_word = {2'b01, conclude_carry, 7'd0, conclude_carry ? conclude_carrier : 6'd0, 16'd0};
-    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), best_channel[conclude_parity], 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, best_score[conclude_parity]} :
+    wire [31:0] concluded_word = concluded_best ? {1'b1, locked, 3'd0, (conclude_parity ? best_protocol_odd : best_protocol_even), (conclude_parity ? best_channel_odd : best_channel_even), 1'b0, (conclude_parity ? best_carrier_odd : best_carrier_even), 9'd0, (conclude_parity ? best_score_odd : best_score_even)} :
                                  (locked ? missed_word : 32'd0);
 
     // The next frame's word is read after the concluded word is written, so
