@@ -70,8 +70,8 @@ check-spares: final
 	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def \
 	  --netlist $(BUILD)/final/uplink_chip.v
 
-# The check must catch a spare cell taken out of the layout, and one that the patch claims
-# but left on its ties
+# The check must catch a spare cell taken out of the layout, a spare flop whose scan enable
+# is on a tie, and one that the patch claims but left on its ties
 check-spares-selftest: final
 	@mkdir -p $(BUILD)/check_spares
 	grep -v '^    - spare_c3_nand2_1 ' $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def > $(BUILD)/check_spares/removed.def
@@ -79,6 +79,14 @@ check-spares-selftest: final
 	  echo "check-spares-selftest: the removed spare cell passed"; exit 1; \
 	else \
 	  echo "check-spares-selftest: the removed spare cell was caught"; \
+	fi
+	sed -e 's/ ( spare_c3_sdfrbpq_0 SCE )//' -e 's/^\(    - spare_c3_tie_lo_0 \)/\1( spare_c3_sdfrbpq_0 SCE ) /' \
+	  $(BUILD)/$(FLOW_FINAL_FROM)/uplink_chip.def > $(BUILD)/check_spares/tied_scan_enable.def
+	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(BUILD)/check_spares/tied_scan_enable.def \
+	  | grep -q 'spare_c3_sdfrbpq_0/SCE is on spare_c3_tie_lo_0, which reaches no scan enable'; then \
+	  echo "check-spares-selftest: a spare flop's scan enable on a tie was caught"; \
+	else \
+	  echo "check-spares-selftest: a spare flop's scan enable on a tie passed"; exit 1; \
 	fi
 	echo "cell spare_c3_nand2_1 sg13g2_nand2_2 0 0" > $(BUILD)/check_spares/used.rpt
 	@if $(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --used $(BUILD)/check_spares/used.rpt \

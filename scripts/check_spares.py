@@ -7,6 +7,8 @@ import sys
 from collections import Counter, defaultdict
 
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+DELAY_CELL = re.compile(r"^sg13g2_dlygate4sd\d_\d+$")
+SCAN_ENABLE_PAD = "u_pad_scan_en"
 NEAR_CORNER_UM = 50.0
 LONGEST_TREE = 64
 TIE_FANOUT = 8
@@ -85,6 +87,32 @@ def driver_of(net, members, components, lef_pins):
         if master in lef_pins and pin in lef_pins[master][1]:
             return inst, pin
     return None
+
+
+def reaches_scan_enable(net, members, components, lef_pins, net_of):
+    """True when the net, or a net that drives it through buffers, delay
+    cells and an even number of inverters, also feeds the scan enable of one
+    of the design's scan flops or comes from the scan_en pad. Fanout and hold
+    repair can give the spare flops a branch of their own on scan_en."""
+    inverters = 0
+    for _ in range(LONGEST_TREE):
+        driver = driver_of(net, members, components, lef_pins)
+        if inverters % 2 == 0:
+            if (SCAN_ENABLE_PAD, "p2c") in members.get(net, []):
+                return True
+            for inst, pin in members.get(net, []):
+                if (pin == "SCE" and not inst.startswith("spare_")
+                        and components.get(inst, {}).get("master", "").startswith("sg13g2_sdfrbp")):
+                    return True
+        if driver is None or not (TREE_CELL.match(components[driver[0]]["master"])
+                                  or DELAY_CELL.match(components[driver[0]]["master"])):
+            return False
+        if "_inv_" in components[driver[0]]["master"]:
+            inverters += 1
+        net = net_of.get((driver[0], "A"))
+        if net is None:
+            return False
+    return False
 
 
 def clock_group(net, roots, members, components, lef_pins, net_of):
@@ -190,10 +218,7 @@ def main():
                 elif re.match(r"spare_c\d+_tie(hi|lo)_", driver[0]):
                     faults.append(f"{name}/{pin} is still on the tie {driver[0]}, though the patch took the cell")
             elif cell["master"].startswith("sg13g2_sdfrbp") and pin == "SCE":
-                design_flops = [inst for inst, member_pin in members.get(net, [])
-                                if member_pin == "SCE" and not inst.startswith("spare_")
-                                and components.get(inst, {}).get("master", "").startswith("sg13g2_sdfrbp")]
-                if not design_flops:
+                if not reaches_scan_enable(net, members, components, lef_pins, net_of):
                     faults.append(f"{name}/SCE is on {net}, which reaches no scan enable of the design's flops")
             else:
                 driver = driver_of(net, members, components, lef_pins)
