@@ -3588,6 +3588,60 @@ def case_lock_missed_tones(out):
     return seg
 
 
+def case_five_windows(out):
+    """A hopping panel on tip at 800 codes in 6 codes rms of noise, carriers
+    35 and 39, FRAME_LEN 12, HOP_PERIOD 2, a sync of 9 chips (SYNC_LO 0xCF)
+    and no payload, with its carrier off after each beacon. Its chips start
+    40 samples into the pen's windows, where a full batch asks for a move
+    and the batch's first five windows do not, while its first four, two of
+    each kind, ask for it. The batches of the first three beacons complete
+    in the windows of their last sync chips (9, 21 and 33), and the next
+    list misses the track, so each request is withdrawn. No move may be
+    made, and every beacon after the lock is reported on its own carrier.
+    TIMING is read every other window up to window 40 and every four
+    windows after it, and every hop word is read."""
+    frame_len, hop_period, length, payload = 12, 2, 9, 0
+    sync = chips_of(0xCF, length)
+    sequence = [(35, 0), (39, 0)]
+    clock = (40.0, 1.0)
+    periods = 12 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(-1, frame_len, periods // frame_len + 2, sequence, payload, rng)
+        beacons = panel(stream, frames, 800, sync, rng, tail=False, clock=clock)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
+        seg = Segment(codes, writes, periods)
+        model = seg.model
+        lock = lock_window(seg)
+        require(lock is not None and lock < 4 * frame_len and not [e for e in model.events if e[1] == "loss"],
+                "five_windows: lock at window %s, events %s" % (lock, model.events))
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        require(all(not m for m in moves.values()), "five_windows: moves %s" % moves)
+        withdrawn = [info["window"] for _, kind, info in model.events if kind == "withdrawn"]
+        require(len(withdrawn) >= 2, "five_windows: requests withdrawn at windows %s" % withdrawn)
+        lost = beacon_losses(model, beacons, clock, after=lock)
+        require(not lost, "five_windows: beacons of windows %s not reported" % lost)
+        for b in beacons:
+            due = chip_window(model, clock, b["end"])
+            if chip_window(model, clock, b["sync_end"]) > lock and due is not None and due + 3 < periods:
+                require(reports_of(b, seg, clock), "five_windows: beacon of chip %d not reported" % b["sync_end"])
+        print("  requests withdrawn at windows %s" % withdrawn)
+        return seg, t
+
+    seg, t = with_retries(build, 1)
+    model = seg.model
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in list(range(2, 40, 2)) + list(range(40, periods - 3, 4)):
+        read_timing(seg, model.window_done[w] + 40, model.window_done[w + 1])
+    lock_checks(seg)
+    write_case(out, "five_windows", [seg])
+    describe("five_windows", seg)
+    return seg
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -3645,6 +3699,7 @@ CASE_FUNCTIONS = {
     "request_locked": case_request_locked,
     "lock_start_tones": case_lock_start_tones,
     "lock_missed_tones": case_lock_missed_tones,
+    "five_windows": case_five_windows,
 }
 
 

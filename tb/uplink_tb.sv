@@ -789,7 +789,7 @@ module uplink_tb;
       "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step", "carrier_write"};
       "lanes": return '{"crowded", "panel_change", "locked_tones", "tone_misses", "hop_change", "lock_missed_tones"};
       "frame_bound": return '{"weak_track", "weak_beacon", "aligned_hop", "step_back", "long_beacon", "weak_edges"};
-      "phases": return '{"protocols", "longest_slot", "noise_neighbour", "tone_margin", "search_track"};
+      "phases": return '{"protocols", "longest_slot", "noise_neighbour", "tone_margin", "search_track", "five_windows"};
       "relock": return '{"stale_history", "long_lock", "two_panels", "stray_hits", "neighbour_return"};
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "tie_middle", "locked_move"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter", "noise_track", "tie_both_sides", "request_locked",
