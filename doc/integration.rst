@@ -12,6 +12,57 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.7
+===========
+
+Release 1.7 mends three faults of release 1.6's RTL (runs/rtl_freeze.rst,
+Release 1.7). No register, address or pin changes, but a host sees these:
+
+- While locked, a frame without a hit that had neither a prediction nor a
+  carried carrier now writes 0x40000000 into ``u_hop`` (bit 30 alone)
+  where release 1.6 wrote 0. A later frame of its hop then lets the floors
+  of passing bins climb, so ``u_floor`` words of steady tones that began
+  while locked climb there as in the search.
+- In the lock's first ``HOP_PERIOD + 1`` frames, a frame whose hop word
+  holds a hit lists that word's carrier and its neighbours first, without
+  a mask, so where hits tie on score its hop word can name another
+  carrier than release 1.6's did.
+- Symbol timing no longer hands a locked track to a neighbour, and a move
+  request stands when the batch's first five windows asked for it, so a
+  locked panel whose chips lie near the middle of the windows is moved
+  onto its chips. TIMING keeps its bits and their meaning.
+
+The core is laid out again from synthesis inside release 1.2's die, pad
+ring and pins, which sign-off's frozen check holds (release run
+runs/signoff_17), so for integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.2's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new, with the reserve of 612 spare
+  cells placed again and all of them unused.
+- The timing models keep release 1.2's pins, arcs and tables; values moved
+  by up to 1.38 ns at the slow corner, 0.79 ns at the typical one and 0.51
+  ns at the fast one. Every budget of "Timing at the pads" below is still
+  met in every mode at every corner.
+- The scan chains are the new layout's, so the tester takes the scan
+  definitions of release 1.7's views; their groups and periods are as
+  before, and the groups' separation at the fast corner is 1.974 ns, under
+  the plan's 2.0 ns (listed).
+
+``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_17):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1376.6 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at typ: 151 tables, largest move 794.3 ps at the tables' first or last point
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at fast: 151 tables, largest move 511.2 ps at the tables' first or last point
+   PASS compare_views: abstract, pad list and port arcs equal
+
 Release 1.6
 ===========
 

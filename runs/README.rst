@@ -6,8 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_15 (release 1.6), written there with ``--record``.
-Before it they came from signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
+layout of signoff_17 (release 1.7), written there with ``--record``.
+Before it they came from signoff_15 (release 1.6), signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
 1.3), signoff_11 (release 1.2), from signoff_10 (release 1.1), and before
 that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
@@ -272,6 +272,35 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 896,847
      - 55.67%
+   * - :doc:`signoff_16 <signoff_16>`
+     - 61cb8bd
+     - first release run of release 1.7: clean clone, three RTL faults
+       mended and laid out again from synthesis in release 1.2's die, whole
+       sign-off (``SIGNOFF FAIL`` on the rtl check, the hop predictor's
+       two-entry arrays unpaired), own checks (utilization 56.07% over 56%,
+       the spare check's scan enable rule fails, stagger passes at 2.040 ns)
+     - +0.598 (func, slow, sign-off); +2.483 (shift, slow)
+     - 0.000
+     - +0.110 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 907,728
+     - 56.07%
+   * - :doc:`signoff_17 <signoff_17>`
+     - 897a8f3
+     - release run of release 1.7 with the hop predictor's fields in even
+       and odd registers: whole sign-off (rtl passes; ``SIGNOFF FAIL`` on the
+       final netlist's gate-level lanes run, which timed out, beside MISO's
+       listed row), own checks (stagger fails at 1.974 ns, the spare check
+       passes with the refined rule of cbd7fda), views compared with
+       release 1.2's; the second mutant draw on cbd7fda (24 of 30)
+     - +0.124 (func, slow, sign-off); +2.423 (shift, slow)
+     - 0.000
+     - +0.109 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 903,475
+     - 55.91%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
