@@ -58,8 +58,12 @@ the final netlist up to the lanes run, whose first start gave no verdict
 within the check's 20 minutes; the check then skipped the final netlist's
 later runs. In signoff_16, on the same cases and a layout of the same RTL
 but for the hop predictor's register names, the lanes run passed at gate
-level in every start, with fewer jobs beside it. The gate-level check was
-started again alone on this layout (``signoff run ... --only gatesim``).
+level in every start, with fewer jobs beside it; its first start took
+3,139 s there, since the lanes run has grown to six cases, the longest of
+28 frames (``lock_missed_tones``). The gate-level check was
+started again alone on this layout (``signoff run ... --only gatesim``) at
+05:20; it had not ended when this record was written, with the final
+netlist's lanes runs still going after 24 minutes.
 
 The spare check of 897a8f3 failed as in signoff_16; with the refined check
 of cbd7fda (``scripts/check_spares.py``), which follows scan_en through
