@@ -883,7 +883,16 @@ def case_relock(out):
     return seg
 
 
+DRIFT_FAR = 30              # a carrier of case drift far from both of its hops
+
+
 def case_drift(out):
+    """A locked panel on carriers 18 and 44 sends one frame a window early
+    and the next back on its old grid, so the timer takes a drift step
+    forward and one back, each in a predicted frame. Every beacon is
+    reported, the frame register follows the steps, and carrier 30 stays
+    masked for the rest of each stepped frame, so its energy words keep
+    their sums."""
     sequence = [(18, 0), (44, 1)]
     periods = 124
     slips = {5: -1, 6: 1}
@@ -899,6 +908,25 @@ def case_drift(out):
     for time, kind, info in drifts:
         seg.read(("reg", ADDR_FRAME), time + 256 + 40)
         seg.read(("reg", ADDR_FRAME), time + 256 * 6 + 40)
+
+    # A drift step renumbers the timer inside a predicted frame, and the rest
+    # of that frame keeps its prediction: a carrier far from both hops stays
+    # masked there, so its energy words of the frame's parity keep their sums
+    # over the frame's last window.
+    model = seg.model
+    for time, kind, info in drifts:
+        frame = model.window_frame[info["window"]]
+        windows = sorted(w for w, f in model.window_frame.items() if f == frame)
+        after = [w for w in windows if w > info["window"] + 1]
+        require(len(after) >= 3 and all(model.window_pred[w] is not None and model.masked(DRIFT_FAR, model.window_pred[w])
+                                        for w in windows),
+                "drift: frame %d of the step in window %d is not masked to carrier %d in every window" %
+                (frame, info["window"], DRIFT_FAR))
+        for channel in (0, 1):
+            key = ("energy", (frame & 1) * 128 + channel * 64 + DRIFT_FAR)
+            before = seg.stable(key, model.window_done[windows[0]], model.window_done[windows[-1] + 2])
+            require(before is not None, "drift: energy word %d changes in frame %d" % (key[1], frame))
+            seg.read(key, model.window_done[windows[-1] + 1] + 256 + 40, expect=before)
     seg.pin("lock", 256 * (periods - 2))
     write_case(out, "drift", [seg])
     describe("drift", seg)
@@ -1889,6 +1917,43 @@ def case_floor_init(out):
         describe("floor_init segment %d" % index, seg)
     write_case(out, "floor_init", segments)
     return segments
+
+
+def case_history_reset(out):
+    """A panel on carriers 12 and 40 locks and fills the hop words of frames
+    0 to 5, which are read once concluded. A core reset through CONTROL[31]
+    follows, and the sweep after it empties u_hop, so the same six words
+    read 0 once the sweep has ended, before the second segment, with noise
+    alone, concludes any frame."""
+    frame_len, hop_period, length = 8, 2, 5
+    frames = range(0, 6)
+    seg, beacons, t = locked_run("history_reset", 1717, frame_len, hop_period, length, 0, [(12, 0), (40, 1)], -1,
+                                 56, 9)
+    model = seg.model
+    require([kind for _, kind, _ in model.events if kind in ("lock", "loss")] == ["lock"],
+            "history_reset: events %s" % [kind for _, kind, _ in model.events if kind in ("lock", "loss")])
+    words = [model.hop[f] for f in frames]
+    require(all(word >> 31 for word in words) and sum((word >> 30) & 1 for word in words) >= 4,
+            "history_reset: hop words %s" % ["%08x" % word for word in words])
+    read_hop_words(seg, frames)
+    check_reports(seg)
+    check_lock_pins(seg)
+    describe("history_reset segment 0", seg)
+
+    periods = 4
+    stream = Stream(periods)
+    codes = stream.codes(6.0, 1718)
+    writes, t = setup_writes(frame_len, hop_period, {})
+    quiet = Segment(codes, writes, periods, kept=seg.model.kept_registers())
+    first_done = min(quiet.model.window_done.values())
+    sweep_end = 256 / CYCLES
+    when = quiet.read_burst([("hop", f) for f in frames], 4 * sweep_end, first_done - 2 * SLOT)
+    require(when + um.READ_SPREAD[0] > sweep_end, "history_reset: burst at %s meets the sweep" % when)
+    require(all(quiet.stable(("hop", f), when, WINDOW * periods) == 0 for f in frames),
+            "history_reset: hop words written in the second segment")
+    describe("history_reset segment 1", quiet)
+    write_case(out, "history_reset", [seg, quiet])
+    return [seg, quiet]
 
 
 def case_full_list(out):
@@ -3667,6 +3732,7 @@ CASE_FUNCTIONS = {
     "tie_middle": case_tie_middle,
     "stale_history": case_stale_history,
     "floor_init": case_floor_init,
+    "history_reset": case_history_reset,
     "report_overflow": case_report_overflow,
     "full_list": case_full_list,
     "moved_quarter": case_moved_quarter,

@@ -794,6 +794,7 @@ module uplink_tb;
       "drift": return '{"drift_slow", "drift_fast", "drift_both", "tie_neighbour", "tie_middle", "locked_move"};
       "payload_unlisted": return '{"report_overflow", "moved_quarter", "noise_track", "tie_both_sides", "request_locked",
                                    "lock_start_tones"};
+      "resets": return '{"history_reset"};
       "phase_offset": return '{"phase_random", "timing_rules", "steady_carrier", "slow_flips", "request_search",
                                "neighbour_swap"};
       default: return '{};
