@@ -357,3 +357,8 @@ first five windows, and the missed word with the carried carrier in the
 lock's first frames) on release 1.6's RTL, where they fail, and on the
 mended RTL, with the random model runs of each rule and the forms tried
 (``model/lock_rules_runs.py``).
+:doc:`mutants_04 <mutants_04>` plays the bench on two one-line faults of
+release 1.7's hop predictor that every run passed (an unswept hop history
+after a reset, and a prediction cache that never reloads its current
+entry), before and after the case history_reset and the drift case's
+energy reads (658de35).
