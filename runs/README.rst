@@ -6,7 +6,8 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_17 (release 1.7), written there with ``--record``.
+layout of signoff_17 (release 1.7), written there with ``--record``;
+signoff_18 wrote the same figures.
 Before it they came from signoff_15 (release 1.6), signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
 1.3), signoff_11 (release 1.2), from signoff_10 (release 1.1), and before
 that from signoff_04 (release 1.0), and signoff_05,
@@ -294,6 +295,21 @@ the standard-cell area without pads and macros.
        listed row), own checks (stagger fails at 1.974 ns, the spare check
        passes with the refined rule of cbd7fda), views compared with
        release 1.2's; the second mutant draw on cbd7fda (24 of 30)
+     - +0.124 (func, slow, sign-off); +2.423 (shift, slow)
+     - 0.000
+     - +0.109 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 903,475
+     - 55.91%
+   * - :doc:`signoff_18 <signoff_18>`
+     - 658de35
+     - release run of release 1.7's RTL with the bench's added reads
+       (mutants_04): signoff_17's layout built again, every recorded figure
+       equal; whole sign-off (``SIGNOFF FAIL`` on the final netlist's
+       gate-level lanes run, which timed out in one of four starts, beside
+       MISO's listed row), own checks as in signoff_17 (stagger fails at
+       1.974 ns)
      - +0.124 (func, slow, sign-off); +2.423 (shift, slow)
      - 0.000
      - +0.109 (fast)
