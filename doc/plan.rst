@@ -477,7 +477,13 @@ list. In the search, a clear first entry on a neighbour of the held track
 (carrier ``c-1`` or ``c+1``, same channel) takes the track over as well.
 While the chip is locked, the first entry must also have headed the list of
 the window before as such a clear peak, on the same channel and carrier, to
-be taken, and a neighbour never takes a held track over. A noise bin can
+be taken, unless its carrier is the one that the window's frame expects:
+the frame's predicted carrier, or its carried carrier (Hop predictor and
+frame lock), taken at the window's ``win_done`` as the mask is, on either
+channel. A clear first entry on the expected carrier is taken at once, and
+it also takes over a held track that the list does not count as listed, as
+at a hop the old hop's carrier is held until its misses drop it. A
+neighbour never takes a held track over while locked. A noise bin can
 head a list next to the carrier of a new hop, just before that carrier's
 chips begin (at a frame position 0, or in the search at any window); taken
 as the track, it would stay listed on the beacon beside it, and its
@@ -485,16 +491,24 @@ decisions, on half sums that a half-turn separates, move windows that the
 carrier's own track does not move. In the search the beacon's carrier heads
 the lists of its beacon as a clear peak, so it takes such a track over at
 its first clear window, before the noise track's first decision. While
-locked, a noise bin seldom heads two lists in a row on one carrier, and a
-handover would do harm: with the chip boundaries near the middle of the
-windows, the carrier heads the lists of windows without a flip and a
-neighbour those whose flip cancels the carrier, both as clear peaks, so
-each would take the track from the other, clear the batch every few
-windows, and keep the windows from ever moving. In
+locked, a noise bin seldom heads two lists in a row on one carrier, and is
+not the expected carrier, and a handover would do harm: with the chip
+boundaries near the middle of the windows, the carrier heads the lists of
+windows without a flip and a neighbour those whose flip cancels the
+carrier, both as clear peaks, so each would take the track from the other,
+clear the batch every few windows, and keep the windows from ever moving.
+The expected carrier takes over only a track whose carrier and neighbours
+are all off the list, so it never takes a track from its own neighbour. The
+repeat alone would come too late: with the boundaries near the middle, the
+carrier heads two lists in a row only where two windows without a flip
+follow each other, in a sync rich in flips often only at its end, and the
+windows after such a take are too few for the hop's batch (below) before
+the next hop starts a new one. A locked panel whose chips slipped there
+then kept its windows unmoved for several frames, and its beacons were
+reported on a neighbour alone or lost (cases ``locked_slip`` and
+``locked_slip_late``, run record fix_locked_take). In
 the search the take needs no repeat, since there every window counts for
-the first decision; a beacon whose chips lie across the middle of the
-windows heads two lists in a row only where two windows without a flip
-follow each other, and waiting for that delayed the first move past the
+the first decision; waiting for a repeat delayed the first move past the
 sync's slack at offsets 65 to 81 of ``make symbol-phase`` in the model. A
 track that is dropped, replaced or taken over clears the evidence below. The track in force at a window's ``win_done`` is that window's track,
 unless the mask fixed at that ``win_done`` masks its carrier. The window then
@@ -580,7 +594,16 @@ near the middle its first five windows ask for the move on their own. For
 example, in the search a 13-chip sync whose windows without a flip are too
 few completes its batch only in its sync-end window, and while locked a
 batch can complete at a frame's last position, whose next list is masked
-to the next hop (run record fix_track_rules). With the boundaries at
+to the next hop (run record fix_track_rules). A locked hop's batch holds
+the windows of its own frame alone, because a batch kept across hops would
+mix tracks, and a steady tone's term cancels in the signed sums only among
+the windows of one track: in the model such a batch moved the windows of
+an aligned panel among steady tones (run record fix_locked_take). A locked
+beacon whose windows from the track's take to the end of its carrier hold
+fewer than three of each kind therefore never moves the windows; with the
+boundaries near the middle only the windows with a flip are of the first
+kind, so a short sync with few flips after the take is too short (listed).
+With the boundaries at
 the window edges the two halves of a window hold
 one chip, so ``|P_in|`` is large and ``P_x`` follows the chip flips, which
 average out. With the boundaries in the middle it is the other way round. The

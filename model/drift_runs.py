@@ -20,7 +20,7 @@ SEQUENCE = [(18, 0), (15, 0)]
 AMPLITUDE, NOISE = 900, 6.0
 FIRST_BEACON = 40
 LEGACY = {"margin": "legacy_margin", "kinds": "legacy_kinds", "confirm": "legacy_confirm",
-          "carry": "legacy_carry"}
+          "carry": "legacy_carry", "expected": "legacy_expected"}
 
 
 def run(rate, run_index, windows, lanes, options):

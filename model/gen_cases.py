@@ -62,6 +62,7 @@ LEGACY_SWITCHES = {
     "beside": ("legacy_beside", True),
     "withdraw": ("legacy_withdraw", True),
     "missed": ("legacy_missed", True),
+    "expected": ("legacy_expected", True),
 }
 
 ADDR_CONTROL, ADDR_FRAME_LEN, ADDR_HOP_PERIOD = 0x0002, 0x0003, 0x0004
@@ -2660,16 +2661,26 @@ RELEASE_1_3 = dict(RELEASE_TIMING, legacy_margin=True, legacy_middle=True, legac
 RELEASE_1_5 = dict(legacy_follow=True, legacy_level=True, legacy_hold=True)
 # Every rule that release 1.6 had and this release mends
 RELEASE_1_6 = dict(legacy_beside=True, legacy_withdraw=True, legacy_missed=True)
+# Every rule that release 1.7 had and this release mends
+RELEASE_1_7 = dict(legacy_expected=True)
 
 
 def earlier(rules):
     """Model options with an earlier release's rules put back into release
-    1.5's. This release's track and evidence rules keep the timing faults of
-    releases 1.2 and 1.4 from moving the windows on their own, so the cases
-    that show those faults show them against release 1.5's rules."""
-    return dict(MODEL_OPTIONS, **dict(RELEASE_1_5, **rules))
+    1.5's. Later releases' track and evidence rules keep the timing faults
+    of releases 1.2 and 1.4 from moving the windows on their own, so the
+    cases that show those faults show them against release 1.5's rules,
+    with release 1.7's locked take."""
+    return dict(MODEL_OPTIONS, **dict(RELEASE_1_7, **dict(RELEASE_1_5, **rules)))
+
+
+def before_mends(rules):
+    """Model options with release 1.6's rules, or one of them, put back
+    into release 1.7's. The cases of release 1.7's mends show each fault
+    against release 1.7's other rules."""
+    return dict(MODEL_OPTIONS, **dict(RELEASE_1_7, **rules))
 # Every rule that release 1.4 had and releases 1.5 and 1.6 mend
-RELEASE_1_4 = dict(RELEASE_1_5, legacy_confirm=True, legacy_carry=True, legacy_kinds=True)
+RELEASE_1_4 = dict(RELEASE_1_7, **RELEASE_1_5, legacy_confirm=True, legacy_carry=True, legacy_kinds=True)
 
 
 def case_aligned_hop(out):
@@ -2787,7 +2798,7 @@ def case_slow_flips(out):
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (len(sync), len(sync), payload, bits_to_int(sync))})
         due = [b for b in beacons if (clock[0] + (128 * b["end"] + 64) / clock[1]) / 128 + 3 < periods]
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_3)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_7, **RELEASE_1_3)).run(codes, writes, periods)
         lost = [b for b in due if not [r for r in release.reports if ((r[1][0] >> 21) & 63) == b["carrier"]
                                        and r[1][3] == chip_window(release, clock, b["sync_end"])]]
         if not MODEL_OPTIONS.get("legacy_margin"):
@@ -3060,7 +3071,7 @@ def case_tone_margin(out):
         for i, (c, ch) in enumerate(sequence):
             writes.append((t + SLOT * i, 0x0100 + 64 * ch + c, 0x08 << 24))
         release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_4)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_kinds=True)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_7, legacy_kinds=True)).run(codes, writes, periods)
         if not MODEL_OPTIONS.get("legacy_kinds"):
             require(moves_of(release) and moves_of(alone), "tone_margin: release 1.4's margin makes no move")
         seg = Segment(codes, writes, periods)
@@ -3341,8 +3352,8 @@ def case_neighbour_swap(out):
         before, after = slipped_panel(stream, frames, 800, sync, rng, slip, clock[0])
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_beside=True)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **before_mends(dict(legacy_beside=True))).run(codes, writes, periods)
         release_beside = heard_beside(release, after, clock)
         if not MODEL_OPTIONS.get("legacy_beside"):
             require(not moves_of(release) and not moves_of(alone) and len(release_beside) >= 4,
@@ -3406,8 +3417,8 @@ def case_request_search(out):
         beacons = panel(stream, frames, 800, sync, rng, tail=False, clock=clock)
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_withdraw=True)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **before_mends(dict(legacy_withdraw=True))).run(codes, writes, periods)
         release_lost = beacon_losses(release, beacons, clock)
         # Five and six lanes move at other windows and report other beacons,
         # so the case is built for the chip's four lanes alone.
@@ -3469,8 +3480,8 @@ def case_request_locked(out):
         before, after = slipped_panel(stream, frames, 800, sync, rng, slip, clock[0], tail=False)
         codes = stream.codes(6.0, seed + 1)
         writes, t = setup_writes(frame_len, hop_period, {0: (length, length, payload, bits_to_int(sync))})
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_withdraw=True)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **before_mends(dict(legacy_withdraw=True))).run(codes, writes, periods)
         release_lost = beacon_losses(release, after, clock)
         if not MODEL_OPTIONS.get("legacy_withdraw"):
             require(not moves_of(release) and len(release_lost) >= 3 and moves_of(alone)
@@ -3547,8 +3558,8 @@ def case_lock_start_tones(out):
         codes = stream.codes(6.0, seed + 1)
 
         late = [b for b in beacons if b["carrier"] == 53 and b["sync_end"] > start]
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
-        alone = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, legacy_missed=True)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_6)).run(codes, writes, periods)
+        alone = um.Chip(4, observe=False, **before_mends(dict(legacy_missed=True))).run(codes, writes, periods)
         release_lost = beacon_losses(release, late)
         if not MODEL_OPTIONS.get("legacy_missed"):
             require(len(release_lost) >= 6 and release_lost[-1] == late[-2]["sync_end"]
@@ -3619,7 +3630,7 @@ def case_lock_missed_tones(out):
                         128 * periods)
         codes = stream.codes(6.0, seed + 1)
 
-        release = um.Chip(4, observe=False, **dict(MODEL_OPTIONS, **RELEASE_1_6)).run(codes, writes, periods)
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_6)).run(codes, writes, periods)
         release_lost = beacon_losses(release, beacons, after=lock)
         seg = Segment(codes, writes, periods)
         model = seg.model
@@ -3707,6 +3718,92 @@ def case_five_windows(out):
     return seg
 
 
+def locked_slip(out, name, frame_len, hop_period, sequence, sync_value, length, payload, slip, offset,
+                lanes, last_move, seed):
+    """A hopping panel on tip at 800 codes in 6 codes rms of noise whose
+    chips lie on the window edges until its frame slip and start offset
+    samples into the pen's windows from there on, with its carrier on
+    outside the beacons, protocol 1. Release 1.7's locked take needed the
+    same clear head in two lists, which the carrier gives only where two
+    windows without a flip follow each other, often only at the sync's end;
+    the batch of each hop then started too late to complete before the next
+    hop. The carrier that a window's frame expects is now taken at its first
+    clear head: the windows move once, at a frame position 0 no later than
+    last_move, and every beacon after the move is reported on its own
+    carrier with its payload. TIMING is read every four windows from the
+    lock, and every hop word is read."""
+    sync = chips_of(sync_value, length)
+    clock = (float(offset), 1.0)
+    periods = 16 * frame_len
+
+    def build(seed):
+        rng = np.random.default_rng(seed)
+        stream = Stream(periods)
+        frames = hopping_frames(3, frame_len, periods // frame_len + 2, sequence, len(payload), rng)
+        for frame in frames:
+            frame["payload"] = list(payload)
+        before, after = slipped_panel(stream, frames, 800, sync, rng, slip, clock[0], tail=True)
+        codes = stream.codes(6.0, seed + 1)
+        writes, t = setup_writes(frame_len, hop_period, {1: (length, length, len(payload), sync_value)})
+        release = um.Chip(4, observe=False, **before_mends(RELEASE_1_7)).run(codes, writes, periods)
+        release_moves = moves_of(release)
+        release_beside = heard_beside(release, after, clock)
+        if not MODEL_OPTIONS.get("legacy_expected"):
+            require(not release_moves or release_moves[0] > last_move + frame_len,
+                    "%s: release 1.7 moves %s" % (name, release_moves))
+        seg = Segment(codes, writes, periods, lanes=lanes)
+        model = seg.model
+        lock = lock_window(seg)
+        slip_window = frames[slip]["start"]
+        require(lock is not None and lock < slip_window, "%s: lock at window %s" % (name, lock))
+        require(not [e for e in model.events if e[1] == "loss"], "%s: lock lost" % name)
+        moves = {n: moves_of(trace) for n, trace in seg.traces.items()}
+        for n, trace in seg.traces.items():
+            require(len(moves[n]) == 1 and moves[n][0] <= last_move and trace.window_pos[moves[n][0]] == 0,
+                    "%s: moves %s" % (name, moves))
+        move = max(m[0] for m in moves.values())
+        lost = beacon_losses(model, before, after=lock) + beacon_losses(model, after, clock, after=move)
+        require(not lost, "%s: beacons of windows %s not reported" % (name, lost))
+        for b in after:
+            due = chip_window(model, clock, b["end"])
+            if chip_window(model, clock, b["sync_end"]) > move and due is not None and due + 3 < periods:
+                require(reports_of(b, seg, clock), "%s: beacon of chip %d not reported" % (name, b["sync_end"]))
+        print("  lock at window %d, slip at window %d, move at window %d; release 1.7 moves %s and hears the "
+              "beacons of windows %s beside their carriers alone" % (lock, slip_window, move, release_moves,
+                                                                     release_beside))
+        return seg, t
+
+    seg, t = with_retries(build, seed)
+    seg.read(("reg", ADDR_TIMING), t)
+    for w in range(lock_window(seg), seg.periods - 3, 4):
+        read_timing(seg, seg.model.window_done[w] + 40, seg.model.window_done[w + 1])
+    lock_checks(seg)
+    write_case(out, name, [seg])
+    describe(name, seg)
+    return seg
+
+
+def case_locked_slip(out):
+    """locked_slip's panel on carriers 3 and 18, FRAME_LEN 18, HOP_PERIOD 2,
+    the 10-chip sync 0x16B at threshold 10 and two payload chips of 1, its
+    chips 67 samples into the windows from frame 6 on. With release 1.7's
+    rules the beacons of frames 8, 9 and 10 are heard beside their carriers
+    alone; the windows now move at position 0 of frame 7 (window 129)."""
+    return locked_slip(out, "locked_slip", 18, 2, [(3, 0), (18, 0)], 0x16B, 10, [1, 1], 6, 67, LANE_SET,
+                       129, 46)
+
+
+def case_locked_slip_late(out):
+    """locked_slip's panel on carriers 37, 13 and 30, FRAME_LEN 18,
+    HOP_PERIOD 3, the 12-chip sync 0xCF5 at threshold 12 and one payload
+    chip of 1, its chips 68 samples into the windows from frame 7 on. With
+    release 1.7's rules the batches of frames 9 and 11 reach five windows
+    and no sixth before the hop, and the windows move only at frame 11 or
+    12; they now move at position 0 of frame 8 or 9. Built for four lanes."""
+    return locked_slip(out, "locked_slip_late", 18, 3, [(37, 0), (13, 0), (30, 0)], 0xCF5, 12, [1], 7, 68,
+                       (4,), 165, 46)
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "startup": case_startup,
@@ -3766,6 +3863,8 @@ CASE_FUNCTIONS = {
     "lock_start_tones": case_lock_start_tones,
     "lock_missed_tones": case_lock_missed_tones,
     "five_windows": case_five_windows,
+    "locked_slip": case_locked_slip,
+    "locked_slip_late": case_locked_slip_late,
 }
 
 

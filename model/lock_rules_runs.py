@@ -31,6 +31,8 @@ floors and hop prediction, with the current rules and with earlier ones.
            HOP_PERIOD 3, a random sync of 12 chips, no payload, no carrier
            after the beacons, chips on the window edges until frame 7 and 63
            to 68 samples into the windows from there on, 16 frames
+  slip_tail  request_locked's panel with a random sync of --length chips
+           (default 10) and its carrier on after the beacons
   lock_tones  two random carriers at 150 codes, chips on the window edges,
            FRAME_LEN 16, HOP_PERIOD 2, a sync of 10 chips, no payload, no
            carrier after the beacons, the reset floors, three steady tones of
@@ -41,7 +43,8 @@ Each line gives, for each rule set, the windows moved, the first lock
 windows, the frames whose conclusion lost the lock, and the sync-end
 windows of beacons with no hit on their own carrier (every beacon for weak
 and request_search, those after the first lock for the others). The offset
-printed for swap, request_search and request_locked is the one drawn."""
+printed for swap, request_search, request_locked and slip_tail is the one
+drawn."""
 
 import argparse
 import multiprocessing
@@ -54,10 +57,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as cases  # noqa: E402
 import uplink_model as um  # noqa: E402
 
-RULES = {"release_1_4": cases.RELEASE_1_4, "release_1_5": cases.RELEASE_1_5,
-         "release_1_6": cases.RELEASE_1_6,
-         "track_rule_1_4": dict(cases.RELEASE_1_5, legacy_confirm=True), "current": {}}
-FAULT_KINDS = ("swap", "request_search", "request_locked", "lock_tones")
+# Earlier releases' rules, each with release 1.7's locked take
+RULES = {"release_1_4": cases.RELEASE_1_4, "release_1_5": dict(cases.RELEASE_1_7, **cases.RELEASE_1_5),
+         "release_1_6": dict(cases.RELEASE_1_7, **cases.RELEASE_1_6), "release_1_7": cases.RELEASE_1_7,
+         "track_rule_1_4": dict(cases.RELEASE_1_7, **cases.RELEASE_1_5, legacy_confirm=True), "current": {}}
+FAULT_KINDS = ("swap", "request_search", "request_locked", "slip_tail", "lock_tones")
 FRAME_LEN, HOP_PERIOD, LENGTH = 16, 2, 10
 
 
@@ -77,9 +81,10 @@ def pick_carriers(rng, count, apart=4, avoid=()):
     return chosen
 
 
-def fault_stimulus(kind, seed, offset):
-    """Stimuli of swap, request_search, request_locked and lock_tones. Every
-    beacon holds its own panel clock, since a slip changes it mid-run."""
+def fault_stimulus(kind, seed, offset, slip_length=10):
+    """Stimuli of swap, request_search, request_locked, slip_tail and
+    lock_tones. Every beacon holds its own panel clock, since a slip changes
+    it mid-run."""
     rng = np.random.default_rng(seed)
     if kind == "swap":
         frame_len, hop_period, length, payload, count = 20, 2, 13, 1, 2
@@ -93,6 +98,10 @@ def fault_stimulus(kind, seed, offset):
     elif kind == "request_locked":
         frame_len, hop_period, length, payload, count = 15, 3, 12, 0, 3
         amplitude, tail, first, slip, periods = 800.0, False, -3, 7, 16 * 15
+        offset = offset or int(rng.integers(63, 69))
+    elif kind == "slip_tail":
+        frame_len, hop_period, length, payload, count = 15, 3, slip_length, 0, 3
+        amplitude, tail, first, slip, periods = 800.0, True, -3, 7, 16 * 15
         offset = offset or int(rng.integers(63, 69))
     else:
         frame_len, hop_period, length, payload, count = FRAME_LEN, HOP_PERIOD, LENGTH, 0, 2
@@ -187,7 +196,7 @@ def stimulus(kind, seed, offset, args):
 
 def run(kind, seed, offset, rules, args):
     if kind in FAULT_KINDS:
-        sequence, codes, writes, periods, beacons, offset = fault_stimulus(kind, seed, offset)
+        sequence, codes, writes, periods, beacons, offset = fault_stimulus(kind, seed, offset, args.length)
         clock = None
     else:
         sequence, codes, writes, periods, beacons, clock = stimulus(kind, seed, offset, args)
@@ -215,10 +224,11 @@ def main():
     parser.add_argument("kind", choices=("weak", "margin", "neighbour", "tones", "change") + FAULT_KINDS)
     parser.add_argument("--seeds", default="1:17", help="first:end")
     parser.add_argument("--offsets", default="0",
-                        help="comma separated, for neighbour, swap and the request kinds (0 draws one)")
+                        help="comma separated, for neighbour, swap, slip_tail and the request kinds (0 draws one)")
     parser.add_argument("--rules", default="release_1_5,current")
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--frames", type=int, default=10, help="frames after window 240, for weak")
+    parser.add_argument("--length", type=int, default=10, help="sync chips, for slip_tail")
     parser.add_argument("--amplitude", type=float, default=7.0, help="codes, for weak")
     parser.add_argument("--no-tail", action="store_true", help="no carrier after the beacons, for weak")
     parser.add_argument("--quiet", action="store_true", help="print only the runs that move, lose or unlock")

@@ -46,6 +46,7 @@ LEGACY_SWITCHES = {
     "confirm": "legacy_confirm",
     "follow": "legacy_follow",
     "level": "legacy_level",
+    "expected": "legacy_expected",
 }
 
 

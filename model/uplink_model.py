@@ -185,7 +185,11 @@ class Chip:
     the track is withdrawn whatever the batch's first five windows say, and
     legacy_missed=True, where a locked frame without a hit, a prediction or
     a carried carrier writes an empty word, and bins that pass in the later
-    frames of its hop keep their floors."""
+    frames of its hop keep their floors.
+
+    Release 1.7's rules come back with legacy_expected=True, where a locked
+    chip takes a first entry only if it also headed the list of the window
+    before, even on the carrier that its frame expects."""
 
     def __init__(self, lanes=4, timing=True, legacy_history=False, legacy_sync=False,
                  legacy_init=False, legacy_decision=False, legacy_floor=False,
@@ -198,6 +202,7 @@ class Chip:
                  legacy_confirm=False, legacy_carry=False, legacy_kinds=False,
                  legacy_follow=False, legacy_level=False, legacy_hold=False,
                  legacy_beside=False, legacy_withdraw=False, legacy_missed=False,
+                 legacy_expected=False,
                  floor_init=None, scale_init=0x40, observe=True):
         self.lanes = lanes
         self.timing = timing
@@ -231,6 +236,7 @@ class Chip:
         self.legacy_beside = legacy_beside
         self.legacy_withdraw = legacy_withdraw
         self.legacy_missed = legacy_missed
+        self.legacy_expected = legacy_expected
         self.observing = observe
         self.passes = -(-CARRIERS // lanes)
         self.regs = dict(RESET_REGS)
@@ -827,16 +833,26 @@ class Chip:
         self.track_listed = listed and self.track == track
         # A locked chip takes a first entry as its track only if it also
         # headed the list of the window before, since a noise bin that
-        # heads one list next to the new carrier would stay listed on it.
+        # heads one list next to the new carrier would stay listed on it,
+        # or if it is the carrier that the window's frame expects (its
+        # prediction or carried carrier).
         head = (entries[0][0], entries[0][1]) if entries and self.clear_peak(entries) else None
-        confirmed = not self.locked or self.legacy_confirm or head == self.last_head
+        expected = self.window_pred.get(w)
+        if expected is None:
+            expected = self.window_first.get(w)
+        confirmed = (not self.locked or self.legacy_confirm or head == self.last_head
+                     or (not self.legacy_expected and head is not None and head[1] == expected))
         self.last_head = head
         # A clear first entry on a neighbour of the track replaces it, since
         # a noise bin taken as the track stays listed on the beacon beside it.
         follow = (self.track is not None and head is not None and not self.legacy_follow
                   and (not self.locked or self.legacy_beside)
                   and head[0] == self.track[0] and abs(head[1] - self.track[1]) == 1)
-        if (self.track is None or follow) and head is not None and confirmed:
+        # The expected carrier takes over a locked track that this list
+        # misses, as at a hop before the old carrier's misses drop it.
+        takeover = (self.locked and not self.legacy_expected and self.track is not None and not listed
+                    and head is not None and head[1] == expected)
+        if (self.track is None or follow or takeover) and head is not None and confirmed:
             self.track = (entries[0][0], entries[0][1])
             self.track_misses = 0
             self.track_listed = False

@@ -40,6 +40,7 @@ module pruner (
     output     [7:0]  list_channel,
     output     [47:0] list_carrier,
     output            list_clear_peak,
+    output            list_expected,
 
     input             hm_req,
     input             hm_we,
@@ -399,6 +400,11 @@ module pruner (
         .list_clear_peak (list_clear_peak)
     );
 
+    // The list's first entry is the carrier that its window's frame expects:
+    // its prediction or its carried carrier. The window state holds from the
+    // window's first bin to its list.
+    assign list_expected = (window_mask_active | window_carried) & (list_carrier[5:0] == window_carried_carrier);
+
     // Initialization sweep
     reg       init_active;
     reg [7:0] init_address;
@@ -557,5 +563,11 @@ module pruner (
     last_bin_to_list: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         list_valid === $past(bin_valid & bin_last, 5))
         else $error("list hand-over is not 5 cycles after the window's last bin");
+
+    // No window's first bin comes between the last bin of the window before
+    // and its list, which compares its first entry with the window state.
+    window_state_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(bin_valid & bin_first & ($past(bin_valid & bin_last, 1) | $past(bin_valid & bin_last, 2) | $past(bin_valid & bin_last, 3) | $past(bin_valid & bin_last, 4) | $past(bin_valid & bin_last, 5))))
+        else $error("a window's first bin came before the list of the window before");
 
 endmodule

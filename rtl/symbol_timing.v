@@ -33,6 +33,7 @@ module symbol_timing (
     input  wire [7:0]  list_channel,
     input  wire [47:0] list_carrier,
     input  wire        list_clear_peak,
+    input  wire        list_expected,
 
     output wire        multiply_valid,
     output wire [12:0] multiply_left,
@@ -72,7 +73,14 @@ module symbol_timing (
     // A locked chip takes a first entry only if it also headed the list of
     // the window before as a clear peak, because a noise bin that heads one
     // list next to the carrier of a new hop would stay listed on that
-    // carrier's leakage.
+    // carrier's leakage, or if it is the carrier that the window's frame
+    // expects (its prediction or carried carrier). The expected carrier also
+    // takes over a held track that the list misses, as the old hop's carrier
+    // does at a hop until its misses drop it. With the chip boundaries near
+    // the middle of the windows the carrier heads two lists in a row only
+    // where two windows without a flip follow each other, often only at the
+    // sync's end, and the hop's batch would then start too late to complete
+    // before the next hop.
     reg       head_valid;
     reg       head_channel;
     reg [5:0] head_carrier;
@@ -82,7 +90,8 @@ module symbol_timing (
     wire track_listed = track_valid & (|listed);
     wire track_dropped = track_valid & ~track_listed & (~frame_lock | (track_misses == 2'd2));
     wire head_beside = track_valid & ~frame_lock & (list_channel[0] == track_channel) & (({1'b0, list_carrier[5:0]} == track_below) | ({1'b0, list_carrier[5:0]} == track_above));
-    wire track_taken = (~track_valid | track_dropped | head_beside) & list_head & (~frame_lock | head_repeated);
+    wire head_expected = frame_lock & list_head & list_expected;
+    wire track_taken = ((~track_valid | track_dropped | head_beside) & list_head & (~frame_lock | head_repeated)) | (head_expected & ~track_listed);
     wire track_change = track_dropped | track_taken;
 
     always @(posedge clk or negedge rst_n) begin

@@ -96,6 +96,7 @@ module uplink_core #(
     wire [7:0]  list_channel;
     wire [47:0] list_carrier;
     wire        list_clear_peak;
+    wire        list_expected;
     wire        sf_rd_en;
     wire        sf_rd_bank;
     wire [7:0]  sf_rd_addr;
@@ -302,6 +303,7 @@ module uplink_core #(
         .list_channel     (list_channel),
         .list_carrier     (list_carrier),
         .list_clear_peak  (list_clear_peak),
+        .list_expected    (list_expected),
         .multiply_valid   (multiply_valid),
         .multiply_left    (multiply_left),
         .multiply_right   (multiply_right),
@@ -352,6 +354,7 @@ module uplink_core #(
         .list_channel   (list_channel),
         .list_carrier   (list_carrier),
         .list_clear_peak (list_clear_peak),
+        .list_expected  (list_expected),
         .init_done      (init_done),
         .bin0_men       (bin0_men),
         .bin0_wen       (bin0_wen),

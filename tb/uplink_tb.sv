@@ -786,7 +786,8 @@ module uplink_tb;
 
   function automatic string_queue more_cases(input string name);
     case (name)
-      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step", "carrier_write"};
+      "startup": return '{"first_frame", "floor_race", "floor_init", "full_list", "floor_step", "carrier_write",
+                          "locked_slip", "locked_slip_late"};
       "lanes": return '{"crowded", "panel_change", "locked_tones", "tone_misses", "hop_change", "lock_missed_tones"};
       "frame_bound": return '{"weak_track", "weak_beacon", "aligned_hop", "step_back", "long_beacon", "weak_edges"};
       "phases": return '{"protocols", "longest_slot", "noise_neighbour", "tone_margin", "search_track", "five_windows"};
