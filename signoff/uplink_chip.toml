@@ -77,7 +77,7 @@ model = ["flow/views/bondpad_70x70.v"]
 [frozen]
 start = "build/release_1.2/tree/build/final/uplink_chip.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.7 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; its RTL changes add 39 flip-flops, among them a 32-bit decision register in symbol timing, more than the spare reserve can place beside symbol timing and the hop predictor, so the core is laid out again from synthesis, as releases 1.3 to 1.6 were (runs/eco_02, runs/fix_track_rules)"
+reason = "release 1.8 keeps release 1.2's die, pad ring and pins, which are release 1.0's, so the package, the board and the abstract stay valid; its RTL change to release 1.7's adds a compare of the list's first entry with the carrier that the window's frame expects, and the layout is made again from synthesis, the flow that releases 1.3 to 1.7 took, rather than as a change to release 1.7's routed layout with spare cells, for which no scripted stage exists (runs/eco_02, runs/fix_locked_take)"
 
 # Modes
 
