@@ -480,7 +480,9 @@ the window before as such a clear peak, on the same channel and carrier, to
 be taken, unless its carrier is the one that the window's frame expects:
 the frame's predicted carrier, or its carried carrier (Hop predictor and
 frame lock), taken at the window's ``win_done`` as the mask is, on either
-channel. A clear first entry on the expected carrier is taken at once, and
+channel. A window at frame position 0 expects no carrier, because it
+straddles the hop and a neighbour of the new carrier can head its list. A
+clear first entry on the expected carrier is taken at once, and
 it also takes over a held track that the list does not count as listed, as
 at a hop the old hop's carrier is held until its misses drop it. A
 neighbour never takes a held track over while locked. A noise bin can

@@ -207,8 +207,10 @@ def run(kind, seed, offset, rules, args):
         losses = [info["frame"] for _, k, info in chip.events if k == "loss"]
         lost = []
         for b in beacons:
-            beacon_clock = b.get("clock", clock)
-            window = b["sync_end"] if beacon_clock is None else cases.chip_window(chip, beacon_clock, b["sync_end"])
+            # the pen's clock where the panel has none of its own, so that a
+            # beacon after a window move is looked for in its moved window
+            beacon_clock = b.get("clock", clock) or (0.0, 1.0)
+            window = cases.chip_window(chip, beacon_clock, b["sync_end"])
             if window is None or window + 3 >= periods:
                 continue
             if kind not in ("weak", "request_search") and not (locks and locks[0] < window):

@@ -840,6 +840,10 @@ class Chip:
         expected = self.window_pred.get(w)
         if expected is None:
             expected = self.window_first.get(w)
+        # A frame position 0 straddles the hop, and its list can be headed by
+        # a neighbour of the new carrier, so it expects nothing.
+        if self.window_pos.get(w) == 0:
+            expected = None
         confirmed = (not self.locked or self.legacy_confirm or head == self.last_head
                      or (not self.legacy_expected and head is not None and head[1] == expected))
         self.last_head = head

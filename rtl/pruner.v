@@ -401,9 +401,11 @@ module pruner (
     );
 
     // The list's first entry is the carrier that its window's frame expects:
-    // its prediction or its carried carrier. The window state holds from the
-    // window's first bin to its list.
-    assign list_expected = (window_mask_active | window_carried) & (list_carrier[5:0] == window_carried_carrier);
+    // its prediction or its carried carrier. A frame position 0 straddles the
+    // hop, and its list can be headed by a neighbour of the new carrier, so it
+    // expects nothing. The window state holds from the window's first bin to
+    // its list.
+    assign list_expected = (window_mask_active | window_carried) & ~window_frame_first & (list_carrier[5:0] == window_carried_carrier);
 
     // Initialization sweep
     reg       init_active;
