@@ -570,9 +570,12 @@ move. The window after such a window is left out too, since its ``Bp`` is
 noise. In the model, panels of 7 codes in 6 codes rms of noise with their
 chips on the window edges and no carrier after their beacons moved the
 windows in 19 of 300 runs of 40 frames at LANES 4 (18 at LANES 6) with
-release 1.5's rules, in the search and while locked, and in none with this
-release's; the move points of ``make symbol-phase`` are unchanged (run
-record fix_noise_rules).
+release 1.5's rules, in the search and while locked, and in none with
+release 1.6's and 1.7's (run record fix_noise_rules); with release 1.8's
+locked take they moved in none at LANES 4 and in one at LANES 6, where a
+locked hop's batch that noise decided moved them and the next moved them
+back (listed; run record fix_locked_take). The move points of ``make
+symbol-phase`` are unchanged.
 
 The evidence is taken in batches of six windows, three of each kind: a window
 is of the first kind when ``P_in`` and ``P_x`` differ in sign (one is negative

@@ -378,3 +378,8 @@ release 1.7's hop predictor that every run passed (an unswept hop history
 after a reset, and a prediction cache that never reloads its current
 entry), before and after the case history_reset and the drift case's
 energy reads (658de35).
+:doc:`fix_locked_take <fix_locked_take>` plays release 1.8's two cases
+(a locked panel whose chips slip to the middle of the windows, taken on
+the carrier that its frame expects) on release 1.7's RTL, where they fail,
+and on the mended RTL, with the random model runs of the rule and the
+forms tried (``model/lock_rules_runs.py``).

@@ -469,3 +469,45 @@ binary of 4944035's rtl/ with this commit's bench and cases, ``Vuplink_tb
 
 On release 1.7's RTL the twelve bench runs pass with every case
 regenerated.
+
+Release 1.8
+===========
+
+Release 1.8 changes three files of rtl/ for one fault of release 1.7's RTL
+(897a8f3; 1b3123a holds the same RTL): a locked panel whose chips slipped
+to the middle of the windows kept its windows unmoved for several frames,
+and its beacons were reported on a neighbour alone or lost. Two cases fail
+on release 1.7's RTL and pass on release 1.8's (5d8a893). The run record
+fix_locked_take gives the cause, the model runs and the failing reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason and test
+   * - while locked, a clear first entry on the carrier that its window's
+       frame expects (the prediction or the carried carrier, not at frame
+       position 0) is taken as the track without a repeat, and it takes
+       over a held track that the list misses
+     - rtl/pruner.v (``list_expected``, ``window_state_held``),
+       rtl/symbol_timing.v (``head_expected``, ``track_taken``),
+       rtl/uplink_core.v
+     - the locked take needed the same clear head in two lists, which the
+       carrier gives with the boundaries near the middle only where two
+       windows without a flip follow each other, so each hop's batch
+       started too late to complete before the next hop (cases
+       ``locked_slip`` and ``locked_slip_late``)
+
+The two cases were played one at a time on release 1.7's RTL (a bench
+binary of 1b3123a's rtl/ with this commit's bench and cases, ``Vuplink_tb
++test=startup +case=NAME``). Each fails, reaching the bench's limit of 20
+failed checks; the first error of each:
+
+.. code-block:: text
+
+   locked_slip       read of 0x000d gave 0x00000000, expected 0x00010000
+   locked_slip_late  read of 0x000d gave 0x00000000, expected 0x00010000
+
+On release 1.8's RTL the twelve bench runs pass with every case
+regenerated.
