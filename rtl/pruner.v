@@ -569,7 +569,7 @@ module pruner (
     // No window's first bin comes between the last bin of the window before
     // and its list, which compares its first entry with the window state.
     window_state_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(bin_valid & bin_first & ($past(bin_valid & bin_last, 1) | $past(bin_valid & bin_last, 2) | $past(bin_valid & bin_last, 3) | $past(bin_valid & bin_last, 4) | $past(bin_valid & bin_last, 5))))
+        (bin_valid & bin_first & ($past(bin_valid & bin_last, 1) | $past(bin_valid & bin_last, 2) | $past(bin_valid & bin_last, 3) | $past(bin_valid & bin_last, 4) | $past(bin_valid & bin_last, 5))) !== 1'b1)
         else $error("a window's first bin came before the list of the window before");
 
 endmodule
