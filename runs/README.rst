@@ -6,9 +6,9 @@ Every layout run that decided something, newest last. runs/signoff.csv holds
 the main figures of the last recorded sign-off run; ``signoff run
 signoff/uplink_chip.toml --record`` writes it, and every later run's
 ``record`` check holds its figures to it. Its figures now come from the
-layout of signoff_17 (release 1.7), written there with ``--record``;
-signoff_18 wrote the same figures.
-Before it they came from signoff_15 (release 1.6), signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
+layout of signoff_19 (release 1.8), written there with ``--record``.
+Before it they came from signoff_17 (release 1.7; signoff_18 wrote the
+same figures), signoff_15 (release 1.6), signoff_14 (release 1.5), signoff_13 (release 1.4), signoff_12 (release
 1.3), signoff_11 (release 1.2), from signoff_10 (release 1.1), and before
 that from signoff_04 (release 1.0), and signoff_05,
 signoff_06 and signoff_07 (release 1.0.1), which rebuilt that layout, held
@@ -317,6 +317,20 @@ the standard-cell area without pads and macros.
      - 0 router, 0 antenna, 0 deck markers
      - 903,475
      - 55.91%
+   * - :doc:`signoff_19 <signoff_19>`
+     - 5d8a893
+     - release run of release 1.8 (fix_locked_take): whole sign-off
+       (``SIGNOFF OPEN`` on MISO's listed row alone; gatesim 24 of 24),
+       own checks (stagger fails at 1.967 ns; four-state failed on the new
+       assertion before the first reset, mended in 0cf94f8 without a
+       change of netlist), views compared with release 1.2's
+     - +0.067 (func, slow, sign-off); +2.452 (shift, slow)
+     - 0.000
+     - +0.109 (fast)
+     - none
+     - 0 router, 0 antenna, 0 deck markers
+     - 894,984
+     - 55.60%
 
 Three records are of runs on the layout of signoff_03 rather than of a new
 layout: :doc:`extraction_01 <extraction_01>`, the flow's extraction brought to sign-off's, :doc:`bist_01 <bist_01>`, memory BIST through the TAP on its routed
