@@ -12,6 +12,54 @@ switches at 3.3 V. These notes give what the package and the board must
 provide. Registers, the SPI commands and the reports are in the interface
 specification.
 
+Release 1.8
+===========
+
+Release 1.8 mends one fault of release 1.7's RTL (runs/rtl_freeze.rst,
+Release 1.8). No register, address or pin changes, but a host sees this:
+
+- While locked, symbol timing takes the carrier that a frame expects (its
+  prediction or its carried carrier) as its track at the carrier's first
+  clear head in the list, from frame position 1 on, where release 1.7
+  waited for the same head in two lists in a row. TIMING[16] (a carrier is
+  tracked) is therefore set earlier in a locked frame, and a locked panel
+  whose chips slip to the middle of the windows has its windows moved at
+  a frame position 0 soon after the slip, one move that TIMING[15:0]
+  counts, with its beacons reported on their own carriers from then on,
+  where release 1.7 reported them on a neighbour alone, or lost them, for
+  several frames.
+
+The core is laid out again from synthesis inside release 1.2's die, pad
+ring and pins, which sign-off's frozen check holds (release run
+runs/signoff_19), so for integration:
+
+- The abstract (LEF) and the pad list are equal to release 1.2's, so the
+  package, the bond plan and the board stay as they are.
+- The netlist, parasitics and GDS are new, with the reserve of 612 spare
+  cells placed again and all of them unused.
+- The timing models keep release 1.2's pins, arcs and tables; values moved
+  by up to 1.38 ns at the slow corner, 0.89 ns at the typical one and 0.59
+  ns at the fast one. Every budget of "Timing at the pads" below is still
+  met in every mode at every corner (sign-off's slack check, 75 of 75).
+- The scan chains are the new layout's, so the tester takes the scan
+  definitions of release 1.8's views; their groups and periods are as
+  before, and the groups' separation at the fast corner is 1.967 ns, under
+  the plan's 2.0 ns (listed).
+
+``make views-compare`` (build/views/compare_release_1.2.rpt, signoff_19):
+
+.. code-block:: text
+
+   equal     abstract: uplink_chip.lef, 29290 bytes
+   equal     pad list: pads.rst, 497 lines after the header comment
+   equal     port timing slow: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at slow: 151 tables, largest move 1383.0 ps at the tables' first or last point
+   equal     port timing typ: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at typ: 151 tables, largest move 894.7 ps at the tables' first or last point
+   equal     port timing fast: 32 pins, 59 arcs, same directions, capacitances, arcs and tables
+             values at fast: 151 tables, largest move 585.9 ps at the tables' first or last point
+   PASS compare_views: abstract, pad list and port arcs equal
+
 Release 1.7
 ===========
 

@@ -9,9 +9,9 @@ around the core ``uplink_core``, which holds ten SRAM macros and the standard
 cells, in IHP SG13G2. The core clock ``clk_core`` runs at 133 MHz (7.5 ns) at
 the slow corner (1.08 V, 125 C).
 
-Release 1.7, at ``LANES`` = 4, synthesizes to 49,138 cells by sign-off's
-count (``synth_cells``, signoff_17), at the default effort with register
-clock gating; its routed core holds 58,226 standard cells, 612 of them
+Release 1.8, at ``LANES`` = 4, synthesizes to 49,246 cells by sign-off's
+count (``synth_cells``, signoff_19), at the default effort with register
+clock gating; its routed core holds 57,789 standard cells, 612 of them
 spares (release 1.2: 48,044 and 56,731, signoff_11). Release 1.1
 synthesized to 54,781 (signoff_10), at the synthesis tool's highest
 effort.
@@ -1149,7 +1149,7 @@ are gated: the SPI target and the TAP, which run on both edges of
 rising edge.
 
 Synthesis infers the gates with four to eight registers behind each.
-By unit, in the routed layout of release 1.7 (signoff_17, ``make
+By unit, in the routed layout of release 1.8 (signoff_19, ``make
 area-by-unit``, gates and registers behind them; the filter's figures
 include its four lane gates and their 724 registers):
 
@@ -1162,55 +1162,55 @@ include its four lane gates and their 724 registers):
      - Other registers
      - Cell area (um2)
    * - correlator bank
-     - 176
-     - 1,351
-     - 74
-     - 244,118
+     - 177
+     - 1,359
+     - 66
+     - 243,785
    * - filter bank
      - 53
      - 1,076
      - 320
-     - 208,188
+     - 207,170
    * - host interface
      - 121
      - 924
      - 249
-     - 96,205
+     - 96,083
    * - pruner
      - 108
      - 792
      - 77
-     - 104,312
+     - 103,655
    * - hop predictor
      - 75
      - 518
      - 56
-     - 66,285
+     - 66,632
    * - test (TAP, BIST)
      - 45
      - 360
      - 78
-     - 36,344
+     - 36,072
    * - symbol timing
      - 39
      - 283
      - 22
-     - 45,797
+     - 45,854
    * - capture
      - 16
      - 113
      - 26
-     - 18,665
+     - 18,429
    * - clocks
      - 2
      - 4
      - 12
-     - 2,486
+     - 2,495
    * - added by the flow (scan, repair, spares)
      - 0
      - 0
      - 0
-     - 78,025
+     - 71,776
 
 The clocks row counts the SRAM gate, whose loads are the macros' clock pins
 and no register, beside one inferred gate over the four bits of
@@ -1262,9 +1262,9 @@ delay.
 
 A step is twelve ``sg13g2_dlygate4sd3_1`` cells, 2.93 ns at the fast corner
 from the cell's Liberty (eleven would give 2.68 ns) and about 6.7 ns at the
-slow corner. On the routed chip of release 1.7 the three steps measure 2.90
+slow corner. On the routed chip of release 1.8 the three steps measure 2.89
 to 3.05 ns at the fast corner, and group 3 fires 20.4 ns after group 0 at
-the slow one (own check ``stagger``, signoff_17). The dead
+the slow one (own check ``stagger``, signoff_19). The dead
 period holds ``clk_core`` low for 35 ns from its last falling edge at the pad
 before ``scan_en`` changes. Group 3's copy of that edge comes 20.4 ns later,
 so the stagger muxes switch 14.6 ns after every group's clock has fallen.
@@ -1287,8 +1287,8 @@ Floorplan
 The core is square, its side set from 56% utilization (cells and macros over
 core area). The floorplan rounds the side up to whole sites (0.48 um) across
 and whole rows (3.78 um) up, so the released core is 1,637.28 um wide and
-1,640.52 um high (2,685,991 um2), and cells and macros of release 1.7 fill
-55.91% of it after routing (signoff_17). Macros keep their pins facing the logic that uses
+1,640.52 um high (2,685,991 um2), and cells and macros of release 1.8 fill
+55.60% of it after routing (signoff_19). Macros keep their pins facing the logic that uses
 them and are never turned through 90 degrees; every macro has a 40 um halo.
 
 .. list-table::
@@ -1360,7 +1360,7 @@ that a small fix most often needs, all inputs tied:
      - the ties of the cluster's inputs, at most eight on each
 
 A fix cuts a tie and draws the new wires. There are 36 clusters, 612 cells
-of 10,582 um2 (1.2% of release 1.7's standard cells and 0.39% of the core): 22 on a
+of 10,582 um2 (1.2% of release 1.8's standard cells and 0.39% of the core): 22 on a
 215 um grid over every standard-cell region, outside the macros' halos and
 the channels between facing macros, and 14 more where the control logic
 lies, where fixes are likeliest (hop predictor 3, correlator bank 4, pruner

@@ -50,7 +50,12 @@ with the window's first bin (``window_mask_active``, ``window_carried``,
 entry; symbol timing adds ``head_expected`` to ``track_taken``. A new
 assertion, ``window_state_held``, states that no window's first bin comes
 between the last bin of the window before and its list. It held in every
-bench run.
+bench run. In a scratch copy whose look-back is 130 cycles instead of 5,
+longer than the 122 cycles from a window's last bin to the next window's
+first bin at four lanes, the workload run stops on it at 62,516 ns. Its
+first form also fired on the unknown state before the first reset of the
+own four-state check (signoff_19); 0cf94f8 makes it fail only on a
+definite violation.
 
 What the rule keeps:
 
@@ -117,6 +122,9 @@ count stays 0, three report reads differ (two reports missing, and ``word
 0 of the burst from 0x0454 gave 0x92228682, expected 0x92628602`` in
 locked_slip: carrier 17 for 19), and hop words name a neighbour (``read of 0x0307 gave
 0xc113000a, expected 0xc112000a``).
+
+At gate level both cases pass in the startup run, on the synthesized and
+the final netlist from all four starts (signoff_19).
 
 At LANES 6, ``locked_slip`` passes and ``locked_slip_late`` fails with one
 check (``read of 0x000c gave 0x0002000e, expected 0x00020011``), as the
