@@ -69,13 +69,15 @@ What the rule keeps:
 
 Forms tried and dropped, in the model:
 
-- A batch kept through a locked hop's track change, with and without the
-  expected take. Kept alone, a window captured before a move stayed in the
-  next batch and request_locked's panel moved five to eight times (seed 6:
-  windows 117 to 220). With that window left out, it still moved the
-  aligned panel of ``lock_missed_tones`` among its steady tones three to six
-  times (seeds 1, 1001 and 2001; seed 1 with the expected take at windows
-  192, 255, 319, 334, 382 and 429), and ``tone_misses`` lost beacons. A
+- A batch kept through a locked hop's track change. With the expected
+  take, the window whose list settles a request, captured before the move,
+  stayed in the next batch, and request_locked's panel moved five to eight
+  times in seeds 6 to 11 (seed 6: windows 117, 147, 162, 191 and 220).
+  With that window left out, the kept batch still moved the aligned panel
+  of ``lock_missed_tones`` among its steady tones in seeds 1, 1001 and
+  2001: one to three times without the expected take, six to eight times
+  with it (seed 1: windows 192, 255, 319, 334, 382 and 429), and
+  ``tone_misses`` lost beacons. A
   steady tone's term cancels in the signed sums only among the windows of
   one track, and a batch across hops mixes tracks. Each hop keeps its own
   batch, and beacons whose frames hold too few windows of each kind after
@@ -120,8 +122,8 @@ word. On release 1.7's RTL each fails (runs/rtl_freeze.rst, Release 1.8):
 TIMING shows no track where the mend holds one from frame 6, the move
 count stays 0, three report reads differ (two reports missing, and ``word
 0 of the burst from 0x0454 gave 0x92228682, expected 0x92628602`` in
-locked_slip: carrier 17 for 19), and hop words name a neighbour (``read of 0x0307 gave
-0xc113000a, expected 0xc112000a``).
+locked_slip: carrier 17 for 19), and hop words name a neighbour
+(``read of 0x0307 gave 0xc113000a, expected 0xc112000a``).
 
 At gate level both cases pass in the startup run, on the synthesized and
 the final netlist from all four starts (signoff_19).
@@ -134,7 +136,7 @@ Every case was generated again. Besides the new ones, seven changed, each
 in its expected reads alone unless said:
 
 - ``request_locked``, ``request_search``, ``weak_edges``: TIMING reads show
-  a track (bit 16) where release 1.7's took none yet;
+  a track (bit 16) where release 1.7's held none yet;
 - ``drift_slow``: the batch that asks for the move completes at window 176
   instead of 162, the move unchanged;
 - ``drift_fast``: took seed 21616 (adc.hex changed), since with 28616 five
@@ -191,10 +193,11 @@ lock for request_locked and slip_tail.
 slip_tail (added here) is request_locked's panel with its carrier on after
 the beacons and a random sync of ``--length`` chips. In request_locked
 every beacon that release 1.8 loses comes before the first move, ten of
-the 13 at LANES 4 and all ten at LANES 6 in the slip frame itself. In slip_tail, 38 of the 44 beacons lost with
-8-chip syncs, 9 of 14 with 10 chips and 6 of 16 with 12 chips are lost in
-runs without a move, the rest before the first move: there the windows
-from the take to the end of the sync hold fewer than three with a flip.
+the 13 at LANES 4 and all ten at LANES 6 in the slip frame itself. In
+slip_tail, 38 of the 44 beacons lost with 8-chip syncs, 9 of 14 with 10
+chips and 6 of 16 with 12 chips are lost in runs without a move, the rest
+before the first move: there the windows from the take to the end of the
+sync hold fewer than three with a flip.
 That is listed (``locked_batch_few_flips``).
 
 The other runs are unchanged from release 1.7: ``tones`` and ``change
